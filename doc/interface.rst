@@ -1,0 +1,414 @@
+Debrecen-XRU interface
+======================
+
+Debrecen-XRU takes one scan shift beat a cycle from the capture front end, compares it with the expected response, and works out which internal scan chains can explain the failing compactor outputs. It logs the first three such chains of every failing beat on the failure log, keeps a fail counter per compactor output, and sends a map of the chains observed in each pattern to the observability port. The masks that decide which chains are observed come from seeds and a schedule that the pattern memory controller loads through the north port.
+
+This document gives what is seen at the ports. It is written so that a testbench and a reference model can be built from it alone. Cycle numbers count rising edges of ``clk`` unless stated otherwise, and a transfer on a valid/ready port happens at an edge where both are high. "Taken at edge t" means that the block took the word or beat at edge t.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 7.14 ns (140 MHz)
+   * - ``log_clk``
+     - in
+     - 1
+     -
+     - log clock, 10 ns (100 MHz), asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``log_rst_n``
+     - in
+     - 1
+     - async
+     - log reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional operation
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in scan test, bypasses the reset synchronizers, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - scan chain outputs, 0 in the RTL
+   * - ``cap_valid``, ``cap_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - beat handshake, west
+   * - ``cap_resp``
+     - in
+     - 64
+     - ``clk``
+     - observed compactor outputs
+   * - ``cap_exp``
+     - in
+     - 64
+     - ``clk``
+     - expected values
+   * - ``cap_xmask``
+     - in
+     - 64
+     - ``clk``
+     - X flags, 1 where the expected value is unknown
+   * - ``cap_first``, ``cap_last``
+     - in
+     - 1, 1
+     - ``clk``
+     - beat is shift 0 of a pattern, beat is the last shift of a pattern
+   * - ``pm_valid``, ``pm_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - command word handshake, north
+   * - ``pm_data``
+     - in
+     - 64
+     - ``clk``
+     - command words
+   * - ``omap_valid``, ``omap_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - observability map handshake, south
+   * - ``omap_data``, ``omap_last``
+     - out
+     - 64, 1
+     - ``clk``
+     - map word, last word of a map
+   * - ``log_valid``, ``log_ready``
+     - out, in
+     - 1, 1
+     - ``log_clk``
+     - failure log handshake, east
+   * - ``log_data``
+     - out
+     - 32
+     - ``log_clk``
+     - log word
+
+Every port follows the usual valid/ready rules. A sender keeps valid and data steady until the transfer. The block's ``cap_ready`` and ``pm_ready`` are registered and may fall while the far side's valid is high. The block's ``omap_valid`` and ``log_valid`` never fall before their transfer, and their data does not change while valid is high.
+
+Beats and the compare
+---------------------
+
+A beat carries 64 observed values ``resp``, 64 expected values ``exp`` and 64 X flags ``x``. For compactor output ``k``:
+
+* ``fail[k] = (resp[k] ^ exp[k]) & ~x[k]``
+* output ``k`` is X when ``x[k]`` is 1, whatever ``resp`` and ``exp`` are.
+
+A beat is failing when any ``fail[k]`` is 1.
+
+The block counts patterns and shifts from the framing bits. The pattern number resets to 4095 and goes up by one, modulo 4096, at every beat taken with ``cap_first`` high, so the first pattern after a reset is number 0. The shift number is 0 on a beat with ``cap_first``, and one more than on the previous beat otherwise, modulo 65536. It resets to 0, so a beat without ``cap_first`` that comes first after a reset has shift number 1. A beat may carry both ``cap_first`` and ``cap_last`` (a pattern of one shift).
+
+Chains and the family code
+--------------------------
+
+The block models ``CHAINS`` internal chains (a parameter, a multiple of 64 from 384 to 640, 512 by default). Chain ``c`` is numbered ``c = 64*w + i`` with ``w = c / 64`` and ``i = c % 64``. It reaches the three compactor outputs
+
+* ``a(c) = i``
+* ``b(c) = (i + w + 1) % 64``
+* ``d(c) = (i + 2*w + 3) % 64``
+
+The three outputs of a chain are distinct, no two chains have the same three outputs, and every output is reached by ``3*CHAINS/64`` chains. For example chain 130 (``w = 2``, ``i = 2``) reaches outputs 2, 5 and 9.
+
+With ``m[c]`` the chain's bit of the active mask (1 masks the chain):
+
+* chain ``c`` is a candidate when ``m[c]`` is 0, at least one of ``fail[a]``, ``fail[b]``, ``fail[d]`` is 1, and each of the three outputs is failed or X;
+* chain ``c`` is observed when ``m[c]`` is 0 and at least one of its three outputs is not X.
+
+Masks
+-----
+
+Mask generator
+~~~~~~~~~~~~~~
+
+A mask is expanded from a 64-bit seed with the 64-bit tap register ``TAPS``. One step of the generator is
+
+.. code-block:: text
+
+   carry = state[63]
+   state = (state << 1) mod 2^64
+   if carry: state = state ^ TAPS
+
+Mask word ``w`` (chains ``64*w`` to ``64*w+63``, chain ``64*w+j`` in bit ``j``) is the state after ``w+1`` steps from the seed. For example, with ``TAPS = 0x1B`` and seed ``0x8000_0000_0000_0001``, word 0 is ``0x0000_0000_0000_0019`` and word 1 is ``0x0000_0000_0000_0032``.
+
+Schedule entries
+~~~~~~~~~~~~~~~~
+
+The schedule is a list of 32-bit entries in one of two banks of 256 entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - ``first``: the entry is the first of a pattern
+   * - 30:26
+     - reserved, written as 0
+   * - 25:16
+     - ``seed``: seed index, 0 to 1023
+   * - 15:0
+     - ``shift``: shift at which the mask applies, ignored when ``first`` is 1
+
+Seeds live in a memory of 1,024 words, written through the north port. The contents of the seed and schedule memories are undefined until written.
+
+Which mask a beat uses
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mask of an entry is expanded from the seed that the entry names. The active bank is walked in order from entry 0, and at most one entry is applied per beat. An applied entry's mask is the active mask from that beat until the next entry is applied.
+
+* A beat with ``cap_first`` applies the next entry if that entry has ``first`` set. This is the normal pattern start.
+* A beat without ``cap_first`` applies the next entry if that entry has ``first`` clear and its ``shift`` is at most the beat's shift number. An entry whose shift has already passed is therefore applied at the next beat.
+* An entry with ``first`` set is never applied by a beat without ``cap_first``, so the rest of a pattern keeps its last mask.
+
+Two cases are errors, and both give an event record (see below):
+
+* Mismatch. A beat with ``cap_first`` finds a next entry with ``first`` clear (the previous pattern ended before its schedule did). The entries up to the next one with ``first`` set are skipped, and every beat of the new pattern uses the all-ones mask, so nothing is a candidate or observed in it.
+* Underrun. A beat with ``cap_first`` finds no entry left in the active bank and no commit waiting. Every beat of that pattern uses the all-ones mask, and ``cap_ready`` stays low from then until a commit is processed.
+
+After a reset the active mask is all ones, and ``cap_ready`` stays low until the first commit has been processed and its first mask is ready.
+
+A mismatch that finds no later entry with ``first`` set skips to the end of the bank, so the next pattern start is an underrun unless a commit is waiting. Beats between a ``cap_last`` and the next ``cap_first`` follow the same rules as any beat without ``cap_first``.
+
+Banks and commits
+~~~~~~~~~~~~~~~~~
+
+After a reset bank 0 is idle and bank 1 is active with no entries. Schedule writes always go to the idle bank. A commit makes the idle bank the next active bank with the entry count that the commit carries, and the banks swap roles at the switch.
+
+A commit does not disturb the pattern that is running. It waits, and the switch happens at the first beat with ``cap_first`` taken after the edge at which the commit was processed (see the command timing below). That beat applies entry 0 of the new bank under the rule above. The old bank's remaining entries of the running pattern are still applied. Its entries for later patterns are never used.
+
+While a commit is waiting, the north port holds back any schedule write or further commit until the switch, so the bank that is being read is never written and the bank just committed is never overwritten. Other commands go on.
+
+Commits cost no beat when made during a pattern whose remaining mask changes are at least eight shifts apart, because the new bank's first mask is prepared while the old pattern runs. A commit processed between the ``cap_last`` of one pattern and the next ``cap_first``, after the old bank's next first mask was already prepared, makes ``cap_ready`` fall for about ten cycles while the new first mask is prepared.
+
+Command words, north port
+-------------------------
+
+The pattern memory controller sends 64-bit words. A header word carries an opcode in bits 63:60 and is followed by the number of data words that its opcode gives. Reserved header bits are ignored and should be 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - command
+     - header fields
+     - data words
+   * - 0x1
+     - seed write
+     - 57:48 ``count - 1`` (1 to 1024 seeds), 9:0 first index
+     - ``count`` seeds, written to consecutive indices
+   * - 0x2
+     - schedule write
+     - 55:48 ``count - 1`` (1 to 256 entries), 7:0 first address
+     - ``count`` entries in bits 31:0 (63:32 ignored), to the idle bank
+   * - 0x3
+     - commit
+     - 8:0 entry count (1 to 256)
+     - none
+   * - 0x4
+     - configuration write
+     - 7:0 register address
+     - one data word
+   * - 0x5
+     - counter dump
+     - none
+     - none
+
+The only configuration register is ``TAPS`` at address 0 (64 bits, reset value ``0x0000_0000_0000_001B``). A new tap value is used from the next mask expansion that starts after the write is processed. Masks already prepared keep the taps they were expanded with. Which masks those are depends on internal timing, so the order is free, and the taps should be changed only before a commit while no beats flow.
+
+Malformed commands
+~~~~~~~~~~~~~~~~~~
+
+A malformed command does nothing except give one event record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - event code
+     - words consumed
+   * - opcode 0x0 or 0x6 to 0xF
+     - 0x01
+     - the header alone
+   * - seed write with first index + count > 1024
+     - 0x02
+     - the header and its data words
+   * - schedule write with first address + count > 256
+     - 0x03
+     - the header and its data words
+   * - commit with entry count 0 or more than 256
+     - 0x04
+     - the header
+   * - configuration write to an address other than 0
+     - 0x05
+     - the header and its data word
+
+Command timing
+~~~~~~~~~~~~~~
+
+A word taken at edge ``t`` is normally processed at edge ``t + 1``. Beats taken at edges up to and including the processing edge ``p`` are treated as before the command, and beats taken from ``p + 1`` on as after it. This sets:
+
+* which ``cap_first`` beat a commit switches at (the first one taken at ``p + 1`` or later),
+* which beats a counter dump counts, and where the counter record falls in the log,
+* where an event record of a malformed command falls in the log.
+
+A word is processed later than ``t + 1`` only in these cases:
+
+* A seed data word whose seed memory is being read for a mask at that edge waits a cycle, because mask reads take priority. The words behind it wait too. The order of beats against a command taken within four edges after a seed data word is therefore free. A command whose position matters should follow a seed write after at least four idle edges.
+* A schedule write or commit (malformed ones included) that is taken while a commit is waiting is processed at the edge two cycles after the switching ``cap_first`` beat was taken (``s + 2`` for a beat taken at ``s``), or at ``t + 1`` if that is later. Each word behind it is processed one edge after the word ahead of it at the earliest.
+* A counter dump waits while another dump or an event record is being written, and while either domain is in reset or the log is being flushed. ``cap_ready`` is low from the edge after the dump is taken until its record is written, so no beat is taken while it waits, and the beats it counts are those taken up to ``t + 1``.
+* While an event record of a malformed command waits to be written, ``pm_ready`` is low.
+
+The north port takes a word at any edge where ``pm_ready`` is high. ``pm_ready`` is low during a core reset and for the cycles the commands above wait. A seed written while a schedule entry that names it may be expanded gives the mask either the old or the new seed; the order is free, so seeds in use should not be rewritten.
+
+Failure log, east port
+----------------------
+
+The log carries records of 32-bit words on ``log_clk``. Bit 31 is 1 on the first word of every record and 0 on every other word, so a receiver can always find record boundaries. Records are never torn: once the first word of a record is sent, its other words follow in order, with nothing between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - words
+     - first word
+   * - failure
+     - 2
+     - ``1``, type ``00`` (30:29), pattern (28:17), shift number bits 12:0 (16:4), candidate count (3:0)
+   * - counter
+     - 33
+     - ``1``, type ``01`` (30:29), pattern (28:17), 0 (16:0)
+   * - event
+     - 1
+     - ``1``, type ``10`` (30:29), pattern (28:17), 0 (16:8), event code (7:0)
+
+The pattern field is the pattern number at the time the record was made, and for an event of a mismatch or an underrun it is the pattern number of the beat that found it.
+
+Failure record
+~~~~~~~~~~~~~~
+
+Every failing beat that is taken gives a failure record, whether or not it has candidates. The candidate count is the number of candidate chains, saturating at 15. The second word is
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - 0
+   * - 30
+     - overflow: more than three candidates
+   * - 29:20
+     - lowest candidate chain index
+   * - 19:10
+     - second lowest
+   * - 9:0
+     - third lowest
+
+A field with no candidate holds 1023, which is never a chain index.
+
+Counter record and fail counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block keeps a 12-bit fail counter for each compactor output. Counter ``k`` goes up by one for every beat taken with ``fail[k]`` set, and stops at 4095. A core reset clears the counters.
+
+A counter dump closes the west port, waits until every beat taken before it has been logged, and writes the counter record as one contiguous record. Data word ``n`` (``n`` from 0 to 31) holds counter ``2n`` in bits 11:0 and counter ``2n+1`` in bits 23:12, and 0 in bits 31:24. The counters are cleared once the whole record has been written to the log memory, and the west port then reopens. The counter record follows the records of every beat taken up to the dump's processing edge, and precedes the records of every beat taken later.
+
+Event record
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - event
+     - position in the log
+   * - 0x01 to 0x05
+     - malformed command (see above)
+     - after the records of beats taken up to the command's processing edge ``p``
+   * - 0x10
+     - underrun
+     - after the records of beats taken up to edge ``b + 1``, for a ``cap_first`` beat taken at ``b``
+   * - 0x11
+     - mismatch
+     - as for an underrun
+
+While an event record waits to be written, the west port is closed. A malformed command's event takes the processing edge of its header word. When an underrun or mismatch event and a command's record fall after the same beat, the underrun or mismatch event comes first, then an event of a malformed command, then a counter record.
+
+Latency and the stop-on-fail limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A failing beat taken at edge ``t`` with the log idle has its first word written to the log memory at edge ``t + 5`` and its second at ``t + 6``. The second word of every failure record is written at edge ``t + 8`` or earlier. The log memory's write port takes one word a cycle, so ``cap_ready`` is only high when two failing beats, at the next two edges, would still meet the limit. Failing beats at least two beats apart flow at one beat a cycle. With every beat failing, one beat in two is taken.
+
+Throughput
+~~~~~~~~~~
+
+Over a long run the east port sends one word per ``log_clk`` cycle while ``log_ready`` is high, so the log drains 100 million words a second, two per failing beat. That sustains about one failing beat in 2.8. Denser failures fill the log memory (256 words), and ``cap_ready`` then falls until there is room. ``cap_ready`` only rises when there is room for every word that beats in flight, queued records and the two next beats could need.
+
+With failing beats at least two beats apart and at most one in three, mask changes at least eight shifts apart, patterns of at least 16 shifts, and ``log_ready`` and ``omap_ready`` high, the block takes one beat every cycle, which is 8,960 Mb/s of compared response at 140 MHz.
+
+Observability map, south port
+-----------------------------
+
+For every pattern that ends with a ``cap_last`` beat, the block sends a map of ``CHAINS/64`` words. Word ``w`` bit ``j`` is 1 when chain ``64*w + j`` was observed in at least one beat of the pattern, from its ``cap_first`` beat to its ``cap_last`` beat. ``omap_last`` is high on the last word of each map. Maps come in pattern order. Beats before the first ``cap_first`` after a reset, and a pattern that starts again with ``cap_first`` before its ``cap_last``, give no map.
+
+The maps wait in a ring in the observability memories, which holds ``512 / (CHAINS/64)`` maps (64 at 512 chains). When the ring and the maps in flight could fill it, ``cap_ready`` falls until a map has been sent. ``omap_ready`` drives the output register directly, so a map word can move every cycle.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a reset synchronizer in their own clock. Each must be held low for at least 30 ns (three ``log_clk`` cycles).
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` clears the pipeline, the records in flight, the maps waiting in the observability ring, the fail counters, the pattern and shift numbers, the masks and the schedule state, and makes ``TAPS`` take its reset value. The seed and schedule memories keep their contents, but no bank is active after the reset, so a commit is needed. ``cap_ready``, ``pm_ready`` and ``omap_valid`` are low during the reset. A map part way out on the south port is cut off, and the first map word after the reset is word 0 of a new map.
+
+The log side sees the core reset through its own synchronizer. If it is part way through a record on the east port, it first sends the rest of that record, then discards everything else in the log memory. ``log_valid`` stays low from then until the core is out of reset and the flush has been acknowledged. After the core leaves reset, ``cap_ready`` stays low until the log side has acknowledged the flush, however long ``log_ready`` is held low.
+
+Log reset alone
+~~~~~~~~~~~~~~~
+
+``log_rst_n`` clears the east port and discards every record in the log memory. ``log_valid`` is low during the reset. The core side sees the log reset through its own synchronizer, drops the records of every beat that has not been written to the log memory yet (so every record of a beat taken before the reset is lost, either dropped or flushed), and keeps ``cap_ready`` low until both sides are out of reset and the flush is done. Beats in flight still update the fail counters and the maps. A counter dump or event record waits until the flush is done, and a counter dump that a log reset interrupts starts again from its first word, so the counters are only cleared after a complete counter record has been written.
+
+Both resets
+~~~~~~~~~~~
+
+Both domains clear. ``cap_ready`` rises only after both are out of reset, the flush handshake is done, and a commit has been processed.
+
+After a reset
+~~~~~~~~~~~~~
+
+The first transfer on every port after a reset follows the normal rules: the first word taken on the north port is a header, the first log word is the first word of a record, and the first map word is word 0 of a map.
+
+Scan
+----
+
+In scan shift (``scan_en`` and ``test_mode`` at 1) both clocks run at 50 MHz in phase, and the sixteen chains shift from ``scan_in`` to ``scan_out``. ``scan_out`` is 0 in the RTL, before the chains are stitched.
