@@ -1,0 +1,387 @@
+Debrecen-XRU specification
+==========================
+
+Debrecen-XRU is the X-mask response reconstruction unit of the tester channel chip. Every core cycle it takes one scan shift beat from the capture front end, compares it with the expected response, and works out which internal scan chains of the device under test can explain the failing compactor outputs. For each failing beat it logs the first three such chains, and for each pattern it records which chains were observed at all. The block is one flat hardened level, ``xru``, in IHP SG13G2, closed twice: stepping A on the full outline and stepping B with a full-height strip taken off the east edge.
+
+What is seen at the ports, the command and record formats and the outcome of every request are given in the interface document ("Debrecen-XRU interface"). This document describes how the block is built to meet it.
+
+Design and data flow
+--------------------
+
+A beat enters on the west port with 64 observed compactor outputs, 64 expected values and 64 X flags. The input register computes the fail vector, and the fail and X vectors (128 bits) are broadcast to the chain slices across the middle of the block. Each slice holds 64 chains. It keeps their bits of the active mask, forms each chain's candidate and observed term, ORs the observed terms into the pattern's accumulator, and reduces its candidates to its first three and a count. A merge stage combines the slices' results into the beat's first three candidates and an overflow flag. The record builder writes a header word and a chain word into the log SRAM, which the east port drains on ``log_clk``.
+
+For example, chain 130 reaches outputs 2, 5 and 9. If outputs 2 and 5 fail, output 9 is X and the chain's mask bit is 0, chain 130 is a candidate for that beat. If output 9 had passed instead, it would not be, because a chain that fails must fail on every output it reaches unless that output is X.
+
+At the last beat of a pattern the accumulator moves to the drain words. The drain writes the map into a ring in the two observability SRAMs, and the south port streams it out.
+
+The masks come from the north port. The pattern memory controller loads mask seeds into four seed SRAMs, schedule entries into the idle one of two schedule SRAMs, and the tap register. A commit makes the loaded bank active. The sequencer walks the active bank and stages the next entry and its seed. The expander grows the seed into a shadow mask, which is copied into the active mask at the scheduled shift.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - kind
+     - func
+     - shift
+     - use
+   * - ``clk``
+     - clock
+     - 7.14 ns (140 MHz)
+     - 20 ns (50 MHz)
+     - core, and the write side of every SRAM
+   * - ``log_clk``
+     - clock
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - 20 ns, in phase with ``clk``
+     - log SRAM read port and the east port
+   * - ``rst_n``
+     - reset, active low
+     - asserted asynchronously, released through a synchronizer in ``clk``
+     - held at 1
+     - core domain
+   * - ``log_rst_n``
+     - reset, active low
+     - asserted asynchronously, released through a synchronizer in ``log_clk``
+     - held at 1
+     - log domain
+   * - ``scan_en``
+     - test input
+     - 0
+     - 1
+     - scan enable, and the test enable of every clock gate
+   * - ``test_mode``
+     - test input
+     - 0
+     - 1
+     - bypasses the reset synchronizers
+
+There are two modes, ``func`` and ``shift``, each with its own constraint file. In ``shift`` the tester drives both clocks at 50 MHz in phase, and they are timed together. Setup uncertainty is 0.21 ns on ``clk`` and 0.30 ns on ``log_clk`` in both modes, and hold uncertainty is 0.05 ns. Setup is checked at the slow corner (1.08 V, 125 C) and hold at the fast corner as well.
+
+Paths between the two clocks in ``func`` are bounded by ``set_max_delay -ignore_clock_latency`` of 7.0 ns, with ``set_false_path -hold``. The bound is below the ``clk`` period, so the bits of a crossing word arrive within one period of the faster clock of each other.
+
+Resets
+~~~~~~
+
+Each reset clears its own domain at once, because assertion is asynchronous, and is released through a two-stage reset synchronizer in its own clock. Each domain also watches the other domain's reset through a two-flop synchronizer, which is how the log side learns of a core reset and the core of a log reset. What each reset does at the ports is given in the interface document, section "Resets".
+
+Each reset must be held low for at least 30 ns. The length is set by the other domain's synchronizer. A 30 ns pulse spans three ``log_clk`` periods and a little over four ``clk`` periods, so at least two edges of the slower clock sample it with full setup and hold margin, even when the samples at both ends go metastable. The other domain therefore always sees the reset and starts its part of the flush.
+
+The flush handshake itself does not have to finish inside the reset. A core reset leaves the core with its flush request set, and the request stays set until the log side's acknowledge arrives through its synchronizer. The log side answers only after it has finished the record on its east port, which takes as long as ``log_ready`` is held low. No fixed reset length could cover that wait, so the core holds ``cap_ready``, dumps and FIFO writes until the acknowledge instead.
+
+Units and pipeline
+------------------
+
+The parameter ``CHAINS`` (a multiple of 64 from 384 to 640) sets the number of internal chains. It is 512 for the first synthesis. How the final value is chosen is described under "Sizes and margins".
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - ``xru_ingress``
+     - input register, pattern and shift counters, fail and X vectors, admission (``cap_ready``)
+   * - ``xru_cmd``
+     - north input and holding registers, command parser, tap register, seed and schedule writes
+   * - ``xru_sequencer``
+     - walks the active schedule bank, stages the next entry and its seed, commit handling
+   * - ``xru_expander``
+     - 64-bit generator, shadow mask fill, swap control
+   * - ``xru_chain_slice``
+     - ``CHAINS/64`` copies of 64 chains each: shadow and active mask words, candidate and observed terms, accumulator and drain words, first three candidates and count of the slice
+   * - ``xru_extract``
+     - merges the slices into the beat's first three candidates, count and overflow flag
+   * - ``xru_record``
+     - record builder, record queue, 64 fail counters, counter dump, log write port
+   * - ``xru_log_fifo``
+     - log SRAM FIFO between the clocks, pointer crossings, flush handshake, east output register
+   * - ``xru_obs_store``
+     - writes pattern maps into the observability ring and streams them south
+   * - ``xru_sram_*``, ``xru_clock_gate``, ``xru_sync``, ``xru_reset_sync``
+     - wrappers for the SRAMs, clock gates and synchronizers
+
+A beat that has been taken moves one stage each cycle and never stalls. All flow control is done by admission at the west port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - contents
+   * - S0
+     - input register (194 bits). The beat's fail flag (any bit of ``(resp ^ exp) & ~xmask``) is computed here for admission.
+   * - S1
+     - fail and X vectors (128 bits) and the beat tag (pattern, shift, first, last)
+   * - S2
+     - candidate and observed vectors in the slices, formed with the active mask. Accumulator update.
+   * - S3
+     - first three candidates and a saturating count in each slice
+   * - S4
+     - merged first three, count and overflow. The header word goes to the log write port from here.
+   * - S5
+     - chain word register, written to the log SRAM in the next cycle
+
+The candidate term is one cycle from the S1 registers to the S2 register. The active mask changes only at the edge where a beat enters S1, so each beat's terms always use its own mask.
+
+Admission
+~~~~~~~~~
+
+The log write port takes one word a cycle and a failing beat needs two. A beat loaded into S0 at edge t has its header written at edge t+5 and its chain word at t+6 when the port is free. A record that finds the port busy waits in a short queue. The chain word must be written within 8 edges of the load, because the front end's stop-on-fail counter is sized for that.
+
+``cap_ready`` is a register. When it is computed at edge k, the beat loaded at edge k and the beat that it would admit at edge k+1 have not been judged yet, so both are taken as failing. ``cap_ready`` is set only if the beat at k+1 would still have its chain word written by edge k+9.
+
+For example, take failing beats at edges 0, 1 and 2 with the port idle. Beat 0 writes its words at 5 and 6. Beat 1 would write its header at 6, finds the port busy, and writes at 7 and 8. Beat 2 writes at 9 and 10. A beat at edge 3 would need 11 and 12, and 12 is past 3+8 = 11, so ``cap_ready`` is low in the cycle before edge 3. Beat 4 then fits (header 11, chain 12), and from there on one beat in two is taken while every beat fails. Failing beats at least two beats apart flow at one beat a cycle, because their words follow each other on the port without waiting.
+
+Log FIFO reservation
+~~~~~~~~~~~~~~~~~~~~
+
+``cap_ready`` also needs room in the log FIFO. At edge k the core counts free words against its synchronized copy of the read pointer and needs two words for each beat in S0 to S5, two for each queued record, and two for each of the beats loaded at k and k+1. Counter records (33 words) and event records (one word) reserve their words through the same count before they are written. The synchronized read pointer lags the true one by a few cycles, so the count errs on the safe side.
+
+``cap_ready`` is also low:
+
+* while the mask for the next beat is not complete,
+* while a pattern end is in flight and the drain words are busy, or the observability ring could fill,
+* while a counter dump or an event record is pending or being written,
+* during either reset and until the flush handshake is done,
+* while no bank is active (after reset, or after an underrun, until a commit is processed).
+
+Throughput
+~~~~~~~~~~
+
+At one beat a cycle the block compares 64 bits × 140 MHz = 8,960 Mb/s. The log drains one word per ``log_clk`` cycle, 100 million words a second, and a failing beat needs two, so the east port sustains 50 million failing beats a second. Against 140 million beats a second that is one failing beat in 2.8. At one failing beat in three the east port is 93% busy, and the log FIFO absorbs bursts. Denser failures fill the FIFO and are throttled by the reservation above. The sustained workload therefore uses failing beats at least two beats apart and at most one in three, mask changes at least eight shifts apart and patterns of at least 16 shifts, and it must print a compared rate of at least 8,960 Mb/s.
+
+Log FIFO crossing
+-----------------
+
+The log SRAM is a FIFO of 256 words. The record builder writes port A on ``clk`` and the east port logic reads port B on ``log_clk``. The core keeps the write pointer and the log side the read pointer, each 9 bits (8 address bits and a wrap bit).
+
+The log side may only see whole records, so the write pointer that it sees moves only at record boundaries. A boundary can move the pointer by 1 (event record), 2 (failure record), 33 (counter record) or more, when several records finish between two updates. A Gray count is safe to synchronize only while it moves by one step at a time. A jump of two already changes two bits (0 to 2 is 000 to 011 in Gray code), so a synchronizer could capture a value between the old and the new. We therefore pass the boundary pointer as held data with a request and acknowledge. The core copies the pointer into a holding register and toggles a request. The log side synchronizes the request, takes the held value, which has been steady since before the request changed, and toggles an acknowledge back. Only when the core has seen the synchronized acknowledge does it load the next boundary. A round trip takes about three edges of each clock, roughly 50 ns, and carries every record finished since the previous one, so it delays the log a little but does not limit its rate.
+
+The read pointer moves by one word per transfer. It crosses as a Gray count through a two-flop synchronizer in ``clk``, and the core uses the synchronized value for the free-word count.
+
+A flush request goes from the core to the log side and a flush-done acknowledge comes back, each through a two-flop synchronizer. The core sets the request when it leaves its own reset, and when it sees a log reset through its synchronizer, after it has cleared its write pointer, the holding register and the records of beats not yet written. The log side, once it has sent the rest of any record already started on its port and is itself out of reset, clears its read pointer and its copy of the write pointer and returns the acknowledge. Until the core sees the acknowledge it writes nothing into the FIFO and keeps ``cap_ready``, dumps and event records held. The log side keeps ``log_valid`` low from the start of its flush until the handshake is done.
+
+Masks and schedule
+------------------
+
+The generator is a 64-bit Galois register driven by the tap register (the step is given in the interface document, section "Mask generator"). It computes two steps a cycle, so a mask of ``CHAINS/64`` words is filled in ``CHAINS/128`` cycles, which is 3 cycles at 384 chains, 4 at 512 and 5 at 640. Each slice holds its shadow word and its active word. The shadow is copied into the active mask at the edge where the beat of the scheduled shift enters S1.
+
+The sequencer reads the next entry of the active bank, then its seed from the seed SRAM given by index[9:8] at address index[7:0], and keeps both in staging registers. The fill starts from the staged seed at the swap edge, and the sequencer then fetches the entry after it. The shadow is complete 4 cycles after a swap at 512 chains, and the next entry and seed are staged in about the same time, so mask changes eight shifts apart never wait. Changes closer than that hold ``cap_ready`` low until the shadow is ready. Sequencer reads take priority over north writes on a seed SRAM. A new tap value is used from the next fill that starts after it is written.
+
+A commit does not act at once. It stays pending until the first ``cap_first`` beat taken after the edge at which it was processed, and at that beat the banks switch. Until then the old bank runs to the end of the running pattern, so that pattern keeps all of its mask changes. Only the old bank's entries for later patterns are dropped. While a commit is pending, the north port holds schedule writes and further commits until two cycles after the switching beat, so the bank being read and the bank just committed cannot be written.
+
+To keep the switch free of bubbles, the new bank's first mask is prepared during the old pattern. While a commit is pending, the sequencer looks at the old bank's next entry after each swap. When that entry starts a new pattern, or the old bank has no entry left, it stages entry 0 of the new bank instead and fills the shadow with its mask while the running pattern finishes. If the commit arrives after the old bank's next-pattern entry has already been staged, that entry and its shadow are dropped and entry 0 of the new bank is fetched in their place. Both cases cost no beat when the running pattern's remaining changes are at least eight shifts apart. A commit processed between one pattern's ``cap_last`` and the next ``cap_first`` lowers ``cap_ready`` for about ten cycles while the new mask is prepared.
+
+Without a pending commit, a pattern start with no entry left in the active bank is an underrun, and a pattern start that meets an entry without ``first`` is a mismatch. Both are described in the interface document, section "Which mask a beat uses".
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - size (um)
+     - use
+   * - seeds
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 4
+     - 784.48 × 118.78
+     - 1,024 seeds of 64 bits, bank index[9:8]
+   * - schedule
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 2
+     - 416.64 × 118.78
+     - two banks of 256 entries, one active and one idle
+   * - observability
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 2
+     - 784.48 × 118.78
+     - ring of pattern maps, words 0 to 3 in one and 4 to 7 in the other at 512 chains (64 maps)
+   * - log
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 1
+     - 702.83 × 136.97
+     - FIFO, port A written on ``clk``, port B read on ``log_clk``
+
+The sizes are from the kit's LEF views, and the nine macros cover 0.754 mm². Each macro sits behind a wrapper that ties the ``*_DLY`` pins to 1, the BIST pins to 0 and the bit masks to 1. The macros' pins are on Metal2 along one long edge, their supply pins on Metal4, and they block Metal1 to Metal4.
+
+Read data arrives 5.15 to 5.29 ns after the clock at the slow corner. Every SRAM output therefore goes straight into a register placed at the macro's pins, and the SRAM clock pins may take early skew to widen that path.
+
+Clock gating and power
+----------------------
+
+The targets are:
+
+* idle standard-cell power at most 15% of full load, where idle means clocks running, no valid input and configuration held,
+* at least 90% of flops behind clock gates,
+* clock insertion delay at most 2.7 ns at the slow corner.
+
+The idle target comes from the tester head, where hundreds of these chips idle through index time and the cooling is sized for that state. In idle, the power that remains is mostly clock tree, so we gate close to the root.
+
+Every register group with an enable is behind a clock gate (``sg13g2_slgcp_1`` in ``xru_clock_gate``, with its test enable on ``scan_en``). Each unit behind S0 also has one unit gate near the root, with an enable taken straight from a register, so that the whole tree below it is silent in idle. ``xru_ingress`` and ``xru_cmd`` must take a word at any edge where their ready is high, so they have no unit gate. Their register gates take the port handshake as enable, and their trees stay on in idle and count against its budget. No register has more than two gates in series, which keeps the insertion delay within 2.7 ns.
+
+Only synchronizers, valid bits and the unit enables are ungated, about 60 flops out of about 5,900 by the count under "Sizes and margins". Idle power and the share of gated flops are measured on the routed netlist by the project's power script, with the activity of the sustained workload for full load and of an idle run. The insertion delay is read from the sign-off timing run.
+
+Scan
+----
+
+There are 16 scan chains, with lengths within 5% of each other, and their ports and clocks are on the south edge. At about 5,900 flops a chain holds about 370 flops, and 5% is about 18 flops. The flops are swapped to scan flops after the floorplan, and the chains are stitched by location after global placement. A chain that passes from one clock domain to the other does so through a lockup latch, which is transparent while the clock is low. No chain ends on the first stage of a synchronizer, because that flop can go metastable in functional operation and would then drive ``scan_out`` directly. ``scan_en`` gets a buffer tree of its own. Stepping B keeps A's chains unchanged.
+
+Floorplan
+---------
+
+The core of stepping A is about 2,240 by 1,400 um, 1.6:1 with the long side east-west (derived under "Sizes and margins"). Stepping B is 87.5% as wide, about 1,960 um. Every macro lies inside B's outline in both steppings, so the east strip holds only standard cells.
+
+The macros sit in four rows. Three rows at the north keep the seed, schedule and log SRAMs together, and one row at the south holds the observability SRAMs, which leaves the middle band for the chain slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - position
+     - macros and orientation
+   * - N1
+     - north edge
+     - seed 0 and 1, R0, pins facing south
+   * - N2
+     - below N1, across a 110 um channel
+     - seed 2 and 3, MX, pins facing north. The channel holds the seed muxes and the generator.
+   * - N3
+     - back to back under N2
+     - schedule 0 and 1 at the west, log SRAM at the east end of B's outline, R0, pins facing south
+   * - S1
+     - south edge
+     - observability 0 and 1, MX, pins facing north
+
+A pin window about 180 um wide runs down through N1, N2 and N3 between the west and east macros. It carries the north port, the generator's output and the schedule writes. The south window between the two observability SRAMs carries the south port, scan, clocks and resets. North and south pins stay west of 74% of A's width, which is 84.6% of B's width, so the rule that keeps them out of the eastmost 15% holds on both outlines. The west port enters the middle band near its vertical centre. The east port sits just under the log SRAM's row.
+
+The middle band holds, from west to east, the input register and the fail and X vectors, the chain slices in two rows of four, then the merge, the record builder and the log FIFO control under the log SRAM. The 128 fail and X bits are broadcast across the slices, and the candidates are reduced inside each slice, so only about 25 bits a slice converge on the merge.
+
+Power grid
+----------
+
+The standard-cell rails are on Metal1. TopMetal1 stripes run north-south, connect down to the rails and are the block's supply pins. Metal5 stripes run east-west across the core and over every SRAM to reach the macros' Metal4 supply pins. Over the SRAMs, Metal5 is also the only signal layer, so the stripes there leave tracks for the signals that cross the macros. Signals use Metal1 to Metal5, and TopMetal2 is left to the chip.
+
+Static IR drop must stay within 3% on each rail, counted from the block's TopMetal1 pins. The drop in the chip's own grid adds to it and is the chip's share of its budget. For the analysis we assume that the chip's TopMetal2 straps cross our TopMetal1 stripes every 100 um, and we place the supply sources at those crossings. Chip integration must confirm this pitch, and the analysis is repeated if it differs.
+
+Stepping B
+----------
+
+The strip is 12.5% of A's width (280 um), which takes utilization from 42% to 48% (42% / 0.875 = 48.0%). B starts from A's netlist after scan stitching, so the RTL, the constraints and the chains are unchanged. North, south and west pins keep their coordinates, east pins keep their order and offsets along the edge, and the macros keep their places. Standard cells are placed again and the clock tree and routing are rebuilt. B has its own sign-off configuration with the same limits, a frozen table against A's database and its own outline target, and B's netlist must be proved equivalent to A's.
+
+Sizes and margins
+-----------------
+
+The figures in this section are the plan's estimates. They stand until the placed design measures them, and the outline is set from the measured utilization at RTL freeze.
+
+Flops
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops at 512 chains
+   * - shadow and active mask
+     - 1,024
+   * - S2 candidate and observed vectors
+     - 1,024
+   * - accumulator and drain words
+     - 1,024
+   * - S1 fail and X vectors (128) and beat tag (30)
+     - 158
+   * - S0 input register
+     - 194
+   * - fail counters, 64 × 12
+     - 768
+   * - SRAM read registers at the macros (4 × 64, 2 × 32, 2 × 64, 32)
+     - 480
+   * - slice results, merge, stage tags and chain word
+     - 357
+   * - tap register, generator, seed and entry staging
+     - 224
+   * - north input and holding registers, parser
+     - 160
+   * - record queue
+     - 128
+   * - south and east output registers
+     - 99
+   * - FIFO pointers, synchronizers and handshakes
+     - 80
+   * - counters and state of ingress, sequencer, ring and record builder, unit enables
+     - 140
+   * - total
+     - about 5,900
+
+The first six rows are fixed by the function (4,192 flops). The rest is our estimate of control and will move with the RTL.
+
+Standard-cell area
+~~~~~~~~~~~~~~~~~~
+
+Every flop is swapped from ``sg13g2_dfrbpq_1`` (49.0 um²) to ``sg13g2_sdfrbpq_1`` (63.5 um², both from the kit's slow Liberty), so the swap adds 14.5 um² a flop and 0.085 mm² in all. After the swap the flops take about 0.37 mm². We plan for 31,000 cells in all, so about 25,000 cells besides the flops and about 120 clock gates remain. They are mostly two- and three-input gates, buffers and some XOR and multiplexer cells. At 7.5 to 9 um² each (``sg13g2_nand2_1`` is 7.3 um² and ``sg13g2_a21oi_1`` 9.1 um²) they add 0.19 to 0.23 mm². The standard cells therefore come to 0.56 to 0.60 mm² after the swap. The plan's figure of about 0.55 mm² sits at the low end of this range.
+
+Macro area
+~~~~~~~~~~
+
+Six 256x64 macros at 93,181 um², two 256x32 at 49,488 um² and the two-port 256x32 at 96,267 um² make 754,327 um², or 0.754 mm².
+
+Outline
+~~~~~~~
+
+Utilization is standard-cell plus macro area over core area, measured on the placed design after the scan swap and before the clock tree, and reported again on the routed design. For 42% at 1.6:1, 0.55 mm² of standard cells and 0.754 mm² of macros need 3.11 mm², which gives the plan's core of about 2,240 by 1,400 um (3.14 mm², 41.6%). B is then 1,960 by 1,400 um at 47.5%. Every 0.01 mm² of standard cells moves A by 0.32 points and B by 0.36 points. At the high end of the estimate (0.60 mm²) the core grows to about 2,275 by 1,420 um.
+
+The rows fit B's width with room for keep-outs. N1 and N2 need 2 × 784.48 + 180 = 1,749 um, leaving 211 um of B's 1,960 um, and N3 needs 2 × 416.64 + 180 + 702.83 = 1,716 um, leaving 244 um. The north rows take 118.78 + 110 + 118.78 + 136.97 = 485 um of the height and S1 takes 119 um, which leaves a middle band of about 797 um. The pin line at 74% of A's width is at 1,658 um, and 85% of B's width is at 1,666 um, so the windows keep 8 um of margin on B.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - left inside the block
+   * - SRAM read data to its register
+     - 5.29 ns read delay, 5% derate
+     - 7.14 - 5.29 - 0.26 - 0.21 = 1.37 ns for wire and setup
+   * - west inputs to S0, ``cap_ready`` out
+     - 2.9 ns
+     - 7.14 - 2.9 - 0.21 = 4.03 ns
+   * - north inputs, ``pm_ready`` out
+     - 3.6 ns
+     - 7.14 - 3.6 - 0.21 = 3.33 ns
+   * - ``omap_ready`` to the south output register's load enable
+     - 3.2 ns
+     - 7.14 - 3.2 - 0.21 = 3.73 ns
+   * - ``log_ready`` to the east output register's load enable
+     - 4.5 ns
+     - 10 - 4.5 - 0.30 = 5.2 ns
+
+Port budgets count from the mean clock arrival at the registers, with a minimum delay of 0.0 ns, and each interface's budget holds in both directions. The clock, reset, test and scan ports have 40% of the period. Ports are driven by ``sg13g2_buf_2`` and loaded with 20 fF.
+
+Choosing CHAINS
+~~~~~~~~~~~~~~~
+
+``CHAINS`` is chosen after the first synthesis, from 384 to 640 in steps of 64, to bring the placed design nearest 31,000 cells. One slice of 64 chains is about 410 flops and about 1,500 other cells (about 1,900 cells and 0.04 mm²), so the chosen value lands within about 950 cells of 31,000 unless the range ends first. Fill time, ring size and the middle band's slice rows follow from the value chosen.
+
+The measured figures are not available yet. This table will be filled in when the first synthesis and placement have run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after the first synthesis at 512 chains
+     - not measured yet
+   * - chosen ``CHAINS``
+     - not chosen yet
+   * - placed cells at the chosen value
+     - not measured yet
+   * - standard-cell area after the scan swap
+     - not measured yet
+   * - placed utilization, A and B
+     - not measured yet
