@@ -1,0 +1,28 @@
+# Synthesis, layout and equivalence tools, included by the Makefile
+
+# Synthesis from $(RTL) to $(SYNTH_NETLIST), with the environment that the Makefile exports
+define synthesize
+	$(PIN) gatesyn --run-record $(SYNTH_DIR)/record.json tools/synthesis.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/counts.rpt
+endef
+
+# One layout script: $(1) the script, $(2) its log. A constraint that matches nothing is only a timer
+# warning, so the step fails on any such warning in its log.
+define layout
+	$(PIN) laypnr -exit -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -20 $(2); exit 1; }
+	@! grep -H '\[WARNING STA-' $(2)
+endef
+
+# Equivalence of the stitched placement with the RTL in $(1). The checker refuses inputs behind a
+# link or in its own folder, so it runs in the real folder with its inputs one level down.
+define prove_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(STDCELL_LIB) $(MACRO_LIBS) $(1)/in/
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	$(PIN) gatesyn ref --threads $(THREADS) --top $(DESIGN) $(foreach lib,$(STDCELL_LIB) $(MACRO_LIBS),--lib $(lib)) \
+		--remove-port scan_out -o $(1)/in/reference.v $(RTL) > $(1)/reference.log 2>&1
+	$(call layout,tools/eqcheck_netlist.tcl,$(1)/netlist.log)
+	cd $$(realpath $(1)) && $(PIN) eqcheck --config $(CURDIR)/tools/eqcheck.yaml
+endef
