@@ -1,0 +1,11 @@
+# Global placement
+
+source flow/settings.tcl
+source flow/stage.tcl
+set_thread_count $threads
+open_stage scan_swap
+
+set_routing_layers -signal $signal_layers
+global_placement -density $place_density -timing_driven -random_seed $place_seed
+
+save_stage global_place

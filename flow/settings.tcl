@@ -1,0 +1,91 @@
+# Flow settings for xru, stepping A
+
+# Run
+set design xru
+set threads $::env(THREADS)
+set build_dir $::env(BUILD_DIR)
+
+# Kit
+set tech_lef $::env(TECH_LEF)
+set cell_lef $::env(CELL_LEF)
+set macro_lefs $::env(MACRO_LEFS)
+set slow_libs [concat $::env(STDCELL_LIB) $::env(MACRO_LIBS)]
+set site CoreSite
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Constraints
+set func_sdc $::env(FUNC_SDC)
+
+# Layers
+# Metal1 carries the cell pins and rails, so signals are routed from Metal2 up.
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+set supply_pin_layer TopMetal1
+set vertical_pin_layer Metal2
+set horizontal_pin_layer Metal3
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Floorplan
+set utilization_target 0.42
+set utilization_band 0.015
+set aspect_ratio 1.6
+set core_margin 10.0
+set stepping_b_share 0.875
+set north_pin_limit_share 0.74
+set macro_halo 10.0
+set seed_channel 110.0
+set north_window 180.0
+set south_window 240.0
+set west_port_span 400.0
+set east_port_span 60.0
+
+# Macros by query: name in the plan, master, instance pattern, orientation.
+# Rows N1 (seed0, seed1), N2 (seed2, seed3), N3 (schedule0, schedule1, log) and S1 (obs0, obs1).
+set macro_plan {
+  seed0     RM_IHPSG13_1P_256x64_c2_bm_bist *seed*0*  R0
+  seed1     RM_IHPSG13_1P_256x64_c2_bm_bist *seed*1*  R0
+  seed2     RM_IHPSG13_1P_256x64_c2_bm_bist *seed*2*  MX
+  seed3     RM_IHPSG13_1P_256x64_c2_bm_bist *seed*3*  MX
+  schedule0 RM_IHPSG13_1P_256x32_c2_bm_bist *sched*0* R0
+  schedule1 RM_IHPSG13_1P_256x32_c2_bm_bist *sched*1* R0
+  log       RM_IHPSG13_2P_256x32_c2_bm_bist *log*     R0
+  obs0      RM_IHPSG13_1P_256x64_c2_bm_bist *obs*0*   MX
+  obs1      RM_IHPSG13_1P_256x64_c2_bm_bist *obs*1*   MX
+}
+
+# Pins by edge
+set north_pins {pm_valid pm_ready pm_data[*]}
+set south_pins {omap_valid omap_ready omap_last omap_data[*] clk log_clk rst_n log_rst_n scan_en test_mode scan_in[*] scan_out[*]}
+set west_pins {cap_valid cap_ready cap_first cap_last cap_resp[*] cap_exp[*] cap_xmask[*]}
+set east_pins {log_valid log_ready log_data[*]}
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set macro_supply_pins {VDD! VDDARRAY!}
+set macro_ground_pins {VSS!}
+set rail_width 0.44
+set metal5_width 2.2
+# 14 rows a pitch and half a row of offset put every Metal5 strap midway between two rails.
+set metal5_pitch 52.92
+set metal5_offset 17.01
+set metal5_macro_pitch 20.0
+set topmetal1_width 6.0
+set topmetal1_pitch 120.0
+
+# Scan
+set scan_chains 16
+set scan_balance 0.05
+set flop_pattern sg13g2_dfrbpq_*
+set scan_flop_prefix sg13g2_sdfrbpq_
+set lockup_latch sg13g2_dllrq_1
+set clock_gate_cell sg13g2_slgcp_1
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+
+# Placement
+set place_density 0.60
+set place_seed 1

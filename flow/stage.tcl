@@ -1,0 +1,103 @@
+# Loading and saving a stage
+
+proc read_kit {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs { read_lef $lef }
+  foreach lib $::slow_libs { read_liberty $lib }
+}
+
+proc open_stage {name} {
+  read_kit
+  read_db $::build_dir/$name.odb
+  read_sdc $::func_sdc
+  set_wire_rc -signal -layers {Metal2 Metal3}
+  set_wire_rc -clock -layers {Metal4 Metal5}
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+# Instances of block masters whose master and name match
+proc find_macros {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+# Supply pins of every cell, also of cells added after the grid
+proc connect_supplies {} {
+  add_global_connection -net $::power_net -pin_pattern {^VDD$} -power
+  add_global_connection -net $::ground_net -pin_pattern {^VSS$} -ground
+  foreach pin $::macro_supply_pins {
+    add_global_connection -net $::power_net -pin_pattern "^[string map {! \\!} $pin]\$" -power
+  }
+  foreach pin $::macro_ground_pins {
+    add_global_connection -net $::ground_net -pin_pattern "^[string map {! \\!} $pin]\$" -ground
+  }
+  global_connect
+}
+
+# The net on a port, made if the port has none
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "no port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Faults that stop the flow: unconstrained endpoints, illegal macros and unconnected supply pins
+proc check_flow_faults {name} {
+  set block [ord::get_db_block]
+  set faults {}
+
+  set report $::build_dir/$name.setup.rpt
+  check_setup -verbose -unconstrained_endpoints > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $text -> count]} {
+    lappend faults "$count unconstrained endpoints ($report)"
+  }
+
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "macro [$macro getName] is not fixed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "macro [$macro getName] lies outside the core"
+    }
+    if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} { lappend faults "macro [$macro getName] is off the manufacturing grid" }
+    foreach other $macros {
+      if {$other eq $macro || [$other getName] < [$macro getName]} continue
+      set second [$other getBBox]
+      if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+        lappend faults "macros [$macro getName] and [$other getName] overlap"
+      }
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+
+  if {[llength $faults]} {
+    foreach fault [lrange $faults 0 19] { puts "Fault: $fault" }
+    error "$name: [llength $faults] faults"
+  }
+}
