@@ -195,14 +195,16 @@ Two cases are errors, and both give an event record (see below):
 
 After a reset the active mask is all ones, and ``cap_ready`` stays low until the first commit has been processed and its first mask is ready.
 
-A mismatch that finds no later entry with ``first`` set skips to the end of the bank, so the next pattern start is an underrun unless a commit is waiting. Beats between a ``cap_last`` and the next ``cap_first`` follow the same rules as any beat without ``cap_first``.
+A mismatch that finds no later entry with ``first`` set skips to the end of the bank, so the next pattern start is an underrun unless a commit is waiting. Beats between a ``cap_last`` and the next ``cap_first`` follow the same rules as any beat without ``cap_first``, except while a commit waits (see below).
+
+A restart is a beat with ``cap_first`` taken while a pattern is still open, that is, with no ``cap_last`` since its ``cap_first``. The block prepares one mask ahead and holds ``cap_ready`` after a ``cap_last`` until the next first mask is ready, but it cannot foresee a restart. A restart whose first mask is not ready is handled as a mismatch (event code 0x11): the entry that it would have applied and the entries after it up to the next one with ``first`` set are skipped, and every beat of the new pattern uses the all-ones mask. This is always the case for a restart while a commit waits and the running pattern still has entries left in the old bank. It can be the case for a restart within 16 beats after a mask change of the running pattern (the pattern's own start included) or after a commit was processed, and the outcome there depends on internal timing, so a front end should not restart a pattern in that window. Any other restart is a normal pattern start.
 
 Banks and commits
 ~~~~~~~~~~~~~~~~~
 
 After a reset bank 0 is idle and bank 1 is active with no entries. Schedule writes always go to the idle bank. A commit makes the idle bank the next active bank with the entry count that the commit carries, and the banks swap roles at the switch.
 
-A commit does not disturb the pattern that is running. It waits, and the switch happens at the first beat with ``cap_first`` taken after the edge at which the commit was processed (see the command timing below). That beat applies entry 0 of the new bank under the rule above. The old bank's remaining entries of the running pattern are still applied. Its entries for later patterns are never used.
+A commit does not disturb the pattern that is running. It waits, and the switch happens at the first beat with ``cap_first`` taken after the edge at which the commit was processed (see the command timing below). That beat applies entry 0 of the new bank under the rule above. The old bank's remaining entries of the running pattern are still applied up to its ``cap_last``. Entries of the running pattern that are left at its ``cap_last`` are dropped without an event, so beats between that ``cap_last`` and the switch keep the last mask. The old bank's entries for later patterns are never used.
 
 While a commit is waiting, the north port holds back any schedule write or further commit until the switch, so the bank that is being read is never written and the bank just committed is never overwritten. Other commands go on.
 
