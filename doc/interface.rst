@@ -129,7 +129,7 @@ The block counts patterns and shifts from the framing bits. The pattern number r
 Chains and the family code
 --------------------------
 
-The block models ``CHAINS`` internal chains (a parameter, a multiple of 64 from 384 to 640, 512 by default). Chain ``c`` is numbered ``c = 64*w + i`` with ``w = c / 64`` and ``i = c % 64``. It reaches the three compactor outputs
+The block models ``CHAINS`` internal chains (a parameter, a multiple of 64 from 384 to 640, set to 384 in this design). Chain ``c`` is numbered ``c = 64*w + i`` with ``w = c / 64`` and ``i = c % 64``. It reaches the three compactor outputs
 
 * ``a(c) = i``
 * ``b(c) = (i + w + 1) % 64``
@@ -285,7 +285,7 @@ A word is processed later than ``t + 1`` only in these cases:
 
 * A seed data word whose seed memory is being read for a mask at that edge waits a cycle, because mask reads take priority. The words behind it wait too. The order of beats against a command taken within four edges after a seed data word is therefore free. A command whose position matters should follow a seed write after at least four idle edges.
 * A schedule write or commit (malformed ones included) that is taken while a commit is waiting is processed at the edge two cycles after the switching ``cap_first`` beat was taken (``s + 2`` for a beat taken at ``s``), or at ``t + 1`` if that is later. Each word behind it is processed one edge after the word ahead of it at the earliest.
-* A counter dump waits while another dump or an event record is being written, and while either domain is in reset or the log is being flushed. ``cap_ready`` is low from the edge after the dump is taken until its record is written, so no beat is taken while it waits, and the beats it counts are those taken up to ``t + 1``.
+* A counter dump waits while another dump or an event record is being written, and while either domain is in reset or the log is being flushed. ``cap_ready`` is low from the dump's processing edge until its record is written, so no beat is taken while it waits, and the beats it counts are those taken up to that edge (``t + 1``, or later when words ahead of it wait). The words behind a dump wait until its record is written, so the records of commands keep their order.
 * While an event record of a malformed command waits to be written, ``pm_ready`` is low.
 
 The north port takes a word at any edge where ``pm_ready`` is high. ``pm_ready`` is low during a core reset and for the cycles the commands above wait. A seed written while a schedule entry that names it may be expanded gives the mask either the old or the new seed; the order is free, so seeds in use should not be rewritten.
@@ -362,7 +362,7 @@ Event record
      - mismatch
      - as for an underrun
 
-While an event record waits to be written, the west port is closed. A malformed command's event takes the processing edge of its header word. When an underrun or mismatch event and a command's record fall after the same beat, the underrun or mismatch event comes first, then an event of a malformed command, then a counter record.
+While an event record waits to be written, the west port is closed. A malformed command's event takes the processing edge of its header word. When an underrun or mismatch event and a command's record have no failure record between them, the underrun or mismatch event comes first, then an event of a malformed command, then a counter record.
 
 Latency and the stop-on-fail limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,14 +386,14 @@ The maps wait in a ring in the observability memories, which holds ``512 / (CHAI
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a reset synchronizer in their own clock. Each must be held low for at least 30 ns (three ``log_clk`` cycles).
+Both resets are asserted asynchronously and released through a reset synchronizer in their own clock. Each must be held low for at least 30 ns (three ``log_clk`` cycles), with both clocks running. ``cap_ready`` falls as soon as either reset is asserted, between clock edges, so no beat is taken at the next edge.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 ``rst_n`` clears the pipeline, the records in flight, the maps waiting in the observability ring, the fail counters, the pattern and shift numbers, the masks and the schedule state, and makes ``TAPS`` take its reset value. The seed and schedule memories keep their contents, but no bank is active after the reset, so a commit is needed. ``cap_ready``, ``pm_ready`` and ``omap_valid`` are low during the reset. A map part way out on the south port is cut off, and the first map word after the reset is word 0 of a new map.
 
-The log side sees the core reset through its own synchronizer. If it is part way through a record on the east port, it first sends the rest of that record, then discards everything else in the log memory. ``log_valid`` stays low from then until the core is out of reset and the flush has been acknowledged. After the core leaves reset, ``cap_ready`` stays low until the log side has acknowledged the flush, however long ``log_ready`` is held low.
+The log side sees the core reset through its own synchronizer. If it is part way through a record on the east port, or has a first word on offer, it first sends the rest of that record, then discards everything else in the log memory. A word on offer is never withdrawn. ``log_valid`` stays low from then until the core is out of reset and the flush has been acknowledged. After the core leaves reset, ``cap_ready`` stays low until the log side has acknowledged the flush, however long ``log_ready`` is held low.
 
 Log reset alone
 ~~~~~~~~~~~~~~~

@@ -119,10 +119,11 @@ module xru_cmd
     endcase
   end
 
-  // Only one event record waits at a time, so a second malformed header waits for the first
+  // Only one event record waits at a time, so a second malformed header waits for the first. Every
+  // header behind a dump waits for its counter record, so that records keep the order of the commands.
   always_comb begin
     case (mode)
-      HEADER: ready = header_ready & !(header_bad & cmd_event_valid);
+      HEADER: ready = header_ready & !dump_req & !(header_bad & cmd_event_valid);
       SEED_DATA: ready = seed_write_ready;
       default: ready = 1'b1;
     endcase
@@ -145,17 +146,13 @@ module xru_cmd
   assign commit_count = entries;
   assign config_write = data_step & (mode == CONFIG_DATA);
 
-  // A dump closes the west port from the edge after its word is taken, even while it waits
+  // A dump closes the west port from the edge after it reaches the head, even while it waits
   logic head_dump;
-  logic second_header;
-  logic second_dump;
 
   assign head_dump = head_valid & (mode == HEADER) & (opcode == OP_DUMP);
-  assign second_header = (mode == HEADER) ? (opcode == OP_COMMIT || opcode == OP_DUMP || opcode == 4'h0 || opcode > OP_DUMP) : last_data;
-  assign second_dump = holding_valid & input_valid & second_header & (input_word[63:60] == OP_DUMP);
 
   // Beats taken after an event's processing edge must wait too
-  assign cmd_hold = dump_req | head_dump | second_dump | cmd_event_valid | raise_event;
+  assign cmd_hold = dump_req | head_dump | cmd_event_valid | raise_event;
 
   // Input and holding registers
   assign holding_load = !holding_valid & input_valid & !advance & take;
