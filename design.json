@@ -48,13 +48,25 @@
     "top": "xru_tb",
     "files": [
       "model/xru_model_pkg.sv",
+      "tb/xru_tb_pkg.sv",
       "tb/xru_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=dense",
+      "+test=drain",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=resetsweep",
+      "+test=commit",
+      "+test=dump",
+      "+test=seed",
+      "+test=malformed",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

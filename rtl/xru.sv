@@ -1,5 +1,5 @@
 module xru #(
-  parameter int CHAINS = 512
+  parameter int CHAINS = 384
 ) (
   // Clocks, resets and test
   input  logic        clk,
