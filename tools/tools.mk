@@ -16,13 +16,38 @@ define layout
 endef
 
 # Equivalence of the stitched placement with the RTL in $(1). The checker refuses inputs behind a
-# link or in its own folder, so it runs in the real folder with its inputs one level down.
+# link or in its own folder, so it runs in the real folder with its inputs one level down. The job
+# file gets the thread count of the run appended.
 define prove_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(STDCELL_LIB) $(MACRO_LIBS) $(1)/in/
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	{ cat tools/eqcheck.yaml; echo 'threads: $(THREADS)'; } > $(1)/in/eqcheck.yaml
 	$(PIN) gatesyn ref --threads $(THREADS) --top $(DESIGN) $(foreach lib,$(STDCELL_LIB) $(MACRO_LIBS),--lib $(lib)) \
 		--remove-port scan_out -o $(1)/in/reference.v $(RTL) > $(1)/reference.log 2>&1
 	$(call layout,tools/eqcheck_netlist.tcl,$(1)/netlist.log)
-	cd $$(realpath $(1)) && $(PIN) eqcheck --config $(CURDIR)/tools/eqcheck.yaml
+	cd $$(realpath $(1)) && $(PIN) eqcheck --config in/eqcheck.yaml
+endef
+
+# Four-state simulation of a netlist with the kit's cell and SRAM models, timing paths off.
+# $(1) top, $(2) sources and plusargs, $(3) log, $(4) the line with which the bench passes.
+define simulate
+	$(PIN) poppy sim --top $(1) --timescale 1ns/1ps -nospecify --threads $(THREADS) $(2) > $(3) 2>&1 \
+		|| { grep -m 10 -E 'ERROR|FAIL' $(3); tail -5 $(3); exit 1; }
+	@grep -q '$(4)' $(3) || { tail -20 $(3); echo "$(3) has no line '$(4)'"; exit 1; }
+	@grep -E 'FIGURE|$(4)' $(3) | tail -20
+endef
+
+# The same, with every signal dumped to the VCD file $(5)
+define simulate_dump
+	$(PIN) poppy sim --top $(1) --timescale 1ns/1ps -nospecify --threads $(THREADS) -vcd $(5) $(2) > $(3) 2>&1 \
+		|| { grep -m 10 -E 'ERROR|FAIL' $(3); tail -5 $(3); exit 1; }
+	@grep -q '$(4)' $(3) || { tail -20 $(3); echo "$(3) has no line '$(4)'"; exit 1; }
+endef
+
+# A simulation that must fail: $(1) top, $(2) sources, $(3) log
+define simulate_fails
+	@if $(PIN) poppy sim --top $(1) --timescale 1ns/1ps -nospecify $(2) > $(3) 2>&1; then \
+		echo "$(1) passed a netlist with faults ($(3))"; exit 1; fi
+	@grep -m 5 -E 'ERROR|FAIL' $(3)
 endef
