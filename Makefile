@@ -25,6 +25,14 @@ STDCELL_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(STDCELL_LIB) $(MACRO_LIBS)
 
+# Fast corner and extraction rules, for the clock tree and every stage after it
+FAST_STDCELL_LIB := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FAST_MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+# Wire values correlated with extraction, from the flow platform
+EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+WIRE_RC := $(PLATFORM)/setRC.tcl
+LATE_VIEWS := $(KIT_VIEWS) $(FAST_STDCELL_LIB) $(FAST_MACRO_LIBS) $(EXTRACTION_RULES) $(WIRE_RC)
+
 # Synthesis maps every register to a flop that has a scan twin, and leaves scan flops, latches, clock gates
 # and three-state cells to the flow and the RTL.
 DONT_USE := sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dl* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
@@ -32,8 +40,10 @@ CLOCK_GATE_CELL := sg13g2_slgcp_1
 
 export DESIGN THREADS RTL SYNTH_DIR SYNTH_NETLIST DONT_USE CLOCK_GATE_CELL SDC_INCLUDE_DIR
 export TECH_LEF CELL_LEF MACRO_LEFS STDCELL_LIB MACRO_LIBS
+export FAST_STDCELL_LIB FAST_MACRO_LIBS EXTRACTION_RULES WIRE_RC
 export BUILD_DIR := $(BUILD)
 export FUNC_SDC
+export SHIFT_SDC := constraints/shift.sdc
 
 # Every run on the same cores, so results repeat
 PIN := taskset -c 0-$(shell expr $(THREADS) - 1)
@@ -42,8 +52,8 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place detail early check-floorplan check-floorplan-fails eqcheck picture clean FORCE
-all: detail
+.PHONY: all synth floorplan place detail cts route final gds views signoff signoff-quick early check-floorplan check-floorplan-fails eqcheck picture clean model-test signoff-function ci FORCE
+all: gds views
 
 # Content stamps: a stamp is rewritten only when the files or settings that it covers change, so a step
 # reruns on content, not on dates.
@@ -65,7 +75,7 @@ $(SYNTH_NETLIST): $(BUILD)/synth.inputs
 
 # Layout stages, each from the one before
 STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_place
-FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(FUNC_SDC)
+FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(FUNC_SDC) $(SHIFT_SDC)
 floorplan_input := $(SYNTH_NETLIST)
 power_grid_input := $(BUILD)/floorplan.def
 scan_swap_input := $(BUILD)/power_grid.def
@@ -82,6 +92,150 @@ $(BUILD)/%.def: $(BUILD)/%.inputs
 floorplan: $(BUILD)/floorplan.def
 place: $(BUILD)/scan_stitch.def
 detail: $(BUILD)/detail_place.def
+
+# Clock tree, routing and the final database, on the slow and fast corners from the tree on
+ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antenna detail_route fill eco final
+clock_tree_input := $(BUILD)/detail_place.def
+clock_repair_input := $(BUILD)/clock_tree.def
+shift_hold_input := $(BUILD)/clock_repair.def
+global_route_input := $(BUILD)/shift_hold.def
+antenna_input := $(BUILD)/global_route.def
+detail_route_input := $(BUILD)/antenna.def
+fill_input := $(BUILD)/detail_route.def
+eco_input := $(BUILD)/fill.def
+final_input := $(BUILD)/eco.def
+
+$(foreach stage,$(ROUTE_STAGES),$(eval $(BUILD)/$(stage).inputs: $($(stage)_input) FORCE ; \
+	$$(call stamp,flow/$(stage).tcl $(FLOW_COMMON) $($(stage)_input),$(THREADS) $(LATE_VIEWS))))
+
+cts: $(BUILD)/clock_repair.def
+route: $(BUILD)/detail_route.def
+final: $(BUILD)/final.def
+
+# GDS: the final DEF with the layouts of the kit's cells and SRAMs
+GDS := $(BUILD)/$(DESIGN).gds
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+LAYER_MAP := $(PLATFORM)/sg13g2.map
+gds: $(GDS)
+
+$(BUILD)/gds.inputs: $(BUILD)/final.def FORCE
+	$(call stamp,flow/gds_merge.py $(BUILD)/final.def,$(CELL_GDS) $(LAYER_MAP) $(LATE_VIEWS))
+
+$(GDS): $(BUILD)/gds.inputs
+	MERGE_DEF=$(BUILD)/final.def MERGE_GDS=$@ CELL_GDS="$(CELL_GDS)" LAYER_MAP=$(LAYER_MAP) \
+		$(PIN) klayout -zz -r flow/gds_merge.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@tail -1 $(BUILD)/gds.log
+
+# Hand-off views: LEF, netlist, SPEF and SDC from the final stage, and Liberty for each corner in a session of its own
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+slow_view_libs := $(STDCELL_LIB) $(MACRO_LIBS)
+typical_view_libs := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+fast_view_libs := $(FAST_STDCELL_LIB) $(FAST_MACRO_LIBS)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.def flow/liberty.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=$* VIEW_LIBS="$($*_view_libs)" $(call layout,flow/liberty.tcl,$(VIEWS)/$(DESIGN)_$*.log)
+
+# Project checks on the routed design
+CHECKS := $(BUILD)/checks
+ROUTED_DEF := $(BUILD)/final.def
+ROUTED_NETLIST := $(VIEWS)/$(DESIGN).v
+ROUTED_SPEF := $(VIEWS)/$(DESIGN).spef
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+# The testbench with the packages that it imports, the RTL's among them, since the netlist has none
+BENCH_SOURCES := $(shell python3 -c 'import json, glob; d = json.load(open("design.json")); b = d["bench"]["files"]; \
+	packages = [f for f in d["files"] if f.endswith("_pkg.sv")] + [f for f in b if f.endswith("_pkg.sv")]; \
+	packages += [f for f in sorted(glob.glob("tb/*_pkg.sv")) if f not in packages]; \
+	print(" ".join(packages + [f for f in b if not f.endswith("_pkg.sv")]))')
+TYPICAL_LIBS := $(typical_view_libs)
+OWN_CHECKS := check-floorplan check-clocks check-power scan-shift reset-state
+.PHONY: $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) checks checks-fail picture-routed power-sources
+
+checks: $(OWN_CHECKS)
+checks-fail: $(addsuffix -fails,$(OWN_CHECKS))
+
+# Insertion delay and skew at the slow corner, gated flops, gates in series
+check-clocks: $(ROUTED_DEF) $(ROUTED_SPEF)
+	CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) $(OPENROAD) scripts/check_clocks.tcl > $(BUILD)/check_clocks.log 2>&1 \
+		|| { grep -E '^(FAIL|pass)|skew' $(BUILD)/check_clocks.log; tail -3 $(BUILD)/check_clocks.log; exit 1; }
+	@grep -E '^(FAIL|pass)|skew|Clock check' $(BUILD)/check_clocks.log
+
+check-clocks-fails:
+	@mkdir -p $(CHECKS)
+	@if CHECK_DEF=tests/cases/clock_faults.def CHECK_SDC=tests/cases/clock_faults.sdc $(OPENROAD) scripts/check_clocks.tcl \
+		> $(CHECKS)/clock_faults.log 2>&1; then echo "The clock check passed a tree with faults"; exit 1; fi
+	@grep FAIL $(CHECKS)/clock_faults.log
+
+# Scan shift through all 16 chains of the routed netlist
+scan-shift: $(ROUTED_NETLIST)
+	@mkdir -p $(CHECKS)
+	$(call simulate,scan_shift_tb,scripts/scan_shift_tb.sv $(ROUTED_NETLIST) $(SIM_MODELS),$(CHECKS)/scan_shift.log,SCAN PASS)
+
+scan-shift-fails:
+	@mkdir -p $(CHECKS)
+	$(call simulate_fails,scan_shift_tb,scripts/scan_shift_tb.sv tests/cases/scan_faults.v $(SIM_MODELS),$(CHECKS)/scan_faults.log)
+
+# Four states from power-up: no handshake output unknown after reset
+reset-state: $(ROUTED_NETLIST)
+	@mkdir -p $(CHECKS)
+	$(call simulate,reset_state_tb,scripts/reset_state_tb.sv $(ROUTED_NETLIST) $(SIM_MODELS),$(CHECKS)/reset_state.log,RESET STATE PASS)
+
+reset-state-fails:
+	@mkdir -p $(CHECKS)
+	$(call simulate_fails,reset_state_tb,scripts/reset_state_tb.sv tests/cases/reset_state_faults.v $(SIM_MODELS),$(CHECKS)/reset_state_faults.log)
+
+# Idle against full-load power: the workload on the routed netlist, cut into its two windows at the typical corner
+check-power: $(ROUTED_NETLIST) $(ROUTED_SPEF) $(ROUTED_DEF)
+	@mkdir -p $(CHECKS)
+	$(call simulate_dump,xru_tb,$(BENCH_SOURCES) $(ROUTED_NETLIST) $(SIM_MODELS) +test=workload +period_ns=7.14,$(CHECKS)/workload.log,BENCH PASS,$(CHECKS)/workload.vcd)
+	python3 scripts/vcd_window.py $(CHECKS)/workload.vcd $(CHECKS)/full.vcd xru_tb.dut \
+		$$(awk '/^FIGURE full_start_ns/ {print $$3}' $(CHECKS)/workload.log) $$(awk '/^FIGURE full_end_ns/ {print $$3}' $(CHECKS)/workload.log)
+	python3 scripts/vcd_window.py $(CHECKS)/workload.vcd $(CHECKS)/idle.vcd xru_tb.dut \
+		$$(awk '/^FIGURE idle_start_ns/ {print $$3}' $(CHECKS)/workload.log) $$(awk '/^FIGURE idle_end_ns/ {print $$3}' $(CHECKS)/workload.log)
+	rm -f $(CHECKS)/workload.vcd
+	POWER_LIBS="$(TYPICAL_LIBS)" CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) VCD_SCOPE=xru_tb/dut \
+		FULL_VCD=$(CHECKS)/full.vcd IDLE_VCD=$(CHECKS)/idle.vcd $(OPENROAD) scripts/check_idle_power.tcl > $(CHECKS)/power.log 2>&1 \
+		|| { grep -E '^(FAIL|pass|note)' $(CHECKS)/power.log; tail -3 $(CHECKS)/power.log; exit 1; }
+	@grep -E '^(pass|note)|Power check' $(CHECKS)/power.log
+
+check-power-fails:
+	@mkdir -p $(CHECKS)
+	@if POWER_LIBS="$(TYPICAL_LIBS)" CHECK_DEF=tests/cases/power_faults.def CHECK_SDC=tests/cases/power_faults.sdc VCD_SCOPE=xru_tb/dut \
+		FULL_VCD=tests/cases/power_faults_full.vcd IDLE_VCD=tests/cases/power_faults_idle.vcd \
+		$(OPENROAD) scripts/check_idle_power.tcl > $(CHECKS)/power_faults.log 2>&1; then \
+		echo "The power check passed an idle window as busy as full load"; exit 1; fi
+	@grep FAIL $(CHECKS)/power_faults.log
+
+# Supply sources for the [power] table of the sign-off configuration, printed from the final DEF
+power-sources: $(ROUTED_DEF)
+	@CHECK_DEF=$(ROUTED_DEF) $(OPENROAD) scripts/power_sources.tcl 2>&1 | sed -n '/^sources/,/^\]/p'
+
+# Picture of the routed layout, small enough to keep with the run records
+picture-routed: $(ROUTED_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=runs/xru_routed.png PICTURE_WIDTH=720 \
+		$(OPENROAD) flow/routed_picture.tcl > $(BUILD)/routed_picture.log 2>&1
+	@echo "wrote runs/xru_routed.png"
+
+# Sign-off: a quick look at slack and limits between layouts, and the whole run with the project's own checks
+signoff-quick: $(GDS)
+	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff-quick
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. The project's checks read the layout that sign-off judged,
+# so nothing is rebuilt between the two even if sources change during the run.
+SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROUTED_SPEF)
+signoff: $(GDS) views
+	@rm -f $(BUILD)/signoff.failed
+	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
+	@for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
+			|| touch $(BUILD)/signoff.failed; \
+	done
+	@if [ -e $(BUILD)/signoff.failed ]; then echo "Sign-off or a project check failed"; exit 1; fi
 
 # Floorplan and scan targets
 CHECK_DEF ?= $(BUILD)/detail_place.def
@@ -115,3 +269,16 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Reference model self-test
+model-test:
+	@mkdir -p build/model
+	$(call simulate,xru_model_test,model/xru_model_pkg.sv model/xru_model_test.sv,build/model/self_test.log,MODEL PASS)
+
+# Sign-off of the RTL and bench: lock, design, bench, coverage and mutants
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# Landing checks, the README's test command
+ci:
+	scripts/ci.sh

@@ -16,6 +16,7 @@ set tie_low {sg13g2_tielo L_LO}
 
 # Constraints
 set func_sdc $::env(FUNC_SDC)
+set shift_sdc $::env(SHIFT_SDC)
 
 # Layers
 # Metal1 carries the cell pins and rails, so signals are routed from Metal2 up.
@@ -89,3 +90,46 @@ set scan_enable_port scan_en
 # Placement
 set place_density 0.60
 set place_seed 1
+
+# Corners for the tree and later stages
+set fast_libs [concat $::env(FAST_STDCELL_LIB) $::env(FAST_MACRO_LIBS)]
+set extraction_rules $::env(EXTRACTION_RULES)
+set wire_rc $::env(WIRE_RC)
+
+# Clock tree
+# The kit's Liberty limits every net, clocks too, to a fanout of 8.
+set cts_cluster_size 8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set clock_skew_limit 0.3
+
+# Repairs
+# Hold into the SRAMs needs a margin of about 0.1 ns to survive extraction.
+set hold_margin 0.1
+# Sign-off extracts the slow corner with 12% more capacitance than the flow's rules give, so repairs aim
+# 0.3 ns past zero and keep a fifth of each slew and capacitance limit in hand.
+set setup_margin 0.3
+set slew_margin 20
+set cap_margin 20
+# The fail and X bits and the mask words reach across the block, and their drivers were left with slews near
+# 1 ns, where sign-off's larger capacitance costs most. Repairs hold data slews to this value.
+set data_slew_limit 0.6
+
+# Global route
+# Metal2 carries most pin access, so it keeps the most room, and the upper layers give up little.
+set route_adjustments {Metal2 0.55 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 100
+
+# Antennas
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+
+# Detailed route
+set route_seed 0
+
+# Fill
+# Decap cells break the kit's Metal1 spacing rule beside some cells, so rows get plain fill alone.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco_rounds 2

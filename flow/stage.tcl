@@ -15,6 +15,25 @@ proc open_stage {name} {
   set_wire_rc -clock -layers {Metal4 Metal5}
 }
 
+# Slow and fast corners, for the tree and every stage after it
+proc read_kit_corners {} {
+  define_corners slow fast
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs { read_lef $lef }
+  foreach lib $::slow_libs { read_liberty -corner slow $lib }
+  foreach lib $::fast_libs { read_liberty -corner fast $lib }
+}
+
+# A stage after the tree: port budgets count from the registers' mean clock arrival.
+proc open_built_stage {name} {
+  read_kit_corners
+  read_db $::build_dir/$name.odb
+  set ::clock_tree_built 1
+  read_sdc $::func_sdc
+  source $::wire_rc
+}
+
 proc save_stage {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
@@ -100,4 +119,24 @@ proc check_flow_faults {name} {
     foreach fault [lrange $faults 0 19] { puts "Fault: $fault" }
     error "$name: [llength $faults] faults"
   }
+}
+
+# Slack, the worst paths and the clock tree of a stage, both corners
+proc report_stage_timing {name} {
+  set report $::build_dir/$name.timing.rpt
+  file delete $report
+  foreach corner {slow fast} {
+    set line [format "%s %s: setup %.3f ns, tns %.3f ns, hold %.3f ns, hold tns %.3f ns" $name $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    puts $line
+    set file [open $report a]
+    puts $file $line
+    close $file
+  }
+  report_checks -path_delay max -scene slow -group_path_count 10 -fields {slew cap fanout} >> $report
+  report_checks -path_delay min -scene fast -group_path_count 10 -fields {slew cap fanout} >> $report
+  report_clock_skew -scene slow >> $report
+  report_clock_skew -scene fast >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }

@@ -7,7 +7,8 @@ sram = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram"
 
 [files]
 synth = "build/xru/synth/xru.v"
-def = "build/xru/detail_place.def"
+def = "build/xru/final.def"
+gds = "build/xru/xru.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +17,58 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Power on the workload run's full-load window, fed where the chip's TopMetal2 straps are assumed to cross
+# the TopMetal1 stripes, every 100 um. 'make power-sources' prints these lines from the final DEF, and they
+# must be renewed whenever the outline or the grid moves.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
+sources.VDD = [
+  ["TopMetal1", 100.08, 100.0], ["TopMetal1", 100.08, 200.0], ["TopMetal1", 100.08, 300.0], ["TopMetal1", 100.08, 400.0], ["TopMetal1", 100.08, 500.0], ["TopMetal1", 100.08, 600.0], ["TopMetal1", 100.08, 700.0], ["TopMetal1", 100.08, 800.0], ["TopMetal1", 100.08, 900.0], ["TopMetal1", 100.08, 1000.0], ["TopMetal1", 100.08, 1100.0], ["TopMetal1", 100.08, 1200.0], ["TopMetal1", 100.08, 1300.0], ["TopMetal1", 100.08, 1400.0],
+  ["TopMetal1", 220.08, 100.0], ["TopMetal1", 220.08, 200.0], ["TopMetal1", 220.08, 300.0], ["TopMetal1", 220.08, 400.0], ["TopMetal1", 220.08, 500.0], ["TopMetal1", 220.08, 600.0], ["TopMetal1", 220.08, 700.0], ["TopMetal1", 220.08, 800.0], ["TopMetal1", 220.08, 900.0], ["TopMetal1", 220.08, 1000.0], ["TopMetal1", 220.08, 1100.0], ["TopMetal1", 220.08, 1200.0], ["TopMetal1", 220.08, 1300.0], ["TopMetal1", 220.08, 1400.0],
+  ["TopMetal1", 340.08, 100.0], ["TopMetal1", 340.08, 200.0], ["TopMetal1", 340.08, 300.0], ["TopMetal1", 340.08, 400.0], ["TopMetal1", 340.08, 500.0], ["TopMetal1", 340.08, 600.0], ["TopMetal1", 340.08, 700.0], ["TopMetal1", 340.08, 800.0], ["TopMetal1", 340.08, 900.0], ["TopMetal1", 340.08, 1000.0], ["TopMetal1", 340.08, 1100.0], ["TopMetal1", 340.08, 1200.0], ["TopMetal1", 340.08, 1300.0], ["TopMetal1", 340.08, 1400.0],
+  ["TopMetal1", 460.08, 100.0], ["TopMetal1", 460.08, 200.0], ["TopMetal1", 460.08, 300.0], ["TopMetal1", 460.08, 400.0], ["TopMetal1", 460.08, 500.0], ["TopMetal1", 460.08, 600.0], ["TopMetal1", 460.08, 700.0], ["TopMetal1", 460.08, 800.0], ["TopMetal1", 460.08, 900.0], ["TopMetal1", 460.08, 1000.0], ["TopMetal1", 460.08, 1100.0], ["TopMetal1", 460.08, 1200.0], ["TopMetal1", 460.08, 1300.0], ["TopMetal1", 460.08, 1400.0],
+  ["TopMetal1", 580.08, 100.0], ["TopMetal1", 580.08, 200.0], ["TopMetal1", 580.08, 300.0], ["TopMetal1", 580.08, 400.0], ["TopMetal1", 580.08, 500.0], ["TopMetal1", 580.08, 600.0], ["TopMetal1", 580.08, 700.0], ["TopMetal1", 580.08, 800.0], ["TopMetal1", 580.08, 900.0], ["TopMetal1", 580.08, 1000.0], ["TopMetal1", 580.08, 1100.0], ["TopMetal1", 580.08, 1200.0], ["TopMetal1", 580.08, 1300.0], ["TopMetal1", 580.08, 1400.0],
+  ["TopMetal1", 700.08, 100.0], ["TopMetal1", 700.08, 200.0], ["TopMetal1", 700.08, 300.0], ["TopMetal1", 700.08, 400.0], ["TopMetal1", 700.08, 500.0], ["TopMetal1", 700.08, 600.0], ["TopMetal1", 700.08, 700.0], ["TopMetal1", 700.08, 800.0], ["TopMetal1", 700.08, 900.0], ["TopMetal1", 700.08, 1000.0], ["TopMetal1", 700.08, 1100.0], ["TopMetal1", 700.08, 1200.0], ["TopMetal1", 700.08, 1300.0], ["TopMetal1", 700.08, 1400.0],
+  ["TopMetal1", 820.08, 100.0], ["TopMetal1", 820.08, 200.0], ["TopMetal1", 820.08, 300.0], ["TopMetal1", 820.08, 400.0], ["TopMetal1", 820.08, 500.0], ["TopMetal1", 820.08, 600.0], ["TopMetal1", 820.08, 700.0], ["TopMetal1", 820.08, 800.0], ["TopMetal1", 820.08, 900.0], ["TopMetal1", 820.08, 1000.0], ["TopMetal1", 820.08, 1100.0], ["TopMetal1", 820.08, 1200.0], ["TopMetal1", 820.08, 1300.0], ["TopMetal1", 820.08, 1400.0],
+  ["TopMetal1", 940.08, 100.0], ["TopMetal1", 940.08, 200.0], ["TopMetal1", 940.08, 300.0], ["TopMetal1", 940.08, 400.0], ["TopMetal1", 940.08, 500.0], ["TopMetal1", 940.08, 600.0], ["TopMetal1", 940.08, 700.0], ["TopMetal1", 940.08, 800.0], ["TopMetal1", 940.08, 900.0], ["TopMetal1", 940.08, 1000.0], ["TopMetal1", 940.08, 1100.0], ["TopMetal1", 940.08, 1200.0], ["TopMetal1", 940.08, 1300.0], ["TopMetal1", 940.08, 1400.0],
+  ["TopMetal1", 1060.08, 100.0], ["TopMetal1", 1060.08, 200.0], ["TopMetal1", 1060.08, 300.0], ["TopMetal1", 1060.08, 400.0], ["TopMetal1", 1060.08, 500.0], ["TopMetal1", 1060.08, 600.0], ["TopMetal1", 1060.08, 700.0], ["TopMetal1", 1060.08, 800.0], ["TopMetal1", 1060.08, 900.0], ["TopMetal1", 1060.08, 1000.0], ["TopMetal1", 1060.08, 1100.0], ["TopMetal1", 1060.08, 1200.0], ["TopMetal1", 1060.08, 1300.0], ["TopMetal1", 1060.08, 1400.0],
+  ["TopMetal1", 1180.08, 100.0], ["TopMetal1", 1180.08, 200.0], ["TopMetal1", 1180.08, 300.0], ["TopMetal1", 1180.08, 400.0], ["TopMetal1", 1180.08, 500.0], ["TopMetal1", 1180.08, 600.0], ["TopMetal1", 1180.08, 700.0], ["TopMetal1", 1180.08, 800.0], ["TopMetal1", 1180.08, 900.0], ["TopMetal1", 1180.08, 1000.0], ["TopMetal1", 1180.08, 1100.0], ["TopMetal1", 1180.08, 1200.0], ["TopMetal1", 1180.08, 1300.0], ["TopMetal1", 1180.08, 1400.0],
+  ["TopMetal1", 1300.08, 100.0], ["TopMetal1", 1300.08, 200.0], ["TopMetal1", 1300.08, 300.0], ["TopMetal1", 1300.08, 400.0], ["TopMetal1", 1300.08, 500.0], ["TopMetal1", 1300.08, 600.0], ["TopMetal1", 1300.08, 700.0], ["TopMetal1", 1300.08, 800.0], ["TopMetal1", 1300.08, 900.0], ["TopMetal1", 1300.08, 1000.0], ["TopMetal1", 1300.08, 1100.0], ["TopMetal1", 1300.08, 1200.0], ["TopMetal1", 1300.08, 1300.0], ["TopMetal1", 1300.08, 1400.0],
+  ["TopMetal1", 1420.08, 100.0], ["TopMetal1", 1420.08, 200.0], ["TopMetal1", 1420.08, 300.0], ["TopMetal1", 1420.08, 400.0], ["TopMetal1", 1420.08, 500.0], ["TopMetal1", 1420.08, 600.0], ["TopMetal1", 1420.08, 700.0], ["TopMetal1", 1420.08, 800.0], ["TopMetal1", 1420.08, 900.0], ["TopMetal1", 1420.08, 1000.0], ["TopMetal1", 1420.08, 1100.0], ["TopMetal1", 1420.08, 1200.0], ["TopMetal1", 1420.08, 1300.0], ["TopMetal1", 1420.08, 1400.0],
+  ["TopMetal1", 1540.08, 100.0], ["TopMetal1", 1540.08, 200.0], ["TopMetal1", 1540.08, 300.0], ["TopMetal1", 1540.08, 400.0], ["TopMetal1", 1540.08, 500.0], ["TopMetal1", 1540.08, 600.0], ["TopMetal1", 1540.08, 700.0], ["TopMetal1", 1540.08, 800.0], ["TopMetal1", 1540.08, 900.0], ["TopMetal1", 1540.08, 1000.0], ["TopMetal1", 1540.08, 1100.0], ["TopMetal1", 1540.08, 1200.0], ["TopMetal1", 1540.08, 1300.0], ["TopMetal1", 1540.08, 1400.0],
+  ["TopMetal1", 1660.08, 100.0], ["TopMetal1", 1660.08, 200.0], ["TopMetal1", 1660.08, 300.0], ["TopMetal1", 1660.08, 400.0], ["TopMetal1", 1660.08, 500.0], ["TopMetal1", 1660.08, 600.0], ["TopMetal1", 1660.08, 700.0], ["TopMetal1", 1660.08, 800.0], ["TopMetal1", 1660.08, 900.0], ["TopMetal1", 1660.08, 1000.0], ["TopMetal1", 1660.08, 1100.0], ["TopMetal1", 1660.08, 1200.0], ["TopMetal1", 1660.08, 1300.0], ["TopMetal1", 1660.08, 1400.0],
+  ["TopMetal1", 1780.08, 100.0], ["TopMetal1", 1780.08, 200.0], ["TopMetal1", 1780.08, 300.0], ["TopMetal1", 1780.08, 400.0], ["TopMetal1", 1780.08, 500.0], ["TopMetal1", 1780.08, 600.0], ["TopMetal1", 1780.08, 700.0], ["TopMetal1", 1780.08, 800.0], ["TopMetal1", 1780.08, 900.0], ["TopMetal1", 1780.08, 1000.0], ["TopMetal1", 1780.08, 1100.0], ["TopMetal1", 1780.08, 1200.0], ["TopMetal1", 1780.08, 1300.0], ["TopMetal1", 1780.08, 1400.0],
+  ["TopMetal1", 1900.08, 100.0], ["TopMetal1", 1900.08, 200.0], ["TopMetal1", 1900.08, 300.0], ["TopMetal1", 1900.08, 400.0], ["TopMetal1", 1900.08, 500.0], ["TopMetal1", 1900.08, 600.0], ["TopMetal1", 1900.08, 700.0], ["TopMetal1", 1900.08, 800.0], ["TopMetal1", 1900.08, 900.0], ["TopMetal1", 1900.08, 1000.0], ["TopMetal1", 1900.08, 1100.0], ["TopMetal1", 1900.08, 1200.0], ["TopMetal1", 1900.08, 1300.0], ["TopMetal1", 1900.08, 1400.0],
+  ["TopMetal1", 2020.08, 100.0], ["TopMetal1", 2020.08, 200.0], ["TopMetal1", 2020.08, 300.0], ["TopMetal1", 2020.08, 400.0], ["TopMetal1", 2020.08, 500.0], ["TopMetal1", 2020.08, 600.0], ["TopMetal1", 2020.08, 700.0], ["TopMetal1", 2020.08, 800.0], ["TopMetal1", 2020.08, 900.0], ["TopMetal1", 2020.08, 1000.0], ["TopMetal1", 2020.08, 1100.0], ["TopMetal1", 2020.08, 1200.0], ["TopMetal1", 2020.08, 1300.0], ["TopMetal1", 2020.08, 1400.0],
+  ["TopMetal1", 2140.08, 100.0], ["TopMetal1", 2140.08, 200.0], ["TopMetal1", 2140.08, 300.0], ["TopMetal1", 2140.08, 400.0], ["TopMetal1", 2140.08, 500.0], ["TopMetal1", 2140.08, 600.0], ["TopMetal1", 2140.08, 700.0], ["TopMetal1", 2140.08, 800.0], ["TopMetal1", 2140.08, 900.0], ["TopMetal1", 2140.08, 1000.0], ["TopMetal1", 2140.08, 1100.0], ["TopMetal1", 2140.08, 1200.0], ["TopMetal1", 2140.08, 1300.0], ["TopMetal1", 2140.08, 1400.0],
+  ["TopMetal1", 2260.08, 100.0], ["TopMetal1", 2260.08, 200.0], ["TopMetal1", 2260.08, 300.0], ["TopMetal1", 2260.08, 400.0], ["TopMetal1", 2260.08, 500.0], ["TopMetal1", 2260.08, 600.0], ["TopMetal1", 2260.08, 700.0], ["TopMetal1", 2260.08, 800.0], ["TopMetal1", 2260.08, 900.0], ["TopMetal1", 2260.08, 1000.0], ["TopMetal1", 2260.08, 1100.0], ["TopMetal1", 2260.08, 1200.0], ["TopMetal1", 2260.08, 1300.0], ["TopMetal1", 2260.08, 1400.0],
+]
+sources.VSS = [
+  ["TopMetal1", 40.08, 100.0], ["TopMetal1", 40.08, 200.0], ["TopMetal1", 40.08, 300.0], ["TopMetal1", 40.08, 400.0], ["TopMetal1", 40.08, 500.0], ["TopMetal1", 40.08, 600.0], ["TopMetal1", 40.08, 700.0], ["TopMetal1", 40.08, 800.0], ["TopMetal1", 40.08, 900.0], ["TopMetal1", 40.08, 1000.0], ["TopMetal1", 40.08, 1100.0], ["TopMetal1", 40.08, 1200.0], ["TopMetal1", 40.08, 1300.0], ["TopMetal1", 40.08, 1400.0],
+  ["TopMetal1", 160.08, 100.0], ["TopMetal1", 160.08, 200.0], ["TopMetal1", 160.08, 300.0], ["TopMetal1", 160.08, 400.0], ["TopMetal1", 160.08, 500.0], ["TopMetal1", 160.08, 600.0], ["TopMetal1", 160.08, 700.0], ["TopMetal1", 160.08, 800.0], ["TopMetal1", 160.08, 900.0], ["TopMetal1", 160.08, 1000.0], ["TopMetal1", 160.08, 1100.0], ["TopMetal1", 160.08, 1200.0], ["TopMetal1", 160.08, 1300.0], ["TopMetal1", 160.08, 1400.0],
+  ["TopMetal1", 280.08, 100.0], ["TopMetal1", 280.08, 200.0], ["TopMetal1", 280.08, 300.0], ["TopMetal1", 280.08, 400.0], ["TopMetal1", 280.08, 500.0], ["TopMetal1", 280.08, 600.0], ["TopMetal1", 280.08, 700.0], ["TopMetal1", 280.08, 800.0], ["TopMetal1", 280.08, 900.0], ["TopMetal1", 280.08, 1000.0], ["TopMetal1", 280.08, 1100.0], ["TopMetal1", 280.08, 1200.0], ["TopMetal1", 280.08, 1300.0], ["TopMetal1", 280.08, 1400.0],
+  ["TopMetal1", 400.08, 100.0], ["TopMetal1", 400.08, 200.0], ["TopMetal1", 400.08, 300.0], ["TopMetal1", 400.08, 400.0], ["TopMetal1", 400.08, 500.0], ["TopMetal1", 400.08, 600.0], ["TopMetal1", 400.08, 700.0], ["TopMetal1", 400.08, 800.0], ["TopMetal1", 400.08, 900.0], ["TopMetal1", 400.08, 1000.0], ["TopMetal1", 400.08, 1100.0], ["TopMetal1", 400.08, 1200.0], ["TopMetal1", 400.08, 1300.0], ["TopMetal1", 400.08, 1400.0],
+  ["TopMetal1", 520.08, 100.0], ["TopMetal1", 520.08, 200.0], ["TopMetal1", 520.08, 300.0], ["TopMetal1", 520.08, 400.0], ["TopMetal1", 520.08, 500.0], ["TopMetal1", 520.08, 600.0], ["TopMetal1", 520.08, 700.0], ["TopMetal1", 520.08, 800.0], ["TopMetal1", 520.08, 900.0], ["TopMetal1", 520.08, 1000.0], ["TopMetal1", 520.08, 1100.0], ["TopMetal1", 520.08, 1200.0], ["TopMetal1", 520.08, 1300.0], ["TopMetal1", 520.08, 1400.0],
+  ["TopMetal1", 640.08, 100.0], ["TopMetal1", 640.08, 200.0], ["TopMetal1", 640.08, 300.0], ["TopMetal1", 640.08, 400.0], ["TopMetal1", 640.08, 500.0], ["TopMetal1", 640.08, 600.0], ["TopMetal1", 640.08, 700.0], ["TopMetal1", 640.08, 800.0], ["TopMetal1", 640.08, 900.0], ["TopMetal1", 640.08, 1000.0], ["TopMetal1", 640.08, 1100.0], ["TopMetal1", 640.08, 1200.0], ["TopMetal1", 640.08, 1300.0], ["TopMetal1", 640.08, 1400.0],
+  ["TopMetal1", 760.08, 100.0], ["TopMetal1", 760.08, 200.0], ["TopMetal1", 760.08, 300.0], ["TopMetal1", 760.08, 400.0], ["TopMetal1", 760.08, 500.0], ["TopMetal1", 760.08, 600.0], ["TopMetal1", 760.08, 700.0], ["TopMetal1", 760.08, 800.0], ["TopMetal1", 760.08, 900.0], ["TopMetal1", 760.08, 1000.0], ["TopMetal1", 760.08, 1100.0], ["TopMetal1", 760.08, 1200.0], ["TopMetal1", 760.08, 1300.0], ["TopMetal1", 760.08, 1400.0],
+  ["TopMetal1", 880.08, 100.0], ["TopMetal1", 880.08, 200.0], ["TopMetal1", 880.08, 300.0], ["TopMetal1", 880.08, 400.0], ["TopMetal1", 880.08, 500.0], ["TopMetal1", 880.08, 600.0], ["TopMetal1", 880.08, 700.0], ["TopMetal1", 880.08, 800.0], ["TopMetal1", 880.08, 900.0], ["TopMetal1", 880.08, 1000.0], ["TopMetal1", 880.08, 1100.0], ["TopMetal1", 880.08, 1200.0], ["TopMetal1", 880.08, 1300.0], ["TopMetal1", 880.08, 1400.0],
+  ["TopMetal1", 1000.08, 100.0], ["TopMetal1", 1000.08, 200.0], ["TopMetal1", 1000.08, 300.0], ["TopMetal1", 1000.08, 400.0], ["TopMetal1", 1000.08, 500.0], ["TopMetal1", 1000.08, 600.0], ["TopMetal1", 1000.08, 700.0], ["TopMetal1", 1000.08, 800.0], ["TopMetal1", 1000.08, 900.0], ["TopMetal1", 1000.08, 1000.0], ["TopMetal1", 1000.08, 1100.0], ["TopMetal1", 1000.08, 1200.0], ["TopMetal1", 1000.08, 1300.0], ["TopMetal1", 1000.08, 1400.0],
+  ["TopMetal1", 1120.08, 100.0], ["TopMetal1", 1120.08, 200.0], ["TopMetal1", 1120.08, 300.0], ["TopMetal1", 1120.08, 400.0], ["TopMetal1", 1120.08, 500.0], ["TopMetal1", 1120.08, 600.0], ["TopMetal1", 1120.08, 700.0], ["TopMetal1", 1120.08, 800.0], ["TopMetal1", 1120.08, 900.0], ["TopMetal1", 1120.08, 1000.0], ["TopMetal1", 1120.08, 1100.0], ["TopMetal1", 1120.08, 1200.0], ["TopMetal1", 1120.08, 1300.0], ["TopMetal1", 1120.08, 1400.0],
+  ["TopMetal1", 1240.08, 100.0], ["TopMetal1", 1240.08, 200.0], ["TopMetal1", 1240.08, 300.0], ["TopMetal1", 1240.08, 400.0], ["TopMetal1", 1240.08, 500.0], ["TopMetal1", 1240.08, 600.0], ["TopMetal1", 1240.08, 700.0], ["TopMetal1", 1240.08, 800.0], ["TopMetal1", 1240.08, 900.0], ["TopMetal1", 1240.08, 1000.0], ["TopMetal1", 1240.08, 1100.0], ["TopMetal1", 1240.08, 1200.0], ["TopMetal1", 1240.08, 1300.0], ["TopMetal1", 1240.08, 1400.0],
+  ["TopMetal1", 1360.08, 100.0], ["TopMetal1", 1360.08, 200.0], ["TopMetal1", 1360.08, 300.0], ["TopMetal1", 1360.08, 400.0], ["TopMetal1", 1360.08, 500.0], ["TopMetal1", 1360.08, 600.0], ["TopMetal1", 1360.08, 700.0], ["TopMetal1", 1360.08, 800.0], ["TopMetal1", 1360.08, 900.0], ["TopMetal1", 1360.08, 1000.0], ["TopMetal1", 1360.08, 1100.0], ["TopMetal1", 1360.08, 1200.0], ["TopMetal1", 1360.08, 1300.0], ["TopMetal1", 1360.08, 1400.0],
+  ["TopMetal1", 1480.08, 100.0], ["TopMetal1", 1480.08, 200.0], ["TopMetal1", 1480.08, 300.0], ["TopMetal1", 1480.08, 400.0], ["TopMetal1", 1480.08, 500.0], ["TopMetal1", 1480.08, 600.0], ["TopMetal1", 1480.08, 700.0], ["TopMetal1", 1480.08, 800.0], ["TopMetal1", 1480.08, 900.0], ["TopMetal1", 1480.08, 1000.0], ["TopMetal1", 1480.08, 1100.0], ["TopMetal1", 1480.08, 1200.0], ["TopMetal1", 1480.08, 1300.0], ["TopMetal1", 1480.08, 1400.0],
+  ["TopMetal1", 1600.08, 100.0], ["TopMetal1", 1600.08, 200.0], ["TopMetal1", 1600.08, 300.0], ["TopMetal1", 1600.08, 400.0], ["TopMetal1", 1600.08, 500.0], ["TopMetal1", 1600.08, 600.0], ["TopMetal1", 1600.08, 700.0], ["TopMetal1", 1600.08, 800.0], ["TopMetal1", 1600.08, 900.0], ["TopMetal1", 1600.08, 1000.0], ["TopMetal1", 1600.08, 1100.0], ["TopMetal1", 1600.08, 1200.0], ["TopMetal1", 1600.08, 1300.0], ["TopMetal1", 1600.08, 1400.0],
+  ["TopMetal1", 1720.08, 100.0], ["TopMetal1", 1720.08, 200.0], ["TopMetal1", 1720.08, 300.0], ["TopMetal1", 1720.08, 400.0], ["TopMetal1", 1720.08, 500.0], ["TopMetal1", 1720.08, 600.0], ["TopMetal1", 1720.08, 700.0], ["TopMetal1", 1720.08, 800.0], ["TopMetal1", 1720.08, 900.0], ["TopMetal1", 1720.08, 1000.0], ["TopMetal1", 1720.08, 1100.0], ["TopMetal1", 1720.08, 1200.0], ["TopMetal1", 1720.08, 1300.0], ["TopMetal1", 1720.08, 1400.0],
+  ["TopMetal1", 1840.08, 100.0], ["TopMetal1", 1840.08, 200.0], ["TopMetal1", 1840.08, 300.0], ["TopMetal1", 1840.08, 400.0], ["TopMetal1", 1840.08, 500.0], ["TopMetal1", 1840.08, 600.0], ["TopMetal1", 1840.08, 700.0], ["TopMetal1", 1840.08, 800.0], ["TopMetal1", 1840.08, 900.0], ["TopMetal1", 1840.08, 1000.0], ["TopMetal1", 1840.08, 1100.0], ["TopMetal1", 1840.08, 1200.0], ["TopMetal1", 1840.08, 1300.0], ["TopMetal1", 1840.08, 1400.0],
+  ["TopMetal1", 1960.08, 100.0], ["TopMetal1", 1960.08, 200.0], ["TopMetal1", 1960.08, 300.0], ["TopMetal1", 1960.08, 400.0], ["TopMetal1", 1960.08, 500.0], ["TopMetal1", 1960.08, 600.0], ["TopMetal1", 1960.08, 700.0], ["TopMetal1", 1960.08, 800.0], ["TopMetal1", 1960.08, 900.0], ["TopMetal1", 1960.08, 1000.0], ["TopMetal1", 1960.08, 1100.0], ["TopMetal1", 1960.08, 1200.0], ["TopMetal1", 1960.08, 1300.0], ["TopMetal1", 1960.08, 1400.0],
+  ["TopMetal1", 2080.08, 100.0], ["TopMetal1", 2080.08, 200.0], ["TopMetal1", 2080.08, 300.0], ["TopMetal1", 2080.08, 400.0], ["TopMetal1", 2080.08, 500.0], ["TopMetal1", 2080.08, 600.0], ["TopMetal1", 2080.08, 700.0], ["TopMetal1", 2080.08, 800.0], ["TopMetal1", 2080.08, 900.0], ["TopMetal1", 2080.08, 1000.0], ["TopMetal1", 2080.08, 1100.0], ["TopMetal1", 2080.08, 1200.0], ["TopMetal1", 2080.08, 1300.0], ["TopMetal1", 2080.08, 1400.0],
+  ["TopMetal1", 2200.08, 100.0], ["TopMetal1", 2200.08, 200.0], ["TopMetal1", 2200.08, 300.0], ["TopMetal1", 2200.08, 400.0], ["TopMetal1", 2200.08, 500.0], ["TopMetal1", 2200.08, 600.0], ["TopMetal1", 2200.08, 700.0], ["TopMetal1", 2200.08, 800.0], ["TopMetal1", 2200.08, 900.0], ["TopMetal1", 2200.08, 1000.0], ["TopMetal1", 2200.08, 1100.0], ["TopMetal1", 2200.08, 1200.0], ["TopMetal1", 2200.08, 1300.0], ["TopMetal1", 2200.08, 1400.0],
+  ["TopMetal1", 2320.08, 100.0], ["TopMetal1", 2320.08, 200.0], ["TopMetal1", 2320.08, 300.0], ["TopMetal1", 2320.08, 400.0], ["TopMetal1", 2320.08, 500.0], ["TopMetal1", 2320.08, 600.0], ["TopMetal1", 2320.08, 700.0], ["TopMetal1", 2320.08, 800.0], ["TopMetal1", 2320.08, 900.0], ["TopMetal1", 2320.08, 1000.0], ["TopMetal1", 2320.08, 1100.0], ["TopMetal1", 2320.08, 1200.0], ["TopMetal1", 2320.08, 1300.0], ["TopMetal1", 2320.08, 1400.0],
+]
 
 # The SRAMs' views from the kit
 [[macro]]

@@ -1,0 +1,46 @@
+# ECO on the routed design for the last timing misses
+
+source flow/settings.tcl
+source flow/stage.tcl
+set_thread_count $threads
+open_built_stage fill
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+read_guides $build_dir/antenna.guide
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+
+# Misses at either corner, judged on extracted wires with the margins of the earlier repairs
+proc timing_misses {} {
+  set misses 0
+  foreach corner {slow fast} {
+    if {[worst_slack -max -scene $corner] < 0} { incr misses }
+    if {[worst_slack -min -scene $corner] < 0} { incr misses }
+  }
+  return $misses
+}
+
+set rounds 0
+while {[timing_misses] && $rounds < $eco_rounds} {
+  incr rounds
+  puts "ECO round $rounds"
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco.drc.rpt -or_seed $route_seed \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer
+  filler_placement $fill_cells
+  connect_supplies
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+}
+puts "ECO: $rounds rounds"
+
+check_placement -verbose
+check_antennas -report_file $build_dir/eco.antenna.rpt
+report_stage_timing eco
+
+save_stage eco

@@ -1,0 +1,61 @@
+# Final GDS: the routed DEF with the cells' own layouts, run by klayout -zz -r
+
+import os
+import pya
+
+def setting(name):
+    value = os.environ.get(name, "").strip()
+    if not value:
+        raise SystemExit(f"gds merge: {name} is not set")
+    return value
+
+def_file = setting("MERGE_DEF")
+gds_out = setting("MERGE_GDS")
+top = setting("DESIGN")
+lefs = [setting("TECH_LEF"), setting("CELL_LEF")] + setting("MACRO_LEFS").split()
+cell_gds = setting("CELL_GDS").split()
+
+# DEF with cells as empty placeholders
+# Pins go on the pin purpose (datatype 2) with their labels on datatype 25, as the kit's map gives, so
+# that layout-versus-schematic finds every port.
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.map_file = setting("LAYER_MAP")
+lefdef.lef_files = lefs
+lefdef.read_lef_with_def = False
+lefdef.macro_resolution_mode = 2
+lefdef.dbu = 0.001
+lefdef.produce_pins = True
+lefdef.produce_lef_pins = False
+lefdef.produce_labels = True
+lefdef.produce_obstructions = False
+lefdef.produce_blockages = False
+lefdef.produce_cell_outlines = False
+lefdef.produce_placement_blockages = False
+lefdef.produce_regions = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+placeholders = {layout.cell(index).name for index in layout.each_cell_top_down() if layout.cell(index).name != top}
+
+# Cell layouts from the kit
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in cell_gds:
+    layout.read(path, gds_options)
+
+missing = sorted(name for name in placeholders
+                 if not name.startswith("VIA_") and layout.cell(name) is not None and layout.cell(name).is_empty())
+if missing:
+    raise SystemExit(f"gds merge: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
+
+# Only the design and what it places
+top_cell = layout.cell(top)
+if top_cell is None:
+    raise SystemExit(f"gds merge: the DEF has no cell {top}")
+for cell in [layout.cell(index) for index in layout.each_top_cell()]:
+    if cell.cell_index() != top_cell.cell_index():
+        cell.prune_cell()
+
+layout.write(gds_out)
+print(f"gds merge: wrote {gds_out} with {top_cell.child_cells()} cell masters")

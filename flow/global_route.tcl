@@ -1,0 +1,31 @@
+# Global route
+
+source flow/settings.tcl
+source flow/stage.tcl
+set_thread_count $threads
+open_built_stage shift_hold
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $build_dir/global_route.congestion.rpt
+
+# Repair on routed wires
+estimate_parasitics -global_routing
+set_max_transition $data_slew_limit [current_design]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+connect_supplies
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+save_stage global_route
+write_guides $build_dir/global_route.guide
