@@ -1,0 +1,119 @@
+# Clock targets of a routed design: insertion delay and skew at the slow corner, gated flops, gates in series
+
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_def $::env(CHECK_DEF)
+set ::clock_tree_built 1
+read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $func_sdc}]
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  puts "note: no parasitics, wires count as ideal"
+}
+
+set block [ord::get_db_block]
+set faults {}
+proc fault {text} { lappend ::faults $text; puts "FAIL $text" }
+proc pass {text} { puts "pass $text" }
+
+set insertion_limit 2.7
+set gated_share_target 0.90
+set gates_in_series_limit 2
+
+# Clock gates and buffers between a clock pin and its port
+proc clock_path {iterm} {
+  set gates {}
+  set buffers 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [list [[lindex [$net getBTerms] 0] getName] $gates $buffers] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $::clock_gate_cell} {
+      lappend gates $inst
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { set pin } else continue }]
+    if {[llength $inputs] != 1} break
+    incr buffers
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [list "" $gates $buffers]
+}
+
+# Flops: edge-triggered registers, macros aside
+set flops 0
+set gated 0
+set deepest 0
+set ungated_example ""
+set unreached 0
+foreach cell [all_registers -edge_triggered -cells] {
+  if {[get_property $cell is_macro]} continue
+  set inst [sta::sta_to_db_inst $cell]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  incr flops
+  lassign [clock_path $clock_pin] port gates buffers
+  if {$port eq ""} { incr unreached }
+  if {[llength $gates]} { incr gated } elseif {$ungated_example eq ""} { set ungated_example [$inst getName] }
+  set deepest [expr {max($deepest, [llength $gates])}]
+}
+if {$flops == 0} {
+  fault "no flops found"
+} else {
+  set share [expr {double($gated) / $flops}]
+  set text [format "%d of %d flops behind clock gates (%.1f%%), target %.0f%%" $gated $flops [expr {100 * $share}] [expr {100 * $gated_share_target}]]
+  if {$share < $gated_share_target} { fault "$text; ungated, for example $ungated_example" } else { pass $text }
+}
+if {$unreached} { fault "$unreached flops have no clock path to a port" }
+set text "at most $deepest clock gates in series, limit $gates_in_series_limit"
+if {$deepest > $gates_in_series_limit} { fault $text } else { pass $text }
+
+# Unit gates: clock gates that clock other gates. Near the root means at most half the insertion delay.
+set unit_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  lassign [clock_path [$inst findITerm CLK]] port gates
+  foreach gate $gates { dict set unit_gates [$gate getName] $port }
+}
+
+# Insertion delay and skew per clock: latest arrival at any sink, and the spread over the flops
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set latest 0.0
+  set earliest_flop 1e9
+  set latest_flop 0.0
+  set sinks 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || $late eq "INF"} continue
+    incr sinks
+    set latest [expr {max($latest, $late)}]
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set early [get_property $pin arrival_min_rise]
+    set earliest_flop [expr {min($earliest_flop, $early)}]
+    set latest_flop [expr {max($latest_flop, $late)}]
+  }
+  if {$sinks == 0} { fault "$name reaches no register"; continue }
+  set text [format "%s insertion delay %.3f ns at %d sinks, limit %.1f ns" $name $latest $sinks $insertion_limit]
+  if {$latest > $insertion_limit} { fault $text } else { pass $text }
+  puts [format "%s skew over flops %.3f ns (%.3f to %.3f ns)" $name [expr {$latest_flop - $earliest_flop}] $earliest_flop $latest_flop]
+  dict for {gate port} $unit_gates {
+    if {$port ne [get_name [lindex [get_ports -quiet [get_full_name [lindex [get_property $clock sources] 0]]] 0]]} continue
+    set arrival [get_property [get_pins $gate/CLK] arrival_max_rise]
+    set text [format "unit gate %s at %.3f ns" $gate $arrival]
+    if {$arrival > $latest / 2} { fault "$text, later than half the insertion delay" } else { pass $text }
+  }
+}
+
+if {[llength $faults]} {
+  puts "Clock check: [llength $faults] faults"
+  exit 1
+}
+puts "Clock check: all targets met"

@@ -1,0 +1,55 @@
+# Idle standard-cell power against full load, on the routed netlist with its parasitics
+
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib $::env(POWER_LIBS) { read_liberty $lib }
+read_def $::env(CHECK_DEF)
+set ::clock_tree_built 1
+read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $func_sdc}]
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  puts "note: no parasitics, wires count as ideal"
+}
+
+set idle_limit 0.15
+set least_annotated 0.95
+
+# Standard-cell power in watts for the activity of one window: the total without macros and pads
+proc cell_power {window vcd} {
+  read_vcd -scope $::env(VCD_SCOPE) $vcd
+  with_output_to_variable annotation { report_activity_annotation }
+  if {![regexp {vcd\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
+    puts "FAIL $window: no activity annotation report"
+    exit 1
+  }
+  set share [expr {double($annotated) / max(1, $annotated + $unannotated)}]
+  if {$share < $::least_annotated} {
+    puts [format "FAIL %s: only %.1f%% of the pins have activity" $window [expr {100 * $share}]]
+    exit 1
+  }
+  with_output_to_variable report { report_power }
+  foreach group {Macro Pad Total} {
+    if {![regexp "\n$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $report -> value($group)]} {
+      puts "FAIL $window: no $group line in the power report"
+      exit 1
+    }
+  }
+  puts $report
+  return [expr {$value(Total) - $value(Macro) - $value(Pad)}]
+}
+
+set full [cell_power "full load" $::env(FULL_VCD)]
+set idle [cell_power idle $::env(IDLE_VCD)]
+set ratio [expr {$idle / $full}]
+set text [format "idle standard-cell power %.3f mW is %.1f%% of full load (%.3f mW), limit %.0f%%" \
+  [expr {1e3 * $idle}] [expr {100 * $ratio}] [expr {1e3 * $full}] [expr {100 * $idle_limit}]]
+if {$ratio > $idle_limit} {
+  puts "FAIL $text"
+  puts "Power check: 1 fault"
+  exit 1
+}
+puts "pass $text"
+puts "Power check: all targets met"

@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Landing checks, one make target each; every step runs, and the summary counts them
+set -u
+cd "$(dirname "$0")/.."
+
+steps=(
+  "function: signoff lock, design, bench, coverage and mutants|make signoff-function"
+  "model self-test|make model-test"
+  "flow through global placement|make place"
+  "equivalence of the placed netlist with the RTL|make eqcheck"
+  "constraints and taps on the placed design|make early"
+  "floorplan and scan targets|make check-floorplan"
+  "floorplan check rejects a faulty floorplan|make check-floorplan-fails"
+)
+
+passed=0
+failed=0
+mkdir -p build/ci
+for step in "${steps[@]}"; do
+  name="${step%%|*}"
+  command="${step#*|}"
+  log="build/ci/$(echo "$name" | tr -c 'a-z0-9' '_' | cut -c1-40).log"
+  start=$(date +%s)
+  if $command > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($(( $(date +%s) - start )) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/      /'
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
