@@ -74,7 +74,7 @@ The flush handshake itself does not have to finish inside the reset. A core rese
 Units and pipeline
 ------------------
 
-The parameter ``CHAINS`` (a multiple of 64 from 384 to 640) sets the number of internal chains. It is 512 for the first synthesis. How the final value is chosen is described under "Sizes and margins".
+The parameter ``CHAINS`` (a multiple of 64 from 384 to 640) sets the number of internal chains. It was 512 for the first synthesis and is 384 now. How the value was chosen is described under "Sizes and margins".
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +368,7 @@ Choosing CHAINS
 
 ``CHAINS`` is chosen after the first synthesis, from 384 to 640 in steps of 64, to bring the placed design nearest 31,000 cells. One slice of 64 chains is about 410 flops and about 1,500 other cells (about 1,900 cells and 0.04 mm²), so the chosen value lands within about 950 cells of 31,000 unless the range ends first. Fill time, ring size and the middle band's slice rows follow from the value chosen.
 
-The measured figures are not available yet. This table will be filled in when the first synthesis and placement have run.
+The first synthesis came out well above the plan. A second synthesis at the smallest legal value shows that one slice costs about 2,900 cells rather than the 1,900 estimated above, and that the rest of the block is about 17,600 cells on its own. No legal value reaches 31,000, so we chose 384, the value nearest to it.
 
 .. list-table::
    :header-rows: 1
@@ -376,9 +376,11 @@ The measured figures are not available yet. This table will be filled in when th
    * - figure
      - value
    * - cells after the first synthesis at 512 chains
-     - not measured yet
+     - 40,980 (39,707 without buffers)
+   * - cells after synthesis at 384 chains
+     - 35,149 (34,055 without buffers)
    * - chosen ``CHAINS``
-     - not chosen yet
+     - 384
    * - placed cells at the chosen value
      - not measured yet
    * - standard-cell area after the scan swap

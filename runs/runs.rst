@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is one layout of stepping A. Setup is the worst slack at the slow corner and hold the worst at
+the fast corner, both from sign-off where the source says so and from the flow's own extraction
+otherwise. Overflow counts the global router's gcell edges over their adjusted capacity (every one of
+them still had free tracks), and run 7 kept no such figure. DRC counts the router's markers and, in
+whole runs, the kit's deck as well. Area is standard-cell area on the routed design. The stage scripts
+were not committed yet in any of these runs, so the paragraph below the table names the commit of each
+row's RTL, and the last column names the record that describes its scripts.
+
+===  =====================  =========  =========  =========  ========  =========  ===========  ================================
+Run  Stage reached          Setup      TNS        Hold       Overflow  DRC        Cell area    Record
+===  =====================  =========  =========  =========  ========  =========  ===========  ================================
+1    detailed route (flow)  -1.186 ns  -5.654 ns  +0.034 ns  8 edges   0          n/a          01_wire_estimates.rst
+2    global route (trials)  n/a        n/a        n/a        133 to 8  n/a        n/a          02_route_overflow.rst
+3    final, quick sign-off  -0.138 ns  -0.301 ns  +0.030 ns  8 edges   0          n/a          03_signoff_extraction_margin.rst
+4    final, quick sign-off  -0.075 ns  -0.111 ns  +0.036 ns  16 edges  0          n/a          03_signoff_extraction_margin.rst
+5    final, quick sign-off  +0.909 ns  0          +0.056 ns  16 edges  0          n/a          03_signoff_extraction_margin.rst
+6    whole sign-off run     +0.697 ns  0          -0.030 ns  57 edges  0 and 0    893,070 um2  04_shift_hold.rst
+7    whole sign-off run     +0.626 ns  0          +0.024 ns  n/a       stale GDS  889,736 um2  05_stale_views.rst
+8    final, quick sign-off  +0.731 ns  0          +0.024 ns  39 edges  0          n/a          06_recorded_run.rst
+9    whole run, recorded    +0.731 ns  0          +0.024 ns  39 edges  0 and 0    753,484 um2  06_recorded_run.rst
+===  =====================  =========  =========  =========  ========  =========  ===========  ================================
+
+Runs 1 to 5 used the RTL of the first synthesis (40,980 cells, before commit 334f182), runs 6 and 7 RTL
+between 334f182 and bbfadbe (about 42,200 cells, 512 chains), and runs 8 and 9 the RTL of 1c08ec4
+(35,139 cells, 384 chains). The hold miss
+of run 6 was in scan shift, and the DRC of run 7 failed only because its GDS was older than its database.
+Run 9 failed IR drop alone, on supply sources printed for the larger outline, and passed it once they
+were printed again (0.09%).
+
+The routed layout of run 9, without its fill cells:
+
+.. image:: xru_routed.png
