@@ -52,7 +52,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place detail cts route final gds views signoff signoff-quick early check-floorplan check-floorplan-fails eqcheck picture clean model-test signoff-function ci FORCE
+.PHONY: all synth floorplan place detail cts route final gds views signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture clean model-test signoff-function ci FORCE
 all: gds views
 
 # Content stamps: a stamp is rewritten only when the files or settings that it covers change, so a step
@@ -252,7 +252,7 @@ check-floorplan-fails:
 
 # Equivalence of the stitched placement with the RTL, scan outputs left out and scan enable held low
 export EQUIVALENCE_DIR := $(BUILD)/equivalence
-eqcheck: $(BUILD)/scan_stitch.def $(SYNTH_NETLIST)
+equivalence: $(BUILD)/scan_stitch.def $(SYNTH_NETLIST)
 	$(call prove_equivalence,$(EQUIVALENCE_DIR))
 
 # Constraints and taps before routing

@@ -7,7 +7,7 @@ steps=(
   "function: signoff lock, design, bench, coverage and mutants|make signoff-function"
   "model self-test|make model-test"
   "flow through global placement|make place"
-  "equivalence of the placed netlist with the RTL|make eqcheck"
+  "equivalence of the placed netlist with the RTL|make equivalence"
   "constraints and taps on the placed design|make early"
   "floorplan and scan targets|make check-floorplan"
   "floorplan check rejects a faulty floorplan|make check-floorplan-fails"
