@@ -234,7 +234,7 @@ There are 16 scan chains, with lengths within 5% of each other, and their ports 
 Floorplan
 ---------
 
-The core of stepping A is about 2,240 by 1,400 um, 1.6:1 with the long side east-west (derived under "Sizes and margins"). Stepping B is 87.5% as wide, about 1,960 um. Every macro lies inside B's outline in both steppings, so the east strip holds only standard cells.
+The core of stepping A is 2,339.04 by 1,462.86 um, 1.6:1 with the long side east-west (derived under "Sizes and margins"). Stepping B is 87.5% as wide, about 2,047 um. Every macro lies inside B's outline in both steppings, so the east strip holds only standard cells.
 
 The macros sit in four rows. Three rows at the north keep the seed, schedule and log SRAMs together, and one row at the south holds the observability SRAMs, which leaves the middle band for the chain slices.
 
@@ -333,6 +333,8 @@ Outline
 ~~~~~~~
 
 Utilization is standard-cell plus macro area over core area, measured on the placed design after the scan swap and before the clock tree, and reported again on the routed design. For 42% at 1.6:1, 0.55 mm² of standard cells and 0.754 mm² of macros need 3.11 mm², which gives the plan's core of about 2,240 by 1,400 um (3.14 mm², 41.6%). B is then 1,960 by 1,400 um at 47.5%. Every 0.01 mm² of standard cells moves A by 0.32 points and B by 0.36 points. At the high end of the estimate (0.60 mm²) the core grows to about 2,275 by 1,420 um.
+
+The placed design came out larger than the plan's estimate. At 384 chains, after the scan swap and detailed placement, it holds 0.682 mm² of standard cells (681,603 um²) beside the 0.754 mm² of macros. For 42% at 1.6:1 that needs 3.419 mm², so the core is fixed at 2,339.04 by 1,462.86 um (4,873 sites by 387 rows), which places at 41.98%. The die adds the flow's core margin on each side. This outline is set in the flow's settings and no longer follows the netlist, so a change of the netlist by more than about 0.3 points of utilization fails the floorplan check.
 
 The rows fit B's width with room for keep-outs. N1 and N2 need 2 × 784.48 + 180 = 1,749 um, leaving 211 um of B's 1,960 um, and N3 needs 2 × 416.64 + 180 + 702.83 = 1,716 um, leaving 244 um. The north rows take 118.78 + 110 + 118.78 + 136.97 = 485 um of the height and S1 takes 119 um, which leaves a middle band of about 797 um. The pin line at 74% of A's width is at 1,658 um, and 85% of B's width is at 1,666 um, so the windows keep 8 um of margin on B.
 

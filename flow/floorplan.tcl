@@ -29,16 +29,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core from the utilization target, snapped to sites and rows
+# Fixed core, on whole sites and rows
 foreach lib [$db getLibs] {
   if {[set found [$lib findSite $site]] ne "NULL"} { set site_object $found }
 }
 set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set row_height [expr {[$site_object getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization_target}]
-set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} { error "Floorplan: $size um is no whole number of $step um steps" }
+}
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, netlist utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
@@ -106,6 +107,13 @@ foreach {name master pattern orientation} $macro_plan {
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pin window beside N3
+# Every north-south route between the seed channel and the middle band passes the window, and cells placed
+# beside N3 took the Metal2 that those routes need at its foot. The window is kept free of cells there.
+set n3_bottom [expr {$n3_top - [macro_height schedule0]}]
+odb::dbBlockage_create $block [expr {round($window_left * $dbu)}] [expr {round($n3_bottom * $dbu)}] \
+  [expr {round($window_right * $dbu)}] [expr {round($n3_top * $dbu)}]
 
 # Pins
 proc ports_in_order {patterns} {

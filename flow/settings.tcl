@@ -29,9 +29,13 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # Floorplan
+# Outline fixed at RTL freeze from the placed design after the scan swap, which measured 681,603 um2 of
+# cells and 754,327 um2 of macros. At 42% and 1.6:1 that needs 3.419 mm2, snapped here to 4,873 sites by
+# 387 rows. The synthesized netlist alone would have given a core 1.2% narrower.
+set core_width 2339.04
+set core_height 1462.86
 set utilization_target 0.42
-set utilization_band 0.015
-set aspect_ratio 1.6
+set utilization_band 0.003
 set core_margin 10.0
 set stepping_b_share 0.875
 set north_pin_limit_share 0.74
@@ -75,6 +79,9 @@ set metal5_offset 17.01
 set metal5_macro_pitch 20.0
 set topmetal1_width 6.0
 set topmetal1_pitch 120.0
+# The rail vias under each TopMetal1 stripe stack up through Metal2 to Metal4 at every row. Kept to two
+# columns of cuts, each stack closes about 1 um of those layers in place of the stripe's 6 um.
+set rail_via_columns 2
 
 # Scan
 set scan_chains 16
@@ -88,7 +95,9 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 
 # Placement
-set place_density 0.60
+# Cells gather at the target density although the core averages about a third, and at 0.60 those clusters
+# left some gcell edges a track short at global route.
+set place_density 0.50
 set place_seed 1
 
 # Corners for the tree and later stages
