@@ -70,6 +70,7 @@ sources.VSS = [
   ["TopMetal1", 2320.08, 100.0], ["TopMetal1", 2320.08, 200.0], ["TopMetal1", 2320.08, 300.0], ["TopMetal1", 2320.08, 400.0], ["TopMetal1", 2320.08, 500.0], ["TopMetal1", 2320.08, 600.0], ["TopMetal1", 2320.08, 700.0], ["TopMetal1", 2320.08, 800.0], ["TopMetal1", 2320.08, 900.0], ["TopMetal1", 2320.08, 1000.0], ["TopMetal1", 2320.08, 1100.0], ["TopMetal1", 2320.08, 1200.0], ["TopMetal1", 2320.08, 1300.0], ["TopMetal1", 2320.08, 1400.0],
 ]
 
+
 # The SRAMs' views from the kit
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
