@@ -372,7 +372,7 @@ A failing beat taken at edge ``t`` with the log idle has its first word written 
 Throughput
 ~~~~~~~~~~
 
-Over a long run the east port sends one word per ``log_clk`` cycle while ``log_ready`` is high, so the log drains 100 million words a second, two per failing beat. That sustains about one failing beat in 2.8. Denser failures fill the log memory (256 words), and ``cap_ready`` then falls until there is room. ``cap_ready`` only rises when there is room for every word that beats in flight, queued records and the two next beats could need.
+Over a long run the east port sends one word per ``log_clk`` cycle while ``log_ready`` is high, so the log drains 100 million words a second, two per failing beat. That sustains about one failing beat in 2.8. Denser failures fill the log memory (256 words), and ``cap_ready`` then falls until there is room. ``cap_ready`` only rises when there is room for every word that beats in flight, queued records and the two next beats could need. With ``log_ready`` held low and only failure records waiting, the block therefore keeps taking failing beats until fewer than four words of the log memory are free, so at least 126 failure records wait before ``cap_ready`` stays low.
 
 With failing beats at least two beats apart and at most one in three, mask changes at least eight shifts apart, patterns of at least 16 shifts, and ``log_ready`` and ``omap_ready`` high, the block takes one beat every cycle, which is 8,960 Mb/s of compared response at 140 MHz.
 
