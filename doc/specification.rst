@@ -336,6 +336,11 @@ Utilization is standard-cell plus macro area over core area, measured on the pla
 
 The placed design came out larger than the plan's estimate. At 384 chains, after the scan swap and detailed placement, it holds 0.682 mm² of standard cells (681,603 um²) beside the 0.754 mm² of macros. For 42% at 1.6:1 that needs 3.419 mm², so the core is fixed at 2,339.04 by 1,462.86 um (4,873 sites by 387 rows), which places at 41.98%. The die adds the flow's core margin on each side. This outline is set in the flow's settings and no longer follows the netlist, so a change of the netlist by more than about 0.3 points of utilization fails the floorplan check.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 1c08ec4, with ``CHAINS`` at 384. Placed after the scan swap and before the clock tree, the design holds 682,087 um² of standard cells and 754,327 um² of macros, and the outline that gives 42% at 1.6:1 is a core of 2,339.04 by 1,462.86 um in a die of 2,359.12 by 1,484.20 um (41.98% as placed). From here on an RTL change needs a reason from a report, a review or a failing test, given in its commit.
+
 The rows fit B's width with room for keep-outs. N1 and N2 need 2 × 784.48 + 180 = 1,749 um, leaving 211 um of B's 1,960 um, and N3 needs 2 × 416.64 + 180 + 702.83 = 1,716 um, leaving 244 um. The north rows take 118.78 + 110 + 118.78 + 136.97 = 485 um of the height and S1 takes 119 um, which leaves a middle band of about 797 um. The pin line at 74% of A's width is at 1,658 um, and 85% of B's width is at 1,666 um, so the windows keep 8 um of margin on B.
 
 Timing margins
@@ -380,12 +385,12 @@ The first synthesis came out well above the plan. A second synthesis at the smal
    * - cells after the first synthesis at 512 chains
      - 40,980 (39,707 without buffers)
    * - cells after synthesis at 384 chains
-     - 35,149 (34,055 without buffers)
+     - 35,148 (33,983 without buffers)
    * - chosen ``CHAINS``
      - 384
-   * - placed cells at the chosen value
-     - not measured yet
-   * - standard-cell area after the scan swap
-     - not measured yet
-   * - placed utilization, A and B
-     - not measured yet
+   * - standard-cell area, placed after the scan swap
+     - 682,087 um² (0.682 mm²)
+   * - placed utilization, A
+     - 41.98% on the fixed outline
+   * - placed utilization, B
+     - not built yet

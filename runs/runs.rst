@@ -6,7 +6,7 @@ the fast corner, both from sign-off where the source says so and from the flow's
 otherwise. Overflow counts the global router's gcell edges over their adjusted capacity (every one of
 them still had free tracks), and run 7 kept no such figure. DRC counts the router's markers and, in
 whole runs, the kit's deck as well. Area is standard-cell area on the routed design. The stage scripts
-were not committed yet in any of these runs, so the paragraph below the table names the commit of each
+were not committed yet in runs 1 to 10, so the paragraph below the table names the commit of each
 row's RTL, and the last column names the record that describes its scripts.
 
 ===  =====================  =========  =========  =========  ========  =========  ===========  ================================
@@ -21,6 +21,9 @@ Run  Stage reached          Setup      TNS        Hold       Overflow  DRC      
 7    whole sign-off run     +0.626 ns  0          +0.024 ns  n/a       stale GDS  889,736 um2  05_stale_views.rst
 8    final, quick sign-off  +0.731 ns  0          +0.024 ns  39 edges  0          n/a          06_recorded_run.rst
 9    whole run, recorded    +0.731 ns  0          +0.024 ns  39 edges  0 and 0    753,484 um2  06_recorded_run.rst
+10   global route (trial)   +0.932 ns  0          +0.100 ns  3 edges   0          n/a          07_outline_and_overflow.rst
+11   whole run, new clone   +0.731 ns  0          +0.024 ns  39 edges  0 and 0    753,484 um2  09_release_run.rst
+12   whole run, new clone   +0.854 ns  0          +0.042 ns  3 edges   0 and 0    760,219 um2  10_release_fixed_outline.rst
 ===  =====================  =========  =========  =========  ========  =========  ===========  ================================
 
 Runs 1 to 5 used the RTL of the first synthesis (40,980 cells, before commit 334f182), runs 6 and 7 RTL
@@ -30,6 +33,11 @@ of run 6 was in scan shift, and the DRC of run 7 failed only because its GDS was
 Run 9 failed IR drop alone, on supply sources printed for the larger outline, and passed it once they
 were printed again (0.09%).
 
-The routed layout of run 9, without its fill cells:
+Runs 11 and 12 were whole runs of ``make signoff`` from fresh clones of commits 50d0050 and fccf6ca, in
+which every stage script was committed. Run 10 was a trial at global route with 6 threads, rebuilt with 8
+threads as run 12. The sign-off command passed both whole runs; in run 12 one item of the project's own
+clock check failed (the expander's unit gate, 8 ps past half the insertion delay).
+
+The routed layout of run 12, without its fill cells:
 
 .. image:: xru_routed.png
