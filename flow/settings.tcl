@@ -111,6 +111,8 @@ set cts_cluster_size 8
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set clock_skew_limit 0.3
+# Delay buffers of the tree that sit this close above a unit gate are moved below it.
+set unit_gate_chain_reach 50.0
 
 # Repairs
 # Hold into the SRAMs needs a margin of about 0.1 ns to survive extraction.
