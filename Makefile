@@ -84,7 +84,7 @@ scan_stitch_input := $(BUILD)/global_place.def
 detail_place_input := $(BUILD)/scan_stitch.def
 
 $(foreach stage,$(STAGES),$(eval $(BUILD)/$(stage).inputs: $($(stage)_input) FORCE ; \
-	$$(call stamp,flow/$(stage).tcl $(FLOW_COMMON) $($(stage)_input),$(THREADS) $(KIT_VIEWS))))
+	$$(call stamp,flow/$(stage).tcl $(FLOW_COMMON) $($(stage)_input),$(THREADS) $(KIT_VIEWS) $(WIRE_RC))))
 
 $(BUILD)/%.def: $(BUILD)/%.inputs
 	$(call layout,flow/$*.tcl,$(BUILD)/$*.log)

@@ -18,6 +18,9 @@ set tie_low {sg13g2_tielo L_LO}
 set func_sdc $::env(FUNC_SDC)
 set shift_sdc $::env(SHIFT_SDC)
 
+# Wire values correlated with extraction, for every stage that times
+set wire_rc $::env(WIRE_RC)
+
 # Layers
 # Metal1 carries the cell pins and rails, so signals are routed from Metal2 up.
 set signal_layers Metal2-Metal5
@@ -103,7 +106,6 @@ set place_seed 1
 # Corners for the tree and later stages
 set fast_libs [concat $::env(FAST_STDCELL_LIB) $::env(FAST_MACRO_LIBS)]
 set extraction_rules $::env(EXTRACTION_RULES)
-set wire_rc $::env(WIRE_RC)
 
 # Clock tree
 # The kit's Liberty limits every net, clocks too, to a fanout of 8.

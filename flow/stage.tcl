@@ -11,8 +11,7 @@ proc open_stage {name} {
   read_kit
   read_db $::build_dir/$name.odb
   read_sdc $::func_sdc
-  set_wire_rc -signal -layers {Metal2 Metal3}
-  set_wire_rc -clock -layers {Metal4 Metal5}
+  source $::wire_rc
 }
 
 # Slow and fast corners, for the tree and every stage after it
