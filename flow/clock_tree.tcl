@@ -14,6 +14,15 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 detailed_placement
 
+# A port whose net already had a single buffer from the placement repairs gets none here, and a later
+# timing repair may take that buffer out again, which leaves the port on logic. The port nets are kept as
+# they are from here on, so each port stays on its buffer.
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {clk log_clk}} continue
+  set_dont_touch [get_full_name [get_nets -of_objects $port]]
+}
+
 # Trees for clk and log_clk
 set_cts_config -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -root_buf $cts_root_buffer
 clock_tree_synthesis -max_skew $clock_skew_limit

@@ -11,7 +11,7 @@ foreach {layer adjustment} $route_adjustments {
 read_guides $build_dir/antenna.guide
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 
-# Misses at either corner, judged on extracted wires with the margins of the earlier repairs
+# Misses at either corner, judged on extracted wires
 proc timing_misses {} {
   set misses 0
   foreach corner {slow fast} {
@@ -28,7 +28,7 @@ while {[timing_misses] && $rounds < $eco_rounds} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/eco.drc.rpt -or_seed $route_seed \

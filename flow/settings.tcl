@@ -117,16 +117,19 @@ set clock_skew_limit 0.3
 set unit_gate_chain_reach 50.0
 
 # Repairs
-# Hold into the SRAMs needs a margin of about 0.1 ns to survive extraction.
+# Hold into the SRAMs needs a margin of about 0.1 ns to survive extraction: hold at the fast corner falls by
+# about 0.05 ns from the tree's repair to sign-off.
 set hold_margin 0.1
-# Sign-off extracts the slow corner with 12% more capacitance than the flow's rules give, so repairs aim
-# 0.3 ns past zero and keep a fifth of each slew and capacitance limit in hand.
-set setup_margin 0.3
-set slew_margin 20
-set cap_margin 20
-# The fail and X bits and the mask words reach across the block, and their drivers were left with slews near
-# 1 ns, where sign-off's larger capacitance costs most. Repairs hold data slews to this value.
-set data_slew_limit 0.6
+# Sign-off's worst setup path reads 0.09 to 0.13 ns worse than the flow's own extraction of the routed design,
+# and sign-off extracts about 12% more capacitance, so repairs aim 0.15 ns past zero and keep 12% of each slew
+# and capacitance limit in hand.
+set setup_margin 0.15
+set slew_margin 12
+set cap_margin 12
+# The fail and X bits and the mask words reach across the block. Left to the library's limit, their drivers
+# end with slews above 1 ns, where sign-off's larger capacitance costs most: in one trial sign-off read such a
+# path 0.56 ns or more below the flow's own figure. Repairs hold data slews to this value.
+set data_slew_limit 1.0
 
 # Global route
 # Metal2 carries most pin access, so it keeps the most room, and the upper layers give up little.
@@ -146,3 +149,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
 set eco_rounds 2
+# The ECO works on extracted wires, and from there sign-off read hold about 0.03 ns lower, so its hold
+# repair aims at this margin and leaves the endpoints that already clear it alone.
+set eco_hold_margin 0.05
