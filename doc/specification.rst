@@ -248,7 +248,7 @@ The macros sit in four rows. Three rows at the north keep the seed, schedule and
      - north edge
      - seed 0 and 1, R0, pins facing south
    * - N2
-     - below N1, across a 110 um channel
+     - below N1, across a 130 um channel
      - seed 2 and 3, MX, pins facing north. The channel holds the seed muxes and the generator.
    * - N3
      - back to back under N2
@@ -341,7 +341,7 @@ RTL freeze
 
 The RTL is frozen at commit 1c08ec4, with ``CHAINS`` at 384. Placed after the scan swap and before the clock tree, the design holds 682,087 um² of standard cells and 754,327 um² of macros, and the outline that gives 42% at 1.6:1 is a core of 2,339.04 by 1,462.86 um in a die of 2,359.12 by 1,484.20 um (41.98% as placed). From here on an RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
-The rows fit B's width with room for keep-outs. N1 and N2 need 2 × 784.48 + 180 = 1,749 um, leaving 211 um of B's 1,960 um, and N3 needs 2 × 416.64 + 180 + 702.83 = 1,716 um, leaving 244 um. The north rows take 118.78 + 110 + 118.78 + 136.97 = 485 um of the height and S1 takes 119 um, which leaves a middle band of about 797 um. The pin line at 74% of A's width is at 1,658 um, and 85% of B's width is at 1,666 um, so the windows keep 8 um of margin on B.
+The rows fit B's width with room for keep-outs. N1 and N2 need 2 × 784.48 + 180 = 1,749 um, leaving 211 um of B's 1,960 um, and N3 needs 2 × 416.64 + 180 + 702.83 = 1,716 um, leaving 244 um. The north rows take 118.78 + 130 + 118.78 + 136.97 = 505 um of the height and S1 takes 119 um, which with the 10 um keep-outs leaves a middle band of about 800 um. The seed channel carries the read data of all four seed SRAMs and the north port's write data, and all of it leaves through the channel's east end toward the expander, so that end sets the channel's height. At 110 um it was up to three tracks over capacity on 29 gcell edges at global route (see the run records), and at 130 um it has room. The pin line at 74% of A's width is at 1,658 um, and 85% of B's width is at 1,666 um, so the windows keep 8 um of margin on B.
 
 Timing margins
 ~~~~~~~~~~~~~~

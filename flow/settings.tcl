@@ -43,7 +43,10 @@ set core_margin 10.0
 set stepping_b_share 0.875
 set north_pin_limit_share 0.74
 set macro_halo 10.0
-set seed_channel 110.0
+# The channel between N1 and N2 carries the read data of all four seed SRAMs and the north port's write
+# data, and all of it leaves through the channel's east end toward the expander. At 110 um that end was
+# up to 3 tracks over on 29 gcell edges; at 130 um it has room.
+set seed_channel 130.0
 set north_window 180.0
 set south_window 240.0
 set west_port_span 400.0
