@@ -46,7 +46,8 @@ export FUNC_SDC
 export SHIFT_SDC := constraints/shift.sdc
 
 # Every run on the same cores, so results repeat
-PIN := taskset -c 0-$(shell expr $(THREADS) - 1)
+CORES ?= 0-$(shell expr $(THREADS) - 1)
+PIN := taskset -c $(CORES)
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 include tools/tools.mk
