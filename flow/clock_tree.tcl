@@ -17,10 +17,10 @@ detailed_placement
 # A port whose net already had a single buffer from the placement repairs gets none here, and a later
 # timing repair may take that buffer out again, which leaves the port on logic. The port nets are kept as
 # they are from here on, so each port stays on its buffer.
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name in {clk log_clk}} continue
-  set_dont_touch [get_full_name [get_nets -of_objects $port]]
+# Supply nets stay free, since fill and late cells still join them.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk log_clk}} continue
+  set_dont_touch [[$bterm getNet] getName]
 }
 
 # Trees for clk and log_clk
