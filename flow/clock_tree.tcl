@@ -80,6 +80,80 @@ foreach gate [$block getInsts] {
   puts "Unit gate $name: [llength $chain] delay buffers moved below it"
 }
 
+# Unit gates still late
+# A unit far from the clock port with a short tree of its own (the expander, in the seed channel) can still
+# have its gate hung low in the tree, later than half the insertion delay. Such a gate is hung one level
+# up, from the net that feeds its driver, and a copy of that driver goes below the gate, so the gate's
+# registers keep their arrival. The tree builder places gates beside their registers, so moving the gate
+# before the tree does not help.
+estimate_parasitics -placement
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set input [expr {[[[$driver getInst] getMaster] getName] eq $::clock_gate_cell ? "CLK" : "A"}]
+    set net [[[$driver getInst] findITerm $input] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+set latest [dict create]
+foreach clock [all_clocks] {
+  set port [get_full_name [lindex [get_property $clock sources] 0]]
+  dict set latest $port 0.0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} { dict set latest $port [expr {max([dict get $latest $port], $arrival)}] }
+  }
+}
+set moved 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_cell} continue
+  set name [$gate getName]
+  set port [clock_port [$gate findITerm CLK]]
+  if {![dict exists $latest $port]} continue
+  set insertion [dict get $latest $port]
+  set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival <= $insertion / 2} continue
+
+  set unit 0
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] && !$unit} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set master [[[$load getInst] getMaster] getName]
+      if {$master eq $clock_gate_cell} { set unit 1 }
+      if {$master in $cts_buffers} { lappend nets [[[$load getInst] findITerm X] getNet] }
+    }
+  }
+  if {!$unit} continue
+
+  set clock_net [[$gate findITerm CLK] getNet]
+  set driver [$clock_net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $cts_buffers} continue
+  set upper [[[$driver getInst] findITerm A] getNet]
+
+  set buffer_name clkbuf_unit_$moved
+  set below_name ${name}_unit_clock
+  make_instance $buffer_name [get_lib_cells */[[[$driver getInst] getMaster] getName]]
+  make_net $below_name
+  set gated [[[$gate findITerm GCLK] getNet] getName]
+  disconnect_pin [$clock_net getName] $name/CLK
+  connect_pin [$upper getName] $name/CLK
+  disconnect_pin $gated $name/GCLK
+  connect_pin $below_name $name/GCLK
+  connect_pin $below_name $buffer_name/A
+  connect_pin $gated $buffer_name/X
+  [$block findNet $below_name] setSigType CLOCK
+  lassign [$gate getLocation] x y
+  [$block findInst $buffer_name] setLocation $x $y
+  [$block findInst $buffer_name] setPlacementStatus PLACED
+  incr moved
+  puts [format "Unit gate %s at %.3f ns of %.3f: hung from %s, with %s below it" \
+    $name $arrival $insertion [$upper getName] $buffer_name]
+}
+
 connect_supplies
 detailed_placement
 
