@@ -197,7 +197,9 @@ After a reset the active mask is all ones, and ``cap_ready`` stays low until the
 
 A mismatch that finds no later entry with ``first`` set skips to the end of the bank, so the next pattern start is an underrun unless a commit is waiting. Beats between a ``cap_last`` and the next ``cap_first`` follow the same rules as any beat without ``cap_first``, except while a commit waits (see below).
 
-A restart is a beat with ``cap_first`` taken while a pattern is still open, that is, with no ``cap_last`` since its ``cap_first``. The block prepares one mask ahead and holds ``cap_ready`` after a ``cap_last`` until the next first mask is ready, but it cannot foresee a restart. A restart whose first mask is not ready is handled as a mismatch (event code 0x11): the entry that it would have applied and the entries after it up to the next one with ``first`` set are skipped, and every beat of the new pattern uses the all-ones mask. This is always the case for a restart while a commit waits and the running pattern still has entries left in the old bank. It can be the case for a restart within 16 beats after a mask change of the running pattern (the pattern's own start included) or after a commit was processed, and the outcome there depends on internal timing, so a front end should not restart a pattern in that window. Any other restart is a normal pattern start.
+A restart is a beat with ``cap_first`` taken while a pattern is still open, that is, with no ``cap_last`` since its ``cap_first``. The block prepares one mask ahead and holds ``cap_ready`` after a ``cap_last`` until the next first mask is ready, but it cannot foresee a restart. A restart therefore follows the same rules as any pattern start, whatever the time since the last mask change, pattern start or commit: it applies the next entry with ``first`` set (the new bank's entry 0 if a commit waits), or it is a mismatch or an underrun as above. The entries of the interrupted pattern that are still to come are skipped, and a waiting commit switches banks at the restart as at any other ``cap_first``.
+
+A pattern start whose first mask is not ready yet is taken into the input register and waits there. ``cap_ready`` is low from the edge after the take until the cycle before the start is judged, and no other beat is taken meanwhile. The wait lasts while the sequencer skips the interrupted pattern's remaining entries, reads the first entry and its seed and fills the shadow, and it ends at the first edge at which the mask is ready. In the testbench's restart runs, which restart at every beat offset from 0 to 20 after a mask change, a pattern start and a commit, no stretch from the restart to the next take was longer than 10 cycles. For example, a restart taken at edge ``t`` two beats after a mask change, with its first entry not yet staged, is judged at a later edge ``j``, and its beat uses the new pattern's first mask as if it had been taken at ``j``. A failing restart beat counts for the stop-on-fail limit below from ``j``, the edge at which its wait ends, so its record can be written up to ``j - t`` edges later than that limit allows from the take. A commit that is processed while a start waits takes effect from the next ``cap_first``.
 
 Banks and commits
 ~~~~~~~~~~~~~~~~~
@@ -367,7 +369,7 @@ While an event record waits to be written, the west port is closed. A malformed 
 Latency and the stop-on-fail limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A failing beat taken at edge ``t`` with the log idle has its first word written to the log memory at edge ``t + 5`` and its second at ``t + 6``. The second word of every failure record is written at edge ``t + 8`` or earlier. The log memory's write port takes one word a cycle, so ``cap_ready`` is only high when two failing beats, at the next two edges, would still meet the limit. Failing beats at least two beats apart flow at one beat a cycle. With every beat failing, one beat in two is taken.
+A failing beat taken at edge ``t`` with the log idle has its first word written to the log memory at edge ``t + 5`` and its second at ``t + 6``. The second word of every failure record is written at edge ``t + 8`` or earlier, where ``t`` is the take for every beat except a restart that waited for its mask, for which ``t`` is the edge at which the wait ends. The log memory's write port takes one word a cycle, so ``cap_ready`` is only high when two failing beats, at the next two edges, would still meet the limit. Failing beats at least two beats apart flow at one beat a cycle. With every beat failing, one beat in two is taken.
 
 Throughput
 ~~~~~~~~~~

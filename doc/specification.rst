@@ -127,7 +127,7 @@ The candidate term is one cycle from the S1 registers to the S2 register. The ac
 Admission
 ~~~~~~~~~
 
-The log write port takes one word a cycle and a failing beat needs two. A beat loaded into S0 at edge t has its header written at edge t+5 and its chain word at t+6 when the port is free. A record that finds the port busy waits in a short queue. The chain word must be written within 8 edges of the load, because the front end's stop-on-fail counter is sized for that.
+The log write port takes one word a cycle and a failing beat needs two. A beat loaded into S0 at edge t has its header written at edge t+5 and its chain word at t+6 when the port is free. A record that finds the port busy waits in a short queue. The chain word must be written within 8 edges of the load, because the front end's stop-on-fail counter is sized for that. A restart that waits for its mask in S0 counts as loaded at the edge where its wait ends, so from its take its chain word can come later than 8 edges. This is listed as open against the limit.
 
 ``cap_ready`` is a register. When it is computed at edge k, the beat loaded at edge k and the beat that it would admit at edge k+1 have not been judged yet, so both are taken as failing. ``cap_ready`` is set only if the beat at k+1 would still have its chain word written by edge k+9.
 
@@ -172,6 +172,8 @@ The sequencer reads the next entry of the active bank, then its seed from the se
 A commit does not act at once. It stays pending until the first ``cap_first`` beat taken after the edge at which it was processed, and at that beat the banks switch. Until then the old bank runs to the end of the running pattern, so that pattern keeps all of its mask changes. Only the old bank's entries for later patterns are dropped. While a commit is pending, the north port holds schedule writes and further commits until two cycles after the switching beat, so the bank being read and the bank just committed cannot be written.
 
 To keep the switch free of bubbles, the new bank's first mask is prepared during the old pattern. While a commit is pending, the sequencer looks at the old bank's next entry after each swap. When that entry starts a new pattern, or the old bank has no entry left, it stages entry 0 of the new bank instead and fills the shadow with its mask while the running pattern finishes. If the commit arrives after the old bank's next-pattern entry has already been staged, that entry and its shadow are dropped and entry 0 of the new bank is fetched in their place. Both cases cost no beat when the running pattern's remaining changes are at least eight shifts apart. A commit processed between one pattern's ``cap_last`` and the next ``cap_first`` lowers ``cap_ready`` for about ten cycles while the new mask is prepared.
+
+A pattern start is judged at the edge where it is taken, from the west port's framing bits. A restart (a ``cap_first`` while a pattern is open) can come at any beat, so its first mask is often not ready: the old pattern's next change may still be in the shadow, and its remaining entries must be skipped first. Such a start stays in S0 with ``cap_ready`` low and is judged again at every edge, and it moves on to S1 at the first edge at which its mask is ready, exactly as a start that found its mask ready would. The sequencer tells S0 and the observability store that the start is judged at that edge, and admission counts the beat as loaded there. A commit processed during the wait is seen by the slots only once the start has been judged, so it applies from the next ``cap_first``. The outcome at the port is therefore fixed by the schedule alone, and only the time for which ``cap_ready`` stays low depends on the slots. The stop-on-fail limit is met from the edge at which the wait ends, not from the take (see "Admission").
 
 Without a pending commit, a pattern start with no entry left in the active bank is an underrun, and a pattern start that meets an entry without ``first`` is a mismatch. Both are described in the interface document, section "Which mask a beat uses".
 

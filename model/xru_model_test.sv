@@ -399,8 +399,8 @@ module xru_model_test #(
   endtask
 
   // A restart while a commit waits and the old bank still holds an entry of
-  // the running pattern
-  task automatic test_restart_mismatch();
+  // the running pattern switches banks like any other pattern start
+  task automatic test_restart_switch();
     logic [31:0] log_words[$];
     logic [63:0] map_words[$];
 
@@ -425,10 +425,10 @@ module xru_model_test #(
     word_at(entry(1, 0, 0), 14);
     word_at(commit_header(3), 15);
 
-    // The restart at 17 consumes entry 0, skips entry 1 and runs under all ones
-    check(m.restart_window(17) == 1'b0, "restart with a waiting commit has a fixed outcome");
+    // The restart at 17 switches, applies entry 0 with seed 1 and drops the
+    // shift 4 entry of bank 0 without an event
     fail_at(bits(2, 5, 9), 64'd0, 1, 0, 17);
-    check(m.active_bank == 1 && m.next_entry == 2, "restart switches and skips to entry 2");
+    check(m.active_bank == 1 && m.next_entry == 1 && !m.commit_waiting, "restart switches to entry 0");
     fail_at(bits(2, 5, 9), 64'd0, 0, 0, 18);
     fail_at(NO_FAIL, 64'd0, 0, 1, 19);
 
@@ -438,16 +438,15 @@ module xru_model_test #(
 
     log_words = '{32'h8000_0011, CHAIN_130,
                   32'h8002_0000, EMPTY_CHAINS,
-                  32'h8002_0010, EMPTY_CHAINS,
-                  32'hC002_0011,
+                  32'h8002_0011, CHAIN_130,
                   32'h8004_0001, CHAIN_130};
-    check_log("restart mismatch", log_words);
-    for (int w = 0; w < WORDS; w++)
-      map_words.push_back('0);
+    check_log("restart switch", log_words);
     for (int w = 0; w < WORDS; w++)
       map_words.push_back('1);
-    check_maps("restart mismatch", map_words);
-    check(m.events_seen == 1, "one event for the restart");
+    for (int w = 0; w < WORDS; w++)
+      map_words.push_back('1);
+    check_maps("restart switch", map_words);
+    check(m.events_seen == 0, "no event for the switching restart");
   endtask
 
   // A pattern that ends while a commit waits drops its last entry, and the
@@ -470,7 +469,6 @@ module xru_model_test #(
     word_at(schedule_header(2, 0), 11);
     word_at(entry(1, 0, 0), 12);
     word_at(entry(1, 1, 0), 13);
-    check(m.restart_window(12) == 1'b0, "restart before an entry of the running pattern has a fixed outcome");
     fail_at(NO_FAIL, 64'd0, 0, 0, 12);
     word_at(commit_header(2), 14);
 
@@ -500,46 +498,168 @@ module xru_model_test #(
     check(m.events_seen == 0, "no event for dropped entries");
   endtask
 
-  // The 16 beats after a mask change or a processed commit
-  task automatic test_restart_window();
-    longint edge_now;
+  // Map words of a pattern seen under one seed, every output known
+  function automatic void push_map(ref logic [63:0] words[$], input int seed);
+    for (int w = 0; w < WORDS; w++)
+      words.push_back(seed == 0 ? '1 : (seed == 1 ? ~(64'h19 << w) : '0));
+  endfunction
 
+  // Restarts judged like any other pattern start, whatever the time since the
+  // last mask change or commit
+  task automatic test_restarts();
+    logic [31:0] log_words[$];
+    logic [63:0] map_words[$];
+
+    // Entries of the running pattern left: mismatch, skipped up to entry 2
     m = new(CHAINS);
+    map_words.delete();
+    load_seeds();
+    word_at(schedule_header(4, 0), 3);
+    word_at(entry(1, 0, 0), 4);
+    word_at(entry(0, 1, 4), 5);
+    word_at(entry(1, 0, 0), 6);
+    word_at(entry(1, 1, 0), 7);
+    word_at(commit_header(4), 8);
+    fail_at(NO_FAIL, 64'd0, 1, 0, 10);
+    fail_at(bits(2, 5, 9), 64'd0, 0, 0, 11);
+    fail_at(bits(2, 5, 9), 64'd0, 1, 0, 12);
+    check(m.next_entry == 2, "mismatching restart skips to entry 2");
+    fail_at(bits(2, 5, 9), 64'd0, 0, 1, 15);
+    fail_at(bits(2, 5, 9), 64'd0, 1, 1, 17);
+    m.advance(20);
+    log_words = '{32'h8000_0011, CHAIN_130,
+                  32'h8002_0000, EMPTY_CHAINS,
+                  32'hC002_0011,
+                  32'h8002_0010, EMPTY_CHAINS,
+                  32'h8004_0001, CHAIN_130};
+    check_log("restart with entries left", log_words);
+    push_map(map_words, 2);
+    push_map(map_words, 0);
+    check_maps("restart with entries left", map_words);
+
+    // Restart right after the running pattern's last mask change: a normal start
+    m = new(CHAINS);
+    map_words.delete();
     load_seeds();
     word_at(schedule_header(3, 0), 3);
-    word_at(entry(1, 0, 0), 4);
-    word_at(entry(1, 1, 0), 5);
+    word_at(entry(1, 1, 0), 4);
+    word_at(entry(0, 0, 2), 5);
     word_at(entry(1, 0, 0), 6);
     word_at(commit_header(3), 7);
+    fail_at(bits(2, 5, 9), 64'd0, 1, 0, 10);
+    fail_at(NO_FAIL, 64'd0, 0, 0, 11);
+    fail_at(bits(2, 5, 9), 64'd0, 0, 0, 12);
+    fail_at(bits(2, 5, 9), 64'd0, 1, 0, 13);
+    fail_at(bits(2, 5, 9), 64'd0, 0, 1, 14);
+    m.advance(20);
+    log_words = '{32'h8000_0000, EMPTY_CHAINS,
+                  32'h8000_0021, CHAIN_130,
+                  32'h8002_0001, CHAIN_130,
+                  32'h8002_0011, CHAIN_130};
+    check_log("restart after a mask change", log_words);
+    push_map(map_words, 0);
+    check_maps("restart after a mask change", map_words);
+    check(m.events_seen == 0, "no event for a restart after a mask change");
 
-    check(m.restart_window(10) == 1'b0, "no restart before a pattern");
+    // No entry left and no commit waiting: underrun
+    m = new(CHAINS);
+    map_words.delete();
+    load_seeds();
+    word_at(schedule_header(1, 0), 3);
+    word_at(entry(1, 0, 0), 4);
+    word_at(commit_header(1), 5);
     fail_at(NO_FAIL, 64'd0, 1, 0, 10);
-    check(m.restart_window(11) == 1'b1, "first beat after the pattern start");
-    for (edge_now = 11; edge_now < 26; edge_now++)
-      fail_at(NO_FAIL, 64'd0, 0, 0, edge_now);
-    check(m.restart_window(26) == 1'b1, "sixteenth beat after the pattern start");
-    fail_at(NO_FAIL, 64'd0, 0, 0, 26);
-    check(m.restart_window(27) == 1'b0, "seventeenth beat after the pattern start");
-    fail_at(NO_FAIL, 64'd0, 1, 0, 27);
-    check(m.active_bank == 0 && m.next_entry == 2, "restart outside the window starts normally");
+    fail_at(bits(2, 5, 9), 64'd0, 1, 0, 11);
+    check(!m.commit_waiting && m.next_entry >= m.active_count, "restart underruns");
+    fail_at(bits(2, 5, 9), 64'd0, 0, 1, 14);
+    m.advance(20);
+    log_words = '{32'h8002_0000, EMPTY_CHAINS,
+                  32'hC002_0010,
+                  32'h8002_0010, EMPTY_CHAINS};
+    check_log("restart underrun", log_words);
+    push_map(map_words, 2);
+    check_maps("restart underrun", map_words);
 
-    word_at(schedule_header(1, 0), 28);
-    word_at(entry(1, 0, 0), 29);
-    for (edge_now = 28; edge_now < 45; edge_now++)
-      fail_at(NO_FAIL, 64'd0, 0, 0, edge_now);
-    word_at(commit_header(1), 44);
-    check(m.restart_window(45) == 1'b0, "commit not yet processed");
-    fail_at(NO_FAIL, 64'd0, 0, 0, 45);
-    check(m.restart_window(46) == 1'b1, "first beat after the commit");
-    for (edge_now = 46; edge_now < 61; edge_now++)
-      fail_at(NO_FAIL, 64'd0, 0, 0, edge_now);
-    check(m.restart_window(61) == 1'b1, "sixteenth beat after the commit");
-    fail_at(NO_FAIL, 64'd0, 0, 0, 61);
-    check(m.restart_window(62) == 1'b0, "seventeenth beat after the commit");
-    fail_at(NO_FAIL, 64'd0, 1, 0, 62);
-    check(m.active_bank == 1 && m.next_entry == 1, "restart with an empty old pattern switches normally");
-    m.advance(70);
-    check(m.log_expect.size() == 0 && m.map_expect.size() == 0 && m.events_seen == 0, "window beats leave no record");
+    // A commit waits and the new bank's entry 0 has first clear: mismatch in the new bank
+    m = new(CHAINS);
+    map_words.delete();
+    load_seeds();
+    word_at(schedule_header(2, 0), 3);
+    word_at(entry(1, 0, 0), 4);
+    word_at(entry(0, 1, 5), 5);
+    word_at(commit_header(2), 6);
+    fail_at(NO_FAIL, 64'd0, 1, 0, 10);
+    word_at(schedule_header(2, 0), 10);
+    word_at(entry(0, 0, 1), 11);
+    word_at(entry(1, 0, 0), 12);
+    word_at(commit_header(2), 13);
+    fail_at(NO_FAIL, 64'd0, 0, 0, 15);
+    fail_at(bits(2, 5, 9), 64'd0, 1, 0, 16);
+    check(m.active_bank == 1 && m.next_entry == 1, "restart switches and skips to entry 1");
+    fail_at(bits(2, 5, 9), 64'd0, 0, 1, 19);
+    fail_at(bits(2, 5, 9), 64'd0, 1, 1, 20);
+    m.advance(25);
+    log_words = '{32'h8002_0000, EMPTY_CHAINS,
+                  32'hC002_0011,
+                  32'h8002_0010, EMPTY_CHAINS,
+                  32'h8004_0001, CHAIN_130};
+    check_log("switching restart mismatch", log_words);
+    push_map(map_words, 2);
+    push_map(map_words, 0);
+    check_maps("switching restart mismatch", map_words);
+
+    // A commit processed at the restart's own take edge comes after it. The
+    // restart is also a pattern of one shift, so it gives a map.
+    m = new(CHAINS);
+    map_words.delete();
+    load_seeds();
+    word_at(schedule_header(2, 0), 3);
+    word_at(entry(1, 0, 0), 4);
+    word_at(entry(1, 1, 0), 5);
+    word_at(commit_header(2), 6);
+    fail_at(NO_FAIL, 64'd0, 1, 0, 10);
+    word_at(schedule_header(1, 0), 10);
+    word_at(entry(1, 0, 0), 11);
+    word_at(commit_header(1), 14);
+    fail_at(bits(2, 5, 9), 64'd0, 1, 1, 15);
+    check(m.active_bank == 0 && m.next_entry == 2, "restart at the commit's processing edge keeps bank 0");
+    fail_at(bits(2, 5, 9), 64'd0, 1, 1, 17);
+    check(m.active_bank == 1 && m.next_entry == 1, "next start switches");
+    m.advance(20);
+    log_words = '{32'h8002_0000, EMPTY_CHAINS,
+                  32'h8004_0001, CHAIN_130};
+    check_log("restart at a commit", log_words);
+    push_map(map_words, 1);
+    push_map(map_words, 0);
+    check_maps("restart at a commit", map_words);
+
+    // A restart of a pattern whose own start was a mismatch finds the next
+    // pattern's entry and starts normally
+    m = new(CHAINS);
+    map_words.delete();
+    load_seeds();
+    word_at(schedule_header(5, 0), 3);
+    word_at(entry(1, 0, 0), 4);
+    word_at(entry(0, 1, 9), 5);
+    word_at(entry(0, 1, 10), 6);
+    word_at(entry(1, 1, 0), 7);
+    word_at(entry(1, 0, 0), 8);
+    word_at(commit_header(5), 9);
+    fail_at(NO_FAIL, 64'd0, 1, 0, 11);
+    fail_at(NO_FAIL, 64'd0, 0, 1, 12);
+    fail_at(NO_FAIL, 64'd0, 1, 0, 14);
+    fail_at(bits(2, 5, 9), 64'd0, 1, 1, 18);
+    fail_at(bits(2, 5, 9), 64'd0, 1, 1, 20);
+    m.advance(25);
+    log_words = '{32'hC002_0011,
+                  32'h8004_0000, EMPTY_CHAINS,
+                  32'h8006_0001, CHAIN_130};
+    check_log("restart of a mismatched pattern", log_words);
+    push_map(map_words, 0);
+    push_map(map_words, 1);
+    push_map(map_words, 0);
+    check_maps("restart of a mismatched pattern", map_words);
+    check(m.events_seen == 1, "one event for the mismatched start");
   endtask
 
   // Map width at 384 chains
@@ -567,9 +687,9 @@ module xru_model_test #(
     test_schedule();
     test_malformed();
     test_limits();
-    test_restart_mismatch();
+    test_restart_switch();
     test_commit_drop();
-    test_restart_window();
+    test_restarts();
     test_small();
     if (errors == 0)
       $display("MODEL PASS");

@@ -106,6 +106,10 @@ module xru #(
   logic                    mask_swap;
   logic                    mask_block;
   logic                    mask_hold;
+  logic                    start_wait;
+  logic                    beat_valid;
+  logic                    beat_first;
+  logic                    beat_last;
   logic                    cmd_hold;
   logic                    obs_hold;
   logic                    dump_req;
@@ -160,6 +164,7 @@ module xru #(
     .cap_last(cap_last),
     .core_open(core_open),
     .mask_hold(mask_hold),
+    .s0_wait(start_wait),
     .cmd_hold(cmd_hold),
     .obs_hold(obs_hold),
     .record_hold(record_hold),
@@ -232,6 +237,10 @@ module xru #(
     .mask_swap(mask_swap),
     .mask_block(mask_block),
     .mask_hold(mask_hold),
+    .start_wait(start_wait),
+    .beat_valid(beat_valid),
+    .beat_first(beat_first),
+    .beat_last(beat_last),
     .seq_event_valid(seq_event_valid),
     .seq_event_code(seq_event_code),
     .seq_event_pattern(seq_event_pattern),
@@ -305,10 +314,9 @@ module xru #(
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .cap_valid(cap_valid),
-    .cap_ready(cap_ready),
-    .cap_first(cap_first),
-    .cap_last(cap_last),
+    .beat_valid(beat_valid),
+    .beat_first(beat_first),
+    .beat_last(beat_last),
     .drain_start(drain_start),
     .drain_words(drain_words),
     .obs_hold(obs_hold),

@@ -2,7 +2,8 @@
 // admission register cap_ready. A beat is admitted only if its record would still reach the log
 // memory within 8 edges and there is room in the log for every record in flight, taking the beat
 // in S0 and the two beats not judged yet as failing. port_backlog counts the edges until the log
-// write port has written every word reserved so far.
+// write port has written every word reserved so far. A pattern start that waits for its mask
+// stays in S0 and counts as loaded at the edge where its wait ends.
 module xru_ingress
   import xru_pkg::*;
 (
@@ -23,6 +24,7 @@ module xru_ingress
   // Admission terms
   input  logic                    core_open,
   input  logic                    mask_hold,
+  input  logic                    s0_wait,
   input  logic                    cmd_hold,
   input  logic                    obs_hold,
   input  logic                    record_hold,
@@ -55,6 +57,7 @@ module xru_ingress
   logic                   s0_last;
   logic [HEADER_SHIFT_BITS-1:0] s0_shift;
   logic [OUTPUTS-1:0]     s0_fail;
+  logic                   s0_move;
   logic                   s0_failing;
   logic                   pattern_open;
   logic [2:0]             port_backlog;
@@ -104,19 +107,20 @@ module xru_ingress
       s0_valid <= 1'b0;
       s1_valid <= 1'b0;
     end else begin
-      s0_valid <= take;
-      s1_valid <= s0_valid;
+      s0_valid <= take || (s0_valid && s0_wait);
+      s1_valid <= s0_move;
     end
   end
 
   // Compare
+  assign s0_move = s0_valid && !s0_wait;
   assign s0_fail = (s0_resp ^ s0_exp) & ~s0_xmask;
-  assign s0_failing = s0_valid && (s0_fail != '0);
+  assign s0_failing = s0_move && (s0_fail != '0);
 
   // S1 fail and X vectors and beat tag
   xru_clock_gate u_s1_gate (
     .clk(clk),
-    .enable(s0_valid),
+    .enable(s0_move),
     .scan_en(scan_en),
     .gated_clk(s1_clk)
   );
@@ -180,6 +184,9 @@ module xru_ingress
 
   assign ready_next = core_open && !mask_hold && !cmd_hold && !obs_hold && !record_hold
                       && deadline_ok && room_ok;
+
+  // No beat may arrive behind a start waiting in S0
+  assert property (@(posedge clk) disable iff (!core_open) !(s0_wait && cap_ready));
 
   // Admission register, low during either reset
   always_ff @(posedge clk or negedge link_rst_n) begin

@@ -11,11 +11,10 @@ module xru_obs_store #(
   input  logic              rst_n,
   input  logic              scan_en,
 
-  // West port, the beat that may be taken at the coming edge
-  input  logic              cap_valid,
-  input  logic              cap_ready,
-  input  logic              cap_first,
-  input  logic              cap_last,
+  // Beat judged at the coming edge: one taken there, or a pattern start ending its wait in S0
+  input  logic              beat_valid,
+  input  logic              beat_first,
+  input  logic              beat_last,
 
   // Drain words from the slices
   input  logic              drain_start,
@@ -38,20 +37,19 @@ module xru_obs_store #(
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
-  // Map ends at the take edge. A cap_last with no cap_first since the last end gives no map.
-  logic       take;
+  // Map ends at the edge where the beat is judged, which is its take unless it is a waiting
+  // start. A cap_last with no cap_first since the last end gives no map.
   logic       take_map;
   logic       in_pattern;
   logic [3:0] map_flag;
 
-  assign take = cap_valid & cap_ready;
-  assign take_map = take & cap_last & (cap_first | in_pattern);
+  assign take_map = beat_valid & beat_last & (beat_first | in_pattern);
 
   logic pattern_clk;
 
   xru_clock_gate u_pattern_gate (
     .clk(clk),
-    .enable(take),
+    .enable(beat_valid),
     .scan_en(scan_en),
     .gated_clk(pattern_clk)
   );
@@ -60,7 +58,7 @@ module xru_obs_store #(
     if (!rst_n) begin
       in_pattern <= 1'b0;
     end else begin
-      in_pattern <= cap_first ? !cap_last : (in_pattern & !cap_last);
+      in_pattern <= beat_first ? !beat_last : (in_pattern & !beat_last);
     end
   end
 
@@ -73,7 +71,7 @@ module xru_obs_store #(
   end
 
   // Copy deadline. copy_free counts edges until a new copy could start after every map end
-  // already taken. A map end's drain is loaded 3 edges after its take, and the copy before it
+  // already judged. A map end's drain is loaded 3 edges after it is judged, and the copy before it
   // must have started by then.
   logic [3:0] copy_free;
   logic [3:0] copy_after;
@@ -98,7 +96,7 @@ module xru_obs_store #(
     end
   end
 
-  // Ring space, reserved in words from the take edge and freed at the read
+  // Ring space, reserved in words from the judging edge and freed at the read
   logic [9:0] reserved;
   logic [9:0] reserved_after;
   logic       hold_ring;
@@ -362,8 +360,12 @@ module xru_obs_store #(
     end
   end
 
-  // South output register, loaded on omap_ready
-  logic output_clk;
+  // South output register, loaded on omap_ready. The head index has room for more entries than
+  // the queue holds at some sizes, so its read is guarded to keep every value defined.
+  logic        output_clk;
+  logic [64:0] queue_out;
+
+  assign queue_out = (32'(queue_head) < QUEUE_DEPTH) ? queue[queue_head] : '0;
 
   xru_clock_gate u_output_gate (
     .clk(unit_clk),
@@ -373,8 +375,8 @@ module xru_obs_store #(
   );
 
   always_ff @(posedge output_clk) begin
-    omap_data <= queue[queue_head][63:0];
-    omap_last <= queue[queue_head][64];
+    omap_data <= queue_out[63:0];
+    omap_last <= queue_out[64];
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
