@@ -60,10 +60,10 @@
       "+test=drain",
       "+test=backpressure",
       "+test=reset",
-      "+test=resetsweep",
       "+test=commit",
       "+test=dump",
       "+test=seed",
+      "+test=restart",
       "+test=malformed",
       "+test=random +seed=1",
       "+test=random +seed=2"
