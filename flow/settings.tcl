@@ -1,5 +1,13 @@
 # Flow settings for xru, stepping A
 
+# A stepping with settings of its own names its file here. That file sources this one and then sets what differs.
+if {[info exists ::env(STEPPING_SETTINGS)] && ![info exists ::reading_stepping_settings]} {
+  set ::reading_stepping_settings 1
+  source $::env(STEPPING_SETTINGS)
+  unset ::reading_stepping_settings
+  return
+}
+
 # Run
 set design xru
 set threads $::env(THREADS)

@@ -7,7 +7,9 @@ proc read_kit {} {
   foreach lib $::slow_libs { read_liberty $lib }
 }
 
+# A stepping that skips stages names the database that a stage starts from.
 proc open_stage {name} {
+  if {[info exists ::env(STAGE_INPUT)]} { set name $::env(STAGE_INPUT) }
   read_kit
   read_db $::build_dir/$name.odb
   read_sdc $::func_sdc
