@@ -126,12 +126,12 @@ foreach net [$block getNets] {
 }
 if {$top_shapes} { fault "$top_shapes supply shapes on TopMetal2" } else { pass "TopMetal2 is unused" }
 
-# Scan chains: traced from each scan input, through buffers and lockup latches, to its scan output
-proc next_in_chain {net depth} {
+# Scan chains: traced from each scan input, through buffers, inverter pairs and lockup latches, to its scan output
+proc next_in_chain {net depth {inverted 0}} {
   if {$depth > 64} { return {} }
   set found {}
   foreach bterm [$net getBTerms] {
-    if {[string match "$::scan_out_port\\\[*" [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+    if {[string match "$::scan_out_port\\\[*" [$bterm getName]]} { lappend found [list [expr {$inverted ? "inverted" : "port"}] [$bterm getName]] }
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -139,12 +139,13 @@ proc next_in_chain {net depth} {
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SCD"} {
-      lappend found [list flop $inst]
+      lappend found [list [expr {$inverted ? "inverted" : "flop"}] $inst]
     } elseif {$master eq $::lockup_latch && $pin eq "D"} {
-      lappend found {*}[next_in_chain [[$inst findITerm Q] getNet] [expr {$depth + 1}]]
-    } elseif {[string match *buf* $master] || [string match *dly* $master]} {
+      lappend found {*}[next_in_chain [[$inst findITerm Q] getNet] [expr {$depth + 1}] $inverted]
+    } elseif {[string match *buf* $master] || [string match *dly* $master] || [string match *inv* $master]} {
+      set polarity [expr {[string match *inv* $master] ? !$inverted : $inverted}]
       foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[next_in_chain [$out getNet] [expr {$depth + 1}]] }
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[next_in_chain [$out getNet] [expr {$depth + 1}] $polarity] }
       }
     }
   }
@@ -162,11 +163,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set next [next_in_chain $net 0]
     if {[llength $next] != 1} { break }
     lassign [lindex $next 0] kind object
+    if {$kind eq "inverted"} { set end inverted; break }
     if {$kind eq "port"} { set end $object; break }
     incr length
     set net [[$object findITerm Q] getNet]
     if {$net eq "NULL"} break
   }
+  if {$end eq "inverted"} { fault "chain $chain is inverted after $length flops"; continue }
   if {$end ne "$scan_out_port\[$chain\]"} { fault "chain $chain breaks after $length flops"; continue }
   lappend lengths $length
 }
