@@ -51,3 +51,14 @@ define simulate_fails
 		echo "$(1) passed a netlist with faults ($(3))"; exit 1; fi
 	@grep -m 5 -E 'ERROR|FAIL' $(3)
 endef
+
+# Equivalence of stepping B's routed netlist $(3) with stepping A's $(2), in $(1). Both hold the same scan
+# chains, so nothing is held or left out, and the job file gets the thread count of the run appended.
+define prove_equivalence_b
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(STDCELL_LIB) $(MACRO_LIBS) $(1)/in/
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/candidate.v
+	{ cat tools/eqcheck_b.yaml; echo 'threads: $(THREADS)'; } > $(1)/in/eqcheck.yaml
+	cd $$(realpath $(1)) && $(PIN) eqcheck --config in/eqcheck.yaml
+endef
