@@ -282,3 +282,6 @@ signoff-function:
 # Landing checks, the README's test command
 ci:
 	scripts/ci.sh
+
+# Stepping B
+include stepping_b.mk

@@ -1,0 +1,90 @@
+# Stepping B outline on stepping A's stitched placement
+
+source flow/settings.tcl
+source flow/stage.tcl
+set_thread_count $threads
+
+read_kit
+read_db $stepping_a_dir/scan_stitch.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set old_die_right [$die xMax]
+
+# East strip on whole sites
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set strip_sites [expr {int(floor($strip_share * [$core dx] / $site_width + 1e-9))}]
+set strip [expr {$strip_sites * $site_width}]
+set core_right [expr {[$core xMax] - $strip}]
+set die_right [expr {[$die xMax] - $strip}]
+puts [format "Outline: strip of %d sites (%.2f um), core %.2f x %.2f um" $strip_sites [expr {$strip / double($dbu)}] \
+  [expr {($core_right - [$core xMin]) / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+foreach macro $macros {
+  if {[[$macro getBBox] xMax] > $core_right} { error "Outline: [$macro getName] reaches into the strip" }
+}
+
+# East pins before the edge moves: name, layer and centre
+set east {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  if {[$box xMax] != $old_die_right} continue
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  lappend east [list [$bterm getName] $layer [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Standard cells are placed again, so only the macros keep their places.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { $inst setPlacementStatus NONE }
+}
+
+# The grid is rebuilt for the new outline.
+foreach name [list $power_net $ground_net] {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  }
+}
+
+# Placement blockages, cut back to the new core. They are taken off while the rows are made, since
+# initialize_floorplan would cut the rows under them too, and A's rows run under the pin window.
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] < $core_right} { lappend blockages [list [$box xMin] [$box yMin] [expr {min([$box xMax], $core_right)}] [$box yMax]] }
+  odb::dbBlockage_destroy $blockage
+}
+
+# Die, core and rows
+foreach row [$block getRows] { odb::dbRow_destroy $row }
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$die_right / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+  -core_area [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {$core_right / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Tracks on the cell grid, over the new die
+foreach grid [$block getTrackGrids] { odb::dbTrackGrid_destroy $grid }
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+foreach box $blockages { odb::dbBlockage_create $block {*}$box }
+
+# East pins move with the edge, at their offsets along it.
+foreach pin $east {
+  lassign $pin name layer y
+  place_pin -pin_name $name -layer $layer -location [list [expr {$die_right / double($dbu)}] $y] -force_to_die_boundary
+}
+puts "Outline: [llength $east] east pins moved"
+
+set_routing_layers -signal $signal_layers
+
+save_stage outline_b

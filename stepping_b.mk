@@ -1,0 +1,133 @@
+# Stepping B: stepping A's stitched netlist on an outline without the east strip. The Makefile includes this.
+
+B_BUILD := $(BUILD)_b
+B_SETTINGS := flow/settings_b.tcl
+B_COMMON := $(FLOW_COMMON) $(B_SETTINGS)
+export STEPPING_A_DIR := $(BUILD)
+
+b: $(B_BUILD)/$(DESIGN).gds b-views
+b-place: $(B_BUILD)/detail_place.def
+
+# Layout stages. The chains stay as A stitched them, so B has no scan swap or stitching, and the stages that
+# would start from those databases are told where to start instead.
+B_STAGES := outline_b power_grid global_place detail_place $(ROUTE_STAGES)
+b_outline_b_input := $(BUILD)/scan_stitch.def
+b_power_grid_input := $(B_BUILD)/outline_b.def
+b_global_place_input := $(B_BUILD)/power_grid.def
+b_detail_place_input := $(B_BUILD)/global_place.def
+$(foreach stage,$(ROUTE_STAGES),$(eval b_$(stage)_input := $(patsubst $(BUILD)/%,$(B_BUILD)/%,$($(stage)_input))))
+b_power_grid_start := outline_b
+b_global_place_start := power_grid
+b_detail_place_start := global_place
+
+$(foreach stage,$(B_STAGES),$(eval $(B_BUILD)/$(stage).inputs: $(b_$(stage)_input) FORCE ; \
+	$$(call stamp,flow/$(stage).tcl $(B_COMMON) $(b_$(stage)_input),$(THREADS) $(LATE_VIEWS))))
+
+$(B_BUILD)/%.def: $(B_BUILD)/%.inputs
+	BUILD_DIR=$(B_BUILD) STEPPING_SETTINGS=$(B_SETTINGS) $(if $(b_$*_start),STAGE_INPUT=$(b_$*_start)) \
+		$(call layout,flow/$*.tcl,$(B_BUILD)/$*.log)
+
+# GDS and hand-off views
+$(B_BUILD)/gds.inputs: $(B_BUILD)/final.def FORCE
+	$(call stamp,flow/gds_merge.py $(B_BUILD)/final.def,$(CELL_GDS) $(LAYER_MAP) $(LATE_VIEWS))
+
+$(B_BUILD)/$(DESIGN).gds: $(B_BUILD)/gds.inputs
+	MERGE_DEF=$(B_BUILD)/final.def MERGE_GDS=$@ CELL_GDS="$(CELL_GDS)" LAYER_MAP=$(LAYER_MAP) \
+		$(PIN) klayout -zz -r flow/gds_merge.py > $(B_BUILD)/gds.log 2>&1 || { tail -20 $(B_BUILD)/gds.log; exit 1; }
+	@tail -1 $(B_BUILD)/gds.log
+
+B_VIEWS := $(B_BUILD)/views
+b-views: $(foreach corner,$(VIEW_CORNERS),$(B_VIEWS)/$(DESIGN)_$(corner).lib)
+
+$(B_VIEWS)/$(DESIGN)_%.lib: $(B_BUILD)/final.def flow/liberty.tcl
+	@mkdir -p $(B_VIEWS)
+	BUILD_DIR=$(B_BUILD) VIEW_CORNER=$* VIEW_LIBS="$($*_view_libs)" $(call layout,flow/liberty.tcl,$(B_VIEWS)/$(DESIGN)_$*.log)
+
+# The final stage writes the netlist and parasitics with the database.
+B_ROUTED_DEF := $(B_BUILD)/final.def
+B_ROUTED_NETLIST := $(B_VIEWS)/$(DESIGN).v
+B_ROUTED_SPEF := $(B_VIEWS)/$(DESIGN).spef
+$(B_ROUTED_NETLIST) $(B_ROUTED_SPEF): $(B_ROUTED_DEF)
+$(ROUTED_NETLIST) $(ROUTED_SPEF): $(ROUTED_DEF)
+
+# Project checks on B
+B_CHECKS := $(B_BUILD)/checks
+B_OWN_CHECKS := check-floorplan-b check-pins-b check-clocks-b check-power-b scan-shift-b reset-state-b
+b-checks: $(B_OWN_CHECKS)
+b-checks-fail: check-pins-b-fails
+
+# Utilization, macros, pin sides and chains, on B's placement before the tree
+B_CHECK_DEF ?= $(B_BUILD)/detail_place.def
+check-floorplan-b: $(B_CHECK_DEF)
+	STEPPING_SETTINGS=$(B_SETTINGS) CHECK_DEF=$(B_CHECK_DEF) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Every pin against A: north, south and west pins where A has them, east pins at A's offsets and in A's order
+PIN_CHECK_DEF ?= $(B_ROUTED_DEF)
+PIN_REFERENCE_DEF ?= $(ROUTED_DEF)
+check-pins-b: $(PIN_CHECK_DEF) $(PIN_REFERENCE_DEF)
+	CHECK_DEF=$(PIN_CHECK_DEF) REFERENCE_DEF=$(PIN_REFERENCE_DEF) $(OPENROAD) scripts/check_pins_b.tcl
+
+check-pins-b-fails:
+	@mkdir -p $(B_CHECKS)
+	@if CHECK_DEF=tests/cases/pin_shift_faults.def REFERENCE_DEF=tests/cases/pin_shift_reference.def \
+		$(OPENROAD) scripts/check_pins_b.tcl > $(B_CHECKS)/pin_faults.log 2>&1; then \
+		echo "The pin check passed pins that left A's places"; exit 1; fi
+	@grep FAIL $(B_CHECKS)/pin_faults.log
+
+check-clocks-b: $(B_ROUTED_DEF) $(B_ROUTED_SPEF)
+	@mkdir -p $(B_CHECKS)
+	STEPPING_SETTINGS=$(B_SETTINGS) CHECK_DEF=$(B_ROUTED_DEF) CHECK_SPEF=$(B_ROUTED_SPEF) \
+		$(OPENROAD) scripts/check_clocks.tcl > $(B_CHECKS)/check_clocks.log 2>&1 \
+		|| { grep -E '^(FAIL|pass)|skew' $(B_CHECKS)/check_clocks.log; tail -3 $(B_CHECKS)/check_clocks.log; exit 1; }
+	@grep -E '^(FAIL|pass)|skew|Clock check' $(B_CHECKS)/check_clocks.log
+
+scan-shift-b: $(B_ROUTED_NETLIST)
+	@mkdir -p $(B_CHECKS)
+	$(call simulate,scan_shift_tb,scripts/scan_shift_tb.sv $(B_ROUTED_NETLIST) $(SIM_MODELS),$(B_CHECKS)/scan_shift.log,SCAN PASS)
+
+reset-state-b: $(B_ROUTED_NETLIST)
+	@mkdir -p $(B_CHECKS)
+	$(call simulate,reset_state_tb,scripts/reset_state_tb.sv $(B_ROUTED_NETLIST) $(SIM_MODELS),$(B_CHECKS)/reset_state.log,RESET STATE PASS)
+
+check-power-b: $(B_ROUTED_NETLIST) $(B_ROUTED_SPEF) $(B_ROUTED_DEF)
+	@mkdir -p $(B_CHECKS)
+	$(call simulate_dump,xru_tb,$(BENCH_SOURCES) $(B_ROUTED_NETLIST) $(SIM_MODELS) +test=workload +period_ns=7.14,$(B_CHECKS)/workload.log,BENCH PASS,$(B_CHECKS)/workload.vcd)
+	python3 scripts/vcd_window.py $(B_CHECKS)/workload.vcd $(B_CHECKS)/full.vcd xru_tb.dut \
+		$$(awk '/^FIGURE full_start_ns/ {print $$3}' $(B_CHECKS)/workload.log) $$(awk '/^FIGURE full_end_ns/ {print $$3}' $(B_CHECKS)/workload.log)
+	python3 scripts/vcd_window.py $(B_CHECKS)/workload.vcd $(B_CHECKS)/idle.vcd xru_tb.dut \
+		$$(awk '/^FIGURE idle_start_ns/ {print $$3}' $(B_CHECKS)/workload.log) $$(awk '/^FIGURE idle_end_ns/ {print $$3}' $(B_CHECKS)/workload.log)
+	rm -f $(B_CHECKS)/workload.vcd
+	STEPPING_SETTINGS=$(B_SETTINGS) POWER_LIBS="$(TYPICAL_LIBS)" CHECK_DEF=$(B_ROUTED_DEF) CHECK_SPEF=$(B_ROUTED_SPEF) VCD_SCOPE=xru_tb/dut \
+		FULL_VCD=$(B_CHECKS)/full.vcd IDLE_VCD=$(B_CHECKS)/idle.vcd $(OPENROAD) scripts/check_idle_power.tcl > $(B_CHECKS)/power.log 2>&1 \
+		|| { grep -E '^(FAIL|pass|note)' $(B_CHECKS)/power.log; tail -3 $(B_CHECKS)/power.log; exit 1; }
+	@grep -E '^(pass|note)|Power check' $(B_CHECKS)/power.log
+
+# Supply sources for the [power] table of B's sign-off configuration
+power-sources-b: $(B_ROUTED_DEF)
+	@STEPPING_SETTINGS=$(B_SETTINGS) CHECK_DEF=$(B_ROUTED_DEF) $(OPENROAD) scripts/power_sources.tcl 2>&1 | sed -n '/^sources/,/^\]/p'
+
+# B's routed netlist against A's, register by register, with no value of A's left open
+export EQUIVALENCE_B_DIR := $(B_BUILD)/equivalence
+equivalence-b: $(B_ROUTED_NETLIST) $(ROUTED_NETLIST)
+	$(call prove_equivalence_b,$(EQUIVALENCE_B_DIR),$(ROUTED_NETLIST),$(B_ROUTED_NETLIST))
+
+# Sign-off of B, and B's constraints and taps before routing
+signoff-b-quick: $(B_BUILD)/$(DESIGN).gds
+	signoff run signoff/$(DESIGN)_b.toml --only slack,electrical --out build/signoff-b-quick
+
+early-b: $(B_BUILD)/detail_place.def
+	signoff run signoff/$(DESIGN)_b.toml --early $(B_BUILD)/detail_place.def
+
+B_SIGNED_LAYOUT := $(B_BUILD)/detail_place.def $(B_ROUTED_DEF) $(B_ROUTED_NETLIST) $(B_ROUTED_SPEF) $(ROUTED_DEF) $(ROUTED_NETLIST)
+signoff-b: b views
+	@rm -f $(B_BUILD)/signoff.failed
+	$(PIN) signoff run signoff/$(DESIGN)_b.toml $(SIGNOFF_ARGS) || touch $(B_BUILD)/signoff.failed
+	@for check in $(B_OWN_CHECKS) equivalence-b; do \
+		$(MAKE) --no-print-directory $$check $(addprefix -o ,$(B_SIGNED_LAYOUT)) || touch $(B_BUILD)/signoff.failed; \
+	done
+	@if [ -e $(B_BUILD)/signoff.failed ]; then echo "Sign-off of stepping B or one of its checks failed"; exit 1; fi
+
+b-clean:
+	rm -rf $(B_BUILD)
+
+.PHONY: b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b b-clean $(B_OWN_CHECKS) check-pins-b-fails
