@@ -8,6 +8,9 @@ define synthesize
 	@cat $(SYNTH_DIR)/counts.rpt
 endef
 
+# Layout setting that keeps a netlist's logic through later repairs, for a stepping that must keep another's
+export KEEP_LOGIC_SCRIPT := tools/keep_logic.tcl
+
 # One layout script: $(1) the script, $(2) its log. A constraint that matches nothing is only a timer
 # warning, so the step fails on any such warning in its log.
 define layout
@@ -54,11 +57,22 @@ endef
 
 # Equivalence of stepping B's routed netlist $(3) with stepping A's $(2), in $(1). Both hold the same scan
 # chains, so nothing is held or left out, and the job file gets the thread count of the run appended.
-define prove_equivalence_b
+define equivalence_b_job
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(STDCELL_LIB) $(MACRO_LIBS) $(1)/in/
 	cp $(2) $(1)/in/golden.v
 	cp $(3) $(1)/in/candidate.v
 	{ cat tools/eqcheck_b.yaml; echo 'threads: $(THREADS)'; } > $(1)/in/eqcheck.yaml
+endef
+
+define prove_equivalence_b
+	$(call equivalence_b_job,$(1),$(2),$(3))
 	cd $$(realpath $(1)) && $(PIN) eqcheck --config in/eqcheck.yaml
+endef
+
+# The same job on a faulty candidate must end with a difference found (exit 1); no answer (2) is no catch.
+define disprove_equivalence_b
+	$(call equivalence_b_job,$(1),$(2),$(3))
+	@cd $$(realpath $(1)) && { $(PIN) eqcheck --config in/eqcheck.yaml > run.log 2>&1; status=$$?; \
+		grep -h 'Verdict' run.log; [ $$status -eq 1 ] || { echo "The proof did not find the fault (exit $$status)"; exit 1; }; }
 endef
