@@ -1,17 +1,17 @@
-# Stepping B: stepping A's stitched netlist on an outline without the east strip. The Makefile includes this.
+# Stepping B: stepping A's routed netlist on an outline without the east strip. The Makefile includes this.
 
 B_BUILD := $(BUILD)_b
 B_SETTINGS := flow/settings_b.tcl
-B_COMMON := $(FLOW_COMMON) $(B_SETTINGS)
+B_COMMON := $(FLOW_COMMON) $(B_SETTINGS) flow/outline_b.tcl $(KEEP_LOGIC_SCRIPT)
 export STEPPING_A_DIR := $(BUILD)
 
-b: $(B_BUILD)/$(DESIGN).gds b-views
+b: $(B_BUILD)/$(DESIGN).gds b-views $(B_BUILD)/stepping_a.v
 b-place: $(B_BUILD)/detail_place.def
 
 # Layout stages. The chains stay as A stitched them, so B has no scan swap or stitching, and the stages that
 # would start from those databases are told where to start instead.
 B_STAGES := outline_b power_grid global_place detail_place $(ROUTE_STAGES)
-b_outline_b_input := $(BUILD)/scan_stitch.def
+b_outline_b_input := $(BUILD)/final.def
 b_power_grid_input := $(B_BUILD)/outline_b.def
 b_global_place_input := $(B_BUILD)/power_grid.def
 b_detail_place_input := $(B_BUILD)/global_place.def
@@ -26,6 +26,9 @@ $(foreach stage,$(B_STAGES),$(eval $(B_BUILD)/$(stage).inputs: $(b_$(stage)_inpu
 $(B_BUILD)/%.def: $(B_BUILD)/%.inputs
 	BUILD_DIR=$(B_BUILD) STEPPING_SETTINGS=$(B_SETTINGS) $(if $(b_$*_start),STAGE_INPUT=$(b_$*_start)) \
 		$(call layout,flow/$*.tcl,$(B_BUILD)/$*.log)
+
+# A's routed netlist without fill, written by the outline stage as the reference of B's sign-off
+$(B_BUILD)/stepping_a.v: $(B_BUILD)/outline_b.def
 
 # GDS and hand-off views
 $(B_BUILD)/gds.inputs: $(B_BUILD)/final.def FORCE

@@ -1,11 +1,14 @@
-# Stepping B outline on stepping A's stitched placement
+# Stepping B outline on stepping A's routed database
 
 source flow/settings.tcl
 source flow/stage.tcl
 set_thread_count $threads
 
+# B starts from A's routed netlist, not from its stitched one, because A's repairs rebuilt some logic cones and
+# B must keep A's logic. Fill, diodes, wires, the clock tree and every buffer are taken off, and B places,
+# builds its tree and repairs again.
 read_kit
-read_db $stepping_a_dir/scan_stitch.odb
+read_db $stepping_a_dir/final.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,6 +39,20 @@ foreach bterm [$block getBTerms] {
   set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
   lappend east [list [$bterm getName] $layer [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+
+# A's layout comes off: fill, antenna diodes, buffers of the tree and of repairs, and every routed wire.
+# A's netlist without fill is written first, as the reference that B's sign-off proves B equal to.
+remove_fillers
+write_verilog $build_dir/stepping_a.v
+set diodes [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] eq [lindex $antenna_diode 0]} { set inst } else continue }]
+foreach diode $diodes { odb::dbInst_destroy $diode }
+remove_buffers
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  $net clearGuides
+}
+puts "Outline: [llength $diodes] diodes removed, [llength [$block getInsts]] instances left"
 
 # Standard cells are placed again, so only the macros keep their places.
 foreach inst [$block getInsts] {
@@ -86,5 +103,8 @@ foreach pin $east {
 puts "Outline: [llength $east] east pins moved"
 
 set_routing_layers -signal $signal_layers
+
+# Repairs in B size and buffer only, so that B's logic stays A's. The setting is kept in the database.
+source $::env(KEEP_LOGIC_SCRIPT)
 
 save_stage outline_b

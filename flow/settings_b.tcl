@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 
-# Stepping A's stitched placement, which B starts from
+# Stepping A's build, whose routed database B starts from
 set stepping_a_dir $::env(STEPPING_A_DIR)
 
 # Floorplan
