@@ -57,7 +57,7 @@ $(ROUTED_NETLIST) $(ROUTED_SPEF): $(ROUTED_DEF)
 B_CHECKS := $(B_BUILD)/checks
 B_OWN_CHECKS := check-floorplan-b check-pins-b check-clocks-b check-power-b scan-shift-b reset-state-b
 b-checks: $(B_OWN_CHECKS)
-b-checks-fail: check-pins-b-fails
+b-checks-fail: check-pins-b-fails equivalence-b-fails
 
 # Utilization, macros, pin sides and chains, on B's placement before the tree
 B_CHECK_DEF ?= $(B_BUILD)/detail_place.def
@@ -114,6 +114,13 @@ export EQUIVALENCE_B_DIR := $(B_BUILD)/equivalence
 equivalence-b: $(B_ROUTED_NETLIST) $(ROUTED_NETLIST)
 	$(call prove_equivalence_b,$(EQUIVALENCE_B_DIR),$(ROUTED_NETLIST),$(B_ROUTED_NETLIST))
 
+# The same proof with one NAND of B's netlist turned into a NOR must fail.
+equivalence-b-fails: $(B_ROUTED_NETLIST) $(ROUTED_NETLIST)
+	@mkdir -p $(B_CHECKS)
+	sed -f tests/cases/equivalence_fault.sed $(B_ROUTED_NETLIST) > $(B_CHECKS)/equivalence_fault.v
+	@! cmp -s $(B_ROUTED_NETLIST) $(B_CHECKS)/equivalence_fault.v
+	$(call disprove_equivalence_b,$(B_BUILD)/equivalence_fault,$(ROUTED_NETLIST),$(B_CHECKS)/equivalence_fault.v)
+
 # Sign-off of B, and B's constraints and taps before routing
 signoff-b-quick: $(B_BUILD)/$(DESIGN).gds
 	signoff run signoff/$(DESIGN)_b.toml --only slack,electrical --out build/signoff-b-quick
@@ -133,4 +140,4 @@ signoff-b: b views
 b-clean:
 	rm -rf $(B_BUILD)
 
-.PHONY: b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b b-clean $(B_OWN_CHECKS) check-pins-b-fails
+.PHONY: b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
