@@ -235,6 +235,7 @@ signoff: $(GDS) views
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
 			|| touch $(BUILD)/signoff.failed; \
 	done
+	@$(MAKE) --no-print-directory signoff-b $(addprefix -o ,$(SIGNED_LAYOUT)) || touch $(BUILD)/signoff.failed
 	@if [ -e $(BUILD)/signoff.failed ]; then echo "Sign-off or a project check failed"; exit 1; fi
 
 # Floorplan and scan targets

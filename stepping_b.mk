@@ -128,7 +128,8 @@ signoff-b-quick: $(B_BUILD)/$(DESIGN).gds
 early-b: $(B_BUILD)/detail_place.def
 	signoff run signoff/$(DESIGN)_b.toml --early $(B_BUILD)/detail_place.def
 
-B_SIGNED_LAYOUT := $(B_BUILD)/detail_place.def $(B_ROUTED_DEF) $(B_ROUTED_NETLIST) $(B_ROUTED_SPEF) $(ROUTED_DEF) $(ROUTED_NETLIST)
+B_SIGNED_LAYOUT := $(B_BUILD)/detail_place.def $(B_ROUTED_DEF) $(B_ROUTED_NETLIST) $(B_ROUTED_SPEF) $(B_BUILD)/stepping_a.v \
+	$(ROUTED_DEF) $(ROUTED_NETLIST)
 signoff-b: b views
 	@rm -f $(B_BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN)_b.toml $(SIGNOFF_ARGS) || touch $(B_BUILD)/signoff.failed
