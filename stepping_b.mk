@@ -138,7 +138,13 @@ signoff-b: b views
 	done
 	@if [ -e $(B_BUILD)/signoff.failed ]; then echo "Sign-off of stepping B or one of its checks failed"; exit 1; fi
 
+# Picture of B's routed layout, beside A's in the run records
+picture-routed-b: $(B_ROUTED_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B_ROUTED_DEF) PICTURE_PNG=runs/xru_b_routed.png PICTURE_WIDTH=630 \
+		$(OPENROAD) flow/routed_picture.tcl > $(B_BUILD)/routed_picture.log 2>&1
+	@echo "wrote runs/xru_b_routed.png"
+
 b-clean:
 	rm -rf $(B_BUILD)
 
-.PHONY: b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
+.PHONY: b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
