@@ -54,7 +54,7 @@ The plan was examined against the requirements by working concrete cases through
      - serious
      - Utilization is measured on the placed design after the scan swap and before the clock tree, and the outline is set from that figure at RTL freeze. The floorplan check in CI reads the placed, swapped design.
      - Floorplan check on the placed DEF of both steppings, printing utilization against 42% and 48%.
-     - passed on stepping A in run 12: 41.98% on the fixed outline; stepping B not built yet
+     - passed on stepping A in run 12 (41.98% on the fixed outline) and on stepping B in run B2 (48.26%)
    * - 8
      - A seed word in the north input register meets a sequencer read of the same seed SRAM and must wait. ``pm_ready`` was already fixed a cycle earlier, so the next word arrived and overwrote the waiting one.
      - minor

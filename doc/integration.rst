@@ -90,4 +90,8 @@ The block has sixteen scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, 
 Stepping B
 ----------
 
-Stepping B gives up a full-height strip at the east edge. Its RTL, constraints and scan chains are those of stepping A. Every macro already lies inside B's outline in stepping A, so only standard cells are placed again.
+Stepping B gives up a full-height strip of 292.32 um at the east edge, so its die is 2,066.80 by 1,484.20 um against A's 2,359.12 by 1,484.20 um. Its RTL, constraints and scan chains are those of stepping A, and its netlist is proved equal to A's. Every macro already lies inside B's outline in stepping A, so only standard cells are placed again.
+
+North, south and west pins are at A's coordinates. The east edge moves 292.32 um west, and the east pins move with it, in A's order and at A's offsets along the edge. The port budgets, clocks and resets are those above.
+
+``make b`` builds B's layout and views under ``build/xru_b/``, with the same file names as A's. It starts from A's routed database, so A is built first.

@@ -271,7 +271,11 @@ Static IR drop must stay within 3% on each rail, counted from the block's TopMet
 Stepping B
 ----------
 
-The strip is 12.5% of A's width (280 um), which takes utilization from 42% to 48% (42% / 0.875 = 48.0%). B starts from A's netlist after scan stitching, so the RTL, the constraints and the chains are unchanged. North, south and west pins keep their coordinates, east pins keep their order and offsets along the edge, and the macros keep their places. Standard cells are placed again and the clock tree and routing are rebuilt. B has its own sign-off configuration with the same limits, a frozen table against A's database and its own outline target, and B's netlist must be proved equivalent to A's.
+The strip is 609 sites (292.32 um) wide, which is 12.5% of A's core width rounded down to whole sites. It takes utilization from 42% to 48% (42% / 0.875 = 48.0%), and leaves a core of 2,046.72 by 1,462.86 um and a die of 2,066.80 by 1,484.20 um. The log SRAM ends at 87.5% of A's core width, so it stays inside.
+
+B is a scripted change on A's routed database. The RTL, the constraints, A's stage scripts and the scan chains are unchanged, so ``make`` still rebuilds A's database exactly. B starts from A's routed netlist rather than from the stitched one, because A's setup repairs rebuild some logic cones and B must keep A's logic. The outline stage takes off A's fill, wires, clock tree and every buffer, cuts the die and the core back at the new east edge, and moves the east pins with the edge. North, south and west pins keep their coordinates, east pins keep their order and their offsets along the edge, and the macros keep their places and orientations. The power grid, placement, clock tree, repairs, routing and fill are then redone for B's outline, and every stage saves its database as in A. B's repairs may size cells and add buffers, but never rebuild logic or swap pins.
+
+B has its own sign-off configuration with the same limits. Its frozen table compares B with A's routed database and keeps the logic, the ports and the order of the pins along each edge. Its own goal holds the die to B's outline. Sign-off proves B's final netlist equal to A's routed netlist, scan included, and the equivalence checker proves the same in ``make signoff`` with registers paired by name and no unknown value taken as either.
 
 Sizes and margins
 -----------------

@@ -43,3 +43,19 @@ clock check failed (the expander's unit gate, 8 ps past half the insertion delay
 The routed layout of run 13, without its fill cells:
 
 .. image:: xru_routed.png
+
+Stepping B
+----------
+
+Stepping B is laid out on A's routed netlist, and its runs are counted apart (``12_stepping_b.rst``).
+
+===  =====================  =========  =========  =========  ========  =========  ===========
+Run  Stage reached          Setup      TNS        Hold       Overflow  DRC        Cell area
+===  =====================  =========  =========  =========  ========  =========  ===========
+B1   final, quick sign-off  +0.378 ns  0          +0.025 ns  9 edges   0          n/a
+B2   final, quick sign-off  +0.818 ns  0          +0.023 ns  1 edge    0          n/a
+B3   whole sign-off run     +0.818 ns  0          +0.023 ns  1 edge    0 and 0    763,211 um2
+===  =====================  =========  =========  =========  ========  =========  ===========
+
+B1 started from A's stitched database and failed the frozen check against A's logic. B2 and B3 start
+from A's routed database, and B3 is the whole sign-off run of B2's layout, which passed.
