@@ -22,7 +22,7 @@ for B's sign-off, takes off the fill, every routed wire and all 7,580 buffers (c
 and ports), and then cuts the outline as before. A setting kept in the database stops every later repair
 in B from rebuilding logic or swapping pins, so B differs from A in sizes and buffers only. In run B2 the
 frozen check found 0 changes of logic, ports and pin order, and the equivalence checker proved B's
-routed netlist equal to A's in strict mode, register by register, scan outputs included. The same job
+routed netlist equal to A's register by register, scan outputs included, with no unknown value taken as either. The same job
 rejected B's netlist with one NAND turned into a NOR, and, tried once by hand, with two scan inputs
 swapped.
 
