@@ -18,12 +18,12 @@ around the worst endpoint (``u_ingress.cap_ready``), so A's routed netlist is no
 with buffers and sizes added. B, repaired on its own placement, cannot arrive at the same cones.
 
 B now starts from A's routed database. The outline stage writes A's netlist without fill as the reference
-for B's sign-off, takes off the fill, every routed wire and all 7,580 buffers (clock tree, repairs, hold
-and ports), and then cuts the outline as before. A setting kept in the database stops every later repair
-in B from rebuilding logic or swapping pins, so B differs from A in sizes and buffers only. In run B2 the
-frozen check found 0 changes of logic, ports and pin order, and the equivalence checker proved B's
-routed netlist equal to A's register by register, scan outputs included, with no unknown value taken as either. The same job
-rejected B's netlist with one NAND turned into a NOR, and, tried once by hand, with two scan inputs
+for B's sign-off, takes off the fill, every routed wire and all 7,580 buffers (clock tree, repairs, hold and
+ports), and then cuts the outline as before. A setting kept in the database stops every later repair in B
+from rebuilding logic or swapping pins, so B differs from A in sizes and buffers only. In run B2 the frozen
+check found 0 changes of logic, ports and pin order, and the equivalence checker proved B's routed netlist
+equal to A's register by register, scan outputs included, with no unknown value taken as either. The same
+job rejected B's netlist with one NAND turned into a NOR, and, tried once by hand, with two scan inputs
 swapped.
 
 Run B3 was a whole sign-off run on the layout of B2::
