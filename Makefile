@@ -126,23 +126,78 @@ $(GDS): $(BUILD)/gds.inputs
 		$(PIN) klayout -zz -r flow/gds_merge.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@tail -1 $(BUILD)/gds.log
 
-# Hand-off views: LEF, netlist, SPEF and SDC from the final stage, and Liberty for each corner in a session of its own
-VIEWS := $(BUILD)/views
+# Hand-off views
+# A stepping's make include gets the views of its routed folder FOLDER (FOLDER/final.odb, FOLDER/DESIGN.gds)
+# with $(eval $(call view_rules,FOLDER,DESIGN)), and $(call view_files,FOLDER,DESIGN) names the views in
+# FOLDER/views.
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 slow_view_libs := $(STDCELL_LIB) $(MACRO_LIBS)
 typical_view_libs := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 fast_view_libs := $(FAST_STDCELL_LIB) $(FAST_MACRO_LIBS)
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+func_view_sdc := $(FUNC_SDC)
+shift_view_sdc := $(SHIFT_SDC)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.def flow/liberty.tcl
-	@mkdir -p $(VIEWS)
-	VIEW_CORNER=$* VIEW_LIBS="$($*_view_libs)" $(call layout,flow/liberty.tcl,$(VIEWS)/$(DESIGN)_$*.log)
+# RC corner of each view
+# The kit's reference rules are nominal. Sign-off forms the maximum and minimum corners by scaling their
+# capacitance by 1.12 and 0.88, the spread of the kit's max and min rule sets, and the views do the same.
+# Those rule sets are not read directly, because on this layout they give 2.6 times the capacitance of
+# the reference rules.
+slow_view_rc := max
+typical_view_rc := nom
+fast_view_rc := min
+max_capacitance_scale := 1.12
+nom_capacitance_scale := 1
+min_capacitance_scale := 0.88
+
+view_files = $(addprefix $(1)/views/$(2),.gds .lef .v \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$($(corner)_view_rc).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+define view_rules
+$(1)/views/$(2).gds: $(1)/$(2).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/views/$(2).v $(1)/views/$(2).lef &: $(1)/final.def flow/views.tcl
+	@mkdir -p $(1)/views $(1)/view_work
+	VIEW_DATABASE=$(1)/final.odb VIEW_NETLIST=$(1)/views/$(2).v VIEW_LEF=$(1)/views/$(2).lef \
+		$$(call layout,flow/views.tcl,$(1)/view_work/views.log)
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rules,$(1),$(2),$(corner))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode_rules,$(1),$(2),$(mode))))
+endef
+
+# Parasitics and Liberty at one corner, each corner in a session of its own. With several corners loaded,
+# the fast view would get the slow corner's delays and hide hold misses at the chip's level.
+define view_corner_rules
+$(1)/views/$(2)_$(3).lib $(1)/views/$(2)_$($(3)_view_rc).spef &: $(1)/final.def $(FUNC_SDC) flow/liberty.tcl
+	@mkdir -p $(1)/views $(1)/view_work
+	VIEW_DATABASE=$(1)/final.odb VIEW_DESIGN=$(2) VIEW_CORNER=$(3) VIEW_LIBS="$($(3)_view_libs)" \
+		VIEW_RULES=$(EXTRACTION_RULES) VIEW_CAPACITANCE_SCALE=$($($(3)_view_rc)_capacitance_scale) \
+		VIEW_SPEF=$(1)/views/$(2)_$($(3)_view_rc).spef VIEW_SDC=$(FUNC_SDC) VIEW_WORK=$(1)/view_work \
+		VIEW_LIBERTY=$(1)/views/$(2)_$(3).lib $$(call layout,flow/liberty.tcl,$(1)/view_work/$(3).log)
+endef
+
+# Constraints of one mode, with the port delays tied to registers of the routed tree
+define view_mode_rules
+$(1)/views/$(2)_$(3).sdc: $(1)/final.def $($(3)_view_sdc) flow/view_sdc.tcl $(1)/views/$(2)_max.spef $(1)/views/$(2)_min.spef
+	VIEW_DATABASE=$(1)/final.odb VIEW_MODE_SDC=$($(3)_view_sdc) VIEW_SDC=$$@ \
+		SLOW_VIEW_LIBS="$(slow_view_libs)" FAST_VIEW_LIBS="$(fast_view_libs)" \
+		SLOW_VIEW_SPEF=$(1)/views/$(2)_max.spef FAST_VIEW_SPEF=$(1)/views/$(2)_min.spef \
+		$$(call layout,flow/view_sdc.tcl,$(1)/view_work/$(3)_sdc.log)
+endef
+
+# Stepping A
+VIEWS := $(BUILD)/views
+$(eval $(call view_rules,$(BUILD),$(DESIGN)))
+views: $(call view_files,$(BUILD),$(DESIGN))
 
 # Project checks on the routed design
 CHECKS := $(BUILD)/checks
 ROUTED_DEF := $(BUILD)/final.def
 ROUTED_NETLIST := $(VIEWS)/$(DESIGN).v
-ROUTED_SPEF := $(VIEWS)/$(DESIGN).spef
+ROUTED_SPEF := $(VIEWS)/$(DESIGN)_max.spef
+TYPICAL_SPEF := $(VIEWS)/$(DESIGN)_nom.spef
 SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -190,7 +245,7 @@ reset-state-fails:
 	$(call simulate_fails,reset_state_tb,scripts/reset_state_tb.sv tests/cases/reset_state_faults.v $(SIM_MODELS),$(CHECKS)/reset_state_faults.log)
 
 # Idle against full-load power: the workload on the routed netlist, cut into its two windows at the typical corner
-check-power: $(ROUTED_NETLIST) $(ROUTED_SPEF) $(ROUTED_DEF)
+check-power: $(ROUTED_NETLIST) $(TYPICAL_SPEF) $(ROUTED_DEF)
 	@mkdir -p $(CHECKS)
 	$(call simulate_dump,xru_tb,$(BENCH_SOURCES) $(ROUTED_NETLIST) $(SIM_MODELS) +test=workload +period_ns=7.14,$(CHECKS)/workload.log,BENCH PASS,$(CHECKS)/workload.vcd)
 	python3 scripts/vcd_window.py $(CHECKS)/workload.vcd $(CHECKS)/full.vcd xru_tb.dut \
@@ -198,7 +253,7 @@ check-power: $(ROUTED_NETLIST) $(ROUTED_SPEF) $(ROUTED_DEF)
 	python3 scripts/vcd_window.py $(CHECKS)/workload.vcd $(CHECKS)/idle.vcd xru_tb.dut \
 		$$(awk '/^FIGURE idle_start_ns/ {print $$3}' $(CHECKS)/workload.log) $$(awk '/^FIGURE idle_end_ns/ {print $$3}' $(CHECKS)/workload.log)
 	rm -f $(CHECKS)/workload.vcd
-	POWER_LIBS="$(TYPICAL_LIBS)" CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) VCD_SCOPE=xru_tb/dut \
+	POWER_LIBS="$(TYPICAL_LIBS)" CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(TYPICAL_SPEF) VCD_SCOPE=xru_tb/dut \
 		FULL_VCD=$(CHECKS)/full.vcd IDLE_VCD=$(CHECKS)/idle.vcd $(OPENROAD) scripts/check_idle_power.tcl > $(CHECKS)/power.log 2>&1 \
 		|| { grep -E '^(FAIL|pass|note)' $(CHECKS)/power.log; tail -3 $(CHECKS)/power.log; exit 1; }
 	@grep -E '^(pass|note)|Power check' $(CHECKS)/power.log
@@ -227,7 +282,7 @@ signoff-quick: $(GDS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv. The project's checks read the layout that sign-off judged,
 # so nothing is rebuilt between the two even if sources change during the run.
-SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROUTED_SPEF)
+SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROUTED_SPEF) $(TYPICAL_SPEF)
 signoff: $(GDS) views
 	@rm -f $(BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed

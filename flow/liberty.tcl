@@ -1,23 +1,40 @@
-# Liberty view of the routed block at one corner
+# Parasitics and Liberty view of the routed block at one corner
 
-source flow/settings.tcl
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
-read_db $build_dir/final.odb
+read_db $::env(VIEW_DATABASE)
 
-# The port drivers are left out, since the view's user times the block with its own drivers.
-set corner $::env(VIEW_CORNER)
-set sdc_in [open $func_sdc]
-set sdc_text [read $sdc_in]
-close $sdc_in
-set sdc_copy $build_dir/views/liberty_$corner.sdc
-set sdc_out [open $sdc_copy w]
-puts $sdc_out [join [lsearch -all -inline -not -regexp [split $sdc_text \n] {^\s*set_driving_cell}] \n]
-close $sdc_out
+# Parasitics at the corner's RC
+# The kit's reference rules are nominal. Sign-off forms the maximum and minimum corners from them by
+# scaling capacitance, so the SPEF carries the same factor in its capacitance unit.
+set spef $::env(VIEW_SPEF)
+extract_parasitics -ext_model_file $::env(VIEW_RULES)
+write_spef $spef.nominal
+set file [open $spef.nominal]
+set text [read $file]
+close $file
+set scale $::env(VIEW_CAPACITANCE_SCALE)
+if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} { error "$spef.nominal has no capacitance unit of 1 PF" }
+set file [open $spef w]
+puts -nonewline $file $text
+close $file
+unset text
+file delete $spef.nominal
+read_spef $spef
+
+# Constraints without the port drivers
+# The drivers are left out because the view's user times the block with its own drivers, and a driver
+# on the clock port would be counted into every arc.
+set file [open $::env(VIEW_SDC)]
+set lines [split [read $file] \n]
+close $file
+set sdc $::env(VIEW_WORK)/liberty_$::env(VIEW_CORNER).sdc
+set file [open $sdc w]
+puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
+close $file
 set ::clock_tree_built 1
-read_sdc $sdc_copy
+read_sdc $sdc
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
+write_timing_model -library_name $::env(VIEW_DESIGN)_$::env(VIEW_CORNER) $::env(VIEW_LIBERTY)
