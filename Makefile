@@ -52,7 +52,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place detail cts route final gds views signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture clean model-test signoff-function ci FORCE
+.PHONY: all synth floorplan place detail cts route final gds views views-check views-check-fails signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture clean model-test signoff-function ci FORCE
 all: gds views
 
 # Content stamps: a stamp is rewritten only when the files or settings that it covers change, so a step
@@ -128,8 +128,8 @@ $(GDS): $(BUILD)/gds.inputs
 
 # Hand-off views
 # A stepping's make include gets the views of its routed folder FOLDER (FOLDER/final.odb, FOLDER/DESIGN.gds)
-# with $(eval $(call view_rules,FOLDER,DESIGN)), and $(call view_files,FOLDER,DESIGN) names the views in
-# FOLDER/views.
+# with $(eval $(call view_rules,FOLDER,DESIGN)). $(call view_files,FOLDER,DESIGN) names the views in
+# FOLDER/views, and $(call check_views,FOLDER,DESIGN) is the recipe that reads them back.
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 slow_view_libs := $(STDCELL_LIB) $(MACRO_LIBS)
@@ -187,10 +187,41 @@ $(1)/views/$(2)_$(3).sdc: $(1)/final.def $($(3)_view_sdc) flow/view_sdc.tcl $(1)
 		$$(call layout,flow/view_sdc.tcl,$(1)/view_work/$(3)_sdc.log)
 endef
 
+# Read-back of views named PREFIX.lef, PREFIX_slow.lib and so on: $(call view_check_settings,PREFIX,DESIGN,
+# DEF,RECORD_FOLDER) sets the check's inputs, and the record goes to RECORD_FOLDER/views.rpt.
+define view_check_settings
+CHECK_DESIGN=$(2) CHECK_DEF=$(3) CHECK_OUT=$(4) CHECK_LIMITS=signoff/$(DESIGN).limits.toml \
+	CHECK_LEF=$(1).lef CHECK_NETLIST=$(1).v CHECK_MAX_SPEF=$(1)_max.spef CHECK_MIN_SPEF=$(1)_min.spef \
+	CHECK_FUNC_SDC=$(1)_func.sdc CHECK_SHIFT_SDC=$(1)_shift.sdc CHECK_SOURCE_SDC=$(FUNC_SDC) \
+	CHECK_SLOW_LIB=$(1)_slow.lib CHECK_TYPICAL_LIB=$(1)_typical.lib CHECK_FAST_LIB=$(1)_fast.lib \
+	CHECK_SLOW_LIBS="$(slow_view_libs)" CHECK_FAST_LIBS="$(fast_view_libs)" OPENROAD="$(PIN) $(OPENROAD)"
+endef
+check_views = $(call view_check_settings,$(1)/views/$(2),$(2),$(1)/final.def,$(1)/checks) scripts/check_views.sh
+
 # Stepping A
 VIEWS := $(BUILD)/views
 $(eval $(call view_rules,$(BUILD),$(DESIGN)))
 views: $(call view_files,$(BUILD),$(DESIGN))
+
+views-check: $(call view_files,$(BUILD),$(DESIGN))
+	$(call check_views,$(BUILD),$(DESIGN))
+
+# The same check on views with faults must fail in every part. One Liberty file stands for all three
+# corners, so the fast view is no faster than the slow one.
+VIEW_FAULTS := tests/cases/view_faults
+VIEW_FAULTS_RECORD := $(BUILD)/checks/view_faults
+views-check-fails:
+	@if $(call view_check_settings,$(VIEW_FAULTS),view_faults,$(VIEW_FAULTS).def,$(VIEW_FAULTS_RECORD)) \
+		CHECK_MAX_SPEF=$(VIEW_FAULTS).spef CHECK_MIN_SPEF=$(VIEW_FAULTS).spef CHECK_FUNC_SDC=$(VIEW_FAULTS).sdc \
+		CHECK_SHIFT_SDC=$(VIEW_FAULTS).sdc CHECK_SOURCE_SDC=$(VIEW_FAULTS).sdc CHECK_SLOW_LIB=$(VIEW_FAULTS).lib \
+		CHECK_TYPICAL_LIB=$(VIEW_FAULTS).lib CHECK_FAST_LIB=$(VIEW_FAULTS).lib scripts/check_views.sh > /dev/null 2>&1; then \
+		echo "The view check passed views with faults"; exit 1; fi
+	@grep FAIL $(VIEW_FAULTS_RECORD)/views.rpt
+	@for part in abstract slow fast shift liberty; do \
+		grep -q "^FAIL $$part " $(VIEW_FAULTS_RECORD)/views.rpt || { echo "The view check passed the faulty $$part part"; exit 1; }; \
+	done
+	@! grep -H -m 1 -E 'Traceback|\[ERROR' $(VIEW_FAULTS_RECORD)/views_*.log || { echo "A part of the view check stopped on the faulty views"; exit 1; }
+	@echo "The view check rejected every faulty view"
 
 # Project checks on the routed design
 CHECKS := $(BUILD)/checks
@@ -208,7 +239,7 @@ BENCH_SOURCES := $(shell python3 -c 'import json, glob; d = json.load(open("desi
 	packages += [f for f in sorted(glob.glob("tb/*_pkg.sv")) if f not in packages]; \
 	print(" ".join(packages + [f for f in b if not f.endswith("_pkg.sv")]))')
 TYPICAL_LIBS := $(typical_view_libs)
-OWN_CHECKS := check-floorplan check-clocks check-power scan-shift reset-state
+OWN_CHECKS := check-floorplan check-clocks check-power scan-shift reset-state views-check
 .PHONY: $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) checks checks-fail picture-routed power-sources
 
 checks: $(OWN_CHECKS)

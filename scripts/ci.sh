@@ -11,6 +11,7 @@ steps=(
   "constraints and taps on the placed design|make early"
   "floorplan and scan targets|make check-floorplan"
   "floorplan check rejects a faulty floorplan|make check-floorplan-fails"
+  "view check rejects faulty views|make views-check-fails"
 )
 
 passed=0
