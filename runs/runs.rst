@@ -25,6 +25,7 @@ Run  Stage reached          Setup      TNS        Hold       Overflow  DRC      
 11   whole run, new clone   +0.731 ns  0          +0.024 ns  39 edges  0 and 0    753,484 um2  09_release_run.rst
 12   whole run, new clone   +0.854 ns  0          +0.042 ns  3 edges   0 and 0    760,219 um2  10_release_fixed_outline.rst
 13   whole run, new clone   +0.829 ns  0          +0.053 ns  2 edges   0 and 0    757,053 um2  11_unit_gates.rst
+14   views, read back       +0.921 ns  0          +0.054 ns  2 edges   0          n/a          12_hand_off_views.rst
 ===  =====================  =========  =========  =========  ========  =========  ===========  ================================
 
 Runs 1 to 5 used the RTL of the first synthesis (40,980 cells, before commit 334f182), runs 6 and 7 RTL
@@ -38,7 +39,9 @@ Runs 11 to 13 were whole runs of ``make signoff`` from fresh clones of commits 5
 which every stage script was committed. Run 10 was a trial at global route with 6 threads, rebuilt with 8
 threads as run 12. The sign-off command passed both whole runs; in run 12 one item of the project's own
 clock check failed (the expander's unit gate, 8 ps past half the insertion delay). Run 13, on commit
-337078e, passed the sign-off command and every project check.
+337078e, passed the sign-off command and every project check. Run 14 built the hand-off views in a fresh
+clone of afb744a on one thread and read them back, without the sign-off command, so its slack is the
+flow's own.
 
 The routed layout of run 13, without its fill cells:
 
