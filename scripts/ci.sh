@@ -16,6 +16,7 @@ steps=(
   "stepping B pins against A's|make check-pins-b PIN_CHECK_DEF=build/xru_b/detail_place.def"
   "pin check rejects moved and reordered pins|make check-pins-b-fails"
   "constraints and taps on B's placed design|make early-b"
+  "view check rejects faulty views|make views-check-fails"
 )
 
 passed=0
