@@ -53,6 +53,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
+.PHONY: seed-probe
 .PHONY: all synth floorplan place detail cts route final gds views views-check views-check-fails signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture clean model-test signoff-function ci FORCE
 all: gds views
 
@@ -318,7 +319,7 @@ SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROU
 signoff: $(GDS) views
 	@rm -f $(BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
-	@for check in $(OWN_CHECKS); do \
+	@for check in $(OWN_CHECKS) seed-probe; do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
 			|| touch $(BUILD)/signoff.failed; \
 	done
@@ -362,6 +363,13 @@ FORCE:
 model-test:
 	@mkdir -p build/model
 	$(call simulate,xru_model_test,model/xru_model_pkg.sv model/xru_model_test.sv,build/model/self_test.log,MODEL PASS)
+
+# Seed write check on the RTL: a bench of its own, since its probe is bound to the seed memories' wrappers
+# inside the design, which the sign-off command's benches may not reach and its netlists no longer have
+SEED_PROBE_SOURCES = $(RTL) $(SIM_MODELS) model/xru_model_pkg.sv tb/xru_tb_pkg.sv tb/xru_tb.sv tb/xru_seed_probe.sv
+seed-probe:
+	@mkdir -p build/checks
+	$(call simulate,xru_tb,$(SEED_PROBE_SOURCES) +test=seed +seed_probe +period_ns=7.14,build/checks/seed_probe.log,BENCH PASS)
 
 # Sign-off of the RTL and bench: lock, design, bench, coverage and mutants
 signoff-function:

@@ -40,22 +40,17 @@ $(B_BUILD)/$(DESIGN).gds: $(B_BUILD)/gds.inputs
 	@tail -1 $(B_BUILD)/gds.log
 
 B_VIEWS := $(B_BUILD)/views
-b-views: $(foreach corner,$(VIEW_CORNERS),$(B_VIEWS)/$(DESIGN)_$(corner).lib)
+$(eval $(call view_rules,$(B_BUILD),$(DESIGN)))
+b-views: $(call view_files,$(B_BUILD),$(DESIGN))
 
-$(B_VIEWS)/$(DESIGN)_%.lib: $(B_BUILD)/final.def flow/liberty.tcl
-	@mkdir -p $(B_VIEWS)
-	BUILD_DIR=$(B_BUILD) VIEW_CORNER=$* VIEW_LIBS="$($*_view_libs)" $(call layout,flow/liberty.tcl,$(B_VIEWS)/$(DESIGN)_$*.log)
-
-# The final stage writes the netlist and parasitics with the database.
 B_ROUTED_DEF := $(B_BUILD)/final.def
 B_ROUTED_NETLIST := $(B_VIEWS)/$(DESIGN).v
-B_ROUTED_SPEF := $(B_VIEWS)/$(DESIGN).spef
-$(B_ROUTED_NETLIST) $(B_ROUTED_SPEF): $(B_ROUTED_DEF)
-$(ROUTED_NETLIST) $(ROUTED_SPEF): $(ROUTED_DEF)
+B_ROUTED_SPEF := $(B_VIEWS)/$(DESIGN)_max.spef
+B_TYPICAL_SPEF := $(B_VIEWS)/$(DESIGN)_nom.spef
 
 # Project checks on B
 B_CHECKS := $(B_BUILD)/checks
-B_OWN_CHECKS := check-floorplan-b check-pins-b check-clocks-b check-power-b scan-shift-b reset-state-b
+B_OWN_CHECKS := check-floorplan-b check-pins-b check-clocks-b check-power-b scan-shift-b reset-state-b views-check-b
 b-checks: $(B_OWN_CHECKS)
 b-checks-fail: check-pins-b-fails equivalence-b-fails
 
@@ -92,7 +87,7 @@ reset-state-b: $(B_ROUTED_NETLIST)
 	@mkdir -p $(B_CHECKS)
 	$(call simulate,reset_state_tb,scripts/reset_state_tb.sv $(B_ROUTED_NETLIST) $(SIM_MODELS),$(B_CHECKS)/reset_state.log,RESET STATE PASS)
 
-check-power-b: $(B_ROUTED_NETLIST) $(B_ROUTED_SPEF) $(B_ROUTED_DEF)
+check-power-b: $(B_ROUTED_NETLIST) $(B_TYPICAL_SPEF) $(B_ROUTED_DEF)
 	@mkdir -p $(B_CHECKS)
 	$(call simulate_dump,xru_tb,$(BENCH_SOURCES) $(B_ROUTED_NETLIST) $(SIM_MODELS) +test=workload +period_ns=7.14,$(B_CHECKS)/workload.log,BENCH PASS,$(B_CHECKS)/workload.vcd)
 	python3 scripts/vcd_window.py $(B_CHECKS)/workload.vcd $(B_CHECKS)/full.vcd xru_tb.dut \
@@ -100,7 +95,7 @@ check-power-b: $(B_ROUTED_NETLIST) $(B_ROUTED_SPEF) $(B_ROUTED_DEF)
 	python3 scripts/vcd_window.py $(B_CHECKS)/workload.vcd $(B_CHECKS)/idle.vcd xru_tb.dut \
 		$$(awk '/^FIGURE idle_start_ns/ {print $$3}' $(B_CHECKS)/workload.log) $$(awk '/^FIGURE idle_end_ns/ {print $$3}' $(B_CHECKS)/workload.log)
 	rm -f $(B_CHECKS)/workload.vcd
-	STEPPING_SETTINGS=$(B_SETTINGS) POWER_LIBS="$(TYPICAL_LIBS)" CHECK_DEF=$(B_ROUTED_DEF) CHECK_SPEF=$(B_ROUTED_SPEF) VCD_SCOPE=xru_tb/dut \
+	STEPPING_SETTINGS=$(B_SETTINGS) POWER_LIBS="$(TYPICAL_LIBS)" CHECK_DEF=$(B_ROUTED_DEF) CHECK_SPEF=$(B_TYPICAL_SPEF) VCD_SCOPE=xru_tb/dut \
 		FULL_VCD=$(B_CHECKS)/full.vcd IDLE_VCD=$(B_CHECKS)/idle.vcd $(OPENROAD) scripts/check_idle_power.tcl > $(B_CHECKS)/power.log 2>&1 \
 		|| { grep -E '^(FAIL|pass|note)' $(B_CHECKS)/power.log; tail -3 $(B_CHECKS)/power.log; exit 1; }
 	@grep -E '^(pass|note)|Power check' $(B_CHECKS)/power.log
@@ -128,8 +123,8 @@ signoff-b-quick: $(B_BUILD)/$(DESIGN).gds
 early-b: $(B_BUILD)/detail_place.def
 	signoff run signoff/$(DESIGN)_b.toml --early $(B_BUILD)/detail_place.def
 
-B_SIGNED_LAYOUT := $(B_BUILD)/detail_place.def $(B_ROUTED_DEF) $(B_ROUTED_NETLIST) $(B_ROUTED_SPEF) $(B_BUILD)/stepping_a.v \
-	$(ROUTED_DEF) $(ROUTED_NETLIST)
+B_SIGNED_LAYOUT := $(B_BUILD)/detail_place.def $(B_ROUTED_DEF) $(B_ROUTED_NETLIST) $(B_ROUTED_SPEF) $(B_TYPICAL_SPEF) \
+	$(B_BUILD)/stepping_a.v $(ROUTED_DEF) $(ROUTED_NETLIST)
 signoff-b: b views
 	@rm -f $(B_BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN)_b.toml $(SIGNOFF_ARGS) || touch $(B_BUILD)/signoff.failed
@@ -137,6 +132,10 @@ signoff-b: b views
 		$(MAKE) --no-print-directory $$check $(addprefix -o ,$(B_SIGNED_LAYOUT)) || touch $(B_BUILD)/signoff.failed; \
 	done
 	@if [ -e $(B_BUILD)/signoff.failed ]; then echo "Sign-off of stepping B or one of its checks failed"; exit 1; fi
+
+# Read-back of B's views
+views-check-b: $(call view_files,$(B_BUILD),$(DESIGN))
+	$(call check_views,$(B_BUILD),$(DESIGN))
 
 # Picture of B's routed layout, beside A's in the run records
 picture-routed-b: $(B_ROUTED_DEF)
@@ -147,4 +146,4 @@ picture-routed-b: $(B_ROUTED_DEF)
 b-clean:
 	rm -rf $(B_BUILD)
 
-.PHONY: b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
+.PHONY: views-check-b b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails

@@ -197,9 +197,18 @@ After a reset the active mask is all ones, and ``cap_ready`` stays low until the
 
 A mismatch that finds no later entry with ``first`` set skips to the end of the bank, so the next pattern start is an underrun unless a commit is waiting. Beats between a ``cap_last`` and the next ``cap_first`` follow the same rules as any beat without ``cap_first``, except while a commit waits (see below).
 
-A restart is a beat with ``cap_first`` taken while a pattern is still open, that is, with no ``cap_last`` since its ``cap_first``. The block prepares one mask ahead and holds ``cap_ready`` after a ``cap_last`` until the next first mask is ready, but it cannot foresee a restart. A restart therefore follows the same rules as any pattern start, whatever the time since the last mask change, pattern start or commit: it applies the next entry with ``first`` set (the new bank's entry 0 if a commit waits), or it is a mismatch or an underrun as above. The entries of the interrupted pattern that are still to come are skipped, and a waiting commit switches banks at the restart as at any other ``cap_first``.
+A restart is a beat with ``cap_first`` taken while a pattern is still open, that is, with no ``cap_last`` since its ``cap_first``. A restart is judged by the rules for any pattern start above, whatever the time since the last mask change, pattern start or commit, and only the time for which ``cap_ready`` stays low depends on the block's internal state:
 
-A pattern start whose first mask is not ready yet is taken into the input register and waits there. ``cap_ready`` is low from the edge after the take until the cycle before the start is judged, and no other beat is taken meanwhile. The wait lasts while the sequencer skips the interrupted pattern's remaining entries, reads the first entry and its seed and fills the shadow, and it ends at the first edge at which the mask is ready. In the testbench's restart runs, which restart at every beat offset from 0 to 20 after a mask change, a pattern start and a commit, no stretch from the restart to the next take was longer than 10 cycles. For example, a restart taken at edge ``t`` two beats after a mask change, with its first entry not yet staged, is judged at a later edge ``j``, and its beat uses the new pattern's first mask as if it had been taken at ``j``. A failing restart beat counts for the stop-on-fail limit below from ``j``, the edge at which its wait ends, so its record can be written up to ``j - t`` edges later than that limit allows from the take. A commit that is processed while a start waits takes effect from the next ``cap_first``.
+* If the interrupted pattern still has entries to come in the active bank, the next entry has ``first`` clear and the restart is a mismatch (event code 0x11). Those entries and any others up to the next one with ``first`` set are skipped, and every beat of the restarted pattern uses the all-ones mask.
+* If the next entry has ``first`` set, it is applied, and the restarted pattern runs normally.
+* If no entry is left and no commit waits, the restart is an underrun (event code 0x10).
+* If a commit waits, the restart switches banks like any other ``cap_first`` and is judged on the new bank's entry 0 by the same three rules. The old bank's remaining entries are dropped without an event.
+
+For example, with the active bank holding a pattern's first entry, a change at shift 8 and the next pattern's first entry, a restart at shift 4 is a mismatch (the change at shift 8 is still to come), and a restart at shift 9 applies the next pattern's first entry.
+
+The block prepares one mask ahead and cannot foresee a restart, so a start that applies an entry often finds its mask not ready yet (the entry, its seed or the shadow fill is still on its way). Such a start is taken into the input register at edge ``t`` and waits there until the edge ``j`` at which its mask is ready. ``cap_ready`` is low in every cycle from ``t`` to ``j``, so the next beat is taken at ``j + 1`` at the earliest, and the start's beat uses the new pattern's first mask. Every other rule treats the start as taken at ``t``: a commit processed at an edge after ``t`` takes effect from the next ``cap_first``, and an event record of the start comes after the records of beats taken up to ``t + 1``. An underrun holds ``cap_ready`` low until a commit is processed, except when a commit was processed during the wait, which then switches banks at the next ``cap_first``. In the testbench's restart runs, which restart at every beat offset from 0 to 20 after a mask change, a pattern start and a commit, no start waited longer than 10 cycles from its take to the next take. That figure is measured, not a derived bound. Each wait costs that many beats of throughput.
+
+A failing start that waited has its failure record written within 8 edges of ``j``, the edge at which its wait ends, not of its take (see "Latency and the stop-on-fail limit"). This is a known departure from the requirement that the record is written within 8 core cycles of the input register, and it is listed among the open items.
 
 Banks and commits
 ~~~~~~~~~~~~~~~~~

@@ -18,15 +18,6 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The seed write check binds a probe to the seed memories' wrappers, inside the design, so it runs as a
-# bench of its own: every seed word taken on the north port is followed to its one write, and the words
-# whose bank was being read are counted (FIGURE seed_words_met_read).
-[[extra_bench]]
-top = "xru_tb"
-files = ["model/xru_model_pkg.sv", "tb/xru_tb_pkg.sv", "tb/xru_tb.sv", "tb/xru_seed_probe.sv"]
-plusargs = ["+test=seed +seed_probe"]
-timescale = "1ns/1ps"
-
 # Power on the workload run's full-load window, fed where the chip's TopMetal2 straps are assumed to cross
 # the TopMetal1 stripes, every 100 um. 'make power-sources' prints these lines from the final DEF, and they
 # must be renewed whenever the outline or the grid moves.
