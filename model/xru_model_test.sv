@@ -237,8 +237,8 @@ module xru_model_test #(
     fail_at(bits(4), 64'd0, 0, 1, 103);
     fail_at(bits(2, 5, 9), 64'd0, 1, 0, 104);
     log_words = '{32'h8000_0000, EMPTY_CHAINS,
-                  32'h8000_0010, EMPTY_CHAINS,
                   32'hC000_0010,
+                  32'h8000_0010, EMPTY_CHAINS,
                   32'h8000_0020, EMPTY_CHAINS,
                   32'h8002_0001, 32'h082F_FFFF};
     check_log("underrun", log_words);
@@ -280,8 +280,8 @@ module xru_model_test #(
     fail_at(bits(2, 5, 9), 64'd0, 1, 0, 128);
     fail_at(NO_FAIL, 64'd0, 0, 1, 129);
     log_words = '{32'h8008_0000, EMPTY_CHAINS,
-                  32'h8008_0010, EMPTY_CHAINS,
                   32'hC008_0011,
+                  32'h8008_0010, EMPTY_CHAINS,
                   32'h800A_0001, 32'h082F_FFFF};
     check_log("mismatch", log_words);
 
@@ -662,6 +662,38 @@ module xru_model_test #(
     check(m.events_seen == 1, "one event for the mismatched start");
   endtask
 
+  // A mismatch event comes ahead of a malformed command and a dump processed
+  // at or after the take of its start, and behind a command processed before it
+  task automatic test_event_order();
+    logic [31:0] log_words[$];
+    logic [11:0] counts[64];
+
+    m = new(CHAINS);
+    load_seeds();
+    word_at(schedule_header(2, 0), 3);
+    word_at(entry(0, 1, 9), 4);
+    word_at(entry(1, 1, 0), 5);
+    word_at(commit_header(2), 6);
+    word_at(64'hF000_0000_0000_0000, 9);
+    word_at(64'h0, 19);
+    word_at(dump_header(), 20);
+    fail_at(bits(2, 5, 9), 64'd0, 1, 0, 20);
+    m.advance(40);
+    fail_at(NO_FAIL, 64'd0, 0, 1, 40);
+    m.advance(50);
+
+    counts = '{default: 12'd0};
+    counts[2] = 12'd1;
+    counts[5] = 12'd1;
+    counts[9] = 12'd1;
+    log_words = '{32'hDFFE_0001,
+                  32'h8000_0000, EMPTY_CHAINS,
+                  32'hC000_0011,
+                  32'hC000_0001};
+    append_counter_record(log_words, 12'h000, counts);
+    check_log("event order", log_words);
+  endtask
+
   // Map width at 384 chains
   task automatic test_small();
     logic [63:0] map_words[$];
@@ -690,6 +722,7 @@ module xru_model_test #(
     test_restart_switch();
     test_commit_drop();
     test_restarts();
+    test_event_order();
     test_small();
     if (errors == 0)
       $display("MODEL PASS");

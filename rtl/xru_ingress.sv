@@ -58,6 +58,7 @@ module xru_ingress
   logic [HEADER_SHIFT_BITS-1:0] s0_shift;
   logic [OUTPUTS-1:0]     s0_fail;
   logic                   s0_move;
+  logic                   s0_logged;
   logic                   s0_failing;
   logic                   pattern_open;
   logic [2:0]             port_backlog;
@@ -112,10 +113,20 @@ module xru_ingress
     end
   end
 
+  // A start waiting in S0 can outlast the flush of a log reset. Its record is dropped at the
+  // reset like those of the beats in flight, so that no beat taken before the reset is logged.
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      s0_logged <= 1'b0;
+    end else if (take) begin
+      s0_logged <= 1'b1;
+    end
+  end
+
   // Compare
   assign s0_move = s0_valid && !s0_wait;
   assign s0_fail = (s0_resp ^ s0_exp) & ~s0_xmask;
-  assign s0_failing = s0_move && (s0_fail != '0);
+  assign s0_failing = s0_move && s0_logged && (s0_fail != '0);
 
   // S1 fail and X vectors and beat tag
   xru_clock_gate u_s1_gate (
