@@ -197,25 +197,53 @@ After a reset the active mask is all ones, and ``cap_ready`` stays low until the
 
 A mismatch that finds no later entry with ``first`` set skips to the end of the bank, so the next pattern start is an underrun unless a commit is waiting. Beats between a ``cap_last`` and the next ``cap_first`` follow the same rules as any beat without ``cap_first``, except while a commit waits (see below).
 
-A restart is a beat with ``cap_first`` taken while a pattern is still open, that is, with no ``cap_last`` since its ``cap_first``. A restart is judged by the rules for any pattern start above, whatever the time since the last mask change, pattern start or commit, and only the time for which ``cap_ready`` stays low depends on the block's internal state:
+A restart is a beat with ``cap_first`` taken while a pattern is still open, that is, with no ``cap_last`` since its ``cap_first``. A restart is judged by the rules for any pattern start above, whatever the time since the last mask change, pattern start or commit:
 
+* If a commit waits, the restart switches banks like any other ``cap_first`` and is judged on the new bank's entry 0 by the three rules below. The old bank's remaining entries are dropped without an event.
 * If the interrupted pattern still has entries to come in the active bank, the next entry has ``first`` clear and the restart is a mismatch (event code 0x11). Those entries and any others up to the next one with ``first`` set are skipped, and every beat of the restarted pattern uses the all-ones mask.
-* If the next entry has ``first`` set, it is applied, and the restarted pattern runs normally.
+* If the next entry has ``first`` set, it is applied, and the restarted pattern runs normally. This is also the case when the interrupted pattern itself started with a mismatch, because that mismatch has already skipped its entries.
 * If no entry is left and no commit waits, the restart is an underrun (event code 0x10).
-* If a commit waits, the restart switches banks like any other ``cap_first`` and is judged on the new bank's entry 0 by the same three rules. The old bank's remaining entries are dropped without an event.
 
-For example, with the active bank holding a pattern's first entry, a change at shift 8 and the next pattern's first entry, a restart at shift 4 is a mismatch (the change at shift 8 is still to come), and a restart at shift 9 applies the next pattern's first entry.
+For example, take an active bank that holds a pattern's first entry, a change at shift 8 and the next pattern's first entry. A restart at shift 4 is a mismatch, because the change at shift 8 is still to come, and a restart at shift 9 applies the next pattern's first entry. If a commit had been processed during shift 2, a restart at shift 4 would apply the new bank's entry 0 instead, and the change at shift 8 would never be used.
 
-The block prepares one mask ahead and cannot foresee a restart, so a start that applies an entry often finds its mask not ready yet (the entry, its seed or the shadow fill is still on its way). Such a start is taken into the input register at edge ``t`` and waits there until the edge ``j`` at which its mask is ready. ``cap_ready`` is low in every cycle from ``t`` to ``j``, so the next beat is taken at ``j + 1`` at the earliest, and the start's beat uses the new pattern's first mask. Every other rule treats the start as taken at ``t``: a commit processed at an edge after ``t`` takes effect from the next ``cap_first``, and an event record of the start comes after the records of beats taken up to ``t + 1``. An underrun holds ``cap_ready`` low until a commit is processed, except when a commit was processed during the wait, which then switches banks at the next ``cap_first``. In the testbench's restart runs, which restart at every beat offset from 0 to 20 after a mask change, a pattern start and a commit, no start waited longer than 10 cycles from its take to the next take. That figure is measured, not a derived bound. Each wait costs that many beats of throughput.
+Pattern starts that wait
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-A failing start that waited has its failure record written within 8 edges of ``j``, the edge at which its wait ends, not of its take (see "Latency and the stop-on-fail limit"). This is a known departure from the requirement that the record is written within 8 core cycles of the input register, and it is listed among the open items.
+The block prepares one entry and its mask ahead. After a ``cap_last`` it holds ``cap_ready`` low until the outcome of the next pattern start is known and its mask is ready, so a start that directly follows a ``cap_last`` beat, or is the first beat after a reset, never waits. Any other start (a restart, or a start after beats outside a pattern) can come while its entry is still being read or skipped, or while its mask is still being filled. Such a start is taken into the input register at edge ``t`` and stays there until the first edge ``j`` at which its outcome is known and, if it applies an entry, that entry's mask is ready. Its outcome is the one that the rules above give for a start taken at ``t``. Only ``j`` depends on the block's internal state, and a start that needs no wait has ``j = t``.
+
+``cap_ready`` is low at every edge from ``t + 1`` to ``j``, so no other beat is taken during the wait and the next beat is taken at ``j + 1`` at the earliest. Counter and event records are not written while a start waits. The table gives the edge from which each rule counts for a start that waited.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - counts from
+   * - pattern and shift numbers
+     - ``t``
+   * - the bank that the start is judged on: a commit processed before ``t`` switches banks at the start, and one processed at ``t`` or later, during the wait included, takes effect from the next ``cap_first``
+     - ``t``
+   * - release of an underrun: ``cap_ready`` stays low until a commit is processed at ``t`` or later
+     - ``t``
+   * - place of the start's records in the log, the counts of a counter dump, and whether a log reset drops the start's failure record
+     - ``t``
+   * - mask of the start's beat, its candidates and the chains it observes
+     - ``j``
+   * - stop-on-fail limit (see "Latency and the stop-on-fail limit")
+     - ``j``
+
+How long a start waits depends on where the sequencer is in the active bank. With ``F`` the mask fill time, ``CHAINS/128`` cycles rounded up (3 cycles at 384 chains):
+
+* Unless entries are being skipped after a mismatch, ``j`` is at most ``t + F + 6`` (``t + 9`` at 384 chains). The longest case is a switch to a bank whose entry 0 has not been read yet, for example a restart right after a commit was processed while the interrupted pattern still had a change to come.
+* A mismatch skips its entries at one entry every three cycles. A start taken while they are skipped is judged at ``j`` at most ``m + 3n + F``, where ``m`` is the edge at which the mismatching start was judged and ``n`` is the number of entries that the mismatch skips, the one that it found included. A bank of 256 entries with no ``first`` set after the mismatch can therefore hold a restart for up to about 760 cycles.
+
+Every cycle of a wait costs a beat of throughput. For example, at 384 chains a pattern starts at edge 107 and applies its first entry, and the next entry has ``first`` set. That entry's mask starts to fill at edge 108. A restart taken at 108 waits until ``j = 111``, the next beat can be taken at 112, and if the restart fails, its record is written at edges 116 and 117. A restart taken at 110 also has ``j = 111``, and one taken at 111 or later does not wait.
 
 Banks and commits
 ~~~~~~~~~~~~~~~~~
 
 After a reset bank 0 is idle and bank 1 is active with no entries. Schedule writes always go to the idle bank. A commit makes the idle bank the next active bank with the entry count that the commit carries, and the banks swap roles at the switch.
 
-A commit does not disturb the pattern that is running. It waits, and the switch happens at the first beat with ``cap_first`` taken after the edge at which the commit was processed (see the command timing below). That beat applies entry 0 of the new bank under the rule above. The old bank's remaining entries of the running pattern are still applied up to its ``cap_last``. Entries of the running pattern that are left at its ``cap_last`` are dropped without an event, so beats between that ``cap_last`` and the switch keep the last mask. The old bank's entries for later patterns are never used.
+A commit does not disturb the pattern that is running. It waits, and the switch happens at the first beat with ``cap_first`` taken after the edge at which the commit was processed (see the command timing below). That beat applies entry 0 of the new bank under the rule above, and it may wait for that entry as described in "Pattern starts that wait". The old bank's remaining entries of the running pattern are still applied up to its ``cap_last``. A restart ends the running pattern early, and the switch drops the old bank's entries that it had left, without an event. Entries of the running pattern that are left at its ``cap_last`` are dropped without an event, so beats between that ``cap_last`` and the switch keep the last mask. The old bank's entries for later patterns are never used.
 
 While a commit is waiting, the north port holds back any schedule write or further commit until the switch, so the bank that is being read is never written and the bank just committed is never overwritten. Other commands go on.
 
@@ -368,17 +396,19 @@ Event record
      - after the records of beats taken up to the command's processing edge ``p``
    * - 0x10
      - underrun
-     - after the records of beats taken up to edge ``b + 1``, for a ``cap_first`` beat taken at ``b``
+     - after the records of beats taken up to edge ``b``, for a ``cap_first`` beat taken at ``b``, and before the record of any command processed at ``b`` or later
    * - 0x11
      - mismatch
      - as for an underrun
 
-While an event record waits to be written, the west port is closed. A malformed command's event takes the processing edge of its header word. When an underrun or mismatch event and a command's record have no failure record between them, the underrun or mismatch event comes first, then an event of a malformed command, then a counter record.
+While an event record waits to be written, the west port is closed. It is also closed at edge ``b + 1`` after an underrun or a mismatch at ``b``, so no beat is taken between the start and its event. A malformed command's event takes the processing edge of its header word. For example, a failing ``cap_first`` beat that mismatches at edge ``b``, with a malformed header and then a dump processed from edge ``b`` on, gives its failure record, the mismatch event, the malformed command's event and the counter record, in that order. For a start that waited, ``b`` is its take (see "Pattern starts that wait").
 
 Latency and the stop-on-fail limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A failing beat taken at edge ``t`` with the log idle has its first word written to the log memory at edge ``t + 5`` and its second at ``t + 6``. The second word of every failure record is written at edge ``t + 8`` or earlier, where ``t`` is the take for every beat except a restart that waited for its mask, for which ``t`` is the edge at which the wait ends. The log memory's write port takes one word a cycle, so ``cap_ready`` is only high when two failing beats, at the next two edges, would still meet the limit. Failing beats at least two beats apart flow at one beat a cycle. With every beat failing, one beat in two is taken.
+A failing beat taken at edge ``t`` with the log idle has its first word written to the log memory at edge ``t + 5`` and its second at ``t + 6``. The second word of every failure record is written at edge ``t + 8`` or earlier. The log memory's write port takes one word a cycle, so ``cap_ready`` is only high when two failing beats, at the next two edges, would still meet the limit. Failing beats at least two beats apart flow at one beat a cycle. With every beat failing, one beat in two is taken.
+
+A pattern start that waited for its mask counts here from ``j``, the edge at which its wait ends, as if it had been taken there (see "Pattern starts that wait"). Its first word is written at ``j + 5`` with the log idle and its second at ``j + 8`` or earlier, which is up to ``j - t`` edges later than the limit counted from its take. No beat is taken during the wait, so the limit holds when it is counted in beats: after any failing beat, at most eight more beats are taken up to and including the edge at which its second word is written. A stop-on-fail counter that counts beats taken is therefore never short. One that counts cycles from the take is short by the wait, and that departure from the 8-cycle limit is listed among the open items.
 
 Throughput
 ~~~~~~~~~~
@@ -409,7 +439,7 @@ The log side sees the core reset through its own synchronizer. If it is part way
 Log reset alone
 ~~~~~~~~~~~~~~~
 
-``log_rst_n`` clears the east port and discards every record in the log memory. ``log_valid`` is low during the reset. The core side sees the log reset through its own synchronizer, drops the records of every beat that has not been written to the log memory yet (so every record of a beat taken before the reset is lost, either dropped or flushed), and keeps ``cap_ready`` low until both sides are out of reset and the flush is done. Beats in flight still update the fail counters and the maps. A counter dump or event record waits until the flush is done, and a counter dump that a log reset interrupts starts again from its first word, so the counters are only cleared after a complete counter record has been written.
+``log_rst_n`` clears the east port and discards every record in the log memory. ``log_valid`` is low during the reset. The core side sees the log reset through its own synchronizer, drops the records of every beat that has not been written to the log memory yet (so every record of a beat taken before the reset is lost, either dropped or flushed), and keeps ``cap_ready`` low until both sides are out of reset and the flush is done. A pattern start that is waiting for its mask counts as in flight, so its failure record is dropped even when its wait ends after the flush, while its mismatch or underrun event is written after the flush like any event record. Beats in flight still update the fail counters and the maps. A counter dump or event record waits until the flush is done, and a counter dump that a log reset interrupts starts again from its first word, so the counters are only cleared after a complete counter record has been written.
 
 Both resets
 ~~~~~~~~~~~

@@ -127,11 +127,13 @@ The candidate term is one cycle from the S1 registers to the S2 register. The ac
 Admission
 ~~~~~~~~~
 
-The log write port takes one word a cycle and a failing beat needs two. A beat loaded into S0 at edge t has its header written at edge t+5 and its chain word at t+6 when the port is free. A record that finds the port busy waits in a short queue. The chain word must be written within 8 edges of the load, because the front end's stop-on-fail counter is sized for that. A restart that waits for its mask in S0 counts as loaded at the edge where its wait ends, so from its take its chain word can come later than 8 edges. This is listed as open against the limit.
+The log write port takes one word a cycle and a failing beat needs two. A beat loaded into S0 at edge t has its header written at edge t+5 and its chain word at t+6 when the port is free. A record that finds the port busy waits in a short queue. The chain word must be written within 8 edges of the load, because the front end's stop-on-fail counter is sized for that. A pattern start that waits for its mask in S0 (see "Masks and schedule") counts as loaded at the edge where its wait ends.
 
 ``cap_ready`` is a register. When it is computed at edge k, the beat loaded at edge k and the beat that it would admit at edge k+1 have not been judged yet, so both are taken as failing. ``cap_ready`` is set only if the beat at k+1 would still have its chain word written by edge k+9.
 
 For example, take failing beats at edges 0, 1 and 2 with the port idle. Beat 0 writes its words at 5 and 6. Beat 1 would write its header at 6, finds the port busy, and writes at 7 and 8. Beat 2 writes at 9 and 10. A beat at edge 3 would need 11 and 12, and 12 is past 3+8 = 11, so ``cap_ready`` is low in the cycle before edge 3. Beat 4 then fits (header 11, chain 12), and from there on one beat in two is taken while every beat fails. Failing beats at least two beats apart flow at one beat a cycle, because their words follow each other on the port without waiting.
+
+A start that waits keeps ``cap_ready`` low from its take at edge t to the end of its wait at edge j, and it is not counted as failing until it leaves S0. During the wait the write port backlog only drains, so when the start leaves S0 it meets the limit from j exactly as a beat loaded at j would, and the beat admitted at j+1 is checked by the same rule. Its chain word is therefore written by j+8, which can be j-t edges past t+8. Because no beat is taken between t and j, at most eight beats are taken after any failing beat up to the edge at which its chain word is written. The limit is met counted in beats, or in cycles from the end of a wait, but not in cycles from the input register for a start that waited. We list this as open against the limit. Holding ``cap_ready`` low in advance cannot help, because a restart arrives with no warning, and even a restart one beat after a mask change waits up to F edges (see "Masks and schedule"), more than the two edges that the limit leaves with the port idle.
 
 Log FIFO reservation
 ~~~~~~~~~~~~~~~~~~~~
@@ -169,11 +171,17 @@ The generator is a 64-bit Galois register driven by the tap register (the step i
 
 The sequencer reads the next entry of the active bank, then its seed from the seed SRAM given by index[9:8] at address index[7:0], and keeps both in staging registers. The fill starts from the staged seed at the swap edge, and the sequencer then fetches the entry after it. The shadow is complete 4 cycles after a swap at 512 chains, and the next entry and seed are staged in about the same time, so mask changes eight shifts apart never wait. Changes closer than that hold ``cap_ready`` low until the shadow is ready. Sequencer reads take priority over north writes on a seed SRAM. A new tap value is used from the next fill that starts after it is written.
 
-A commit does not act at once. It stays pending until the first ``cap_first`` beat taken after the edge at which it was processed, and at that beat the banks switch. Until then the old bank runs to the end of the running pattern, so that pattern keeps all of its mask changes. Only the old bank's entries for later patterns are dropped. While a commit is pending, the north port holds schedule writes and further commits until two cycles after the switching beat, so the bank being read and the bank just committed cannot be written.
+A commit does not act at once. It stays pending until the first ``cap_first`` beat taken after the edge at which it was processed, and at that beat the banks switch. Until then the old bank runs to the end of the running pattern, so that pattern keeps all of its mask changes. Only the old bank's entries for later patterns are dropped, and those of the running pattern too when a restart ends it early. While a commit is pending, the north port holds schedule writes and further commits until two cycles after the switching beat, so the bank being read and the bank just committed cannot be written.
 
 To keep the switch free of bubbles, the new bank's first mask is prepared during the old pattern. While a commit is pending, the sequencer looks at the old bank's next entry after each swap. When that entry starts a new pattern, or the old bank has no entry left, it stages entry 0 of the new bank instead and fills the shadow with its mask while the running pattern finishes. If the commit arrives after the old bank's next-pattern entry has already been staged, that entry and its shadow are dropped and entry 0 of the new bank is fetched in their place. Both cases cost no beat when the running pattern's remaining changes are at least eight shifts apart. A commit processed between one pattern's ``cap_last`` and the next ``cap_first`` lowers ``cap_ready`` for about ten cycles while the new mask is prepared.
 
-A pattern start is judged at the edge where it is taken, from the west port's framing bits. A restart (a ``cap_first`` while a pattern is open) can come at any beat, so its first mask is often not ready: the old pattern's next change may still be in the shadow, and its remaining entries must be skipped first. Such a start stays in S0 with ``cap_ready`` low and is judged again at every edge, and it moves on to S1 at the first edge at which its mask is ready, exactly as a start that found its mask ready would. The sequencer tells S0 and the observability store that the start is judged at that edge, and admission counts the beat as loaded there. A commit processed during the wait is seen by the slots only once the start has been judged, so it applies from the next ``cap_first``. The outcome at the port is therefore fixed by the schedule alone, and only the time for which ``cap_ready`` stays low depends on the slots. The stop-on-fail limit is met from the edge at which the wait ends, not from the take (see "Admission").
+A pattern start is judged at the edge where it is taken, from the west port's framing bits. After a ``cap_last`` the admission rule holds ``cap_ready`` low until the next start's outcome is known and its mask is ready, so that start is always judged at its take. A restart, or a start after beats outside a pattern, can come at any beat. It then often finds its entry still on its way through the slots, the entries of a mismatched pattern still being skipped, or its mask still filling. Such a start stays in S0 with ``start_wait`` set and ``cap_ready`` low, and the sequencer judges it again at every edge until the outcome is known and, for a start that applies an entry, ``fill_left`` is at most 1. It then moves on to S1 at the next edge, exactly as a start that found its mask ready would. The sequencer's ``beat_valid``, ``beat_first`` and ``beat_last`` tell the observability store at which edge the start is judged, and S0 holds its registers while ``start_wait`` is set.
+
+Three rules keep the outcome fixed by the schedule and the edge of the take alone. A start taken while a commit is pending switches banks at its take, and the old bank's entries left in the slots are dropped at once as stale. A commit processed during the wait is hidden from the slots (``pending_live``) until the start has been judged, so it applies from the next ``cap_first``, as the command timing requires. An underrun found after such a commit does not hold ``cap_ready``, because its commit has already come. The slots themselves only decide how long the wait lasts.
+
+The wait is longest in two cases. A switch to a bank whose entry 0 has not been read yet takes F+6 edges from the take, where F is the fill time above, ``CHAINS/128`` cycles rounded up. That is 9 edges at 384 chains and 11 at 640. The fetch pointer turns to the new bank at t+1, the schedule SRAM is read at t+2 and its entry registered at t+3, the seed SRAM is read at t+4 and registered at t+5, the fill starts at t+6, and the start is judged F edges later. The other case is a start taken while a mismatch skips entries. Every skipped entry still passes the seed stage, so the skip proceeds at one entry every three cycles, and such a start is judged within 3n+F edges of the edge at which the mismatching start was judged, for n skipped entries. For a full bank that is up to about 770 edges. The testbench's restart runs stay within these bounds, with at most 10 cycles from a restart to the next take.
+
+A log reset can be asserted while a start waits, and the wait can outlast the flush. ``xru_ingress`` therefore keeps a bit (``s0_logged``) that the link reset clears and a take sets. A beat that leaves S0 with the bit clear gives no record, so no beat taken before a log reset is logged.
 
 Without a pending commit, a pattern start with no entry left in the active bank is an underrun, and a pattern start that meets an entry without ``first`` is a mismatch. Both are described in the interface document, section "Which mask a beat uses".
 
@@ -225,6 +233,8 @@ The targets are:
 The idle target comes from the tester head, where hundreds of these chips idle through index time and the cooling is sized for that state. In idle, the power that remains is mostly clock tree, so we gate close to the root.
 
 Every register group with an enable is behind a clock gate (``sg13g2_slgcp_1`` in ``xru_clock_gate``, with its test enable on ``scan_en``). Each unit behind S0 also has one unit gate near the root, with an enable taken straight from a register, so that the whole tree below it is silent in idle. ``xru_ingress`` and ``xru_cmd`` must take a word at any edge where their ready is high, so they have no unit gate. Their register gates take the port handshake as enable, and their trees stay on in idle and count against its budget. No register has more than two gates in series, which keeps the insertion delay within 2.7 ns.
+
+The expander's unit gate is the one exception to an enable straight from a register: its enable is ``expand_enable | fill_valid``. ``expand_enable`` comes from the sequencer and starts a fill, and ``fill_valid`` keeps the gate open for the rest of the fill. The OR is safe there. The gate is latch-based (``sg13g2_slgcp_1``), so it samples its enable only while ``CLK`` is low, and both inputs are registers that change just after a rising edge, so the OR has settled long before the latch opens. ``fill_valid`` is itself clocked by the gate's own output, so it can only change on an edge that the gate lets through. Sign-off's timing of run 16 on extracted parasitics gives the enable path at the gate's ``GATE`` pin a setup slack of 4.669 ns at the slow corner (from ``fill_valid``) and a hold slack of 0.694 ns at the fast corner (from ``fill_valid``), in both modes.
 
 Only synchronizers, valid bits and the unit enables are ungated, about 60 flops out of about 5,900 by the count under "Sizes and margins". Idle power and the share of gated flops are measured on the routed netlist by the project's power script, with the activity of the sustained workload for full load and of an idle run. The insertion delay is read from the sign-off timing run.
 
@@ -328,7 +338,7 @@ The first six rows are fixed by the function (4,192 flops). The rest is our esti
 Standard-cell area
 ~~~~~~~~~~~~~~~~~~
 
-Every flop is swapped from ``sg13g2_dfrbpq_1`` (49.0 um²) to ``sg13g2_sdfrbpq_1`` (63.5 um², both from the kit's slow Liberty), so the swap adds 14.5 um² a flop and 0.085 mm² in all. After the swap the flops take about 0.37 mm². We plan for 31,000 cells in all, so about 25,000 cells besides the flops and about 120 clock gates remain. They are mostly two- and three-input gates, buffers and some XOR and multiplexer cells. At 7.5 to 9 um² each (``sg13g2_nand2_1`` is 7.3 um² and ``sg13g2_a21oi_1`` 9.1 um²) they add 0.19 to 0.23 mm². The standard cells therefore come to 0.56 to 0.60 mm² after the swap. The plan's figure of about 0.55 mm² sits at the low end of this range.
+Every flop is swapped from ``sg13g2_dfrbpq_1`` (49.0 um²) to ``sg13g2_sdfrbpq_1`` (63.5 um², both from the kit's slow Liberty), so the swap adds 14.5 um² a flop and 0.085 mm² in all. After the swap the flops take about 0.37 mm². The plan counted 31,000 cells in all, and the design measures more. At ``CHAINS`` = 384, the end of its range, synthesis gives 35,351 cells (34,184 without its buffers), and the placed design after the scan swap holds 41,203, of which the placement repairs add the buffers and tie cells. The routed design holds 44,174 cells, the clock tree, port buffers and hold buffers included (run 16; the cells by class and stage are in the run records). These are the counts that the outline and the power figures rest on. Besides the flops and about 120 clock gates, synthesis gives about 29,000 cells, mostly two- and three-input gates, buffers and some XOR and multiplexer cells, at 7.5 to 9 um² each (``sg13g2_nand2_1`` is 7.3 um² and ``sg13g2_a21oi_1`` 9.1 um²). The standard cells come to 0.69 mm² on the placed design after the swap (see "Outline"), above the plan's estimate of 0.55 mm².
 
 Macro area
 ~~~~~~~~~~
@@ -379,9 +389,9 @@ Port budgets count from the mean clock arrival at the registers, with a minimum 
 Choosing CHAINS
 ~~~~~~~~~~~~~~~
 
-``CHAINS`` is chosen after the first synthesis, from 384 to 640 in steps of 64, to bring the placed design nearest 31,000 cells. One slice of 64 chains is about 410 flops and about 1,500 other cells (about 1,900 cells and 0.04 mm²), so the chosen value lands within about 950 cells of 31,000 unless the range ends first. Fill time, ring size and the middle band's slice rows follow from the value chosen.
+``CHAINS`` is chosen after the first synthesis, from 384 to 640 in steps of 64, to bring the placed design nearest the plan's 31,000 cells. One slice of 64 chains is about 410 flops and about 1,500 other cells (about 1,900 cells and 0.04 mm²), so the chosen value lands within about 950 cells of 31,000 unless the range ends first. Fill time, ring size and the middle band's slice rows follow from the value chosen.
 
-The first synthesis came out well above the plan. A second synthesis at the smallest legal value shows that one slice costs about 2,900 cells rather than the 1,900 estimated above, and that the rest of the block is about 17,600 cells on its own. No legal value reaches 31,000, so we chose 384, the value nearest to it.
+The first synthesis came out well above the plan. A second synthesis at the smallest legal value shows that one slice costs about 2,900 cells rather than the 1,900 estimated above, and that the rest of the block is about 17,600 cells on its own. No legal value reaches 31,000, so we chose 384, the value nearest to it, and the planned count is now the one that the design measures at 384 (see "Standard-cell area").
 
 .. list-table::
    :header-rows: 1
@@ -390,8 +400,14 @@ The first synthesis came out well above the plan. A second synthesis at the smal
      - value
    * - cells after the first synthesis at 512 chains
      - 40,980 (39,707 without buffers)
-   * - cells after synthesis at 384 chains
+   * - cells after synthesis at 384 chains, RTL of 1c08ec4
      - 35,148 (33,983 without buffers)
+   * - cells after synthesis at 384 chains, RTL of 8d64bcc
+     - 35,351 (34,184 without buffers)
+   * - cells placed after the scan swap, run 16
+     - 41,203
+   * - cells on the routed design, run 16
+     - 44,174
    * - chosen ``CHAINS``
      - 384
    * - standard-cell area, placed after the scan swap
