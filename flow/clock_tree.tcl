@@ -134,8 +134,13 @@ foreach gate [$block getInsts] {
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $cts_buffers} continue
   set upper [[[$driver getInst] findITerm A] getNet]
 
-  set buffer_name clkbuf_unit_$moved
-  set below_name ${name}_unit_clock
+  # Names are new even in a netlist that carries a stepping's earlier tree.
+  set suffix 0
+  while {[$block findInst clkbuf_unit_$suffix] ne "NULL" || [$block findNet ${name}_unit_clock$suffix] ne "NULL"} {
+    incr suffix
+  }
+  set buffer_name clkbuf_unit_$suffix
+  set below_name ${name}_unit_clock$suffix
   make_instance $buffer_name [get_lib_cells */[[[$driver getInst] getMaster] getName]]
   make_net $below_name
   set gated [[[$gate findITerm GCLK] getNet] getName]
