@@ -114,19 +114,19 @@ The plan was examined against the requirements by working concrete cases through
      - serious
      - A pattern start whose mask is not ready waits in S0 with ``cap_ready`` low and is then judged as any start, so the outcome follows from the schedule alone (commit 8d64bcc). The changed interface text was examined by a reviewer who had no part in it and got only the requirements and that text. Its findings that the text left a restart with entries to come, an underrun with a commit and the event position open were fixed in the text. Its finding that a waiting failing start meets the stop-on-fail limit only from the end of its wait stands open.
      - ``+test=restart``: a restart at every beat offset from 0 to 20 after a mask change, a pattern start and a commit (old bank empty and holding a later pattern), each twice with the failing beats on alternate positions, checked against the model.
-     - passed in run 16: 42, 42 and 84 restarts, none wrong, longest wait 10 cycles; stop-on-fail limit for a waiting start open (``restart_stop_on_fail``)
+     - passed in run 18: 42, 42 and 84 restarts, none wrong, longest wait 10 cycles; stop-on-fail limit for a waiting start open (``restart_stop_on_fail``)
    * - 18
      - The map queue of the observability store has PAIRS + 4 = 7 entries at 384 chains behind a three-bit head, so its read at index 7 is x in the equivalence reference, and the proof took x as don't-care.
      - minor
      - The read is guarded and gives zero past the last entry.
      - The equivalence proof of the stitched placement with the RTL, without x as don't-care, in CI and in make signoff.
-     - passed in run 16 and in CI: equivalent with x strict
+     - passed in run 18 and in CI: equivalent with x strict
    * - 19
      - The bench could not show from the ports that every seed word offered while the sequencer reads the same bank is written once, at its address.
      - minor
      - None needed in the RTL. A probe bound to the seed memories' wrappers follows every seed word taken on the north port to its single write and counts the words whose bank was being read. It runs as a bench of its own (``make seed-probe``), because a probe inside the design is not allowed in the bench that also runs on netlists and mutants.
      - ``make seed-probe``; seen to fail with writes that meet a read dropped (359 errors) and with the write address taken from the read (383 errors).
-     - passed in run 16 and in CI: 292 seed words met a read of their bank, each written once at its address
+     - passed in run 18 and in CI: 292 seed words met a read of their bank, each written once at its address
    * - 20
      - The mutant of ``copy_free`` in the observability store (bit 0 of ``copy_after - 1`` stuck at 0) survived, because no run judged two pattern ends two edges apart.
      - minor
@@ -136,24 +136,24 @@ The plan was examined against the requirements by working concrete cases through
    * - 21
      - Synthesis gave 35,148 cells and run 13's routed design 45,683, so the flow added 10,535, partly from margins: 0.3 ns of setup margin with 20% slew and capacitance margins, a 0.6 ns slew limit on data nets, and an ECO that repaired hold to the tree's 0.1 ns margin.
      - minor
-     - The setup margin is 0.15 ns and the slew and capacitance margins 12%, from the measured gap to sign-off. The data slew limit is 1.0 ns, the value at which sign-off stops reading cross-block nets far below the flow. The ECO's hold repair aims at 0.05 ns on extracted wires. The tree's hold margin of 0.1 ns and the antenna margin of 30% (no diode in run 16) stay, because both are needed.
-     - Cells by class and stage in the run record of run 16, and the whole sign-off run.
-     - run 16: the flow adds 8,823 cells to 35,351; sign-off figures in the run table
+     - The setup margin is 0.15 ns and the slew and capacitance margins 12%, from the measured gap to sign-off. The data slew limit is 1.0 ns, the value at which sign-off stops reading cross-block nets far below the flow. The ECO's hold repair aims at 0.05 ns on extracted wires. The tree's hold margin of 0.1 ns and the antenna margin of 30% (no diode in run 18) stay, because both are needed.
+     - Cells by class and stage in the run record of run 18, and the whole sign-off run.
+     - run 18: the flow adds 8,673 cells to 35,174; sign-off figures in the run table
    * - 22
      - The placement stages timed with the technology LEF's wire values, which read about half the extracted capacitance, so the placed setup figure was optimistic.
      - minor
      - Every stage from global placement on sources the platform's correlated wire values.
      - Placed, routed and sign-off setup of one run side by side in the run table.
-     - run 16: placed -0.86 ns (ideal clocks, the reset tree's recovery path), routed +0.568 ns (flow's extraction), sign-off in the run table
+     - run 18: placed -1.35 ns (ideal clocks, the reset tree's recovery path), routed +0.735 ns (flow's extraction), sign-off in the run table
    * - 23
      - The expander's unit clock gate takes ``expand_enable | fill_valid`` as its enable, an OR of two registers, where the plan asks for an enable straight from a register.
      - minor
      - None in the RTL. The latch-based gate samples the enable while ``CLK`` is low, both inputs are registers that change after a rising edge, and ``fill_valid`` is clocked by the gate's own output. The specification gives the reason and the slack.
      - Sign-off's timing of the enable path at the gate's ``GATE`` pin.
-     - run 16: setup slack 4.669 ns (slow corner), hold slack 0.694 ns (fast corner)
+     - run 18: setup slack 4.535 ns (slow corner), hold slack 0.622 ns (fast corner)
    * - 24
      - Global route ended with 2 gcell edges over capacity in run 13, and with the restart RTL and correlated wire values a trial ended with 29, all at the east end of the seed channel, through which every seed read word and the north port's write data pass.
      - minor
      - The seed channel grows from 110 to 130 um, taken from the middle band.
      - Global route's count after its last pass, in every run.
-     - a trial at 130 um ended with 0 edges, run 16 with 1 (one track over); detailed routing clean; listed open
+     - a trial at 130 um ended with 0 edges, run 18 with 2 (one track over each); detailed routing clean; listed open

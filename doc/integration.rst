@@ -3,7 +3,7 @@ Integration notes
 
 Debrecen-XRU is delivered as one flat hardened block, ``xru``, in IHP SG13G2, in two steppings. Stepping A has the full outline. Stepping B is the same netlist, scan chains included, on an outline with a full-height strip taken off the east edge. These notes give what the chip needs to place, connect, clock and time the block. The behaviour at the ports is specified in the interface document ("Debrecen-XRU interface"), and the block's construction in the specification ("Debrecen-XRU specification").
 
-The figures below name the run that produced them. Run 13 is the last whole sign-off run of stepping A, and run 14 built the hand-off views from the same layout scripts and read them back (see the run table). The floorplan stage places the outline and every pin from the flow's settings and the macro rows alone, so these do not move between runs.
+The figures below name the run that produced them. Run 18 is the last whole sign-off run, of both steppings, on the RTL frozen at commit 774b13b. Run 14 built the hand-off views from the earlier RTL and layout scripts and read them back, and its figures are kept where run 18 did not renew them (see the run table). The floorplan stage places the outline and every pin from the flow's settings and the macro rows alone, so these do not move between runs.
 
 Outline and pins
 ----------------
@@ -21,7 +21,7 @@ Outline and pins
      - 2,339.04 × 1,462.86 um at (10.08, 11.34) in the die (run 14)
      - 87.5% of A's core width, about 2,047 um, same height (see stepping B)
    * - utilization, placed after the scan swap
-     - 41.98% (run 14)
+     - 42.21% (run 18)
      - 48% planned (see stepping B)
 
 Every signal pin is a 0.2 um wide, 0.72 um deep rectangle at the die edge, on Metal3 on the west and east edges and on Metal2 on the north and south edges. Within a bus, bit 0 has the lowest coordinate. The table gives the centre of the first and last pin of each group along its edge (run 14). The abstract ``xru.lef`` holds every pin shape.

@@ -234,7 +234,7 @@ The idle target comes from the tester head, where hundreds of these chips idle t
 
 Every register group with an enable is behind a clock gate (``sg13g2_slgcp_1`` in ``xru_clock_gate``, with its test enable on ``scan_en``). Each unit behind S0 also has one unit gate near the root, with an enable taken straight from a register, so that the whole tree below it is silent in idle. ``xru_ingress`` and ``xru_cmd`` must take a word at any edge where their ready is high, so they have no unit gate. Their register gates take the port handshake as enable, and their trees stay on in idle and count against its budget. No register has more than two gates in series, which keeps the insertion delay within 2.7 ns.
 
-The expander's unit gate is the one exception to an enable straight from a register: its enable is ``expand_enable | fill_valid``. ``expand_enable`` comes from the sequencer and starts a fill, and ``fill_valid`` keeps the gate open for the rest of the fill. The OR is safe there. The gate is latch-based (``sg13g2_slgcp_1``), so it samples its enable only while ``CLK`` is low, and both inputs are registers that change just after a rising edge, so the OR has settled long before the latch opens. ``fill_valid`` is itself clocked by the gate's own output, so it can only change on an edge that the gate lets through. Sign-off's timing of run 16 on extracted parasitics gives the enable path at the gate's ``GATE`` pin a setup slack of 4.669 ns at the slow corner (from ``fill_valid``) and a hold slack of 0.694 ns at the fast corner (from ``fill_valid``), in both modes.
+The expander's unit gate is the one exception to an enable straight from a register: its enable is ``expand_enable | fill_valid``. ``expand_enable`` comes from the sequencer and starts a fill, and ``fill_valid`` keeps the gate open for the rest of the fill. The OR is safe there. The gate is latch-based (``sg13g2_slgcp_1``), so it samples its enable only while ``CLK`` is low, and both inputs are registers that change just after a rising edge, so the OR has settled long before the latch opens. ``fill_valid`` is itself clocked by the gate's own output, so it can only change on an edge that the gate lets through. Sign-off's timing of run 18 on extracted parasitics gives the enable path at the gate's ``GATE`` pin a setup slack of 4.535 ns at the slow corner (from ``fill_valid``) and a hold slack of 0.622 ns at the fast corner (from ``expand_enable``), in both modes.
 
 Only synchronizers, valid bits and the unit enables are ungated, about 60 flops out of about 5,900 by the count under "Sizes and margins". Idle power and the share of gated flops are measured on the routed netlist by the project's power script, with the activity of the sustained workload for full load and of an idle run. The insertion delay is read from the sign-off timing run.
 
@@ -338,7 +338,7 @@ The first six rows are fixed by the function (4,192 flops). The rest is our esti
 Standard-cell area
 ~~~~~~~~~~~~~~~~~~
 
-Every flop is swapped from ``sg13g2_dfrbpq_1`` (49.0 um²) to ``sg13g2_sdfrbpq_1`` (63.5 um², both from the kit's slow Liberty), so the swap adds 14.5 um² a flop and 0.085 mm² in all. After the swap the flops take about 0.37 mm². The plan counted 31,000 cells in all, and the design measures more. At ``CHAINS`` = 384, the end of its range, synthesis gives 35,351 cells (34,184 without its buffers), and the placed design after the scan swap holds 41,203, of which the placement repairs add the buffers and tie cells. The routed design holds 44,174 cells, the clock tree, port buffers and hold buffers included (run 16; the cells by class and stage are in the run records). These are the counts that the outline and the power figures rest on. Besides the flops and about 120 clock gates, synthesis gives about 29,000 cells, mostly two- and three-input gates, buffers and some XOR and multiplexer cells, at 7.5 to 9 um² each (``sg13g2_nand2_1`` is 7.3 um² and ``sg13g2_a21oi_1`` 9.1 um²). The standard cells come to 0.69 mm² on the placed design after the swap (see "Outline"), above the plan's estimate of 0.55 mm².
+Every flop is swapped from ``sg13g2_dfrbpq_1`` (49.0 um²) to ``sg13g2_sdfrbpq_1`` (63.5 um², both from the kit's slow Liberty), so the swap adds 14.5 um² a flop and 0.085 mm² in all. After the swap the flops take about 0.37 mm². The plan counted 31,000 cells in all, and the design measures more. At ``CHAINS`` = 384, the end of its range, synthesis gives 35,174 cells (33,964 without its buffers), and the placed design after the scan swap holds 41,086, of which the placement repairs add the buffers and tie cells. The routed design holds 43,847 cells, the clock tree, port buffers and hold buffers included (run 18; the cells by class and stage are in the run records). These are the counts that the outline and the power figures rest on. Besides the flops and about 120 clock gates, synthesis gives about 29,000 cells, mostly two- and three-input gates, buffers and some XOR and multiplexer cells, at 7.5 to 9 um² each (``sg13g2_nand2_1`` is 7.3 um² and ``sg13g2_a21oi_1`` 9.1 um²). The standard cells come to 0.69 mm² on the placed design after the swap (see "Outline"), above the plan's estimate of 0.55 mm².
 
 Macro area
 ~~~~~~~~~~
@@ -356,6 +356,8 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 1c08ec4, with ``CHAINS`` at 384. Placed after the scan swap and before the clock tree, the design holds 682,087 um² of standard cells and 754,327 um² of macros, and the outline that gives 42% at 1.6:1 is a core of 2,339.04 by 1,462.86 um in a die of 2,359.12 by 1,484.20 um (41.98% as placed). From here on an RTL change needs a reason from a report, a review or a failing test, given in its commit.
+
+Two findings on the landed design changed the RTL after the freeze: the restart rule (commit 8d64bcc) and the log reset of a start that waits for its mask (commit 774b13b), with the map queue's guarded read in the first. The design review gives each finding's failing case. The RTL is now frozen at commit 774b13b. Its placed design after the scan swap measures 42.21% on the unchanged outline (run 18), inside the floorplan check's band of 0.3 points.
 
 The rows fit B's width with room for keep-outs. N1 and N2 need 2 × 784.48 + 180 = 1,749 um, leaving 211 um of B's 1,960 um, and N3 needs 2 × 416.64 + 180 + 702.83 = 1,716 um, leaving 244 um. The north rows take 118.78 + 130 + 118.78 + 136.97 = 505 um of the height and S1 takes 119 um, which with the 10 um keep-outs leaves a middle band of about 800 um. The seed channel carries the read data of all four seed SRAMs and the north port's write data, and all of it leaves through the channel's east end toward the expander, so that end sets the channel's height. At 110 um it was up to three tracks over capacity on 29 gcell edges at global route (see the run records), and at 130 um it has room. The pin line at 74% of A's width is at 1,658 um, and 85% of B's width is at 1,666 um, so the windows keep 8 um of margin on B.
 
@@ -402,12 +404,12 @@ The first synthesis came out well above the plan. A second synthesis at the smal
      - 40,980 (39,707 without buffers)
    * - cells after synthesis at 384 chains, RTL of 1c08ec4
      - 35,148 (33,983 without buffers)
-   * - cells after synthesis at 384 chains, RTL of 8d64bcc
-     - 35,351 (34,184 without buffers)
-   * - cells placed after the scan swap, run 16
-     - 41,203
-   * - cells on the routed design, run 16
-     - 44,174
+   * - cells after synthesis at 384 chains, RTL of 774b13b
+     - 35,174 (33,964 without buffers)
+   * - cells placed after the scan swap, run 18
+     - 41,086
+   * - cells on the routed design, run 18
+     - 43,847
    * - chosen ``CHAINS``
      - 384
    * - standard-cell area, placed after the scan swap

@@ -26,6 +26,11 @@ Run  Stage reached          Setup      TNS        Hold       Overflow  DRC      
 12   whole run, new clone   +0.854 ns  0          +0.042 ns  3 edges   0 and 0    760,219 um2  10_release_fixed_outline.rst
 13   whole run, new clone   +0.829 ns  0          +0.053 ns  2 edges   0 and 0    757,053 um2  11_unit_gates.rst
 14   views, read back       +0.921 ns  0          +0.054 ns  2 edges   0          n/a          12_hand_off_views.rst
+15   final, quick sign-off  -0.020 to  0          +0.022 to  29 to 0   0          n/a          13_closure_of_a.rst
+     (trials)               +0.545 ns             +0.111 ns                                                             
+16   whole run, stopped     +0.503 ns  0          +0.038 ns  1 edge    not run    n/a          13_closure_of_a.rst
+17   whole run, new clone   +0.670 ns  0          +0.039 ns  2 edges   0 and 0    735,345 um2  13_closure_of_a.rst
+18   whole run, new clone   +0.670 ns  0          +0.039 ns  2 edges   0 and 0    735,345 um2  13_closure_of_a.rst
 ===  =====================  =========  =========  =========  ========  =========  ===========  ================================
 
 Runs 1 to 5 used the RTL of the first synthesis (40,980 cells, before commit 334f182), runs 6 and 7 RTL
@@ -43,7 +48,27 @@ clock check failed (the expander's unit gate, 8 ps past half the insertion delay
 clone of afb744a on one thread and read them back, without the sign-off command, so its slack is the
 flow's own.
 
-The routed layout of run 13, without its fill cells:
+Runs 15 to 18 closed A after the restart change (``13_closure_of_a.rst``). Run 15 was a set of trials on the
+restart RTL before it was committed, each judged by sign-off's slack and electrical checks; the ranges
+in its row run over the trials. Run 16, on commit a37643b, passed every sign-off check of A up to LVS and
+was stopped in DRC when commit 774b13b changed the RTL. Run 17, on 53eb848, passed A and stopped in B's
+clock tree stage. Run 18, on 3454455, rebuilt A byte for byte as run 17 and passed A's sign-off and every
+project check.
+
+Setup by stage for run 18, at the slow corner in functional mode, so that the stages can be compared:
+
+================================================  =========
+Stage and source                                  Setup
+================================================  =========
+placed, correlated wire values, ideal clocks      -1.35 ns
+global route, the flow's estimate                 +0.811 ns
+routed, the flow's own extraction                 +0.735 ns
+sign-off, extracted parasitics                    +0.670 ns
+================================================  =========
+
+The placed figure is the reset tree's recovery path before the tree and its repair exist.
+
+The routed layout of run 18, without its fill cells:
 
 .. image:: xru_routed.png
 
@@ -58,7 +83,10 @@ Run  Stage reached          Setup      TNS        Hold       Overflow  DRC      
 B1   final, quick sign-off  +0.378 ns  0          +0.025 ns  9 edges   0          n/a
 B2   final, quick sign-off  +0.818 ns  0          +0.023 ns  1 edge    0          n/a
 B3   whole sign-off run     +0.818 ns  0          +0.023 ns  1 edge    0 and 0    763,211 um2
+B4   whole run, run 18      +0.354 ns  0          +0.056 ns  54 edges  0 and 0    738,033 um2
 ===  =====================  =========  =========  =========  ========  =========  ===========
 
 B1 started from A's stitched database and failed the frozen check against A's logic. B2 and B3 start
-from A's routed database, and B3 is the whole sign-off run of B2's layout, which passed.
+from A's routed database, and B3 is the whole sign-off run of B2's layout, which passed. B4 is B's part of
+run 18, on A's layout after the restart change: sign-off passed, and B's floorplan check failed on
+utilization alone (48.44%).
