@@ -48,6 +48,12 @@ B_ROUTED_NETLIST := $(B_VIEWS)/$(DESIGN).v
 B_ROUTED_SPEF := $(B_VIEWS)/$(DESIGN)_max.spef
 B_TYPICAL_SPEF := $(B_VIEWS)/$(DESIGN)_nom.spef
 
+# B's core width in whole sites for 48% placed utilization, from this build's starting netlist and placement.
+# The result goes into flow/settings_b.tcl by hand, with its figures.
+b-width: $(B_BUILD)/outline_b.def $(B_BUILD)/detail_place.def
+	python3 scripts/stepping_b_width.py --lef $(CELL_LEF) $(MACRO_LEFS) --start $(B_BUILD)/outline_b.def \
+		--placed $(B_BUILD)/detail_place.def --core-height 1462.86 --site 0.48 --a-sites 4873
+
 # Project checks on B
 B_CHECKS := $(B_BUILD)/checks
 B_OWN_CHECKS := check-floorplan-b check-pins-b check-clocks-b check-power-b scan-shift-b reset-state-b views-check-b

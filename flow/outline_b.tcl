@@ -18,7 +18,7 @@ set old_die_right [$die xMax]
 
 # East strip on whole sites
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set strip_sites [expr {int(floor($strip_share * [$core dx] / $site_width + 1e-9))}]
+set strip_sites [expr {[$core dx] / $site_width - $stepping_b_sites}]
 set strip [expr {$strip_sites * $site_width}]
 set core_right [expr {[$core xMax] - $strip}]
 set die_right [expr {[$die xMax] - $strip}]
@@ -84,6 +84,21 @@ initialize_floorplan -site $site \
   -core_area [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
     [expr {$core_right / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Rows between the log SRAM's halo and the new east edge are a few um long, and no TopMetal1 stripe
+# crosses them (the stripes stand at a quarter pitch from the core's west edge and every half pitch after).
+# They would have no supply, so they are taken out.
+set stripe_first [expr {[$core xMin] + round($topmetal1_pitch / 4 * $dbu)}]
+set stripe_step [expr {round($topmetal1_pitch / 2 * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set stripe [expr {$stripe_first + int(ceil(([$box xMin] - $stripe_first) / double($stripe_step))) * $stripe_step}]
+  if {$stripe > [$box xMax]} {
+    puts [format "Outline: row %s at x %.2f to %.2f um has no stripe and is removed" [$row getName] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    odb::dbRow_destroy $row
+  }
+}
 
 # Tracks on the cell grid, over the new die
 foreach grid [$block getTrackGrids] { odb::dbTrackGrid_destroy $grid }
