@@ -29,6 +29,56 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Rail stacks beside the pin window
+# Every signal of the seed channel turns into the pin window at the channel's centre, and beside the window
+# the stacks from the rails up to the TopMetal1 stripes took the Metal3 track over each rail, so the gcells
+# under those stripes ran a few tracks over. From 100 um inside the seed SRAMs' ends to 30 um into the
+# window, over the height of both seed rows, the rails take no stack. They are fed from the stripes
+# farther along the channel, and the window's own rails from its inner stripes.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc planned_macro {name} {
+  foreach {plan master pattern orientation} $::macro_plan {
+    if {$plan eq $name} { return [lindex [find_macros $master $pattern] 0] }
+  }
+}
+set west_end [[[planned_macro seed0] getBBox] xMax]
+set east_start [[[planned_macro seed1] getBBox] xMin]
+set channel_bottom [[[planned_macro seed2] getBBox] yMin]
+set channel_top [[[planned_macro seed0] getBBox] yMin]
+proc in_reach {x y} {
+  if {$y < $::channel_bottom || $y > $::channel_top} { return 0 }
+  set inside [expr {round($::seed_channel_stack_reach * $::dbu)}]
+  set outside [expr {round($::window_stack_reach * $::dbu)}]
+  expr {($x >= $::west_end - $inside && $x <= $::west_end + $outside) || ($x >= $::east_start - $outside && $x <= $::east_start + $inside)}
+}
+set removed 0
+foreach name [list $power_net $ground_net] {
+  foreach swire [[$block findNet $name] getSWires] {
+    set stacks {}
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} continue
+      lassign [$sbox getViaXY] x y
+      if {[in_reach $x $y] && [[[$sbox getBlockVia] getBottomLayer] getName] eq "Metal1"} { dict set stacks "$x $y" 1 }
+    }
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        lassign [$sbox getViaXY] x y
+      } else {
+        if {[[$sbox getTechLayer] getName] in {Metal1 TopMetal1}} continue
+        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      }
+      if {[dict exists $stacks "$x $y"]} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+puts "Power grid: $removed rail via and pad shapes taken out beside the pin window"
+
 check_power_grid -net $power_net
 check_power_grid -net $ground_net
 

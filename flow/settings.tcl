@@ -96,6 +96,8 @@ set topmetal1_pitch 120.0
 # The rail vias under each TopMetal1 stripe stack up through Metal2 to Metal4 at every row. Kept to two
 # columns of cuts, each stack closes about 1 um of those layers in place of the stripe's 6 um.
 set rail_via_columns 2
+set seed_channel_stack_reach 100.0
+set window_stack_reach 30.0
 
 # Scan
 set scan_chains 16
