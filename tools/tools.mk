@@ -76,3 +76,8 @@ define disprove_equivalence_b
 	@cd $$(realpath $(1)) && { $(PIN) eqcheck --config in/eqcheck.yaml > run.log 2>&1; status=$$?; \
 		grep -h 'Verdict' run.log; [ $$status -eq 1 ] || { echo "The proof did not find the fault (exit $$status)"; exit 1; }; }
 endef
+
+# The layout tool's stamp on the first line of each view it writes, which the view rules replace with the
+# project's header, and the names that no view may hold
+VIEW_STAMP := generated-by: laypnr
+TOOL_NAMES := gatesyn|laypnr|poppy|eqcheck
