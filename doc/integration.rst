@@ -205,7 +205,7 @@ In return, the second word of every failure record is written to the log memory 
 Views
 -----
 
-``make all`` builds the layout and every hand-off view of stepping A under ``build/xru/views/``, and ``make views-check`` reads them back. Stepping B's views come from the same make rules in its own build folder (see stepping B).
+``make all`` builds the layout and every hand-off view of stepping A under ``build/xru/views/``, and ``make views-check`` reads them back. Stepping B's views come from the same make rules in its own build folder (see stepping B). The abstract, the Liberty models and the constraints of both steppings are also committed, in ``hand_off/xru/`` and ``hand_off/xru_b/``. Each text view starts with a header that names the make target which wrote it.
 
 .. list-table::
    :header-rows: 1

@@ -18,6 +18,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Committed hand-off views against the ones just built
+[[rebuilt]]
+committed = "hand_off/xru/*.lef"
+built = "build/xru/views/*.lef"
+
+[[rebuilt]]
+committed = "hand_off/xru/*.lib"
+built = "build/xru/views/*.lib"
+
+[[rebuilt]]
+committed = "hand_off/xru/*.sdc"
+built = "build/xru/views/*.sdc"
+
 # Power on the workload run's full-load window, fed where the chip's TopMetal2 straps are assumed to cross
 # the TopMetal1 stripes, every 100 um. 'make power-sources' prints these lines from the final DEF, and they
 # must be renewed whenever the outline or the grid moves.

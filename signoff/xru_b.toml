@@ -20,6 +20,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Committed hand-off views against the ones just built
+[[rebuilt]]
+committed = "hand_off/xru_b/*.lef"
+built = "build/xru_b/views/*.lef"
+
+[[rebuilt]]
+committed = "hand_off/xru_b/*.lib"
+built = "build/xru_b/views/*.lib"
+
+[[rebuilt]]
+committed = "hand_off/xru_b/*.sdc"
+built = "build/xru_b/views/*.sdc"
+
 # Power as for A, fed at the same assumed TopMetal2 crossings over B's own stripes. 'make power-sources-b'
 # prints these lines from B's final DEF.
 [power]
