@@ -53,7 +53,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: seed-probe
+.PHONY: seed-probe state-probe
 .PHONY: all synth floorplan place detail cts route final gds views views-check views-check-fails views-commit signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture clean model-test signoff-function ci FORCE
 all: gds views
 
@@ -347,7 +347,7 @@ SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROU
 signoff: $(GDS) views
 	@rm -f $(BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
-	@for check in $(OWN_CHECKS) seed-probe; do \
+	@for check in $(OWN_CHECKS) seed-probe state-probe; do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
 			|| touch $(BUILD)/signoff.failed; \
 	done
@@ -398,6 +398,20 @@ SEED_PROBE_SOURCES = $(RTL) $(SIM_MODELS) model/xru_model_pkg.sv tb/xru_tb_pkg.s
 seed-probe:
 	@mkdir -p build/checks
 	$(call simulate,xru_tb,$(SEED_PROBE_SOURCES) +test=seed +seed_probe +period_ns=7.14,build/checks/seed_probe.log,BENCH PASS)
+
+# Reset state and unreachable states on the RTL, a bench of its own for the same reason. Every run of the
+# bench takes the probes, and the reset runs also assert resets with the clocks stopped, where each
+# register group must hold its reset value before any clock edge.
+STATE_PROBE_SOURCES = $(RTL) $(SIM_MODELS) model/xru_model_pkg.sv tb/xru_tb_pkg.sv tb/xru_tb.sv tb/xru_state_probe.sv
+STATE_PROBE_RUNS := workload dense drain backpressure reset resetsweep async_reset commit dump seed restart malformed \
+	random.1 random.2
+state-probe: $(addprefix state-probe-,$(STATE_PROBE_RUNS))
+	@grep 'SUMMARY state probe' $(addprefix build/checks/state_probe/,$(addsuffix .log,$(STATE_PROBE_RUNS)))
+
+state-probe-%:
+	@mkdir -p build/checks/state_probe
+	$(call simulate,xru_tb,$(STATE_PROBE_SOURCES) +test=$(basename $*) $(if $(suffix $*),+seed=$(subst .,,$(suffix $*))) \
+		+state_probe +period_ns=7.14,build/checks/state_probe/$*.log,BENCH PASS)
 
 # Sign-off of the RTL and bench: lock, design, bench, coverage and mutants
 signoff-function:

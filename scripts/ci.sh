@@ -7,6 +7,7 @@ steps=(
   "function: signoff lock, design, bench, coverage and mutants|make signoff-function"
   "model self-test|make model-test"
   "seed words followed to their writes|make seed-probe"
+  "reset state and unreachable states on the RTL|make state-probe"
   "flow through global placement|make place"
   "equivalence of the placed netlist with the RTL|make equivalence"
   "constraints and taps on the placed design|make early"
