@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. This table keeps each fault, its severity, the fix and the test or run that covers it.
+The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18. This table keeps each fault, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,27 @@ The plan was examined against the requirements by working concrete cases through
      - The seed channel grows from 110 to 130 um, taken from the middle band.
      - Global route's count after its last pass, in every run.
      - a trial at 130 um ended with 0 edges, run 18 with 2 (one track over each); detailed routing clean; listed open
+   * - 25
+     - The mutant with ``loaded`` stuck at 1 in ``take_newer`` of map queue entry 1 of the observability store survived. It writes a read pair's newer word into entry 1 when the pair is loaded without the read before it and the tail is at entry 0.
+     - minor
+     - None needed in the RTL. A pair is loaded alone only two cycles after a copy held the read back, so the queue then holds at most ``QUEUE_DEPTH - 2`` words, and entry 1 is free and written again before it is read. The specification gives the argument.
+     - The state probe (``make state-probe``) asserts at most ``QUEUE_DEPTH - 2`` waiting words in every such cycle, in every testbench run. It failed with the count forced to 6.
+     - holds in all 14 runs: 7,759 such cycles, at most 5 words waiting (the bound); the mutant still survives the mutant run, which cannot see it
+   * - 26
+     - The mutant of ``ptr_ack`` in the log FIFO without its reset survived. A clock edge inside the log reset reloads it from the synchronized request, which the reset holds low, and the log reset's synchronizer puts such edges inside every reset, so the ports never show it.
+     - minor
+     - None needed in the RTL. The reset run now also asserts each reset with both clocks stopped and checks the ports before any edge, then runs the 30 ns minimum on running clocks. The state probe judges ``ptr_ack`` and 40 other register groups against their reset values there, and asserts that the log side leaves every reset with ``ptr_ack`` low after an edge of its unit clock.
+     - The state probe on a copy of the RTL with ``ptr_ack``'s reset taken out. The release assertion failed with ``ptr_ack`` forced high across a release and with the log side's reset pulsed while the clocks were stopped.
+     - caught by the state probe ("u_log_fifo.u_pointer_ack_probe holds 1 during its reset"); ``ptr_ack`` was 1 at 6 of 16 stopped-clock log-side resets; survives the mutant run
+   * - 27
+     - The mutant of ``record_enable``, the record builder's unit clock enable, without its reset survived for the same reason: the first core clock edge inside the reset loads 0, because every input of its OR is held in reset.
+     - minor
+     - None needed in the RTL. As row 26, with the register group of ``record_enable`` in the state probe.
+     - The state probe on a copy of the RTL with ``record_enable``'s reset taken out.
+     - caught by the state probe ("u_record.u_enable_probe holds 1 during its reset"); ``record_enable`` was 1 at 11 of 18 stopped-clock core resets; survives the mutant run
+   * - 28
+     - The mutant of ``start_wait`` in the sequencer without its reset survived.
+     - minor
+     - None. The change that stops pattern starts from waiting in S0 removes the register.
+     - Not probed, and the argument that the first edge inside a reset loads 0 is not checked.
+     - survives; open until that change lands

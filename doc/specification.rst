@@ -418,3 +418,81 @@ The first synthesis came out well above the plan. A second synthesis at the smal
      - 41.98% on the fixed outline
    * - placed utilization, B
      - not built yet
+
+Verification
+------------
+
+The self-checking testbench drives the four ports by the rules of the interface document and compares every log record and every map word with the reference model, in order. Records of beats in flight at a reset may be lost, and the testbench accepts that only for records that were in flight. The sign-off command runs it on the RTL, on both netlists and on its mutants, twelve runs in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it exercises
+   * - ``workload``
+     - the sustained load at one failing beat in three, with two bank switches, which must reach 8,960 Mb/s, and an idle window for the power check
+   * - ``dense``
+     - every beat failing with malformed commands among them, and every chain as first, second and third candidate of its slice
+   * - ``drain``
+     - a full log memory and a full map ring drained at full rate, and pattern ends close together
+   * - ``backpressure``
+     - ``log_ready`` held low until admission closes, with a dump behind it, then random back-pressure
+   * - ``reset``
+     - each reset alone and both together in mid-traffic, in every cycle of a header and chain word pair, during a counter record and a dump, the sweep of minimum resets, and resets with the clocks stopped
+   * - ``commit``
+     - commits from four cycles before to four after a pattern start, an underrun, a mismatch and commands held while a commit waits
+   * - ``dump``
+     - dumps during the workload and saturated counters
+   * - ``seed``
+     - seed writes that meet mask reads, then every seed read back through a map
+   * - ``restart``
+     - restarts at every beat offset from 0 to 20 after a mask change, a pattern start and a commit
+   * - ``malformed``
+     - every malformed command, tap writes and patterns of one and two shifts
+   * - ``random`` (seeds 1 and 2)
+     - a random mix with random back-pressure, a dump, a malformed command or a reset
+
+The names ``resetsweep`` and ``async_reset`` run two parts of ``reset`` alone, the sweep of minimum resets and the resets with the clocks stopped.
+
+Resets with the clocks stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reset assertion is asynchronous, so a reset must act with no clock edge. The reset run therefore also stops both clocks low, asserts the core reset, the log reset or both, and checks the ports twice in the next 20 ns, before any edge. ``cap_ready`` must be low on either reset, ``pm_ready`` and ``omap_valid`` on a core reset and ``log_valid`` on a log reset, and a port whose domain is not in reset must still offer the same word. The clocks then run again, the reset is held for its 30 ns minimum on running clocks and released, and the run goes on against the model as after any other reset. Each of the three kinds is made nine times. Six of them meet traffic with north words in flight and failure records waiting in the log memory, two of those with a dump as well, and three meet the flush handshake of a reset released one, three or five cycles earlier.
+
+The interface document asks for each reset to be held for 30 ns "with both clocks running" and does not say whether a clock may be stopped while a reset is asserted. The run keeps the 30 ns on running clocks after the stop, so it stays within the stated rule.
+
+Probes inside the design
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's benches may not reach inside the design, and its mutants are simulated on a flattened copy that has no internal names. Two checks of our own therefore bind probes into the RTL and run as benches of their own, in CI and in ``make signoff``. The seed write check (``make seed-probe``) follows every seed word to its write. The state probe (``make state-probe``) runs every testbench run with three kinds of probe bound:
+
+* 41 register groups (unit enables, pipeline valid bits, record queue and special-record state, both sides of the log FIFO, the map ring, the command parser, taps, masks and every synchronizer stage) are judged against their reset values half a nanosecond after their own reset falls. In the resets with the clocks stopped no clock edge comes between, so a register whose reset is lost still holds its old value there.
+* In the map queue of the observability store, a read pair loaded without the read before it (``loaded_two`` without ``loaded``) must find at most ``QUEUE_DEPTH - 2`` words waiting, 5 at 384 chains.
+* The log side of the log FIFO must see an edge of its unit clock inside every reset and leave reset with ``ptr_ack`` low.
+
+Each of these was seen to fail once on a bad input: the register groups on hand-made copies of the RTL in which ``record_enable`` or ``ptr_ack`` had lost its reset, the map queue assertion with the queue count forced to 6 in such a cycle, and the release assertion with ``ptr_ack`` forced high across a release and with the log side's reset pulsed while the clocks were stopped. The stopped-clock port checks failed on copies in which ``cap_ready`` or ``log_valid`` had lost its reset, which the sweep of minimum resets passes.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant run draws 30 mutants over all modules and 20 more in control logic, and the testbench catches 28 and 18 of them. Four survive, because the testbench cannot see them at the ports. Three are registers that lose their reset. Each reset is released through a synchronizer in its own clock, so outside scan test at least two edges of that clock fall inside every reset, and at those edges such a register loads its next value from inputs that the same reset holds. Without a clock edge inside the reset it would keep its old value, which the state probe shows for the two that it watches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - mutant
+     - why it survives the mutant run
+     - what shows it
+   * - ``u_obs_store.loaded`` stuck at 1 in ``take_newer`` of map queue entry 1
+     - It writes a pair's newer word into entry 1 when a pair is loaded alone and the tail is at entry 0. A pair is loaded alone only two cycles after a copy held the read back, and the queue then holds at most the words outstanding in that cycle, which the read rule keeps at ``QUEUE_DEPTH - 2``. Entry 1 is then free and is written again before it is read.
+     - The state probe's map queue assertion, in every run. Over the 14 runs a pair is loaded alone in 7,759 cycles, and the drain, backpressure and random runs reach 5 waiting words in such cycles, exactly the bound.
+   * - ``u_log_fifo.ptr_ack`` never reset
+     - At the edges inside a log reset the log unit gate is open (``log_enable`` resets to 1) and ``ptr_req_sync`` is held low, so ``ptr_ack`` loads 0 before the side leaves reset.
+     - The state probe: 6 of the 16 log-side resets with the clocks stopped in the reset run find ``ptr_ack`` at 1, and a copy of the RTL without its reset fails there ("holds 1 during its reset"). The release assertion holds the argument in every run.
+   * - ``u_record.record_enable`` never reset
+     - It loads 0 at the first core clock edge inside the reset, since every input of its OR is held in reset. Its old value only opens the record builder's unit clock to registers held in reset.
+     - The state probe: 11 of the 18 core resets with the clocks stopped in the reset run find ``record_enable`` at 1, and a copy of the RTL without its reset fails there.
+   * - ``u_sequencer.start_wait`` never reset
+     - Its next value is ``first_hold``, which a start that is still judged keeps high. The argument is that no start is left to judge once the sequencer is in reset, so the first edge inside the reset loads 0. We have not checked that argument.
+     - Not probed. The change that stops pattern starts from waiting in S0 removes this register.
