@@ -106,10 +106,9 @@ module xru #(
   logic                    mask_swap;
   logic                    mask_block;
   logic                    mask_hold;
-  logic                    start_wait;
+  logic                    start_block;
+  logic                    admission_open;
   logic                    beat_valid;
-  logic                    beat_first;
-  logic                    beat_last;
   logic                    cmd_hold;
   logic                    obs_hold;
   logic                    dump_req;
@@ -162,9 +161,10 @@ module xru #(
     .cap_xmask(cap_xmask),
     .cap_first(cap_first),
     .cap_last(cap_last),
+    .admission_open(admission_open),
     .core_open(core_open),
     .mask_hold(mask_hold),
-    .s0_wait(start_wait),
+    .start_block(start_block),
     .cmd_hold(cmd_hold),
     .obs_hold(obs_hold),
     .record_hold(record_hold),
@@ -237,10 +237,7 @@ module xru #(
     .mask_swap(mask_swap),
     .mask_block(mask_block),
     .mask_hold(mask_hold),
-    .start_wait(start_wait),
-    .beat_valid(beat_valid),
-    .beat_first(beat_first),
-    .beat_last(beat_last),
+    .start_block(start_block),
     .seq_event_valid(seq_event_valid),
     .seq_event_code(seq_event_code),
     .seq_event_pattern(seq_event_pattern),
@@ -307,6 +304,7 @@ module xru #(
   );
 
   assign drain_start = s3_valid && s3_last;
+  assign beat_valid = cap_valid && cap_ready;
 
   xru_obs_store #(
     .CHAINS(CHAINS)
@@ -315,8 +313,8 @@ module xru #(
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .beat_valid(beat_valid),
-    .beat_first(beat_first),
-    .beat_last(beat_last),
+    .beat_first(cap_first),
+    .beat_last(cap_last),
     .drain_start(drain_start),
     .drain_words(drain_words),
     .obs_hold(obs_hold),
@@ -331,7 +329,7 @@ module xru #(
     .rst_n(core_rst_n),
     .link_rst_n(link_rst_n),
     .scan_en(scan_en),
-    .cap_ready(cap_ready),
+    .admission_open(admission_open),
     .s0_valid(s0_valid),
     .current_pattern(s0_pattern),
     .s1_valid(s1_valid),

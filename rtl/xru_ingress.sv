@@ -1,9 +1,9 @@
 // West port input register (S0), pattern and shift numbering, fail and X vectors (S1) and the
-// admission register cap_ready. A beat is admitted only if its record would still reach the log
-// memory within 8 edges and there is room in the log for every record in flight, taking the beat
-// in S0 and the two beats not judged yet as failing. port_backlog counts the edges until the log
-// write port has written every word reserved so far. A pattern start that waits for its mask
-// stays in S0 and counts as loaded at the edge where its wait ends.
+// admission register behind cap_ready. A beat is admitted only if its record would still reach the
+// log memory within 8 edges and there is room in the log for every record in flight, taking the
+// beat in S0 and the two beats not judged yet as failing. port_backlog counts the edges until the
+// log write port has written every word reserved so far. A pattern start is also refused while
+// the sequencer's start_block is set.
 module xru_ingress
   import xru_pkg::*;
 (
@@ -22,9 +22,10 @@ module xru_ingress
   input  logic                    cap_last,
 
   // Admission terms
+  output logic                    admission_open,
   input  logic                    core_open,
   input  logic                    mask_hold,
-  input  logic                    s0_wait,
+  input  logic                    start_block,
   input  logic                    cmd_hold,
   input  logic                    obs_hold,
   input  logic                    record_hold,
@@ -57,8 +58,6 @@ module xru_ingress
   logic                   s0_last;
   logic [HEADER_SHIFT_BITS-1:0] s0_shift;
   logic [OUTPUTS-1:0]     s0_fail;
-  logic                   s0_move;
-  logic                   s0_logged;
   logic                   s0_failing;
   logic                   pattern_open;
   logic [2:0]             port_backlog;
@@ -108,30 +107,19 @@ module xru_ingress
       s0_valid <= 1'b0;
       s1_valid <= 1'b0;
     end else begin
-      s0_valid <= take || (s0_valid && s0_wait);
-      s1_valid <= s0_move;
-    end
-  end
-
-  // A start waiting in S0 can outlast the flush of a log reset. Its record is dropped at the
-  // reset like those of the beats in flight, so that no beat taken before the reset is logged.
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      s0_logged <= 1'b0;
-    end else if (take) begin
-      s0_logged <= 1'b1;
+      s0_valid <= take;
+      s1_valid <= s0_valid;
     end
   end
 
   // Compare
-  assign s0_move = s0_valid && !s0_wait;
   assign s0_fail = (s0_resp ^ s0_exp) & ~s0_xmask;
-  assign s0_failing = s0_move && s0_logged && (s0_fail != '0);
+  assign s0_failing = s0_valid && (s0_fail != '0);
 
   // S1 fail and X vectors and beat tag
   xru_clock_gate u_s1_gate (
     .clk(clk),
-    .enable(s0_move),
+    .enable(s0_valid),
     .scan_en(scan_en),
     .gated_clk(s1_clk)
   );
@@ -196,16 +184,17 @@ module xru_ingress
   assign ready_next = core_open && !mask_hold && !cmd_hold && !obs_hold && !record_hold
                       && deadline_ok && room_ok;
 
-  // No beat may arrive behind a start waiting in S0
-  assert property (@(posedge clk) disable iff (!core_open) !(s0_wait && cap_ready));
-
   // Admission register, low during either reset
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      cap_ready <= 1'b0;
+      admission_open <= 1'b0;
     end else begin
-      cap_ready <= ready_next;
+      admission_open <= ready_next;
     end
   end
+
+  // The only path from the west inputs to cap_ready. It stays one gate deep behind two
+  // registers, so that it fits the port budget beside the west pins.
+  assign cap_ready = admission_open && !(cap_valid && cap_first && start_block);
 
 endmodule

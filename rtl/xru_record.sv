@@ -12,7 +12,7 @@ module xru_record
   input  logic                    scan_en,
 
   // Ingress
-  input  logic                    cap_ready,
+  input  logic                    admission_open,
   input  logic                    s0_valid,
   input  logic [PATTERN_BITS-1:0] current_pattern,
   input  logic                    s1_valid,
@@ -276,7 +276,7 @@ module xru_record
                            + 4'(s4_valid && s4_failing) + 4'(queue_count);
 
   // Counter and event records
-  assign pipeline_empty = !cap_ready && !s0_valid && !s1_valid && !s2_valid && !s3_valid
+  assign pipeline_empty = !admission_open && !s0_valid && !s1_valid && !s2_valid && !s3_valid
                           && !s4_valid && (queue_count == '0);
 
   always_comb begin

@@ -1,9 +1,9 @@
 // Mask sequencer. It walks the active schedule bank through three slots: the fetched entry, the
 // staged entry with its seed, and the entry whose mask is in the shadow. Each beat is judged at
 // the edge where it is taken, from the west port's framing bits, so that the swap and block flags
-// are registers while the beat sits in S0. A pattern start whose first mask or next entry is not
-// ready yet (a restart) stays in S0 and is judged again each cycle until it is. A waiting commit
-// splices the new bank in behind the old bank's last entry of the running pattern.
+// are registers while the beat sits in S0. start_block, set a cycle ahead, refuses a pattern start
+// that could not be judged at the coming edge. A waiting commit splices the new bank in behind the
+// old bank's last entry of the running pattern.
 module xru_sequencer
   import xru_pkg::*;
 #(
@@ -43,12 +43,7 @@ module xru_sequencer
   output logic        mask_swap,
   output logic        mask_block,
   output logic        mask_hold,
-
-  // Pattern start waiting in S0, and the beat judged at the coming edge
-  output logic        start_wait,
-  output logic        beat_valid,
-  output logic        beat_first,
-  output logic        beat_last,
+  output logic        start_block,
 
   // Event records
   output logic        seq_event_valid,
@@ -125,12 +120,6 @@ module xru_sequencer
   assign take_shift = cap_first ? 16'd0 : shift_next1;
   assign after_shift = take ? (cap_first ? 16'd1 : shift_next2) : shift_next1;
 
-  // A commit processed while a pattern start waits comes after that start, so the slots see it
-  // only once the start has been judged.
-  logic pending_live;
-
-  assign pending_live = pending & !start_wait;
-
   // Slot bank roles. While a commit waits, the other bank holds the new entries. Once no commit
   // waits, an entry of the other bank is left over from the switch and is dropped.
   logic slot0_new;
@@ -146,24 +135,27 @@ module xru_sequencer
   assign slot0_new = slot0_valid & (slot0_bank != active_bank);
   assign slot1_new = slot1_valid & (slot1_bank != active_bank);
   assign slot2_new = slot2_valid & (slot2_bank != active_bank);
-  assign slot0_stale = slot0_new & !pending_live;
-  assign slot1_stale = slot1_new & !pending_live;
-  assign slot2_stale = slot2_new & !pending_live;
+  assign slot0_stale = slot0_new & !pending;
+  assign slot1_stale = slot1_new & !pending;
+  assign slot2_stale = slot2_new & !pending;
   assign slot0_old = slot0_valid & (slot0_bank == active_bank);
   assign slot1_old = slot1_valid & (slot1_bank == active_bank);
   assign slot2_old = slot2_valid & (slot2_bank == active_bank);
 
   // Old entries past the running pattern go once a commit waits: from the first entry that
-  // starts a pattern, or all of them once the running pattern has ended.
+  // starts a pattern, or all of them once the running pattern has ended. A start refused at the
+  // last edge is still at the port, because valid and the beat stay until taken, so the running
+  // pattern has ended then too and the new bank's first mask can be filled before its take.
   logic drop0;
   logic drop1;
   logic drop2;
   logic cut;
+  logic start_refused;
 
-  assign cut = pending_live & after_last;
-  assign drop0 = slot0_stale | (pending_live & slot0_old & (cut | slot0_first));
-  assign drop1 = slot1_stale | (pending_live & slot1_old & (cut | slot1_first | (drop0 & slot0_old)));
-  assign drop2 = slot2_stale | (pending_live & slot2_old & (cut | slot2_first | (drop1 & slot1_old) | (drop0 & slot0_old)));
+  assign cut = pending & (after_last | start_refused);
+  assign drop0 = slot0_stale | (pending & slot0_old & (cut | slot0_first));
+  assign drop1 = slot1_stale | (pending & slot1_old & (cut | slot1_first | (drop0 & slot0_old)));
+  assign drop2 = slot2_stale | (pending & slot2_old & (cut | slot2_first | (drop1 & slot1_old) | (drop0 & slot0_old)));
 
   // Entries of the active bank still to come. Right after a switch whose new entries were not
   // fetched yet, the fetch still points at the other bank and the whole active bank is to come.
@@ -172,7 +164,7 @@ module xru_sequencer
   logic stream_end;
 
   assign old_reads_left = (fetch_bank == active_bank) & ((fetch_pointer != fetch_count) | read_busy);
-  assign fetch_behind = (fetch_bank != active_bank) & !pending_live;
+  assign fetch_behind = (fetch_bank != active_bank) & !pending;
   assign stream_end = !slot0_old & !slot1_old & !slot2_old & !old_reads_left & !fetch_behind;
 
   // Entries skipped in a blocked pattern
@@ -183,8 +175,7 @@ module xru_sequencer
   assign keep0 = slot0_valid & !drop0 & !skip0;
 
   // Outcome of a pattern start judged now. A start at the port with a commit waiting takes the
-  // new bank's entry, and the waiting start has switched already. Entries still being skipped
-  // are not known yet.
+  // new bank's entry. Entries still being skipped are not known yet.
   logic ready_now;
   logic start_found;
   logic start_apply;
@@ -193,33 +184,27 @@ module xru_sequencer
   logic start_known;
 
   assign ready_now = fill_left <= 3'd1;
-  assign start_found = pending_live ? slot0_new : (slot0_old & keep0);
+  assign start_found = pending ? slot0_new : (slot0_old & keep0);
   assign start_apply = start_found & slot0_first & ready_now;
   assign start_mismatch = start_found & !slot0_first;
-  assign start_underrun = !pending_live & stream_end;
+  assign start_underrun = !pending & stream_end;
   assign start_known = start_apply | start_mismatch | start_underrun;
 
-  // Judgement of the beat at the port, or of the start waiting in S0
+  // Judgement of the beat at the port
   logic take_switch;
   logic judge_start;
-  logic first_hold;
   logic first_apply;
   logic first_error;
   logic shift_apply;
   logic judge_apply;
 
   assign take_switch = cap_first & pending;
-  assign judge_start = (take & cap_first) | start_wait;
-  assign first_hold = judge_start & !start_known;
+  assign judge_start = take & cap_first;
   assign first_apply = judge_start & start_apply;
   assign first_error = judge_start & (start_mismatch | start_underrun);
   assign shift_apply = take & !cap_first & !block & slot0_old & !drop0 & !slot0_first
                        & (slot0_shift <= shift_next1) & ready_now;
   assign judge_apply = first_apply | shift_apply;
-
-  assign beat_valid = (take | start_wait) & !first_hold;
-  assign beat_first = judge_start;
-  assign beat_last = start_wait ? after_last : cap_last;
 
   // Slot movement
   logic consume0;
@@ -240,7 +225,7 @@ module xru_sequencer
   assign fill_seed = seed_read[slot1_seed_bank];
 
   // Fetch moves to the new bank once the old bank has nothing more for the running pattern
-  assign fetch_turn = (pending_live & (fetch_bank == active_bank)
+  assign fetch_turn = (pending & (fetch_bank == active_bank)
                        & ((drop0 & slot0_old) | (drop1 & slot1_old) | (drop2 & slot2_old) | cut
                           | ((fetch_pointer == fetch_count) & !read_busy)))
                       | fetch_behind;
@@ -250,6 +235,7 @@ module xru_sequencer
   logic after_switch;
   logic after_bank;
   logic first_safe;
+  logic block_next;
   logic hold_first;
   logic slot0_due;
   logic slot1_due;
@@ -262,9 +248,13 @@ module xru_sequencer
   assign after_bank = (take & take_switch) ? !active_bank : active_bank;
 
   assign first_safe = after_switch
-                      ? (pending_live & slot0_new & (!slot0_first | (fill_left <= 3'd2)))
+                      ? (pending & slot0_new & (!slot0_first | (fill_left <= 3'd2)))
                       : ((slot0_old & keep0 & (!slot0_first | (fill_left <= 3'd2))) | stream_end);
-  assign hold_first = after_first & (judge_apply | !first_safe);
+  // A start at the next edge is judged there only if slot 0 then holds a ready first entry or a
+  // mismatch, or the bank has run out. Admission holds every beat after a pattern end on this, and
+  // start_block refuses any other start.
+  assign block_next = judge_apply | !first_safe;
+  assign hold_first = after_first & block_next;
 
   assign after_block = judge_start ? 1'b0 : block;
 
@@ -283,20 +273,18 @@ module xru_sequencer
                          : (slot1_next ? slot1_due : entries_left));
 
   assign mask_hold = (!bank_live & !pending) | underrun | seq_event_valid | event_flag | first_error
-                     | first_hold | hold_first | hold_shift;
+                     | hold_first | hold_shift;
 
-  // A start right after a cap_last beat never waits, because admission holds it until its mask
-  // is ready. Only a restart, or a start after beats outside a pattern, can wait.
-  assert property (@(posedge clk) !(take && cap_first && after_last && first_hold));
+  // Every start is judged at its take: cap_ready refuses one whose outcome is not known yet, so
+  // its record meets the log deadline counted from the take like any other beat's.
+  assert property (@(posedge clk) !(take && cap_first && !start_known));
 
   // Slice controls and the commit handshake
   assign mask_swap = swap_flag;
   assign mask_block = block_flag;
   assign commit_waiting = pending | switch_flag;
 
-  // Beat flags, ungated. A start that switches banks and waits leaves the old pattern's skipping
-  // behind. An underrun found by a waiting start after a commit was processed holds nothing,
-  // because that commit has already arrived.
+  // Beat flags, ungated
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_flag <= 1'b0;
@@ -306,20 +294,20 @@ module xru_sequencer
       event_underrun <= 1'b0;
       block <= 1'b0;
       underrun <= 1'b0;
-      start_wait <= 1'b0;
+      start_block <= 1'b1;
+      start_refused <= 1'b0;
     end else begin
       swap_flag <= judge_apply;
       block_flag <= first_error;
       switch_flag <= take & take_switch;
       event_flag <= first_error;
       event_underrun <= first_error & start_underrun;
-      if (judge_start & start_known) begin
+      if (judge_start) begin
         block <= !start_apply;
-      end else if (take & take_switch) begin
-        block <= 1'b0;
       end
-      underrun <= (underrun | (first_error & start_underrun & !pending)) & !commit_valid;
-      start_wait <= first_hold;
+      underrun <= (underrun | (first_error & start_underrun)) & !commit_valid;
+      start_block <= block_next;
+      start_refused <= cap_valid & cap_first & !cap_ready;
     end
   end
 
@@ -390,9 +378,9 @@ module xru_sequencer
       fetch_pointer <= '0;
       fetch_count <= '0;
     end else if (fetch_turn) begin
-      fetch_bank <= pending_live ? !active_bank : active_bank;
+      fetch_bank <= pending ? !active_bank : active_bank;
       fetch_pointer <= '0;
-      fetch_count <= pending_live ? pending_count : active_count;
+      fetch_count <= pending ? pending_count : active_count;
     end else begin
       fetch_pointer <= fetch_pointer + 9'd1;
     end
