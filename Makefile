@@ -53,7 +53,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: seed-probe state-probe
+.PHONY: seed-probe state-probe log-probe
 .PHONY: all synth floorplan place detail cts route final gds views views-check views-check-fails views-commit signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture clean model-test signoff-function ci FORCE
 all: gds views
 
@@ -347,7 +347,7 @@ SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROU
 signoff: $(GDS) views
 	@rm -f $(BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
-	@for check in $(OWN_CHECKS) seed-probe state-probe; do \
+	@for check in $(OWN_CHECKS) seed-probe state-probe log-probe; do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
 			|| touch $(BUILD)/signoff.failed; \
 	done
@@ -412,6 +412,16 @@ state-probe-%:
 	@mkdir -p build/checks/state_probe
 	$(call simulate,xru_tb,$(STATE_PROBE_SOURCES) +test=$(basename $*) $(if $(suffix $*),+seed=$(subst .,,$(suffix $*))) \
 		+state_probe +period_ns=7.14,build/checks/state_probe/$*.log,BENCH PASS)
+
+# Record deadline check on the RTL: the bench's tests again, each with a probe on the log memory's write
+# port that times every failure record's chain word against the take of its beat
+LOG_PROBE_SOURCES = $(RTL) $(SIM_MODELS) model/xru_model_pkg.sv tb/xru_tb_pkg.sv tb/xru_tb.sv tb/xru_log_probe.sv
+LOG_PROBE_TESTS := workload dense drain backpressure reset commit dump seed restart malformed random
+log-probe: $(addprefix log-probe-,$(LOG_PROBE_TESTS))
+
+log-probe-%:
+	@mkdir -p build/checks/log_probe
+	$(call simulate,xru_tb,$(LOG_PROBE_SOURCES) +test=$* +period_ns=7.14,build/checks/log_probe/$*.log,BENCH PASS)
 
 # Sign-off of the RTL and bench: lock, design, bench, coverage and mutants
 signoff-function:
