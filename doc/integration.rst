@@ -193,10 +193,12 @@ Each budget is the time that the outside may take, counted from the mean clock a
 
 The resets have no budget at the chip. Their path from the pin to the synchronizers is bounded inside the block.
 
+``cap_ready`` is not a plain register output. It comes from the admission register through one gate that also takes ``cap_valid`` and ``cap_first``, so that a pattern start which the block cannot judge yet is refused in the cycle in which it is offered. The path from ``cap_valid`` and ``cap_first`` to ``cap_ready`` gets what the west budget leaves, 7.14 - 2.9 - 2.9 - 0.21 = 1.13 ns inside the block, and the chip's timing must see it as a path through the block. The front end must drive ``cap_valid`` and ``cap_first`` from its registers and must not make them depend on ``cap_ready``, or the two sides form a combinational loop. The other west inputs do not reach ``cap_ready``.
+
 A front end must keep these rules at the ports. Each is specified in full in the interface document.
 
-* Every port follows the valid/ready rules: a sender keeps valid and data steady until the transfer. ``cap_ready`` and ``pm_ready`` are registered and may fall while the far side's valid is high.
-* ``cap_first`` marks shift 0 of a pattern and ``cap_last`` its last shift, and one beat may carry both. A pattern should not be restarted within 16 beats after a mask change or a commit, because the outcome there depends on internal timing.
+* Every port follows the valid/ready rules: a sender keeps valid and data steady until the transfer, and never makes them depend on ready. ``pm_ready`` is registered, ``cap_ready`` is registered apart from the gate above, and both may fall while the far side's valid is high.
+* ``cap_first`` marks shift 0 of a pattern and ``cap_last`` its last shift, and one beat may carry both. A restart, or a start after beats outside a pattern, may be refused until its mask is ready. At 384 chains that takes at most 9 cycles, or 17 if a commit is processed during the refusal, except after a mismatch, whose skipped entries can hold a start for up to about 770 cycles.
 * The tap register should be written only before a commit while no beats flow, and a seed that a schedule entry in use names should not be rewritten.
 * A command whose position against the beats matters should follow a seed write after at least four idle edges.
 

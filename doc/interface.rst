@@ -112,7 +112,7 @@ Ports
      - ``log_clk``
      - log word
 
-Every port follows the usual valid/ready rules. A sender keeps valid and data steady until the transfer. The block's ``cap_ready`` and ``pm_ready`` are registered and may fall while the far side's valid is high. The block's ``omap_valid`` and ``log_valid`` never fall before their transfer, and their data does not change while valid is high.
+Every port follows the usual valid/ready rules. A sender keeps valid and data steady until the transfer, and its valid and data never depend on the far side's ready. The block's ``pm_ready`` is registered. ``cap_ready`` is registered too, except that it falls in the same cycle on a pattern start that the block cannot judge yet (see "Refused pattern starts"). Both may fall while the far side's valid is high. The block's ``omap_valid`` and ``log_valid`` never fall before their transfer, and their data does not change while valid is high.
 
 Beats and the compare
 ---------------------
@@ -206,44 +206,27 @@ A restart is a beat with ``cap_first`` taken while a pattern is still open, that
 
 For example, take an active bank that holds a pattern's first entry, a change at shift 8 and the next pattern's first entry. A restart at shift 4 is a mismatch, because the change at shift 8 is still to come, and a restart at shift 9 applies the next pattern's first entry. If a commit had been processed during shift 2, a restart at shift 4 would apply the new bank's entry 0 instead, and the change at shift 8 would never be used.
 
-Pattern starts that wait
-~~~~~~~~~~~~~~~~~~~~~~~~
+Refused pattern starts
+~~~~~~~~~~~~~~~~~~~~~~
 
-The block prepares one entry and its mask ahead. After a ``cap_last`` it holds ``cap_ready`` low until the outcome of the next pattern start is known and its mask is ready, so a start that directly follows a ``cap_last`` beat, or is the first beat after a reset, never waits. Any other start (a restart, or a start after beats outside a pattern) can come while its entry is still being read or skipped, or while its mask is still being filled. Such a start is taken into the input register at edge ``t`` and stays there until the first edge ``j`` at which its outcome is known and, if it applies an entry, that entry's mask is ready. Its outcome is the one that the rules above give for a start taken at ``t``. Only ``j`` depends on the block's internal state, and a start that needs no wait has ``j = t``.
+The block prepares one entry and its mask ahead of the beats, and it judges a pattern start at the edge where the start is taken. It therefore takes a start only once the start's outcome is known and, if the start applies an entry, that entry's mask is ready. After a ``cap_last`` the registered ``cap_ready`` already stays low until then, for every beat. Any other start (a restart, or a start after beats outside a pattern) can come while its entry is still being read or skipped, or while its mask is still being filled. The block then refuses it: ``cap_ready`` falls in the cycle in which ``cap_valid`` and ``cap_first`` are both high, and it stays low while that start is offered until the start can be judged. Beats without ``cap_first`` are never refused this way, and with ``cap_valid`` low the refusal does not show on ``cap_ready``.
 
-``cap_ready`` is low at every edge from ``t + 1`` to ``j``, so no other beat is taken during the wait and the next beat is taken at ``j + 1`` at the earliest. Counter and event records are not written while a start waits. The table gives the edge from which each rule counts for a start that waited.
+A refused start must stay on offer, unchanged, until it is taken, as on any valid/ready port, and ``cap_valid`` and the beat's fields must not depend on ``cap_ready``. The block relies on the first rule, because it treats a refused start as the end of the running pattern (see "Banks and commits"). Every start is judged at its take by the rules above, so its mask, its records and its place among events and commands all count from that edge.
 
-.. list-table::
-   :header-rows: 1
+How long a start is refused depends on where the sequencer is in the active bank. In the bounds below ``F`` is the mask fill time, ``CHAINS/128`` cycles rounded up (3 at 384 chains), and ``o`` is the first edge at which the start could have been taken.
 
-   * - rule
-     - counts from
-   * - pattern and shift numbers
-     - ``t``
-   * - the bank that the start is judged on: a commit processed before ``t`` switches banks at the start, and one processed at ``t`` or later, during the wait included, takes effect from the next ``cap_first``
-     - ``t``
-   * - release of an underrun: ``cap_ready`` stays low until a commit is processed at ``t`` or later
-     - ``t``
-   * - place of the start's records in the log, the counts of a counter dump, and whether a log reset drops the start's failure record
-     - ``t``
-   * - mask of the start's beat, its candidates and the chains it observes
-     - ``j``
-   * - stop-on-fail limit (see "Latency and the stop-on-fail limit")
-     - ``j``
+* Unless entries are being skipped after a mismatch, the start is taken at edge ``o + F + 6`` at the latest, which is ``o + 9`` at 384 chains. The longest case is a switch to a bank whose entry 0 has not been read yet. The fetch turns to the new bank at ``o + 1``, the schedule memory is read at ``o + 2`` and the seed memory at ``o + 4``, the fill starts at ``o + 6``, and the start is taken ``F`` edges later.
+* A commit processed at edge ``c`` while a start is refused makes that start switch banks, and the bound then counts from ``c`` instead of ``o``. No second commit is processed before the switch, so this happens once at most, and the longest refusal outside a skip is ``2F + 11`` edges (17 at 384 chains).
+* A mismatch skips its entries at one entry every three cycles. A start offered while they are skipped is taken at ``m + 3n + F`` at the latest, where ``m`` is the edge at which the mismatching start was taken and ``n`` is the number of entries that the mismatch skips, the one that it found included. At 384 chains a bank of 256 entries with no ``first`` set after the mismatch can therefore refuse a start for about 770 cycles.
 
-How long a start waits depends on where the sequencer is in the active bank. With ``F`` the mask fill time, ``CHAINS/128`` cycles rounded up (3 cycles at 384 chains):
-
-* Unless entries are being skipped after a mismatch, ``j`` is at most ``t + F + 6`` (``t + 9`` at 384 chains). The longest case is a switch to a bank whose entry 0 has not been read yet, for example a restart right after a commit was processed while the interrupted pattern still had a change to come.
-* A mismatch skips its entries at one entry every three cycles. A start taken while they are skipped is judged at ``j`` at most ``m + 3n + F``, where ``m`` is the edge at which the mismatching start was judged and ``n`` is the number of entries that the mismatch skips, the one that it found included. A bank of 256 entries with no ``first`` set after the mismatch can therefore hold a restart for up to about 760 cycles.
-
-Every cycle of a wait costs a beat of throughput. For example, at 384 chains a pattern starts at edge 107 and applies its first entry, and the next entry has ``first`` set. That entry's mask starts to fill at edge 108. A restart taken at 108 waits until ``j = 111``, the next beat can be taken at 112, and if the restart fails, its record is written at edges 116 and 117. A restart taken at 110 also has ``j = 111``, and one taken at 111 or later does not wait.
+Every refused cycle costs a beat of throughput. For example, at 384 chains a pattern starts at edge 107 and applies its first entry, and the next entry has ``first`` set. That entry's mask starts to fill at edge 108. A restart offered from edge 108 on is refused at 108, 109 and 110 and taken at 111, and if it fails, its record is written at edges 116 and 117. A restart offered at 111 or later is taken at once.
 
 Banks and commits
 ~~~~~~~~~~~~~~~~~
 
 After a reset bank 0 is idle and bank 1 is active with no entries. Schedule writes always go to the idle bank. A commit makes the idle bank the next active bank with the entry count that the commit carries, and the banks swap roles at the switch.
 
-A commit does not disturb the pattern that is running. It waits, and the switch happens at the first beat with ``cap_first`` taken after the edge at which the commit was processed (see the command timing below). That beat applies entry 0 of the new bank under the rule above, and it may wait for that entry as described in "Pattern starts that wait". The old bank's remaining entries of the running pattern are still applied up to its ``cap_last``. A restart ends the running pattern early, and the switch drops the old bank's entries that it had left, without an event. Entries of the running pattern that are left at its ``cap_last`` are dropped without an event, so beats between that ``cap_last`` and the switch keep the last mask. The old bank's entries for later patterns are never used.
+A commit does not disturb the pattern that is running. It waits, and the switch happens at the first beat with ``cap_first`` taken after the edge at which the commit was processed (see the command timing below). That beat applies entry 0 of the new bank under the rule above, and it may be refused until that entry's mask is ready, as described in "Refused pattern starts". The old bank's remaining entries of the running pattern are still applied up to its ``cap_last``. A restart ends the running pattern early. Once it has been refused or taken, the old bank's entries that the pattern had left are dropped without an event. Entries of the running pattern that are left at its ``cap_last`` are dropped without an event, so beats between that ``cap_last`` and the switch keep the last mask. The old bank's entries for later patterns are never used.
 
 While a commit is waiting, the north port holds back any schedule write or further commit until the switch, so the bank that is being read is never written and the bank just committed is never overwritten. Other commands go on.
 
@@ -401,14 +384,14 @@ Event record
      - mismatch
      - as for an underrun
 
-While an event record waits to be written, the west port is closed. It is also closed at edge ``b + 1`` after an underrun or a mismatch at ``b``, so no beat is taken between the start and its event. A malformed command's event takes the processing edge of its header word. For example, a failing ``cap_first`` beat that mismatches at edge ``b``, with a malformed header and then a dump processed from edge ``b`` on, gives its failure record, the mismatch event, the malformed command's event and the counter record, in that order. For a start that waited, ``b`` is its take (see "Pattern starts that wait").
+While an event record waits to be written, the west port is closed. It is also closed at edge ``b + 1`` after an underrun or a mismatch at ``b``, so no beat is taken between the start and its event. A malformed command's event takes the processing edge of its header word. For example, a failing ``cap_first`` beat that mismatches at edge ``b``, with a malformed header and then a dump processed from edge ``b`` on, gives its failure record, the mismatch event, the malformed command's event and the counter record, in that order.
 
 Latency and the stop-on-fail limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A failing beat taken at edge ``t`` with the log idle has its first word written to the log memory at edge ``t + 5`` and its second at ``t + 6``. The second word of every failure record is written at edge ``t + 8`` or earlier. The log memory's write port takes one word a cycle, so ``cap_ready`` is only high when two failing beats, at the next two edges, would still meet the limit. Failing beats at least two beats apart flow at one beat a cycle. With every beat failing, one beat in two is taken.
 
-A pattern start that waited for its mask counts here from ``j``, the edge at which its wait ends, as if it had been taken there (see "Pattern starts that wait"). Its first word is written at ``j + 5`` with the log idle and its second at ``j + 8`` or earlier, which is up to ``j - t`` edges later than the limit counted from its take. No beat is taken during the wait, so the limit holds when it is counted in beats: after any failing beat, at most eight more beats are taken up to and including the edge at which its second word is written. A stop-on-fail counter that counts beats taken is therefore never short. One that counts cycles from the take is short by the wait, and that departure from the 8-cycle limit is listed among the open items.
+The limit holds for pattern starts like any other beat, because a start is only taken once it can be judged (see "Refused pattern starts"). A stop-on-fail counter may count cycles from the take or beats taken, and neither is ever short.
 
 Throughput
 ~~~~~~~~~~
@@ -439,7 +422,7 @@ The log side sees the core reset through its own synchronizer. If it is part way
 Log reset alone
 ~~~~~~~~~~~~~~~
 
-``log_rst_n`` clears the east port and discards every record in the log memory. ``log_valid`` is low during the reset. The core side sees the log reset through its own synchronizer, drops the records of every beat that has not been written to the log memory yet (so every record of a beat taken before the reset is lost, either dropped or flushed), and keeps ``cap_ready`` low until both sides are out of reset and the flush is done. A pattern start that is waiting for its mask counts as in flight, so its failure record is dropped even when its wait ends after the flush, while its mismatch or underrun event is written after the flush like any event record. Beats in flight still update the fail counters and the maps. A counter dump or event record waits until the flush is done, and a counter dump that a log reset interrupts starts again from its first word, so the counters are only cleared after a complete counter record has been written.
+``log_rst_n`` clears the east port and discards every record in the log memory. ``log_valid`` is low during the reset. The core side sees the log reset through its own synchronizer, drops the records of every beat that has not been written to the log memory yet (so every record of a beat taken before the reset is lost, either dropped or flushed), and keeps ``cap_ready`` low until both sides are out of reset and the flush is done. Beats in flight still update the fail counters and the maps. A counter dump or event record waits until the flush is done, and a counter dump that a log reset interrupts starts again from its first word, so the counters are only cleared after a complete counter record has been written.
 
 Both resets
 ~~~~~~~~~~~

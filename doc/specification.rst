@@ -127,13 +127,13 @@ The candidate term is one cycle from the S1 registers to the S2 register. The ac
 Admission
 ~~~~~~~~~
 
-The log write port takes one word a cycle and a failing beat needs two. A beat loaded into S0 at edge t has its header written at edge t+5 and its chain word at t+6 when the port is free. A record that finds the port busy waits in a short queue. The chain word must be written within 8 edges of the load, because the front end's stop-on-fail counter is sized for that. A pattern start that waits for its mask in S0 (see "Masks and schedule") counts as loaded at the edge where its wait ends.
+The log write port takes one word a cycle and a failing beat needs two. A beat loaded into S0 at edge t has its header written at edge t+5 and its chain word at t+6 when the port is free. A record that finds the port busy waits in a short queue. The chain word must be written within 8 edges of the load, because the front end's stop-on-fail counter is sized for that.
 
-``cap_ready`` is a register. When it is computed at edge k, the beat loaded at edge k and the beat that it would admit at edge k+1 have not been judged yet, so both are taken as failing. ``cap_ready`` is set only if the beat at k+1 would still have its chain word written by edge k+9.
+The admission register ``admission_open`` drives ``cap_ready``. When it is computed at edge k, the beat loaded at edge k and the beat that it would admit at edge k+1 have not been judged yet, so both are taken as failing. ``admission_open`` is set only if the beat at k+1 would still have its chain word written by edge k+9.
 
 For example, take failing beats at edges 0, 1 and 2 with the port idle. Beat 0 writes its words at 5 and 6. Beat 1 would write its header at 6, finds the port busy, and writes at 7 and 8. Beat 2 writes at 9 and 10. A beat at edge 3 would need 11 and 12, and 12 is past 3+8 = 11, so ``cap_ready`` is low in the cycle before edge 3. Beat 4 then fits (header 11, chain 12), and from there on one beat in two is taken while every beat fails. Failing beats at least two beats apart flow at one beat a cycle, because their words follow each other on the port without waiting.
 
-A start that waits keeps ``cap_ready`` low from its take at edge t to the end of its wait at edge j, and it is not counted as failing until it leaves S0. During the wait the write port backlog only drains, so when the start leaves S0 it meets the limit from j exactly as a beat loaded at j would, and the beat admitted at j+1 is checked by the same rule. Its chain word is therefore written by j+8, which can be j-t edges past t+8. Because no beat is taken between t and j, at most eight beats are taken after any failing beat up to the edge at which its chain word is written. The limit is met counted in beats, or in cycles from the end of a wait, but not in cycles from the input register for a start that waited. We list this as open against the limit. Holding ``cap_ready`` low in advance cannot help, because a restart arrives with no warning, and even a restart one beat after a mask change waits up to F edges (see "Masks and schedule"), more than the two edges that the limit leaves with the port idle.
+One gate follows the register. ``cap_ready`` also falls, in the same cycle, when a pattern start is offered that the sequencer could not judge at the coming edge (see "Masks and schedule"). The gate only ever removes a take, so the rule above holds for every beat, starts included, and every chain word is written within 8 edges of its beat's take. The path from ``cap_valid`` and ``cap_first`` through the gate to ``cap_ready`` has what the west budget leaves on both sides, 7.14 - 2.9 - 2.9 - 0.21 = 1.13 ns, so the gate is placed beside the west pins with ``admission_open`` and ``start_block`` near it.
 
 Log FIFO reservation
 ~~~~~~~~~~~~~~~~~~~~
@@ -175,13 +175,11 @@ A commit does not act at once. It stays pending until the first ``cap_first`` be
 
 To keep the switch free of bubbles, the new bank's first mask is prepared during the old pattern. While a commit is pending, the sequencer looks at the old bank's next entry after each swap. When that entry starts a new pattern, or the old bank has no entry left, it stages entry 0 of the new bank instead and fills the shadow with its mask while the running pattern finishes. If the commit arrives after the old bank's next-pattern entry has already been staged, that entry and its shadow are dropped and entry 0 of the new bank is fetched in their place. Both cases cost no beat when the running pattern's remaining changes are at least eight shifts apart. A commit processed between one pattern's ``cap_last`` and the next ``cap_first`` lowers ``cap_ready`` for about ten cycles while the new mask is prepared.
 
-A pattern start is judged at the edge where it is taken, from the west port's framing bits. After a ``cap_last`` the admission rule holds ``cap_ready`` low until the next start's outcome is known and its mask is ready, so that start is always judged at its take. A restart, or a start after beats outside a pattern, can come at any beat. It then often finds its entry still on its way through the slots, the entries of a mismatched pattern still being skipped, or its mask still filling. Such a start stays in S0 with ``start_wait`` set and ``cap_ready`` low, and the sequencer judges it again at every edge until the outcome is known and, for a start that applies an entry, ``fill_left`` is at most 1. It then moves on to S1 at the next edge, exactly as a start that found its mask ready would. The sequencer's ``beat_valid``, ``beat_first`` and ``beat_last`` tell the observability store at which edge the start is judged, and S0 holds its registers while ``start_wait`` is set.
+A pattern start is judged at the edge where it is taken, from the west port's framing bits, and the block takes a start only when it can judge it there. After a ``cap_last`` the admission rule holds ``cap_ready`` low until the next start's outcome is known and its mask is ready. A restart, or a start after beats outside a pattern, can come at any beat, and it then often finds its entry still on its way through the slots, the entries of a mismatched pattern still being skipped, or its mask still filling. The sequencer therefore makes the same prediction for any start at every edge and registers it as ``start_block``. The flag is clear only if at the next edge slot 0 will hold a first entry with at most one fill cycle left, or an entry without ``first`` (a mismatch), or the bank will have run out (an underrun), judged on the new bank while a commit is pending. While ``start_block`` is set, ``cap_ready`` is low in every cycle in which ``cap_valid`` and ``cap_first`` are high. An assertion in the sequencer states that no start is taken with its outcome unknown, so the record builder's deadline assertion covers starts like any other beat.
 
-Three rules keep the outcome fixed by the schedule and the edge of the take alone. A start taken while a commit is pending switches banks at its take, and the old bank's entries left in the slots are dropped at once as stale. A commit processed during the wait is hidden from the slots (``pending_live``) until the start has been judged, so it applies from the next ``cap_first``, as the command timing requires. An underrun found after such a commit does not hold ``cap_ready``, because its commit has already come. The slots themselves only decide how long the wait lasts.
+A refused start stays on the port, because the front end must keep a beat on offer until it is taken, and the sequencer relies on that. ``start_refused`` records that a start was refused at the last edge, and while a commit is pending it ends the running pattern for the old bank as a ``cap_last`` would. The old bank's entries left in the slots are dropped, the fetch turns to the new bank, and the new bank's entry 0 is read and filled while the start is refused. Without this a restart that interrupts a pattern with entries still to come would never be taken, because those entries hold the slots until the switch. A start taken while a commit is pending switches banks at its take, and a commit processed at the take or later applies from the next ``cap_first``.
 
-The wait is longest in two cases. A switch to a bank whose entry 0 has not been read yet takes F+6 edges from the take, where F is the fill time above, ``CHAINS/128`` cycles rounded up. That is 9 edges at 384 chains and 11 at 640. The fetch pointer turns to the new bank at t+1, the schedule SRAM is read at t+2 and its entry registered at t+3, the seed SRAM is read at t+4 and registered at t+5, the fill starts at t+6, and the start is judged F edges later. The other case is a start taken while a mismatch skips entries. Every skipped entry still passes the seed stage, so the skip proceeds at one entry every three cycles, and such a start is judged within 3n+F edges of the edge at which the mismatching start was judged, for n skipped entries. For a full bank that is up to about 770 edges. The testbench's restart runs stay within these bounds, with at most 10 cycles from a restart to the next take.
-
-A log reset can be asserted while a start waits, and the wait can outlast the flush. ``xru_ingress`` therefore keeps a bit (``s0_logged``) that the link reset clears and a take sets. A beat that leaves S0 with the bit clear gives no record, so no beat taken before a log reset is logged.
+The refusal is longest in two cases. A switch to a bank whose entry 0 has not been read yet is taken F+6 edges after the first edge o at which the start could have been taken, where F is the fill time above, ``CHAINS/128`` cycles rounded up. That is 9 edges at 384 chains and 11 at 640. ``start_refused`` is set at o, the fetch pointer turns to the new bank at o+1, the schedule SRAM is read at o+2 and its entry registered at o+3, the seed SRAM is read at o+4 and registered at o+5, the fill starts at o+6, and the start is taken F edges later. A commit processed while the start is refused restarts this count once, so no refusal outside a skip lasts more than 2F+11 edges. The other case is a start offered while a mismatch skips entries. Every skipped entry still passes the seed stage, so the skip proceeds at one entry every three cycles, and such a start is taken within 3n+F edges of the mismatching start's take, for n skipped entries. For a full bank that is up to about 770 edges. The testbench's restart runs see refusals of up to 9 cycles for a switch and 7 cycles for a start offered while a mismatch skips six entries.
 
 Without a pending commit, a pattern start with no entry left in the active bank is an underrun, and a pattern start that meets an entry without ``first`` is a mismatch. Both are described in the interface document, section "Which mask a beat uses".
 
