@@ -177,7 +177,7 @@ To keep the switch free of bubbles, the new bank's first mask is prepared during
 
 A pattern start is judged at the edge where it is taken, from the west port's framing bits, and the block takes a start only when it can judge it there. After a ``cap_last`` the admission rule holds ``cap_ready`` low until the next start's outcome is known and its mask is ready. A restart, or a start after beats outside a pattern, can come at any beat, and it then often finds its entry still on its way through the slots, the entries of a mismatched pattern still being skipped, or its mask still filling. The sequencer therefore makes the same prediction for any start at every edge and registers it as ``start_block``. The flag is clear only if at the next edge slot 0 will hold a first entry with at most one fill cycle left, or an entry without ``first`` (a mismatch), or the bank will have run out (an underrun), judged on the new bank while a commit is pending. While ``start_block`` is set, ``cap_ready`` is low in every cycle in which ``cap_valid`` and ``cap_first`` are high. An assertion in the sequencer states that no start is taken with its outcome unknown, so the record builder's deadline assertion covers starts like any other beat.
 
-A refused start stays on the port, because the front end must keep a beat on offer until it is taken, and the sequencer relies on that. ``start_refused`` records that a start was refused at the last edge, and while a commit is pending it ends the running pattern for the old bank as a ``cap_last`` would. The old bank's entries left in the slots are dropped, the fetch turns to the new bank, and the new bank's entry 0 is read and filled while the start is refused. Without this a restart that interrupts a pattern with entries still to come would never be taken, because those entries hold the slots until the switch. A start taken while a commit is pending switches banks at its take, and a commit processed at the take or later applies from the next ``cap_first``.
+A refused start stays on the port, because the front end must keep a beat on offer until it is taken, and the sequencer relies on that. ``start_refused`` records that a start was refused at the last edge, and while a commit is pending it ends the running pattern for the old bank as a ``cap_last`` would. The old bank's entries left in the slots are dropped, the fetch turns to the new bank, and the new bank's entry 0 is read and filled while the start is refused. Without this a restart that interrupts a pattern with entries still to come would never be taken, because those entries hold the slots until the switch. A start taken while a commit is pending switches banks at its take, and a commit processed at the take or later applies from the next ``cap_first``. Such a start is only taken with a new bank's entry in slot 0, and the slots hold entries in fetch order, so at the switch no old entry is left in them and the fetch already points at the new bank. Two assertions in the sequencer state this, and the sequencer keeps no logic for a switch that finds the slots or the fetch behind.
 
 The refusal is longest in two cases. A switch to a bank whose entry 0 has not been read yet is taken F+6 edges after the first edge o at which the start could have been taken, where F is the fill time above, ``CHAINS/128`` cycles rounded up. That is 9 edges at 384 chains and 11 at 640. ``start_refused`` is set at o, the fetch pointer turns to the new bank at o+1, the schedule SRAM is read at o+2 and its entry registered at o+3, the seed SRAM is read at o+4 and registered at o+5, the fill starts at o+6, and the start is taken F edges later. A commit processed while the start is refused restarts this count once, so no refusal outside a skip lasts more than 2F+11 edges. The other case is a start offered while a mismatch skips entries. Every skipped entry still passes the seed stage, so the skip proceeds at one entry every three cycles, and such a start is taken within 3n+F edges of the mismatching start's take, for n skipped entries. For a full bank that is up to about 770 edges. The testbench's restart runs see refusals of up to 9 cycles for a switch and 7 cycles for a start offered while a mismatch skips six entries.
 

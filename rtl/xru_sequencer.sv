@@ -65,7 +65,6 @@ module xru_sequencer
 
   // Banks and commit
   logic       active_bank;
-  logic [8:0] active_count;
   logic       bank_live;
   logic       pending;
   logic [8:0] pending_count;
@@ -120,27 +119,20 @@ module xru_sequencer
   assign take_shift = cap_first ? 16'd0 : shift_next1;
   assign after_shift = take ? (cap_first ? 16'd1 : shift_next2) : shift_next1;
 
-  // Slot bank roles. While a commit waits, the other bank holds the new entries. Once no commit
-  // waits, an entry of the other bank is left over from the switch and is dropped.
+  // Slot bank roles. While a commit waits, the other bank holds the new entries. A start that
+  // switches banks is taken only with a new entry in slot 0, and the slots are in fetch order, so
+  // no entry of the other bank is left in them after the switch.
   logic slot0_new;
-  logic slot1_new;
-  logic slot2_new;
-  logic slot0_stale;
-  logic slot1_stale;
-  logic slot2_stale;
   logic slot0_old;
   logic slot1_old;
   logic slot2_old;
 
   assign slot0_new = slot0_valid & (slot0_bank != active_bank);
-  assign slot1_new = slot1_valid & (slot1_bank != active_bank);
-  assign slot2_new = slot2_valid & (slot2_bank != active_bank);
-  assign slot0_stale = slot0_new & !pending;
-  assign slot1_stale = slot1_new & !pending;
-  assign slot2_stale = slot2_new & !pending;
   assign slot0_old = slot0_valid & (slot0_bank == active_bank);
   assign slot1_old = slot1_valid & (slot1_bank == active_bank);
   assign slot2_old = slot2_valid & (slot2_bank == active_bank);
+
+  assert property (@(posedge clk) pending || !(slot0_new || (slot1_valid && !slot1_old) || (slot2_valid && !slot2_old)));
 
   // Old entries past the running pattern go once a commit waits: from the first entry that
   // starts a pattern, or all of them once the running pattern has ended. A start refused at the
@@ -153,19 +145,16 @@ module xru_sequencer
   logic start_refused;
 
   assign cut = pending & (after_last | start_refused);
-  assign drop0 = slot0_stale | (pending & slot0_old & (cut | slot0_first));
-  assign drop1 = slot1_stale | (pending & slot1_old & (cut | slot1_first | (drop0 & slot0_old)));
-  assign drop2 = slot2_stale | (pending & slot2_old & (cut | slot2_first | (drop1 & slot1_old) | (drop0 & slot0_old)));
+  assign drop0 = pending & slot0_old & (cut | slot0_first);
+  assign drop1 = pending & slot1_old & (cut | slot1_first | (drop0 & slot0_old));
+  assign drop2 = pending & slot2_old & (cut | slot2_first | (drop1 & slot1_old) | (drop0 & slot0_old));
 
-  // Entries of the active bank still to come. Right after a switch whose new entries were not
-  // fetched yet, the fetch still points at the other bank and the whole active bank is to come.
+  // Entries of the active bank still to come
   logic old_reads_left;
-  logic fetch_behind;
   logic stream_end;
 
   assign old_reads_left = (fetch_bank == active_bank) & ((fetch_pointer != fetch_count) | read_busy);
-  assign fetch_behind = (fetch_bank != active_bank) & !pending;
-  assign stream_end = !slot0_old & !slot1_old & !slot2_old & !old_reads_left & !fetch_behind;
+  assign stream_end = !slot0_old & !slot1_old & !slot2_old & !old_reads_left;
 
   // Entries skipped in a blocked pattern
   logic skip0;
@@ -227,8 +216,10 @@ module xru_sequencer
   // Fetch moves to the new bank once the old bank has nothing more for the running pattern
   assign fetch_turn = (pending & (fetch_bank == active_bank)
                        & ((drop0 & slot0_old) | (drop1 & slot1_old) | (drop2 & slot2_old) | cut
-                          | ((fetch_pointer == fetch_count) & !read_busy)))
-                      | fetch_behind;
+                          | ((fetch_pointer == fetch_count) & !read_busy)));
+
+  // For the same reason the fetch has turned to the new bank before any switch
+  assert property (@(posedge clk) pending || (fetch_bank == active_bank));
 
   // Admission for the beat after the one at the port
   logic after_first;
@@ -347,7 +338,6 @@ module xru_sequencer
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_bank <= 1'b1;
-      active_count <= '0;
       bank_live <= 1'b0;
       pending <= 1'b0;
       pending_count <= '0;
@@ -356,7 +346,6 @@ module xru_sequencer
       pending_count <= commit_count;
     end else begin
       active_bank <= !active_bank;
-      active_count <= pending_count;
       bank_live <= 1'b1;
       pending <= 1'b0;
     end
@@ -378,9 +367,9 @@ module xru_sequencer
       fetch_pointer <= '0;
       fetch_count <= '0;
     end else if (fetch_turn) begin
-      fetch_bank <= pending ? !active_bank : active_bank;
+      fetch_bank <= !active_bank;
       fetch_pointer <= '0;
-      fetch_count <= pending ? pending_count : active_count;
+      fetch_count <= pending_count;
     end else begin
       fetch_pointer <= fetch_pointer + 9'd1;
     end
