@@ -193,12 +193,30 @@ Each budget is the time that the outside may take, counted from the mean clock a
 
 The resets have no budget at the chip. Their path from the pin to the synchronizers is bounded inside the block.
 
-``cap_ready`` is not a plain register output. It comes from the admission register through one gate that also takes ``cap_valid`` and ``cap_first``, so that a pattern start which the block cannot judge yet is refused in the cycle in which it is offered. The path from ``cap_valid`` and ``cap_first`` to ``cap_ready`` gets what the west budget leaves, 7.14 - 2.9 - 2.9 - 0.21 = 1.13 ns inside the block, and the chip's timing must see it as a path through the block. The front end must drive ``cap_valid`` and ``cap_first`` from its registers and must not make them depend on ``cap_ready``, or the two sides form a combinational loop. The other west inputs do not reach ``cap_ready``.
+``cap_ready`` is not a plain register output. It comes from the admission register through one gate that also takes ``cap_valid`` and ``cap_first``, so that a pattern start which the block cannot judge yet is refused in the cycle in which it is offered. Only those two inputs reach ``cap_ready``. ``cap_last`` and the beat's data do not. The chip's timing must see the path as one through the block, with these figures counted from the mean clock arrival at the block's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - max (slow corner)
+     - min (fast corner)
+   * - front end register to ``cap_valid`` and ``cap_first`` at the block
+     - 2.9 ns
+     - 0 ns
+   * - ``cap_valid`` and ``cap_first`` to ``cap_ready`` inside the block
+     - 7.14 - 2.9 - 2.9 - 0.21 = 1.13 ns
+     - 0.05 ns hold uncertainty plus the clock arrival spread under on-chip variation
+   * - ``cap_ready`` to the front end's register, its setup included
+     - 2.9 ns
+     - 0 ns
+
+On the hold side the clock arrival spread at the fast corner is about 0.1 ns, so layout places a delay cell on the path inside the block. The front end must drive ``cap_valid``, ``cap_first`` and the beat's data from its registers and must not make them depend combinationally on ``cap_ready``, or the two sides form a combinational loop. ``cap_ready`` also falls asynchronously when either reset is asserted.
 
 A front end must keep these rules at the ports. Each is specified in full in the interface document.
 
 * Every port follows the valid/ready rules: a sender keeps valid and data steady until the transfer, and never makes them depend on ready. ``pm_ready`` is registered, ``cap_ready`` is registered apart from the gate above, and both may fall while the far side's valid is high.
-* ``cap_first`` marks shift 0 of a pattern and ``cap_last`` its last shift, and one beat may carry both. A restart, or a start after beats outside a pattern, may be refused until its mask is ready. At 384 chains that takes at most 9 cycles, or 17 if a commit is processed during the refusal, except after a mismatch, whose skipped entries can hold a start for up to about 770 cycles.
+* ``cap_first`` marks shift 0 of a pattern and ``cap_last`` its last shift, and one beat may carry both. A restart, or a start after beats outside a pattern, may be refused until its mask is ready, and it must then stay on offer, unchanged, until it is taken. At 384 chains a start is taken at most 9 edges after it is first offered, or after a commit processed while it is refused, so at most 17 edges in all. After a mismatch, whose skipped entries are read at one every three cycles, a start can be refused for up to 767 edges.
 * The tap register should be written only before a commit while no beats flow, and a seed that a schedule entry in use names should not be rewritten.
 * A command whose position against the beats matters should follow a seed write after at least four idle edges.
 

@@ -112,7 +112,27 @@ Ports
      - ``log_clk``
      - log word
 
-Every port follows the usual valid/ready rules. A sender keeps valid and data steady until the transfer, and its valid and data never depend on the far side's ready. The block's ``pm_ready`` is registered. ``cap_ready`` is registered too, except that it falls in the same cycle on a pattern start that the block cannot judge yet (see "Refused pattern starts"). Both may fall while the far side's valid is high. The block's ``omap_valid`` and ``log_valid`` never fall before their transfer, and their data does not change while valid is high.
+Every port follows the usual valid/ready rules. A sender keeps valid and data steady until the transfer, and its valid and data must not depend combinationally on the far side's ready. The block's ``pm_ready`` is a register output. ``cap_ready`` is a register output gated by one combinational term, which pulls it low in any cycle in which ``cap_valid`` and ``cap_first`` are both high and the block cannot judge that start at the coming edge (see "Refused pattern starts"). No other input reaches ``cap_ready``, in particular not ``cap_last`` or the beat's data. Both ready signals may fall while the far side's valid is high. ``cap_ready`` also falls asynchronously when either reset is asserted, and ``pm_ready`` when the core reset is (see "Resets"). The block's ``omap_valid`` and ``log_valid`` never fall before their transfer, and their data does not change while valid is high.
+
+The path from ``cap_valid`` and ``cap_first`` to ``cap_ready`` passes through the block within one cycle of ``clk``. Its timing is given below, with every figure counted from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - max (setup, slow corner)
+     - min (hold, fast corner)
+   * - sender, from its clock edge to ``cap_valid`` and ``cap_first`` at the block
+     - 2.9 ns
+     - 0 ns
+   * - inside the block, to ``cap_ready``
+     - 1.13 ns
+     - the hold uncertainty (0.05 ns) plus the clock arrival spread
+   * - from ``cap_ready`` to the sender's register, setup included
+     - 2.9 ns
+     - 0 ns
+
+The block's share is what the 7.14 ns period leaves after both 2.9 ns budgets and the 0.21 ns setup uncertainty. On the hold side the path must still take the 0.05 ns hold uncertainty plus the spread that on-chip variation gives the clock arrival at the reference register (about 0.1 ns at the fast corner), so layout places a delay cell on it.
 
 Beats and the compare
 ---------------------
@@ -209,15 +229,37 @@ For example, take an active bank that holds a pattern's first entry, a change at
 Refused pattern starts
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The block prepares one entry and its mask ahead of the beats, and it judges a pattern start at the edge where the start is taken. It therefore takes a start only once the start's outcome is known and, if the start applies an entry, that entry's mask is ready. After a ``cap_last`` the registered ``cap_ready`` already stays low until then, for every beat. Any other start (a restart, or a start after beats outside a pattern) can come while its entry is still being read or skipped, or while its mask is still being filled. The block then refuses it: ``cap_ready`` falls in the cycle in which ``cap_valid`` and ``cap_first`` are both high, and it stays low while that start is offered until the start can be judged. Beats without ``cap_first`` are never refused this way, and with ``cap_valid`` low the refusal does not show on ``cap_ready``.
+The sequencer works on up to three entries of the active bank ahead of the beats: the next entry, whose mask is in the shadow or being filled, the entry after it with its seed already read, and one more that has been read from the schedule memory. A mask fill takes ``F`` edges, ``CHAINS/128`` rounded up (3 at 384 chains). A pattern start is judged at the edge where it is taken, so the block takes a start only once its outcome is known and, if it applies an entry, that entry's mask is complete.
 
-A refused start must stay on offer, unchanged, until it is taken, as on any valid/ready port, and ``cap_valid`` and the beat's fields must not depend on ``cap_ready``. The block relies on the first rule, because it treats a refused start as the end of the running pattern (see "Banks and commits"). Every start is judged at its take by the rules above, so its mask, its records and its place among events and commands all count from that edge.
+After a ``cap_last`` the registered ``cap_ready`` stays low for every beat, with or without ``cap_first``, until the next start can be judged. A start can also come before that point, for example a restart, a start after beats outside a pattern, or a start after beats outside a pattern during which a commit was processed. The block then refuses it: ``cap_ready`` is low in every cycle in which ``cap_valid`` and ``cap_first`` are both high and the start cannot be judged at the coming edge. Beats without ``cap_first`` are not refused this way. A beat without ``cap_first`` whose mask change is due before its mask is complete is held by the registered ``cap_ready`` instead. While ``cap_valid`` is low the refusal does not show, so a high ``cap_ready`` does not promise that a start offered next will be taken.
 
-How long a start is refused depends on where the sequencer is in the active bank. In the bounds below ``F`` is the mask fill time, ``CHAINS/128`` cycles rounded up (3 at 384 chains), and ``o`` is the first edge at which the start could have been taken.
+A refused start must stay on offer, unchanged, until it is taken, as on any valid/ready port. The block relies on this. While a commit waits, a start that is on the port at an edge without being taken ends the running pattern, whatever held ``cap_ready`` low, and the old bank's entries that the pattern had left are dropped (see "Banks and commits"). If the sender withdrew such a start, the beats after it would keep the last mask up to the next start, which switches banks. Without a waiting commit an offer that is not taken changes nothing. Our testbench asserts that its own driver never changes or withdraws a beat on offer. Every start is judged at its take by the rules above, so its mask, its records and its place among events and commands all count from that edge.
 
-* Unless entries are being skipped after a mismatch, the start is taken at edge ``o + F + 6`` at the latest, which is ``o + 9`` at 384 chains. The longest case is a switch to a bank whose entry 0 has not been read yet. The fetch turns to the new bank at ``o + 1``, the schedule memory is read at ``o + 2`` and the seed memory at ``o + 4``, the fill starts at ``o + 6``, and the start is taken ``F`` edges later.
-* A commit processed at edge ``c`` while a start is refused makes that start switch banks, and the bound then counts from ``c`` instead of ``o``. No second commit is processed before the switch, so this happens once at most, and the longest refusal outside a skip is ``2F + 11`` edges (17 at 384 chains).
-* A mismatch skips its entries at one entry every three cycles. A start offered while they are skipped is taken at ``m + 3n + F`` at the latest, where ``m`` is the edge at which the mismatching start was taken and ``n`` is the number of entries that the mismatch skips, the one that it found included. At 384 chains a bank of 256 entries with no ``first`` set after the mismatch can therefore refuse a start for about 770 cycles.
+The edge at which a refused start is taken depends on where the sequencer is in the bank, so it is free within the bounds below, and a testbench checks the bounds. In them ``o`` is the first edge at which the start is offered, and ``c`` is the processing edge of a commit processed after ``o`` and before the take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - taken at the latest at edge
+     - at 384 chains
+   * - no entries being skipped after a mismatch, or the start switches banks
+     - ``o + F + 6``, or ``c + F + 6`` if a commit is processed at ``c`` during the refusal
+     - ``o + 9`` or ``c + 9``
+   * - no commit waiting, entries being skipped after a mismatch taken at ``m``, ``n`` of them (the mismatching one included)
+     - ``m + 3n + F`` if the skip ends on an entry with ``first`` set, ``m + 3n`` if it reaches the end of the bank
+     - at most ``m + 768``
+   * - every beat after a ``cap_last`` taken at ``l``, outside a skip
+     - ``l + F + 6``
+     - ``l + 9``
+
+The longest case outside a skip is a switch to a bank whose entry 0 has not been read yet. The fetch turns to the new bank at ``o + 1``, the schedule memory is read at ``o + 2`` and the seed memory at ``o + 4``, the fill starts at ``o + 6``, and the start is taken ``F`` edges later. After a ``cap_last`` the turn comes at ``l + 1``, so the next beat is taken by ``l + F + 6``.
+
+A commit processed at ``c`` while a start is refused makes that start switch banks, during a skip too, and the bound then counts from ``c``. A start that can be judged at edge ``x`` is taken at ``x`` even if a commit is processed at ``x``, and it is judged on the old bank, so the commit waits for the next ``cap_first``. A commit that extends a refusal is therefore processed at ``o + F + 5`` at the latest, and the refusal lasts at most ``2F + 11`` edges outside a skip (17 at 384 chains). No second commit is processed before the switch.
+
+A mismatch skips the entries of its pattern at one entry every three cycles. At 384 chains the longest skip starts with a mismatch at entry 0 and ends on entry 255 or at the end of the bank, so the start is taken at ``m + 768`` at the latest. It is offered at ``m + 1`` at the earliest, so it is refused for at most 767 edges.
+
+Each bound assumes that nothing else holds ``cap_ready`` low. If another rule holds it low at the bound (a counter dump, an event record waiting, the log deadline or room, a full map ring, a reset or the log flush), the start is taken at the first edge at which none does. The sequencer goes on preparing meanwhile.
 
 Every refused cycle costs a beat of throughput. For example, at 384 chains a pattern starts at edge 107 and applies its first entry, and the next entry has ``first`` set. That entry's mask starts to fill at edge 108. A restart offered from edge 108 on is refused at 108, 109 and 110 and taken at 111, and if it fails, its record is written at edges 116 and 117. A restart offered at 111 or later is taken at once.
 
@@ -226,11 +268,11 @@ Banks and commits
 
 After a reset bank 0 is idle and bank 1 is active with no entries. Schedule writes always go to the idle bank. A commit makes the idle bank the next active bank with the entry count that the commit carries, and the banks swap roles at the switch.
 
-A commit does not disturb the pattern that is running. It waits, and the switch happens at the first beat with ``cap_first`` taken after the edge at which the commit was processed (see the command timing below). That beat applies entry 0 of the new bank under the rule above, and it may be refused until that entry's mask is ready, as described in "Refused pattern starts". The old bank's remaining entries of the running pattern are still applied up to its ``cap_last``. A restart ends the running pattern early. Once it has been refused or taken, the old bank's entries that the pattern had left are dropped without an event. Entries of the running pattern that are left at its ``cap_last`` are dropped without an event, so beats between that ``cap_last`` and the switch keep the last mask. The old bank's entries for later patterns are never used.
+A commit does not disturb the pattern that is running. It waits, and the switch happens at the first beat with ``cap_first`` taken after the edge at which the commit was processed (see the command timing below). That beat applies entry 0 of the new bank under the rule above, and it may be refused until that entry's mask is ready, as described in "Refused pattern starts". The old bank's remaining entries of the running pattern are still applied up to its ``cap_last``. While a commit waits, a restart ends the running pattern early. Once the restart has been on the port at an edge, refused or taken, the old bank's entries that the pattern had left are dropped without an event. While a commit waits, the running pattern's entries that are left at its ``cap_last`` are dropped without an event too, so beats between that ``cap_last`` and the switch keep the last mask. The old bank's entries for later patterns are never used.
 
 While a commit is waiting, the north port holds back any schedule write or further commit until the switch, so the bank that is being read is never written and the bank just committed is never overwritten. Other commands go on.
 
-Commits cost no beat when made during a pattern whose remaining mask changes are at least eight shifts apart, because the new bank's first mask is prepared while the old pattern runs. A commit processed between the ``cap_last`` of one pattern and the next ``cap_first``, after the old bank's next first mask was already prepared, makes ``cap_ready`` fall for about ten cycles while the new first mask is prepared.
+The fetch turns to the new bank once the old bank's entry after the running pattern's last change has been read, or at once if the old bank has no entry left. The new bank's entry 0 then follows the running pattern's remaining changes through the sequencer. A commit therefore costs no beat when it is processed at least ``F + 6`` edges before the next ``cap_first`` is offered and that ``cap_first`` comes at least ``F + 1`` shifts after the running pattern's last change. The second condition is the one that any pattern start needs. A commit processed later, between the ``cap_last`` of one pattern and the next ``cap_first``, makes the next start a bank switch. If no beat has been taken since the ``cap_last``, the registered ``cap_ready`` is low for every beat from ``c + 1`` and the start is taken at ``c + F + 6`` at the latest (``c + 9`` at 384 chains). After beats outside a pattern only the start is refused, with the same bound.
 
 Command words, north port
 -------------------------
@@ -389,16 +431,16 @@ While an event record waits to be written, the west port is closed. It is also c
 Latency and the stop-on-fail limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A failing beat taken at edge ``t`` with the log idle has its first word written to the log memory at edge ``t + 5`` and its second at ``t + 6``. The second word of every failure record is written at edge ``t + 8`` or earlier. The log memory's write port takes one word a cycle, so ``cap_ready`` is only high when two failing beats, at the next two edges, would still meet the limit. Failing beats at least two beats apart flow at one beat a cycle. With every beat failing, one beat in two is taken.
+A failing beat taken at edge ``t`` with the log idle has its first word written to the log memory at edge ``t + 5`` and its second at ``t + 6``. The edge at which a beat is taken is the edge that loads the block's input register. The second word of every failure record is written to the log memory at edge ``t + 8`` or earlier, that is at or before the eighth rising edge of ``clk`` after the take. The log memory's write port takes one word a cycle, so ``cap_ready`` is only high when two failing beats, at the next two edges, would still meet the limit. Failing beats at least two beats apart flow at one beat a cycle. With every beat failing, one beat in two is taken.
 
-The limit holds for pattern starts like any other beat, because a start is only taken once it can be judged (see "Refused pattern starts"). A stop-on-fail counter may count cycles from the take or beats taken, and neither is ever short.
+The limit holds for every beat, pattern starts included, because a start is only taken once it can be judged (see "Refused pattern starts"). A stop-on-fail counter should count ``clk`` cycles from the take. A count of beats taken is never short either, but it only advances while beats are taken.
 
 Throughput
 ~~~~~~~~~~
 
 Over a long run the east port sends one word per ``log_clk`` cycle while ``log_ready`` is high, so the log drains 100 million words a second, two per failing beat. That sustains about one failing beat in 2.8. Denser failures fill the log memory (256 words), and ``cap_ready`` then falls until there is room. ``cap_ready`` only rises when there is room for every word that beats in flight, queued records and the two next beats could need. With ``log_ready`` held low and only failure records waiting, the block therefore keeps taking failing beats until fewer than four words of the log memory are free, so at least 126 failure records wait before ``cap_ready`` stays low.
 
-With failing beats at least two beats apart and at most one in three, mask changes at least eight shifts apart, patterns of at least 16 shifts, and ``log_ready`` and ``omap_ready`` high, the block takes one beat every cycle, which is 8,960 Mb/s of compared response at 140 MHz.
+With failing beats at least two beats apart and at most one in three, mask changes at least eight shifts apart (a pattern's first entry counting as a change), patterns of at least 16 shifts, commits processed as "Banks and commits" describes, no restarts, and ``log_ready`` and ``omap_ready`` high, the block takes one beat every cycle, which is 8,960 Mb/s of compared response at 140 MHz.
 
 Observability map, south port
 -----------------------------
@@ -410,7 +452,7 @@ The maps wait in a ring in the observability memories, which holds ``512 / (CHAI
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a reset synchronizer in their own clock. Each must be held low for at least 30 ns (three ``log_clk`` cycles), with both clocks running. ``cap_ready`` falls as soon as either reset is asserted, between clock edges, so no beat is taken at the next edge.
+Both resets are asserted asynchronously and released through a reset synchronizer in their own clock. Each must be held low for at least 30 ns (three ``log_clk`` cycles), with both clocks running. ``cap_ready`` falls asynchronously as soon as either reset is asserted, between clock edges, so no beat is taken at the next edge.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -419,10 +461,14 @@ Core reset alone
 
 The log side sees the core reset through its own synchronizer. If it is part way through a record on the east port, or has a first word on offer, it first sends the rest of that record, then discards everything else in the log memory. A word on offer is never withdrawn. ``log_valid`` stays low from then until the core is out of reset and the flush has been acknowledged. After the core leaves reset, ``cap_ready`` stays low until the log side has acknowledged the flush, however long ``log_ready`` is held low.
 
+A core reset ends any refusal, and the sender need not keep a refused start on offer through it. A start that is still offered after the reset is a first beat like any other. It is pattern 0 with shift 0 and is judged on entry 0 of the first commit.
+
 Log reset alone
 ~~~~~~~~~~~~~~~
 
 ``log_rst_n`` clears the east port and discards every record in the log memory. ``log_valid`` is low during the reset. The core side sees the log reset through its own synchronizer, drops the records of every beat that has not been written to the log memory yet (so every record of a beat taken before the reset is lost, either dropped or flushed), and keeps ``cap_ready`` low until both sides are out of reset and the flush is done. Beats in flight still update the fail counters and the maps. A counter dump or event record waits until the flush is done, and a counter dump that a log reset interrupts starts again from its first word, so the counters are only cleared after a complete counter record has been written.
+
+A start that is refused when the log reset comes must stay on offer. The sequencer goes on preparing it, so it is taken at the first edge after the flush at which it can be judged. Because it was not taken before the reset, its records are written normally.
 
 Both resets
 ~~~~~~~~~~~
