@@ -11,6 +11,9 @@ endef
 # Layout setting that keeps a netlist's logic through later repairs, for a stepping that must keep another's
 export KEEP_LOGIC_SCRIPT := tools/keep_logic.tcl
 
+# The layout tool's own options, which flow/settings.tcl reads
+export LAYOUT_OPTIONS := tools/layout_options.tcl
+
 # One layout script: $(1) the script, $(2) its log. A constraint that matches nothing is only a timer
 # warning, so the step fails on any such warning in its log.
 define layout
