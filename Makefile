@@ -77,7 +77,7 @@ $(SYNTH_NETLIST): $(BUILD)/synth.inputs
 
 # Layout stages, each from the one before
 STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_place
-FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(FUNC_SDC) $(SHIFT_SDC)
+FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_OPTIONS) $(FUNC_SDC) $(SHIFT_SDC)
 floorplan_input := $(SYNTH_NETLIST)
 power_grid_input := $(BUILD)/floorplan.def
 scan_swap_input := $(BUILD)/power_grid.def

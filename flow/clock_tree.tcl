@@ -25,7 +25,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 # Trees for clk and log_clk
 set_cts_config -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -root_buf $cts_root_buffer
-clock_tree_synthesis -max_skew $clock_skew_limit
+clock_tree_synthesis {*}[clock_skew_options $clock_skew_limit]
 
 # Unit gates ahead of their delay buffers
 # The tree builder balances a unit gate with a short branch below it by a chain of single-load buffers right

@@ -7,7 +7,7 @@ open_stage scan_stitch
 
 # The scan enable is held by case analysis in the functional constraints, yet it still needs its buffer tree.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$case_port_repair_options
 connect_supplies
 
 detailed_placement

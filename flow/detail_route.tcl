@@ -12,7 +12,7 @@ detailed_route -output_drc $build_dir/detail_route.drc.rpt -or_seed $route_seed 
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer
 check_antennas -report_file $build_dir/detail_route.antenna.rpt
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_parasitics {*}$extraction_options -ext_model_file $extraction_rules
 report_stage_timing detail_route
 
 save_stage detail_route

@@ -9,7 +9,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 read_guides $build_dir/antenna.guide
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_parasitics {*}$extraction_options -ext_model_file $extraction_rules
 
 # Misses at either corner, judged on extracted wires
 proc timing_misses {} {
@@ -27,15 +27,15 @@ while {[timing_misses] && $rounds < $eco_rounds} {
   puts "ECO round $rounds"
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  repair_timing -setup -setup_margin $setup_margin {*}$eco_repair_options
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_repair_options
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/eco.drc.rpt -or_seed $route_seed \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer
   filler_placement $fill_cells
   connect_supplies
-  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  extract_parasitics {*}$extraction_options -ext_model_file $extraction_rules
 }
 puts "ECO: $rounds rounds"
 

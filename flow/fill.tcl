@@ -11,7 +11,7 @@ check_placement -verbose
 check_power_grid -net $power_net
 check_power_grid -net $ground_net
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_parasitics {*}$extraction_options -ext_model_file $extraction_rules
 report_stage_timing fill
 
 save_stage fill

@@ -8,6 +8,9 @@ if {[info exists ::env(STEPPING_SETTINGS)] && ![info exists ::reading_stepping_s
   return
 }
 
+# The layout tool's own options
+source $::env(LAYOUT_OPTIONS)
+
 # Run
 set design xru
 set threads $::env(THREADS)
