@@ -10,6 +10,11 @@ estimate_parasitics -placement
 repair_design {*}$case_port_repair_options
 connect_supplies
 
+# Setup repair already at placement, so that the placed timing shows the paths that need more than sizing
+# and buffering later, and not those that the first repair mends.
+repair_timing -setup -setup_margin $setup_margin
+connect_supplies
+
 detailed_placement
 check_placement -verbose
 check_power_grid -net $power_net
