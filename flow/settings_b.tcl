@@ -8,11 +8,11 @@ set stepping_a_dir $::env(STEPPING_A_DIR)
 # Floorplan
 # B's core is the whole number of sites that brings B's placed design to 48% utilization, counted as the
 # floorplan check counts it. 'make b-width' prints it from a build of B: the starting netlist (A's routed
-# netlist without buffers) has 670,470 um2 of cells, B's placement adds 3.82% to 696,080 um2, the macros
-# take 754,327 um2 and the core is 1,462.86 um high, so 2,065.60 um gives 48.0%, or 4,303 sites
-# (2,065.44 um, 48.00%). The strip is the other 570 of A's 4,873 sites (273.60 um), and the log SRAM, which
+# netlist without buffers) has 667,882 um2 of cells, B's placement adds 3.36% to 690,337 um2, the macros
+# take 754,327 um2 and the core is 1,462.86 um high, so 2,057.42 um gives 48.0%, or 4,286 sites
+# (2,057.28 um, 48.00%). The strip is the other 587 of A's 4,873 sites (281.76 um), and the log SRAM, which
 # A placed to end at 87.5% of its core width, stays inside.
-set stepping_b_sites 4303
+set stepping_b_sites 4286
 set utilization_target 0.48
 # The checks hold every macro inside B's own outline, and north and south pins out of the eastmost 15% of
 # B's edges.

@@ -15,6 +15,7 @@ steps=(
   "floorplan and scan targets|make check-floorplan"
   "floorplan check rejects a faulty floorplan|make check-floorplan-fails"
   "stepping B placed on A's routed netlist|make b-place"
+  "stepping B floorplan and scan targets|make check-floorplan-b"
   "stepping B pins against A's|make check-pins-b PIN_CHECK_DEF=build/xru_b/detail_place.def"
   "pin check rejects moved and reordered pins|make check-pins-b-fails"
   "constraints and taps on B's placed design|make early-b"

@@ -92,11 +92,12 @@ start = "build/xru/final.def"
 keep = ["logic", "ports", "pin_order"]
 reason = "stepping B takes a full-height strip off the east edge, so the standard cells, clock tree, repairs and routing are redone on the narrower outline and the east pins move with the edge; the netlist's logic, its ports and the order of the pins on each edge stay as in stepping A"
 
-# Stepping B's die is A's with 292.32 um (609 sites, 12.5% of A's core width) taken off the east edge, which
-# leaves 2,066.80 by 1,484.20 um. The placed design measures 48% utilization on it.
+# Stepping B's die is A's with 281.76 um (587 sites) taken off the east edge, which leaves 2,077.36 by
+# 1,484.20 um. The strip's width is derived in flow/settings_b.tcl so that the placed design measures 48%
+# utilization on it.
 [[goal]]
 figure = "die_area_um2"
-max = 3067545
+max = 3083218
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
