@@ -54,7 +54,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: seed-probe state-probe log-probe
-.PHONY: all synth floorplan place detail cts route final gds views views-check views-check-fails views-commit signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture clean model-test signoff-function ci FORCE
+.PHONY: all synth floorplan place detail cts route final gds views views-check views-check-fails views-commit signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture picture-congestion clean model-test signoff-function ci FORCE
 all: gds views
 
 # Content stamps: a stamp is rewritten only when the files or settings that it covers change, so a step
@@ -377,6 +377,12 @@ early: $(BUILD)/detail_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/detail_place.def
 
 # Picture of the placed layout
+# Congestion map of the placed design after the repairs at global route, kept with the run records
+picture-congestion: $(BUILD)/global_route.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=runs/xru_congestion.png PICTURE_WIDTH=720 \
+		PICTURE_REPORT=$(BUILD)/congestion_picture.rpt $(OPENROAD) flow/congestion_picture.tcl > $(BUILD)/congestion_picture.log 2>&1
+	@echo "wrote runs/xru_congestion.png"
+
 picture: $(BUILD)/detail_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/detail_place.png \
 		$(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1

@@ -149,7 +149,12 @@ picture-routed-b: $(B_ROUTED_DEF)
 		$(OPENROAD) flow/routed_picture.tcl > $(B_BUILD)/routed_picture.log 2>&1
 	@echo "wrote runs/xru_b_routed.png"
 
+picture-congestion-b: $(B_BUILD)/global_route.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=runs/xru_b_congestion.png PICTURE_WIDTH=630 \
+		PICTURE_REPORT=$(B_BUILD)/congestion_picture.rpt $(OPENROAD) flow/congestion_picture.tcl > $(B_BUILD)/congestion_picture.log 2>&1
+	@echo "wrote runs/xru_b_congestion.png"
+
 b-clean:
 	rm -rf $(B_BUILD)
 
-.PHONY: views-check-b b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
+.PHONY: views-check-b b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b picture-congestion-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
