@@ -31,6 +31,7 @@ Run  Stage reached          Setup      TNS        Hold       Overflow  DRC      
 16   whole run, stopped     +0.503 ns  0          +0.038 ns  1 edge    not run    n/a          13_closure_of_a.rst
 17   whole run, new clone   +0.670 ns  0          +0.039 ns  2 edges   0 and 0    735,345 um2  13_closure_of_a.rst
 18   whole run, new clone   +0.670 ns  0          +0.039 ns  2 edges   0 and 0    735,345 um2  13_closure_of_a.rst
+19   release, new clone     +0.363 ns  0          +0.042 ns  0 edges   0 and 0    734,462 um2  14_release_1_0.rst
 ===  =====================  =========  =========  =========  ========  =========  ===========  ================================
 
 Runs 1 to 5 used the RTL of the first synthesis (40,980 cells, before commit 334f182), runs 6 and 7 RTL
@@ -66,7 +67,18 @@ routed, the flow's own extraction                 +0.735 ns
 sign-off, extracted parasitics                    +0.670 ns
 ================================================  =========
 
-The placed figure is the reset tree's recovery path before the tree and its repair exist.
+The placed figure is the path from ``cap_valid`` to the admission register before any setup repair, not the reset tree as this table first said. Run 19 repairs setup at placement too and changed the RTL, so its figures are not comparable row by row:
+
+================================================  =========
+Stage and source, run 19                          Setup
+================================================  =========
+placed, correlated wire values, ideal clocks      +0.66 ns
+global route, the flow's estimate                 +0.224 ns
+routed, the flow's own extraction                 +0.237 ns
+sign-off, extracted parasitics                    +0.363 ns
+================================================  =========
+
+In run 19 the worst routed paths are the west port's, from ``cap_valid`` and ``cap_first``, whose margin the tree's latency at the ports' reference register takes. Run 19 is the release run of commit bdc19aa (``14_release_1_0.rst``): ``make signoff SIGNOFF_ARGS=--record`` with both steppings, then the sign-off command's release runs.
 
 The routed layout of run 18, without its fill cells:
 
@@ -84,9 +96,12 @@ B1   final, quick sign-off  +0.378 ns  0          +0.025 ns  9 edges   0        
 B2   final, quick sign-off  +0.818 ns  0          +0.023 ns  1 edge    0          n/a
 B3   whole sign-off run     +0.818 ns  0          +0.023 ns  1 edge    0 and 0    763,211 um2
 B4   whole run, run 18      +0.354 ns  0          +0.056 ns  54 edges  0 and 0    738,033 um2
+B5   release run, run 19    +0.285 ns  0          +0.024 ns  0 edges   0 and 0    732,635 um2
 ===  =====================  =========  =========  =========  ========  =========  ===========
 
 B1 started from A's stitched database and failed the frozen check against A's logic. B2 and B3 start
 from A's routed database, and B3 is the whole sign-off run of B2's layout, which passed. B4 is B's part of
 run 18, on A's layout after the restart change: sign-off passed, and B's floorplan check failed on
 utilization alone (48.44%).
+
+B5 is B's part of run 19, on 4,286 sites and without the rail stacks beside the pin window.
