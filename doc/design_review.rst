@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18. This table keeps each fault, its severity, the fix and the test or run that covers it.
+The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. This table keeps each fault, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ The plan was examined against the requirements by working concrete cases through
      - serious
      - A pattern start whose mask is not ready waits in S0 with ``cap_ready`` low and is then judged as any start, so the outcome follows from the schedule alone (commit 8d64bcc). The changed interface text was examined by a reviewer who had no part in it and got only the requirements and that text. Its findings that the text left a restart with entries to come, an underrun with a commit and the event position open were fixed in the text. Its finding that a waiting failing start meets the stop-on-fail limit only from the end of its wait stands open.
      - ``+test=restart``: a restart at every beat offset from 0 to 20 after a mask change, a pattern start and a commit (old bank empty and holding a later pattern), each twice with the failing beats on alternate positions, checked against the model.
-     - passed in run 18: 42, 42 and 84 restarts, none wrong, longest wait 10 cycles; stop-on-fail limit for a waiting start open (``restart_stop_on_fail``)
+     - passed in run 18: 42, 42 and 84 restarts, none wrong, longest wait 10 cycles; the stop-on-fail limit for a waiting start was settled by row 31
    * - 18
      - The map queue of the observability store has PAIRS + 4 = 7 entries at 384 chains behind a three-bit head, so its read at index 7 is x in the equivalence reference, and the proof took x as don't-care.
      - minor
@@ -144,7 +144,7 @@ The plan was examined against the requirements by working concrete cases through
      - minor
      - Every stage from global placement on sources the platform's correlated wire values.
      - Placed, routed and sign-off setup of one run side by side in the run table.
-     - run 18: placed -1.35 ns (ideal clocks, the reset tree's recovery path), routed +0.735 ns (flow's extraction), sign-off in the run table
+     - run 18: placed -1.35 ns, routed +0.735 ns (flow's extraction), sign-off in the run table; the placed figure was the path from ``cap_valid`` to the admission register before any setup repair (row 34)
    * - 23
      - The expander's unit clock gate takes ``expand_enable | fill_valid`` as its enable, an OR of two registers, where the plan asks for an enable straight from a register.
      - minor
@@ -156,13 +156,13 @@ The plan was examined against the requirements by working concrete cases through
      - minor
      - The seed channel grows from 110 to 130 um, taken from the middle band.
      - Global route's count after its last pass, in every run.
-     - a trial at 130 um ended with 0 edges, run 18 with 2 (one track over each); detailed routing clean; listed open
+     - a trial at 130 um ended with 0 edges, run 18 with 2 (one track over each); settled by row 30
    * - 25
      - The mutant with ``loaded`` stuck at 1 in ``take_newer`` of map queue entry 1 of the observability store survived. It writes a read pair's newer word into entry 1 when the pair is loaded without the read before it and the tail is at entry 0.
      - minor
      - None needed in the RTL. A pair is loaded alone only two cycles after a copy held the read back, so the queue then holds at most ``QUEUE_DEPTH - 2`` words, and entry 1 is free and written again before it is read. The specification gives the argument.
      - The state probe (``make state-probe``) asserts at most ``QUEUE_DEPTH - 2`` waiting words in every such cycle, in every testbench run. It failed with the count forced to 6.
-     - holds in all 14 runs: 7,759 such cycles, at most 5 words waiting (the bound); the mutant still survives the mutant run, which cannot see it
+     - holds in all 14 runs of run 19: 7,767 such cycles, at most 5 words waiting (the bound); the mutant still survives the mutant run, which cannot see it
    * - 26
      - The mutant of ``ptr_ack`` in the log FIFO without its reset survived. A clock edge inside the log reset reloads it from the synchronized request, which the reset holds low, and the log reset's synchronizer puts such edges inside every reset, so the ports never show it.
      - minor
@@ -180,4 +180,52 @@ The plan was examined against the requirements by working concrete cases through
      - minor
      - None. The change that stops pattern starts from waiting in S0 removes the register.
      - Not probed, and the argument that the first edge inside a reset loads 0 is not checked.
-     - survives; open until that change lands
+     - the register is gone with the change of row 31, and so is its mutant
+   * - 29
+     - Stepping B placed at 48.44% in run 18, 0.14 points past its band of 48% +- 0.3. The strip was 12.5% of A's core width, which gives 48% only if A places at exactly 42% and B's cells equal A's, while A placed at 42.21% and B keeps A's repaired sizes and adds its own buffers.
+     - moderate
+     - B's width is derived from its own placed design. ``make b-width`` prints the whole number of sites nearest to 48.0% from the starting netlist's cells, B's placement growth, the macros and the core height, and the result (4,286 sites) stands in B's settings with its figures. The specification gives the derivation.
+     - B's floorplan check, now in CI as well as in ``make signoff``.
+     - run 19: B places at 48.01%
+   * - 30
+     - B ended global route with 54 gcell edges over capacity in run 18 (75 in a trial with the new width) and A with 2, all in one gcell column at x = 749 to 763 um, under the TopMetal1 stripe at 760 um, where the seed channel turns into the pin window. The rail stacks under the stripe took the Metal3 track over each rail there. A channel of 160 um moved B's overflow into the window beside N3 (186 edges).
+     - minor
+     - From 100 um inside the seed SRAMs' ends to 30 um into the pin window, over both seed rows, the rails take no stack up to the stripes. Those rails are fed from the stripes farther along.
+     - Global route's count in every run, the congestion maps of both steppings in the run records, and sign-off's grid and IR checks.
+     - run 19: A 0 and B 0 gcell edges over at global route, IR drop 0.32% on A and 0.31% on B
+   * - 31
+     - A pattern start that waited in S0 for its mask had its record written up to about 770 cycles after its take, against the stop-on-fail limit of 8 cycles from the input register.
+     - serious
+     - ``cap_ready`` falls in the cycle when a start is offered that cannot be judged at once, from a flag registered the cycle before, so a start is taken only when its mask is ready and is judged at its take. The path from ``cap_valid`` and ``cap_first`` to ``cap_ready`` is one gate behind two registers and fits the 1.13 ns that the west budgets leave. The other way, a second mask register for the next start, cost 40,330 um² more cells at placement (5.8%) in a trial, against 1,458 um² for this one. A reviewer given only the requirements and the changed interface text worked 13 findings through it before the change landed. All were settled in the text.
+     - ``+test=restart`` checks every restart against its bound (F + 6 edges, m + 3n + F during a skip, F + 6 after a commit), and ``make log-probe`` times every failure record's chain word from its take over 11 bench runs. On the previous RTL the probe found 36 late starts.
+     - run 19: every record within 8 edges, starts included; sign-off's slack on the new port path in the run record
+   * - 32
+     - No bench run reset the log during a start's wait in S0, so the fix of commit 774b13b was not covered.
+     - minor
+     - None needed: no start waits in S0 since row 31, and the register that dropped a waiting start's record is gone with the wait logic.
+     - Not applicable. A log reset during a refused start is stated in the interface document, and the start is then taken after the flush.
+     - closed with row 31
+   * - 33
+     - Four mutants survived run 18's mutant run (rows 25 to 28).
+     - minor
+     - None in the RTL. The reset run asserts each reset with the clocks stopped, and the state probe judges 41 register groups against their reset values there and asserts the two argued-unreachable states never arise.
+     - ``make state-probe`` in CI and in ``make signoff``, seen to fail on the two lost resets and on each forced state.
+     - run 19: 29 of 30 and 18 of 20 caught; three survive (``signoff/pending``); the two lost resets are caught by the state probe only
+   * - 34
+     - The placed column of the run table read -1.35 ns in run 18, which predicted nothing about the routed +0.735 ns. The path was ``cap_valid`` to the admission register through two weak gates on long wires, before any setup repair, and not the reset tree.
+     - minor
+     - Setup repair runs already at placement.
+     - Placed, routed and sign-off setup side by side in the run table.
+     - run 19: placed +0.66 ns, routed +0.237 ns, sign-off +0.363 ns; the rest of the gap is the clock tree's latency on the port paths, which ideal clocks do not show
+   * - 35
+     - The hand-off views were build products only, so nothing showed when a change moved them.
+     - minor
+     - The abstract, the Liberty models at three corners and the SDC of each mode of both steppings are committed in ``hand_off/``, written by make with a project header, and both sign-off configurations list them under the rebuilt check.
+     - Sign-off's rebuilt check, seen to fail on a Liberty value changed by 2%.
+     - run 19: rebuilt passes on both steppings
+   * - 36
+     - No release verdict was recorded for either stepping.
+     - moderate
+     - One ``make signoff`` of one commit, then the sign-off command's release runs on the same build.
+     - Run 19.
+     - run 19: ``--release`` gave SIGNOFF PASS on ``xru`` (30 passed) and on ``xru_b`` (31 passed)

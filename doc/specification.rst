@@ -244,7 +244,7 @@ There are 16 scan chains, with lengths within 5% of each other, and their ports 
 Floorplan
 ---------
 
-The core of stepping A is 2,339.04 by 1,462.86 um, 1.6:1 with the long side east-west (derived under "Sizes and margins"). Stepping B is 87.5% as wide, about 2,047 um. Every macro lies inside B's outline in both steppings, so the east strip holds only standard cells.
+The core of stepping A is 2,339.04 by 1,462.86 um, 1.6:1 with the long side east-west (derived under "Sizes and margins"). Stepping B is about 88% as wide, 2,057.28 um, a width derived below from its placed design. Every macro lies inside B's outline in both steppings, so the east strip holds only standard cells.
 
 The macros sit in four rows. Three rows at the north keep the seed, schedule and log SRAMs together, and one row at the south holds the observability SRAMs, which leaves the middle band for the chain slices.
 
@@ -276,12 +276,36 @@ Power grid
 
 The standard-cell rails are on Metal1. TopMetal1 stripes run north-south, connect down to the rails and are the block's supply pins. Metal5 stripes run east-west across the core and over every SRAM to reach the macros' Metal4 supply pins. Over the SRAMs, Metal5 is also the only signal layer, so the stripes there leave tracks for the signals that cross the macros. Signals use Metal1 to Metal5, and TopMetal2 is left to the chip.
 
+Beside the pin window the seed channel's rails take no stacked via up to the TopMetal1 stripes, from 100 um inside the seed SRAMs' ends to 30 um into the window, over the height of both seed rows. Every signal of the channel turns into the window there, and each stack takes the Metal3 track over its rail. With the stacks, global route ended B with 75 gcell edges over capacity in one column under the stripe at x = 760 um, and A with 2. Without them both end with none. Those rails are fed from the stripes farther along the channel, and the window's own rails from its inner stripes.
+
 Static IR drop must stay within 3% on each rail, counted from the block's TopMetal1 pins. The drop in the chip's own grid adds to it and is the chip's share of its budget. For the analysis we assume that the chip's TopMetal2 straps cross our TopMetal1 stripes every 100 um, and we place the supply sources at those crossings. Chip integration must confirm this pitch, and the analysis is repeated if it differs.
 
 Stepping B
 ----------
 
-The strip is 609 sites (292.32 um) wide, which is 12.5% of A's core width rounded down to whole sites. It takes utilization from 42% to 48% (42% / 0.875 = 48.0%), and leaves a core of 2,046.72 by 1,462.86 um and a die of 2,066.80 by 1,484.20 um. The log SRAM ends at 87.5% of A's core width, so it stays inside.
+The requirements set the strip by the utilization that it brings, 48%. B keeps A's cells at A's repaired sizes and adds its own buffers, so its width is derived from its placed design and not scaled from A's. ``make b-width`` prints the whole number of sites that brings B's placed design, measured as the floorplan check measures it, nearest to 48.0%. It reads the starting netlist (A's routed netlist without buffers), B's detailed placement, the macro area and the core height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells of the starting netlist
+     - 667,882 um²
+   * - cells placed, with B's repairs (+3.36%)
+     - 690,337 um²
+   * - macros
+     - 754,327 um²
+   * - core height
+     - 1,462.86 um
+   * - width for 48.0%
+     - 2,057.42 um
+   * - core width in sites of 0.48 um
+     - 4,286 (2,057.28 um)
+   * - strip
+     - 587 of A's 4,873 sites (281.76 um)
+
+The figures come from a build on 4,303 sites, the width that run 18's placement gave. On 4,286 sites B places at 48.01%. The core is then 2,057.28 by 1,462.86 um and the die 2,077.36 by 1,484.20 um. The log SRAM ends at 87.5% of A's core width, so it stays inside. The few um of row between its halo and the new east edge are crossed by no TopMetal1 stripe, so the outline stage removes such rows.
 
 B is a scripted change on A's routed database. The RTL, the constraints, A's stage scripts and the scan chains are unchanged, so ``make`` still rebuilds A's database exactly. B starts from A's routed netlist rather than from the stitched one, because A's setup repairs rebuild some logic cones and B must keep A's logic. The outline stage takes off A's fill, wires, clock tree and every buffer, cuts the die and the core back at the new east edge, and moves the east pins with the edge. North, south and west pins keep their coordinates, east pins keep their order and their offsets along the edge, and the macros keep their places and orientations. The power grid, placement, clock tree, repairs, routing and fill are then redone for B's outline, and every stage saves its database as in A. B's repairs may size cells and add buffers, but never rebuild logic or swap pins.
 
@@ -336,7 +360,7 @@ The first six rows are fixed by the function (4,192 flops). The rest is our esti
 Standard-cell area
 ~~~~~~~~~~~~~~~~~~
 
-Every flop is swapped from ``sg13g2_dfrbpq_1`` (49.0 um²) to ``sg13g2_sdfrbpq_1`` (63.5 um², both from the kit's slow Liberty), so the swap adds 14.5 um² a flop and 0.085 mm² in all. After the swap the flops take about 0.37 mm². The plan counted 31,000 cells in all, and the design measures more. At ``CHAINS`` = 384, the end of its range, synthesis gives 35,174 cells (33,964 without its buffers), and the placed design after the scan swap holds 41,086, of which the placement repairs add the buffers and tie cells. The routed design holds 43,847 cells, the clock tree, port buffers and hold buffers included (run 18; the cells by class and stage are in the run records). These are the counts that the outline and the power figures rest on. Besides the flops and about 120 clock gates, synthesis gives about 29,000 cells, mostly two- and three-input gates, buffers and some XOR and multiplexer cells, at 7.5 to 9 um² each (``sg13g2_nand2_1`` is 7.3 um² and ``sg13g2_a21oi_1`` 9.1 um²). The standard cells come to 0.69 mm² on the placed design after the swap (see "Outline"), above the plan's estimate of 0.55 mm².
+Every flop is swapped from ``sg13g2_dfrbpq_1`` (49.0 um²) to ``sg13g2_sdfrbpq_1`` (63.5 um², both from the kit's slow Liberty), so the swap adds 14.5 um² a flop and 0.085 mm² in all. After the swap the flops take about 0.37 mm². The plan counted 31,000 cells in all, and the design measures more. At ``CHAINS`` = 384, the end of its range, synthesis gives 35,071 cells (33,895 without its buffers), and the placed design after the scan swap holds 40,842, of which the placement repairs add the buffers and tie cells. The routed design holds 43,741 cells, the clock tree, port buffers and hold buffers included (run 19, RTL of e8ea6ca; the cells by class and stage of run 17 are in the run records). These are the counts that the outline and the power figures rest on. Besides the flops and about 120 clock gates, synthesis gives about 29,000 cells, mostly two- and three-input gates, buffers and some XOR and multiplexer cells, at 7.5 to 9 um² each (``sg13g2_nand2_1`` is 7.3 um² and ``sg13g2_a21oi_1`` 9.1 um²). The standard cells come to 0.69 mm² on the placed design after the swap (see "Outline"), above the plan's estimate of 0.55 mm².
 
 Macro area
 ~~~~~~~~~~
@@ -355,9 +379,9 @@ RTL freeze
 
 The RTL is frozen at commit 1c08ec4, with ``CHAINS`` at 384. Placed after the scan swap and before the clock tree, the design holds 682,087 um² of standard cells and 754,327 um² of macros, and the outline that gives 42% at 1.6:1 is a core of 2,339.04 by 1,462.86 um in a die of 2,359.12 by 1,484.20 um (41.98% as placed). From here on an RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
-Two findings on the landed design changed the RTL after the freeze: the restart rule (commit 8d64bcc) and the log reset of a start that waits for its mask (commit 774b13b), with the map queue's guarded read in the first. The design review gives each finding's failing case. The RTL is now frozen at commit 774b13b. Its placed design after the scan swap measures 42.21% on the unchanged outline (run 18), inside the floorplan check's band of 0.3 points.
+Two findings on the landed design changed the RTL after the freeze: the restart rule (commit 8d64bcc) and the log reset of a start that waits for its mask (commit 774b13b), with the map queue's guarded read in the first. The design review gives each finding's failing case. A third finding changed it again: a pattern start that waited in S0 for its mask broke the stop-on-fail limit counted from its take. ``cap_ready`` now falls on a start that cannot be judged at once, so that no start waits inside the block (commits c4e22cc and e8ea6ca, see "Refused pattern starts" in the interface document). The RTL is now frozen at commit e8ea6ca. Its placed design after the scan swap measures 42.12% on the unchanged outline (run 19), inside the floorplan check's band of 0.3 points.
 
-The rows fit B's width with room for keep-outs. N1 and N2 need 2 × 784.48 + 180 = 1,749 um, leaving 211 um of B's 1,960 um, and N3 needs 2 × 416.64 + 180 + 702.83 = 1,716 um, leaving 244 um. The north rows take 118.78 + 130 + 118.78 + 136.97 = 505 um of the height and S1 takes 119 um, which with the 10 um keep-outs leaves a middle band of about 800 um. The seed channel carries the read data of all four seed SRAMs and the north port's write data, and all of it leaves through the channel's east end toward the expander, so that end sets the channel's height. At 110 um it was up to three tracks over capacity on 29 gcell edges at global route (see the run records), and at 130 um it has room. The pin line at 74% of A's width is at 1,658 um, and 85% of B's width is at 1,666 um, so the windows keep 8 um of margin on B.
+The rows fit B's width with room for keep-outs. N1 and N2 need 2 × 784.48 + 180 = 1,749 um, leaving 211 um of B's 1,960 um, and N3 needs 2 × 416.64 + 180 + 702.83 = 1,716 um, leaving 244 um. The north rows take 118.78 + 130 + 118.78 + 136.97 = 505 um of the height and S1 takes 119 um, which with the 10 um keep-outs leaves a middle band of about 800 um. The seed channel carries the read data of all four seed SRAMs and the north port's write data, and all of it leaves through the channel's east end toward the expander, so that end sets the channel's height. At 110 um it was up to three tracks over capacity on 29 gcell edges at global route (see the run records). At 130 um A kept 2 edges and B 75, all in the column where the channel turns into the pin window, and with the rail stacks taken out there (see "Power grid") both end global route with none. A channel of 160 um moved B's congestion into the window beside N3 instead (186 edges), so the channel stays at 130 um. The pin line at 74% of A's width is at 1,658 um, and 85% of B's width is at 1,666 um, so the windows keep 8 um of margin on B.
 
 Timing margins
 ~~~~~~~~~~~~~~
@@ -371,9 +395,12 @@ Timing margins
    * - SRAM read data to its register
      - 5.29 ns read delay, 5% derate
      - 7.14 - 5.29 - 0.26 - 0.21 = 1.37 ns for wire and setup
-   * - west inputs to S0, ``cap_ready`` out
+   * - west inputs to S0
      - 2.9 ns
      - 7.14 - 2.9 - 0.21 = 4.03 ns
+   * - ``cap_valid`` and ``cap_first`` to ``cap_ready``, through one gate
+     - 2.9 ns in, 2.9 ns out
+     - 7.14 - 2.9 - 2.9 - 0.21 = 1.13 ns
    * - north inputs, ``pm_ready`` out
      - 3.6 ns
      - 7.14 - 3.6 - 0.21 = 3.33 ns
@@ -404,18 +431,20 @@ The first synthesis came out well above the plan. A second synthesis at the smal
      - 35,148 (33,983 without buffers)
    * - cells after synthesis at 384 chains, RTL of 774b13b
      - 35,174 (33,964 without buffers)
-   * - cells placed after the scan swap, run 18
-     - 41,086
-   * - cells on the routed design, run 18
-     - 43,847
+   * - cells after synthesis at 384 chains, RTL of e8ea6ca
+     - 35,071 (33,895 without buffers)
+   * - cells placed after the scan swap, run 19
+     - 40,842
+   * - cells on the routed design, run 19
+     - 43,741
    * - chosen ``CHAINS``
      - 384
    * - standard-cell area, placed after the scan swap
      - 682,087 um² (0.682 mm²)
    * - placed utilization, A
-     - 41.98% on the fixed outline
+     - 41.98% on the fixed outline at freeze, 42.12% in run 19
    * - placed utilization, B
-     - not built yet
+     - 48.01% on 4,286 sites in run 19
 
 Verification
 ------------
@@ -444,7 +473,7 @@ The self-checking testbench drives the four ports by the rules of the interface 
    * - ``seed``
      - seed writes that meet mask reads, then every seed read back through a map
    * - ``restart``
-     - restarts at every beat offset from 0 to 20 after a mask change, a pattern start and a commit
+     - restarts at every beat offset from 0 to 20 after a mask change, a pattern start and a commit, each checked against its refusal bound, starts during a skip and commits processed during a refusal
    * - ``malformed``
      - every malformed command, tap writes and patterns of one and two shifts
    * - ``random`` (seeds 1 and 2)
@@ -473,7 +502,7 @@ Each of these was seen to fail once on a bad input: the register groups on hand-
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The sign-off command's mutant run draws 30 mutants over all modules and 20 more in control logic, and the testbench catches 28 and 18 of them. Four survive, because the testbench cannot see them at the ports. Three are registers that lose their reset. Each reset is released through a synchronizer in its own clock, so outside scan test at least two edges of that clock fall inside every reset, and at those edges such a register loads its next value from inputs that the same reset holds. Without a clock edge inside the reset it would keep its old value, which the state probe shows for the two that it watches.
+The sign-off command's mutant run draws 30 mutants over all modules and 20 more in control logic, and in run 19 the testbench caught 29 and 18 of them. Three survive, because the testbench cannot see them at the ports. Two are registers that lose their reset. Each reset is released through a synchronizer in its own clock, so outside scan test at least two edges of that clock fall inside every reset, and at those edges such a register loads its next value from inputs that the same reset holds. Without a clock edge inside the reset it would keep its old value, which the state probe shows for both. A fourth survivor of run 18, ``u_sequencer.start_wait`` without its reset, went with the register when pattern starts stopped waiting in S0.
 
 .. list-table::
    :header-rows: 1
@@ -484,13 +513,10 @@ The sign-off command's mutant run draws 30 mutants over all modules and 20 more 
      - what shows it
    * - ``u_obs_store.loaded`` stuck at 1 in ``take_newer`` of map queue entry 1
      - It writes a pair's newer word into entry 1 when a pair is loaded alone and the tail is at entry 0. A pair is loaded alone only two cycles after a copy held the read back, and the queue then holds at most the words outstanding in that cycle, which the read rule keeps at ``QUEUE_DEPTH - 2``. Entry 1 is then free and is written again before it is read.
-     - The state probe's map queue assertion, in every run. Over the 14 runs a pair is loaded alone in 7,759 cycles, and the drain, backpressure and random runs reach 5 waiting words in such cycles, exactly the bound.
+     - The state probe's map queue assertion, in every run. Over the 14 runs of run 19 a pair is loaded alone in 7,767 cycles, and the drain, backpressure and random runs reach 5 waiting words in such cycles, exactly the bound.
    * - ``u_log_fifo.ptr_ack`` never reset
      - At the edges inside a log reset the log unit gate is open (``log_enable`` resets to 1) and ``ptr_req_sync`` is held low, so ``ptr_ack`` loads 0 before the side leaves reset.
      - The state probe: 6 of the 16 log-side resets with the clocks stopped in the reset run find ``ptr_ack`` at 1, and a copy of the RTL without its reset fails there ("holds 1 during its reset"). The release assertion holds the argument in every run.
    * - ``u_record.record_enable`` never reset
      - It loads 0 at the first core clock edge inside the reset, since every input of its OR is held in reset. Its old value only opens the record builder's unit clock to registers held in reset.
      - The state probe: 11 of the 18 core resets with the clocks stopped in the reset run find ``record_enable`` at 1, and a copy of the RTL without its reset fails there.
-   * - ``u_sequencer.start_wait`` never reset
-     - Its next value is ``first_hold``, which a start that is still judged keeps high. The argument is that no start is left to judge once the sequencer is in reset, so the first edge inside the reset loads 0. We have not checked that argument.
-     - Not probed. The change that stops pattern starts from waiting in S0 removes this register.
