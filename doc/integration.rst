@@ -3,7 +3,7 @@ Integration notes
 
 Debrecen-XRU is delivered as one flat hardened block, ``xru``, in IHP SG13G2, in two steppings. Stepping A has the full outline. Stepping B is the same netlist, scan chains included, on an outline with a full-height strip taken off the east edge. These notes give what the chip needs to place, connect, clock and time the block. The behaviour at the ports is specified in the interface document ("Debrecen-XRU interface"), and the block's construction in the specification ("Debrecen-XRU specification").
 
-The figures below name the run that produced them. Run 18 is the last whole sign-off run, of both steppings, on the RTL frozen at commit 774b13b. Run 14 built the hand-off views from the earlier RTL and layout scripts and read them back, and its figures are kept where run 18 did not renew them (see the run table). The floorplan stage places the outline and every pin from the flow's settings and the macro rows alone, so these do not move between runs.
+Every measured figure below comes from run 19, a whole ``make signoff`` of commit bdc19aa in a fresh clone, unless the text names another run. That run built both steppings, passed the sign-off command on each and passed every project check that ``make signoff`` runs. The outline and every pin are placed from the flow's settings and the macro rows alone, so they move only when those change.
 
 Outline and pins
 ----------------
@@ -15,16 +15,19 @@ Outline and pins
      - stepping A
      - stepping B
    * - die (the abstract's size)
-     - 2,359.12 × 1,484.20 um (run 14)
-     - see stepping B
+     - 2,359.12 × 1,484.20 um
+     - 2,077.36 × 1,484.20 um
    * - core
-     - 2,339.04 × 1,462.86 um at (10.08, 11.34) in the die (run 14)
-     - 87.5% of A's core width, about 2,047 um, same height (see stepping B)
-   * - utilization, placed after the scan swap
-     - 42.21% (run 18)
-     - 48% planned (see stepping B)
+     - 2,339.04 × 1,462.86 um at (10.08, 11.34) in the die
+     - 2,057.28 × 1,462.86 um at (10.08, 11.34) in the die
+   * - utilization as placed, before the clock tree
+     - 42.12%
+     - 48.01%
+   * - utilization, routed (sign-off)
+     - 43.51%
+     - 49.41%
 
-Every signal pin is a 0.2 um wide, 0.72 um deep rectangle at the die edge, on Metal3 on the west and east edges and on Metal2 on the north and south edges. Within a bus, bit 0 has the lowest coordinate. The table gives the centre of the first and last pin of each group along its edge (run 14). The abstract ``xru.lef`` holds every pin shape.
+Every signal pin is a 0.2 um wide, 0.72 um deep rectangle at the die edge, on Metal3 on the west and east edges and on Metal2 on the north and south edges. Within a bus, bit 0 has the lowest coordinate. The table gives the centre of the first and last pin of each group along its edge, which is the same in both steppings. The abstract ``xru.lef`` of each stepping holds every pin shape.
 
 .. list-table::
    :header-rows: 1
@@ -36,11 +39,11 @@ Every signal pin is a 0.2 um wide, 0.72 um deep rectangle at the die edge, on Me
    * - west (x = 0)
      - Metal3
      - ``cap_valid``, ``cap_ready``, ``cap_first``, ``cap_last``
-     - y = 351.12, 352.80, 354.90, 357.00
+     - y = 341.04, 343.14, 344.82, 346.92
    * -
      -
      - ``cap_resp[63:0]``, ``cap_exp[63:0]``, ``cap_xmask[63:0]``
-     - y = 359.10 to 487.62, 489.72 to 618.24, 620.34 to 748.86
+     - y = 349.02 to 477.54, 479.64 to 608.16, 610.26 to 738.78
    * - north (y = 1,484.20)
      - Metal2
      - ``pm_valid``, ``pm_ready``, ``pm_data[63:0]``
@@ -57,23 +60,36 @@ Every signal pin is a 0.2 um wide, 0.72 um deep rectangle at the die edge, on Me
      -
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - x = 972.48 to 1,007.04, 1,008.96 to 1,043.52
-   * - east (x = die width)
+   * - east (x = 2,359.12 in A, 2,077.36 in B)
      - Metal3
      - ``log_valid``, ``log_ready``, ``log_data[31:0]``
-     - y = 900.48, 902.16, 904.26 to 958.86
+     - y = 880.74, 882.42, 884.10 to 938.70
 
-Stepping B keeps the north, south and west pins at exactly these coordinates. Its east pins keep their order and their y coordinates and move with the east edge. North and south pins lie west of 74% of A's width, so they stay out of the eastmost 15% of either outline.
+Stepping B keeps the north, south and west pins at exactly these coordinates. Its east pins keep their order and their y coordinates and move with the east edge. The project's pin check compared every signal pin of B with A's routed layout and found them in place. The easternmost north or south pin is at x = 1,052.16 um, 51% of B's width, so these pins stay well out of the eastmost 15% of either outline.
 
 Signals use Metal1 to Metal5 inside the block, and the abstract blocks Metal1 to TopMetal1 over the whole outline. The chip may route over the block only on TopMetal2.
 
 Supplies and IR drop
 --------------------
 
-The supply pins are vertical TopMetal1 stripes, 6 um wide, from y = 11.12 to about 1,474.8 um. ``VSS`` stripes are centred at x = 40.08 + 120k um and ``VDD`` stripes at x = 100.08 + 120k um, so the two nets alternate every 60 um (20 ``VSS`` and 19 ``VDD`` stripes in A). Below them, Metal5 straps run east-west and reach the SRAMs' supply pins. The block has one supply pair and no other supply pin.
+The supply pins are vertical TopMetal1 stripes, 6 um wide, that run from y = 10.71 or 11.12 um to y = 1,474.42 or 1,474.83 um. ``VSS`` stripes are centred at x = 40.08 + 120k um and ``VDD`` stripes at x = 100.08 + 120k um, so the two nets alternate every 60 um. Stepping A has 20 ``VSS`` and 19 ``VDD`` stripes. Stepping B has 17 of each, the last at x = 1,960.08 um (``VSS``) and 2,020.08 um (``VDD``). Below them, Metal5 straps run east-west and reach the SRAMs' supply pins. The block has one supply pair and no other supply pin.
 
-The chip is expected to run horizontal TopMetal2 straps across the stripes at a pitch of 100 um and connect them to every stripe that they cross. Our IR-drop figure assumes exactly that: stepping A's sign-off configuration feeds each rail at every crossing of a TopMetal1 stripe with y = 100, 200, ..., 1,400 um. A different pitch or position needs the analysis to be repeated.
+The chip is expected to run horizontal TopMetal2 straps across the stripes at a pitch of 100 um and connect them to every stripe that they cross. Our IR-drop figure assumes exactly that: each stepping's sign-off configuration feeds each rail at every crossing of a TopMetal1 stripe with y = 100, 200, ..., 1,400 um (266 ``VDD`` and 280 ``VSS`` points in A, 238 of each in B). A different pitch or position needs the analysis to be repeated.
 
-The specification's limit of 3% static drop per rail is this block's own share, counted from its TopMetal1 pins. The drop in the chip's grid down to those pins adds to it and has to fit in the chip's own share. Measured with the workload's full-load activity, the block uses 0.29% on ``VDD`` and 0.24% on ``VSS`` in stepping A (run 13, sign-off). Stepping B: see stepping B.
+The specification's limit of 3% static drop per rail is this block's own share, counted from its TopMetal1 pins. The drop in the chip's grid down to those pins adds to it and has to fit in the chip's own share. Measured by sign-off with the workload's full-load activity, the block uses the following share of the 1.2 V supply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - stepping A
+     - stepping B
+   * - ``VDD``
+     - 0.32% (3.83 mV)
+     - 0.31% (3.77 mV)
+   * - ``VSS``
+     - 0.32% (3.85 mV)
+     - 0.23% (2.82 mV)
 
 Clocks and modes
 ----------------
@@ -96,38 +112,38 @@ Clocks and modes
 
 In ``func`` the paths between the two clocks are bounded inside the block (``set_max_delay -ignore_clock_latency`` of 7.0 ns, no hold check), and the chip needs no relation between them. In ``shift`` the tester drives both clocks from one source and they are timed together. Setup is signed off at the slow corner and hold at the fast corner, with 5% on-chip variation.
 
-The port budgets below count from the mean clock arrival at the block's registers, so the chip's tree should deliver the block's clock pins early by that amount against its own registers. Measured from the block's clock pin, at the slew that a ``sg13g2_buf_2`` gives it but without the driver's delay, and without on-chip variation (run 14):
+The port budgets below count from the mean clock arrival at the block's registers, so the chip's tree should deliver the block's clock pins early by that amount against its own registers. Each stepping has its own clock tree, so the arrivals differ between them. Measured from the block's clock pin, at the slew that a ``sg13g2_buf_2`` gives it but without the driver's delay, and without on-chip variation (the read-back of the views):
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - corner
-     - registers' arrival, earliest to latest
-     - mean
+     - stepping A, earliest to latest (mean)
+     - stepping B, earliest to latest (mean)
    * - ``clk``
      - slow
-     - 1.496 to 1.869 ns
-     - 1.757 ns
+     - 1.440 to 1.841 ns (1.748 ns)
+     - 1.439 to 1.867 ns (1.769 ns)
    * - ``clk``
      - fast
-     - 0.610 to 0.762 ns
-     - 0.728 ns
+     - 0.582 to 0.750 ns (0.722 ns)
+     - 0.576 to 0.761 ns (0.726 ns)
    * - ``log_clk``
      - slow
-     - 1.582 to 2.010 ns
-     - 1.773 ns
+     - 1.369 to 1.749 ns (1.587 ns)
+     - 1.101 to 1.380 ns (1.358 ns)
    * - ``log_clk``
      - fast
-     - 0.655 to 0.811 ns
-     - 0.740 ns
+     - 0.570 to 0.708 ns (0.666 ns)
+     - 0.455 to 0.586 ns (0.576 ns)
 
-The Liberty views carry the same earliest and latest arrivals as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Insertion delay with the driver and the 5% derate is 2.022 ns for ``clk`` and 2.198 ns for ``log_clk`` at the slow corner (run 14, against 1.955 ns and 2.129 ns with nominal parasitics in run 13), within the specification's 2.7 ns.
+The Liberty views carry the same earliest and latest arrivals as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Insertion delay at the slow corner, with the driver, max RC parasitics and the 5% derate, is 2.028 ns for ``clk`` and 1.918 ns for ``log_clk`` in stepping A, and 2.047 ns and 1.711 ns in stepping B (the project's clock check), within the specification's 2.7 ns.
 
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a synchronizer in their own clock inside the block. Each must be held low for at least 30 ns, with both clocks running, so that the other domain's synchronizer sees it. Either reset may be asserted alone or together with the other, and they may be released in either order. ``cap_ready`` stays low until both are released, the log flush has been acknowledged and a commit has been processed, so the front end needs no reset sequence of its own. What each reset does at the ports is in the interface document, section "Resets".
+Both resets are active low, asserted asynchronously and released through a synchronizer in their own clock inside the block. Each must be held low for at least 30 ns, with both clocks running, so that the other domain's synchronizer sees it. Either reset may be asserted alone or together with the other, and they may be released in either order. ``cap_ready`` stays low until both are released and the log flush has been acknowledged, and after a core reset also until the first commit has been processed and its first mask is ready, so the front end needs no reset sequence of its own. What each reset does at the ports is in the interface document, section "Resets".
 
 In a two-state simulator a reset that is low from time 0 never has a falling edge, and registers behind a closed clock gate keep their start values. Our testbench therefore runs both clocks for 40 ns before it asserts the first reset, and a chip testbench should do the same.
 
@@ -152,7 +168,7 @@ Test ports and scan chains
      - chain inputs and outputs, one chain per bit
      - ``scan_in`` is ignored, ``scan_out`` follows the last flop of its chain
 
-There are 16 chains of 379 or 380 flops each (run 14). Chain 0 passes from the ``log_clk`` domain into the ``clk`` domain through one lockup latch. The chains are stitched by location after placement, so which flops a chain holds follows the layout. Stepping B keeps A's chains exactly. Shift runs at 50 MHz with both clocks in phase, ``scan_en`` and ``test_mode`` at 1 and both resets high. No chain ends on the first stage of a synchronizer.
+The 6,065 flops form 16 chains, 15 of 379 flops and chain 15 of 380. Chain 0 passes from the ``log_clk`` domain into the ``clk`` domain through the block's one lockup latch. The chains are stitched by location after placement, so which flops a chain holds follows the layout. Stepping B keeps A's chains exactly, and the scan shift simulation of each stepping's routed netlist passed all 16. Shift runs at 50 MHz with both clocks in phase, ``scan_en`` and ``test_mode`` at 1 and both resets high. No chain ends on the first stage of a synchronizer.
 
 Ports and budgets
 -----------------
@@ -193,7 +209,7 @@ Each budget is the time that the outside may take, counted from the mean clock a
 
 The resets have no budget at the chip. Their path from the pin to the synchronizers is bounded inside the block.
 
-``cap_ready`` is not a plain register output. It comes from the admission register through one gate that also takes ``cap_valid`` and ``cap_first``, so that a pattern start which the block cannot judge yet is refused in the cycle in which it is offered. Only those two inputs reach ``cap_ready``. ``cap_last`` and the beat's data do not. The chip's timing must see the path as one through the block, with these figures counted from the mean clock arrival at the block's registers:
+``cap_ready`` is not a plain register output. It comes from the admission register through one gate that also takes ``cap_valid`` and ``cap_first``, so that a pattern start which the block cannot judge at the coming edge is refused in the cycle in which it is offered. Only those two inputs reach ``cap_ready``. ``cap_last`` and the beat's data do not. The Liberty views carry the path as a combinational arc from ``cap_valid`` and ``cap_first`` to ``cap_ready``, and the chip's timing must see it as one path through the block, with these figures counted from the mean clock arrival at the block's registers:
 
 .. list-table::
    :header-rows: 1
@@ -211,21 +227,22 @@ The resets have no budget at the chip. Their path from the pin to the synchroniz
      - 2.9 ns
      - 0 ns
 
-On the hold side the clock arrival spread at the fast corner is about 0.1 ns, so layout places a delay cell on the path inside the block. The front end must drive ``cap_valid``, ``cap_first`` and the beat's data from its registers and must not make them depend combinationally on ``cap_ready``, or the two sides form a combinational loop. ``cap_ready`` also falls asynchronously when either reset is asserted.
+On the hold side the interface document puts the spread that on-chip variation gives the clock arrival at about 0.1 ns at the fast corner, so layout places a delay cell (``sg13g2_dlygate4sd1_1``) on the path at the ``cap_ready`` pin. Sign-off timed the path with both 2.9 ns budgets applied and found 0.415 ns of setup slack at the slow corner and 0.192 ns of hold slack at the fast corner in stepping A, and 0.402 ns and 0.189 ns in stepping B. The front end must drive ``cap_valid``, ``cap_first`` and the beat's data from its registers and must not make them depend combinationally on ``cap_ready``, or the two sides form a combinational loop. ``cap_ready`` also falls asynchronously when either reset is asserted.
 
 A front end must keep these rules at the ports. Each is specified in full in the interface document.
 
 * Every port follows the valid/ready rules: a sender keeps valid and data steady until the transfer, and never makes them depend on ready. ``pm_ready`` is registered, ``cap_ready`` is registered apart from the gate above, and both may fall while the far side's valid is high.
-* ``cap_first`` marks shift 0 of a pattern and ``cap_last`` its last shift, and one beat may carry both. A restart, or a start after beats outside a pattern, may be refused until its mask is ready, and it must then stay on offer, unchanged, until it is taken. At 384 chains a start is taken at most 9 edges after it is first offered, or after a commit processed while it is refused, so at most 17 edges in all. After a mismatch, whose skipped entries are read at one every three cycles, a start can be refused for up to 767 edges.
+* ``cap_first`` marks shift 0 of a pattern and ``cap_last`` its last shift, and one beat may carry both. After a ``cap_last`` the registered ``cap_ready`` stays low for every beat until the next start can be judged. A start offered before it can be judged, such as a restart or a start after beats outside a pattern, is refused through the gate above and must then stay on offer, unchanged, until it is taken. While ``cap_valid`` is low the refusal does not show, so a high ``cap_ready`` does not promise that a start offered next will be taken.
+* At 384 chains a start is taken at most 9 edges after it is first offered, after the ``cap_last`` before it, or after a commit processed while it is refused, so a refusal lasts at most 17 edges. After a mismatch, whose skipped entries are read at one every three cycles, a start can be refused for up to 767 edges. These bounds hold while nothing else holds ``cap_ready`` low.
 * The tap register should be written only before a commit while no beats flow, and a seed that a schedule entry in use names should not be rewritten.
 * A command whose position against the beats matters should follow a seed write after at least four idle edges.
 
-In return, the second word of every failure record is written to the log memory within 8 ``clk`` edges of its beat being taken, which the front end's stop-on-fail counter relies on. The block takes one beat every cycle (8,960 Mb/s) while failing beats are at least two beats apart and at most one in three, mask changes are at least eight shifts apart, patterns are at least 16 shifts long, and ``log_ready`` and ``omap_ready`` stay high.
+In return, the second word of every failure record is written to the log memory within 8 ``clk`` edges of its beat being taken, which the front end's stop-on-fail counter relies on. The block takes one beat every cycle (8,960 Mb/s) while failing beats are at least two beats apart and at most one in three, mask changes are at least eight shifts apart, patterns are at least 16 shifts long and never restart, and ``log_ready`` and ``omap_ready`` stay high. The sustained workload measured 8,963 Mb/s in a simulation of each stepping's routed netlist.
 
 Views
 -----
 
-``make all`` builds the layout and every hand-off view of stepping A under ``build/xru/views/``, and ``make views-check`` reads them back. Stepping B's views come from the same make rules in its own build folder (see stepping B). The abstract, the Liberty models and the constraints of both steppings are also committed, in ``hand_off/xru/`` and ``hand_off/xru_b/``. Each text view starts with a header that names the make target which wrote it.
+``make all`` builds the layout and every hand-off view of stepping A under ``build/xru/views/``, and ``make views-check`` reads them back. Stepping B's views come from the same make rules in its own build folder (see stepping B). The abstract, the Liberty models and the constraints start with a line that names the make target which wrote them, and the SPEF files name it in their ``*PROGRAM`` line.
 
 .. list-table::
    :header-rows: 1
@@ -258,52 +275,65 @@ Views
      - ``xru_func.sdc``, ``xru_shift.sdc``
      -
 
+The abstract, the three Liberty models and the two SDC files of each stepping are also committed in ``hand_off/``, stepping A's in ``hand_off/xru/`` and B's in ``hand_off/xru_b/``, so the chip can take them without building the block. ``make views-commit`` copies them there from a build, and they are never edited by hand. The sign-off command compares them with the views of every new build in its ``rebuilt`` check, which wants the abstract and the constraints equal byte for byte and the Liberty figures within 1% or 0.5 ps. A change that moves the layout is therefore committed together with fresh copies. The layout, the netlist and the parasitics are not committed and come from make. In run 19 the views that the build wrote were byte for byte equal to the committed ones in both steppings.
+
 Each timing model is written in a run of its own with only its corner's libraries and parasitics loaded. With several corners in one run, the fast model would get the slow corner's delays and hide hold misses at the chip. The models are written from the functional constraints without their driving cells, so no driver delay is counted into their arcs. They carry no on-chip variation, and the chip applies its own derate to them as to its own cells.
 
-Parasitics are extracted with the kit's reference rules for the router, which are nominal. As in sign-off, the max and min corners scale their capacitance by 1.12 and 0.88, close to the spread of the kit's max and min rule sets (11% above and below their nominal set on this layout). The SPEF files carry that factor in their capacitance unit (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``), so a reader must take the unit from the header. The kit's max, nominal and min sets are not used directly, because on this layout they give 2.6 times the capacitance of the reference rules (run 14).
+Parasitics are extracted with the kit's reference rules for the router, which are nominal. As in sign-off, the max and min corners scale their capacitance by 1.12 and 0.88, close to the spread of the kit's max and min rule sets. The SPEF files carry that factor in their capacitance unit (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``), so a reader must take the unit from the header. The kit's max, nominal and min sets are not used directly, because they gave 2.6 times the capacitance of the reference rules, with the max and min sets 11% above and below the nominal one. Both comparisons were measured on run 14's layout and were not repeated in run 19.
 
-The SDC files are the block's own constraints as the timer wrote them for the routed netlist. Their port delays refer to the clock pin of the register nearest the mean arrival (``-reference_pin``), so they time the block alone with its netlist and SPEF. At the chip the budgets above apply instead.
+The SDC files are the block's own constraints as the timer wrote them for the routed netlist. Their port delays refer to the clock pin of a register near the mean arrival (``-reference_pin``), so they time the block alone with its netlist and SPEF. At the chip the budgets above apply instead.
 
-The read-back of run 14 checked:
+The read-back checked each stepping's views:
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - check
-     - result (run 14)
+     - stepping A
+     - stepping B
    * - abstract
      - outline, and every pin's direction, use, layer and shape against the routed DEF
      - 2,359.12 × 1,484.20 um, 403 of 403 pins equal
+     - 2,077.36 × 1,484.20 um, 403 of 403 pins equal
    * - abstract
      - supply pins on TopMetal1 alone, an obstruction on every layer in use
      - both supply pins, Metal1 to TopMetal1 blocked
+     - the same
    * - netlist and SPEF
      - the netlist links, and every driver with a load is annotated
      - 0 unannotated at max and min RC, 42 unused SRAM outputs without load
+     - the same
    * - SDC
      - no unconstrained endpoint with the netlist and SPEF
      - none in func (slow and fast) and shift
+     - the same
    * - Liberty
      - pins against the netlist's ports
      - 401 of 401 at each corner
+     - 401 of 401 at each corner
    * - Liberty
      - port timing against the budgets, setup at slow and hold at fast
-     - least margins: input setup 1.030 ns (``cap_valid``), input hold 0.128 ns (``scan_in[0]``), output setup 2.234 ns (``omap_valid``), output hold 0.158 ns (``log_data[17]``)
+     - least margins: input setup 0.445 ns (``cap_valid``), input hold 0.108 ns (``pm_data[7]``), output setup 2.024 ns (``scan_out[13]``), output hold 0.146 ns (``log_data[31]``)
+     - least margins: input setup 0.359 ns (``cap_valid``), input hold 0.090 ns (``scan_in[3]``), output setup 2.296 ns (``cap_ready``), output hold 0.161 ns (``log_data[28]``)
    * - Liberty
      - clock tree arcs against the registers' arrivals in the timer
+     - within 1 ps at both corners
      - within 1 ps at both corners
    * - Liberty
      - each arc slower at slow than at typical, and at typical than at fast
      - 121 arcs
+     - 121 arcs
 
-The port check reads the models as written, without on-chip variation, and takes the port drivers on clock and data as equal. ``scan_in[0]`` has its hold arc against ``log_clk``, because chain 0 starts in the log domain. The functional constraints bound that path as a crossing, and the model keeps it as a hold check.
+The port check reads the models as written, without on-chip variation, and takes the port drivers on clock and data as equal. It covers the setup and hold arcs of the inputs and the clock-to-output arcs of the outputs, and not the combinational arc to ``cap_ready``, which sign-off times as given above. ``rst_n``, ``log_rst_n``, ``scan_en`` and ``test_mode`` have no port budget in the check, because they are held by case analysis or are asynchronous with a bound inside the block.
+
+``scan_in[0]`` has its setup and hold arcs against ``log_clk``, because chain 0 starts in the log domain. The functional constraints bound that path as a crossing, and the models keep it as a check against ``log_clk``.
 
 Stepping B
 ----------
 
-Stepping B gives up a full-height strip of 292.32 um at the east edge, so its die is 2,066.80 by 1,484.20 um against A's 2,359.12 by 1,484.20 um. Its RTL, constraints and scan chains are those of stepping A, and its netlist is proved equal to A's. Every macro already lies inside B's outline in stepping A, so only standard cells are placed again.
+Stepping B gives up a full-height strip of 281.76 um (587 of A's 4,873 sites) at the east edge, so its die is 2,077.36 by 1,484.20 um against A's 2,359.12 by 1,484.20 um. The strip's width is derived from B's own placed design so that it places at 48%, as the specification explains under "Stepping B", and run 19 placed it at 48.01%. Its RTL, constraints and scan chains are those of stepping A. Its netlist is proved equal to A's routed netlist, in run 19 both by the sign-off command and by the equivalence checker. Every macro already lies inside B's outline in stepping A, so only standard cells are placed again.
 
-North, south and west pins are at A's coordinates. The east edge moves 292.32 um west, and the east pins move with it, in A's order and at A's offsets along the edge. The port budgets, clocks and resets are those above.
+North, south and west pins are at A's coordinates. The east edge moves 281.76 um west, and the east pins move with it, in A's order and at A's offsets along the edge. The port budgets, clock periods and resets are those above. B has its own clock tree and grid, so its clock arrivals, insertion delay, supply stripes and IR drop are given beside A's in the sections above.
 
 ``make b`` builds B's layout and views under ``build/xru_b/``, with the same file names as A's. It starts from A's routed database, so A is built first.
