@@ -270,7 +270,7 @@ BENCH_SOURCES := $(shell python3 -c 'import json, glob; d = json.load(open("desi
 	print(" ".join(packages + [f for f in b if not f.endswith("_pkg.sv")]))')
 TYPICAL_LIBS := $(typical_view_libs)
 OWN_CHECKS := check-floorplan check-clocks check-power scan-shift reset-state views-check
-.PHONY: $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) checks checks-fail picture-routed power-sources
+.PHONY: $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) checks checks-fail picture-routed power-sources power-split power-stage
 
 checks: $(OWN_CHECKS)
 checks-fail: $(addsuffix -fails,$(OWN_CHECKS))
@@ -326,6 +326,35 @@ check-power-fails:
 		$(OPENROAD) scripts/check_idle_power.tcl > $(CHECKS)/power_faults.log 2>&1; then \
 		echo "The power check passed an idle window as busy as full load"; exit 1; fi
 	@grep FAIL $(CHECKS)/power_faults.log
+
+# Power by unit, register group and clock branch, from the two windows that check-power leaves
+power-split: $(ROUTED_DEF) $(TYPICAL_SPEF)
+	@test -e $(CHECKS)/full.vcd -a -e $(CHECKS)/idle.vcd || { echo "power-split needs make check-power first"; exit 1; }
+	POWER_LIBS="$(TYPICAL_LIBS)" CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(TYPICAL_SPEF) VCD_SCOPE=xru_tb/dut \
+		FULL_VCD=$(CHECKS)/full.vcd IDLE_VCD=$(CHECKS)/idle.vcd SPLIT_TABLE=$(CHECKS)/power_split.tsv \
+		$(OPENROAD) scripts/power_split.tcl > $(CHECKS)/power_split.log 2>&1 || { tail -5 $(CHECKS)/power_split.log; exit 1; }
+	python3 scripts/power_split.py $(CHECKS)/power_split.tsv | tee $(CHECKS)/power_split.txt
+
+# Power at an earlier stage, to judge a change before routing: the stage's own netlist on the workload, with
+# the router's parasitic estimate (from the global route once it exists, else from placement)
+POWER_STAGE ?= global_route
+POWER_STAGE_DIR = $(BUILD)/power_$(POWER_STAGE)
+power-stage: $(BUILD)/$(POWER_STAGE).def
+	@mkdir -p $(POWER_STAGE_DIR)
+	STAGE_DB=$(BUILD)/$(POWER_STAGE).odb STAGE_NETLIST=$(POWER_STAGE_DIR)/$(DESIGN).v STAGE_SPEF=$(POWER_STAGE_DIR)/$(DESIGN).spef \
+		STAGE_PARASITICS=$(if $(filter global_route detail_route,$(POWER_STAGE)),-global_routing,-placement) \
+		$(call layout,scripts/stage_estimate.tcl,$(POWER_STAGE_DIR)/estimate.log)
+	$(call simulate_dump,xru_tb,$(BENCH_SOURCES) $(POWER_STAGE_DIR)/$(DESIGN).v $(SIM_MODELS) +test=workload +period_ns=7.14,$(POWER_STAGE_DIR)/workload.log,BENCH PASS,$(POWER_STAGE_DIR)/workload.vcd)
+	python3 scripts/vcd_window.py $(POWER_STAGE_DIR)/workload.vcd $(POWER_STAGE_DIR)/full.vcd xru_tb.dut \
+		$$(awk '/^FIGURE full_start_ns/ {print $$3}' $(POWER_STAGE_DIR)/workload.log) $$(awk '/^FIGURE full_end_ns/ {print $$3}' $(POWER_STAGE_DIR)/workload.log)
+	python3 scripts/vcd_window.py $(POWER_STAGE_DIR)/workload.vcd $(POWER_STAGE_DIR)/idle.vcd xru_tb.dut \
+		$$(awk '/^FIGURE idle_start_ns/ {print $$3}' $(POWER_STAGE_DIR)/workload.log) $$(awk '/^FIGURE idle_end_ns/ {print $$3}' $(POWER_STAGE_DIR)/workload.log)
+	rm -f $(POWER_STAGE_DIR)/workload.vcd
+	POWER_LIBS="$(TYPICAL_LIBS)" CHECK_DEF=$(BUILD)/$(POWER_STAGE).def CHECK_SPEF=$(POWER_STAGE_DIR)/$(DESIGN).spef VCD_SCOPE=xru_tb/dut \
+		FULL_VCD=$(POWER_STAGE_DIR)/full.vcd IDLE_VCD=$(POWER_STAGE_DIR)/idle.vcd SPLIT_TABLE=$(POWER_STAGE_DIR)/power_split.tsv \
+		$(OPENROAD) scripts/power_split.tcl > $(POWER_STAGE_DIR)/power_split.log 2>&1 || { tail -5 $(POWER_STAGE_DIR)/power_split.log; exit 1; }
+	python3 scripts/power_split.py $(POWER_STAGE_DIR)/power_split.tsv > $(POWER_STAGE_DIR)/power_split.txt
+	@sed -n '/^Standard cells by class/,/^all standard cells/p' $(POWER_STAGE_DIR)/power_split.txt
 
 # Supply sources for the [power] table of the sign-off configuration, printed from the final DEF
 power-sources: $(ROUTED_DEF)

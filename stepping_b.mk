@@ -106,6 +106,13 @@ check-power-b: $(B_ROUTED_NETLIST) $(B_TYPICAL_SPEF) $(B_ROUTED_DEF)
 		|| { grep -E '^(FAIL|pass|note)' $(B_CHECKS)/power.log; tail -3 $(B_CHECKS)/power.log; exit 1; }
 	@grep -E '^(pass|note)|Power check' $(B_CHECKS)/power.log
 
+power-split-b: $(B_ROUTED_DEF) $(B_TYPICAL_SPEF)
+	@test -e $(B_CHECKS)/full.vcd -a -e $(B_CHECKS)/idle.vcd || { echo "power-split-b needs make check-power-b first"; exit 1; }
+	STEPPING_SETTINGS=$(B_SETTINGS) POWER_LIBS="$(TYPICAL_LIBS)" CHECK_DEF=$(B_ROUTED_DEF) CHECK_SPEF=$(B_TYPICAL_SPEF) VCD_SCOPE=xru_tb/dut \
+		FULL_VCD=$(B_CHECKS)/full.vcd IDLE_VCD=$(B_CHECKS)/idle.vcd SPLIT_TABLE=$(B_CHECKS)/power_split.tsv \
+		$(OPENROAD) scripts/power_split.tcl > $(B_CHECKS)/power_split.log 2>&1 || { tail -5 $(B_CHECKS)/power_split.log; exit 1; }
+	python3 scripts/power_split.py $(B_CHECKS)/power_split.tsv | tee $(B_CHECKS)/power_split.txt
+
 # Supply sources for the [power] table of B's sign-off configuration
 power-sources-b: $(B_ROUTED_DEF)
 	@STEPPING_SETTINGS=$(B_SETTINGS) CHECK_DEF=$(B_ROUTED_DEF) $(OPENROAD) scripts/power_sources.tcl 2>&1 | sed -n '/^sources/,/^\]/p'
