@@ -53,7 +53,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: seed-probe state-probe log-probe
+.PHONY: seed-probe state-probe log-probe refusal-probe
 .PHONY: all synth floorplan place detail cts route final gds views views-check views-check-fails views-commit signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture picture-congestion clean model-test signoff-function ci FORCE
 all: gds views
 
@@ -347,7 +347,7 @@ SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROU
 signoff: $(GDS) views
 	@rm -f $(BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
-	@for check in $(OWN_CHECKS) seed-probe state-probe log-probe; do \
+	@for check in $(OWN_CHECKS) seed-probe state-probe log-probe refusal-probe; do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
 			|| touch $(BUILD)/signoff.failed; \
 	done
@@ -428,6 +428,14 @@ log-probe: $(addprefix log-probe-,$(LOG_PROBE_TESTS))
 log-probe-%:
 	@mkdir -p build/checks/log_probe
 	$(call simulate,xru_tb,$(LOG_PROBE_SOURCES) +test=$* +period_ns=7.14,build/checks/log_probe/$*.log,BENCH PASS)
+
+# Refused pattern starts at their longest: a bench of its own that drives the ports with the worst case
+# of each bound in the interface document and times the take. REFUSAL_PROBE_ARGS=+document_tight asks
+# each longest case to reach its bound exactly.
+REFUSAL_PROBE_SOURCES = $(RTL) $(SIM_MODELS) tb/xru_tb_pkg.sv tb/xru_refusal_probe.sv
+refusal-probe:
+	@mkdir -p build/checks
+	$(call simulate,xru_refusal_probe,$(REFUSAL_PROBE_SOURCES) $(REFUSAL_PROBE_ARGS),build/checks/refusal_probe.log,REFUSAL PROBE PASS)
 
 # Sign-off of the RTL and bench: lock, design, bench, coverage and mutants
 signoff-function:
