@@ -53,7 +53,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: seed-probe state-probe log-probe refusal-probe
+.PHONY: seed-probe state-probe log-probe refusal-probe refusal-probe-fails
 .PHONY: all synth floorplan place detail cts route final gds views views-check views-check-fails views-commit signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture picture-congestion clean model-test signoff-function ci FORCE
 all: gds views
 
@@ -433,9 +433,24 @@ log-probe-%:
 # of each bound in the interface document and times the take. REFUSAL_PROBE_ARGS=+document_tight asks
 # each longest case to reach its bound exactly.
 REFUSAL_PROBE_SOURCES = $(RTL) $(SIM_MODELS) tb/xru_tb_pkg.sv tb/xru_refusal_probe.sv
+REFUSAL_FAULTS := build/checks/refusal_faults
 refusal-probe:
 	@mkdir -p build/checks
 	$(call simulate,xru_refusal_probe,$(REFUSAL_PROBE_SOURCES) $(REFUSAL_PROBE_ARGS),build/checks/refusal_probe.log,REFUSAL PROBE PASS)
+
+# The probe must fail on a sequencer that refuses longer, in every bound, and with every bound and exact
+# figure one edge tighter, in every case that must land exactly
+refusal-probe-fails:
+	@mkdir -p $(REFUSAL_FAULTS)
+	sed -f tests/cases/refusal_faults.sed rtl/xru_sequencer.sv > $(REFUSAL_FAULTS)/xru_sequencer.sv
+	@test $$(grep -c 'seed_late\|/ 2 + 4;' $(REFUSAL_FAULTS)/xru_sequencer.sv) -eq 5 || { echo "The sequencer's faults were not all applied"; exit 1; }
+	$(call simulate_fails,xru_refusal_probe,$(subst rtl/xru_sequencer.sv,$(REFUSAL_FAULTS)/xru_sequencer.sv,$(REFUSAL_PROBE_SOURCES)),$(REFUSAL_FAULTS)/slow.log)
+	$(call simulate_fails,xru_refusal_probe,$(REFUSAL_PROBE_SOURCES) +tighten=1,$(REFUSAL_FAULTS)/tighten.log)
+	@for family in 'commit during a refusal' 'switch with a commit waiting' 'full bank' 'short skip'; do \
+		grep -q "$$family.*over its bound" $(REFUSAL_FAULTS)/slow.log || { echo "The slow sequencer kept '$$family' within its bounds"; exit 1; }; \
+		grep -q "$$family.*expected exactly" $(REFUSAL_FAULTS)/tighten.log || { echo "'$$family' met every figure one edge tighter"; exit 1; }; \
+	done
+	@echo "The refusal probe rejected the slow sequencer and the tightened figures in every family of cases"
 
 # Sign-off of the RTL and bench: lock, design, bench, coverage and mutants
 signoff-function:
