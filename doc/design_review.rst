@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. This table keeps each fault, its severity, the fix and the test or run that covers it.
+The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 covers the bounds of a refused start that no run had reached. This table keeps each fault, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +229,9 @@ The plan was examined against the requirements by working concrete cases through
      - One ``make signoff`` of one commit, then the sign-off command's release runs on the same build.
      - Run 19.
      - run 19: ``--release`` gave SIGNOFF PASS on ``xru`` (30 passed) and on ``xru_b`` (31 passed)
+   * - 37
+     - The bounds of a refused start for a commit during the refusal (2F + 11 edges), the skip of a full bank (767 edges) and a skip to the end of a bank (m + 3n, or m + 3n + F to a first entry) were derived from the RTL, and no bench run reached them.
+     - minor
+     - None in the RTL. A probe bench drives the longest case of each bound at the ports. The bounds hold, but two derivations are loose. 2F + 11 needs a second commit during a refusal that only a waiting commit makes that long, and the north port holds such a commit back. A skip finds its first two entries staged and ends two edges early, and a short one ends behind the mismatch's event record at m + 10. The interface document lists what each case reaches and limits the 767 edges to a skip without a commit, since a commit late in the skip gives 773.
+     - ``make refusal-probe`` in CI and in ``make signoff``, with ``make refusal-probe-fails`` in CI, which must fail on a slower copy of the sequencer and with every figure one edge tighter.
+     - 11 of 17 edges, 9 of 9 for a switch, 765 of 767 for a full bank, m + 3n - 2 and m + 3n + F - 2 for skips of four or more entries, 773 with a commit late in a full-bank skip
