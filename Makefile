@@ -430,8 +430,7 @@ log-probe-%:
 	$(call simulate,xru_tb,$(LOG_PROBE_SOURCES) +test=$* +period_ns=7.14,build/checks/log_probe/$*.log,BENCH PASS)
 
 # Refused pattern starts at their longest: a bench of its own that drives the ports with the worst case
-# of each bound in the interface document and times the take. REFUSAL_PROBE_ARGS=+document_tight asks
-# each longest case to reach its bound exactly.
+# of each bound in the interface document, checks that the take keeps the bound and lands exactly on it
 REFUSAL_PROBE_SOURCES = $(RTL) $(SIM_MODELS) tb/xru_tb_pkg.sv tb/xru_refusal_probe.sv
 REFUSAL_FAULTS := build/checks/refusal_faults
 refusal-probe:
@@ -446,7 +445,7 @@ refusal-probe-fails:
 	@test $$(grep -c 'seed_late\|/ 2 + 4;' $(REFUSAL_FAULTS)/xru_sequencer.sv) -eq 5 || { echo "The sequencer's faults were not all applied"; exit 1; }
 	$(call simulate_fails,xru_refusal_probe,$(subst rtl/xru_sequencer.sv,$(REFUSAL_FAULTS)/xru_sequencer.sv,$(REFUSAL_PROBE_SOURCES)),$(REFUSAL_FAULTS)/slow.log)
 	$(call simulate_fails,xru_refusal_probe,$(REFUSAL_PROBE_SOURCES) +tighten=1,$(REFUSAL_FAULTS)/tighten.log)
-	@for family in 'commit during a refusal' 'switch with a commit waiting' 'full bank' 'short skip'; do \
+	@for family in 'commit during a refusal' 'switch with a commit waiting' 'cap_last with a commit waiting' 'full bank' 'short skip'; do \
 		grep -q "$$family.*over its bound" $(REFUSAL_FAULTS)/slow.log || { echo "The slow sequencer kept '$$family' within its bounds"; exit 1; }; \
 		grep -q "$$family.*expected exactly" $(REFUSAL_FAULTS)/tighten.log || { echo "'$$family' met every figure one edge tighter"; exit 1; }; \
 	done

@@ -13,10 +13,11 @@ module xru_refusal_probe;
   localparam real RESET_NS = 40.0;
   localparam int TAKE_LIMIT = 2000;
 
-  // A mismatch's own event record closes the west port until it is written, which with the log
-  // idle lets the next beat in at m + 10 at the earliest. A skip of three entries or fewer ends
-  // before that, so its start is taken there and not at the sequencer's bound.
+  // A mismatch's own event record closes the west port until it is written, and it is written
+  // only after a failing mismatching beat's own record. With the log idle that lets the next beat
+  // in at m + 10, or m + 11 after a failing beat, which decides the take after a short skip.
   localparam int EVENT_HOLD = 10;
+  localparam int FAILING_EVENT_HOLD = 11;
 
   // Ports
   logic clk = 1'b0;
@@ -70,15 +71,11 @@ module xru_refusal_probe;
     .log_data(log_data)
   );
 
-  // Settings. +tighten=N takes N edges off every bound and off every figure that a case must
-  // reach exactly. +document_tight asks each longest case to reach its bound in the interface
-  // document instead of the figure that the sequencer gives.
+  // +tighten=N takes N edges off every bound and off every figure that a case must reach exactly
   int tighten = 0;
-  bit document_tight = 0;
 
   initial begin
     void'($value$plusargs("tighten=%d", tighten));
-    document_tight = $test$plusargs("document_tight");
     fork
       forever #(PERIOD_NS / 2.0) clk = !clk;
       begin
@@ -273,7 +270,7 @@ module xru_refusal_probe;
   // change at shift 1, and the restart R offered at o = t + 1 waits F edges for the fill of the
   // next first entry. A commit of a new bank is processed at c = o + offset. Unless R can be
   // judged at c, it then switches to that bank, whose entry 0 has not been read yet, and is taken
-  // at c + F + 6.
+  // at c + F + 6. The last such c is o + F - 1, which gives the longest refusal, 2F + 5 edges.
   int commit_refusal_max = 0;
   string commit_refusal_case = "";
 
@@ -323,10 +320,13 @@ module xru_refusal_probe;
     if (processed >= offer && processed < take) begin
       check_at_most(take, processed + FILL + 6, "the take", where);
       check_exactly(take, processed + FILL + 6, "the take", where);
-    end else begin
+    end else if (processed < offer) begin
       check_at_most(take, offer + FILL + 6, "the take", where);
+    end else begin
+      check_at_most(take, offer + FILL, "the take", where);
+      check_exactly(take, offer + FILL, "the take", where);
     end
-    check_at_most(refusal, 2 * FILL + 11, "the refusal", where);
+    check_at_most(refusal, 2 * FILL + 5, "the refusal", where);
     if (refusal > commit_refusal_max) begin
       commit_refusal_max = refusal;
       commit_refusal_case = where;
@@ -338,11 +338,13 @@ module xru_refusal_probe;
   // The longest refusal without a commit during it. The restart R at shift 12 of P0 finds a
   // commit waiting and six of P0's changes still to come. It drops them, turns the fetch to the
   // new bank at o + 1 and is taken at o + F + 6. A second commit offered from o + delay on waits
-  // for that switch, so it cannot lengthen the refusal.
+  // for that switch, so it cannot lengthen the refusal. With ends set, P0 ends at shift 11
+  // instead, the cap_last at l drops the changes and turns the fetch at l + 1, and the start
+  // offered after it is taken at l + F + 6.
   int switch_refusal_max = 0;
   int switch_refusal_min = 1000;
 
-  task automatic switch_episode(int delay);
+  task automatic switch_episode(int delay, bit ends = 0);
     logic [31:0] first_bank[$];
     logic [31:0] second_bank[$];
     longint opening;
@@ -352,8 +354,12 @@ module xru_refusal_probe;
     int refusal;
     string where;
 
-    where = delay < 0 ? "switch with a commit waiting"
-                      : $sformatf("switch with a commit waiting, second commit offered at o+%0d", delay);
+    if (ends)
+      where = "start after a cap_last with a commit waiting";
+    else if (delay < 0)
+      where = "switch with a commit waiting";
+    else
+      where = $sformatf("switch with a commit waiting, second commit offered at o+%0d", delay);
     reset_block();
     first_bank = {pattern_entry()};
     for (int n = 0; n < 6; n++)
@@ -362,7 +368,7 @@ module xru_refusal_probe;
     second_bank = {pattern_entry(), change(12)};
     write_schedule(first_bank);
     command(commit_header(first_bank.size()));
-    opening = queue_beats(12, 0);
+    opening = queue_beats(12, ends);
     restart = queue_beats(8, 1);
     write_schedule(second_bank);
     command(commit_header(second_bank.size()), opening + 6, 0);
@@ -379,9 +385,16 @@ module xru_refusal_probe;
     refusal = int'(take - offer);
     if (commit_edge[commit_edge.size() - (delay >= 0 ? 2 : 1)] >= offer || offer != take_edge[restart - 1] + 1)
       tb_error($sformatf("%s: stimulus missed, R offered at %0d", where, offer));
+    check_at_most(refusal, 2 * FILL + 5, "the refusal", where);
+    if (ends) begin
+      check_at_most(take, take_edge[restart - 1] + FILL + 6, "the take", where);
+      check_exactly(take, take_edge[restart - 1] + FILL + 6, "the take", where);
+      $display("SUMMARY %s: cap_last at %0d, start taken at l + %0d, refused %0d edges", where, take_edge[restart - 1],
+               take - take_edge[restart - 1], refusal);
+      return;
+    end
     check_at_most(take, offer + FILL + 6, "the take", where);
     check_exactly(take, offer + FILL + 6, "the take", where);
-    check_at_most(refusal, 2 * FILL + 11, "the refusal", where);
     if (refusal > switch_refusal_max)
       switch_refusal_max = refusal;
     if (refusal < switch_refusal_min)
@@ -392,21 +405,26 @@ module xru_refusal_probe;
   // A mismatch and its skip. The start S1 is taken at m and meets an entry without first, either
   // entry 0 of a new bank or entry 1 after a pattern that applied entry 0. The start S2 is offered
   // at m + 1 while the n entries are skipped. The skip ends on an entry with first set, which S2
-  // applies, or at the end of the bank, where S2 is an underrun. With late_commit set, a commit of
-  // another bank is processed at m + late_commit, during S2's refusal.
+  // applies, or at the end of the bank, where S2 is an underrun. With failing set, S1 fails. With
+  // late_commit set, a commit of another bank is processed at m + late_commit, during S2's refusal.
   //
-  // The bound is m + 3n, plus F when the skip ends on a first entry. The first two entries of the
-  // skip are already in the slots, so the sequencer ends the skip two edges earlier.
-  function automatic int skip_reach(int skipped, bit ends_on_first);
+  // The first two entries of the skip are already in the slots and go at m + 1 and m + 2, and
+  // each later one three cycles after the one before, the n-th at m + 3n - 4. At the end of the
+  // bank S2 is taken two edges after the last entry goes, at m + 3n - 2 (m + 3 for one entry). A
+  // first entry behind the skip starts its fill at m + 3n - 2, so S2 is taken at m + 3n + F - 2.
+  function automatic int skip_reach(int skipped, bit ends_on_first, bit failing);
     int reach;
-    reach = 3 * skipped + (ends_on_first ? FILL : 0);
-    if (!document_tight)
-      reach = reach - 2;
-    return reach > EVENT_HOLD ? reach : EVENT_HOLD;
+    int hold;
+    if (ends_on_first)
+      reach = 3 * skipped + FILL - 2;
+    else
+      reach = skipped == 1 ? 3 : 3 * skipped - 2;
+    hold = failing ? FAILING_EVENT_HOLD : EVENT_HOLD;
+    return reach > hold ? reach : hold;
   endfunction
 
-  task automatic skip_episode(string name, bit at_switch, int skipped, bit ends_on_first, int late_commit,
-                              output int after_mismatch, output int refusal);
+  task automatic skip_episode(string name, bit at_switch, int skipped, bit ends_on_first, bit failing,
+                              int late_commit, output int after_mismatch, output int refusal);
     logic [31:0] bank[$];
     logic [31:0] second_bank[$];
     logic [7:0] codes[$];
@@ -420,6 +438,8 @@ module xru_refusal_probe;
 
     where = $sformatf("%s: skip of %0d from entry %0d to %s", name, skipped, at_switch ? 0 : 1,
                       ends_on_first ? "a first entry" : "the end of the bank");
+    if (failing)
+      where = {where, ", failing mismatch"};
     if (late_commit > 0)
       where = $sformatf("%s, c = m+%0d", where, late_commit);
     after_mismatch = -1;
@@ -436,6 +456,8 @@ module xru_refusal_probe;
     if (!at_switch)
       void'(queue_beats(8, 1));
     mismatch = queue_beats(1, 0);
+    if (failing)
+      west_queue[west_queue.size() - 1].resp[0] = !west_queue[west_queue.size() - 1].resp[0];
     second = queue_beats(ends_on_first || late_commit > 0 ? 4 : 1, ends_on_first || late_commit > 0);
     if (late_commit > 0) begin
       second_bank = {pattern_entry(), change(12)};
@@ -465,16 +487,17 @@ module xru_refusal_probe;
         check_at_most(take, processed + FILL + 6, "the take", where);
         check_exactly(take, processed + FILL + 6, "the take", where);
       end else begin
-        check_exactly(after_mismatch, skip_reach(skipped, ends_on_first), "the take after m", where);
+        check_at_most(after_mismatch, skip_reach(skipped, ends_on_first, failing), "the take after m", where);
+        check_exactly(after_mismatch, skip_reach(skipped, ends_on_first, failing), "the take after m", where);
       end
       $display("SUMMARY %s: m = %0d, S2 taken at c + %0d, refused %0d edges", where, take_edge[mismatch],
                take - processed, refusal);
       return;
     end
-    bound = 3 * skipped + (ends_on_first ? FILL : 0);
-    check_at_most(after_mismatch, bound > EVENT_HOLD ? bound : EVENT_HOLD, "the take after m", where);
-    check_exactly(after_mismatch, skip_reach(skipped, ends_on_first), "the take after m", where);
-    $display("SUMMARY %s: m = %0d, S2 taken at m + %0d against the bound m + %0d, refused %0d edges", where,
+    bound = skip_reach(skipped, ends_on_first, failing);
+    check_at_most(after_mismatch, bound, "the take after m", where);
+    check_exactly(after_mismatch, bound, "the take after m", where);
+    $display("SUMMARY %s: m = %0d, S2 taken at m + %0d, bound m + %0d, refused %0d edges", where,
              take_edge[mismatch], after_mismatch, bound, refusal);
   endtask
 
@@ -484,11 +507,10 @@ module xru_refusal_probe;
   initial begin
     int after_mismatch;
     int refusal;
+    int full_reach;
     int full_take;
     int full_refusal;
     int late_refusal;
-    int end_slack;
-    int first_slack;
 
     // Every error is printed, since the check of the probe on bad inputs looks for each kind of case
     error_print_limit = 1000;
@@ -506,7 +528,7 @@ module xru_refusal_probe;
       command(random.next64());
     wait_north("seed write");
 
-    // Commits during a refusal outside a skip, bounded by 2F + 11
+    // Refusals outside a skip, at most 2F + 5 edges
     for (int offset = -1; offset <= FILL + 2; offset++)
       commit_episode(0, offset);
     for (int offset = 1; offset <= FILL + 2; offset++)
@@ -514,58 +536,56 @@ module xru_refusal_probe;
     switch_episode(-1);
     for (int delay = 0; delay <= FILL + 5; delay++)
       switch_episode(delay);
-    check_exactly(commit_refusal_max, document_tight ? 2 * FILL + 11 : 2 * FILL + 5, "the longest refusal",
-                  "commit during a refusal");
+    switch_episode(-1, 1);
+    check_exactly(commit_refusal_max, 2 * FILL + 5, "the longest refusal", "commit during a refusal");
 
-    // A full bank skipped after a mismatch at entry 0, bounded by m + 768 and 767 edges refused
+    // A full bank skipped after a mismatch at entry 0, to its end or to entry 255
+    full_reach = skip_reach(256, 0, 0) > skip_reach(255, 1, 0) ? skip_reach(256, 0, 0) : skip_reach(255, 1, 0);
     full_take = 0;
     full_refusal = 0;
     for (int first = 0; first < 2; first++) begin
-      skip_episode("full bank", 1, first ? 255 : 256, first, 0, after_mismatch, refusal);
-      check_at_most(refusal, 767, "the refusal", "full bank");
+      skip_episode("full bank", 1, first ? 255 : 256, first, 0, 0, after_mismatch, refusal);
+      check_at_most(refusal, full_reach - 1, "the refusal", "full bank");
       if (after_mismatch > full_take)
         full_take = after_mismatch;
       if (refusal > full_refusal)
         full_refusal = refusal;
     end
-    check_exactly(full_refusal, document_tight ? 767 : 765, "the longest refusal", "full bank");
+    check_exactly(full_refusal, full_reach - 1, "the longest refusal", "full bank");
 
-    // A commit processed at the last edge of that skip before its take, and at the take
-    skip_episode("full bank", 1, 255, 1, 3 * 255 + FILL - 3, after_mismatch, late_refusal);
-    skip_episode("full bank", 1, 255, 1, 3 * 255 + FILL - 2, after_mismatch, refusal);
+    // A commit processed on the last refused edge of that skip, and one at its take
+    late_refusal = 0;
+    for (int first = 0; first < 2; first++) begin
+      skip_episode("full bank", 1, first ? 255 : 256, first, 0, skip_reach(first ? 255 : 256, first, 0) - 1,
+                   after_mismatch, refusal);
+      check_at_most(refusal, full_reach + FILL + 4, "the refusal with a commit", "full bank");
+      if (refusal > late_refusal)
+        late_refusal = refusal;
+    end
+    check_exactly(late_refusal, full_reach + FILL + 4, "the longest refusal with a commit", "full bank");
+    skip_episode("full bank", 1, 255, 1, 0, skip_reach(255, 1, 0), after_mismatch, refusal);
 
-    // Skips of n entries to the end of a bank or to a first entry, bounded by m + 3n and m + 3n + F
-    end_slack = 1000;
-    first_slack = 1000;
+    // Skips of n entries to the end of a bank or to a first entry, and behind a failing mismatch
     for (int at_switch = 0; at_switch < 2; at_switch++)
       for (int first = 0; first < 2; first++)
-        foreach (skip_counts[k]) begin
-          skip_episode("short skip", at_switch, skip_counts[k], first, 0, after_mismatch, refusal);
-          if (3 * skip_counts[k] + (first ? FILL : 0) > EVENT_HOLD && after_mismatch >= 0) begin
-            if (first && 3 * skip_counts[k] + FILL - after_mismatch < first_slack)
-              first_slack = 3 * skip_counts[k] + FILL - after_mismatch;
-            if (!first && 3 * skip_counts[k] - after_mismatch < end_slack)
-              end_slack = 3 * skip_counts[k] - after_mismatch;
-          end
-        end
+        foreach (skip_counts[k])
+          skip_episode("short skip", at_switch, skip_counts[k], first, 0, 0, after_mismatch, refusal);
+    for (int first = 0; first < 2; first++)
+      foreach (skip_counts[k])
+        skip_episode("short skip", 0, skip_counts[k], first, 1, 0, after_mismatch, refusal);
 
-    $display("SUMMARY longest refusal with a commit during it, outside a skip: %0d edges (%s), bound 2F + 11 = %0d",
-             commit_refusal_max, commit_refusal_case, 2 * FILL + 11);
-    $display("SUMMARY switch with a commit waiting: refused %0d to %0d edges, F + 6 = %0d", switch_refusal_min,
+    $display("SUMMARY longest refusal with a commit during it, outside a skip: %0d edges (%s), bound 2F + 5 = %0d",
+             commit_refusal_max, commit_refusal_case, 2 * FILL + 5);
+    $display("SUMMARY switch with a commit waiting: refused %0d to %0d edges, bound F + 6 = %0d", switch_refusal_min,
              switch_refusal_max, FILL + 6);
-    $display("SUMMARY full bank: taken at m + %0d against m + 768, refused %0d edges against 767", full_take,
-             full_refusal);
-    $display("SUMMARY full bank with a commit at its last edge: refused %0d edges", late_refusal);
-    $display("SUMMARY skips that outlast the event record: %0d edges inside m + 3n, %0d inside m + 3n + F",
-             end_slack, first_slack);
+    $display("SUMMARY full bank: taken at m + %0d, refused %0d edges, bound m + %0d and %0d edges", full_take,
+             full_refusal, full_reach, full_reach - 1);
+    $display("SUMMARY full bank with a commit on its last refused edge: refused %0d edges, bound %0d", late_refusal,
+             full_reach + FILL + 4);
     $display("FIGURE refusal_commit_edges %0d", commit_refusal_max);
-    $display("FIGURE refusal_commit_bound %0d", 2 * FILL + 11);
     $display("FIGURE refusal_switch_edges %0d", switch_refusal_max);
     $display("FIGURE refusal_full_bank_edges %0d", full_refusal);
-    $display("FIGURE refusal_full_bank_bound 767");
     $display("FIGURE refusal_full_bank_commit_edges %0d", late_refusal);
-    $display("FIGURE skip_end_slack_edges %0d", end_slack);
-    $display("FIGURE skip_first_slack_edges %0d", first_slack);
     if (checked == 0)
       tb_error("nothing was checked");
     if (error_count == 0) begin
