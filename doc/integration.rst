@@ -233,7 +233,7 @@ A front end must keep these rules at the ports. Each is specified in full in the
 
 * Every port follows the valid/ready rules: a sender keeps valid and data steady until the transfer, and never makes them depend on ready. ``pm_ready`` is registered, ``cap_ready`` is registered apart from the gate above, and both may fall while the far side's valid is high.
 * ``cap_first`` marks shift 0 of a pattern and ``cap_last`` its last shift, and one beat may carry both. After a ``cap_last`` the registered ``cap_ready`` stays low for every beat until the next start can be judged. A start offered before it can be judged, such as a restart or a start after beats outside a pattern, is refused through the gate above and must then stay on offer, unchanged, until it is taken. While ``cap_valid`` is low the refusal does not show, so a high ``cap_ready`` does not promise that a start offered next will be taken.
-* At 384 chains a start is taken at most 9 edges after it is first offered, after the ``cap_last`` before it, or after a commit processed while it is refused, so a refusal lasts at most 17 edges. The longest that the refusal probe drives is 11 edges. After a mismatch, whose skipped entries are read at one every three cycles, a start can be refused for up to 767 edges (765 reached after a full bank), and a commit processed during such a skip lets the start wait up to 9 edges from the commit, which gave 773 edges in the probe. These bounds hold while nothing else holds ``cap_ready`` low.
+* At 384 chains a start is taken at most 9 edges after it is first offered, after the ``cap_last`` before it, or after a commit processed while it is refused, and a commit processed during a refusal outside a skip stretches it to 11 edges at most. After a mismatch, whose skipped entries are read at one every three cycles, a start can be refused for up to 765 edges, and up to 773 if a commit is processed late in the skip. These bounds hold while nothing else holds ``cap_ready`` low, and the block reaches each of them.
 * The tap register should be written only before a commit while no beats flow, and a seed that a schedule entry in use names should not be rewritten.
 * A command whose position against the beats matters should follow a seed write after at least four idle edges.
 

@@ -235,7 +235,7 @@ After a ``cap_last`` the registered ``cap_ready`` stays low for every beat, with
 
 A refused start must stay on offer, unchanged, until it is taken, as on any valid/ready port. The block relies on this. While a commit waits, a start that is on the port at an edge without being taken ends the running pattern, whatever held ``cap_ready`` low, and the old bank's entries that the pattern had left are dropped (see "Banks and commits"). If the sender withdrew such a start, the beats after it would keep the last mask up to the next start, which switches banks. Without a waiting commit an offer that is not taken changes nothing. Our testbench asserts that its own driver never changes or withdraws a beat on offer. Every start is judged at its take by the rules above, so its mask, its records and its place among events and commands all count from that edge.
 
-The edge at which a refused start is taken depends on where the sequencer is in the bank, so it is free within the bounds below. In them ``o`` is the first edge at which the start is offered, and ``c`` is the processing edge of a commit processed after ``o`` and before the take. The testbench checks the bounds, and the refusal probe drives their longest cases (see below).
+The edge at which a refused start is taken depends on where the sequencer is in the bank, so it is free within the bounds below. In them ``o`` is the first edge at which the start is offered, and ``c`` is the processing edge of a commit processed after ``o`` and before the take. Every bound is reached, in the cases that the paragraphs after the table describe. The testbench checks the bounds, and the refusal probe drives each longest case and checks that its start is taken exactly at the bound.
 
 .. list-table::
    :header-rows: 1
@@ -245,54 +245,27 @@ The edge at which a refused start is taken depends on where the sequencer is in 
      - at 384 chains
    * - no entries being skipped after a mismatch, or the start switches banks
      - ``o + F + 6``, or ``c + F + 6`` if a commit is processed at ``c`` during the refusal
-     - ``o + 9`` or ``c + 9``
+     - ``o + 9`` or ``c + 9``, and at most 11 edges refused unless the start waits for a commit
    * - no commit waiting, entries being skipped after a mismatch taken at ``m``, ``n`` of them (the mismatching one included)
-     - ``m + 3n + F`` if the skip ends on an entry with ``first`` set, ``m + 3n`` if it reaches the end of the bank
-     - at most ``m + 768``
+     - ``m + 3n + F - 2`` if the skip ends on an entry with ``first`` set, ``m + 3n - 2`` if it reaches the end of the bank (``m + 3`` for ``n = 1``), and never before the mismatch's event record is written
+     - at most ``m + 766``, and at most 765 edges refused
    * - every beat after a ``cap_last`` taken at ``l``, outside a skip
      - ``l + F + 6``
      - ``l + 9``
 
-The longest case outside a skip is a switch to a bank whose entry 0 has not been read yet. The fetch turns to the new bank at ``o + 1``, the schedule memory is read at ``o + 2`` and the seed memory at ``o + 4``, the fill starts at ``o + 6``, and the start is taken ``F`` edges later. After a ``cap_last`` the turn comes at ``l + 1``, so the next beat is taken by ``l + F + 6``.
+The longest case outside a skip is a switch to a bank whose entry 0 has not been read yet. A start reaches it when it finds a commit waiting before the fetch has turned to the new bank (see "Banks and commits"), for example a restart that leaves six changes of its pattern unused. The fetch turns at ``o + 1``, the schedule memory is read at ``o + 2`` and the seed memory at ``o + 4``, the fill starts at ``o + 6``, and a start that applies the new entry 0 is taken ``F`` edges later, at ``o + F + 6``. After a ``cap_last`` that leaves such changes unused, the turn comes at ``l + 1`` and the next beat is taken at ``l + F + 6``.
 
-A commit processed at ``c`` while a start is refused makes that start switch banks, during a skip too, and the bound then counts from ``c``. A start that can be judged at edge ``x`` is taken at ``x`` even if a commit is processed at ``x``, and it is judged on the old bank, so the commit waits for the next ``cap_first``. A commit that extends a refusal is therefore processed at ``o + F + 5`` at the latest, and the refusal lasts at most ``2F + 11`` edges outside a skip (17 at 384 chains). No second commit is processed before the switch.
+A commit processed at ``c`` while a start is refused makes that start switch banks, during a skip too. The fetch turns at ``c + 1`` whatever the sequencer holds, so a start that applies the new entry 0 is taken at exactly ``c + F + 6``. A start that can be judged at edge ``x`` is taken at ``x`` even if a commit is processed at ``x``, and it is judged on the old bank, so the commit waits for the next ``cap_first``.
 
-A mismatch skips the entries of its pattern at one entry every three cycles. At 384 chains the longest skip starts with a mismatch at entry 0 and ends on entry 255 or at the end of the bank, so the start is taken at ``m + 768`` at the latest. It is offered at ``m + 1`` at the earliest, so without a commit it is refused for at most 767 edges.
+Outside a skip, a commit can lengthen only a refusal that began without a waiting commit. A start that finds a commit waiting is taken by ``o + F + 6``, and the north port holds back any further commit until the switch. Without a waiting commit, a start is refused only while the mask of the next entry fills after a beat that applied an entry, so it can be judged by ``o + F``. A commit that lengthens the refusal is therefore processed at ``o + F - 1`` at the latest, and the refusal lasts at most ``2F + 5`` edges (11 at 384 chains, 15 at 640). A restart offered at the edge after a pattern start, when the next entry has ``first`` set, is refused for exactly ``F`` edges (see the example at the end of this section), and with a commit processed at ``o + F - 1`` for ``2F + 5``. A start that waits for a commit after an underrun, or for the first commit after a reset, is taken by ``c + F + 6``.
+
+A mismatch skips the entries of its pattern. The first two of them are already in the slots when the mismatching start is taken, and they are skipped at ``m + 1`` and ``m + 2``. Every later entry still passes the seed stage, so it is skipped three cycles after the one before, the ``n``-th at ``m + 3n - 4``. A skip that reaches the end of the bank lets the start be judged two edges after its last entry goes, at ``m + 3n - 2`` for ``n`` of 2 or more. An entry with ``first`` set behind the skip starts its fill at ``m + 3n - 2``, so the start is taken at ``m + 3n + F - 2``. At 384 chains the longest skip starts with a mismatch at entry 0 and reaches the end of the bank (``n = 256``) or entry 255 (``n = 255``), and either way the start is taken at ``m + 766``. It is offered at ``m + 1`` at the earliest, so without a commit it is refused for at most 765 edges. At other chain counts a full bank gives ``m + 766`` at its end and ``m + 763 + F`` on entry 255, which at 640 chains is ``m + 768`` and 767 edges refused.
 
 Each bound assumes that nothing else holds ``cap_ready`` low. If another rule holds it low at the bound (a counter dump, an event record waiting, the log deadline or room, a full map ring, a reset or the log flush), the start is taken at the first edge at which none does. The sequencer goes on preparing meanwhile.
 
-The refusal probe (``make refusal-probe``) drives the longest case of each bound at the ports, at 384 chains and with the log idle. Every bound holds, and the longest cases are taken at these edges:
+A skip always meets one such rule, the mismatch's own event record. The record is written once the mismatching beat has left the pipeline, behind that beat's failure record if it fails, and ``cap_ready`` stays low until then. With the log idle no beat is taken before ``m + 10`` after a passing mismatching beat, or ``m + 11`` after a failing one. The start after a skip is taken at the later of that edge and its bound in the table, so after a passing mismatch that skips up to four entries to the end of the bank, or up to two to a first entry, it is taken at ``m + 10``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - bound
-     - reached
-   * - a switch to a bank whose entry 0 has not been read, with a commit waiting at ``o``
-     - ``o + 9``
-     - ``o + 9``, also with a second commit offered during the refusal
-   * - a commit processed during a refusal outside a skip
-     - ``c + 9``, at most 17 edges from ``o``
-     - ``c + 9``, at most 11 edges from ``o`` (``c = o + 2``)
-   * - a full bank skipped after a mismatch at entry 0
-     - ``m + 768``, 767 edges refused
-     - ``m + 766``, 765 edges refused
-   * - ``n`` entries skipped to the end of the bank
-     - ``m + 3n``
-     - ``m + 3n - 2`` for ``n`` of 4 or more
-   * - ``n`` entries skipped to an entry with ``first`` set
-     - ``m + 3n + F``
-     - ``m + 3n + F - 2`` for ``n`` of 3 or more
-   * - a commit processed at ``m + 765``, during the skip of a full bank
-     - ``c + 9``
-     - ``c + 9``, 773 edges refused
-
-The refusal outside a skip stays well inside 2F + 11. That bound composes a start refused for F + 6 edges with a commit processed near its end, but only a commit already waiting refuses a start that long, and the north port holds a second commit back until the switch. Without a waiting commit, a start outside a skip is refused for at most F edges, while the next first entry fills after a beat that applied an entry. A commit processed at ``o + F - 1`` then gives the longest refusal, ``2F + 5`` edges.
-
-A skip ends two edges inside its bound, because the first two entries of the skip are already in the slots when the mismatching start is taken. They go at ``m + 1`` and ``m + 2``, and each later entry three cycles after the one before. A short skip meets another rule first. The mismatch's own event record keeps the west port closed until it has been written, so with the log idle no beat is taken before ``m + 10``. A start after a skip of up to three entries to the end of the bank, or up to two to a first entry, is therefore taken at ``m + 10``.
-
-A commit processed during a skip counts from ``c``, as the first row of the bounds table says. Processed on the last refused edge of a full-bank skip, it gives the longest refusal that the probe drives, 773 edges.
+A commit processed during a skip counts from ``c``, as the first row of the table says. It lengthens the refusal most when it is processed on the last refused edge of a full-bank skip, ``m + 765`` at 384 chains, where the start is taken at ``m + 774`` after 773 edges refused. At 640 chains that commit comes at ``m + 767`` and the refusal lasts 777 edges.
 
 Every refused cycle costs a beat of throughput. For example, at 384 chains a pattern starts at edge 107 and applies its first entry, and the next entry has ``first`` set. That entry's mask starts to fill at edge 108. A restart offered from edge 108 on is refused at 108, 109 and 110 and taken at 111, and if it fails, its record is written at edges 116 and 117. A restart offered at 111 or later is taken at once.
 

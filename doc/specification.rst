@@ -179,7 +179,7 @@ A pattern start is judged at the edge where it is taken, from the west port's fr
 
 A refused start stays on the port, because the front end must keep a beat on offer until it is taken, and the sequencer relies on that. ``start_refused`` records that a start was refused at the last edge, and while a commit is pending it ends the running pattern for the old bank as a ``cap_last`` would. The old bank's entries left in the slots are dropped, the fetch turns to the new bank, and the new bank's entry 0 is read and filled while the start is refused. Without this a restart that interrupts a pattern with entries still to come would never be taken, because those entries hold the slots until the switch. A start taken while a commit is pending switches banks at its take, and a commit processed at the take or later applies from the next ``cap_first``. Such a start is only taken with a new bank's entry in slot 0, and the slots hold entries in fetch order, so at the switch no old entry is left in them and the fetch already points at the new bank. Two assertions in the sequencer state this, and the sequencer keeps no logic for a switch that finds the slots or the fetch behind.
 
-The refusal is longest in two cases. A switch to a bank whose entry 0 has not been read yet is taken F+6 edges after the first edge o at which the start could have been taken, where F is the fill time above, ``CHAINS/128`` cycles rounded up. That is 9 edges at 384 chains and 11 at 640. ``start_refused`` is set at o, the fetch pointer turns to the new bank at o+1, the schedule SRAM is read at o+2 and its entry registered at o+3, the seed SRAM is read at o+4 and registered at o+5, the fill starts at o+6, and the start is taken F edges later. A commit processed while the start is refused restarts this count once, so no refusal outside a skip lasts more than 2F+11 edges. The other case is a start offered while a mismatch skips entries. Every skipped entry still passes the seed stage, so the skip proceeds at one entry every three cycles, and such a start is taken within 3n+F edges of the mismatching start's take, for n skipped entries. For a full bank that is up to m+768. The testbench's restart runs see refusals of up to 9 cycles for a switch and 7 cycles for a start offered while a mismatch skips six entries. The refusal probe (see "Verification") drives the longest cases. A commit during a refusal gives at most 11 edges, because only a waiting commit refuses a start for F+6 edges and it holds any second commit back, and a full bank gives m+766, because the first two skipped entries are already staged. The interface document lists what each case reaches, in section "Refused pattern starts".
+The refusal is longest in two cases. A switch to a bank whose entry 0 has not been read yet is taken F+6 edges after the first edge o at which the start could have been taken, where F is the fill time above, ``CHAINS/128`` cycles rounded up. That is 9 edges at 384 chains and 11 at 640. ``start_refused`` is set at o, the fetch pointer turns to the new bank at o+1, the schedule SRAM is read at o+2 and its entry registered at o+3, the seed SRAM is read at o+4 and registered at o+5, the fill starts at o+6, and the start is taken F edges later. A commit processed at c while a start is refused restarts this count from c, and the start is taken by c+F+6. Only a start that finds a commit waiting is refused for F+6 edges, and ``commit_waiting`` keeps the command unit from processing a second commit until the switch. A commit therefore lengthens only a refusal that waits for a fill after a beat that applied an entry, which ends by o+F, so no refusal outside a skip lasts more than 2F+5 edges (11 at 384 chains, 15 at 640), apart from a start that waits for a commit after an underrun or a reset. The other case is a start offered while a mismatch skips entries. The first two skipped entries are already in the slots at the mismatching start's take m and go at m+1 and m+2. Every later one still passes the seed stage, so the skip proceeds at one entry every three cycles, and for n skipped entries the start is taken at m+3n-2 at the end of the bank or at m+3n+F-2 on a first entry. The mismatch's own event record holds ``cap_ready`` low until m+10 at the earliest, which decides short skips. For a full bank at 384 chains the start is taken at m+766 after 765 edges refused, and a commit processed on the last of them makes it 773. The testbench's restart runs see refusals of up to 9 cycles for a switch and 7 cycles for a start offered while a mismatch skips six entries. The refusal probe (see "Verification") drives each longest case and checks that it is taken exactly at its bound. The interface document gives the bounds in section "Refused pattern starts".
 
 Without a pending commit, a pattern start with no entry left in the active bank is an underrun, and a pattern start that meets an entry without ``first`` is a mismatch. Both are described in the interface document, section "Which mask a beat uses".
 
@@ -484,9 +484,9 @@ The names ``resetsweep`` and ``async_reset`` run two parts of ``reset`` alone, t
 Refused starts at their longest
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The restart run checks every refusal against its bound, but it skips six entries at most and does not aim at the longest case of each bound. The refusal probe (``make refusal-probe``, in CI and in ``make signoff``) is a bench of its own that drives only the ports, so it needs no probe inside the design. It resets the block before each case, loads the schedule that the interface document's derivation calls worst, and times the take of the refused start from its first offer, from the commit's processing edge or from the mismatching start's take. The cases are commits processed at every edge from ``o - 1`` to ``o + F + 2`` of a refusal after a pattern start, and from ``o + 1`` after a mask change, the switch to an unread bank with a second commit offered at each edge of its refusal, the skip of a full bank to its end and to entry 255, a commit on the last refused edge of that skip and one at its take, and skips of 1, 2, 3, 4, 6 and 10 entries, from entry 0 of a new bank or from entry 1, to the end of the bank or to a first entry. That is 50 cases and 118 checks, run in about a second.
+The restart run checks every refusal against its bound, taking m+3n+F for a skip, two edges above the interface document's, but it skips six entries at most and does not aim at the longest case of each bound. The refusal probe (``make refusal-probe``, in CI and in ``make signoff``) is a bench of its own that drives only the ports, so it needs no probe inside the design. It resets the block before each case, loads the schedule that the interface document's derivation calls worst, and times the take of the refused start from its first offer, from the ``cap_last`` before it, from the commit's processing edge or from the mismatching start's take. The cases are commits processed at every edge from ``o - 1`` to ``o + F + 2`` of a refusal after a pattern start, and from ``o + 1`` after a mask change, the switch to an unread bank with a second commit offered at each edge of its refusal, a start after a ``cap_last`` with a commit waiting, the skip of a full bank to its end and to entry 255, a commit on the last refused edge of each of those skips and one at the take, and skips of 1, 2, 3, 4, 6 and 10 entries, from entry 0 of a new bank or from entry 1, to the end of the bank or to a first entry, and from entry 1 again behind a failing mismatching beat. That is 64 cases and 157 checks, run in about a second.
 
-The probe checks each bound and also that each case is taken at exactly the edge that the interface document gives as reached, so a change that moves a refusal either way fails it. With ``REFUSAL_PROBE_ARGS=+document_tight`` it asks the longest cases to reach the bounds themselves instead, and 19 checks then fail, for 2F+11, for the full bank and for every skip that outlasts the event record. ``make refusal-probe-fails`` shows the probe failing on two bad inputs, and every kind of case must report its own miss in both. A copy of the sequencer whose fill takes four cycles more and whose seed stage one cycle more breaks a bound in each kind of case (19 edges with a commit during a refusal, 1,024 for a full bank), and ``+tighten=1``, which takes one edge off every bound and every exact figure, misses an exact figure in each.
+Every case must keep its bound, and every case whose edge the interface document gives exactly, each longest case among them, must be taken at that edge, so a change that moves a refusal either way fails the probe. ``make refusal-probe-fails`` shows the probe failing on two bad inputs, and every kind of case must report its own miss in both. A copy of the sequencer whose fill takes four cycles more and whose seed stage one cycle more breaks a bound in each kind of case (19 edges with a commit during a refusal, 1,024 for a full bank), and ``+tighten=1``, which takes one edge off every bound and every exact figure, misses an exact figure in each.
 
 Resets with the clocks stopped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
