@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 covers the bounds of a refused start that no run had reached. This table keeps each fault, its severity, the fix and the test or run that covers it.
+The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached. This table keeps each fault, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +232,6 @@ The plan was examined against the requirements by working concrete cases through
    * - 37
      - The bounds of a refused start for a commit during the refusal (2F + 11 edges), the skip of a full bank (767 edges) and a skip to the end of a bank (m + 3n, or m + 3n + F to a first entry) were derived from the RTL, and no bench run reached them.
      - minor
-     - None in the RTL. A probe bench drives the longest case of each bound at the ports. The bounds hold, but two derivations are loose. 2F + 11 needs a second commit during a refusal that only a waiting commit makes that long, and the north port holds such a commit back. A skip finds its first two entries staged and ends two edges early, and a short one ends behind the mismatch's event record at m + 10. The interface document lists what each case reaches and limits the 767 edges to a skip without a commit, since a commit late in the skip gives 773.
+     - None in the RTL. A probe bench drove the longest case of each bound at the ports and showed that these figures were loose upper bounds. 2F + 11 assumed a second commit late in a refusal that only a waiting commit makes F + 6 edges long, and the north port holds such a commit back, so the longest refusal outside a skip is 2F + 5. A skip finds its first two entries in the slots and ends at m + 3n - 2, or m + 3n + F - 2 on a first entry, and a short one ends behind the mismatch's event record at m + 10 (m + 11 after a failing beat). The interface document now gives these tight bounds, with 765 edges for a full bank and c + F + 6 for a commit during a skip, 773 edges at most, and the probe checks that each case keeps its bound and that each longest case meets it exactly.
      - ``make refusal-probe`` in CI and in ``make signoff``, with ``make refusal-probe-fails`` in CI, which must fail on a slower copy of the sequencer and with every figure one edge tighter.
-     - 11 of 17 edges, 9 of 9 for a switch, 765 of 767 for a full bank, m + 3n - 2 and m + 3n + F - 2 for skips of four or more entries, 773 with a commit late in a full-bank skip
+     - every bound met exactly at 384 chains: 11 edges with a commit during a refusal, 9 for a switch, l + 9 after a ``cap_last``, m + 766 and 765 edges for a full bank, 773 with a commit on its last refused edge, each skip at m + 3n - 2, m + 3n + F - 2 or behind the event record
