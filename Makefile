@@ -53,7 +53,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: seed-probe state-probe log-probe
+.PHONY: seed-probe state-probe log-probe refusal-probe refusal-probe-fails
 .PHONY: all synth floorplan place detail cts route final gds views views-check views-check-fails views-commit signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture picture-congestion clean model-test signoff-function ci FORCE
 all: gds views
 
@@ -376,7 +376,7 @@ SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROU
 signoff: $(GDS) views
 	@rm -f $(BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
-	@for check in $(OWN_CHECKS) seed-probe state-probe log-probe; do \
+	@for check in $(OWN_CHECKS) seed-probe state-probe log-probe refusal-probe; do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
 			|| touch $(BUILD)/signoff.failed; \
 	done
@@ -457,6 +457,28 @@ log-probe: $(addprefix log-probe-,$(LOG_PROBE_TESTS))
 log-probe-%:
 	@mkdir -p build/checks/log_probe
 	$(call simulate,xru_tb,$(LOG_PROBE_SOURCES) +test=$* +period_ns=7.14,build/checks/log_probe/$*.log,BENCH PASS)
+
+# Refused pattern starts at their longest: a bench of its own that drives the ports with the worst case
+# of each bound in the interface document, checks that the take keeps the bound and lands exactly on it
+REFUSAL_PROBE_SOURCES = $(RTL) $(SIM_MODELS) tb/xru_tb_pkg.sv tb/xru_refusal_probe.sv
+REFUSAL_FAULTS := build/checks/refusal_faults
+refusal-probe:
+	@mkdir -p build/checks
+	$(call simulate,xru_refusal_probe,$(REFUSAL_PROBE_SOURCES) $(REFUSAL_PROBE_ARGS),build/checks/refusal_probe.log,REFUSAL PROBE PASS)
+
+# The probe must fail on a sequencer that refuses longer, in every bound, and with every bound and exact
+# figure one edge tighter, in every case that must land exactly
+refusal-probe-fails:
+	@mkdir -p $(REFUSAL_FAULTS)
+	sed -f tests/cases/refusal_faults.sed rtl/xru_sequencer.sv > $(REFUSAL_FAULTS)/xru_sequencer.sv
+	@test $$(grep -c 'seed_late\|/ 2 + 4;' $(REFUSAL_FAULTS)/xru_sequencer.sv) -eq 5 || { echo "The sequencer's faults were not all applied"; exit 1; }
+	$(call simulate_fails,xru_refusal_probe,$(subst rtl/xru_sequencer.sv,$(REFUSAL_FAULTS)/xru_sequencer.sv,$(REFUSAL_PROBE_SOURCES)),$(REFUSAL_FAULTS)/slow.log)
+	$(call simulate_fails,xru_refusal_probe,$(REFUSAL_PROBE_SOURCES) +tighten=1,$(REFUSAL_FAULTS)/tighten.log)
+	@for family in 'commit during a refusal' 'switch with a commit waiting' 'cap_last with a commit waiting' 'full bank' 'short skip'; do \
+		grep -q "$$family.*over its bound" $(REFUSAL_FAULTS)/slow.log || { echo "The slow sequencer kept '$$family' within its bounds"; exit 1; }; \
+		grep -q "$$family.*expected exactly" $(REFUSAL_FAULTS)/tighten.log || { echo "'$$family' met every figure one edge tighter"; exit 1; }; \
+	done
+	@echo "The refusal probe rejected the slow sequencer and the tightened figures in every family of cases"
 
 # Sign-off of the RTL and bench: lock, design, bench, coverage and mutants
 signoff-function:
