@@ -53,7 +53,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: seed-probe state-probe log-probe
+.PHONY: seed-probe state-probe log-probe first-fail-probe
 .PHONY: all synth floorplan place detail cts route final gds views views-check views-check-fails views-commit signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture picture-congestion clean model-test signoff-function ci FORCE
 all: gds views
 
@@ -347,7 +347,7 @@ SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROU
 signoff: $(GDS) views
 	@rm -f $(BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
-	@for check in $(OWN_CHECKS) seed-probe state-probe log-probe; do \
+	@for check in $(OWN_CHECKS) seed-probe state-probe log-probe first-fail-probe; do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
 			|| touch $(BUILD)/signoff.failed; \
 	done
@@ -428,6 +428,14 @@ log-probe: $(addprefix log-probe-,$(LOG_PROBE_TESTS))
 log-probe-%:
 	@mkdir -p build/checks/log_probe
 	$(call simulate,xru_tb,$(LOG_PROBE_SOURCES) +test=$* +period_ns=7.14,build/checks/log_probe/$*.log,BENCH PASS)
+
+# Registers clocked only on failing beats, on the RTL: a bench of its own, since the sign-off command runs only
+# the testbench. Its patterns fail at the first shift, the last or at two shifts far apart, and it compares
+# every map, failure record and counter dump with the model.
+FIRST_FAIL_PROBE_SOURCES = $(RTL) $(SIM_MODELS) model/xru_model_pkg.sv tb/xru_tb_pkg.sv tb/xru_first_fail_probe.sv
+first-fail-probe:
+	@mkdir -p build/checks
+	$(call simulate,xru_first_fail_tb,$(FIRST_FAIL_PROBE_SOURCES) +period_ns=7.14,build/checks/first_fail_probe.log,FIRST FAIL PASS)
 
 # Sign-off of the RTL and bench: lock, design, bench, coverage and mutants
 signoff-function:

@@ -9,6 +9,7 @@ steps=(
   "seed words followed to their writes|make seed-probe"
   "reset state and unreachable states on the RTL|make state-probe"
   "failure records written within 8 edges of their take|make log-probe"
+  "failing-beat enables against the model's maps, records and counters|make first-fail-probe"
   "flow through global placement|make place"
   "equivalence of the placed netlist with the RTL|make equivalence"
   "constraints and taps on the placed design|make early"
