@@ -64,9 +64,11 @@ module xru #(
   // Beat tags
   logic                    slice_enable;
   logic                    s2_valid;
+  logic                    s2_failing;
   logic                    s2_first;
   logic                    s2_last;
   logic                    s3_valid;
+  logic                    s3_failing;
   logic                    s3_last;
   logic                    drain_start;
 
@@ -276,9 +278,11 @@ module xru #(
       .mask_swap(mask_swap),
       .mask_block(mask_block),
       .s1_valid(s1_valid),
+      .s1_failing(s1_failing),
       .s1_fail(s1_fail),
       .s1_x(s1_x),
       .s2_valid(s2_valid),
+      .s2_failing(s2_failing),
       .s2_first(s2_first),
       .s2_last(s2_last),
       .s3_index(s3_index[s]),
@@ -294,7 +298,7 @@ module xru #(
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .extract_enable(s3_valid),
+    .extract_enable(s3_valid && s3_failing),
     .s3_index(s3_index),
     .s3_index_valid(s3_index_valid),
     .s3_count(s3_count),
@@ -341,9 +345,11 @@ module xru #(
     .s1_fail(s1_fail),
     .slice_enable(slice_enable),
     .s2_valid(s2_valid),
+    .s2_failing(s2_failing),
     .s2_first(s2_first),
     .s2_last(s2_last),
     .s3_valid(s3_valid),
+    .s3_failing(s3_failing),
     .s3_last(s3_last),
     .s4_chain(s4_chain),
     .s4_count(s4_count),

@@ -1,7 +1,8 @@
 // One slice of 64 chains. It holds the chains' shadow and active mask words, forms the candidate
 // and observed terms of the beat in S1 against the active mask (S2), finds the slice's first
 // three candidates and a saturating count (S3), and accumulates the observed chains of the
-// running pattern into the drain word at each pattern end.
+// running pattern into the drain word at each pattern end. The candidate vector and the S3
+// results are clocked only for failing beats, the observed terms and accumulator for every beat.
 module xru_chain_slice
   import xru_pkg::*;
 #(
@@ -22,9 +23,11 @@ module xru_chain_slice
 
   // Beat in S1 and S2
   input  logic               s1_valid,
+  input  logic               s1_failing,
   input  logic [OUTPUTS-1:0] s1_fail,
   input  logic [OUTPUTS-1:0] s1_x,
   input  logic               s2_valid,
+  input  logic               s2_failing,
   input  logic               s2_first,
   input  logic               s2_last,
 
@@ -40,7 +43,9 @@ module xru_chain_slice
   logic        shadow_clk;
   logic        active_clk;
   logic        s2_clk;
+  logic        candidate_clk;
   logic        s3_clk;
+  logic        result_clk;
   logic        shadow_load;
   logic [63:0] shadow_data;
   logic [63:0] shadow_mask;
@@ -127,6 +132,7 @@ module xru_chain_slice
     .gated_clk(unit_clk)
   );
 
+  // S2 observed terms
   xru_clock_gate u_s2_gate (
     .clk(unit_clk),
     .enable(s1_valid),
@@ -136,11 +142,25 @@ module xru_chain_slice
 
   always_ff @(posedge s2_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_candidate <= '0;
       s2_observed <= '0;
     end else begin
-      s2_candidate <= candidate;
       s2_observed <= observed;
+    end
+  end
+
+  // S2 candidates, failing beats only
+  xru_clock_gate u_candidate_gate (
+    .clk(unit_clk),
+    .enable(s1_valid && s1_failing),
+    .scan_en(scan_en),
+    .gated_clk(candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_candidate <= '0;
+    end else begin
+      s2_candidate <= candidate;
     end
   end
 
@@ -150,6 +170,13 @@ module xru_chain_slice
     .enable(s2_valid),
     .scan_en(scan_en),
     .gated_clk(s3_clk)
+  );
+
+  xru_clock_gate u_result_gate (
+    .clk(unit_clk),
+    .enable(s2_valid && s2_failing),
+    .scan_en(scan_en),
+    .gated_clk(result_clk)
   );
 
   xru_clock_gate u_drain_gate (
@@ -208,16 +235,22 @@ module xru_chain_slice
 
   assign pattern_observed = (s2_first ? '0 : accumulator) | s2_observed;
 
-  always_ff @(posedge s3_clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_index <= '{default: '0};
       s3_index_valid <= '0;
       s3_count <= '0;
-      accumulator <= '0;
     end else begin
       s3_index <= first_index;
       s3_index_valid <= first_valid;
       s3_count <= candidate_count;
+    end
+  end
+
+  always_ff @(posedge s3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator <= '0;
+    end else begin
       accumulator <= s2_last ? '0 : pattern_observed;
     end
   end

@@ -84,7 +84,7 @@ module xru_extract
     count = (total > 8'd15) ? 4'd15 : total[3:0];
   end
 
-  // S4 register, clocked only while a beat is in S3
+  // S4 register, clocked only while a failing beat is in S3
   xru_clock_gate u_unit_gate (
     .clk(clk),
     .enable(extract_enable),

@@ -1,8 +1,9 @@
-// Record builder and log write port. Beat tags travel from S2 to S4 beside the slices, every
-// failing beat leaves S4 as a failure record into a short queue, and the write port takes one
-// word a cycle from the queue head (or the S4 header directly when the queue is empty). Counter
-// and event records are written only while admission is closed and no beat is in flight, and
-// the 64 fail counters are counted from the S1 fail vector and cleared after a full dump.
+// Record builder and log write port. Beat tags travel from S2 to S4 beside the slices, the
+// pattern and shift only with failing beats. Every failing beat leaves S4 as a failure record
+// into a short queue, and the write port takes one word a cycle from the queue head (or the S4
+// header directly when the queue is empty). Counter and event records are written only while
+// admission is closed and no beat is in flight, and the 64 fail counters are counted from the
+// S1 fail vector and cleared after a full dump.
 module xru_record
   import xru_pkg::*;
 (
@@ -26,9 +27,11 @@ module xru_record
   // Beat tags and unit enables for the slices and the merge
   output logic                    slice_enable,
   output logic                    s2_valid,
+  output logic                    s2_failing,
   output logic                    s2_first,
   output logic                    s2_last,
   output logic                    s3_valid,
+  output logic                    s3_failing,
   output logic                    s3_last,
 
   // S4 from the merge
@@ -89,10 +92,11 @@ module xru_record
   logic                         s2_clk;
   logic                         s3_clk;
   logic                         s4_clk;
-  logic                         s2_failing;
+  logic                         s2_tag_clk;
+  logic                         s3_tag_clk;
+  logic                         s4_tag_clk;
   logic [PATTERN_BITS-1:0]      s2_pattern;
   logic [HEADER_SHIFT_BITS-1:0] s2_shift;
-  logic                         s3_failing;
   logic [PATTERN_BITS-1:0]      s3_pattern;
   logic [HEADER_SHIFT_BITS-1:0] s3_shift;
   logic                         s4_valid;
@@ -162,14 +166,10 @@ module xru_record
       s2_first <= 1'b0;
       s2_last <= 1'b0;
       s2_failing <= 1'b0;
-      s2_pattern <= '0;
-      s2_shift <= '0;
     end else begin
       s2_first <= s1_first;
       s2_last <= s1_last;
       s2_failing <= s1_failing;
-      s2_pattern <= s1_pattern;
-      s2_shift <= s1_shift;
     end
   end
 
@@ -184,13 +184,9 @@ module xru_record
     if (!rst_n) begin
       s3_last <= 1'b0;
       s3_failing <= 1'b0;
-      s3_pattern <= '0;
-      s3_shift <= '0;
     end else begin
       s3_last <= s2_last;
       s3_failing <= s2_failing;
-      s3_pattern <= s2_pattern;
-      s3_shift <= s2_shift;
     end
   end
 
@@ -204,10 +200,58 @@ module xru_record
   always_ff @(posedge s4_clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_failing <= 1'b0;
+    end else begin
+      s4_failing <= s3_failing;
+    end
+  end
+
+  // Pattern and shift, read only by a failure record
+  xru_clock_gate u_s2_tag_gate (
+    .clk(unit_clk),
+    .enable(s1_valid && s1_failing),
+    .scan_en(scan_en),
+    .gated_clk(s2_tag_clk)
+  );
+
+  always_ff @(posedge s2_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_pattern <= '0;
+      s2_shift <= '0;
+    end else begin
+      s2_pattern <= s1_pattern;
+      s2_shift <= s1_shift;
+    end
+  end
+
+  xru_clock_gate u_s3_tag_gate (
+    .clk(unit_clk),
+    .enable(s2_valid && s2_failing),
+    .scan_en(scan_en),
+    .gated_clk(s3_tag_clk)
+  );
+
+  always_ff @(posedge s3_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_pattern <= '0;
+      s3_shift <= '0;
+    end else begin
+      s3_pattern <= s2_pattern;
+      s3_shift <= s2_shift;
+    end
+  end
+
+  xru_clock_gate u_s4_tag_gate (
+    .clk(unit_clk),
+    .enable(s3_valid && s3_failing),
+    .scan_en(scan_en),
+    .gated_clk(s4_tag_clk)
+  );
+
+  always_ff @(posedge s4_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s4_pattern <= '0;
       s4_shift <= '0;
     end else begin
-      s4_failing <= s3_failing;
       s4_pattern <= s3_pattern;
       s4_shift <= s3_shift;
     end
