@@ -232,7 +232,45 @@ The idle target comes from the tester head, where hundreds of these chips idle t
 
 Every register group with an enable is behind a clock gate (``sg13g2_slgcp_1`` in ``xru_clock_gate``, with its test enable on ``scan_en``). Each unit behind S0 also has one unit gate near the root, with an enable taken straight from a register, so that the whole tree below it is silent in idle. ``xru_ingress`` and ``xru_cmd`` must take a word at any edge where their ready is high, so they have no unit gate. Their register gates take the port handshake as enable, and their trees stay on in idle and count against its budget. No register has more than two gates in series, which keeps the insertion delay within 2.7 ns.
 
-The expander's unit gate is the one exception to an enable straight from a register: its enable is ``expand_enable | fill_valid``. ``expand_enable`` comes from the sequencer and starts a fill, and ``fill_valid`` keeps the gate open for the rest of the fill. The OR is safe there. The gate is latch-based (``sg13g2_slgcp_1``), so it samples its enable only while ``CLK`` is low, and both inputs are registers that change just after a rising edge, so the OR has settled long before the latch opens. ``fill_valid`` is itself clocked by the gate's own output, so it can only change on an edge that the gate lets through. Sign-off's timing of run 18 on extracted parasitics gives the enable path at the gate's ``GATE`` pin a setup slack of 4.535 ns at the slow corner (from ``fill_valid``) and a hold slack of 0.622 ns at the fast corner (from ``expand_enable``), in both modes.
+At full load a third of the beats fail, and several register groups are read only for a failing beat. These take a failing-beat enable of their own in place of their stage's valid enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - unit
+     - enable
+     - read by
+   * - ``s2_candidate``
+     - ``xru_chain_slice``
+     - ``s1_valid && s1_failing``
+     - the slice's first three candidates and count
+   * - ``s3_index``, ``s3_index_valid``, ``s3_count``
+     - ``xru_chain_slice``
+     - ``s2_valid && s2_failing``
+     - the merge
+   * - ``s4_chain``, ``s4_count``, ``s4_overflow``
+     - ``xru_extract``
+     - ``s3_valid && s3_failing`` (the unit gate)
+     - the failure record, pushed into the queue or written as a header
+   * - ``s2_pattern``, ``s2_shift``
+     - ``xru_record``
+     - ``s1_valid && s1_failing``
+     - the S3 tags
+   * - ``s3_pattern``, ``s3_shift``
+     - ``xru_record``
+     - ``s2_valid && s2_failing``
+     - the S4 tags
+   * - ``s4_pattern``, ``s4_shift``
+     - ``xru_record``
+     - ``s3_valid && s3_failing``
+     - the failure record, as above
+
+A passing beat has no candidates, because a candidate needs a failed output, and it writes no record, so these registers keep the last failing beat's values and nothing reads them in between. In the slices and the record builder each of these gates sits behind the unit gate beside the stage gate that it splits from, so no register gains a third gate in series. Everything that a passing beat also uses stays on its valid enable: the observed terms, the accumulator and drain words, the S1 vectors and tags, the fail counters, the valid bits, ``s2_first``, ``s2_last``, ``s3_last`` and the ``s2_failing``, ``s3_failing`` and ``s4_failing`` tags. For example, in a 16-shift pattern whose only failing beat is shift 3, the observed terms and the accumulator still take shifts 4 to 15, so the map shows chains observed only there, while the candidates, the merge and the pattern and shift tags are clocked once.
+
+The expander's unit gate is one of two exceptions to an enable straight from a register: its enable is ``expand_enable | fill_valid``. ``expand_enable`` comes from the sequencer and starts a fill, and ``fill_valid`` keeps the gate open for the rest of the fill. The OR is safe there. The gate is latch-based (``sg13g2_slgcp_1``), so it samples its enable only while ``CLK`` is low, and both inputs are registers that change just after a rising edge, so the OR has settled long before the latch opens. ``fill_valid`` is itself clocked by the gate's own output, so it can only change on an edge that the gate lets through. Sign-off's timing of run 18 on extracted parasitics gives the enable path at the gate's ``GATE`` pin a setup slack of 4.535 ns at the slow corner (from ``fill_valid``) and a hold slack of 0.622 ns at the fast corner (from ``expand_enable``), in both modes.
+
+The merge's unit gate is the other exception. Its enable is ``s3_valid && s3_failing``, two registers of the record builder that change just after a rising edge, so the AND has settled before the gate's latch opens, as the OR above does. Sign-off's timing has not yet been run on this enable path.
 
 Only synchronizers, valid bits and the unit enables are ungated, about 60 flops out of about 5,900 by the count under "Sizes and margins". Idle power and the share of gated flops are measured on the routed netlist by the project's power script, with the activity of the sustained workload for full load and of an idle run. The insertion delay is read from the sign-off timing run.
 
@@ -498,6 +536,11 @@ The sign-off command's benches may not reach inside the design, and its mutants 
 * The log side of the log FIFO must see an edge of its unit clock inside every reset and leave reset with ``ptr_ack`` low.
 
 Each of these was seen to fail once on a bad input: the register groups on hand-made copies of the RTL in which ``record_enable`` or ``ptr_ack`` had lost its reset, the map queue assertion with the queue count forced to 6 in such a cycle, and the release assertion with ``ptr_ack`` forced high across a release and with the log side's reset pulsed while the clocks were stopped. The stopped-clock port checks failed on copies in which ``cap_ready`` or ``log_valid`` had lost its reset, which the sweep of minimum resets passes.
+
+Failing-beat enables
+~~~~~~~~~~~~~~~~~~~~
+
+The registers that are clocked only for failing beats (see "Clock gating and power") have a bench of their own, ``make first-fail-probe``, which runs in CI and in ``make signoff``. It drives the ports as the testbench does and works at the ports alone. In each of four rounds it runs three groups of patterns, each pattern with a new mask every eighth shift: patterns whose only failing beat is the first shift, patterns whose only failing beat is the last, and patterns that fail at the first shift and again long after it, with passing beats and passing patterns between. The failing first shifts have most outputs X, so they observe fewer chains than the passing beats after them. Every map, failure record and counter record, one dump after each group, is compared with the reference model. The bench failed on copies of the RTL with the observed terms or the accumulator on a failing-beat enable, with the candidates loaded on the tag of the beat in S2 instead of S1, and with the S3 pattern and shift loaded on the S1 tag.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
