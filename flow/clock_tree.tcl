@@ -27,29 +27,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_cts_config -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -root_buf $cts_root_buffer
 clock_tree_synthesis {*}[clock_skew_options $clock_skew_limit]
 
-# Unit gates ahead of their delay buffers
-# The tree builder balances a unit gate with a short branch below it by a chain of single-load buffers right
-# above the gate, which leaves the gate late in the tree. Each such chain is moved below its gate, so the gate
-# hangs from the branch above and its registers keep their arrival. The chain goes in reverse order, so the
-# gate drives the smallest of the buffers.
+# Clock gates ahead of their delay buffers
+# The tree builder balances a gate with a short branch below it by a chain of single-load buffers right above
+# the gate. The chain runs while the gate is closed, in idle too, and a unit gate is left late in the tree.
+# Each such chain is moved below its gate, so the gate hangs from the branch above and its registers keep
+# their arrival. The chain goes in reverse order, so the gate drives the smallest of the buffers.
 set block [ord::get_db_block]
-set chain_reach [expr {$unit_gate_chain_reach * [$block getDbUnitsPerMicron]}]
+set chain_reach [expr {$gate_chain_reach * [$block getDbUnitsPerMicron]}]
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne $clock_gate_cell} continue
   set name [$gate getName]
-
-  set unit 0
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] && !$unit} {
-    set nets [lassign $nets net]
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      set master [[[$load getInst] getMaster] getName]
-      if {$master eq $clock_gate_cell} { set unit 1 }
-      if {$master in $cts_buffers} { lappend nets [[[$load getInst] findITerm X] getNet] }
-    }
-  }
-  if {!$unit} continue
 
   set chain {}
   set net [[$gate findITerm CLK] getNet]
@@ -77,8 +64,109 @@ foreach gate [$block getInsts] {
     connect_pin $input [$buffer getName]/A
     connect_pin $output [$buffer getName]/X
   }
-  puts "Unit gate $name: [llength $chain] delay buffers moved below it"
+  puts "Clock gate $name: [llength $chain] delay buffers moved below it"
 }
+
+# SRAM and synchronizer clocks without delay buffers
+# The tree builder delays the clocks of SRAMs and of the synchronizers' leaf buffers to the registers' arrival
+# by chains of single-load buffers, which run in idle. The chains are taken out. An earlier SRAM clock gives
+# the read data more time into the registers, which is the SRAMs' binding path, and takes as much from address
+# and data, which have time to spare. A synchronizer's first stage samples another clock's signal, and its
+# second stage gains time by launching early.
+proc remove_delay_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::cts_buffers} break
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {![llength $chain]} { return 0 }
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  disconnect_pin [[$iterm getNet] getName] $name
+  connect_pin [$net getName] $name
+  foreach buffer $chain {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  puts "$name: [llength $chain] delay buffers removed"
+  return [llength $chain]
+}
+
+set early_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} { lappend early_pins $iterm }
+    }
+    continue
+  }
+  if {[$master getName] ni $cts_buffers} continue
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} continue
+  set loads [lmap load [$output getITerms] { expr {[$load isInputSignal] ? [[$load getInst] getName] : [continue]} }]
+  if {![llength $loads]} continue
+  set others [lmap load $loads {
+    expr {[llength [lmap pattern $synchronizer_patterns { expr {[string match $pattern $load] ? 1 : [continue]} }]] ? [continue] : $load}
+  }]
+  if {![llength $others]} { lappend early_pins [$inst findITerm A] }
+}
+set removed 0
+foreach iterm $early_pins { incr removed [remove_delay_chain $iterm] }
+puts "SRAM and synchronizer clocks: $removed delay buffers removed"
+
+# Leaf buffers
+# The tree builder drives each cluster of registers with a buffer sized for the branch above it, mostly
+# sg13g2_buf_8 and sg13g2_buf_16, whose own switching is most of the tree's power. A leaf buffer that drives
+# registers alone is swapped for the leaf size, which still meets the clock slew limit at a fanout of 8.
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set resized 0
+foreach buffer [$block getInsts] {
+  if {[[$buffer getMaster] getName] ni $cts_buffers || [[$buffer getMaster] getName] eq $clock_leaf_buffer} continue
+  set output [[$buffer findITerm X] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set leaf 1
+  foreach load [$output getITerms] {
+    if {![$load isInputSignal]} continue
+    set master [[$load getInst] getMaster]
+    if {[$master isBlock] || [$master getName] eq $clock_gate_cell || [$master getName] in $cts_buffers} { set leaf 0 }
+  }
+  if {!$leaf} continue
+  $buffer swapMaster $leaf_master
+  incr resized
+}
+puts "Leaf buffers: $resized swapped for $clock_leaf_buffer"
+
+# Oversized buffers
+# The tree builder also leaves sg13g2_buf_8 and sg13g2_buf_16 on short nets, such as single loads in delay
+# chains, where a smaller size is almost as fast and takes a fraction of the power. Each buffer above the
+# leaves goes to the smallest size whose delay at its load is within the tolerance of the present one, from
+# straight-line fits to the slow corner's tables.
+estimate_parasitics -placement
+set resized 0
+foreach buffer [$block getInsts] {
+  set size [[$buffer getMaster] getName]
+  if {$size ni $cts_buffers || $size eq $clock_leaf_buffer} continue
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] > 0} continue
+  set load [get_property [get_nets [$output getName]] capacitance]
+  lassign [dict get $clock_buffer_delay $size] intrinsic slope
+  set delay [expr {$intrinsic + $slope * $load}]
+  foreach smaller $cts_buffers {
+    if {$smaller eq $size} break
+    lassign [dict get $clock_buffer_delay $smaller] intrinsic slope
+    if {$intrinsic + $slope * $load <= $delay + $clock_resize_tolerance} {
+      $buffer swapMaster [[ord::get_db] findMaster $smaller]
+      incr resized
+      break
+    }
+  }
+}
+puts "Oversized buffers: $resized made smaller"
 
 # Unit gates still late
 # A unit far from the clock port with a short tree of its own (the expander, in the seed channel) can still

@@ -129,8 +129,20 @@ set cts_cluster_size 8
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set clock_skew_limit 0.3
-# Delay buffers of the tree that sit this close above a unit gate are moved below it.
-set unit_gate_chain_reach 50.0
+# Delay buffers of the tree that sit this close above a clock gate are moved below it.
+set gate_chain_reach 50.0
+set macro_clock_pins {A_CLK B_CLK}
+set synchronizer_patterns {*_sync.first_stage* *_sync.q$* *_reset.first_stage* *_reset.second_stage*}
+set clock_leaf_buffer sg13g2_buf_4
+# Intrinsic delay (ns) and slope (ns/pF) of each tree buffer at the slow corner and 0.1 ns input slew
+set clock_buffer_delay {
+  sg13g2_buf_2 {0.128 2.40}
+  sg13g2_buf_4 {0.155 1.27}
+  sg13g2_buf_8 {0.128 0.609}
+  sg13g2_buf_16 {0.127 0.308}
+}
+# 40 ps a buffer cost 0.06 ns of insertion delay at the typical corner at global route.
+set clock_resize_tolerance 0.04
 
 # Repairs
 # Hold into the SRAMs needs a margin of about 0.1 ns to survive extraction: hold at the fast corner falls by
