@@ -460,6 +460,8 @@ Resets
 
 Both resets are asserted asynchronously and released through a reset synchronizer in their own clock. Each must be held low for at least 30 ns (three ``log_clk`` cycles), with both clocks running. ``cap_ready`` falls asynchronously as soon as either reset is asserted, between clock edges, so no beat is taken at the next edge.
 
+A clock may be stopped while a reset is asserted. Every register that a reset clears has an asynchronous reset, so it takes its reset value at the assertion without any clock edge (data registers that are read only behind a valid bit have no reset and keep their contents), and the ports show the reset state at once: ``cap_ready`` is low on either reset, ``pm_ready`` and ``omap_valid`` on the core reset and ``log_valid`` on the log reset, while a port of the other domain keeps offering the same word. The release needs the clocks. Both clocks must run for the last 30 ns before a reset is released, because the other domain learns of the reset only through its synchronizer and the flush handshake, and the released domain leaves reset through two edges of its own clock. A reset that is released while a clock is stopped, or sooner than 30 ns after the clocks start again, is outside these rules and has not been tested.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 

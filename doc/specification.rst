@@ -531,7 +531,7 @@ Resets with the clocks stopped
 
 Reset assertion is asynchronous, so a reset must act with no clock edge. The reset run therefore also stops both clocks low, asserts the core reset, the log reset or both, and checks the ports twice in the next 20 ns, before any edge. ``cap_ready`` must be low on either reset, ``pm_ready`` and ``omap_valid`` on a core reset and ``log_valid`` on a log reset, and a port whose domain is not in reset must still offer the same word. The clocks then run again, the reset is held for its 30 ns minimum on running clocks and released, and the run goes on against the model as after any other reset. Each of the three kinds is made nine times. Six of them meet traffic with north words in flight and failure records waiting in the log memory, two of those with a dump as well, and three meet the flush handshake of a reset released one, three or five cycles earlier.
 
-The interface document asks for each reset to be held for 30 ns "with both clocks running" and does not say whether a clock may be stopped while a reset is asserted. The run keeps the 30 ns on running clocks after the stop, so it stays within the stated rule.
+The interface document allows a clock to stop while a reset is asserted and asks for both clocks to run for the last 30 ns before the release. This run is the evidence for the first part: with both clocks stopped, the ports take their reset state before any edge, and the state probe finds all 41 register groups at their reset values there. The run then keeps the 30 ns on running clocks before each release, so a release with a clock stopped is not tested.
 
 Probes inside the design
 ~~~~~~~~~~~~~~~~~~~~~~~~
