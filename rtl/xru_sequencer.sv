@@ -112,6 +112,10 @@ module xru_sequencer
   logic event_flag;
   logic event_underrun;
 
+  // Clocks of the registers gated on their own change
+  logic flag_clk;
+  logic slot_clk;
+
   // Framing of the beat at the port
   assign take = cap_valid & cap_ready;
   assign shift_next1 = shift + 16'd1;
@@ -275,8 +279,28 @@ module xru_sequencer
   assign mask_block = block_flag;
   assign commit_waiting = pending | switch_flag;
 
-  // Beat flags, ungated
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Beat flags
+  logic next_swap_flag;
+  logic next_block_flag;
+  logic next_switch_flag;
+  logic next_event_flag;
+  logic next_event_underrun;
+  logic next_block;
+  logic next_underrun;
+  logic next_start_block;
+  logic next_start_refused;
+
+  assign next_swap_flag = judge_apply;
+  assign next_block_flag = first_error;
+  assign next_switch_flag = take & take_switch;
+  assign next_event_flag = first_error;
+  assign next_event_underrun = first_error & start_underrun;
+  assign next_block = judge_start ? !start_apply : block;
+  assign next_underrun = (underrun | (first_error & start_underrun)) & !commit_valid;
+  assign next_start_block = block_next;
+  assign next_start_refused = cap_valid & cap_first & !cap_ready;
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_flag <= 1'b0;
       block_flag <= 1'b0;
@@ -288,17 +312,15 @@ module xru_sequencer
       start_block <= 1'b1;
       start_refused <= 1'b0;
     end else begin
-      swap_flag <= judge_apply;
-      block_flag <= first_error;
-      switch_flag <= take & take_switch;
-      event_flag <= first_error;
-      event_underrun <= first_error & start_underrun;
-      if (judge_start) begin
-        block <= !start_apply;
-      end
-      underrun <= (underrun | (first_error & start_underrun)) & !commit_valid;
-      start_block <= block_next;
-      start_refused <= cap_valid & cap_first & !cap_ready;
+      swap_flag <= next_swap_flag;
+      block_flag <= next_block_flag;
+      switch_flag <= next_switch_flag;
+      event_flag <= next_event_flag;
+      event_underrun <= next_event_underrun;
+      block <= next_block;
+      underrun <= next_underrun;
+      start_block <= next_start_block;
+      start_refused <= next_start_refused;
     end
   end
 
@@ -409,13 +431,20 @@ module xru_sequencer
     assign schedule_read[b] = read_held;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Read in flight
+  logic next_read_busy;
+  logic next_read_bank;
+
+  assign next_read_busy = read_issue & !fetch_turn;
+  assign next_read_bank = fetch_bank;
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_busy <= 1'b0;
       read_bank <= 1'b0;
     end else begin
-      read_busy <= read_issue & !fetch_turn;
-      read_bank <= fetch_bank;
+      read_busy <= next_read_busy;
+      read_bank <= next_read_bank;
     end
   end
 
@@ -426,15 +455,19 @@ module xru_sequencer
     slot2_shift = schedule_read[slot2_bank][15:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic next_slot2_valid;
+  logic next_slot2_bank;
+
+  assign next_slot2_valid = arrive | (slot2_valid & !move2 & !drop2);
+  assign next_slot2_bank = arrive ? read_bank : slot2_bank;
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot2_valid <= 1'b0;
       slot2_bank <= 1'b0;
-    end else if (arrive) begin
-      slot2_valid <= 1'b1;
-      slot2_bank <= read_bank;
-    end else if (move2 | drop2) begin
-      slot2_valid <= 1'b0;
+    end else begin
+      slot2_valid <= next_slot2_valid;
+      slot2_bank <= next_slot2_bank;
     end
   end
 
@@ -494,17 +527,27 @@ module xru_sequencer
     slot1_seed_bank <= slot2_seed[9:8];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic       next_slot1_valid;
+  logic       next_slot1_seed_ready;
+  logic       next_seed_busy;
+  logic [1:0] next_seed_busy_bank;
+
+  assign next_slot1_valid = move2 | (slot1_valid & !promote & !drop1);
+  assign next_slot1_seed_ready = !move2 & (slot1_seed_ready | seed_busy);
+  assign next_seed_busy = move2;
+  assign next_seed_busy_bank = slot2_seed[9:8];
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot1_valid <= 1'b0;
       slot1_seed_ready <= 1'b0;
       seed_busy <= 1'b0;
       seed_busy_bank <= '0;
     end else begin
-      slot1_valid <= move2 | (slot1_valid & !promote & !drop1);
-      slot1_seed_ready <= !move2 & (slot1_seed_ready | seed_busy);
-      seed_busy <= move2;
-      seed_busy_bank <= slot2_seed[9:8];
+      slot1_valid <= next_slot1_valid;
+      slot1_seed_ready <= next_slot1_seed_ready;
+      seed_busy <= next_seed_busy;
+      seed_busy_bank <= next_seed_busy_bank;
     end
   end
 
@@ -542,13 +585,25 @@ module xru_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic next_slot0_valid;
+  logic next_expand_enable;
+
+  assign next_slot0_valid = promote | (slot0_valid & !consume0);
+  assign next_expand_enable = move2 | (slot1_valid & !promote & !drop1);
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot0_valid <= 1'b0;
+    end else begin
+      slot0_valid <= next_slot0_valid;
+    end
+  end
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       expand_enable <= 1'b0;
     end else begin
-      slot0_valid <= promote | (slot0_valid & !consume0);
-      expand_enable <= move2 | (slot1_valid & !promote & !drop1);
+      expand_enable <= next_expand_enable;
     end
   end
 
@@ -567,12 +622,58 @@ module xru_sequencer
     seq_event_pattern <= s0_pattern;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic next_seq_event_valid;
+
+  assign next_seq_event_valid = event_flag | (seq_event_valid & !seq_event_ack);
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_event_valid <= 1'b0;
     end else begin
-      seq_event_valid <= event_flag | (seq_event_valid & !seq_event_ack);
+      seq_event_valid <= next_seq_event_valid;
     end
   end
+
+  // These registers have no load enable, so each gate opens only when a register of its group would
+  // change, which leaves every value as it was and keeps both gates shut in idle. The beat flags and
+  // slot 0's valid bit come late in the cycle from the port's framing and take a gate of their own.
+  logic flag_change;
+  logic slot_change;
+
+  assign flag_change = (next_swap_flag ^ swap_flag)
+                       | (next_block_flag ^ block_flag)
+                       | (next_switch_flag ^ switch_flag)
+                       | (next_event_flag ^ event_flag)
+                       | (next_event_underrun ^ event_underrun)
+                       | (next_block ^ block)
+                       | (next_underrun ^ underrun)
+                       | (next_start_block ^ start_block)
+                       | (next_start_refused ^ start_refused)
+                       | (next_slot0_valid ^ slot0_valid);
+
+  assign slot_change = (next_read_busy ^ read_busy)
+                       | (next_read_bank ^ read_bank)
+                       | (next_slot2_valid ^ slot2_valid)
+                       | (next_slot2_bank ^ slot2_bank)
+                       | (next_slot1_valid ^ slot1_valid)
+                       | (next_slot1_seed_ready ^ slot1_seed_ready)
+                       | (next_seed_busy ^ seed_busy)
+                       | (|(next_seed_busy_bank ^ seed_busy_bank))
+                       | (next_expand_enable ^ expand_enable)
+                       | (next_seq_event_valid ^ seq_event_valid);
+
+  xru_clock_gate u_flag_gate (
+    .clk(clk),
+    .enable(flag_change),
+    .scan_en(scan_en),
+    .gated_clk(flag_clk)
+  );
+
+  xru_clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(slot_change),
+    .scan_en(scan_en),
+    .gated_clk(slot_clk)
+  );
 
 endmodule

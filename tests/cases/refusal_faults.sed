@@ -2,5 +2,13 @@
 # every refused start is taken later
 s/localparam int FILL_CYCLES = (CHAINS \/ 64 + 1) \/ 2;/localparam int FILL_CYCLES = (CHAINS \/ 64 + 1) \/ 2 + 4;/
 /^  logic        seed_busy;$/a\  logic        seed_late;
-s/slot1_seed_ready <= !move2 & (slot1_seed_ready | seed_busy);/slot1_seed_ready <= !move2 \& (slot1_seed_ready | seed_late);\n      seed_late <= seed_busy;/
-s/^      seed_busy <= 1'b0;$/      seed_busy <= 1'b0;\n      seed_late <= 1'b0;/
+s/assign next_slot1_seed_ready = !move2 & (slot1_seed_ready | seed_busy);/assign next_slot1_seed_ready = !move2 \& (slot1_seed_ready | seed_late);/
+/^  \/\/ Slot 0 and the fill count$/i\
+  always_ff @(posedge clk or negedge rst_n) begin\
+    if (!rst_n) begin\
+      seed_late <= 1'b0;\
+    end else begin\
+      seed_late <= seed_busy;\
+    end\
+  end\
+
