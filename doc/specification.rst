@@ -268,7 +268,7 @@ At full load a third of the beats fail, and several register groups are read onl
 
 A passing beat has no candidates, because a candidate needs a failed output, and it writes no record, so these registers keep the last failing beat's values and nothing reads them in between. In the slices and the record builder each of these gates sits behind the unit gate beside the stage gate that it splits from, so no register gains a third gate in series. Everything that a passing beat also uses stays on its valid enable: the observed terms, the accumulator and drain words, the S1 vectors and tags, the fail counters, the valid bits, ``s2_first``, ``s2_last``, ``s3_last`` and the ``s2_failing``, ``s3_failing`` and ``s4_failing`` tags. For example, in a 16-shift pattern whose only failing beat is shift 3, the observed terms and the accumulator still take shifts 4 to 15, so the map shows chains observed only there, while the candidates, the merge and the pattern and shift tags are clocked once.
 
-The sequencer's beat flags, slot valid bits and read and seed state have no load enable. Most of them can take a new value in any cycle in which a beat, a fetch or a fill moves, and in idle none of them changes. Each of the two groups below is clocked through a gate whose enable is the change of the group, the OR over its registers of the next value XOR the present value, where the next value is the expression that the register loaded on the ungated clock. An edge is skipped only when no register of the group would change, so every register holds the same value after every edge as before, nothing changes at the ports, and in idle both gates stay shut.
+The sequencer's beat flags, slot valid bits and read and seed state have no load enable. Most of them can take a new value in any cycle in which a beat, a fetch or a fill moves, and in idle none of them changes. Each of the two groups below is clocked through a gate whose enable is the change of the group, the OR over its registers of the next value XOR the present value, where the next value is the expression that the register loaded on the ungated clock. An edge is skipped only when no register of the group would change, so every register holds the same value after every edge as before, nothing changes at the ports, and in idle both gates stay shut. One register was changed to make this hold in four-state simulation. ``seed_busy_bank`` loaded the schedule word's seed bank at every edge, which is unknown until the schedule memory is first read, and an unknown bit in the enable made the whole group unknown in the netlist's simulation. It now loads only with the move into slot 1 and holds otherwise. It is read only while ``seed_busy`` is set, in the cycle after that move, so its value there is as before.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +288,15 @@ Both gates take ``clk`` directly, so these registers sit behind one gate. The fi
 The expander's unit gate is one of two exceptions to an enable straight from a register: its enable is ``expand_enable | fill_valid``. ``expand_enable`` comes from the sequencer and starts a fill, and ``fill_valid`` keeps the gate open for the rest of the fill. The OR is safe there. The gate is latch-based (``sg13g2_slgcp_1``), so it samples its enable only while ``CLK`` is low, and both inputs are registers that change just after a rising edge, so the OR has settled long before the latch opens. ``fill_valid`` is itself clocked by the gate's own output, so it can only change on an edge that the gate lets through. Sign-off's timing of run 18 on extracted parasitics gives the enable path at the gate's ``GATE`` pin a setup slack of 4.535 ns at the slow corner (from ``fill_valid``) and a hold slack of 0.622 ns at the fast corner (from ``expand_enable``), in both modes.
 
 The merge's unit gate is the other exception. Its enable is ``s3_valid && s3_failing``, two registers of the record builder that change just after a rising edge, so the AND has settled before the gate's latch opens, as the OR above does. Sign-off's timing has not yet been run on this enable path.
+
+The clock tree is built by the tree builder and then changed by the clock tree stage in four ways, each because the tree builder's choice runs in idle or is larger than its load needs:
+
+* A chain of single-load delay buffers right above a clock gate, which the tree builder adds to balance a gate with a short branch, is moved below the gate, so that it stops with the gate. The gate's registers keep their arrival.
+* The chains of delay buffers above the SRAMs' clock pins and above leaf buffers that drive only synchronizer stages are removed. The SRAMs' read paths, which bind, gain the time, and their address and data have several nanoseconds to spare. A synchronizer's first stage samples another clock, and its second stage gains by launching early.
+* A leaf buffer that drives only registers becomes ``sg13g2_buf_4``, which meets the slew limit at the fanout of 8.
+* Every other tree buffer becomes the smallest size whose delay at its load, from straight-line fits to the slow corner's tables, is within 40 ps of its present one.
+
+These keep the insertion delay within its limit (2.058 ns on ``clk`` in the trial that preceded release 1.1, against 2.028 ns in release 1.0). Their effect, and the split of the power by unit, register group and clock branch from which they were chosen, are in the run records. ``make power-split`` prints that split for the routed design, and ``make power-stage`` measures an earlier stage on its own netlist with the router's parasitic estimate.
 
 Only synchronizers, valid and ready bits and the unit enables are ungated, about 50 flops out of about 5,900 by the count under "Sizes and margins". Idle power and the share of gated flops are measured on the routed netlist by the project's power script, with the activity of the sustained workload for full load and of an idle run. The insertion delay is read from the sign-off timing run.
 

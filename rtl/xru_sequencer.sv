@@ -535,7 +535,9 @@ module xru_sequencer
   assign next_slot1_valid = move2 | (slot1_valid & !promote & !drop1);
   assign next_slot1_seed_ready = !move2 & (slot1_seed_ready | seed_busy);
   assign next_seed_busy = move2;
-  assign next_seed_busy_bank = slot2_seed[9:8];
+  // The bank is read only while seed_busy is set, so it loads only with the move. Loading it on every
+  // edge would take an unknown schedule word into the gate's enable before the first read.
+  assign next_seed_busy_bank = move2 ? slot2_seed[9:8] : seed_busy_bank;
 
   always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
