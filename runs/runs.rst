@@ -32,6 +32,9 @@ Run  Stage reached          Setup      TNS        Hold       Overflow  DRC      
 17   whole run, new clone   +0.670 ns  0          +0.039 ns  2 edges   0 and 0    735,345 um2  13_closure_of_a.rst
 18   whole run, new clone   +0.670 ns  0          +0.039 ns  2 edges   0 and 0    735,345 um2  13_closure_of_a.rst
 19   release, new clone     +0.363 ns  0          +0.042 ns  0 edges   0 and 0    734,462 um2  14_release_1_0.rst
+20t  global route (trials)  +0.064 to  0          n/a        0 to 2    n/a        n/a          15_release_1_1.rst
+                            +0.300 ns
+20   release, new clone     +0.328 ns  0          +0.024 ns  2 edges   0 and 0    724,797 um2  15_release_1_1.rst
 ===  =====================  =========  =========  =========  ========  =========  ===========  ================================
 
 Runs 1 to 5 used the RTL of the first synthesis (40,980 cells, before commit 334f182), runs 6 and 7 RTL
@@ -55,6 +58,8 @@ in its row run over the trials. Run 16, on commit a37643b, passed every sign-off
 was stopped in DRC when commit 774b13b changed the RTL. Run 17, on 53eb848, passed A and stopped in B's
 clock tree stage. Run 18, on 3454455, rebuilt A byte for byte as run 17 and passed A's sign-off and every
 project check.
+
+Run 19 is release 1.0 (``14_release_1_0.rst``). Row 20t is the set of trials of release 1.1, each a whole flow at 4 threads in a copy of the working tree, judged at global route by slack, overflow and the power of the stage's own netlist, and the ranges in its row run over them. Run 20, on commit 9f15951, is release 1.1: one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with both steppings and then the sign-off command's release runs (``15_release_1_1.rst``). Its worst setup path is the combinational path from ``cap_first`` to ``cap_ready``, where run 19's was ``cap_valid`` to the admission register, and its worst hold path is a west input into the S0 register.
 
 Setup by stage for run 18, at the slow corner in functional mode, so that the stages can be compared:
 
@@ -97,6 +102,7 @@ B2   final, quick sign-off  +0.818 ns  0          +0.023 ns  1 edge    0        
 B3   whole sign-off run     +0.818 ns  0          +0.023 ns  1 edge    0 and 0    763,211 um2
 B4   whole run, run 18      +0.354 ns  0          +0.056 ns  54 edges  0 and 0    738,033 um2
 B5   release run, run 19    +0.285 ns  0          +0.024 ns  0 edges   0 and 0    732,635 um2
+B6   release run, run 20    +0.369 ns  0          +0.082 ns  3 edges   0 and 0    723,724 um2
 ===  =====================  =========  =========  =========  ========  =========  ===========
 
 B1 started from A's stitched database and failed the frozen check against A's logic. B2 and B3 start
@@ -104,4 +110,4 @@ from A's routed database, and B3 is the whole sign-off run of B2's layout, which
 run 18, on A's layout after the restart change: sign-off passed, and B's floorplan check failed on
 utilization alone (48.44%).
 
-B5 is B's part of run 19, on 4,286 sites and without the rail stacks beside the pin window.
+B5 is B's part of run 19, on 4,286 sites and without the rail stacks beside the pin window. B6 is B's part of run 20, on the same outline, with the RTL and clock tree stage of release 1.1.
