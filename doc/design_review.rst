@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached. This table keeps each fault, its severity, the fix and the test or run that covers it.
+The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached, and rows 38 to 46 cover the power work of release 1.1. This table keeps each fault, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +235,57 @@ The plan was examined against the requirements by working concrete cases through
      - None in the RTL. A probe bench drove the longest case of each bound at the ports and showed that these figures were loose upper bounds. 2F + 11 assumed a second commit late in a refusal that only a waiting commit makes F + 6 edges long, and the north port holds such a commit back, so the longest refusal outside a skip is 2F + 5. A skip finds its first two entries in the slots and ends at m + 3n - 2, or m + 3n + F - 2 on a first entry, and a short one ends behind the mismatch's event record at m + 10 (m + 11 after a failing beat). The interface document now gives these tight bounds, with 765 edges for a full bank and c + F + 6 for a commit during a skip, 773 edges at most, and the probe checks that each case keeps its bound and that each longest case meets it exactly.
      - ``make refusal-probe`` in CI and in ``make signoff``, with ``make refusal-probe-fails`` in CI, which must fail on a slower copy of the sequencer and with every figure one edge tighter.
      - every bound met exactly at 384 chains: 11 edges with a commit during a refusal, 9 for a switch, l + 9 after a ``cap_last``, m + 766 and 765 edges for a full bank, 773 with a commit on its last refused edge, each skip at m + 3n - 2, m + 3n + F - 2 or behind the event record
+   * - 38
+     - Power was to fall, and the workload that it is measured on could have moved with any change to the bench.
+     - moderate
+     - The bench, the model and the testbench package are locked, and the sign-off command's lock check compares them. Probe benches of their own stand beside the bench.
+     - ``signoff run --only lock`` in CI and in the project's checkout.
+     - run 20: lock passed in the project's checkout
+   * - 39
+     - Release 1.0 drew 34.97 mW at full load and 2.33 mW in idle (A), and which branches of the clock tree ran in idle had not been measured.
+     - moderate
+     - ``make power-split`` groups the routed design's power by unit, register group and clock branch in both windows, and ``make power-stage`` measures an earlier stage on its own netlist with the router's estimate.
+     - The split of release 1.0 in the run record, and each trial judged with ``make power-stage`` against release 1.0 measured the same way.
+     - 1.0: 9.2 mW full load in the buffers behind gates, 1.06 mW of idle above the gates and 1.16 mW in the ungated branches and their 72 flops
+   * - 40
+     - The slices' S2 and S3 gates, the merge register and the record's tags opened on every valid beat, though two beats in three pass and these registers are read only for a failing beat (4.29 mW of flops at full load).
+     - moderate
+     - A failing-beat enable on the candidates, the S3 results, the merge register and the pattern and shift tags. Everything that a passing beat uses stays on its valid enable.
+     - ``make first-fail-probe`` (patterns failing only at their first or last shift, or twice far apart, against the model), in CI and ``make signoff``, seen to fail on four wrong enables. The bench, mutants, state and log probes.
+     - run 20: ``s2_candidate`` 2.454 to 0.927 mW, the slices' flops 9.35 to 7.13 mW at full load (A); mutants 29 of 30 and 18 of 20 as before
+   * - 41
+     - The tree builder's delay chains ran in idle above gates and SRAMs, and its ``sg13g2_buf_8`` and ``sg13g2_buf_16`` drove loads that a smaller buffer drives as fast.
+     - moderate
+     - After the tree is built, chains above gates move below them, chains above SRAM clock pins and synchronizer leaves go, leaf buffers become ``sg13g2_buf_4``, and other buffers take the smallest size within 40 ps. A smaller buffer list for the tree builder was tried and not taken, since it added levels and insertion delay.
+     - Trials at global route against release 1.0, and the clock check on every routed build.
+     - run 20: buffers behind gates 9.23 to 6.82 mW at full load, above the gates 1.06 to 0.89 mW and to ungated sinks 0.74 to 0.34 mW in idle (A); insertion 2.058 ns (A) and 2.162 ns (B)
+   * - 42
+     - The sequencer's 21 registers without a load enable ran on the bare clock in idle, 0.41 mW with the buffers that serve only them.
+     - moderate
+     - Two gates whose enable is the change of their group, so every register keeps its value at every edge. ``seed_busy_bank`` loads only with the move into slot 1, since its unknown schedule word made the enable unknown in four-state simulation.
+     - The bench, the probes, the mutant run, the equivalence of the placed netlist, and the routed netlist's four-state reset check, which found the unknown enable.
+     - run 20: the sequencer's idle power 0.127 mW to none; 51 flops ungated; four-state reset check passes on both steppings
+   * - 43
+     - Setup repair's power recovery could give slack back as smaller cells.
+     - minor
+     - Not taken. It resized 1,038 cells and rebuilt 98 cones for 0.06 mW at global route.
+     - The trial in the run record.
+     - not used
+   * - 44
+     - The power work could have moved the outlines, which the chip's floorplan holds.
+     - minor
+     - Both outlines stay as in release 1.0, B at 4,286 sites. ``make b-width`` is run only to see that B's width still lies in its band.
+     - ``make check-floorplan`` and ``make check-floorplan-b`` on utilization, B's pin check against A.
+     - run 20: 42.04% (A) and 47.96% (B), B's pins held to A's; ``make b-width`` gives 4,283 sites, inside the band
+   * - 45
+     - The interface document asked for resets held 30 ns with both clocks running and said nothing of a clock stopped while a reset is asserted.
+     - minor
+     - The interface document now states that every register that a reset clears takes its reset value at the assertion without a clock edge, and that the release needs both clocks for the last 30 ns. A release with a clock stopped is not tested.
+     - The reset run with both clocks stopped and the state probe.
+     - the stopped-clock resets pass in every run of the state probe
+   * - 46
+     - Release 1.1 must meet both power targets on both steppings and every target of the requirements.
+     - moderate
+     - One ``make signoff`` of one commit, then the release runs.
+     - Run 20.
+     - run 20: SIGNOFF PASS on both; A 28.87 mW and 1.643 mW, B 29.27 mW and 1.743 mW against targets of 29.7, 1.86, 29.8 and 1.81 mW; release runs RELEASE_DR

@@ -3,7 +3,7 @@ Integration notes
 
 Debrecen-XRU is delivered as one flat hardened block, ``xru``, in IHP SG13G2, in two steppings. Stepping A has the full outline. Stepping B is the same netlist, scan chains included, on an outline with a full-height strip taken off the east edge. These notes give what the chip needs to place, connect, clock and time the block. The behaviour at the ports is specified in the interface document ("Debrecen-XRU interface"), and the block's construction in the specification ("Debrecen-XRU specification").
 
-Every measured figure below comes from run 19, a whole ``make signoff`` of commit bdc19aa in a fresh clone, unless the text names another run. That run built both steppings, passed the sign-off command on each and passed every project check that ``make signoff`` runs. The outline and every pin are placed from the flow's settings and the macro rows alone, so they move only when those change.
+Every measured figure below comes from run 20, a whole ``make signoff`` of commit 9f15951 (release 1.1) in a fresh clone, unless the text names another run. That run built both steppings, passed the sign-off command on each and passed every project check that ``make signoff`` runs. The outline and every pin are placed from the flow's settings and the macro rows alone, so they move only when those change.
 
 Outline and pins
 ----------------
@@ -21,11 +21,11 @@ Outline and pins
      - 2,339.04 × 1,462.86 um at (10.08, 11.34) in the die
      - 2,057.28 × 1,462.86 um at (10.08, 11.34) in the die
    * - utilization as placed, before the clock tree
-     - 42.12%
-     - 48.01%
+     - 42.04%
+     - 47.96%
    * - utilization, routed (sign-off)
-     - 43.51%
-     - 49.41%
+     - 43.23%
+     - 49.11%
 
 Every signal pin is a 0.2 um wide, 0.72 um deep rectangle at the die edge, on Metal3 on the west and east edges and on Metal2 on the north and south edges. Within a bus, bit 0 has the lowest coordinate. The table gives the centre of the first and last pin of each group along its edge, which is the same in both steppings. The abstract ``xru.lef`` of each stepping holds every pin shape.
 
@@ -85,11 +85,29 @@ The specification's limit of 3% static drop per rail is this block's own share, 
      - stepping A
      - stepping B
    * - ``VDD``
-     - 0.32% (3.83 mV)
-     - 0.31% (3.77 mV)
+     - 0.31% (3.76 mV)
+     - 0.23% (2.77 mV)
    * - ``VSS``
-     - 0.32% (3.85 mV)
-     - 0.23% (2.82 mV)
+     - 0.18% (2.15 mV)
+     - 0.20% (2.38 mV)
+
+Power
+-----
+
+For the chip's power budget, the block's standard cells draw the following at the typical corner (1.2 V, 25 C), from the routed layout with its parasitics and the activity of the testbench's sustained workload (``make check-power``). Full load is one beat a cycle with one failing beat in three. Idle is clocks running, no valid input and configuration held, the tester head's index time, and there nearly all of it is the clock tree and the registers that must take a word at any edge. The SRAMs add about 8.2 mW at full load and 0.35 mW in idle, from their typical models, which are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - stepping A
+     - stepping B
+   * - full load
+     - 28.87 mW
+     - 29.27 mW
+   * - idle
+     - 1.643 mW (5.7% of full load)
+     - 1.743 mW (6.0% of full load)
 
 Clocks and modes
 ----------------
@@ -123,22 +141,22 @@ The port budgets below count from the mean clock arrival at the block's register
      - stepping B, earliest to latest (mean)
    * - ``clk``
      - slow
-     - 1.440 to 1.841 ns (1.748 ns)
-     - 1.439 to 1.867 ns (1.769 ns)
+     - 0.995 to 1.877 ns (1.736 ns)
+     - 1.014 to 1.985 ns (1.822 ns)
    * - ``clk``
      - fast
-     - 0.582 to 0.750 ns (0.722 ns)
-     - 0.576 to 0.761 ns (0.726 ns)
+     - 0.415 to 0.758 ns (0.705 ns)
+     - 0.413 to 0.789 ns (0.730 ns)
    * - ``log_clk``
      - slow
-     - 1.369 to 1.749 ns (1.587 ns)
-     - 1.101 to 1.380 ns (1.358 ns)
+     - 1.314 to 1.737 ns (1.571 ns)
+     - 1.393 to 1.808 ns (1.724 ns)
    * - ``log_clk``
      - fast
-     - 0.570 to 0.708 ns (0.666 ns)
-     - 0.455 to 0.586 ns (0.576 ns)
+     - 0.525 to 0.700 ns (0.658 ns)
+     - 0.562 to 0.741 ns (0.707 ns)
 
-The Liberty views carry the same earliest and latest arrivals as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Insertion delay at the slow corner, with the driver, max RC parasitics and the 5% derate, is 2.028 ns for ``clk`` and 1.918 ns for ``log_clk`` in stepping A, and 2.047 ns and 1.711 ns in stepping B (the project's clock check), within the specification's 2.7 ns.
+In both steppings and at both corners, the earliest arrival of each clock is at an SRAM clock pin. The tree drives the SRAMs without the delay buffers that balance the register branches, so the first flop of each clock is reached later than the earliest figure. The Liberty views carry the same earliest and latest arrivals as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Insertion delay at the slow corner, with the driver, max RC parasitics and the 5% derate, is 2.058 ns for ``clk`` and 1.884 ns for ``log_clk`` in stepping A, and 2.162 ns and 1.996 ns in stepping B (the project's clock check), within the specification's 2.7 ns.
 
 Resets
 ------
@@ -227,7 +245,7 @@ The resets have no budget at the chip. Their path from the pin to the synchroniz
      - 2.9 ns
      - 0 ns
 
-On the hold side the interface document puts the spread that on-chip variation gives the clock arrival at about 0.1 ns at the fast corner, so layout places a delay cell (``sg13g2_dlygate4sd1_1``) on the path at the ``cap_ready`` pin. Sign-off timed the path with both 2.9 ns budgets applied and found 0.415 ns of setup slack at the slow corner and 0.192 ns of hold slack at the fast corner in stepping A, and 0.402 ns and 0.189 ns in stepping B. The front end must drive ``cap_valid``, ``cap_first`` and the beat's data from its registers and must not make them depend combinationally on ``cap_ready``, or the two sides form a combinational loop. ``cap_ready`` also falls asynchronously when either reset is asserted.
+On the hold side the interface document puts the spread that on-chip variation gives the clock arrival at about 0.1 ns at the fast corner, so layout places a delay cell (``sg13g2_dlygate4sd2_1``) on the path at the ``cap_ready`` pin. Sign-off timed the path with both 2.9 ns budgets applied and found 0.328 ns of setup slack at the slow corner and 0.212 ns of hold slack at the fast corner in stepping A, and 0.369 ns and 0.212 ns in stepping B. In both steppings this is the least setup slack of the whole block. The front end must drive ``cap_valid``, ``cap_first`` and the beat's data from its registers and must not make them depend combinationally on ``cap_ready``, or the two sides form a combinational loop. ``cap_ready`` also falls asynchronously when either reset is asserted.
 
 A front end must keep these rules at the ports. Each is specified in full in the interface document.
 
@@ -275,11 +293,11 @@ Views
      - ``xru_func.sdc``, ``xru_shift.sdc``
      -
 
-The abstract, the three Liberty models and the two SDC files of each stepping are also committed in ``hand_off/``, stepping A's in ``hand_off/xru/`` and B's in ``hand_off/xru_b/``, so the chip can take them without building the block. ``make views-commit`` copies them there from a build, and they are never edited by hand. The sign-off command compares them with the views of every new build in its ``rebuilt`` check, which wants the abstract and the constraints equal byte for byte and the Liberty figures within 1% or 0.5 ps. A change that moves the layout is therefore committed together with fresh copies. The layout, the netlist and the parasitics are not committed and come from make. In run 19 the views that the build wrote were byte for byte equal to the committed ones in both steppings.
+The abstract, the three Liberty models and the two SDC files of each stepping are also committed in ``hand_off/``, stepping A's in ``hand_off/xru/`` and B's in ``hand_off/xru_b/``, so the chip can take them without building the block. ``make views-commit`` copies them there from a build, and they are never edited by hand. The sign-off command compares them with the views of every new build in its ``rebuilt`` check, which wants the abstract and the constraints equal byte for byte and the Liberty figures within 1% or 0.5 ps. A change that moves the layout is therefore committed together with fresh copies. The layout, the netlist and the parasitics are not committed and come from make. In run 20 the views that the build wrote were byte for byte equal to the committed ones in both steppings.
 
 Each timing model is written in a run of its own with only its corner's libraries and parasitics loaded. With several corners in one run, the fast model would get the slow corner's delays and hide hold misses at the chip. The models are written from the functional constraints without their driving cells, so no driver delay is counted into their arcs. They carry no on-chip variation, and the chip applies its own derate to them as to its own cells.
 
-Parasitics are extracted with the kit's reference rules for the router, which are nominal. As in sign-off, the max and min corners scale their capacitance by 1.12 and 0.88, close to the spread of the kit's max and min rule sets. The SPEF files carry that factor in their capacitance unit (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``), so a reader must take the unit from the header. The kit's max, nominal and min sets are not used directly, because they gave 2.6 times the capacitance of the reference rules, with the max and min sets 11% above and below the nominal one. Both comparisons were measured on run 14's layout and were not repeated in run 19.
+Parasitics are extracted with the kit's reference rules for the router, which are nominal. As in sign-off, the max and min corners scale their capacitance by 1.12 and 0.88, close to the spread of the kit's max and min rule sets. The SPEF files carry that factor in their capacitance unit (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``), so a reader must take the unit from the header. The kit's max, nominal and min sets are not used directly, because they gave 2.6 times the capacitance of the reference rules, with the max and min sets 11% above and below the nominal one. Both comparisons were measured on run 14's layout and were not repeated in run 20.
 
 The SDC files are the block's own constraints as the timer wrote them for the routed netlist. Their port delays refer to the clock pin of a register near the mean arrival (``-reference_pin``), so they time the block alone with its netlist and SPEF. At the chip the budgets above apply instead.
 
@@ -314,8 +332,8 @@ The read-back checked each stepping's views:
      - 401 of 401 at each corner
    * - Liberty
      - port timing against the budgets, setup at slow and hold at fast
-     - least margins: input setup 0.445 ns (``cap_valid``), input hold 0.108 ns (``pm_data[7]``), output setup 2.024 ns (``scan_out[13]``), output hold 0.146 ns (``log_data[31]``)
-     - least margins: input setup 0.359 ns (``cap_valid``), input hold 0.090 ns (``scan_in[3]``), output setup 2.296 ns (``cap_ready``), output hold 0.161 ns (``log_data[28]``)
+     - least margins: input setup 0.519 ns (``cap_valid``), input hold 0.083 ns (``scan_in[2]``), output setup 1.509 ns (``cap_ready``), output hold 0.168 ns (``log_data[18]``)
+     - least margins: input setup 0.516 ns (``cap_first``), input hold 0.112 ns (``scan_in[3]``), output setup 2.032 ns (``cap_ready``), output hold 0.180 ns (``log_data[16]``)
    * - Liberty
      - clock tree arcs against the registers' arrivals in the timer
      - within 1 ps at both corners
@@ -332,7 +350,7 @@ The port check reads the models as written, without on-chip variation, and takes
 Stepping B
 ----------
 
-Stepping B gives up a full-height strip of 281.76 um (587 of A's 4,873 sites) at the east edge, so its die is 2,077.36 by 1,484.20 um against A's 2,359.12 by 1,484.20 um. The strip's width is derived from B's own placed design so that it places at 48%, as the specification explains under "Stepping B", and run 19 placed it at 48.01%. Its RTL, constraints and scan chains are those of stepping A. Its netlist is proved equal to A's routed netlist, in run 19 both by the sign-off command and by the equivalence checker. Every macro already lies inside B's outline in stepping A, so only standard cells are placed again.
+Stepping B gives up a full-height strip of 281.76 um (587 of A's 4,873 sites) at the east edge, so its die is 2,077.36 by 1,484.20 um against A's 2,359.12 by 1,484.20 um. The strip's width was derived from B's own placed design in release 1.0 so that it placed at 48%, as the specification explains under "Stepping B". Release 1.1 keeps both outlines, and run 20 placed B at 47.96%. Its RTL, constraints and scan chains are those of stepping A. Its netlist is proved equal to A's routed netlist, in run 20 both by the sign-off command and by the equivalence checker. Every macro already lies inside B's outline in stepping A, so only standard cells are placed again.
 
 North, south and west pins are at A's coordinates. The east edge moves 281.76 um west, and the east pins move with it, in A's order and at A's offsets along the edge. The port budgets, clock periods and resets are those above. B has its own clock tree and grid, so its clock arrivals, insertion delay, supply stripes and IR drop are given beside A's in the sections above.
 

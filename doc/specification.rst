@@ -296,7 +296,7 @@ The clock tree is built by the tree builder and then changed by the clock tree s
 * A leaf buffer that drives only registers becomes ``sg13g2_buf_4``, which meets the slew limit at the fanout of 8.
 * Every other tree buffer becomes the smallest size whose delay at its load, from straight-line fits to the slow corner's tables, is within 40 ps of its present one.
 
-These keep the insertion delay within its limit (2.058 ns on ``clk`` in the trial that preceded release 1.1, against 2.028 ns in release 1.0). Their effect, and the split of the power by unit, register group and clock branch from which they were chosen, are in the run records. ``make power-split`` prints that split for the routed design, and ``make power-stage`` measures an earlier stage on its own netlist with the router's parasitic estimate.
+These keep the insertion delay within its limit: 2.058 ns on ``clk`` in stepping A and 2.162 ns in B in run 20, against 2.028 and 2.047 ns in release 1.0. Their effect, and the split of the power by unit, register group and clock branch from which they were chosen, are in the run records. ``make power-split`` prints that split for the routed design, and ``make power-stage`` measures an earlier stage on its own netlist with the router's parasitic estimate.
 
 Only synchronizers, valid and ready bits and the unit enables are ungated, about 50 flops out of about 5,900 by the count under "Sizes and margins". Idle power and the share of gated flops are measured on the routed netlist by the project's power script, with the activity of the sustained workload for full load and of an idle run. The insertion delay is read from the sign-off timing run.
 
@@ -369,7 +369,7 @@ The requirements set the strip by the utilization that it brings, 48%. B keeps A
    * - strip
      - 587 of A's 4,873 sites (281.76 um)
 
-The figures come from a build on 4,303 sites, the width that run 18's placement gave. On 4,286 sites B places at 48.01%. The core is then 2,057.28 by 1,462.86 um and the die 2,077.36 by 1,484.20 um. The log SRAM ends at 87.5% of A's core width, so it stays inside. The few um of row between its halo and the new east edge are crossed by no TopMetal1 stripe, so the outline stage removes such rows.
+The figures come from a build on 4,303 sites, the width that run 18's placement gave. On 4,286 sites B placed at 48.01% in run 19, and with the RTL of release 1.1 it places at 47.96% (run 20), where ``make b-width`` gives 4,283 sites, inside the band. The core is then 2,057.28 by 1,462.86 um and the die 2,077.36 by 1,484.20 um. The log SRAM ends at 87.5% of A's core width, so it stays inside. The few um of row between its halo and the new east edge are crossed by no TopMetal1 stripe, so the outline stage removes such rows.
 
 B is a scripted change on A's routed database. The RTL, the constraints, A's stage scripts and the scan chains are unchanged, so ``make`` still rebuilds A's database exactly. B starts from A's routed netlist rather than from the stitched one, because A's setup repairs rebuild some logic cones and B must keep A's logic. The outline stage takes off A's fill, wires, clock tree and every buffer, cuts the die and the core back at the new east edge, and moves the east pins with the edge. North, south and west pins keep their coordinates, east pins keep their order and their offsets along the edge, and the macros keep their places and orientations. The power grid, placement, clock tree, repairs, routing and fill are then redone for B's outline, and every stage saves its database as in A. B's repairs may size cells and add buffers, but never rebuild logic or swap pins.
 
@@ -424,7 +424,7 @@ The first six rows are fixed by the function (4,192 flops). The rest is our esti
 Standard-cell area
 ~~~~~~~~~~~~~~~~~~
 
-Every flop is swapped from ``sg13g2_dfrbpq_1`` (49.0 um²) to ``sg13g2_sdfrbpq_1`` (63.5 um², both from the kit's slow Liberty), so the swap adds 14.5 um² a flop and 0.085 mm² in all. After the swap the flops take about 0.37 mm². The plan counted 31,000 cells in all, and the design measures more. At ``CHAINS`` = 384, the end of its range, synthesis gives 35,071 cells (33,895 without its buffers), and the placed design after the scan swap holds 40,842, of which the placement repairs add the buffers and tie cells. The routed design holds 43,741 cells, the clock tree, port buffers and hold buffers included (run 19, RTL of e8ea6ca; the cells by class and stage of run 17 are in the run records). These are the counts that the outline and the power figures rest on. Besides the flops and about 120 clock gates, synthesis gives about 29,000 cells, mostly two- and three-input gates, buffers and some XOR and multiplexer cells, at 7.5 to 9 um² each (``sg13g2_nand2_1`` is 7.3 um² and ``sg13g2_a21oi_1`` 9.1 um²). The standard cells come to 0.69 mm² on the placed design after the swap (see "Outline"), above the plan's estimate of 0.55 mm².
+Every flop is swapped from ``sg13g2_dfrbpq_1`` (49.0 um²) to ``sg13g2_sdfrbpq_1`` (63.5 um², both from the kit's slow Liberty), so the swap adds 14.5 um² a flop and 0.085 mm² in all. After the swap the flops take about 0.37 mm². The plan counted 31,000 cells in all, and the design measures more. At ``CHAINS`` = 384, the end of its range, synthesis gave 35,071 cells (33,895 without its buffers) for the RTL of release 1.0, and the placed design after the scan swap held 40,842, of which the placement repairs add the buffers and tie cells. That routed design held 43,741 cells, the clock tree, port buffers and hold buffers included (run 19, RTL of e8ea6ca; the cells by class and stage of run 17 are in the run records). The outline rests on these counts. The RTL of release 1.1 gives 34,748 cells after synthesis, 40,536 placed and 43,439 routed (run 20). Besides the flops and 119 clock gates, synthesis gives about 29,000 cells, mostly two- and three-input gates, buffers and some XOR and multiplexer cells, at 7.5 to 9 um² each (``sg13g2_nand2_1`` is 7.3 um² and ``sg13g2_a21oi_1`` 9.1 um²). The standard cells come to 0.69 mm² on the placed design after the swap (see "Outline"), above the plan's estimate of 0.55 mm².
 
 Macro area
 ~~~~~~~~~~
@@ -443,7 +443,7 @@ RTL freeze
 
 The RTL is frozen at commit 1c08ec4, with ``CHAINS`` at 384. Placed after the scan swap and before the clock tree, the design holds 682,087 um² of standard cells and 754,327 um² of macros, and the outline that gives 42% at 1.6:1 is a core of 2,339.04 by 1,462.86 um in a die of 2,359.12 by 1,484.20 um (41.98% as placed). From here on an RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
-Two findings on the landed design changed the RTL after the freeze: the restart rule (commit 8d64bcc) and the log reset of a start that waits for its mask (commit 774b13b), with the map queue's guarded read in the first. The design review gives each finding's failing case. A third finding changed it again: a pattern start that waited in S0 for its mask broke the stop-on-fail limit counted from its take. ``cap_ready`` now falls on a start that cannot be judged at once, so that no start waits inside the block (commits c4e22cc and e8ea6ca, see "Refused pattern starts" in the interface document). The RTL is now frozen at commit e8ea6ca. Its placed design after the scan swap measures 42.12% on the unchanged outline (run 19), inside the floorplan check's band of 0.3 points.
+Two findings on the landed design changed the RTL after the freeze: the restart rule (commit 8d64bcc) and the log reset of a start that waits for its mask (commit 774b13b), with the map queue's guarded read in the first. The design review gives each finding's failing case. A third finding changed it again: a pattern start that waited in S0 for its mask broke the stop-on-fail limit counted from its take. ``cap_ready`` now falls on a start that cannot be judged at once, so that no start waits inside the block (commits c4e22cc and e8ea6ca, see "Refused pattern starts" in the interface document). That RTL was frozen at commit e8ea6ca for release 1.0, and its placed design after the scan swap measured 42.12% on the unchanged outline (run 19). Release 1.1 changed the RTL for power, each change with the report figure that motivated it (see "Clock gating and power" and the run records): the failing-beat enables (commit abea025), for 4.29 mW of flops clocked on every valid beat at full load, and the sequencer's change gates (commits e34eb85 and 5caa9d5), for 0.41 mW of idle in its ungated registers and their buffers. The RTL is now frozen at commit 5caa9d5. Its placed design measures 42.04% on the same outline (run 20).
 
 The rows fit B's width with room for keep-outs. N1 and N2 need 2 × 784.48 + 180 = 1,749 um, leaving 211 um of B's 1,960 um, and N3 needs 2 × 416.64 + 180 + 702.83 = 1,716 um, leaving 244 um. The north rows take 118.78 + 130 + 118.78 + 136.97 = 505 um of the height and S1 takes 119 um, which with the 10 um keep-outs leaves a middle band of about 800 um. The seed channel carries the read data of all four seed SRAMs and the north port's write data, and all of it leaves through the channel's east end toward the expander, so that end sets the channel's height. At 110 um it was up to three tracks over capacity on 29 gcell edges at global route (see the run records). At 130 um A kept 2 edges and B 75, all in the column where the channel turns into the pin window, and with the rail stacks taken out there (see "Power grid") both end global route with none. A channel of 160 um moved B's congestion into the window beside N3 instead (186 edges), so the channel stays at 130 um. The pin line at 74% of A's width is at 1,658 um, and 85% of B's width is at 1,666 um, so the windows keep 8 um of margin on B.
 
@@ -497,18 +497,20 @@ The first synthesis came out well above the plan. A second synthesis at the smal
      - 35,174 (33,964 without buffers)
    * - cells after synthesis at 384 chains, RTL of e8ea6ca
      - 35,071 (33,895 without buffers)
-   * - cells placed after the scan swap, run 19
-     - 40,842
-   * - cells on the routed design, run 19
-     - 43,741
+   * - cells after synthesis at 384 chains, RTL of 5caa9d5 (release 1.1)
+     - 34,748 (33,490 without buffers)
+   * - cells placed after the scan swap, run 19 and run 20
+     - 40,842 and 40,536
+   * - cells on the routed design, run 19 and run 20
+     - 43,741 and 43,439
    * - chosen ``CHAINS``
      - 384
    * - standard-cell area, placed after the scan swap
      - 682,087 um² (0.682 mm²)
    * - placed utilization, A
-     - 41.98% on the fixed outline at freeze, 42.12% in run 19
+     - 41.98% on the fixed outline at freeze, 42.12% in run 19, 42.04% in run 20
    * - placed utilization, B
-     - 48.01% on 4,286 sites in run 19
+     - 48.01% on 4,286 sites in run 19, 47.96% in run 20
 
 Verification
 ------------
@@ -578,7 +580,7 @@ The registers that are clocked only for failing beats (see "Clock gating and pow
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The sign-off command's mutant run draws 30 mutants over all modules and 20 more in control logic, and in run 19 the testbench caught 29 and 18 of them. Three survive, because the testbench cannot see them at the ports. Two are registers that lose their reset. Each reset is released through a synchronizer in its own clock, so outside scan test at least two edges of that clock fall inside every reset, and at those edges such a register loads its next value from inputs that the same reset holds. Without a clock edge inside the reset it would keep its old value, which the state probe shows for both. A fourth survivor of run 18, ``u_sequencer.start_wait`` without its reset, went with the register when pattern starts stopped waiting in S0.
+The sign-off command's mutant run draws 30 mutants over all modules and 20 more in control logic, and in runs 19 and 20 the testbench caught 29 and 18 of them, with the same survivors. Three survive, because the testbench cannot see them at the ports. Two are registers that lose their reset. Each reset is released through a synchronizer in its own clock, so outside scan test at least two edges of that clock fall inside every reset, and at those edges such a register loads its next value from inputs that the same reset holds. Without a clock edge inside the reset it would keep its old value, which the state probe shows for both. A fourth survivor of run 18, ``u_sequencer.start_wait`` without its reset, went with the register when pattern starts stopped waiting in S0.
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +591,7 @@ The sign-off command's mutant run draws 30 mutants over all modules and 20 more 
      - what shows it
    * - ``u_obs_store.loaded`` stuck at 1 in ``take_newer`` of map queue entry 1
      - It writes a pair's newer word into entry 1 when a pair is loaded alone and the tail is at entry 0. A pair is loaded alone only two cycles after a copy held the read back, and the queue then holds at most the words outstanding in that cycle, which the read rule keeps at ``QUEUE_DEPTH - 2``. Entry 1 is then free and is written again before it is read.
-     - The state probe's map queue assertion, in every run. Over the 14 runs of run 19 a pair is loaded alone in 7,767 cycles, and the drain, backpressure and random runs reach 5 waiting words in such cycles, exactly the bound.
+     - The state probe's map queue assertion, in every run. Over the 14 runs of run 20, as in run 19, a pair is loaded alone in 7,767 cycles, and the drain, backpressure and random runs reach 5 waiting words in such cycles, exactly the bound.
    * - ``u_log_fifo.ptr_ack`` never reset
      - At the edges inside a log reset the log unit gate is open (``log_enable`` resets to 1) and ``ptr_req_sync`` is held low, so ``ptr_ack`` loads 0 before the side leaves reset.
      - The state probe: 6 of the 16 log-side resets with the clocks stopped in the reset run find ``ptr_ack`` at 1, and a copy of the RTL without its reset fails there ("holds 1 during its reset"). The release assertion holds the argument in every run.
