@@ -288,4 +288,4 @@ The plan was examined against the requirements by working concrete cases through
      - moderate
      - One ``make signoff`` of one commit, then the release runs.
      - Run 20.
-     - run 20: SIGNOFF PASS on both; A 28.87 mW and 1.643 mW, B 29.27 mW and 1.743 mW against targets of 29.7, 1.86, 29.8 and 1.81 mW; release runs RELEASE_DR
+     - run 20: SIGNOFF PASS on both; A 28.87 mW and 1.643 mW, B 29.27 mW and 1.743 mW against targets of 29.7, 1.86, 29.8 and 1.81 mW; release runs SIGNOFF PASS on both (30 and 31 passed)

@@ -141,7 +141,7 @@ model and limits are those of 9f15951.
 Check                                      Stepping A (``xru``)        Stepping B (``xru_b``)
 =========================================  ==========================  ==========================
 sign-off, recorded                         SIGNOFF PASS, 29 passed     SIGNOFF PASS, 30 passed
-sign-off, ``--release``                    SIGNOFF PASS, 30 passed     B_REL
+sign-off, ``--release``                    SIGNOFF PASS, 30 passed     SIGNOFF PASS, 31 passed
 setup, slow corner, func                   +0.328 ns                   +0.369 ns
 hold, fast corner                          +0.024 ns                   +0.082 ns
 static IR drop, worst rail                 0.31%                       0.23%
@@ -207,7 +207,7 @@ is a west input into the S0 register at the fast corner (``cap_resp[46]`` to ``u
 
 The first release run of B was started while the recorded run was still signing off B, so it compared
 B's figures with run 19's lines of ``runs/signoff.csv`` and failed the record check on ``power_mw``
-(37.443 against 43.193). It was run again after the recorded run had renewed the file. B_REL2
+(37.443 against 43.193). It was run again after the recorded run had renewed the file. The second gave SIGNOFF PASS with 31 passed, the record check included.
 
 The sign-off command's check of the synthesized netlist against the RTL passed on both steppings with a
 note that 24 of its 20,604 compare points, the bits of the slices' ``s3_count``, rest on 20,000 random
