@@ -113,6 +113,37 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
 
+# Spare cells
+# A pool of unused cells for a later fix in metal and vias alone. Every pool cell is named
+# spare_<group>_<kind>_<n>, its tie cells spare_<group>_tie_<n>, and every check that counts or walks flops,
+# clocks or cells meets them by this pattern. Kinds: name, master, cells a group.
+set spare_pattern spare_*
+set spare_logic_kinds {
+  nand2 sg13g2_nand2_1       2
+  nor2  sg13g2_nor2_1        2
+  inv   sg13g2_inv_1         2
+  buf   sg13g2_buf_1         1
+  aoi21 sg13g2_a21oi_1       1
+  oai21 sg13g2_o21ai_1       1
+  aoi22 sg13g2_a22oi_1       1
+  mux2  sg13g2_mux2_1        1
+  xnor2 sg13g2_xnor2_1       1
+  delay sg13g2_dlygate4sd3_1 1
+  diode sg13g2_antennanp     2
+}
+# Flops, gates and clock buffers go in every other group or so: they need a spare within twice the reach.
+set spare_clock_kinds {
+  flop  sg13g2_sdfrbpq_1 2
+  gate  sg13g2_slgcp_1   1
+  leaf  sg13g2_buf_4     2
+  drive sg13g2_buf_8     1
+}
+set spare_logic_reach 300.0
+set spare_clock_reach 600.0
+set spare_tie sg13g2_tielo
+# The kit's Liberty allows a fanout of 8, tie nets too.
+set spare_tie_fanout 8
+
 # Placement
 # Cells gather at the target density although the core averages about a third, and at 0.60 those clusters
 # left some gcell edges a track short at global route.
