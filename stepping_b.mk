@@ -56,7 +56,8 @@ b-width: $(B_BUILD)/outline_b.def $(B_BUILD)/detail_place.def
 
 # Project checks on B
 B_CHECKS := $(B_BUILD)/checks
-B_OWN_CHECKS := check-floorplan-b check-pins-b check-clocks-b check-power-b scan-shift-b reset-state-b views-check-b
+B_OWN_CHECKS := check-floorplan-b check-pins-b check-clocks-b check-power-b scan-shift-b reset-state-b views-check-b \
+	check-spares-b check-spares-match
 b-checks: $(B_OWN_CHECKS)
 b-checks-fail: check-pins-b-fails equivalence-b-fails
 
@@ -165,3 +166,10 @@ b-clean:
 	rm -rf $(B_BUILD)
 
 .PHONY: views-check-b b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b picture-congestion-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
+
+# Reach of the pool on B, and B's pool against A's: the same cells at the same places
+check-spares-b: $(B_ROUTED_DEF)
+	python3 scripts/spares.py reach --def $(B_ROUTED_DEF) $(CELL_LEF) $(MACRO_LEFS)
+
+check-spares-match: $(B_VIEWS)/$(DESIGN)_spares.tsv $(VIEWS)/$(DESIGN)_spares.tsv
+	python3 scripts/spares.py match $(VIEWS)/$(DESIGN)_spares.tsv $(B_VIEWS)/$(DESIGN)_spares.tsv

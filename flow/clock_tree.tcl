@@ -34,8 +34,10 @@ clock_tree_synthesis {*}[clock_skew_options $clock_skew_limit]
 # their arrival. The chain goes in reverse order, so the gate drives the smallest of the buffers.
 set block [ord::get_db_block]
 set chain_reach [expr {$gate_chain_reach * [$block getDbUnitsPerMicron]}]
+set spare_gates 0
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne $clock_gate_cell} continue
+  if {[is_spare $gate]} { incr spare_gates; continue }
   set name [$gate getName]
 
   set chain {}
@@ -66,6 +68,7 @@ foreach gate [$block getInsts] {
   }
   puts "Clock gate $name: [llength $chain] delay buffers moved below it"
 }
+puts "Clock gates: $spare_gates spare gates ($spare_pattern) have no clock and are left alone"
 
 # SRAM and synchronizer clocks without delay buffers
 # The tree builder delays the clocks of SRAMs and of the synchronizers' leaf buffers to the registers' arrival
@@ -96,8 +99,13 @@ proc remove_delay_chain {iterm} {
 }
 
 set early_pins {}
+set spare_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[is_spare $inst]} {
+    if {[$master getName] in $cts_buffers} { incr spare_buffers }
+    continue
+  }
   if {[$master isBlock]} {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} { lappend early_pins $iterm }
@@ -117,6 +125,7 @@ foreach inst [$block getInsts] {
 set removed 0
 foreach iterm $early_pins { incr removed [remove_delay_chain $iterm] }
 puts "SRAM and synchronizer clocks: $removed delay buffers removed"
+puts "Tree buffers: $spare_buffers spare buffers ($spare_pattern) are on no clock and are left alone"
 
 # Leaf buffers
 # The tree builder drives each cluster of registers with a buffer sized for the branch above it, mostly
@@ -126,6 +135,7 @@ set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
 set resized 0
 foreach buffer [$block getInsts] {
   if {[[$buffer getMaster] getName] ni $cts_buffers || [[$buffer getMaster] getName] eq $clock_leaf_buffer} continue
+  if {[is_spare $buffer]} continue
   set output [[$buffer findITerm X] getNet]
   if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
   set leaf 1
@@ -149,7 +159,7 @@ estimate_parasitics -placement
 set resized 0
 foreach buffer [$block getInsts] {
   set size [[$buffer getMaster] getName]
-  if {$size ni $cts_buffers || $size eq $clock_leaf_buffer} continue
+  if {$size ni $cts_buffers || $size eq $clock_leaf_buffer || [is_spare $buffer]} continue
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm X] getNet]
   if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] > 0} continue
@@ -196,7 +206,7 @@ foreach clock [all_clocks] {
 }
 set moved 0
 foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne $clock_gate_cell} continue
+  if {[[$gate getMaster] getName] ne $clock_gate_cell || [is_spare $gate]} continue
   set name [$gate getName]
   set port [clock_port [$gate findITerm CLK]]
   if {![dict exists $latest $port]} continue

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/stage.tcl
 set_thread_count $threads
-open_stage scan_stitch
+open_stage spares
 
 # The scan enable is held by case analysis in the functional constraints, yet it still needs its buffer tree.
 estimate_parasitics -placement

@@ -44,7 +44,9 @@ foreach bterm [$block getBTerms] {
 # A's netlist without fill is written first, as the reference that B's sign-off proves B equal to.
 remove_fillers
 write_verilog $build_dir/stepping_a.v
-set diodes [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] eq [lindex $antenna_diode 0]} { set inst } else continue }]
+set diodes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq [lindex $antenna_diode 0] && ![is_spare $inst]} { set inst } else continue
+}]
 foreach diode $diodes { odb::dbInst_destroy $diode }
 remove_buffers
 foreach net [$block getNets] {
@@ -54,10 +56,18 @@ foreach net [$block getNets] {
 }
 puts "Outline: [llength $diodes] diodes removed, [llength [$block getInsts]] instances left"
 
-# Standard cells are placed again, so only the macros keep their places.
+# Standard cells are placed again, so only the macros and the spare pool keep their places. The pool stays
+# where A has it, since a later change in metal alone starts from both steppings' layouts.
+set spares 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { $inst setPlacementStatus NONE }
+  if {[is_spare $inst]} {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { error "Outline: spare [$inst getName] is not fixed in A" }
+    incr spares
+  } elseif {![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus NONE
+  }
 }
+puts "Outline: $spares spares kept at A's places"
 
 # The grid is rebuilt for the new outline.
 foreach name [list $power_net $ground_net] {
@@ -83,7 +93,11 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$die_right / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
   -core_area [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
     [expr {$core_right / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+# Rows that hold a placed cell are not cut, so the pool is unplaced while the rows are made, in place.
+set pool [lmap inst [$block getInsts] { expr {[is_spare $inst] ? $inst : [continue]} }]
+foreach inst $pool { $inst setPlacementStatus NONE }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach inst $pool { $inst setPlacementStatus FIRM }
 
 # Rows between the log SRAM's halo and the new east edge are a few um long, and no TopMetal1 stripe
 # crosses them (the stripes stand at a quarter pitch from the core's west edge and every half pitch after).

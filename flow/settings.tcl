@@ -119,23 +119,22 @@ set scan_enable_port scan_en
 # clocks or cells meets them by this pattern. Kinds: name, master, cells a group.
 set spare_pattern spare_*
 set spare_logic_kinds {
-  nand2 sg13g2_nand2_1       2
-  nor2  sg13g2_nor2_1        2
-  inv   sg13g2_inv_1         2
+  nand2 sg13g2_nand2_1       1
+  nor2  sg13g2_nor2_1        1
+  inv   sg13g2_inv_1         1
   buf   sg13g2_buf_1         1
   aoi21 sg13g2_a21oi_1       1
   oai21 sg13g2_o21ai_1       1
-  aoi22 sg13g2_a22oi_1       1
   mux2  sg13g2_mux2_1        1
   xnor2 sg13g2_xnor2_1       1
   delay sg13g2_dlygate4sd3_1 1
-  diode sg13g2_antennanp     2
+  diode sg13g2_antennanp     1
 }
-# Flops, gates and clock buffers go in every other group or so: they need a spare within twice the reach.
+# Flops, gates and clock buffers go in about a third of the groups, since their reach is twice that of the logic.
 set spare_clock_kinds {
-  flop  sg13g2_sdfrbpq_1 2
+  flop  sg13g2_sdfrbpq_1 1
   gate  sg13g2_slgcp_1   1
-  leaf  sg13g2_buf_4     2
+  leaf  sg13g2_buf_4     1
   drive sg13g2_buf_8     1
 }
 set spare_logic_reach 300.0
@@ -143,6 +142,9 @@ set spare_clock_reach 600.0
 set spare_tie sg13g2_tielo
 # The kit's Liberty allows a fanout of 8, tie nets too.
 set spare_tie_fanout 8
+# B gives up the strip east of its edge, so no spare stands there, and A's own cells in the strip are kept within
+# this depth of B's edge, where the groups along that edge reach them.
+set spare_strip_depth 150.0
 
 # Placement
 # Cells gather at the target density although the core averages about a third, and at 0.60 those clusters

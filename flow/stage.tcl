@@ -40,6 +40,9 @@ proc save_stage {name} {
   write_def $::build_dir/$name.def
 }
 
+# Cells of the spare pool, which every walk of the clock network or count of cells meets by name
+proc is_spare {inst} { string match $::spare_pattern [$inst getName] }
+
 # Instances of block masters whose master and name match
 proc find_macros {master pattern} {
   set found {}

@@ -33,6 +33,10 @@ built = "build/xru_b/views/*.lib"
 committed = "hand_off/xru_b/*.sdc"
 built = "build/xru_b/views/*.sdc"
 
+[[rebuilt]]
+committed = "hand_off/xru_b/*_spares.tsv"
+built = "build/xru_b/views/*_spares.tsv"
+
 # Power as for A, fed at the same assumed TopMetal2 crossings over B's own stripes. 'make power-sources-b'
 # prints these lines from B's final DEF.
 [power]
