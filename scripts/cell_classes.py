@@ -4,10 +4,25 @@
 Usage: cell_classes.py SYNTH_NETLIST STAGE.def [STAGE.def ...]
 """
 
+import fnmatch
+import os
 import re
 import sys
 
+
+def spare_pattern():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
+    with open(path) as settings:
+        match = re.search(r"^set spare_pattern (\S+)$", settings.read(), re.M)
+    if not match:
+        sys.exit(f"{path} sets no spare_pattern")
+    return match.group(1)
+
+
+# The spare pool goes first, so that its ties and diodes are not taken for the flow's own.
+SPARE_PATTERN = spare_pattern()
 CLASSES = [
+    ("spare cells", lambda name, master: fnmatch.fnmatchcase(name, SPARE_PATTERN)),
     ("clock tree", lambda name, master: re.match(r"clk(buf|load)|cts", name)),
     ("port buffers", lambda name, master: re.fullmatch(r"(input|output)\d+", name)),
     ("hold buffers", lambda name, master: name.startswith("hold")),

@@ -47,12 +47,23 @@ proc clock_path {iterm} {
   return [list "" $gates $buffers]
 }
 
+# Spares: a cell of the pool whose clock pin is tied low. A metal fix that takes a spare into use gives it a
+# clock, and from then on it counts like any other flop or gate.
+proc spare_tied {inst pin} {
+  if {![string match $::spare_pattern [$inst getName]]} { return 0 }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { return 0 }
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::spare_tie}
+}
+
 # Flops: edge-triggered registers, macros aside
 set flops 0
 set gated 0
 set deepest 0
 set ungated_example ""
-set unreached 0
+set unreached {}
+set spare_flops 0
 foreach cell [all_registers -edge_triggered -cells] {
   if {[get_property $cell is_macro]} continue
   set inst [sta::sta_to_db_inst $cell]
@@ -60,27 +71,47 @@ foreach cell [all_registers -edge_triggered -cells] {
   if {$clock_pin eq "NULL"} continue
   incr flops
   lassign [clock_path $clock_pin] port gates buffers
-  if {$port eq ""} { incr unreached }
-  if {[llength $gates]} { incr gated } elseif {$ungated_example eq ""} { set ungated_example [$inst getName] }
+  set spare [expr {$port eq "" && [spare_tied $inst CLK]}]
+  if {$spare} { incr spare_flops } elseif {$port eq ""} { lappend unreached [$inst getName] }
+  if {[llength $gates]} { incr gated } elseif {$ungated_example eq "" && !$spare} { set ungated_example [$inst getName] }
   set deepest [expr {max($deepest, [llength $gates])}]
 }
 if {$flops == 0} {
   fault "no flops found"
 } else {
   set share [expr {double($gated) / $flops}]
-  set text [format "%d of %d flops behind clock gates (%.1f%%), target %.0f%%" $gated $flops [expr {100 * $share}] [expr {100 * $gated_share_target}]]
+  set text [format "%d of %d flops behind clock gates (%.1f%%), target %.0f%%; %d spare flops (%s) counted as not behind a gate, %.1f%% without them" \
+    $gated $flops [expr {100 * $share}] [expr {100 * $gated_share_target}] $spare_flops $spare_pattern \
+    [expr {100.0 * $gated / max(1, $flops - $spare_flops)}]]
   if {$share < $gated_share_target} { fault "$text; ungated, for example $ungated_example" } else { pass $text }
 }
-if {$unreached} { fault "$unreached flops have no clock path to a port" }
+set text "$spare_flops spare flops ($spare_pattern) with the clock tied low, no clock path expected"
+if {[llength $unreached]} {
+  fault "[llength $unreached] flops have no clock path to a port, for example [lindex $unreached 0]; $text"
+} else {
+  pass "[expr {$flops - $spare_flops}] flops with a clock path to a port, and $text"
+}
 set text "at most $deepest clock gates in series, limit $gates_in_series_limit"
 if {$deepest > $gates_in_series_limit} { fault $text } else { pass $text }
 
 # Unit gates: clock gates that clock other gates. Near the root means at most half the insertion delay.
 set unit_gates {}
+set clock_gates 0
+set spare_gates 0
+set unclocked_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
   lassign [clock_path [$inst findITerm CLK]] port gates
+  if {$port eq "" && [spare_tied $inst CLK]} { incr spare_gates; continue }
+  incr clock_gates
+  if {$port eq ""} { lappend unclocked_gates [$inst getName] }
   foreach gate $gates { dict set unit_gates [$gate getName] $port }
+}
+set text "$spare_gates spare clock gates ($spare_pattern) with the clock tied low, no clock path expected"
+if {[llength $unclocked_gates]} {
+  fault "[llength $unclocked_gates] clock gates have no clock path to a port, for example [lindex $unclocked_gates 0]; $text"
+} else {
+  pass "$clock_gates clock gates with a clock path to a port, and $text"
 }
 
 # Insertion delay and skew per clock: latest arrival at any sink, and the spread over the flops

@@ -21,9 +21,11 @@ set core_height [um [$core dy]]
 set stepping_b_right [expr {[$core xMin] + round($stepping_b_share * [$core dx])}]
 puts [format "core %.2f x %.2f um" $core_width $core_height]
 
-# Utilization: cells and macros over the core
+# Utilization: cells and macros over the core, the spare pool counted in and also shown apart
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spares 0
 set cells {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -36,10 +38,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
   }
+  if {[string match $spare_pattern [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+  }
 }
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-set text [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2), target %.1f%% +- %.1f" \
-  [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $utilization_target}] [expr {100 * $utilization_band}]]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set text [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2), target %.1f%% +- %.1f; %d spare cells (%s) of %.0f um2 counted in, %.2f%% without them" \
+  [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $utilization_target}] [expr {100 * $utilization_band}] \
+  $spares $spare_pattern $spare_area [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
 if {abs($utilization - $utilization_target) > $utilization_band} { fault $text } else { pass $text }
 
 # Macros: found by plan, inside B's outline, in their orientation

@@ -38,6 +38,15 @@ proc cell_power {window vcd} {
     }
   }
   puts $report
+
+  # Spare cells are in the total, and their share is shown.
+  set spares [get_cells -quiet $::spare_pattern]
+  set spare_power 0.0
+  foreach inst $spares {
+    lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage
+    set spare_power [expr {$spare_power + $internal + $switching + $leakage}]
+  }
+  puts [format "note: %d spare cells (%s) draw %.4f mW at %s, counted in" [llength $spares] $::spare_pattern [expr {1e3 * $spare_power}] $window]
   return [expr {$value(Total) - $value(Macro) - $value(Pad)}]
 }
 

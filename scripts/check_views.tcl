@@ -131,16 +131,24 @@ if {$::env(CHECK_PART) eq "abstract"} {
   link_design $design
   pass "netlist $::env(CHECK_NETLIST) links with the $corner libraries"
 
-  # Parasitics on every driver that has a load. Unused SRAM outputs drive nothing and need none.
+  # Spare cells, by the pattern of the flow settings
+  set file [open flow/settings.tcl]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set spare_pattern (\S+)$} $text -> spare_pattern]} { error "flow/settings.tcl sets no spare_pattern" }
+  set block [ord::get_db_block]
+  set spares [llength [lmap inst [$block getInsts] { expr {[string match $spare_pattern [$inst getName]] ? 1 : [continue]} }]]
+
+  # Parasitics on every driver that has a load. Unused SRAM and spare cell outputs drive nothing and need none.
   read_spef $::env(CHECK_SPEF)
   sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated }
   puts $report
   if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated] || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
     error "no count in the report of parasitic annotation"
   }
-  set block [ord::get_db_block]
   set loaded {}
   set idle 0
+  set spare_idle 0
   foreach line [split $report \n] {
     if {![regexp {^ (\S+)$} $line -> name]} continue
     # The report escapes brackets in names, which the database may keep either way.
@@ -156,18 +164,37 @@ if {$::env(CHECK_PART) eq "abstract"} {
       foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
       foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { incr loads } }
     }
-    if {$loads} { lappend loaded $name } else { incr idle }
+    if {$loads} {
+      lappend loaded $name
+    } elseif {[regexp {^(.+)/[^/]+$} $name -> inst] && [string match $spare_pattern $inst]} {
+      incr spare_idle
+    } else {
+      incr idle
+    }
   }
-  set text "$::env(CHECK_SPEF): [llength $loaded] loaded drivers without parasitics, $partial annotated in part, $idle without load left out"
+  set text "$::env(CHECK_SPEF): [llength $loaded] loaded drivers without parasitics, $partial annotated in part, $idle without load\
+    left out, and $spare_idle unused outputs of $spares spare cells ($spare_pattern)"
   if {[llength $loaded] || $partial} { fault "$text: [lrange $loaded 0 4]" } else { pass $text }
 
+  # Endpoints without constraints, the spare cells' apart. The pool's cells have no clock, so their endpoints
+  # are counted and shown but not failed. With every input tied low the timer sees constants there and
+  # counts none.
   set ::clock_tree_built 1
   read_sdc $::env(CHECK_SDC)
   sta::with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
-  if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $report -> count]} {
-    fault "$::env(CHECK_SDC) leaves $count endpoints unconstrained"
+  set count 0
+  regexp {There (?:are|is) (\d+) unconstrained endpoints?} $report -> count
+  set endpoints [lmap line [split $report \n] { expr {[regexp {^\s+(\S+)$} $line -> pin] ? $pin : [continue]} }]
+  if {[llength $endpoints] != $count} { error "the timer lists [llength $endpoints] of $count unconstrained endpoints" }
+  set others [lmap pin $endpoints {
+    expr {[regexp {^(.+)/[^/]+$} $pin -> inst] && [string match $spare_pattern $inst] ? [continue] : $pin}
+  }]
+  set text [format "%d unconstrained endpoints on %d spare cells (%s), no constraint expected" \
+    [expr {$count - [llength $others]}] $spares $spare_pattern]
+  if {[llength $others]} {
+    fault "$::env(CHECK_SDC) leaves [llength $others] other endpoints unconstrained, for example [lindex $others 0]; $text"
   } else {
-    pass "$::env(CHECK_SDC) leaves no endpoint unconstrained"
+    pass "$::env(CHECK_SDC) leaves no other endpoint unconstrained; $text"
   }
 
   # Input slews with the constraints' drivers, for the Liberty check

@@ -2,6 +2,7 @@
 """Group the instance power table of power_split.tcl by unit, register group and clock branch."""
 
 import collections
+import fnmatch
 import re
 import sys
 
@@ -59,6 +60,7 @@ def main():
     load_pin = {}
     arrivals = {}
     roots = []
+    spare_pattern = None
     with open(sys.argv[1]) as table:
         for number, line in enumerate(table, 1):
             # The database escapes brackets in names, and the timer does not
@@ -72,6 +74,8 @@ def main():
                     roots.append(load)
                 else:
                     children[driver].append(load)
+            elif fields[0] == "spare" and len(fields) == 2 and fields[1]:
+                spare_pattern = fields[1]
             elif fields[0] == "power" and len(fields) == 7 and fields[1] in WINDOWS:
                 _, window, name, cell, internal, switching, leakage = fields
                 master[name] = cell
@@ -83,6 +87,8 @@ def main():
             fail(f"no power lines for the {window} window")
     if not roots:
         fail("no clock network in the table")
+    if spare_pattern is None:
+        fail("the table names no pattern of spare cells")
 
     def total(window, name):
         return sum(power[window].get(name, (0.0, 0.0, 0.0)))
@@ -147,11 +153,15 @@ def main():
             idle = 1e3 * sum(total("idle", n) for n in names)
             print(f"{label:56.56s} {full:9.3f} {idle:9.3f} {len(names):6d}")
 
+    # The spare pool is a class of its own, its flops, gates and ties too, and stays out of the flop tables.
     cells = [n for n in power["full"] if not master[n].startswith("RM_")]
-    flops = [n for n in cells if re.match(r"sg13g2_(sdf|df|dl)", master[n])]
+    spares = {n for n in cells if fnmatch.fnmatchcase(n, spare_pattern)}
+    flops = [n for n in cells if re.match(r"sg13g2_(sdf|df|dlh|dll)", master[n]) and n not in spares]
     classes = collections.defaultdict(list)
     for name in cells:
-        if name in branch:
+        if name in spares:
+            classes["spare cells"].append(name)
+        elif name in branch:
             classes["clock network: " + branch[name].split(":")[0]].append(name)
         elif name in flops:
             classes["flops and latches" + (", ungated" if name in ungated else ", gated")].append(name)
@@ -160,6 +170,8 @@ def main():
         else:
             classes["logic and repair buffers"].append(name)
     report("Standard cells by class", sorted(classes.items()) + [("all standard cells", cells)])
+    spare_flops = sum(1 for n in spares if re.match(r"sg13g2_s?df", master[n]))
+    print(f"{len(spares)} spare cells ({spare_pattern}) in a class of their own, {spare_flops} of them flops, left out of the flop tables")
 
     units = collections.defaultdict(list)
     for name in flops:

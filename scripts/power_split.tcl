@@ -12,6 +12,7 @@ read_sdc $func_sdc
 read_spef $::env(CHECK_SPEF)
 
 set out [open $::env(SPLIT_TABLE) w]
+puts $out "spare\t$spare_pattern"
 
 # Clock network from each clock port, through buffers, inverters and clock gates
 set block [ord::get_db_block]
