@@ -165,8 +165,8 @@ idle            2.333 mW         1.643 mW         2.273 mW         1.743 mW
 idle share      6.7%             5.7%             6.5%             6.0%
 ==============  ===============  ===============  ===============  ===============
 
-Against release 1.0, A's full load fell by 17.4% and its idle by 29.6%, and B's by 29.27PCT and
-1.743PCT. ``make power-split`` of the same layout of A, by class:
+Against release 1.0, A's full load fell by 17.4% and its idle by 29.6%, and B's by 16.5% and
+23.3%. ``make power-split`` of the same layout of A, by class:
 
 ======================================  =====================  =====================
 Class, A                                1.0: full, idle        1.1: full, idle
