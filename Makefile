@@ -280,7 +280,7 @@ BENCH_SOURCES := $(shell python3 -c 'import json, glob; d = json.load(open("desi
 	print(" ".join(packages + [f for f in b if not f.endswith("_pkg.sv")]))')
 TYPICAL_LIBS := $(typical_view_libs)
 OWN_CHECKS := check-floorplan check-clocks check-power scan-shift reset-state views-check check-spares
-.PHONY: $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) checks checks-fail picture-routed power-sources power-split power-stage
+.PHONY: $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) checks checks-fail picture-routed picture-spares power-sources power-split power-stage
 
 checks: $(OWN_CHECKS)
 checks-fail: $(addsuffix -fails,$(OWN_CHECKS))
@@ -371,6 +371,12 @@ power-sources: $(ROUTED_DEF)
 	@CHECK_DEF=$(ROUTED_DEF) $(OPENROAD) scripts/power_sources.tcl 2>&1 | sed -n '/^sources/,/^\]/p'
 
 # Picture of the routed layout, small enough to keep with the run records
+# The routed layout with the spare groups marked, kept with the run records
+picture-spares: $(ROUTED_DEF) $(VIEWS)/$(DESIGN)_spares.tsv
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" PICTURE_SPARES=$(VIEWS)/$(DESIGN)_spares.tsv \
+		PICTURE_PNG=runs/xru_spares.png PICTURE_WIDTH=720 klayout -zz -r flow/spare_picture.py > $(BUILD)/spare_picture.log 2>&1
+	@tail -1 $(BUILD)/spare_picture.log
+
 picture-routed: $(ROUTED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=runs/xru_routed.png PICTURE_WIDTH=720 \
 		$(OPENROAD) flow/routed_picture.tcl > $(BUILD)/routed_picture.log 2>&1
@@ -417,7 +423,7 @@ spare-plan: $(BUILD)/scan_stitch.def $(ROUTED_DEF) $(B_BUILD)/final.def
 # Reach of the pool on a routed layout, and the same check with two groups taken out, which must fail
 SPARE_DROP := band1 channel1
 check-spares: $(ROUTED_DEF)
-	python3 scripts/spares.py reach --def $(ROUTED_DEF) $(CELL_LEF) $(MACRO_LEFS)
+	python3 scripts/spares.py reach --def $(ROUTED_DEF) --pool $(SPARE_POOL) $(CELL_LEF) $(MACRO_LEFS)
 
 check-spares-fails: $(ROUTED_DEF)
 	@if python3 scripts/spares.py reach --def $(ROUTED_DEF) $(addprefix --drop ,$(SPARE_DROP)) $(CELL_LEF) $(MACRO_LEFS) \

@@ -57,7 +57,7 @@ b-width: $(B_BUILD)/outline_b.def $(B_BUILD)/detail_place.def
 # Project checks on B
 B_CHECKS := $(B_BUILD)/checks
 B_OWN_CHECKS := check-floorplan-b check-pins-b check-clocks-b check-power-b scan-shift-b reset-state-b views-check-b \
-	check-spares-b check-spares-match
+	check-spares-b check-spares-match check-spares-match-fails
 b-checks: $(B_OWN_CHECKS)
 b-checks-fail: check-pins-b-fails equivalence-b-fails
 
@@ -152,6 +152,11 @@ views-check-b: $(call view_files,$(B_BUILD),$(DESIGN))
 	$(call check_views,$(B_BUILD),$(DESIGN))
 
 # Picture of B's routed layout, beside A's in the run records
+picture-spares-b: $(B_ROUTED_DEF) $(B_VIEWS)/$(DESIGN)_spares.tsv
+	PICTURE_DEF=$(B_ROUTED_DEF) PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" PICTURE_SPARES=$(B_VIEWS)/$(DESIGN)_spares.tsv \
+		PICTURE_PNG=runs/xru_b_spares.png PICTURE_WIDTH=630 klayout -zz -r flow/spare_picture.py > $(B_BUILD)/spare_picture.log 2>&1
+	@tail -1 $(B_BUILD)/spare_picture.log
+
 picture-routed-b: $(B_ROUTED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B_ROUTED_DEF) PICTURE_PNG=runs/xru_b_routed.png PICTURE_WIDTH=630 \
 		$(OPENROAD) flow/routed_picture.tcl > $(B_BUILD)/routed_picture.log 2>&1
@@ -165,11 +170,20 @@ picture-congestion-b: $(B_BUILD)/global_route.def
 b-clean:
 	rm -rf $(B_BUILD)
 
-.PHONY: views-check-b b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b picture-congestion-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
+.PHONY: check-spares-match-fails picture-spares-b views-check-b b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b picture-congestion-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
 
 # Reach of the pool on B, and B's pool against A's: the same cells at the same places
 check-spares-b: $(B_ROUTED_DEF)
-	python3 scripts/spares.py reach --def $(B_ROUTED_DEF) $(CELL_LEF) $(MACRO_LEFS)
+	python3 scripts/spares.py reach --def $(B_ROUTED_DEF) --pool $(SPARE_POOL) $(CELL_LEF) $(MACRO_LEFS)
 
 check-spares-match: $(B_VIEWS)/$(DESIGN)_spares.tsv $(VIEWS)/$(DESIGN)_spares.tsv
 	python3 scripts/spares.py match $(VIEWS)/$(DESIGN)_spares.tsv $(B_VIEWS)/$(DESIGN)_spares.tsv
+
+# The same comparison with one of B's spares moved and another missing must fail.
+check-spares-match-fails: $(B_VIEWS)/$(DESIGN)_spares.tsv $(VIEWS)/$(DESIGN)_spares.tsv
+	awk -F'\t' 'BEGIN { OFS = "\t" } /^spare_/ && !moved { $$4 = $$4 + 0.48; moved = 1 } { print }' \
+		$(B_VIEWS)/$(DESIGN)_spares.tsv | sed '$$d' > $(B_BUILD)/spares_faulty.tsv
+	@if python3 scripts/spares.py match $(VIEWS)/$(DESIGN)_spares.tsv $(B_BUILD)/spares_faulty.tsv > $(B_BUILD)/spares_match_fails.log; then \
+		echo "The spare match passed a list with a moved and a missing spare"; exit 1; fi
+	@grep FAIL $(B_BUILD)/spares_match_fails.log
+	@echo "The spare match rejected a list with a moved and a missing spare"

@@ -16,6 +16,7 @@ steps=(
   "constraints and taps on the placed design|make early"
   "floorplan and scan targets|make check-floorplan"
   "floorplan check rejects a faulty floorplan|make check-floorplan-fails"
+  "spare reach on A's routed layout, and its rejection without two groups|make check-spares check-spares-fails"
   "stepping B placed on A's routed netlist|make b-place"
   "stepping B floorplan and scan targets|make check-floorplan-b"
   "stepping B pins against A's|make check-pins-b PIN_CHECK_DEF=build/xru_b/detail_place.def"

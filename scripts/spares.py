@@ -447,6 +447,28 @@ def reach(args):
             spares.setdefault(kind, []).append(cell)
         elif not is_physical(cell["master"]) and not cell["master"].startswith("sg13g2_tie"):
             logic.append(cell)
+    # Every planned spare stands at its planned place with its planned master, and nothing else is a spare.
+    if args.pool:
+        text = open(args.pool).read()
+        body = re.search(r"^set spare_cells \{(.*?)^\}", text, re.M | re.S)
+        if not body:
+            sys.exit("FAIL %s sets no spare_cells" % args.pool)
+        planned = {}
+        for line in body.group(1).strip().splitlines():
+            fields = line.split()
+            if len(fields) != 5:
+                sys.exit("FAIL %s: unparsed line '%s'" % (args.pool, line.strip()))
+            planned[fields[0]] = (fields[1], "%.2f" % float(fields[2]), "%.2f" % float(fields[3]))
+        placed = {cell["name"]: (cell["master"], "%.2f" % cell["x"], "%.2f" % cell["y"]) for cell in layout.cells
+                  if cell["name"].startswith("spare_")}
+        changed = [name for name in planned if placed.get(name) != planned[name]] + \
+                  [name for name in placed if name not in planned]
+        for name in changed[:5]:
+            print("FAIL %s planned as %s, found as %s" % (name, planned.get(name), placed.get(name)))
+        if changed:
+            print("Reach check: %d of %d spares differ from the plan" % (len(changed), len(planned)))
+            sys.exit(1)
+        print("pool: %d spares at their planned places with their planned cells" % len(planned))
     print("reach: %d logic cells, %d spares in %d kinds%s" % (
         len(logic), sum(len(cells) for cells in spares.values()), len(spares),
         ", %d spares of groups %s taken out" % (dropped, " ".join(args.drop)) if args.drop else ""))
@@ -505,7 +527,7 @@ def listing(args):
         area += cell["width"] * cell["height"]
     if not rows:
         sys.exit("FAIL no spares in %s" % args.def_file)
-    print("# %s, by scripts/spares.py list." % args.note)
+    print("# %s (scripts/spares.py list)" % args.note)
     print("# Spare cells of %s: %d cells, %.1f um2, tie cells included." % (args.stepping, len(rows), area))
     print("instance\tkind\tmaster\tx_um\ty_um\torientation\tstepping")
     for name, kind, master, x, y, orient in sorted(rows):
@@ -559,6 +581,7 @@ def main():
     sub.choices["plan"].add_argument("--note", default="")
     sub.choices["plan"].add_argument("--logic", nargs="+", required=True)
     sub.choices["reach"].add_argument("--drop", action="append", default=[])
+    sub.choices["reach"].add_argument("--pool")
     sub.choices["list"].add_argument("--stepping", required=True)
     sub.choices["list"].add_argument("--note", required=True)
     command = sub.add_parser("match")
