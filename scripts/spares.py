@@ -102,6 +102,12 @@ class Layout:
                                "width": width, "height": height, "status": place.group(1),
                                "orient": place.group(4)})
 
+    def core(self):
+        if not self.rows:
+            sys.exit("FAIL no rows in the layout")
+        return [min(row[0] for row in self.rows), min(row[1] for row in self.rows),
+                max(row[0] + row[3] for row in self.rows), max(row[1] for row in self.rows) + 3.78]
+
     def macros(self, sizes_of_blocks):
         return [cell for cell in self.cells if cell["master"] in sizes_of_blocks]
 
@@ -113,7 +119,10 @@ def is_physical(master):
 # Distances along paths that keep off the macros and their halos
 
 class Grid:
-    def __init__(self, die, macros, halo, pitch):
+    """Nodes on the core, the routes' whole area: the die's margin holds no route past a macro's halo."""
+
+    def __init__(self, core, macros, halo, pitch):
+        die = core
         self.pitch = pitch
         self.x0, self.y0 = die[0], die[1]
         self.columns = int((die[2] - die[0]) / pitch) + 1
@@ -253,7 +262,7 @@ def plan(args):
     core_left = min(row[0] for row in layout.rows)
     core_right_a = max(row[0] + row[3] for row in layout.rows)
     core_right_b = core_left + args.b_sites * site
-    grid = Grid(layout.die, macros, halo, PLAN_GRID)
+    grid = Grid(layout.core(), macros, halo, PLAN_GRID)
     logic_reach = settings["spare_logic_reach"] - args.margin
     clock_reach = settings["spare_clock_reach"] - args.margin
 
@@ -430,7 +439,7 @@ def reach(args):
     layout = Layout(args.def_file, sizes)
     blocks = {name for name in sizes if name.startswith("RM_")}
     macros = layout.macros(blocks)
-    grid = Grid(layout.die, macros, settings["macro_halo"], GRID)
+    grid = Grid(layout.core(), macros, settings["macro_halo"], GRID)
     spares = {}
     logic = []
     dropped = 0
