@@ -33,6 +33,9 @@ EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_p
 WIRE_RC := $(PLATFORM)/setRC.tcl
 LATE_VIEWS := $(KIT_VIEWS) $(FAST_STDCELL_LIB) $(FAST_MACRO_LIBS) $(EXTRACTION_RULES) $(WIRE_RC)
 
+# Antenna diode cell, taken out of netlists that are compared for equivalence
+ANTENNA_DIODE := sg13g2_antennanp
+
 # Synthesis maps every register to a flop that has a scan twin, and leaves scan flops, latches, clock gates
 # and three-state cells to the flow and the RTL.
 DONT_USE := sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dl* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
