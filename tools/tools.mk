@@ -60,11 +60,16 @@ endef
 
 # Equivalence of stepping B's routed netlist $(3) with stepping A's $(2), in $(1). Both hold the same scan
 # chains, so nothing is held or left out, and the job file gets the thread count of the run appended.
+# Antenna diodes have no logic, and each stepping's antenna repair places its own, so they are taken out of
+# both copies: eqcheck ends INCONCLUSIVE (golden-only-sink-cell) on a diode that has no partner. A diode
+# instance that is not on one line stops the job.
 define equivalence_b_job
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(STDCELL_LIB) $(MACRO_LIBS) $(1)/in/
-	cp $(2) $(1)/in/golden.v
-	cp $(3) $(1)/in/candidate.v
+	grep -v '^ *$(ANTENNA_DIODE) [^ ]* (.*);$$' $(2) > $(1)/in/golden.v
+	grep -v '^ *$(ANTENNA_DIODE) [^ ]* (.*);$$' $(3) > $(1)/in/candidate.v
+	! grep -n '$(ANTENNA_DIODE)' $(1)/in/golden.v $(1)/in/candidate.v
+	@echo "equivalence: $$(grep -c '$(ANTENNA_DIODE)' $(2)) and $$(grep -c '$(ANTENNA_DIODE)' $(3)) antenna diodes taken out of the golden and candidate netlists"
 	{ cat tools/eqcheck_b.yaml; echo 'threads: $(THREADS)'; } > $(1)/in/eqcheck.yaml
 endef
 
