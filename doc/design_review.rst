@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached, and rows 38 to 46 cover the power work of release 1.1. This table keeps each fault, its severity, the fix and the test or run that covers it.
+The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached, rows 38 to 46 cover the power work of release 1.1, and rows 47 to 55 the spare-cell pool of release 1.2. This table keeps each fault, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +289,57 @@ The plan was examined against the requirements by working concrete cases through
      - One ``make signoff`` of one commit, then the release runs.
      - Run 20.
      - run 20: SIGNOFF PASS on both; A 28.87 mW and 1.643 mW, B 29.27 mW and 1.743 mW against targets of 29.7, 1.86, 29.8 and 1.81 mW; release runs SIGNOFF PASS on both (30 and 31 passed)
+   * - 47
+     - B's outline stage removed every buffer and set every standard cell unplaced, so A's spare buffers would go and the other spares land wherever B's placement pushed them. A pool made by a stage that B also runs would put a second pool in B or stop on repeated names, and B's frozen check against A would reject the added cells.
+     - serious
+     - The pool is made once, by a stage that only A runs. B's outline stage keeps every spare and its tie cells at A's places, fixed, and makes none. The spares are unplaced while B's rows are cut, because rows that hold a placed cell are not cut, and fixed again after.
+     - B's frozen and equivalence checks against A's routed layout, and ``make check-spares-match``, which compares B's spare list with A's in name, kind, cell and place and must reject a list with one spare moved and one missing.
+     - run 21: B's frozen check against A passes, the sign-off command's equivalence and, with antenna diodes taken out of both copies, the equivalence checker prove B equal to A, and the 523 spares agree in both lists; the match rejects the faulty list
+   * - 48
+     - A spare flop or gate has no clock. The tree stage's loop over late unit gates followed a spare gate's clock pin to its tie cell, which has no input, and stopped. The clock check would fail flops with no clock path to a port, the view check their unconstrained endpoints, and the stitcher a flop with no clock.
+     - serious
+     - The pool is named by one pattern in the settings. The tree stage, the clock check, the view check, the floorplan check, the power split and the idle power check meet the spares by that pattern and count and print them as one exception, and a spare counts only while its clock is tied low. The gating share is given with and without the spare flops. The pool goes in after the scan chains are stitched.
+     - The tree stage's log and the clock and view checks on the release build, each with its count of spares. Each changed check was seen to fail on a layout with a flop or gate whose clock was cut.
+     - run 21: the tree stage leaves 11 spare gates and 22 spare buffers alone in each stepping; the clock check counts 11 spare flops (99.0% gated with them, 99.2% without) and 11 spare gates; the view check finds 0 unconstrained endpoints on the 523 spares; chains 16 of 379 to 380 flops
+   * - 49
+     - A cell in the seed channel and a spare under a schedule SRAM are about 280 um apart in a straight line, but about 1,240 um by any route, since no signal crosses an SRAM row in the lower metals.
+     - serious
+     - Reach is measured along paths around the SRAMs and their halos, on a 5 um grid of the core, and every region that holds logic has groups of its own. The first measure ran on the die, so a path could pass a west-edge SRAM in the margin outside its halo; on the core, the first pool left a cell 672 um from a spare flop, and the pool was placed again.
+     - ``make check-spares`` and ``make check-spares-b`` on both routed layouts, and ``make check-spares-fails``, which must fail with two groups taken out.
+     - run 21: worst logic reach 279.6 um (A) and 279.8 um (B), clock kinds 560.1 um on both; without groups band1 and channel1 the check fails, with 381.7 um and 970.0 um
+   * - 50
+     - The metal-only release may add no cell, fill included, yet its own repairs could need a hold delay (A's hold margin was 0.024 ns in release 1.1), an antenna diode on a new long net, and a clock leaf for a new flop when every leaf already drives eight registers.
+     - serious
+     - Every group holds a hold delay cell and an unconnected antenna diode, and every clock group a leaf buffer beside its flop and a stronger buffer.
+     - The spare list in ``hand_off/`` and the reach figures of the delay, diode and leaf kinds.
+     - run 21: every logic cell has a delay cell within 276.1 um, a diode within 275.8 um and a leaf buffer within 560.1 um, on both steppings
+   * - 51
+     - A's cells next to the east pins stand about 280 um east of B's edge, and B's edge has no rows above the log SRAM's halo, so a port buffer 25 um above that halo could not have every kind within 300 um from any place that B keeps.
+     - moderate
+     - A placement blockage keeps A's own cells within 150 um of B's edge, and the spare stage moves the cells that global placement put beyond it to that line before legalization.
+     - ``make check-spares`` on A, whose strip cells are among the cells measured.
+     - run 21: 236 cells moved to the line; the strip's cells are measured with the rest of A and are within reach
+   * - 52
+     - The power split would have filed spare flops as gated flops and spare ties with the design's. It also filed the hold delay cells (``sg13g2_dlygate*``) with the latches.
+     - minor
+     - The spares are a class of their own, and the flop class takes only flops and latches.
+     - ``make power-split`` on the release build.
+     - run 21: 523 spare cells, 0.000 mW, in a class of their own in both steppings
+   * - 53
+     - The spares and the cells moved around them could cost timing, overflow, insertion delay or power, which are judged only at the end of a whole run.
+     - minor
+     - Global placement stays release 1.1's. Each pool was judged at detailed placement and global route and on whole trial flows against release 1.1, and routed only when those held.
+     - The trials in the run record.
+     - trials of three plans: setup at global route +0.131 to +0.167 ns, 1 or 2 gcell edges, ECO hold +0.062 to +0.087 ns; the second plan's expander gate was 12 ps inside its bound, and B's tree in the third took a longer trunk (see row 55)
+   * - 54
+     - The next release's frozen check starts from this release's routed layouts, so they must rebuild exactly.
+     - moderate
+     - The flow runs at a pinned thread count, and the run record gives the SHA-256 of each final DEF.
+     - The build that wrote the committed views and run 21, each from a clean start.
+     - run 21's final DEFs equal those of the build that wrote the committed views, and of a trial from release 1.1's global placement (SHA-256 in the integration notes)
+   * - 55
+     - Release 1.2 must meet every target of the requirements and release 1.1's power figures on both steppings.
+     - moderate
+     - One ``make signoff`` of one commit, then the release runs.
+     - Run 21.
+     - run 21: SIGNOFF PASS on both (29 and 30 passed); setup +0.355 / +0.341 ns, hold +0.049 / +0.062 ns, insertion 2.232 / 2.637 ns; A 28.87 and 1.683 mW, B 29.17 mW and 1.863 mW in idle, above release 1.1's 1.81 mW (listed as open); B's equivalence proof by the checker ended inconclusive on A's antenna diode and passed on the same build after the fix

@@ -3,7 +3,7 @@ Integration notes
 
 Debrecen-XRU is delivered as one flat hardened block, ``xru``, in IHP SG13G2, in two steppings. Stepping A has the full outline. Stepping B is the same netlist, scan chains included, on an outline with a full-height strip taken off the east edge. These notes give what the chip needs to place, connect, clock and time the block. The behaviour at the ports is specified in the interface document ("Debrecen-XRU interface"), and the block's construction in the specification ("Debrecen-XRU specification").
 
-Every measured figure below comes from run 20, a whole ``make signoff`` of commit 9f15951 (release 1.1) in a fresh clone, unless the text names another run. That run built both steppings, passed the sign-off command on each and passed every project check that ``make signoff`` runs. The outline and every pin are placed from the flow's settings and the macro rows alone, so they move only when those change.
+Every measured figure below comes from run 21, a whole ``make signoff`` of commit fa552a6 in a fresh clone, whose layout release 1.2 (commit 1aca3f5) rebuilds unchanged, unless the text names another run. That run built both steppings, passed the sign-off command on each and passed every project check that ``make signoff`` runs. The outline and every pin are placed from the flow's settings and the macro rows alone, so they move only when those change.
 
 Outline and pins
 ----------------
@@ -20,12 +20,12 @@ Outline and pins
    * - core
      - 2,339.04 × 1,462.86 um at (10.08, 11.34) in the die
      - 2,057.28 × 1,462.86 um at (10.08, 11.34) in the die
-   * - utilization as placed, before the clock tree
-     - 42.04%
-     - 47.96%
+   * - utilization as placed, before the clock tree, spare cells included
+     - 42.21%
+     - 48.19%
    * - utilization, routed (sign-off)
-     - 43.23%
-     - 49.11%
+     - 43.34%
+     - 49.34%
 
 Every signal pin is a 0.2 um wide, 0.72 um deep rectangle at the die edge, on Metal3 on the west and east edges and on Metal2 on the north and south edges. Within a bus, bit 0 has the lowest coordinate. The table gives the centre of the first and last pin of each group along its edge, which is the same in both steppings. The abstract ``xru.lef`` of each stepping holds every pin shape.
 
@@ -85,11 +85,11 @@ The specification's limit of 3% static drop per rail is this block's own share, 
      - stepping A
      - stepping B
    * - ``VDD``
-     - 0.31% (3.76 mV)
-     - 0.23% (2.77 mV)
+     - 0.24% (2.86 mV)
+     - 0.24% (2.91 mV)
    * - ``VSS``
-     - 0.18% (2.15 mV)
-     - 0.20% (2.38 mV)
+     - 0.17% (2.04 mV)
+     - 0.18% (2.12 mV)
 
 Power
 -----
@@ -104,10 +104,10 @@ For the chip's power budget, the block's standard cells draw the following at th
      - stepping B
    * - full load
      - 28.87 mW
-     - 29.27 mW
+     - 29.17 mW
    * - idle
-     - 1.643 mW (5.7% of full load)
-     - 1.743 mW (6.0% of full load)
+     - 1.683 mW (5.8% of full load)
+     - 1.863 mW (6.4% of full load)
 
 Clocks and modes
 ----------------
@@ -141,22 +141,22 @@ The port budgets below count from the mean clock arrival at the block's register
      - stepping B, earliest to latest (mean)
    * - ``clk``
      - slow
-     - 0.995 to 1.877 ns (1.736 ns)
-     - 1.014 to 1.985 ns (1.822 ns)
+     - 1.287 to 2.050 ns (1.889 ns)
+     - 1.471 to 2.421 ns (2.115 ns)
    * - ``clk``
      - fast
-     - 0.415 to 0.758 ns (0.705 ns)
-     - 0.413 to 0.789 ns (0.730 ns)
+     - 0.514 to 0.822 ns (0.761 ns)
+     - 0.580 to 0.946 ns (0.842 ns)
    * - ``log_clk``
      - slow
-     - 1.314 to 1.737 ns (1.571 ns)
-     - 1.393 to 1.808 ns (1.724 ns)
+     - 1.288 to 1.770 ns (1.627 ns)
+     - 0.788 to 1.377 ns (1.350 ns)
    * - ``log_clk``
      - fast
-     - 0.525 to 0.700 ns (0.658 ns)
-     - 0.562 to 0.741 ns (0.707 ns)
+     - 0.537 to 0.724 ns (0.671 ns)
+     - 0.330 to 0.571 ns (0.560 ns)
 
-In both steppings and at both corners, the earliest arrival of each clock is at an SRAM clock pin. The tree drives the SRAMs without the delay buffers that balance the register branches, so the first flop of each clock is reached later than the earliest figure. The Liberty views carry the same earliest and latest arrivals as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Insertion delay at the slow corner, with the driver, max RC parasitics and the 5% derate, is 2.058 ns for ``clk`` and 1.884 ns for ``log_clk`` in stepping A, and 2.162 ns and 1.996 ns in stepping B (the project's clock check), within the specification's 2.7 ns.
+In both steppings and at both corners, the earliest arrival of each clock is at an SRAM clock pin. The tree drives the SRAMs without the delay buffers that balance the register branches, so the first flop of each clock is reached later than the earliest figure. The Liberty views carry the same earliest and latest arrivals as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Insertion delay at the slow corner, with the driver, max RC parasitics and the 5% derate, is 2.232 ns for ``clk`` and 1.934 ns for ``log_clk`` in stepping A, and 2.637 ns and 1.907 ns in stepping B (the project's clock check), within the specification's 2.7 ns. B's ``clk`` keeps only 63 ps of that limit in release 1.2, because its tree runs the trunk to the west half of the middle band through a branch point at the foot of the pin window (see the run records).
 
 Resets
 ------
@@ -186,7 +186,7 @@ Test ports and scan chains
      - chain inputs and outputs, one chain per bit
      - ``scan_in`` is ignored, ``scan_out`` follows the last flop of its chain
 
-The 6,065 flops form 16 chains, 15 of 379 flops and chain 15 of 380. Chain 0 passes from the ``log_clk`` domain into the ``clk`` domain through the block's one lockup latch. The chains are stitched by location after placement, so which flops a chain holds follows the layout. Stepping B keeps A's chains exactly, and the scan shift simulation of each stepping's routed netlist passed all 16. Shift runs at 50 MHz with both clocks in phase, ``scan_en`` and ``test_mode`` at 1 and both resets high. No chain ends on the first stage of a synchronizer.
+The 6,065 flops form 16 chains, 15 of 379 flops and chain 15 of 380. The 11 spare flops are on no chain. Chain 0 passes from the ``log_clk`` domain into the ``clk`` domain through the block's one lockup latch. The chains are stitched by location after placement, so which flops a chain holds follows the layout. Stepping B keeps A's chains exactly, and the scan shift simulation of each stepping's routed netlist passed all 16. Shift runs at 50 MHz with both clocks in phase, ``scan_en`` and ``test_mode`` at 1 and both resets high. No chain ends on the first stage of a synchronizer.
 
 Ports and budgets
 -----------------
@@ -293,7 +293,7 @@ Views
      - ``xru_func.sdc``, ``xru_shift.sdc``
      -
 
-The abstract, the three Liberty models and the two SDC files of each stepping are also committed in ``hand_off/``, stepping A's in ``hand_off/xru/`` and B's in ``hand_off/xru_b/``, so the chip can take them without building the block. ``make views-commit`` copies them there from a build, and they are never edited by hand. The sign-off command compares them with the views of every new build in its ``rebuilt`` check, which wants the abstract and the constraints equal byte for byte and the Liberty figures within 1% or 0.5 ps. A change that moves the layout is therefore committed together with fresh copies. The layout, the netlist and the parasitics are not committed and come from make. In run 20 the views that the build wrote were byte for byte equal to the committed ones in both steppings.
+The abstract, the three Liberty models and the two SDC files of each stepping are also committed in ``hand_off/``, stepping A's in ``hand_off/xru/`` and B's in ``hand_off/xru_b/``, so the chip can take them without building the block. ``make views-commit`` copies them there from a build, and they are never edited by hand. The sign-off command compares them with the views of every new build in its ``rebuilt`` check, which wants the abstract and the constraints equal byte for byte and the Liberty figures within 1% or 0.5 ps. A change that moves the layout is therefore committed together with fresh copies. The layout, the netlist and the parasitics are not committed and come from make. In run 21 the views that the build wrote were byte for byte equal to the committed ones in both steppings.
 
 Each timing model is written in a run of its own with only its corner's libraries and parasitics loaded. With several corners in one run, the fast model would get the slow corner's delays and hide hold misses at the chip. The models are written from the functional constraints without their driving cells, so no driver delay is counted into their arcs. They carry no on-chip variation, and the chip applies its own derate to them as to its own cells.
 
@@ -320,11 +320,11 @@ The read-back checked each stepping's views:
      - the same
    * - netlist and SPEF
      - the netlist links, and every driver with a load is annotated
-     - 0 unannotated at max and min RC, 42 unused SRAM outputs without load
+     - 0 unannotated at max and min RC, 42 unused SRAM outputs and 368 open outputs of spare cells without load
      - the same
    * - SDC
      - no unconstrained endpoint with the netlist and SPEF
-     - none in func (slow and fast) and shift
+     - none in func (slow and fast) and shift, none on the 523 spare cells either
      - the same
    * - Liberty
      - pins against the netlist's ports
@@ -332,8 +332,8 @@ The read-back checked each stepping's views:
      - 401 of 401 at each corner
    * - Liberty
      - port timing against the budgets, setup at slow and hold at fast
-     - least margins: input setup 0.519 ns (``cap_valid``), input hold 0.083 ns (``scan_in[2]``), output setup 1.509 ns (``cap_ready``), output hold 0.168 ns (``log_data[18]``)
-     - least margins: input setup 0.516 ns (``cap_first``), input hold 0.112 ns (``scan_in[3]``), output setup 2.032 ns (``cap_ready``), output hold 0.180 ns (``log_data[16]``)
+     - least margins: input setup 0.529 ns (``cap_valid``), input hold 0.088 ns (``scan_in[0]``), output setup 1.730 ns (``cap_ready``), output hold 0.170 ns (``omap_data[21]``)
+     - least margins: input setup 0.413 ns (``cap_valid``), input hold 0.093 ns (``scan_in[5]``), output setup 1.549 ns (``cap_ready``), output hold 0.144 ns (``scan_out[11]``)
    * - Liberty
      - clock tree arcs against the registers' arrivals in the timer
      - within 1 ps at both corners
@@ -347,10 +347,58 @@ The port check reads the models as written, without on-chip variation, and takes
 
 ``scan_in[0]`` has its setup and hold arcs against ``log_clk``, because chain 0 starts in the log domain. The functional constraints bound that path as a crossing, and the models keep it as a check against ``log_clk``.
 
+Spare cells
+-----------
+
+Both steppings carry the same pool of 523 unused cells in 36 groups, 5,913 um² with their tie cells, in the same places. A late fix can take them into use by a change of metal and vias alone. The specification gives the mix and why. Every group holds one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xnor2_1``, the hold delay cell ``sg13g2_dlygate4sd3_1`` and an unconnected antenna diode ``sg13g2_antennanp``. Eleven of the groups also hold the scan flop with asynchronous reset ``sg13g2_sdfrbpq_1``, the clock gate ``sg13g2_slgcp_1``, a leaf clock buffer ``sg13g2_buf_4`` beside the flop and a ``sg13g2_buf_8``. 24 groups stand in the middle band, 8 in the seed channel, one in the pin window beside N3 and one in the south window, none in the strip that B gives up.
+
+``hand_off/xru/xru_spares.tsv`` and ``hand_off/xru_b/xru_spares.tsv`` list every spare with its kind, cell, lower left corner and orientation. They are written by ``make views`` from each routed layout and compared with each new build by the sign-off command's ``rebuilt`` check, and ``make signoff`` checks that B's list equals A's in every name, kind, cell and place.
+
+Every input of a spare is tied low through a tie cell of its group (``spare_<group>_tie_<n>``), at most eight pins to a tie cell, and every output is open. A spare flop therefore sits in reset with its clock low, and no spare is on a clock tree, a scan chain or a reset net. Tied this way the pool draws about 0.1 uW at the typical corner (the idle power check's note on the spares).
+
+Reach is the path length from a cell to the nearest spare of a kind, around the SRAMs and their 10 um halos, on a 5 um grid of the core (``make check-spares`` and ``make check-spares-b``). The worst figures in run 21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kinds
+     - bound
+     - stepping A
+     - stepping B
+   * - nand2, nor2, inv, buf, aoi21, oai21, mux2, xnor2, delay, diode
+     - 300 um
+     - 273.4 to 279.6 um
+     - 275.0 to 279.8 um
+   * - flop, gate, leaf, drive
+     - 600 um
+     - 560.0 to 560.1 um
+     - 559.9 to 560.1 um
+
+The worst logic figures are met by cells under schedule 1, at the foot of the pin window beside N3, and the worst clock figures in the middle of the band, between four clock groups.
+
+A metal-only change on this block may change the wires and vias on Metal1 to Metal5 and the spares' connections: it may take a spare's inputs off its tie cell and connect its pins to the design's nets. It may not move, resize, add or remove any cell, fill and tie cells included, and it may not change the pins, the outline, the power grid or TopMetal1. Such a release is judged by the sign-off command's frozen check against this release's routed layouts with ``base_layers``, ``pins`` and ``outline`` kept. A flop taken into use needs its clock from a spare leaf buffer, because every leaf of the tree already drives eight registers, and its reset from the reset net of its domain. It stays off the scan chains, with its scan enable tied low, since stitching it in would change the chains' lengths and order.
+
+Both routed layouts rebuild bit for bit from the release commit at 8 threads (the Makefile's ``THREADS``). In run 21 the final DEFs, which the frozen check reads, had these SHA-256 sums, equal to those of the build that wrote the committed views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping
+     - file
+     - SHA-256
+   * - A
+     - ``build/xru/final.def``
+     - ``d1ea030d2a438c2da0ec665580828fc221538de6808720d5c40c617059308138``
+   * - B
+     - ``build/xru_b/final.def``
+     - ``8e3a95d75187a6db7b733bb511687150f6af0b0b6e80ac6afc76f83698ee9fc2``
+
+``git checkout`` of the release commit and ``make build/xru/final.def build/xru_b/final.def`` rebuild them.
+
 Stepping B
 ----------
 
-Stepping B gives up a full-height strip of 281.76 um (587 of A's 4,873 sites) at the east edge, so its die is 2,077.36 by 1,484.20 um against A's 2,359.12 by 1,484.20 um. The strip's width was derived from B's own placed design in release 1.0 so that it placed at 48%, as the specification explains under "Stepping B". Release 1.1 keeps both outlines, and run 20 placed B at 47.96%. Its RTL, constraints and scan chains are those of stepping A. Its netlist is proved equal to A's routed netlist, in run 20 both by the sign-off command and by the equivalence checker. Every macro already lies inside B's outline in stepping A, so only standard cells are placed again.
+Stepping B gives up a full-height strip of 281.76 um (587 of A's 4,873 sites) at the east edge, so its die is 2,077.36 by 1,484.20 um against A's 2,359.12 by 1,484.20 um. The strip's width was derived from B's own placed design in release 1.0 so that it placed at 48%, as the specification explains under "Stepping B". Releases 1.1 and 1.2 keep both outlines, and run 21 placed B at 48.19% with the spare pool (48.00% without it). Its RTL, constraints and scan chains are those of stepping A. Its netlist, the spare pool included, is proved equal to A's routed netlist, in run 21 both by the sign-off command and by the equivalence checker. Every macro already lies inside B's outline in stepping A, so only standard cells are placed again, the spares aside, which stay at A's places.
 
 North, south and west pins are at A's coordinates. The east edge moves 281.76 um west, and the east pins move with it, in A's order and at A's offsets along the edge. The port budgets, clock periods and resets are those above. B has its own clock tree and grid, so its clock arrivals, insertion delay, supply stripes and IR drop are given beside A's in the sections above.
 

@@ -296,7 +296,7 @@ The clock tree is built by the tree builder and then changed by the clock tree s
 * A leaf buffer that drives only registers becomes ``sg13g2_buf_4``, which meets the slew limit at the fanout of 8.
 * Every other tree buffer becomes the smallest size whose delay at its load, from straight-line fits to the slow corner's tables, is within 40 ps of its present one.
 
-These keep the insertion delay within its limit: 2.058 ns on ``clk`` in stepping A and 2.162 ns in B in run 20, against 2.028 and 2.047 ns in release 1.0. Their effect, and the split of the power by unit, register group and clock branch from which they were chosen, are in the run records. ``make power-split`` prints that split for the routed design, and ``make power-stage`` measures an earlier stage on its own netlist with the router's parasitic estimate.
+These keep the insertion delay within its limit: 2.058 ns on ``clk`` in stepping A and 2.162 ns in B in run 20, against 2.028 and 2.047 ns in release 1.0. With the spare pool in run 21 they are 2.232 ns in A and 2.637 ns in B. B's tree there took a trunk through a branch point at the foot of the pin window, and the expander's unit gate was late and hung one level up with a buffer below it, which leaves B 63 ps of the limit. Their effect, and the split of the power by unit, register group and clock branch from which they were chosen, are in the run records. ``make power-split`` prints that split for the routed design, and ``make power-stage`` measures an earlier stage on its own netlist with the router's parasitic estimate.
 
 Only synchronizers, valid and ready bits and the unit enables are ungated, about 50 flops out of about 5,900 by the count under "Sizes and margins". Idle power and the share of gated flops are measured on the routed netlist by the project's power script, with the activity of the sustained workload for full load and of an idle run. The insertion delay is read from the sign-off timing run.
 
@@ -374,6 +374,67 @@ The figures come from a build on 4,303 sites, the width that run 18's placement 
 B is a scripted change on A's routed database. The RTL, the constraints, A's stage scripts and the scan chains are unchanged, so ``make`` still rebuilds A's database exactly. B starts from A's routed netlist rather than from the stitched one, because A's setup repairs rebuild some logic cones and B must keep A's logic. The outline stage takes off A's fill, wires, clock tree and every buffer, cuts the die and the core back at the new east edge, and moves the east pins with the edge. North, south and west pins keep their coordinates, east pins keep their order and their offsets along the edge, and the macros keep their places and orientations. The power grid, placement, clock tree, repairs, routing and fill are then redone for B's outline, and every stage saves its database as in A. B's repairs may size cells and add buffers, but never rebuild logic or swap pins.
 
 B has its own sign-off configuration with the same limits. Its frozen table compares B with A's routed database and keeps the logic, the ports and the order of the pins along each edge. Its own goal holds the die to B's outline. Sign-off proves B's final netlist equal to A's routed netlist, scan included, and the equivalence checker proves the same in ``make signoff`` with registers paired by name and no unknown value taken as either.
+
+Spare cells
+-----------
+
+Both steppings carry a pool of unused cells in their base layers, so that a late fix can be made in metal and vias alone. The pool is laid out in groups. Every group holds one cell of each logic kind and its tie cells, and some groups also hold the clock kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in
+     - why
+   * - ``nand2``, ``nor2``, ``inv``, ``buf``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``
+     - every group
+     - the design's commonest cells, at the drive that its logic mostly uses
+   * - ``aoi21``, ``oai21``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - every group
+     - AND-OR and OR-AND functions in one cell
+   * - ``mux2``, ``xnor2``
+     - ``sg13g2_mux2_1``, ``sg13g2_xnor2_1``
+     - every group
+     - a select or a compare, each of which would otherwise take three gates
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - every group
+     - the cell that hold repair uses most, for a new path that misses hold
+   * - ``diode``
+     - ``sg13g2_antennanp``, unconnected
+     - every group
+     - a new long net that breaks the antenna rule
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - clock groups
+     - the design's own scan flop with asynchronous reset
+   * - ``gate``
+     - ``sg13g2_slgcp_1``
+     - clock groups
+     - the design's clock gate
+   * - ``leaf``
+     - ``sg13g2_buf_4``
+     - clock groups, beside the flop
+     - a clock leaf of its own for the flop, since every leaf of the tree already drives eight registers, the kit's fanout limit
+   * - ``drive``
+     - ``sg13g2_buf_8``
+     - clock groups
+     - a stronger driver for a longer net
+   * - ``tie``
+     - ``sg13g2_tielo``
+     - every group
+     - holds the group's inputs low, eight pins at most a tie cell
+
+Every input of a spare is tied low through a tie cell of its group and every output is left open, so no spare is on a clock tree, a scan chain or a reset net. A spare flop is held in reset through its tied reset pin, and its clock pin is tied low as well. The cells are named ``spare_<group>_<kind>_<n>`` and the tie cells ``spare_<group>_tie_<n>``. Every check that walks the clock network or counts flops or cells meets them by that pattern, which the flow's settings hold, and counts and prints them as one exception.
+
+Reach is measured along paths that keep off the SRAMs and their 10 um halos, on a 5 um grid of the core, since no signal crosses an SRAM row in the lower metals. Every logic cell must have a spare of each logic kind within 300 um and a flop, gate, leaf and drive buffer within 600 um. A straight-line figure would not do: a cell in the seed channel and a group under a schedule SRAM can be 280 um apart in a straight line and about 1,240 um apart by any route. So each region that holds logic gets groups of its own. ``make spare-plan`` chooses the places from A's stitched placement and the logic of both steppings' routed layouts. It must cover every point of B's core within 30 um of that logic, and A's own cells in the strip, at 15 um less than the reach, with the group's cells counted at the corner of its block farthest from the point. Candidate places lie on a 20 um grid and flush with B's east edge, each a block of rows clear of the halos and the placement blockages. The place that covers most of what is left is taken, then the next, no two blocks overlapping, and a place whose points the others cover is dropped again. The clock kinds then go into as few of those groups as reach everything at their own bound. From release 1.1's layouts this gives 36 groups, 11 with the clock kinds: 24 in the middle band, 8 in the seed channel, one in the pin window beside N3 and one in the south window. They hold 523 cells and 5,913 um², and with them A places at 42.21% and B at 48.19%, against 42.04% and 48.00% without them (run 21). The plan is committed as ``flow/spare_pool.tcl``.
+
+No spare lies in the strip that B gives up. The groups along B's east edge stop at the log SRAM's halo, so a cell of A's that stands next to the east pins, about 280 um east of that edge and up to 25 um above the halo, could not have every kind within 300 um. A placement blockage therefore keeps A's own cells within 150 um of B's edge, and the spare stage moves the cells that global placement put beyond it to that line before legalization. The east port's buffers then drive about 140 um of wire to their pins.
+
+The pool is created once, by a stage of A's flow after the scan chains are stitched and before detailed placement, so that the stitcher never sees a flop without a clock. The spares stand at planned places and are fixed, and legalization places the other cells around them. The logic spares and their tie nets are marked so that no repair, recovery or buffer removal resizes, moves or removes them. The spare flops and gates are left free of that mark, because the tree builder stops on a register that it may not touch, and their fixed place and constant inputs keep every repair off them. Stepping B starts from A's routed database, keeps every spare and its tie cells at A's places and creates none of its own.
 
 Sizes and margins
 -----------------
@@ -499,18 +560,18 @@ The first synthesis came out well above the plan. A second synthesis at the smal
      - 35,071 (33,895 without buffers)
    * - cells after synthesis at 384 chains, RTL of 5caa9d5 (release 1.1)
      - 34,748 (33,490 without buffers)
-   * - cells placed after the scan swap, run 19 and run 20
-     - 40,842 and 40,536
-   * - cells on the routed design, run 19 and run 20
-     - 43,741 and 43,439
+   * - cells placed after the scan swap, runs 19, 20 and 21
+     - 40,842, 40,536 and 41,050 (40,527 without the 523 spare cells)
+   * - cells on the routed design, runs 19, 20 and 21
+     - 43,741, 43,439 and 43,808 (43,285 without the spare cells)
    * - chosen ``CHAINS``
      - 384
    * - standard-cell area, placed after the scan swap
      - 682,087 um² (0.682 mm²)
    * - placed utilization, A
-     - 41.98% on the fixed outline at freeze, 42.12% in run 19, 42.04% in run 20
+     - 41.98% on the fixed outline at freeze, 42.12% in run 19, 42.04% in run 20, 42.21% with the spare cells in run 21 (42.04% without them)
    * - placed utilization, B
-     - 48.01% on 4,286 sites in run 19, 47.96% in run 20
+     - 48.01% on 4,286 sites in run 19, 47.96% in run 20, 48.19% with the spare cells in run 21 (48.00% without them)
 
 Verification
 ------------
