@@ -342,4 +342,4 @@ The plan was examined against the requirements by working concrete cases through
      - moderate
      - One ``make signoff`` of one commit, then the release runs.
      - Run 21.
-     - run 21: SIGNOFF PASS on both (29 and 30 passed); setup +0.355 / +0.341 ns, hold +0.049 / +0.062 ns, insertion 2.232 / 2.637 ns; A 28.87 and 1.683 mW, B 29.17 mW and 1.863 mW in idle, above release 1.1's 1.81 mW (listed as open); B's equivalence proof by the checker ended inconclusive on A's antenna diode and passed on the same build after the fix
+     - run 21: SIGNOFF PASS on both (29 and 30 passed); setup +0.355 / +0.341 ns, hold +0.049 / +0.062 ns, insertion 2.232 / 2.637 ns; A 28.87 and 1.683 mW, B 29.17 mW and 1.863 mW in idle, above release 1.1's 1.81 mW (listed as open); B's equivalence proof by the checker ended inconclusive on A's antenna diode and passed on the same build after the fix; release runs SIGNOFF PASS on both (30 and 31 passed)

@@ -189,6 +189,16 @@ equivalence of B against A had passed in the recorded run.
 Release runs
 ------------
 
-RELEASE_LINES
+On run 21's build at 1aca3f5, each with its own output folder (``build/release-xru`` and
+``build/release-xru_b``), side by side after the recorded run:
+
+::
+
+  SIGNOFF PASS xru: 30 passed; not applicable: lock, frozen, levels, faults
+  SIGNOFF PASS xru_b: 31 passed; not applicable: lock, levels, faults
+
+They took 21 and 19 minutes. The record check compared each with the lines of ``runs/signoff.csv`` that
+run 21 had renewed. ``signoff run signoff/xru.toml --only lock`` in the project's checkout passed
+(3 of 3).
 
 Not run: the strict antenna deck copy. No whole ``make signoff`` of 1aca3f5 itself.
