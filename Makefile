@@ -113,9 +113,10 @@ detail_route_input := $(BUILD)/antenna.def
 fill_input := $(BUILD)/detail_route.def
 eco_input := $(BUILD)/fill.def
 final_input := $(BUILD)/eco.def
+clock_tree_plan := flow/clock_trunk.tcl
 
 $(foreach stage,$(ROUTE_STAGES),$(eval $(BUILD)/$(stage).inputs: $($(stage)_input) FORCE ; \
-	$$(call stamp,flow/$(stage).tcl $(FLOW_COMMON) $($(stage)_input),$(THREADS) $(LATE_VIEWS))))
+	$$(call stamp,flow/$(stage).tcl $(FLOW_COMMON) $($(stage)_plan) $($(stage)_input),$(THREADS) $(LATE_VIEWS))))
 
 cts: $(BUILD)/clock_repair.def
 route: $(BUILD)/detail_route.def

@@ -2,7 +2,7 @@
 
 B_BUILD := $(BUILD)_b
 B_SETTINGS := flow/settings_b.tcl
-B_COMMON := $(FLOW_COMMON) $(B_SETTINGS) flow/outline_b.tcl $(KEEP_LOGIC_SCRIPT)
+B_COMMON := $(FLOW_COMMON) $(B_SETTINGS) flow/outline_b.tcl flow/clock_trunk.tcl $(KEEP_LOGIC_SCRIPT)
 export STEPPING_A_DIR := $(BUILD)
 
 b: $(B_BUILD)/$(DESIGN).gds b-views $(B_BUILD)/stepping_a.v

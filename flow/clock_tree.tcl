@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/stage.tcl
+source flow/clock_trunk.tcl
 set_thread_count $threads
 read_kit_corners
 read_db $build_dir/detail_place.odb
@@ -27,7 +28,19 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_cts_config -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -root_buf $cts_root_buffer
 clock_tree_synthesis {*}[clock_skew_options $clock_skew_limit]
 
+# Trunk of clk, by plan (flow/clock_trunk.tcl)
+# The tree builder's trees below the gates stay. Its levels above clk's gates come off, the trunk takes their
+# sinks by region, and the tree builder builds again on the regions' tap and branch nets alone: given a list
+# of nets, it builds on those and leaves every other net as it is, the trunk and the trees below the gates
+# too. It balances the new levels against the latency below each gate.
+set block [ord::get_db_block]
+puts "Clock trunk: [trunk_strip_top] buffers above clk's gates taken out"
+set trunk_build_nets [build_trunk]
+clock_tree_synthesis -clk_nets $trunk_build_nets {*}[clock_skew_options $clock_skew_limit]
+puts "Clock trunk: [trunk_fold_roots $trunk_build_nets] of the tree builder's roots below the trunk taken out"
+
 # Clock gates ahead of their delay buffers
+# The steps from here on work below the trunk and leave its cells alone.
 # The tree builder balances a gate with a short branch below it by a chain of single-load buffers right above
 # the gate. The chain runs while the gate is closed, in idle too, and a unit gate is left late in the tree.
 # Each such chain is moved below its gate, so the gate hangs from the branch above and its registers keep
@@ -45,7 +58,7 @@ foreach gate [$block getInsts] {
   lassign [$gate getLocation] x y
   while {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
     set buffer [[$net getFirstOutput] getInst]
-    if {[[$buffer getMaster] getName] ni $cts_buffers} break
+    if {[[$buffer getMaster] getName] ni $cts_buffers || [is_trunk $buffer]} break
     lassign [$buffer getLocation] buffer_x buffer_y
     if {abs($buffer_x - $x) + abs($buffer_y - $y) > $chain_reach} break
     lappend chain $buffer
@@ -81,7 +94,7 @@ proc remove_delay_chain {iterm} {
   set net [$iterm getNet]
   while {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::cts_buffers} break
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::cts_buffers || [is_trunk [$driver getInst]]} break
     lappend chain [$driver getInst]
     set net [[[$driver getInst] findITerm A] getNet]
   }
@@ -112,7 +125,7 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  if {[$master getName] ni $cts_buffers} continue
+  if {[$master getName] ni $cts_buffers || [is_trunk $inst]} continue
   set output [[$inst findITerm X] getNet]
   if {$output eq "NULL"} continue
   set loads [lmap load [$output getITerms] { expr {[$load isInputSignal] ? [[$load getInst] getName] : [continue]} }]
@@ -135,7 +148,7 @@ set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
 set resized 0
 foreach buffer [$block getInsts] {
   if {[[$buffer getMaster] getName] ni $cts_buffers || [[$buffer getMaster] getName] eq $clock_leaf_buffer} continue
-  if {[is_spare $buffer]} continue
+  if {[is_spare $buffer] || [is_trunk $buffer]} continue
   set output [[$buffer findITerm X] getNet]
   if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
   set leaf 1
@@ -159,7 +172,7 @@ estimate_parasitics -placement
 set resized 0
 foreach buffer [$block getInsts] {
   set size [[$buffer getMaster] getName]
-  if {$size ni $cts_buffers || $size eq $clock_leaf_buffer || [is_spare $buffer]} continue
+  if {$size ni $cts_buffers || $size eq $clock_leaf_buffer || [is_spare $buffer] || [is_trunk $buffer]} continue
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm X] getNet]
   if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] > 0} continue
@@ -230,6 +243,11 @@ foreach gate [$block getInsts] {
   set clock_net [[$gate findITerm CLK] getNet]
   set driver [$clock_net getFirstOutput]
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $cts_buffers} continue
+  if {[is_trunk [$driver getInst]]} {
+    # A unit gate on its branch net is where the plan puts it; hanging it higher would put it on the trunk.
+    puts [format "Unit gate %s at %.3f ns of %.3f: on its branch net %s, left there" $name $arrival $insertion [$clock_net getName]]
+    continue
+  }
   set upper [[[$driver getInst] findITerm A] getNet]
 
   # Names are new even in a netlist that carries a stepping's earlier tree.
@@ -256,6 +274,16 @@ foreach gate [$block getInsts] {
   puts [format "Unit gate %s at %.3f ns of %.3f: hung from %s, with %s below it" \
     $name $arrival $insertion [$upper getName] $buffer_name]
 }
+
+# The trunk is kept from here on: later repairs neither size nor buffer its cells and nets.
+set trunk_nets [list $trunk_clock]
+foreach inst [$block getInsts] {
+  if {![is_trunk $inst]} continue
+  set_dont_touch [$inst getName]
+  lappend trunk_nets [[[$inst findITerm X] getNet] getName]
+}
+foreach net [lsort -unique $trunk_nets] { set_dont_touch $net }
+puts "Clock trunk: [llength [lsort -unique $trunk_nets]] nets and their buffers kept from here on"
 
 connect_supplies
 detailed_placement

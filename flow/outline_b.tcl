@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/stage.tcl
+source flow/clock_trunk.tcl
 set_thread_count $threads
 
 # B starts from A's routed netlist, not from its stitched one, because A's repairs rebuilt some logic cones and
@@ -48,12 +49,25 @@ set diodes [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq [lindex $antenna_diode 0] && ![is_spare $inst]} { set inst } else continue
 }]
 foreach diode $diodes { odb::dbInst_destroy $diode }
+# A's clock trunk is kept from repairs; it comes off with the rest of the tree, and B's tree stage plans B's own.
+set trunk 0
+foreach inst [$block getInsts] {
+  if {![is_trunk $inst]} continue
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+  }
+  incr trunk
+}
+puts "Outline: $trunk trunk buffers of A released for removal"
 remove_buffers
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   $net clearGuides
 }
+set left [lmap inst [$block getInsts] { expr {[is_trunk $inst] ? [$inst getName] : [continue]} }]
+if {[llength $left]} { error "Outline: trunk buffers of A left after the buffers came off: $left" }
 puts "Outline: [llength $diodes] diodes removed, [llength [$block getInsts]] instances left"
 
 # Standard cells are placed again, so only the macros and the spare pool keep their places. The pool stays
