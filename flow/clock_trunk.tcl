@@ -38,7 +38,7 @@ set trunk_place_reach 60.0
 proc trunk_buffer_name {region} { return "clktrunk_$region" }
 proc trunk_branch_net {region} { return "clkbranch_$region" }
 proc trunk_tap_buffer_name {region} { return "clktap_$region" }
-proc trunk_tap_net {region} { return "clktap_$region" }
+proc trunk_tap_net {region} { return "clkbranch_${region}_tap" }
 proc is_trunk {inst} { expr {[string match {clktrunk_*} [$inst getName]] || [string match {clktap_*} [$inst getName]]} }
 
 # A macro of the floorplan's plan by its plan name

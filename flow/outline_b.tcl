@@ -49,17 +49,26 @@ set diodes [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq [lindex $antenna_diode 0] && ![is_spare $inst]} { set inst } else continue
 }]
 foreach diode $diodes { odb::dbInst_destroy $diode }
-# A's clock trunk is kept from repairs; it comes off with the rest of the tree, and B's tree stage plans B's own.
-set trunk 0
-foreach inst [$block getInsts] {
-  if {![is_trunk $inst]} continue
+# A's clock trunk is fixed and kept from repairs, so it is taken off here, and B's tree stage plans B's own.
+set trunk [lmap inst [$block getInsts] { expr {[is_trunk $inst] ? $inst : [continue]} }]
+foreach inst $trunk {
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
   }
-  incr trunk
 }
-puts "Outline: $trunk trunk buffers of A released for removal"
+foreach inst $trunk {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "Outline: [llength $trunk] trunk buffers of A taken off"
 remove_buffers
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
