@@ -138,7 +138,8 @@ $(GDS): $(BUILD)/gds.inputs
 
 # Hand-off views
 # A stepping's make include gets the views of its routed folder FOLDER (FOLDER/final.odb, FOLDER/DESIGN.gds)
-# with $(eval $(call view_rules,FOLDER,DESIGN,TARGET)), where TARGET is the make target that builds them.
+# with $(eval $(call view_rules,FOLDER,DESIGN,TARGET,SETTINGS)), where TARGET is the make target that builds
+# them and SETTINGS names the stepping's own settings file, if it has one.
 # $(call view_files,FOLDER,DESIGN) names the views in FOLDER/views, and $(call check_views,FOLDER,DESIGN)
 # is the recipe that reads them back.
 VIEW_CORNERS := slow typical fast
@@ -161,10 +162,10 @@ max_capacitance_scale := 1.12
 nom_capacitance_scale := 1
 min_capacitance_scale := 0.88
 
-view_files = $(addprefix $(1)/views/$(2),.gds .lef .v _spares.tsv \
+view_files = $(addprefix $(1)/views/$(2),.gds .lef .v _spares.tsv _spare_clocks.tsv \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$($(corner)_view_rc).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 # The views that are committed to hand_off/ and compared there with each new build
-committed_views = $(addprefix $(1)/views/$(2),.lef _spares.tsv $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
+committed_views = $(addprefix $(1)/views/$(2),.lef _spares.tsv _spare_clocks.tsv $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
 # View headers
@@ -203,6 +204,15 @@ $(1)/views/$(2)_spares.tsv: $(1)/final.def scripts/spares.py flow/settings.tcl
 		$(CELL_LEF) $(MACRO_LEFS) > $$@.new
 	mv $$@.new $$@
 
+# Clock nets that a spare flop's leaf buffer may join, for each clock group
+$(1)/views/$(2)_spare_clocks.tsv: $(1)/final.def $(1)/view_work/clock_room_slow.tsv $(1)/view_work/clock_room_fast.tsv \
+		$(1)/views/$(2)_spares.tsv scripts/spares.py flow/settings.tcl
+	python3 scripts/spares.py clocks --def $(1)/final.def --slow $(1)/view_work/clock_room_slow.tsv \
+		--fast $(1)/view_work/clock_room_fast.tsv --spares $(1)/views/$(2)_spares.tsv --liberty $(STDCELL_LIB) \
+		--note "$(call view_note,$(3))" $(CELL_LEF) $(MACRO_LEFS) > $$@.new
+	mv $$@.new $$@
+
+$(foreach corner,slow fast,$(eval $(call clock_room_rules,$(1),$(2),$(corner),$(4))))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rules,$(1),$(2),$(corner),$(3))))
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_mode_rules,$(1),$(2),$(mode),$(3))))
 endef
@@ -219,6 +229,17 @@ $(1)/views/$(2)_$(3).lib $(1)/views/$(2)_$($(3)_view_rc).spef &: $(1)/final.def 
 	$$(call view_header,$(1)/views/$(2)_$(3).lib,/* $(call view_note,$(4)) */)
 	sed -i -e '1,10s/^\*PROGRAM .*/*PROGRAM "make $(4)"/' -e '1,10s/^\*VERSION .*/*VERSION ""/' $(1)/views/$(2)_$($(3)_view_rc).spef
 	$$(call check_tool_names,$(1)/views/$(2)_$($(3)_view_rc).spef)
+endef
+
+# Gated clock nets of clk at one corner, with the corner's parasitics: $(4) is the stepping's settings file
+define clock_room_rules
+$(1)/view_work/clock_room_$(3).tsv: $(1)/final.def $(1)/views/$(2)_$($(3)_view_rc).spef $(FUNC_SDC) scripts/clock_room.tcl \
+		flow/settings.tcl flow/clock_trunk.tcl $(4)
+	@mkdir -p $(1)/view_work
+	$(if $(4),STEPPING_SETTINGS=$(4)) CHECK_CORNER=$(3) CHECK_DEF=$(1)/final.def CHECK_SPEF=$(1)/views/$(2)_$($(3)_view_rc).spef \
+		OUT=$$@ $(PIN) $(OPENROAD) scripts/clock_room.tcl > $(1)/view_work/clock_room_$(3).log 2>&1 \
+		|| { tail -5 $(1)/view_work/clock_room_$(3).log; exit 1; }
+	@tail -1 $(1)/view_work/clock_room_$(3).log
 endef
 
 # Constraints of one mode, with the port delays tied to registers of the routed tree
@@ -284,7 +305,7 @@ BENCH_SOURCES := $(shell python3 -c 'import json, glob; d = json.load(open("desi
 	print(" ".join(packages + [f for f in b if not f.endswith("_pkg.sv")]))')
 TYPICAL_LIBS := $(typical_view_libs)
 OWN_CHECKS := check-floorplan check-clocks check-power scan-shift reset-state views-check check-spares
-.PHONY: $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) checks checks-fail picture-routed picture-spares power-sources power-split power-stage
+.PHONY: $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) check-spare-clocks-fails checks checks-fail picture-routed picture-spares power-sources power-split power-stage
 
 checks: $(OWN_CHECKS)
 checks-fail: $(addsuffix -fails,$(OWN_CHECKS))
@@ -396,7 +417,7 @@ SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROU
 signoff: $(GDS) views
 	@rm -f $(BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
-	@for check in $(OWN_CHECKS) check-spares-fails seed-probe state-probe log-probe refusal-probe first-fail-probe; do \
+	@for check in $(OWN_CHECKS) check-spares-fails check-spare-clocks-fails seed-probe state-probe log-probe refusal-probe first-fail-probe; do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
 			|| touch $(BUILD)/signoff.failed; \
 	done
@@ -434,6 +455,23 @@ check-spares-fails: $(ROUTED_DEF)
 		> $(BUILD)/spares_fails.log 2>&1; then echo "The reach check passed a layout without groups $(SPARE_DROP)"; exit 1; fi
 	@grep FAIL $(BUILD)/spares_fails.log
 	@echo "The reach check rejected the layout without groups $(SPARE_DROP)"
+
+# The spare clock list must fail with the fanout limit at 1, where no net has room, and on a table cut short.
+SPARE_CLOCK_TABLES := $(BUILD)/view_work/clock_room_slow.tsv $(BUILD)/view_work/clock_room_fast.tsv
+check-spare-clocks-fails: $(ROUTED_DEF) $(SPARE_CLOCK_TABLES) $(VIEWS)/$(DESIGN)_spares.tsv
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/spares.py clocks --def $(ROUTED_DEF) --slow $(BUILD)/view_work/clock_room_slow.tsv \
+		--fast $(BUILD)/view_work/clock_room_fast.tsv --spares $(VIEWS)/$(DESIGN)_spares.tsv --liberty $(STDCELL_LIB) \
+		--note fault --fanout-limit 1 $(CELL_LEF) $(MACRO_LEFS) > $(CHECKS)/spare_clocks_full.log 2>&1; then \
+		echo "The spare clock list passed a layout where no clock net has room"; exit 1; fi
+	@grep FAIL $(CHECKS)/spare_clocks_full.log
+	sed '$$s/\t[^\t]*$$//' $(BUILD)/view_work/clock_room_slow.tsv > $(CHECKS)/clock_room_cut.tsv
+	@if python3 scripts/spares.py clocks --def $(ROUTED_DEF) --slow $(CHECKS)/clock_room_cut.tsv \
+		--fast $(BUILD)/view_work/clock_room_fast.tsv --spares $(VIEWS)/$(DESIGN)_spares.tsv --liberty $(STDCELL_LIB) \
+		--note fault $(CELL_LEF) $(MACRO_LEFS) > $(CHECKS)/spare_clocks_cut.log 2>&1; then \
+		echo "The spare clock list passed a table with a line cut short"; exit 1; fi
+	@grep FAIL $(CHECKS)/spare_clocks_cut.log
+	@echo "The spare clock list rejected the full clock nets and the table cut short"
 
 # Equivalence of the stitched placement with the RTL, scan outputs left out and scan enable held low
 export EQUIVALENCE_DIR := $(BUILD)/equivalence

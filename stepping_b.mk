@@ -40,7 +40,7 @@ $(B_BUILD)/$(DESIGN).gds: $(B_BUILD)/gds.inputs
 	@tail -1 $(B_BUILD)/gds.log
 
 B_VIEWS := $(B_BUILD)/views
-$(eval $(call view_rules,$(B_BUILD),$(DESIGN),b-views))
+$(eval $(call view_rules,$(B_BUILD),$(DESIGN),b-views,$(B_SETTINGS)))
 b-views: $(call view_files,$(B_BUILD),$(DESIGN))
 
 B_ROUTED_DEF := $(B_BUILD)/final.def

@@ -5,6 +5,7 @@
   spares.py reach --def ROUTED.def [--drop GROUP]... LEF...
   spares.py list  --def ROUTED.def --stepping NAME --note TEXT LEF...
   spares.py match A_LIST B_LIST
+  spares.py clocks --def ROUTED.def --slow SLOW.tsv --fast FAST.tsv --spares LIST --liberty LIB --note TEXT LEF...
 """
 
 import argparse
@@ -18,6 +19,7 @@ import sys
 SETTINGS = "flow/settings.tcl"
 GRID = 5.0
 PLAN_GRID = 10.0
+CLOCK_CHOICES = 4
 
 
 # Settings
@@ -573,10 +575,123 @@ def match(args):
     print("Spare match: the %d spares agree in name, kind, master and place" % len(first))
 
 
+# Clock nets with room: for each clock group, the gated clock nets of clk nearest its leaf buffer that can
+# take one more load
+
+def clock_table(path, corner):
+    if not os.path.exists(path):
+        sys.exit("FAIL no table of clock nets %s" % path)
+    nets = {}
+    found_corner = None
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if line.startswith("# corner "):
+            found_corner = line.split()[2]
+            continue
+        if line.startswith("#") or fields[0] == "net":
+            continue
+        try:
+            if len(fields) != 7:
+                raise ValueError
+            net, driver, master = fields[:3]
+            nets[net] = (driver, master, int(fields[3]), float(fields[4]), float(fields[5]), float(fields[6]))
+        except ValueError:
+            sys.exit("FAIL %s:%d: unparsed line '%s'" % (path, number, line.strip()))
+    if found_corner != corner:
+        sys.exit("FAIL %s is a table of the %s corner, not the %s corner" % (path, found_corner, corner))
+    if not nets:
+        sys.exit("FAIL %s lists no clock nets" % path)
+    return nets
+
+
+# The kit's cells set no fanout limit of their own, so the library's default holds for every net.
+def liberty_fanout(path):
+    if not os.path.exists(path):
+        sys.exit("FAIL no Liberty file %s" % path)
+    match = re.search(r"^\s*default_max_fanout\s*:\s*([0-9.]+)\s*;", open(path).read(), re.M)
+    if not match:
+        sys.exit("FAIL %s gives no default_max_fanout" % path)
+    return int(float(match.group(1)))
+
+
+def clocks(args):
+    settings = read_settings()
+    reach = settings["spare_clock_reach"] if args.reach is None else args.reach
+    limit = liberty_fanout(args.liberty) if args.fanout_limit is None else args.fanout_limit
+    slow = clock_table(args.slow, "slow")
+    fast = clock_table(args.fast, "fast")
+    for net in sorted(set(slow) | set(fast)):
+        if net not in slow or net not in fast or slow[net][:5] != fast[net][:5]:
+            sys.exit("FAIL the slow and fast tables differ on net %s" % net)
+
+    # Clock groups: every group with a spare flop, and its leaf buffer
+    flop_kind, leaf_kind = "flop", "leaf"
+    if not {flop_kind, leaf_kind} <= {kind for kind, _, _ in settings["spare_clock_kinds"]}:
+        sys.exit("FAIL %s: spare_clock_kinds has no kinds %s and %s" % (SETTINGS, flop_kind, leaf_kind))
+    if not os.path.exists(args.spares):
+        sys.exit("FAIL no spare list %s" % args.spares)
+    kinds = {}
+    places = {}
+    for line in open(args.spares):
+        if line.startswith(("#", "instance\t")):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 7:
+            sys.exit("FAIL %s: unparsed line '%s'" % (args.spares, line.strip()))
+        group, kind = spare_kind(fields[0])
+        if group is None or kind != fields[1]:
+            sys.exit("FAIL %s: %s does not follow spare_<group>_<kind>_<n>" % (args.spares, fields[0]))
+        kinds.setdefault(group, {}).setdefault(kind, []).append(fields[0])
+        places[fields[0]] = (float(fields[3]), float(fields[4]))
+    groups = sorted(group for group in kinds if flop_kind in kinds[group])
+    if not groups:
+        sys.exit("FAIL %s lists no spare of kind %s" % (args.spares, flop_kind))
+
+    # Distances along paths around the SRAMs and their halos, as the reach check measures them
+    sizes = read_sizes(args.lef)
+    layout = Layout(args.def_file, sizes)
+    macros = layout.macros({name for name in sizes if name.startswith("RM_")})
+    grid = Grid(layout.core(), macros, settings["macro_halo"], GRID)
+    room = {net: row for net, row in slow.items() if row[2] < limit}
+    rows = []
+    faults = 0
+    for group in groups:
+        leaves = kinds[group].get(leaf_kind, [])
+        if len(leaves) != 1:
+            print("FAIL group %s has %d spares of kind %s, not one" % (group, len(leaves), leaf_kind), file=sys.stderr)
+            faults += 1
+            continue
+        leaf = leaves[0]
+        distance = grid.distances([places[leaf]])
+        nearest = sorted((grid.reach(distance, row[3], row[4]), net) for net, row in room.items())
+        picked = [(length, net) for length, net in nearest[:CLOCK_CHOICES] if length <= reach]
+        if not picked:
+            closest = "%.1f um to %s" % nearest[0] if nearest else "none on the layout"
+            print("FAIL group %s: no gated clock net with fewer than %d loads within %.0f um of %s (nearest %s)" % (
+                group, limit, reach, leaf, closest), file=sys.stderr)
+            faults += 1
+            continue
+        for length, net in picked:
+            driver, master, loads, x, y, arrival = slow[net]
+            rows.append((group, leaf, net, driver, loads, length, arrival, fast[net][5]))
+    if faults:
+        print("Clock room: %d of %d clock groups without a clock net with room" % (faults, len(groups)), file=sys.stderr)
+        sys.exit(1)
+
+    print("# %s (scripts/spares.py clocks)" % args.note)
+    print("# Gated clock nets of clk with fewer than %d loads, up to %d for each of %d clock groups within %.0f um of its "
+          "leaf buffer, nearest first (%d of %d nets have room). The distance runs from the leaf buffer to the net's "
+          "driver around the SRAMs and their halos, and the arrivals are the latest rise at the driver's output." % (
+              limit, CLOCK_CHOICES, len(groups), reach, len(room), len(slow)))
+    print("group\tleaf_buffer\tnet\tdriver\tloads\tdistance_um\tarrival_slow_ns\tarrival_fast_ns")
+    for row in rows:
+        print("%s\t%s\t%s\t%s\t%d\t%.1f\t%.3f\t%.3f" % row)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare-cell pool: plan, reach and list")
     sub = parser.add_subparsers(dest="command", required=True)
-    for name in ("plan", "reach", "list"):
+    for name in ("plan", "reach", "list", "clocks"):
         command = sub.add_parser(name)
         command.add_argument("--def", dest="def_file", required=True)
         command.add_argument("lef", nargs="+")
@@ -593,11 +708,18 @@ def main():
     sub.choices["reach"].add_argument("--pool")
     sub.choices["list"].add_argument("--stepping", required=True)
     sub.choices["list"].add_argument("--note", required=True)
+    sub.choices["clocks"].add_argument("--slow", required=True)
+    sub.choices["clocks"].add_argument("--fast", required=True)
+    sub.choices["clocks"].add_argument("--spares", required=True)
+    sub.choices["clocks"].add_argument("--liberty", required=True)
+    sub.choices["clocks"].add_argument("--note", required=True)
+    sub.choices["clocks"].add_argument("--fanout-limit", type=int)
+    sub.choices["clocks"].add_argument("--reach", type=float)
     command = sub.add_parser("match")
     command.add_argument("first")
     command.add_argument("second")
     args = parser.parse_args()
-    {"plan": plan, "reach": reach, "list": listing, "match": match}[args.command](args)
+    {"plan": plan, "reach": reach, "list": listing, "match": match, "clocks": clocks}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -35,6 +35,10 @@ built = "build/xru/views/*.sdc"
 committed = "hand_off/xru/*_spares.tsv"
 built = "build/xru/views/*_spares.tsv"
 
+[[rebuilt]]
+committed = "hand_off/xru/*_spare_clocks.tsv"
+built = "build/xru/views/*_spare_clocks.tsv"
+
 # Power on the workload run's full-load window, fed where the chip's TopMetal2 straps are assumed to cross
 # the TopMetal1 stripes, every 100 um. 'make power-sources' prints these lines from the final DEF, and they
 # must be renewed whenever the outline or the grid moves.

@@ -37,6 +37,10 @@ built = "build/xru_b/views/*.sdc"
 committed = "hand_off/xru_b/*_spares.tsv"
 built = "build/xru_b/views/*_spares.tsv"
 
+[[rebuilt]]
+committed = "hand_off/xru_b/*_spare_clocks.tsv"
+built = "build/xru_b/views/*_spare_clocks.tsv"
+
 # Power as for A, fed at the same assumed TopMetal2 crossings over B's own stripes. 'make power-sources-b'
 # prints these lines from B's final DEF.
 [power]
