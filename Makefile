@@ -231,7 +231,8 @@ $(1)/views/$(2)_$(3).lib $(1)/views/$(2)_$($(3)_view_rc).spef &: $(1)/final.def 
 	$$(call check_tool_names,$(1)/views/$(2)_$($(3)_view_rc).spef)
 endef
 
-# Gated clock nets of clk at one corner, with the corner's parasitics: $(4) is the stepping's settings file
+# Gated clock nets of clk at one corner, with the corner's parasitics: $(4) is the stepping's settings file.
+# Any warning fails the table, since a parasitic node that does not read back leaves its net without wire delay.
 define clock_room_rules
 $(1)/view_work/clock_room_$(3).tsv: $(1)/final.def $(1)/views/$(2)_$($(3)_view_rc).spef $(FUNC_SDC) scripts/clock_room.tcl \
 		flow/settings.tcl flow/clock_trunk.tcl $(4)
@@ -239,6 +240,8 @@ $(1)/view_work/clock_room_$(3).tsv: $(1)/final.def $(1)/views/$(2)_$($(3)_view_r
 	$(if $(4),STEPPING_SETTINGS=$(4)) CHECK_CORNER=$(3) CHECK_DEF=$(1)/final.def CHECK_SPEF=$(1)/views/$(2)_$($(3)_view_rc).spef \
 		OUT=$$@ $(PIN) $(OPENROAD) scripts/clock_room.tcl > $(1)/view_work/clock_room_$(3).log 2>&1 \
 		|| { tail -5 $(1)/view_work/clock_room_$(3).log; exit 1; }
+	@! grep -H -m 3 WARNING $(1)/view_work/clock_room_$(3).log \
+		|| { echo "The clock nets at the $(3) corner were timed despite warnings"; exit 1; }
 	@tail -1 $(1)/view_work/clock_room_$(3).log
 endef
 
