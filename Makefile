@@ -308,7 +308,7 @@ BENCH_SOURCES := $(shell python3 -c 'import json, glob; d = json.load(open("desi
 	print(" ".join(packages + [f for f in b if not f.endswith("_pkg.sv")]))')
 TYPICAL_LIBS := $(typical_view_libs)
 OWN_CHECKS := check-floorplan check-clocks check-power scan-shift reset-state views-check check-spares
-.PHONY: $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) check-spare-clocks-fails checks checks-fail picture-routed picture-spares power-sources power-split power-stage
+.PHONY: $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) check-spare-clocks-fails checks checks-fail picture-routed picture-spares picture-trunk power-sources power-split power-stage
 
 checks: $(OWN_CHECKS)
 checks-fail: $(addsuffix -fails,$(OWN_CHECKS))
@@ -404,6 +404,12 @@ picture-spares: $(ROUTED_DEF) $(VIEWS)/$(DESIGN)_spares.tsv
 	PICTURE_DEF=$(ROUTED_DEF) PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" PICTURE_SPARES=$(VIEWS)/$(DESIGN)_spares.tsv \
 		PICTURE_PNG=runs/xru_spares.png PICTURE_WIDTH=720 klayout -zz -r flow/spare_picture.py > $(BUILD)/spare_picture.log 2>&1
 	@tail -1 $(BUILD)/spare_picture.log
+
+# The routed layout with clk's trunk marked, kept with the run records
+picture-trunk: $(ROUTED_DEF)
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+		PICTURE_PNG=runs/xru_trunk.png PICTURE_WIDTH=720 klayout -zz -r flow/trunk_picture.py > $(BUILD)/trunk_picture.log 2>&1
+	@tail -1 $(BUILD)/trunk_picture.log
 
 picture-routed: $(ROUTED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=runs/xru_routed.png PICTURE_WIDTH=720 \

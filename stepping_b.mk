@@ -157,6 +157,11 @@ picture-spares-b: $(B_ROUTED_DEF) $(B_VIEWS)/$(DESIGN)_spares.tsv
 		PICTURE_PNG=runs/xru_b_spares.png PICTURE_WIDTH=630 klayout -zz -r flow/spare_picture.py > $(B_BUILD)/spare_picture.log 2>&1
 	@tail -1 $(B_BUILD)/spare_picture.log
 
+picture-trunk-b: $(B_ROUTED_DEF)
+	PICTURE_DEF=$(B_ROUTED_DEF) PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+		PICTURE_PNG=runs/xru_b_trunk.png PICTURE_WIDTH=630 klayout -zz -r flow/trunk_picture.py > $(B_BUILD)/trunk_picture.log 2>&1
+	@tail -1 $(B_BUILD)/trunk_picture.log
+
 picture-routed-b: $(B_ROUTED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B_ROUTED_DEF) PICTURE_PNG=runs/xru_b_routed.png PICTURE_WIDTH=630 \
 		$(OPENROAD) flow/routed_picture.tcl > $(B_BUILD)/routed_picture.log 2>&1
@@ -170,7 +175,7 @@ picture-congestion-b: $(B_BUILD)/global_route.def
 b-clean:
 	rm -rf $(B_BUILD)
 
-.PHONY: check-spares-match-fails picture-spares-b views-check-b b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b picture-congestion-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
+.PHONY: check-spares-match-fails picture-spares-b picture-trunk-b views-check-b b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b picture-congestion-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
 
 # Reach of the pool on B, and B's pool against A's: the same cells at the same places
 check-spares-b: $(B_ROUTED_DEF)
