@@ -297,6 +297,7 @@ ROUTED_DEF := $(BUILD)/final.def
 ROUTED_NETLIST := $(VIEWS)/$(DESIGN).v
 ROUTED_SPEF := $(VIEWS)/$(DESIGN)_max.spef
 TYPICAL_SPEF := $(VIEWS)/$(DESIGN)_nom.spef
+FAST_SPEF := $(VIEWS)/$(DESIGN)_min.spef
 SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -307,7 +308,7 @@ BENCH_SOURCES := $(shell python3 -c 'import json, glob; d = json.load(open("desi
 	packages += [f for f in sorted(glob.glob("tb/*_pkg.sv")) if f not in packages]; \
 	print(" ".join(packages + [f for f in b if not f.endswith("_pkg.sv")]))')
 TYPICAL_LIBS := $(typical_view_libs)
-OWN_CHECKS := check-floorplan check-clocks check-power scan-shift reset-state views-check check-spares
+OWN_CHECKS := check-floorplan check-clocks check-trunk check-power scan-shift reset-state views-check check-spares
 .PHONY: $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) check-spare-clocks-fails checks checks-fail picture-routed picture-spares picture-trunk power-sources power-split power-stage
 
 checks: $(OWN_CHECKS)
@@ -324,6 +325,43 @@ check-clocks-fails:
 	@if CHECK_DEF=tests/cases/clock_faults.def CHECK_SDC=tests/cases/clock_faults.sdc $(OPENROAD) scripts/check_clocks.tcl \
 		> $(CHECKS)/clock_faults.log 2>&1; then echo "The clock check passed a tree with faults"; exit 1; fi
 	@grep FAIL $(CHECKS)/clock_faults.log
+
+# Trunk of clk against the plan of its own floorplan, at the slow corner and at the fast one, where hold is
+# checked. Each corner is a session of its own, since with both loaded the fast figures get slow delays.
+# $(call check_trunk_corner,CORNER,DEF,SPEF,LOG,MARK,SETTINGS) runs one and prints its lines, and a failed
+# run leaves the file MARK, so that the other corner still runs.
+define check_trunk_corner
+	$(if $(6),STEPPING_SETTINGS=$(6)) CHECK_CORNER=$(1) CHECK_DEF=$(2) CHECK_SPEF=$(3) $(OPENROAD) scripts/check_trunk.tcl \
+		> $(4) 2>&1 || { touch $(5); grep -q '^Trunk check:' $(4) || tail -n 3 $(4); }
+	@sed -n '/^Trunk check at/,$$p' $(4)
+endef
+
+check-trunk: $(ROUTED_DEF) $(ROUTED_SPEF) $(FAST_SPEF)
+	@rm -f $(BUILD)/check_trunk.failed
+	$(call check_trunk_corner,slow,$(ROUTED_DEF),$(ROUTED_SPEF),$(BUILD)/check_trunk_slow.log,$(BUILD)/check_trunk.failed)
+	$(call check_trunk_corner,fast,$(ROUTED_DEF),$(FAST_SPEF),$(BUILD)/check_trunk_fast.log,$(BUILD)/check_trunk.failed)
+	@! test -e $(BUILD)/check_trunk.failed || { rm $(BUILD)/check_trunk.failed; echo "The trunk check failed"; exit 1; }
+
+# The same check on two faulty copies of the routed layout must fail on each: clktrunk_seed moved 10 um
+# east, and the outputs of the two band branch buffers swapped. Their nets no longer match the parasitics,
+# so they run without.
+TRUNK_FAULTS := $(CHECKS)/trunk_faults
+check-trunk-fails: $(ROUTED_DEF)
+	@mkdir -p $(CHECKS)
+	python3 scripts/trunk_faults.py $(ROUTED_DEF) $(TRUNK_FAULTS)
+	@for case in moved swapped; do \
+		if CHECK_CORNER=slow CHECK_DEF=$(TRUNK_FAULTS)_$$case.def CHECK_SPEF= $(OPENROAD) scripts/check_trunk.tcl \
+			> $(TRUNK_FAULTS)_$$case.log 2>&1; then echo "The trunk check passed the $$case trunk"; exit 1; fi; \
+		grep -q '^Trunk check: [0-9]* faults' $(TRUNK_FAULTS)_$$case.log \
+			|| { tail -n 3 $(TRUNK_FAULTS)_$$case.log; echo "The trunk check stopped on the $$case trunk"; exit 1; }; \
+		grep FAIL $(TRUNK_FAULTS)_$$case.log; \
+	done
+	@grep -q '^FAIL clktrunk_seed .*(moved)' $(TRUNK_FAULTS)_moved.log || { echo "The trunk check missed the moved clktrunk_seed"; exit 1; }
+	@for side in west:east east:west; do \
+		grep -q "^FAIL clktrunk_band_$${side%:*} output on clkbranch_band_$${side#*:}," $(TRUNK_FAULTS)_swapped.log \
+			|| { echo "The trunk check missed the swapped clktrunk_band_$${side%:*}"; exit 1; }; \
+	done
+	@echo "The trunk check rejected the moved and the swapped trunk"
 
 # Scan shift through all 16 chains of the routed netlist
 scan-shift: $(ROUTED_NETLIST)
@@ -422,11 +460,12 @@ signoff-quick: $(GDS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv. The project's checks read the layout that sign-off judged,
 # so nothing is rebuilt between the two even if sources change during the run.
-SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROUTED_SPEF) $(TYPICAL_SPEF)
+SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROUTED_SPEF) $(TYPICAL_SPEF) $(FAST_SPEF)
 signoff: $(GDS) views
 	@rm -f $(BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
-	@for check in $(OWN_CHECKS) check-spares-fails check-spare-clocks-fails seed-probe state-probe log-probe refusal-probe first-fail-probe; do \
+	@for check in $(OWN_CHECKS) check-spares-fails check-spare-clocks-fails check-trunk-fails seed-probe state-probe log-probe \
+		refusal-probe first-fail-probe; do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
 			|| touch $(BUILD)/signoff.failed; \
 	done

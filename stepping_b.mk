@@ -47,6 +47,7 @@ B_ROUTED_DEF := $(B_BUILD)/final.def
 B_ROUTED_NETLIST := $(B_VIEWS)/$(DESIGN).v
 B_ROUTED_SPEF := $(B_VIEWS)/$(DESIGN)_max.spef
 B_TYPICAL_SPEF := $(B_VIEWS)/$(DESIGN)_nom.spef
+B_FAST_SPEF := $(B_VIEWS)/$(DESIGN)_min.spef
 
 # B's core width in whole sites for 48% placed utilization, from this build's starting netlist and placement.
 # The result goes into flow/settings_b.tcl by hand, with its figures.
@@ -56,8 +57,8 @@ b-width: $(B_BUILD)/outline_b.def $(B_BUILD)/detail_place.def
 
 # Project checks on B
 B_CHECKS := $(B_BUILD)/checks
-B_OWN_CHECKS := check-floorplan-b check-pins-b check-clocks-b check-power-b scan-shift-b reset-state-b views-check-b \
-	check-spares-b check-spares-match check-spares-match-fails
+B_OWN_CHECKS := check-floorplan-b check-pins-b check-clocks-b check-trunk-b check-power-b scan-shift-b reset-state-b \
+	views-check-b check-spares-b check-spares-match check-spares-match-fails
 b-checks: $(B_OWN_CHECKS)
 b-checks-fail: check-pins-b-fails equivalence-b-fails
 
@@ -85,6 +86,14 @@ check-clocks-b: $(B_ROUTED_DEF) $(B_ROUTED_SPEF)
 		$(OPENROAD) scripts/check_clocks.tcl > $(B_CHECKS)/check_clocks.log 2>&1 \
 		|| { grep -E '^(FAIL|pass)|skew' $(B_CHECKS)/check_clocks.log; tail -3 $(B_CHECKS)/check_clocks.log; exit 1; }
 	@grep -E '^(FAIL|pass)|skew|Clock check' $(B_CHECKS)/check_clocks.log
+
+# Trunk of clk against the plan of B's floorplan, at both corners
+check-trunk-b: $(B_ROUTED_DEF) $(B_ROUTED_SPEF) $(B_FAST_SPEF)
+	@mkdir -p $(B_CHECKS)
+	@rm -f $(B_CHECKS)/check_trunk.failed
+	$(call check_trunk_corner,slow,$(B_ROUTED_DEF),$(B_ROUTED_SPEF),$(B_CHECKS)/check_trunk_slow.log,$(B_CHECKS)/check_trunk.failed,$(B_SETTINGS))
+	$(call check_trunk_corner,fast,$(B_ROUTED_DEF),$(B_FAST_SPEF),$(B_CHECKS)/check_trunk_fast.log,$(B_CHECKS)/check_trunk.failed,$(B_SETTINGS))
+	@! test -e $(B_CHECKS)/check_trunk.failed || { rm $(B_CHECKS)/check_trunk.failed; echo "The trunk check of stepping B failed"; exit 1; }
 
 scan-shift-b: $(B_ROUTED_NETLIST)
 	@mkdir -p $(B_CHECKS)
@@ -137,7 +146,7 @@ signoff-b-quick: $(B_BUILD)/$(DESIGN).gds
 early-b: $(B_BUILD)/detail_place.def
 	signoff run signoff/$(DESIGN)_b.toml --early $(B_BUILD)/detail_place.def
 
-B_SIGNED_LAYOUT := $(B_BUILD)/detail_place.def $(B_ROUTED_DEF) $(B_ROUTED_NETLIST) $(B_ROUTED_SPEF) $(B_TYPICAL_SPEF) \
+B_SIGNED_LAYOUT := $(B_BUILD)/detail_place.def $(B_ROUTED_DEF) $(B_ROUTED_NETLIST) $(B_ROUTED_SPEF) $(B_TYPICAL_SPEF) $(B_FAST_SPEF) \
 	$(B_BUILD)/stepping_a.v $(ROUTED_DEF) $(ROUTED_NETLIST)
 signoff-b: b views
 	@rm -f $(B_BUILD)/signoff.failed

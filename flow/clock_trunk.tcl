@@ -33,6 +33,12 @@ set trunk_direct_sinks 8
 set trunk_sram_clock_pin A_CLK
 # Farthest that a trunk buffer may stand from its aimed place, in um
 set trunk_place_reach 60.0
+# Skew between the register regions' mean arrivals, in ns, at both corners. It is the tree builder's bound
+# within a tree (clock_skew_limit), so a path between regions sees no more skew than one within a region.
+set trunk_region_skew_limit 0.30
+# Least lead of every SRAM clock pin on the registers' mean arrival, in ns. The SRAM read paths bind and
+# rely on the early clock.
+set trunk_sram_lead 0.30
 
 # Names of the trunk's cells and nets
 proc trunk_buffer_name {region} { return "clktrunk_$region" }

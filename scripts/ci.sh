@@ -17,6 +17,7 @@ steps=(
   "floorplan and scan targets|make check-floorplan"
   "floorplan check rejects a faulty floorplan|make check-floorplan-fails"
   "spare reach on A's routed layout, and its rejection without two groups|make check-spares check-spares-fails"
+  "trunk check rejects a moved branch buffer and swapped branches on A's routed layout|make check-trunk-fails"
   "stepping B placed on A's routed netlist|make b-place"
   "stepping B floorplan and scan targets|make check-floorplan-b"
   "stepping B pins against A's|make check-pins-b PIN_CHECK_DEF=build/xru_b/detail_place.def"
