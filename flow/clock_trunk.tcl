@@ -20,7 +20,7 @@ set trunk_spine_buffer sg13g2_buf_16
 set trunk_spine_regions {seed north srams_middle srams_north}
 set trunk_branch_buffers {
   seed         sg13g2_buf_16
-  north        sg13g2_buf_8
+  north        sg13g2_buf_4
   band_west    sg13g2_buf_16
   band_east    sg13g2_buf_16
   srams_north  sg13g2_buf_8
