@@ -296,7 +296,117 @@ The clock tree is built by the tree builder and then changed by the clock tree s
 * A leaf buffer that drives only registers becomes ``sg13g2_buf_4``, which meets the slew limit at the fanout of 8.
 * Every other tree buffer becomes the smallest size whose delay at its load, from straight-line fits to the slow corner's tables, is within 40 ps of its present one.
 
-These keep the insertion delay within its limit: 2.058 ns on ``clk`` in stepping A and 2.162 ns in B in run 20, against 2.028 and 2.047 ns in release 1.0. With the spare pool in run 21 they are 2.232 ns in A and 2.637 ns in B. B's tree there took a trunk through a branch point at the foot of the pin window, and the expander's unit gate was late and hung one level up with a buffer below it, which leaves B 63 ps of the limit. Their effect, and the split of the power by unit, register group and clock branch from which they were chosen, are in the run records. ``make power-split`` prints that split for the routed design, and ``make power-stage`` measures an earlier stage on its own netlist with the router's parasitic estimate.
+These steps kept the insertion delay within its limit in releases 1.0 to 1.2, but the top of the tree stayed the tree builder's, chosen anew for each placement. With the spare pool in release 1.2, B's tree builder ran the trunk through a branch point at the foot of the pin window, which raised B's ``clk`` insertion delay from 2.162 to 2.637 ns and its idle power from 1.743 to 1.863 mW, with nothing of the pool on the clock. Since release 1.3 the top of ``clk``'s tree is planned from the floorplan, as the next section describes. ``make power-split`` prints the split of the power by unit, register group and clock branch for the routed design, and ``make power-stage`` measures an earlier stage on its own netlist with the router's parasitic estimate.
+
+Clock trunk
+~~~~~~~~~~~
+
+The ``clk`` trunk runs from a port buffer at the ``clk`` port's foot to one branch buffer for each region of the floorplan that holds clock sinks. Its cells are placed at planned places and fixed, and no later repair sizes or buffers them. The tree stage first lets the tree builder build both clocks' trees as before, then takes off the builder's levels above ``clk``'s clock gates, SRAM clock pins and ungated registers (103 buffers in A), builds the trunk, and has the tree builder build again on the regions' own nets alone. The trees below the gates stay as the first build left them, and ``log_clk`` keeps the builder's tree. Building once per listed net was tried first and put a second root under every gate, which made the trees below the gates deeper and took ``log_clk`` over its limit; the trial is in the run records.
+
+The regions are found from the macros' places and the core, so the same script serves both steppings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - extent
+     - sinks (A / B)
+     - below the branch buffer
+   * - seed
+     - north of N2's top edge, from seed 0's west end to seed 1's east end (the seed channel and the window above it)
+     - 11 / 12
+     - tree builder; in B the expander's unit gate on the branch and the rest on a tap buffer
+   * - north
+     - from N3's bottom edge to N2's top edge, from schedule 0's west end to the log SRAM's east end (the pin window and the gaps beside N3 and N2)
+     - 15 / 15
+     - in A the expander's unit gate on the branch and the rest on a tap buffer; tree builder in B
+   * - band west, band east
+     - the core south of N3, split at the core's centre
+     - 29 / 27, 41 / 42
+     - unit gates on the branch (7 west, 1 east), the rest on a tap buffer
+   * - SRAM rows north, middle, south
+     - the clock pins of N1 and N2, of N3, and of S1
+     - 4, 3, 2
+     - the branch buffer alone
+
+The sinks are the clock gates, ungated registers and SRAM clock pins that the builder's first tree had above its gates. A gate joins the region where its registers stand, at their mean place, because the tree builder places a gate beside its registers. That puts the expander's unit gate, whose registers straddle N2's top edge, in the north region in A and in the seed region in B. A region of eight sinks or fewer, which the SRAM rows are, is driven by its branch buffer alone. The tree builder would give even three SRAM pins a root of its own and delay them to the registers' arrival (0.40 to 0.66 ns in the trial). On each net that it builds on, the tree builder adds a root buffer as the net's only load, and the tree stage takes that buffer out, so the branch or tap buffer drives the tree's first level itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - size
+     - place in A, um
+     - drives
+     - reason
+   * - ``clktrunk_root``
+     - ``sg13g2_buf_16``
+     - 959.04, 11.34
+     - ``clk_trunk``: spine, band west, band east, SRAM row south
+     - at the port's foot in the south window; 0.30 pF over 1.7 mm, where an ``sg13g2_buf_8`` is about 90 ps slower
+   * - ``clktrunk_spine``
+     - ``sg13g2_buf_16``
+     - 959.04, 491.40
+     - ``clk_spine``: seed, north, SRAM rows north and middle
+     - above the port, level with the band's centre, so that no net runs from the port to the seed channel in one piece; 0.17 pF, 50 ps faster than an ``sg13g2_buf_8``
+   * - ``clktrunk_band_west``
+     - ``sg13g2_buf_16``
+     - 594.72, 491.40
+     - seven unit gates and the region's tap
+     - centre of the west half; 0.18 to 0.20 pF
+   * - ``clktrunk_band_east``
+     - ``sg13g2_buf_16``
+     - 1,764.48, 491.40 (B 1,553.28)
+     - the record builder's unit gate and the region's tap
+     - centre of the east half
+   * - ``clktrunk_seed``
+     - ``sg13g2_buf_16``
+     - 928.80, 1,349.46
+     - the seed region's tree
+     - centre of the region, in the window above the channel
+   * - ``clktrunk_north``
+     - ``sg13g2_buf_8``
+     - 1,033.44, 1,096.20
+     - the north region's tree
+     - centre of the region; 0.08 to 0.11 pF
+   * - ``clktrunk_srams_*``
+     - ``sg13g2_buf_8``
+     - centre of each row's clock pins
+     - 4, 3 and 2 SRAM clock pins
+     - 0.12 to 0.21 pF over up to 1.5 mm of wire; the pins need to be early, not fast
+   * - ``clktap_*``
+     - ``sg13g2_buf_8``
+     - beside its branch buffer
+     - the region's tree below its unit gates
+     - 0.07 to 0.15 pF
+
+Each place is the aimed point moved to the nearest free site of a row, clear of the macros, their halos, the other blockages, the spare pool and the trunk cells placed before it. Rows are searched by distance from the point and sites along each row by distance, so the place depends on the floorplan alone. Band east's and seed's branch buffers carry 0.04 to 0.09 pF in the routed layouts, where an ``sg13g2_buf_8`` would be 15 to 29 ps slower and save about 0.01 mW each. They were kept at the size with which the balance below was measured.
+
+In B the seed, north and SRAM regions are bounded by macros alone, so their branch buffers stand at A's places with A's sizes, as do the root and the spine. The band's halves are split at B's own core centre, so band west's branch moves 70 um and band east's 211 um west. Sinks join the branches by B's own placement. No trunk cell lies in B's strip or on a spare.
+
+The unit gates hang from their branch nets, so each one's arrival is its branch buffer's output plus the wire to it. Against half of 2.35 ns, the release's insertion target, the budget is 1.175 ns at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - branch output, A / B (ns)
+     - latest unit gate, A / B (ns)
+   * - band west (slices, observability store)
+     - 0.504 / 0.483
+     - 0.527 / 0.520
+   * - band east (record builder)
+     - 0.501 / 0.461
+     - 0.505 / 0.463
+   * - north (A) and seed (B): expander
+     - 0.709 / 0.669
+     - 0.717 / 0.674
+
+The expander's gate, the latest, has 0.46 ns of the budget, so the tree stage's last step ("Unit gates still late") has nothing to do. If it ever finds a late unit gate on a branch net it leaves it there, since hanging it one level up would put it on the trunk, and the clock check then fails. It may still hang a late unit gate that is not on a branch net from the net above its driver.
+
+Balance between the regions comes from the trunk's own design and from the tree builder's skew bound, which it keeps across all the nets that it builds on at once, and never from delay cells above the gates. Any delay that balancing needs goes below the gates, where the tree stage's first step moves the builder's delay chains. The mean register arrivals of the four register regions must stay within 0.30 ns of each other at both corners, the same bound that the tree builder keeps within a tree, so that a path between regions sees no more skew than one inside a region. The SRAM clock pins must arrive at least 0.30 ns before the mean register arrival, which the SRAM read paths rely on. ``make check-trunk`` and ``make check-trunk-b`` read each routed layout, print the trunk with every branch output's arrival, the regions' arrivals, the skew between regions and the SRAM pins' lead at both corners, and fail if a trunk cell is missing, moved or resized, drives anything but its planned branch, or a bound is broken. ``make check-trunk-fails`` must see it fail on a layout with one trunk buffer moved and on one with two branches swapped.
+
+Every trunk cell switches in idle. In run 22 the trunk's twelve cells take 0.50 mW of the idle power in A and 0.51 mW in B (the SRAM rows' three count with the ungated sinks), and the power split's class of clock buffers above the gates, which holds the trunk and the trees of the regions down to the gates, is 0.763 mW in A and 0.749 mW in B, against 0.891 and 0.960 mW in run 20.
 
 Only synchronizers, valid and ready bits and the unit enables are ungated, about 50 flops out of about 5,900 by the count under "Sizes and margins". Idle power and the share of gated flops are measured on the routed netlist by the project's power script, with the activity of the sustained workload for full load and of an idle run. The insertion delay is read from the sign-off timing run.
 
