@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached, rows 38 to 46 cover the power work of release 1.1, and rows 47 to 55 the spare-cell pool of release 1.2. This table keeps each fault, its severity, the fix and the test or run that covers it.
+The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached, rows 38 to 46 cover the power work of release 1.1, and rows 47 to 55 the spare-cell pool of release 1.2, and rows 56 to 62 the clock trunk of release 1.3. This table keeps each fault, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +343,45 @@ The plan was examined against the requirements by working concrete cases through
      - One ``make signoff`` of one commit, then the release runs.
      - Run 21.
      - run 21: SIGNOFF PASS on both (29 and 30 passed); setup +0.355 / +0.341 ns, hold +0.049 / +0.062 ns, insertion 2.232 / 2.637 ns; A 28.87 and 1.683 mW, B 29.17 mW and 1.863 mW in idle, above release 1.1's 1.81 mW (listed as open); B's equivalence proof by the checker ended inconclusive on A's antenna diode and passed on the same build after the fix; release runs SIGNOFF PASS on both (30 and 31 passed)
+   * - 56
+     - The expander's unit gate hangs below the seed channel's branch point, the region farthest from the ``clk`` port. With insertion held to 2.35 ns, half is 1.175 ns, and the trunk adds a fixed delay above every gate. The tree stage's last step hangs a late gate from the net that feeds its driver, which below a branch point is the branch net or the trunk itself. It had to do so for this gate in run 21's B.
+     - serious
+     - Unit gates are planned loads of their regions' branch nets, and the specification budgets each region's branch output and latest unit gate against 1.175 ns. The last step leaves a unit gate that hangs from a branch net where it is, so it can never reach the trunk.
+     - The unit-gate budget in the specification, and the clock check's latest unit gate on both release layouts.
+     - run 22: latest unit gate 0.788 ns in A (the expander, on the north branch) and 0.682 ns in B (on the seed branch), against 1.175 ns; every unit gate within half the insertion delay in the clock check of both layouts, and the last step moved no gate
+   * - 57
+     - The tree builder may not build below fixed branch nets. It may root each subtree with a buffer of its own, or leave a small branch with no tree, and skew bounds hold within one tree, not between separate ones.
+     - serious
+     - A trial on release 1.2's placement of A came first. Given a list of nets, the builder builds on those alone and roots each with a ``sg13g2_buf_16``, which the tree stage takes out; it gave three SRAM pins a root and 0.40 to 0.66 ns of delay, so the SRAM rows are driven by plan. The trees below the gates come from one build of the whole clock, and the builder then builds on the regions' nets in one call, which keeps its skew bound across them. The trunk check bounds the skew between regions at 0.30 ns at both corners.
+     - The builder trial in the run record, and the trunk check's skew figures on both release layouts.
+     - trial: 4 roots on the trunk's nets and 119 under the gates when built per net, which took ``log_clk`` to 2.765 ns at global route; whole trees first and then the regions' nets gave 1.979 ns and 1.949 ns. Run 22: skew between regions 0.212 / 0.076 ns (A) and 0.269 / 0.101 ns (B) at the slow and fast corners, bound 0.30 ns
+   * - 58
+     - B is placed anew 281.76 um narrower, so many sinks land in another region than in A, and A's branch assignment and balance would leave B's skew to the builder again.
+     - serious
+     - B's tree stage runs the same trunk script on B's floorplan. Regions bounded by macros alone keep A's places and sizes, the band's halves are split at B's own core centre, and sinks join branches by B's placement. The trunk check holds B to its own plan.
+     - B's trunk check, and B's ``clk`` insertion delay within 0.15 ns of A's.
+     - run 22: B's trunk check passes at both corners on B's own plan, with band west's branch 70 um and band east's 211 um west of A's and every other trunk cell at A's place; ``clk`` insertion delay 2.024 ns in B against 2.008 ns in A. A first trial put B's north region 0.334 ns ahead of band west, and its branch became ``sg13g2_buf_4``
+   * - 59
+     - Every trunk buffer runs in idle, and B had 0.067 mW of room in run 20. A port buffer, a branch buffer a region, a delay at a branch point and a builder's root on each subtree would spend it.
+     - serious
+     - The builder's roots below the trunk are taken out, balancing uses the branch sizes and the builder's bound, never a delay cell above the gates, and the power split's class of clock buffers above the gates is held to run 20's figure in each stepping.
+     - The power split of both release layouts against run 20's.
+     - run 22: buffers above the gates 0.755 mW (A, 29 buffers) and 0.721 mW (B, 33) against 0.891 and 0.960 mW in run 20; the trunk's twelve cells 0.50 and 0.51 mW; idle 1.583 mW in both steppings
+   * - 60
+     - A spare flop's leaf buffer on a full leaf net makes a ninth load, which breaks the Liberty's fanout limit, and the metal-only release can add no cell to mend it.
+     - serious
+     - The integration notes forbid a leaf net or the trunk as a spare flop's clock, and a generated hand-off list gives each clock group the nearest gated clock nets with room for one more load, with their arrivals at both corners.
+     - ``*_spare_clocks.tsv`` in ``hand_off/`` under the rebuilt check, and ``make check-spare-clocks-fails``.
+     - run 22: the list gives four nets for each of the eleven groups in both steppings, the farthest nearest net 342.6 um (A) and 364.9 um (B); the fault case fails with the fanout limit at 1 and on a table cut short
+   * - 61
+     - A trunk judged only after routing costs whole runs, the SRAM pins' early arrival could be lost, and hold at the fast corner could move unseen.
+     - minor
+     - Each trunk was judged at global route with the router's estimate, against release 1.2 measured the same way, and routed only once it met the targets. The trunk check prints both corners and holds every SRAM clock pin at least 0.30 ns before the registers' mean arrival.
+     - The trials in the run record, and the trunk check on both release layouts.
+     - trials at global route: ``clk`` insertion 2.547, 1.988 and 1.979 ns for the three builds of the trunk against 2.264 ns for release 1.2, idle 1.419 (wrong trees), 1.729 and 1.546 mW against 1.733 mW. Run 22: SRAM pins lead the registers' mean by at least 0.956 ns (A) and 0.977 ns (B) at the slow corner, 0.374 and 0.385 ns at the fast corner
+   * - 62
+     - Release 1.3 must meet every target of the requirements and the release's own clock and power targets on both steppings.
+     - moderate
+     - One ``make signoff`` of the release commit, then the release runs.
+     - Run 22.
+     - run 22: SIGNOFF PASS on both (29 and 30 passed) and every project check passed, the trunk check included; setup +0.361 / +0.362 ns, hold +0.048 / +0.037 ns, ``clk`` insertion 2.008 / 2.024 ns, ``log_clk`` 1.939 / 1.623 ns; A 28.67 and 1.583 mW, B 29.17 and 1.583 mW; B strict-equivalent to A; release runs SIGNOFF PASS on both (30 and 31 passed)

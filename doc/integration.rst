@@ -3,7 +3,7 @@ Integration notes
 
 Debrecen-XRU is delivered as one flat hardened block, ``xru``, in IHP SG13G2, in two steppings. Stepping A has the full outline. Stepping B is the same netlist, scan chains included, on an outline with a full-height strip taken off the east edge. These notes give what the chip needs to place, connect, clock and time the block. The behaviour at the ports is specified in the interface document ("Debrecen-XRU interface"), and the block's construction in the specification ("Debrecen-XRU specification").
 
-Every measured figure below comes from run 21, a whole ``make signoff`` of commit fa552a6 in a fresh clone, whose layout release 1.2 (commit 1aca3f5) rebuilds unchanged, unless the text names another run. That run built both steppings, passed the sign-off command on each and passed every project check that ``make signoff`` runs. The outline and every pin are placed from the flow's settings and the macro rows alone, so they move only when those change.
+Every measured figure below comes from run 22, a whole ``make signoff`` of the release 1.3 commit bf3aab4 in a fresh clone, unless the text names another run. That run built both steppings, passed the sign-off command on each and passed every project check that ``make signoff`` runs. The outline and every pin are placed from the flow's settings and the macro rows alone, so they move only when those change.
 
 Outline and pins
 ----------------
@@ -85,11 +85,11 @@ The specification's limit of 3% static drop per rail is this block's own share, 
      - stepping A
      - stepping B
    * - ``VDD``
-     - 0.24% (2.86 mV)
-     - 0.24% (2.91 mV)
+     - 0.26% (3.07 mV)
+     - 0.33% (3.96 mV)
    * - ``VSS``
-     - 0.17% (2.04 mV)
-     - 0.18% (2.12 mV)
+     - 0.19% (2.28 mV)
+     - 0.23% (2.75 mV)
 
 Power
 -----
@@ -103,11 +103,11 @@ For the chip's power budget, the block's standard cells draw the following at th
      - stepping A
      - stepping B
    * - full load
-     - 28.87 mW
+     - 28.67 mW
      - 29.17 mW
    * - idle
-     - 1.683 mW (5.8% of full load)
-     - 1.863 mW (6.4% of full load)
+     - 1.583 mW (5.5% of full load)
+     - 1.583 mW (5.4% of full load)
 
 Clocks and modes
 ----------------
@@ -141,22 +141,102 @@ The port budgets below count from the mean clock arrival at the block's register
      - stepping B, earliest to latest (mean)
    * - ``clk``
      - slow
-     - 1.287 to 2.050 ns (1.889 ns)
-     - 1.471 to 2.421 ns (2.115 ns)
+     - 0.413 to 1.866 ns (1.630 ns)
+     - 0.418 to 1.883 ns (1.647 ns)
    * - ``clk``
      - fast
-     - 0.514 to 0.822 ns (0.761 ns)
-     - 0.580 to 0.946 ns (0.842 ns)
+     - 0.159 to 0.762 ns (0.679 ns)
+     - 0.161 to 0.767 ns (0.687 ns)
    * - ``log_clk``
      - slow
-     - 1.288 to 1.770 ns (1.627 ns)
-     - 0.788 to 1.377 ns (1.350 ns)
+     - 1.296 to 1.777 ns (1.641 ns)
+     - 0.823 to 1.456 ns (1.382 ns)
    * - ``log_clk``
      - fast
-     - 0.537 to 0.724 ns (0.671 ns)
-     - 0.330 to 0.571 ns (0.560 ns)
+     - 0.541 to 0.726 ns (0.676 ns)
+     - 0.334 to 0.575 ns (0.563 ns)
 
-In both steppings and at both corners, the earliest arrival of each clock is at an SRAM clock pin. The tree drives the SRAMs without the delay buffers that balance the register branches, so the first flop of each clock is reached later than the earliest figure. The Liberty views carry the same earliest and latest arrivals as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Insertion delay at the slow corner, with the driver, max RC parasitics and the 5% derate, is 2.232 ns for ``clk`` and 1.934 ns for ``log_clk`` in stepping A, and 2.637 ns and 1.907 ns in stepping B (the project's clock check), within the specification's 2.7 ns. B's ``clk`` keeps only 63 ps of that limit in release 1.2, because its tree runs the trunk to the west half of the middle band through a branch point at the foot of the pin window (see the run records).
+In both steppings and at both corners, the earliest arrival of each clock is at an SRAM clock pin. The tree drives the SRAMs without the delay buffers that balance the register branches, so the first flop of each clock is reached later than the earliest figure. The Liberty views carry the same earliest and latest arrivals as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Insertion delay at the slow corner, with the driver, max RC parasitics and the 5% derate, is 2.008 ns for ``clk`` and 1.939 ns for ``log_clk`` in stepping A, and 2.024 ns and 1.623 ns in stepping B (the project's clock check in run 22), within the specification's 2.7 ns. In release 1.2 they were 2.232 and 1.934 ns in A and 2.637 and 1.907 ns in B. All figures in this document are run 22's unless stated.
+
+The top of ``clk``'s tree is a planned trunk, the same in kind in both steppings (the specification, "Clock trunk"). It starts at ``clktrunk_root``, an ``sg13g2_buf_16`` at the ``clk`` port's foot, and ends at one branch buffer for each region of the floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - cell
+     - place in A, um
+     - place in B, um
+     - branch output, slow / fast, A
+     - branch output, slow / fast, B
+   * - spine
+     - ``clktrunk_spine``, ``sg13g2_buf_16``
+     - 959.04, 491.40
+     - same
+     - 0.486 / 0.216 ns
+     - 0.478 / 0.212 ns
+   * - seed channel and the window above it
+     - ``clktrunk_seed``, ``sg13g2_buf_16``
+     - 928.80, 1,349.46
+     - same
+     - 0.692 / 0.319 ns
+     - 0.678 / 0.315 ns
+   * - north window, beside N3 and N2
+     - ``clktrunk_north``, ``sg13g2_buf_4``
+     - 1,033.44, 1,096.20
+     - same
+     - 0.779 / 0.348 ns
+     - 0.815 / 0.360 ns
+   * - middle band, west half
+     - ``clktrunk_band_west``, ``sg13g2_buf_16``
+     - 594.72, 491.40
+     - 524.64, 491.40
+     - 0.499 / 0.223 ns
+     - 0.492 / 0.222 ns
+   * - middle band, east half
+     - ``clktrunk_band_east``, ``sg13g2_buf_16``
+     - 1,764.48, 491.40
+     - 1,553.28, 491.40
+     - 0.492 / 0.235 ns
+     - 0.472 / 0.223 ns
+   * - SRAM rows N1 and N2
+     - ``clktrunk_srams_north``, ``sg13g2_buf_8``
+     - 923.04, 1,288.98
+     - same
+     - 0.786 / 0.346 ns
+     - 0.776 / 0.343 ns
+   * - SRAM row N3
+     - ``clktrunk_srams_middle``, ``sg13g2_buf_8``
+     - 966.24, 960.12
+     - same
+     - 0.773 / 0.333 ns
+     - 0.775 / 0.333 ns
+   * - SRAM row S1
+     - ``clktrunk_srams_south``, ``sg13g2_buf_8``
+     - 918.72, 128.52
+     - same
+     - 0.473 / 0.181 ns
+     - 0.476 / 0.182 ns
+
+The arrivals are from the port, without the driver, on the routed layout's extracted parasitics and without derate (``make check-trunk`` and ``make check-trunk-b``). On the same basis the block's registers see these ``clk`` arrivals, which the chip's tree balances against:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - stepping A, earliest, latest, mean
+     - stepping B, earliest, latest, mean
+     - B less A
+   * - slow
+     - 1.118, 2.008, 1.760 ns
+     - 1.094, 2.024, 1.776 ns
+     - -0.024, +0.016, +0.016 ns
+   * - fast
+     - 0.488, 0.822, 0.734 ns
+     - 0.478, 0.827, 0.743 ns
+     - -0.010, +0.005, +0.009 ns
+
+The earliest registers are synchronizer stages, whose leaf buffers the tree stage hangs without delay chains. The four regions' mean arrivals are within 0.212 ns of each other in A and 0.269 ns in B at the slow corner, and the SRAM clock pins arrive at least 0.956 ns (A) and 0.977 ns (B) before the registers' mean.
 
 Resets
 ------
@@ -245,7 +325,7 @@ The resets have no budget at the chip. Their path from the pin to the synchroniz
      - 2.9 ns
      - 0 ns
 
-On the hold side the interface document puts the spread that on-chip variation gives the clock arrival at about 0.1 ns at the fast corner, so layout places a delay cell (``sg13g2_dlygate4sd2_1``) on the path at the ``cap_ready`` pin. Sign-off timed the path with both 2.9 ns budgets applied and found 0.328 ns of setup slack at the slow corner and 0.212 ns of hold slack at the fast corner in stepping A, and 0.369 ns and 0.212 ns in stepping B. In both steppings this is the least setup slack of the whole block. The front end must drive ``cap_valid``, ``cap_first`` and the beat's data from its registers and must not make them depend combinationally on ``cap_ready``, or the two sides form a combinational loop. ``cap_ready`` also falls asynchronously when either reset is asserted.
+On the hold side the interface document puts the spread that on-chip variation gives the clock arrival at about 0.1 ns at the fast corner, so layout places a delay cell (``sg13g2_dlygate4sd2_1``) on the path at the ``cap_ready`` pin. Sign-off timed the path with both 2.9 ns budgets applied and found 0.361 ns of setup slack at the slow corner in stepping A and 0.408 ns in stepping B in run 22. In A this is the least setup slack of the whole block, and in B it is 46 ps above the least, at the sequencer's flag gate. Its hold slack is not among the paths that sign-off reports at the fast corner, whose least are 0.048 ns (A) and 0.037 ns (B). The front end must drive ``cap_valid``, ``cap_first`` and the beat's data from its registers and must not make them depend combinationally on ``cap_ready``, or the two sides form a combinational loop. ``cap_ready`` also falls asynchronously when either reset is asserted.
 
 A front end must keep these rules at the ports. Each is specified in full in the interface document.
 
@@ -293,7 +373,7 @@ Views
      - ``xru_func.sdc``, ``xru_shift.sdc``
      -
 
-The abstract, the three Liberty models and the two SDC files of each stepping are also committed in ``hand_off/``, stepping A's in ``hand_off/xru/`` and B's in ``hand_off/xru_b/``, so the chip can take them without building the block. ``make views-commit`` copies them there from a build, and they are never edited by hand. The sign-off command compares them with the views of every new build in its ``rebuilt`` check, which wants the abstract and the constraints equal byte for byte and the Liberty figures within 1% or 0.5 ps. A change that moves the layout is therefore committed together with fresh copies. The layout, the netlist and the parasitics are not committed and come from make. In run 21 the views that the build wrote were byte for byte equal to the committed ones in both steppings.
+The abstract, the three Liberty models and the two SDC files of each stepping are also committed in ``hand_off/``, stepping A's in ``hand_off/xru/`` and B's in ``hand_off/xru_b/``, so the chip can take them without building the block. ``make views-commit`` copies them there from a build, and they are never edited by hand. The sign-off command compares them with the views of every new build in its ``rebuilt`` check, which wants the abstract and the constraints equal byte for byte and the Liberty figures within 1% or 0.5 ps. A change that moves the layout is therefore committed together with fresh copies. The layout, the netlist and the parasitics are not committed and come from make. In run 22 the views that the build wrote were byte for byte equal to the committed ones in both steppings.
 
 Each timing model is written in a run of its own with only its corner's libraries and parasitics loaded. With several corners in one run, the fast model would get the slow corner's delays and hide hold misses at the chip. The models are written from the functional constraints without their driving cells, so no driver delay is counted into their arcs. They carry no on-chip variation, and the chip applies its own derate to them as to its own cells.
 
@@ -332,8 +412,8 @@ The read-back checked each stepping's views:
      - 401 of 401 at each corner
    * - Liberty
      - port timing against the budgets, setup at slow and hold at fast
-     - least margins: input setup 0.529 ns (``cap_valid``), input hold 0.088 ns (``scan_in[0]``), output setup 1.730 ns (``cap_ready``), output hold 0.170 ns (``omap_data[21]``)
-     - least margins: input setup 0.413 ns (``cap_valid``), input hold 0.093 ns (``scan_in[5]``), output setup 1.549 ns (``cap_ready``), output hold 0.144 ns (``scan_out[11]``)
+     - least margins: input setup 0.539 ns (``cap_valid``), input hold 0.092 ns (``cap_xmask[50]``), output setup 1.804 ns (``cap_ready``), output hold 0.179 ns (``pm_ready``)
+     - least margins: input setup 0.474 ns (``cap_last``), input hold 0.068 ns (``scan_in[4]``), output setup 2.017 ns (``cap_ready``), output hold 0.156 ns (``log_data[16]``)
    * - Liberty
      - clock tree arcs against the registers' arrivals in the timer
      - within 1 ps at both corners
@@ -356,7 +436,7 @@ Both steppings carry the same pool of 523 unused cells in 36 groups, 5,913 um² 
 
 Every input of a spare is tied low through a tie cell of its group (``spare_<group>_tie_<n>``), at most eight pins to a tie cell, and every output is open. A spare flop therefore sits in reset with its clock low, and no spare is on a clock tree, a scan chain or a reset net. Tied this way the pool draws about 0.1 uW at the typical corner (the idle power check's note on the spares).
 
-Reach is the path length from a cell to the nearest spare of a kind, around the SRAMs and their 10 um halos, on a 5 um grid of the core (``make check-spares`` and ``make check-spares-b``). The worst figures in run 21:
+Reach is the path length from a cell to the nearest spare of a kind, around the SRAMs and their 10 um halos, on a 5 um grid of the core (``make check-spares`` and ``make check-spares-b``). The worst figures in run 22, on release 1.3's layouts:
 
 .. list-table::
    :header-rows: 1
@@ -367,18 +447,18 @@ Reach is the path length from a cell to the nearest spare of a kind, around the 
      - stepping B
    * - nand2, nor2, inv, buf, aoi21, oai21, mux2, xnor2, delay, diode
      - 300 um
-     - 273.4 to 279.6 um
-     - 275.0 to 279.8 um
+     - 272.9 to 279.6 um
+     - 275.5 to 280.1 um
    * - flop, gate, leaf, drive
      - 600 um
      - 560.0 to 560.1 um
-     - 559.9 to 560.1 um
+     - 560.0 to 560.1 um
 
 The worst logic figures are met by cells under schedule 1, at the foot of the pin window beside N3, and the worst clock figures in the middle of the band, between four clock groups.
 
-A metal-only change on this block may change the wires and vias on Metal1 to Metal5 and the spares' connections: it may take a spare's inputs off its tie cell and connect its pins to the design's nets. It may not move, resize, add or remove any cell, fill and tie cells included, and it may not change the pins, the outline, the power grid or TopMetal1. Such a release is judged by the sign-off command's frozen check against this release's routed layouts with ``base_layers``, ``pins`` and ``outline`` kept. A flop taken into use needs its clock from a spare leaf buffer, because every leaf of the tree already drives eight registers, and its reset from the reset net of its domain. It stays off the scan chains, with its scan enable tied low, since stitching it in would change the chains' lengths and order.
+A metal-only change on this block may change the wires and vias on Metal1 to Metal5 and the spares' connections: it may take a spare's inputs off its tie cell and connect its pins to the design's nets. It may not move, resize, add or remove any cell, fill and tie cells included, and it may not change the pins, the outline, the power grid or TopMetal1. Such a release is judged by the sign-off command's frozen check against this release's routed layouts with ``base_layers``, ``pins`` and ``outline`` kept. A flop taken into use takes its clock through its own group's leaf buffer (``spare_<group>_leaf_0``) and its reset from the reset net of its domain. The leaf buffer's input may never go on a leaf net, which already drives up to eight registers, the Liberty's fanout limit, nor on the trunk (nets driven by ``clktrunk_*`` or ``clktap_*`` cells) or any other net above the clock gates. A metal-only change can add no cell to split a full net. ``hand_off/xru/xru_spare_clocks.tsv`` and ``hand_off/xru_b/xru_spare_clocks.tsv`` give, for each of the eleven clock groups, the four nearest gated clock nets of ``clk`` that still have room for one more load, within the clock kinds' 600 um reach. Each line gives the net, its driver, its present loads, the path length from the leaf buffer to the driver around the SRAMs, and the clock arrival at the driver's output at the slow and fast corners. Take the nearest net whose arrival suits the new flop's paths. Like the spare lists, they are written by ``make views`` from each routed layout and compared by the ``rebuilt`` check, so use the lists of the release being changed. It stays off the scan chains, with its scan enable tied low, since stitching it in would change the chains' lengths and order.
 
-Both routed layouts rebuild bit for bit from the release commit at 8 threads (the Makefile's ``THREADS``). In run 21 the final DEFs, which the frozen check reads, had these SHA-256 sums, equal to those of the build that wrote the committed views:
+Both routed layouts rebuild bit for bit from the release commit at 8 threads (the Makefile's ``THREADS``). In run 22 the final DEFs, which the frozen check reads, had these SHA-256 sums, equal to those of the build that wrote the committed views:
 
 .. list-table::
    :header-rows: 1
@@ -388,17 +468,17 @@ Both routed layouts rebuild bit for bit from the release commit at 8 threads (th
      - SHA-256
    * - A
      - ``build/xru/final.def``
-     - ``d1ea030d2a438c2da0ec665580828fc221538de6808720d5c40c617059308138``
+     - ``2e8e298bcb371353cc32580ab2f49c5044cf34c1b84aa0be69778de2c1237ecc``
    * - B
      - ``build/xru_b/final.def``
-     - ``8e3a95d75187a6db7b733bb511687150f6af0b0b6e80ac6afc76f83698ee9fc2``
+     - ``e8d874c9f40c7ba54581e97bf9dc117db500fd93672cb2439f5950e4a66ff2c9``
 
 ``git checkout`` of the release commit and ``make build/xru/final.def build/xru_b/final.def`` rebuild them.
 
 Stepping B
 ----------
 
-Stepping B gives up a full-height strip of 281.76 um (587 of A's 4,873 sites) at the east edge, so its die is 2,077.36 by 1,484.20 um against A's 2,359.12 by 1,484.20 um. The strip's width was derived from B's own placed design in release 1.0 so that it placed at 48%, as the specification explains under "Stepping B". Releases 1.1 and 1.2 keep both outlines, and run 21 placed B at 48.19% with the spare pool (48.00% without it). Its RTL, constraints and scan chains are those of stepping A. Its netlist, the spare pool included, is proved equal to A's routed netlist, in run 21 both by the sign-off command and by the equivalence checker. Every macro already lies inside B's outline in stepping A, so only standard cells are placed again, the spares aside, which stay at A's places.
+Stepping B gives up a full-height strip of 281.76 um (587 of A's 4,873 sites) at the east edge, so its die is 2,077.36 by 1,484.20 um against A's 2,359.12 by 1,484.20 um. The strip's width was derived from B's own placed design in release 1.0 so that it placed at 48%, as the specification explains under "Stepping B". Releases 1.1 to 1.3 keep both outlines, and run 22 placed B at 48.09% with the spare pool (47.90% without it). Its RTL, constraints and scan chains are those of stepping A. Its netlist, the spare pool included, is proved equal to A's routed netlist, in run 22 both by the sign-off command and by the equivalence checker. Every macro already lies inside B's outline in stepping A, so only standard cells are placed again, the spares aside, which stay at A's places.
 
 North, south and west pins are at A's coordinates. The east edge moves 281.76 um west, and the east pins move with it, in A's order and at A's offsets along the edge. The port budgets, clock periods and resets are those above. B has its own clock tree and grid, so its clock arrivals, insertion delay, supply stripes and IR drop are given beside A's in the sections above.
 

@@ -301,7 +301,7 @@ These steps kept the insertion delay within its limit in releases 1.0 to 1.2, bu
 Clock trunk
 ~~~~~~~~~~~
 
-The ``clk`` trunk runs from a port buffer at the ``clk`` port's foot to one branch buffer for each region of the floorplan that holds clock sinks. Its cells are placed at planned places and fixed, and no later repair sizes or buffers them. The tree stage first lets the tree builder build both clocks' trees as before, then takes off the builder's levels above ``clk``'s clock gates, SRAM clock pins and ungated registers (103 buffers in A), builds the trunk, and has the tree builder build again on the regions' own nets alone. The trees below the gates stay as the first build left them, and ``log_clk`` keeps the builder's tree. Building once per listed net was tried first and put a second root under every gate, which made the trees below the gates deeper and took ``log_clk`` over its limit; the trial is in the run records.
+The ``clk`` trunk runs from a port buffer at the ``clk`` port's foot to one branch buffer for each region of the floorplan that holds clock sinks. Its cells are placed at planned places and fixed, and no later repair sizes or buffers them. The tree stage first lets the tree builder build both clocks' trees as before, then takes off the builder's levels above ``clk``'s clock gates, SRAM clock pins and ungated registers (103 buffers in A, 94 in B), builds the trunk, and has the tree builder build again on the regions' own nets alone. The trees below the gates stay as the first build left them, and ``log_clk`` keeps the builder's tree. Building once per listed net was tried first and put a second root under every gate, which made the trees below the gates deeper and took ``log_clk`` over its limit; the trial is in the run records.
 
 The regions are found from the macros' places and the core, so the same script serves both steppings:
 
@@ -318,11 +318,11 @@ The regions are found from the macros' places and the core, so the same script s
      - tree builder; in B the expander's unit gate on the branch and the rest on a tap buffer
    * - north
      - from N3's bottom edge to N2's top edge, from schedule 0's west end to the log SRAM's east end (the pin window and the gaps beside N3 and N2)
-     - 15 / 15
+     - 15 / 14
      - in A the expander's unit gate on the branch and the rest on a tap buffer; tree builder in B
    * - band west, band east
      - the core south of N3, split at the core's centre
-     - 29 / 27, 41 / 42
+     - 29 / 28, 41 / 42
      - unit gates on the branch (7 west, 1 east), the rest on a tap buffer
    * - SRAM rows north, middle, south
      - the clock pins of N1 and N2, of N3, and of S1
@@ -365,10 +365,10 @@ The sinks are the clock gates, ungated registers and SRAM clock pins that the bu
      - the seed region's tree
      - centre of the region, in the window above the channel
    * - ``clktrunk_north``
-     - ``sg13g2_buf_8``
+     - ``sg13g2_buf_4``
      - 1,033.44, 1,096.20
-     - the north region's tree
-     - centre of the region; 0.08 to 0.11 pF
+     - the north region's tree, or in A the expander's unit gate and the region's tap
+     - centre of the region; 0.08 to 0.11 pF. The tree builder reaches this region's registers through a shallow tree, and with an ``sg13g2_buf_8`` the region came first in B, 0.334 ns before band west, over the bound below. The smaller size set the region back by 0.05 to 0.08 ns in the trial builds
    * - ``clktrunk_srams_*``
      - ``sg13g2_buf_8``
      - centre of each row's clock pins
@@ -393,20 +393,20 @@ The unit gates hang from their branch nets, so each one's arrival is its branch 
      - branch output, A / B (ns)
      - latest unit gate, A / B (ns)
    * - band west (slices, observability store)
-     - 0.504 / 0.483
-     - 0.527 / 0.520
+     - 0.499 / 0.492
+     - 0.521 / 0.515
    * - band east (record builder)
-     - 0.501 / 0.461
-     - 0.505 / 0.463
+     - 0.492 / 0.472
+     - 0.496 / 0.474
    * - north (A) and seed (B): expander
-     - 0.709 / 0.669
-     - 0.717 / 0.674
+     - 0.779 / 0.678
+     - 0.788 / 0.682
 
-The expander's gate, the latest, has 0.46 ns of the budget, so the tree stage's last step ("Unit gates still late") has nothing to do. If it ever finds a late unit gate on a branch net it leaves it there, since hanging it one level up would put it on the trunk, and the clock check then fails. It may still hang a late unit gate that is not on a branch net from the net above its driver.
+The expander's gate, the latest, has 0.39 ns of the budget, so the tree stage's last step ("Unit gates still late") has nothing to do. If it ever finds a late unit gate on a branch net it leaves it there, since hanging it one level up would put it on the trunk, and the clock check then fails. It may still hang a late unit gate that is not on a branch net from the net above its driver.
 
-Balance between the regions comes from the trunk's own design and from the tree builder's skew bound, which it keeps across all the nets that it builds on at once, and never from delay cells above the gates. Any delay that balancing needs goes below the gates, where the tree stage's first step moves the builder's delay chains. The mean register arrivals of the four register regions must stay within 0.30 ns of each other at both corners, the same bound that the tree builder keeps within a tree, so that a path between regions sees no more skew than one inside a region. The SRAM clock pins must arrive at least 0.30 ns before the mean register arrival, which the SRAM read paths rely on. ``make check-trunk`` and ``make check-trunk-b`` read each routed layout, print the trunk with every branch output's arrival, the regions' arrivals, the skew between regions and the SRAM pins' lead at both corners, and fail if a trunk cell is missing, moved or resized, drives anything but its planned branch, or a bound is broken. ``make check-trunk-fails`` must see it fail on a layout with one trunk buffer moved and on one with two branches swapped.
+Balance between the regions comes from the trunk's own design and from the tree builder's skew bound, which it keeps across all the nets that it builds on at once, and never from delay cells above the gates. Any delay that balancing needs goes below the gates, where the tree stage's first step moves the builder's delay chains. The mean register arrivals of the four register regions must stay within 0.30 ns of each other at both corners, the same bound that the tree builder keeps within a tree, so that a path between regions sees no more skew than one inside a region. The SRAM clock pins must arrive at least 0.30 ns before the mean register arrival, which the SRAM read paths rely on. ``make check-trunk`` and ``make check-trunk-b`` read each routed layout, print the trunk with every branch output's arrival, the regions' arrivals, the skew between regions and the SRAM pins' lead at both corners, and fail if a trunk cell is missing, moved or resized, drives anything but its planned branch, or a bound is broken. ``make check-trunk-fails`` must see it fail on a layout with one trunk buffer moved and on one with two branches swapped. In run 22 the regions are 0.212 ns apart in A and 0.269 ns in B at the slow corner (0.076 and 0.101 ns at the fast corner), and the SRAM pins lead the registers' mean by at least 0.956 ns in A and 0.977 ns in B (0.374 and 0.385 ns at the fast corner).
 
-Every trunk cell switches in idle. In run 22 the trunk's twelve cells take 0.50 mW of the idle power in A and 0.51 mW in B (the SRAM rows' three count with the ungated sinks), and the power split's class of clock buffers above the gates, which holds the trunk and the trees of the regions down to the gates, is 0.763 mW in A and 0.749 mW in B, against 0.891 and 0.960 mW in run 20.
+Every trunk cell switches in idle. In run 22 the trunk's twelve cells take 0.50 mW of the idle power in A and 0.51 mW in B, of which the SRAM rows' three take 0.13 and 0.14 mW and count with the ungated sinks. The power split's class of clock buffers above the gates, which holds the rest of the trunk and the regions' trees down to the gates, is 0.755 mW in A and 0.721 mW in B, against 0.891 and 0.960 mW in run 20.
 
 Only synchronizers, valid and ready bits and the unit enables are ungated, about 50 flops out of about 5,900 by the count under "Sizes and margins". Idle power and the share of gated flops are measured on the routed netlist by the project's power script, with the activity of the sustained workload for full load and of an idle run. The insertion delay is read from the sign-off timing run.
 
@@ -479,7 +479,7 @@ The requirements set the strip by the utilization that it brings, 48%. B keeps A
    * - strip
      - 587 of A's 4,873 sites (281.76 um)
 
-The figures come from a build on 4,303 sites, the width that run 18's placement gave. On 4,286 sites B placed at 48.01% in run 19, and with the RTL of release 1.1 it places at 47.96% (run 20), where ``make b-width`` gives 4,283 sites, inside the band. The core is then 2,057.28 by 1,462.86 um and the die 2,077.36 by 1,484.20 um. The log SRAM ends at 87.5% of A's core width, so it stays inside. The few um of row between its halo and the new east edge are crossed by no TopMetal1 stripe, so the outline stage removes such rows.
+The figures come from a build on 4,303 sites, the width that run 18's placement gave. On 4,286 sites B placed at 48.01% in run 19, and with the RTL of release 1.1 it places at 47.96% (run 20), where ``make b-width`` gives 4,283 sites, inside the band. With release 1.3's clock trunk B places at 48.09% on 4,286 sites (run 22), where ``make b-width`` gives 4,294 sites (48.004%), also inside the band. The committed width stays the one derived from the build before it, since the chip's floorplan holds it. The core is then 2,057.28 by 1,462.86 um and the die 2,077.36 by 1,484.20 um. The log SRAM ends at 87.5% of A's core width, so it stays inside. The few um of row between its halo and the new east edge are crossed by no TopMetal1 stripe, so the outline stage removes such rows.
 
 B is a scripted change on A's routed database. The RTL, the constraints, A's stage scripts and the scan chains are unchanged, so ``make`` still rebuilds A's database exactly. B starts from A's routed netlist rather than from the stitched one, because A's setup repairs rebuild some logic cones and B must keep A's logic. The outline stage takes off A's fill, wires, clock tree and every buffer, cuts the die and the core back at the new east edge, and moves the east pins with the edge. North, south and west pins keep their coordinates, east pins keep their order and their offsets along the edge, and the macros keep their places and orientations. The power grid, placement, clock tree, repairs, routing and fill are then redone for B's outline, and every stage saves its database as in A. B's repairs may size cells and add buffers, but never rebuild logic or swap pins.
 
@@ -679,9 +679,9 @@ The first synthesis came out well above the plan. A second synthesis at the smal
    * - standard-cell area, placed after the scan swap
      - 682,087 um² (0.682 mm²)
    * - placed utilization, A
-     - 41.98% on the fixed outline at freeze, 42.12% in run 19, 42.04% in run 20, 42.21% with the spare cells in run 21 (42.04% without them)
+     - 41.98% on the fixed outline at freeze, 42.12% in run 19, 42.04% in run 20, 42.21% with the spare cells in runs 21 and 22 (42.04% without them)
    * - placed utilization, B
-     - 48.01% on 4,286 sites in run 19, 47.96% in run 20, 48.19% with the spare cells in run 21 (48.00% without them)
+     - 48.01% on 4,286 sites in run 19, 47.96% in run 20, 48.19% with the spare cells in run 21 (48.00% without them) and 48.09% in run 22 (47.90% without them)
 
 Verification
 ------------
