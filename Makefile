@@ -547,49 +547,55 @@ clean:
 
 FORCE:
 
+# Sources and logs of the model self-test and the RTL probes, which make eco-probes points at the patched
+# copies
+MODEL_DIR := model
+BENCH_DIR := tb
+PROBE_OUT := build
+
 # Reference model self-test
 model-test:
-	@mkdir -p build/model
-	$(call simulate,xru_model_test,model/xru_model_pkg.sv model/xru_model_test.sv,build/model/self_test.log,MODEL PASS)
+	@mkdir -p $(PROBE_OUT)/model
+	$(call simulate,xru_model_test,$(MODEL_DIR)/xru_model_pkg.sv $(MODEL_DIR)/xru_model_test.sv,$(PROBE_OUT)/model/self_test.log,MODEL PASS)
 
 # Seed write check on the RTL: a bench of its own, since its probe is bound to the seed memories' wrappers
 # inside the design, which the sign-off command's benches may not reach and its netlists no longer have
-SEED_PROBE_SOURCES = $(RTL) $(SIM_MODELS) model/xru_model_pkg.sv tb/xru_tb_pkg.sv tb/xru_tb.sv tb/xru_seed_probe.sv
+SEED_PROBE_SOURCES = $(RTL) $(SIM_MODELS) $(MODEL_DIR)/xru_model_pkg.sv $(BENCH_DIR)/xru_tb_pkg.sv $(BENCH_DIR)/xru_tb.sv $(BENCH_DIR)/xru_seed_probe.sv
 seed-probe:
-	@mkdir -p build/checks
-	$(call simulate,xru_tb,$(SEED_PROBE_SOURCES) +test=seed +seed_probe +period_ns=7.14,build/checks/seed_probe.log,BENCH PASS)
+	@mkdir -p $(PROBE_OUT)/checks
+	$(call simulate,xru_tb,$(SEED_PROBE_SOURCES) +test=seed +seed_probe +period_ns=7.14,$(PROBE_OUT)/checks/seed_probe.log,BENCH PASS)
 
 # Reset state and unreachable states on the RTL, a bench of its own for the same reason. Every run of the
 # bench takes the probes, and the reset runs also assert resets with the clocks stopped, where each
 # register group must hold its reset value before any clock edge.
-STATE_PROBE_SOURCES = $(RTL) $(SIM_MODELS) model/xru_model_pkg.sv tb/xru_tb_pkg.sv tb/xru_tb.sv tb/xru_state_probe.sv
+STATE_PROBE_SOURCES = $(RTL) $(SIM_MODELS) $(MODEL_DIR)/xru_model_pkg.sv $(BENCH_DIR)/xru_tb_pkg.sv $(BENCH_DIR)/xru_tb.sv $(BENCH_DIR)/xru_state_probe.sv
 STATE_PROBE_RUNS := workload dense drain backpressure reset resetsweep async_reset commit dump seed restart malformed \
 	random.1 random.2
 state-probe: $(addprefix state-probe-,$(STATE_PROBE_RUNS))
-	@grep 'SUMMARY state probe' $(addprefix build/checks/state_probe/,$(addsuffix .log,$(STATE_PROBE_RUNS)))
+	@grep 'SUMMARY state probe' $(addprefix $(PROBE_OUT)/checks/state_probe/,$(addsuffix .log,$(STATE_PROBE_RUNS)))
 
 state-probe-%:
-	@mkdir -p build/checks/state_probe
+	@mkdir -p $(PROBE_OUT)/checks/state_probe
 	$(call simulate,xru_tb,$(STATE_PROBE_SOURCES) +test=$(basename $*) $(if $(suffix $*),+seed=$(subst .,,$(suffix $*))) \
-		+state_probe +period_ns=7.14,build/checks/state_probe/$*.log,BENCH PASS)
+		+state_probe +period_ns=7.14,$(PROBE_OUT)/checks/state_probe/$*.log,BENCH PASS)
 
 # Record deadline check on the RTL: the bench's tests again, each with a probe on the log memory's write
 # port that times every failure record's chain word against the take of its beat
-LOG_PROBE_SOURCES = $(RTL) $(SIM_MODELS) model/xru_model_pkg.sv tb/xru_tb_pkg.sv tb/xru_tb.sv tb/xru_log_probe.sv
+LOG_PROBE_SOURCES = $(RTL) $(SIM_MODELS) $(MODEL_DIR)/xru_model_pkg.sv $(BENCH_DIR)/xru_tb_pkg.sv $(BENCH_DIR)/xru_tb.sv $(BENCH_DIR)/xru_log_probe.sv
 LOG_PROBE_TESTS := workload dense drain backpressure reset commit dump seed restart malformed random
 log-probe: $(addprefix log-probe-,$(LOG_PROBE_TESTS))
 
 log-probe-%:
-	@mkdir -p build/checks/log_probe
-	$(call simulate,xru_tb,$(LOG_PROBE_SOURCES) +test=$* +period_ns=7.14,build/checks/log_probe/$*.log,BENCH PASS)
+	@mkdir -p $(PROBE_OUT)/checks/log_probe
+	$(call simulate,xru_tb,$(LOG_PROBE_SOURCES) +test=$* +period_ns=7.14,$(PROBE_OUT)/checks/log_probe/$*.log,BENCH PASS)
 
 # Refused pattern starts at their longest: a bench of its own that drives the ports with the worst case
 # of each bound in the interface document, checks that the take keeps the bound and lands exactly on it
-REFUSAL_PROBE_SOURCES = $(RTL) $(SIM_MODELS) tb/xru_tb_pkg.sv tb/xru_refusal_probe.sv
-REFUSAL_FAULTS := build/checks/refusal_faults
+REFUSAL_PROBE_SOURCES = $(RTL) $(SIM_MODELS) $(BENCH_DIR)/xru_tb_pkg.sv $(BENCH_DIR)/xru_refusal_probe.sv
+REFUSAL_FAULTS := $(PROBE_OUT)/checks/refusal_faults
 refusal-probe:
-	@mkdir -p build/checks
-	$(call simulate,xru_refusal_probe,$(REFUSAL_PROBE_SOURCES) $(REFUSAL_PROBE_ARGS),build/checks/refusal_probe.log,REFUSAL PROBE PASS)
+	@mkdir -p $(PROBE_OUT)/checks
+	$(call simulate,xru_refusal_probe,$(REFUSAL_PROBE_SOURCES) $(REFUSAL_PROBE_ARGS),$(PROBE_OUT)/checks/refusal_probe.log,REFUSAL PROBE PASS)
 
 # The probe must fail on a sequencer that refuses longer, in every bound, and with every bound and exact
 # figure one edge tighter, in every case that must land exactly
@@ -608,10 +614,10 @@ refusal-probe-fails:
 # Registers clocked only on failing beats, on the RTL: a bench of its own, since the sign-off command runs only
 # the testbench. Its patterns fail at the first shift, the last or at two shifts far apart, and it compares
 # every map, failure record and counter dump with the model.
-FIRST_FAIL_PROBE_SOURCES = $(RTL) $(SIM_MODELS) model/xru_model_pkg.sv tb/xru_tb_pkg.sv tb/xru_first_fail_probe.sv
+FIRST_FAIL_PROBE_SOURCES = $(RTL) $(SIM_MODELS) $(MODEL_DIR)/xru_model_pkg.sv $(BENCH_DIR)/xru_tb_pkg.sv $(BENCH_DIR)/xru_first_fail_probe.sv
 first-fail-probe:
-	@mkdir -p build/checks
-	$(call simulate,xru_first_fail_tb,$(FIRST_FAIL_PROBE_SOURCES) +period_ns=7.14,build/checks/first_fail_probe.log,FIRST FAIL PASS)
+	@mkdir -p $(PROBE_OUT)/checks
+	$(call simulate,xru_first_fail_tb,$(FIRST_FAIL_PROBE_SOURCES) +period_ns=7.14,$(PROBE_OUT)/checks/first_fail_probe.log,FIRST FAIL PASS)
 
 # Sign-off of the RTL and bench: lock, design, bench, coverage and mutants
 signoff-function:
