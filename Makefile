@@ -630,6 +630,9 @@ ci:
 # Stepping B
 include stepping_b.mk
 
+# ECO 1 on copies of the sources
+include eco.mk
+
 # Committed views of both steppings
 # The sign-off command's rebuilt check compares these copies with the views of each new build.
 HAND_OFF := hand_off
