@@ -139,3 +139,25 @@ scheme = "reset"
 from = ["rst_n", "log_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a reset synchronizer in each clock that the reset clears"
+
+# Faults in ECO 1's new logic, each planted as a change to the RTL patch. Only the reset run's log reset
+# part way through a counter record tells a number advanced at the header from one advanced at the clear.
+[[fault]]
+patch = "tests/faults/eco_sequence_on_request.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_index_off_by_one.patch"
+build = "make eco-sources"
+fails = "bench:run/test=dump"
+
+[[fault]]
+patch = "tests/faults/eco_sequence_bit1_alone.patch"
+build = "make eco-sources"
+fails = "bench:run/test=dump"
+
+[[fault]]
+patch = "tests/faults/eco_sequence_on_header.patch"
+build = "make eco-sources"
+fails = "bench:run/test=reset"
