@@ -376,7 +376,7 @@ The log carries records of 32-bit words on ``log_clk``. Bit 31 is 1 on the first
      - ``1``, type ``00`` (30:29), pattern (28:17), shift number bits 12:0 (16:4), candidate count (3:0)
    * - counter
      - 33
-     - ``1``, type ``01`` (30:29), pattern (28:17), 0 (16:0)
+     - ``1``, type ``01`` (30:29), pattern (28:17), 0 (16:2), sequence number (1:0)
    * - event
      - 1
      - ``1``, type ``10`` (30:29), pattern (28:17), 0 (16:8), event code (7:0)
@@ -411,7 +411,43 @@ Counter record and fail counters
 
 The block keeps a 12-bit fail counter for each compactor output. Counter ``k`` goes up by one for every beat taken with ``fail[k]`` set, and stops at 4095. A core reset clears the counters.
 
-A counter dump closes the west port, waits until every beat taken before it has been logged, and writes the counter record as one contiguous record. Data word ``n`` (``n`` from 0 to 31) holds counter ``2n`` in bits 11:0 and counter ``2n+1`` in bits 23:12, and 0 in bits 31:24. The counters are cleared once the whole record has been written to the log memory, and the west port then reopens. The counter record follows the records of every beat taken up to the dump's processing edge, and precedes the records of every beat taken later.
+A counter dump closes the west port, waits until every beat taken before it has been logged, and writes the counter record as one contiguous record: the first word, then data words 0 to 31. The counters are cleared once the whole record has been written to the log memory, and the west port then reopens. The counter record follows the records of every beat taken up to the dump's processing edge, and precedes the records of every beat taken later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of data word ``n``
+     - field
+   * - 31:29
+     - 0
+   * - 28:24
+     - ``n``, the data word's index (0 to 31)
+   * - 23:12
+     - counter ``2n+1``
+   * - 11:0
+     - counter ``2n``
+
+The sequence number in bits 1:0 of the first word lets a reader see that a counter record is missing from the log. It is 0 in the first counter record after a core reset, and goes up by one, modulo 4, each time the counters are cleared, that is with every counter record written whole to the log memory. A counter record that a log reset interrupts is written again from its first word with the same number. A log reset does not clear the number, so a counter record that was written whole but discarded from the log memory by a log reset leaves a gap: the next counter record's number is two above that of the last one received.
+
+For example, the third counter record after a core reset, dumped during pattern 5 with counter 0 at 3, counter 1 at 0, counter 12 at 31 and counter 13 saturated, has these words among its 33:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - value
+     - fields
+   * - first word
+     - ``0xA00A_0002``
+     - type ``01``, pattern 5, sequence number 2
+   * - data word 0
+     - ``0x0000_0003``
+     - index 0, counter 1 = 0, counter 0 = 3
+   * - data word 6
+     - ``0x06FF_F01F``
+     - index 6, counter 13 = 4095, counter 12 = 31
+
+The index and the sequence number came with ECO 1 (release 1.4). Layouts of release 1.3 write the older format, in which bits 16:0 of the first word and bits 31:24 of every data word are 0. Layouts of release 1.4 write the format above. Nothing else in any record differs between the two.
 
 Event record
 ~~~~~~~~~~~~
@@ -465,7 +501,7 @@ A clock may be stopped while a reset is asserted. Every register that a reset cl
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``rst_n`` clears the pipeline, the records in flight, the maps waiting in the observability ring, the fail counters, the pattern and shift numbers, the masks and the schedule state, and makes ``TAPS`` take its reset value. The seed and schedule memories keep their contents, but no bank is active after the reset, so a commit is needed. ``cap_ready``, ``pm_ready`` and ``omap_valid`` are low during the reset. A map part way out on the south port is cut off, and the first map word after the reset is word 0 of a new map.
+``rst_n`` clears the pipeline, the records in flight, the maps waiting in the observability ring, the fail counters and the counter record's sequence number, the pattern and shift numbers, the masks and the schedule state, and makes ``TAPS`` take its reset value. The seed and schedule memories keep their contents, but no bank is active after the reset, so a commit is needed. ``cap_ready``, ``pm_ready`` and ``omap_valid`` are low during the reset. A map part way out on the south port is cut off, and the first map word after the reset is word 0 of a new map.
 
 The log side sees the core reset through its own synchronizer. If it is part way through a record on the east port, or has a first word on offer, it first sends the rest of that record, then discards everything else in the log memory. A word on offer is never withdrawn. ``log_valid`` stays low from then until the core is out of reset and the flush has been acknowledged. After the core leaves reset, ``cap_ready`` stays low until the log side has acknowledged the flush, however long ``log_ready`` is held low.
 
@@ -474,7 +510,7 @@ A core reset ends any refusal, and the sender need not keep a refused start on o
 Log reset alone
 ~~~~~~~~~~~~~~~
 
-``log_rst_n`` clears the east port and discards every record in the log memory. ``log_valid`` is low during the reset. The core side sees the log reset through its own synchronizer, drops the records of every beat that has not been written to the log memory yet (so every record of a beat taken before the reset is lost, either dropped or flushed), and keeps ``cap_ready`` low until both sides are out of reset and the flush is done. Beats in flight still update the fail counters and the maps. A counter dump or event record waits until the flush is done, and a counter dump that a log reset interrupts starts again from its first word, so the counters are only cleared after a complete counter record has been written.
+``log_rst_n`` clears the east port and discards every record in the log memory. ``log_valid`` is low during the reset. The core side sees the log reset through its own synchronizer, drops the records of every beat that has not been written to the log memory yet (so every record of a beat taken before the reset is lost, either dropped or flushed), and keeps ``cap_ready`` low until both sides are out of reset and the flush is done. Beats in flight still update the fail counters and the maps. A counter dump or event record waits until the flush is done, and a counter dump that a log reset interrupts starts again from its first word, with the same sequence number, so the counters are only cleared after a complete counter record has been written. The sequence number is kept through a log reset.
 
 A start that is refused when the log reset comes must stay on offer. The sequencer goes on preparing it, so it is taken at the first edge after the flush at which it can be judged. Because it was not taken before the reset, its records are written normally.
 

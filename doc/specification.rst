@@ -153,6 +153,13 @@ Throughput
 
 At one beat a cycle the block compares 64 bits × 140 MHz = 8,960 Mb/s. The log drains one word per ``log_clk`` cycle, 100 million words a second, and a failing beat needs two, so the east port sustains 50 million failing beats a second. Against 140 million beats a second that is one failing beat in 2.8. At one failing beat in three the east port is 93% busy, and the log FIFO absorbs bursts. Denser failures fill the FIFO and are throttled by the reservation above. The sustained workload therefore uses failing beats at least two beats apart and at most one in three, mask changes at least eight shifts apart and patterns of at least 16 shifts, and it must print a compared rate of at least 8,960 Mb/s.
 
+Counter record tags
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 (ECO 1) tags the counter record so that a reader of the log can tell its data words apart and see that a counter record went missing. The fields and their rules are given in the interface document under "Counter record and fail counters". The record builder already counts the record's words in ``special_word``, so a data word's index is the ``pair`` that selects its two counters. The sequence number is held in two new registers, ``counter_sequence``, which advance on ``counters_clear``, the same enable that clears the fail counters after the last data word is written. A record that a log reset cuts short therefore keeps its number when it is written again. The registers are cleared by ``rst_n`` with the counters, and not by ``link_rst_n``, because a log reset must not hide a whole record that it discarded.
+
+The change is made in metal on release 1.3's layouts, with spare cells, so no other logic changes, and the two registers stay off the scan chains in both steppings. The RTL, model and testbench of release 1.3 stay as they are, and the change is kept as three patches in ``eco/``, which ``make eco-sources`` applies to copies in ``build/eco/src``. It fails if a hunk does not apply exactly. ``make eco-function`` runs the sign-off command's function checks on the patched copies and ``make eco-probes`` the RTL probes and the model self-test.
+
 Log FIFO crossing
 -----------------
 
@@ -717,6 +724,13 @@ The self-checking testbench drives the four ports by the rules of the interface 
      - a random mix with random back-pressure, a dump, a malformed command or a reset
 
 The names ``resetsweep`` and ``async_reset`` run two parts of ``reset`` alone, the sweep of minimum resets and the resets with the clocks stopped.
+
+Counter record tags
+~~~~~~~~~~~~~~~~~~~
+
+The patched testbench of ECO 1 compares the tags with the model like every other field, and also checks them on the east port alone, so that the model is not their only reference. Every data word of every counter record must carry its own index with bits 31:29 clear, and the directed cases compare the received sequence numbers with the numbers the interface document gives. No run was added. The ``dump`` run ends with six dumps in a row, so that the numbers wrap twice over its ten records, then a core reset and two more dumps, numbered 0 and 1. The ``reset`` run checks the number of the record written again after its log reset part way through a dump, and adds a log reset while a whole counter record waits on the east port with ``log_ready`` low, after which the next record must show the gap. The state probe also judges ``counter_sequence`` against its reset value.
+
+The bench was seen to fail on four faults of the new logic, which ``signoff/xru_eco.toml`` plants as changes to the RTL patch: the number advanced on the dump request instead of the clear, the data word index one too high, bit 1 toggled on every clear without the carry from bit 0, and the number advanced when the header is written. Only the log reset part way through a counter record catches the last one.
 
 Refused starts at their longest
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
