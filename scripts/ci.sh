@@ -11,6 +11,7 @@ steps=(
   "failure records written within 8 edges of their take|make log-probe"
   "refused pattern starts at their longest, and the probe's own faults|make refusal-probe refusal-probe-fails"
   "failing-beat enables against the model's maps, records and counters|make first-fail-probe"
+  "ECO 1: signoff lock, design and bench on the patched sources|make eco-function-ci"
   "flow through global placement|make place"
   "equivalence of the placed netlist with the RTL|make equivalence"
   "constraints and taps on the placed design|make early"
