@@ -427,7 +427,7 @@ A counter dump closes the west port, waits until every beat taken before it has 
    * - 11:0
      - counter ``2n``
 
-The sequence number in bits 1:0 of the first word lets a reader see that a counter record is missing from the log. It is 0 in the first counter record after a core reset, and goes up by one, modulo 4, each time the counters are cleared, that is with every counter record written whole to the log memory. A counter record that a log reset interrupts is written again from its first word with the same number. A log reset does not clear the number, so a counter record that was written whole but discarded from the log memory by a log reset leaves a gap: the next counter record's number is two above that of the last one received.
+The sequence number in bits 1:0 of the first word lets a reader see that a counter record is missing from the log. It is 0 in the first counter record after a core reset, and goes up by one, modulo 4, each time the counters are cleared, that is with every counter record written whole to the log memory. A counter record that a log reset interrupts is written again from its first word with the same number. A log reset does not clear the number, so a counter record that was written whole but discarded from the log memory by a log reset leaves a gap: the next counter record's number is two above that of the last one received, modulo 4.
 
 For example, the third counter record after a core reset, dumped during pattern 5 with counter 0 at 3, counter 1 at 0, counter 12 at 31 and counter 13 saturated, has these words among its 33:
 
