@@ -138,8 +138,9 @@ $(GDS): $(BUILD)/gds.inputs
 
 # Hand-off views
 # A stepping's make include gets the views of its routed folder FOLDER (FOLDER/final.odb, FOLDER/DESIGN.gds)
-# with $(eval $(call view_rules,FOLDER,DESIGN,TARGET,SETTINGS)), where TARGET is the make target that builds
-# them and SETTINGS names the stepping's own settings file, if it has one.
+# with $(eval $(call view_rules,FOLDER,DESIGN,TARGET,SETTINGS,USED)), where TARGET is the make target that
+# builds them, SETTINGS names the stepping's own settings file, if it has one, and USED the list of spares
+# that a change took into use, if any.
 # $(call view_files,FOLDER,DESIGN) names the views in FOLDER/views, and $(call check_views,FOLDER,DESIGN)
 # is the recipe that reads them back.
 VIEW_CORNERS := slow typical fast
@@ -198,18 +199,18 @@ $(1)/views/$(2).v $(1)/views/$(2).lef &: $(1)/final.def flow/views.tcl
 	$$(call view_header,$(1)/views/$(2).lef,$(hash) $(call view_note,$(3)))
 	$$(call check_tool_names,$(1)/views/$(2).v)
 
-$(1)/views/$(2)_spares.tsv: $(1)/final.def scripts/spares.py flow/settings.tcl
+$(1)/views/$(2)_spares.tsv: $(1)/final.def scripts/spares.py flow/settings.tcl $(5)
 	@mkdir -p $(1)/views
 	python3 scripts/spares.py list --def $(1)/final.def --stepping $$(notdir $(1)) --note "$(call view_note,$(3))" \
-		$(CELL_LEF) $(MACRO_LEFS) > $$@.new
+		$(if $(5),--used $(5)) $(CELL_LEF) $(MACRO_LEFS) > $$@.new
 	mv $$@.new $$@
 
 # Clock nets that a spare flop's leaf buffer may join, for each clock group
 $(1)/views/$(2)_spare_clocks.tsv: $(1)/final.def $(1)/view_work/clock_room_slow.tsv $(1)/view_work/clock_room_fast.tsv \
-		$(1)/views/$(2)_spares.tsv scripts/spares.py flow/settings.tcl
+		$(1)/views/$(2)_spares.tsv scripts/spares.py flow/settings.tcl $(5)
 	python3 scripts/spares.py clocks --def $(1)/final.def --slow $(1)/view_work/clock_room_slow.tsv \
 		--fast $(1)/view_work/clock_room_fast.tsv --spares $(1)/views/$(2)_spares.tsv --liberty $(STDCELL_LIB) \
-		--note "$(call view_note,$(3))" $(CELL_LEF) $(MACRO_LEFS) > $$@.new
+		--note "$(call view_note,$(3))" $(if $(5),--used $(5)) $(CELL_LEF) $(MACRO_LEFS) > $$@.new
 	mv $$@.new $$@
 
 $(foreach corner,slow fast,$(eval $(call clock_room_rules,$(1),$(2),$(corner),$(4))))
@@ -309,7 +310,7 @@ BENCH_SOURCES := $(shell python3 -c 'import json, glob; d = json.load(open("desi
 	print(" ".join(packages + [f for f in b if not f.endswith("_pkg.sv")]))')
 TYPICAL_LIBS := $(typical_view_libs)
 OWN_CHECKS := check-floorplan check-clocks check-trunk check-power scan-shift reset-state views-check check-spares
-.PHONY: $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) check-spare-clocks-fails checks checks-fail picture-routed picture-spares picture-trunk power-sources power-split power-stage
+.PHONY: $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) check-spare-clocks-fails check-spares-eco check-spares-eco-fails checks checks-fail picture-routed picture-spares picture-trunk power-sources power-split power-stage
 
 checks: $(OWN_CHECKS)
 checks-fail: $(addsuffix -fails,$(OWN_CHECKS))
@@ -464,7 +465,7 @@ SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROU
 signoff: $(GDS) views
 	@rm -f $(BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
-	@for check in $(OWN_CHECKS) check-spares-fails check-spare-clocks-fails check-trunk-fails seed-probe state-probe log-probe \
+	@for check in $(OWN_CHECKS) check-spares-fails check-spare-clocks-fails check-spares-eco-fails check-trunk-fails seed-probe state-probe log-probe \
 		refusal-probe first-fail-probe; do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
 			|| touch $(BUILD)/signoff.failed; \
@@ -520,6 +521,64 @@ check-spare-clocks-fails: $(ROUTED_DEF) $(SPARE_CLOCK_TABLES) $(VIEWS)/$(DESIGN)
 		echo "The spare clock list passed a table with a line cut short"; exit 1; fi
 	@grep FAIL $(CHECKS)/spare_clocks_cut.log
 	@echo "The spare clock list rejected the full clock nets and the table cut short"
+
+# Reach of the pool that a change leaves, on the change's layout with the list of spares it took into use.
+# It measures, and lists the places beyond a bound, which was set for the whole pool.
+SPARE_USED_DEF ?= $(BUILD)_eco/final.def
+SPARE_USED ?= $(BUILD)_eco/eco_spares.tsv
+check-spares-eco: $(SPARE_USED_DEF) $(SPARE_USED)
+	python3 scripts/spares.py reach --def $(SPARE_USED_DEF) --pool $(SPARE_POOL) --used $(SPARE_USED) $(CELL_LEF) $(MACRO_LEFS)
+
+# The spare scripts must each reject a used list that can't be read, one that names instances outside the
+# pool (tests/cases/spares_used_unknown.tsv) and a layout without one of the spares in use. The clock list must
+# also reject a list that marks spares in use without the used list, or with another one, and the match a
+# marked list against a plain one.
+SPARE_FAULTS := $(CHECKS)/spare_used_faults
+SPARE_FAULT_CELL := spare_band4_flop_0
+spare_fault_list = list --stepping $(DESIGN) --note fault
+spare_fault_reach = reach
+spare_fault_clocks = clocks --slow $(BUILD)/view_work/clock_room_slow.tsv --fast $(BUILD)/view_work/clock_room_fast.tsv \
+	--liberty $(STDCELL_LIB) --note fault
+check-spares-eco-fails: $(ROUTED_DEF) $(VIEWS)/$(DESIGN)_spares.tsv $(SPARE_CLOCK_TABLES)
+	@mkdir -p $(SPARE_FAULTS)
+	@rm -f $(SPARE_FAULTS)/missing.tsv
+	awk '$$1 == "-" && $$2 == "$(SPARE_FAULT_CELL)" { skip = 1 } !skip { print } /;/ { skip = 0 }' $(ROUTED_DEF) \
+		> $(SPARE_FAULTS)/lacking.def
+	@! grep -q -- '- $(SPARE_FAULT_CELL) ' $(SPARE_FAULTS)/lacking.def
+	@for command in list reach clocks; do \
+		case $$command in \
+			list) options="$(spare_fault_list)";; \
+			reach) options="$(spare_fault_reach)";; \
+			clocks) options="$(spare_fault_clocks) --spares $(VIEWS)/$(DESIGN)_spares.tsv";; \
+		esac; \
+		for fault in missing unknown lacking; do \
+			case $$fault in \
+				missing) used=$(SPARE_FAULTS)/missing.tsv; def=$(ROUTED_DEF); text="can.t be read";; \
+				unknown) used=tests/cases/spares_used_unknown.tsv; def=$(ROUTED_DEF); text="is no spare of";; \
+				lacking) used=tests/cases/spares_used.tsv; def=$(SPARE_FAULTS)/lacking.def; text="$(SPARE_FAULT_CELL) is not in the layout";; \
+			esac; \
+			log=$(SPARE_FAULTS)/$${command}_$$fault.log; \
+			if python3 scripts/spares.py $$options --def $$def --used $$used $(CELL_LEF) $(MACRO_LEFS) > $$log 2>&1; then \
+				echo "spares.py $$command passed the $$fault used list"; exit 1; fi; \
+			grep -q "$$text" $$log || { tail -n 3 $$log; echo "spares.py $$command failed the $$fault used list for another reason"; exit 1; }; \
+			grep FAIL $$log | sed "s/^/$$command: /"; \
+		done; \
+	done
+	python3 scripts/spares.py $(spare_fault_list) --def $(ROUTED_DEF) --used tests/cases/spares_used.tsv \
+		$(CELL_LEF) $(MACRO_LEFS) > $(SPARE_FAULTS)/marked.tsv
+	sed '$$d' tests/cases/spares_used.tsv > $(SPARE_FAULTS)/fewer.tsv
+	@for used in none fewer; do \
+		log=$(SPARE_FAULTS)/clocks_marked_$$used.log; \
+		if python3 scripts/spares.py $(spare_fault_clocks) --def $(ROUTED_DEF) --spares $(SPARE_FAULTS)/marked.tsv \
+			$$(test $$used = none || echo --used $(SPARE_FAULTS)/$$used.tsv) $(CELL_LEF) $(MACRO_LEFS) > $$log 2>&1; then \
+			echo "The clock list passed a marked spare list with used list $$used"; exit 1; fi; \
+		grep -q -e "no used list was given" -e "differ on the spares in use" $$log || { tail -n 3 $$log; exit 1; }; \
+		grep FAIL $$log | sed "s/^/clocks: /"; \
+	done
+	@if python3 scripts/spares.py match $(VIEWS)/$(DESIGN)_spares.tsv $(SPARE_FAULTS)/marked.tsv > $(SPARE_FAULTS)/match.log 2>&1; then \
+		echo "The spare match passed a marked list against a plain one"; exit 1; fi
+	@grep FAIL $(SPARE_FAULTS)/match.log | sed "s/^/match: /"
+	@echo "The spare scripts rejected every faulty used list"
 
 # Equivalence of the stitched placement with the RTL, scan outputs left out and scan enable held low
 export EQUIVALENCE_DIR := $(BUILD)/equivalence

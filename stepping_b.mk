@@ -184,11 +184,17 @@ picture-congestion-b: $(B_BUILD)/global_route.def
 b-clean:
 	rm -rf $(B_BUILD)
 
-.PHONY: check-spares-match-fails picture-spares-b picture-trunk-b views-check-b b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b picture-congestion-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
+.PHONY: check-spares-eco-b check-spares-match-fails picture-spares-b picture-trunk-b views-check-b b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b picture-congestion-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
 
 # Reach of the pool on B, and B's pool against A's: the same cells at the same places
 check-spares-b: $(B_ROUTED_DEF)
 	python3 scripts/spares.py reach --def $(B_ROUTED_DEF) --pool $(SPARE_POOL) $(CELL_LEF) $(MACRO_LEFS)
+
+# Reach of the pool that a change leaves on B
+B_SPARE_USED_DEF ?= $(B_BUILD)_eco/final.def
+B_SPARE_USED ?= $(B_BUILD)_eco/eco_spares.tsv
+check-spares-eco-b: $(B_SPARE_USED_DEF) $(B_SPARE_USED)
+	python3 scripts/spares.py reach --def $(B_SPARE_USED_DEF) --pool $(SPARE_POOL) --used $(B_SPARE_USED) $(CELL_LEF) $(MACRO_LEFS)
 
 check-spares-match: $(B_VIEWS)/$(DESIGN)_spares.tsv $(VIEWS)/$(DESIGN)_spares.tsv
 	python3 scripts/spares.py match $(VIEWS)/$(DESIGN)_spares.tsv $(B_VIEWS)/$(DESIGN)_spares.tsv

@@ -458,6 +458,8 @@ The worst logic figures are met by cells under schedule 1, at the foot of the pi
 
 A metal-only change on this block may change the wires and vias on Metal1 to Metal5 and the spares' connections: it may take a spare's inputs off its tie cell and connect its pins to the design's nets. It may not move, resize, add or remove any cell, fill and tie cells included, and it may not change the pins, the outline, the power grid or TopMetal1. Such a release is judged by the sign-off command's frozen check against this release's routed layouts with ``base_layers``, ``pins`` and ``outline`` kept. A flop taken into use takes its clock through its own group's leaf buffer (``spare_<group>_leaf_0``) and its reset from the reset net of its domain. The leaf buffer's input may never go on a leaf net, which already drives up to eight registers, the Liberty's fanout limit, nor on the trunk (nets driven by ``clktrunk_*`` or ``clktap_*`` cells) or any other net above the clock gates. A metal-only change can add no cell to split a full net. ``hand_off/xru/xru_spare_clocks.tsv`` and ``hand_off/xru_b/xru_spare_clocks.tsv`` give, for each of the eleven clock groups, the four nearest gated clock nets of ``clk`` that still have room for one more load, within the clock kinds' 600 um reach. Each line gives the net, its driver, its present loads, the path length from the leaf buffer to the driver around the SRAMs, and the clock arrival at the driver's output at the slow and fast corners. Take the nearest net whose arrival suits the new flop's paths. Like the spare lists, they are written by ``make views`` from each routed layout and compared by the ``rebuilt`` check, so use the lists of the release being changed. It stays off the scan chains, with its scan enable tied low, since stitching it in would change the chains' lengths and order.
 
+A metal-only release writes the list of the spares that it took into use, one line per instance with the function that the cell now serves. That release's own spare lists carry a ``used`` column with the function, or ``-`` for a spare that is still free, while the lists of the release it changes stay as they were. Its spare clock list leaves out every group whose flop or leaf buffer is in use. ``make check-spares-eco`` and ``make check-spares-eco-b`` measure the reach of the spares that are left on its layouts, with the used spares counted as logic. The bounds above were set for the whole pool, so this reach is a measurement and not a check: each place beyond a bound is listed with its kind, the cells that had a now used spare as their nearest, their distance to the nearest free spare and the bound. On release 1.3's layout of A, with the flops, leaf buffers and xnor2 cells of groups band4 and band11 and band4's nand2 taken as used (``tests/cases/spares_used.tsv``), the east of the middle band is up to 879.1 um from a free flop or leaf buffer, 504.4 um from a free xnor2 and 389.2 um from a free nand2. Every other kind keeps its figure of the whole pool.
+
 Both routed layouts rebuild bit for bit from the release commit at 8 threads (the Makefile's ``THREADS``). In run 22 the final DEFs, which the frozen check reads, had these SHA-256 sums, equal to those of the build that wrote the committed views:
 
 .. list-table::

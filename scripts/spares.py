@@ -2,10 +2,11 @@
 """Spare-cell pool: group plan, reach check and hand-off list.
 
   spares.py plan  --def PLACED.def --b-sites N --out flow/spare_pool.tcl LEF...
-  spares.py reach --def ROUTED.def [--drop GROUP]... LEF...
-  spares.py list  --def ROUTED.def --stepping NAME --note TEXT LEF...
+  spares.py reach --def ROUTED.def [--drop GROUP]... [--used USED.tsv] LEF...
+  spares.py list  --def ROUTED.def --stepping NAME --note TEXT [--used USED.tsv] LEF...
   spares.py match A_LIST B_LIST
-  spares.py clocks --def ROUTED.def --slow SLOW.tsv --fast FAST.tsv --spares LIST --liberty LIB --note TEXT LEF...
+  spares.py clocks --def ROUTED.def --slow SLOW.tsv --fast FAST.tsv --spares LIST --liberty LIB --note TEXT
+                   [--used USED.tsv] LEF...
 """
 
 import argparse
@@ -17,6 +18,7 @@ import re
 import sys
 
 SETTINGS = "flow/settings.tcl"
+SPARE_POOL = "flow/spare_pool.tcl"
 GRID = 5.0
 PLAN_GRID = 10.0
 CLOCK_CHOICES = 4
@@ -433,6 +435,53 @@ def pins_of(master):
     return known[master]
 
 
+# The planned pool, and the spares that a change took into use
+
+def planned_pool(path):
+    if not os.path.exists(path):
+        sys.exit("FAIL no spare plan %s" % path)
+    body = re.search(r"^set spare_cells \{(.*?)^\}", open(path).read(), re.M | re.S)
+    if not body:
+        sys.exit("FAIL %s sets no spare_cells" % path)
+    planned = {}
+    for line in body.group(1).strip().splitlines():
+        fields = line.split()
+        if len(fields) != 5:
+            sys.exit("FAIL %s: unparsed line '%s'" % (path, line.strip()))
+        planned[fields[0]] = (fields[1], "%.2f" % float(fields[2]), "%.2f" % float(fields[3]))
+    return planned
+
+
+def read_used(path, layout):
+    """Used spares and their functions. Every one must be a spare of the plan and stand in the layout."""
+    try:
+        lines = open(path).read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        sys.exit("FAIL used list %s can't be read: %s" % (path, getattr(error, "strerror", None) or error))
+    if len(lines) < 2 or not lines[0].startswith("#") or lines[1] != "instance\tfunction":
+        sys.exit("FAIL used list %s does not begin with a comment and the header 'instance<TAB>function'" % path)
+    used = {}
+    for number, line in enumerate(lines[2:], 3):
+        fields = line.split("\t")
+        if len(fields) != 2 or not fields[0] or not fields[1].strip():
+            sys.exit("FAIL %s:%d: unparsed line '%s'" % (path, number, line.strip()))
+        if fields[0] in used:
+            sys.exit("FAIL %s:%d: %s is listed twice" % (path, number, fields[0]))
+        used[fields[0]] = fields[1].strip()
+    planned = planned_pool(SPARE_POOL)
+    placed = {cell["name"] for cell in layout.cells}
+    unknown = sorted(name for name in used if name not in planned)
+    missing = sorted(name for name in used if name in planned and name not in placed)
+    for name in unknown:
+        print("FAIL %s: %s is no spare of %s" % (path, name, SPARE_POOL), file=sys.stderr)
+    for name in missing:
+        print("FAIL %s: %s is not in the layout" % (path, name), file=sys.stderr)
+    if unknown or missing:
+        sys.exit("FAIL used list %s: %d of its %d instances unknown or missing from the layout" % (
+            path, len(unknown) + len(missing), len(used)))
+    return used
+
+
 # Reach: the worst distance from a logic cell to the nearest spare of each kind
 
 def reach(args):
@@ -445,6 +494,8 @@ def reach(args):
     spares = {}
     logic = []
     dropped = 0
+    used = read_used(args.used, layout) if args.used else {}
+    taken = {}
     for cell in layout.cells:
         if cell["master"] in blocks:
             continue
@@ -452,6 +503,11 @@ def reach(args):
         if cell["name"].startswith("spare_"):
             if group is None:
                 sys.exit("FAIL spare %s does not follow spare_<group>_<kind>_<n>" % cell["name"])
+            # A spare in use is logic now, and needs spares within reach like any other cell.
+            if cell["name"] in used:
+                taken.setdefault(kind, []).append(cell)
+                logic.append(cell)
+                continue
             if group in args.drop:
                 dropped += 1
                 continue
@@ -460,16 +516,7 @@ def reach(args):
             logic.append(cell)
     # Every planned spare stands at its planned place with its planned master, and nothing else is a spare.
     if args.pool:
-        text = open(args.pool).read()
-        body = re.search(r"^set spare_cells \{(.*?)^\}", text, re.M | re.S)
-        if not body:
-            sys.exit("FAIL %s sets no spare_cells" % args.pool)
-        planned = {}
-        for line in body.group(1).strip().splitlines():
-            fields = line.split()
-            if len(fields) != 5:
-                sys.exit("FAIL %s: unparsed line '%s'" % (args.pool, line.strip()))
-            planned[fields[0]] = (fields[1], "%.2f" % float(fields[2]), "%.2f" % float(fields[3]))
+        planned = planned_pool(args.pool)
         placed = {cell["name"]: (cell["master"], "%.2f" % cell["x"], "%.2f" % cell["y"]) for cell in layout.cells
                   if cell["name"].startswith("spare_")}
         changed = [name for name in planned if placed.get(name) != planned[name]] + \
@@ -480,14 +527,18 @@ def reach(args):
             print("Reach check: %d of %d spares differ from the plan" % (len(changed), len(planned)))
             sys.exit(1)
         print("pool: %d spares at their planned places with their planned cells" % len(planned))
-    print("reach: %d logic cells, %d spares in %d kinds%s" % (
+    print("reach: %d logic cells, %d spares in %d kinds%s%s" % (
         len(logic), sum(len(cells) for cells in spares.values()), len(spares),
-        ", %d spares of groups %s taken out" % (dropped, " ".join(args.drop)) if args.drop else ""))
+        ", %d spares of groups %s taken out" % (dropped, " ".join(args.drop)) if args.drop else "",
+        ", %d used spares left out of the pool and counted as logic" % len(used) if args.used else ""))
     if not logic:
         sys.exit("FAIL reach: no logic cells in %s" % args.def_file)
     faults = 0
     bounds = [(kind, master, settings["spare_logic_reach"]) for kind, master, _ in settings["spare_logic_kinds"]]
     bounds += [(kind, master, settings["spare_clock_reach"]) for kind, master, _ in settings["spare_clock_kinds"]]
+    if args.used:
+        remaining_reach(grid, spares, taken, logic, bounds)
+        return
     for kind, master, bound in bounds:
         cells = spares.get(kind, [])
         wrong = [cell["name"] for cell in cells if cell["master"] != master]
@@ -518,12 +569,65 @@ def reach(args):
     print("Reach check: every logic cell has a spare of each kind within reach")
 
 
+# The bound was set for the whole pool, so the reach of what a change leaves is a measurement. Places beyond
+# a bound are listed, each as the cells that had one of the used spares as their nearest, and only a spare of
+# the wrong master fails.
+def remaining_reach(grid, spares, taken, logic, bounds):
+    faults = 0
+    short = 0
+    for kind, master, bound in bounds:
+        cells = spares.get(kind, [])
+        wrong = [cell["name"] for cell in cells if cell["master"] != master]
+        if wrong:
+            print("FAIL %s spares of the wrong master: %s" % (kind, " ".join(wrong[:3])))
+            faults += 1
+        if not cells:
+            print("reach  %-6s none free, %d used, bound %.0f um" % (kind, len(taken.get(kind, [])), bound))
+            print("beyond %-6s everywhere: no free spare of the kind, bound %.0f um" % (kind, bound))
+            short += 1
+            continue
+        distance = grid.distances([centre(cell) for cell in cells])
+        reaches = [(grid.reach(distance, *centre(cell)), cell) for cell in logic]
+        worst, worst_cell = max(reaches, key=lambda item: item[0])
+        x, y = centre(worst_cell)
+        print("reach  %-6s %3d free, %2d used, worst %7.1f um, bound %.0f um, at %s (%s, %.1f %.1f)" % (
+            kind, len(cells), len(taken.get(kind, [])), worst, bound, worst_cell["name"], worst_cell["master"], x, y))
+        far = [(here, cell) for here, cell in reaches if here > bound]
+        if not far:
+            continue
+        short += 1
+
+        # Places by the used spare that was nearest with the whole pool
+        used_distances = [(spare, grid.distances([centre(spare)])) for spare in taken.get(kind, [])]
+        places = {}
+        for here, cell in far:
+            nearest = min([(grid.reach(found, *centre(cell)), spare["name"]) for spare, found in used_distances],
+                          default=(float("inf"), None))
+            place = "around group %s" % spare_kind(nearest[1])[0] if nearest[0] < here else "beyond the whole pool"
+            places.setdefault(place, []).append((here, cell))
+        for place, members in sorted(places.items()):
+            xs = [centre(cell)[0] for _, cell in members]
+            ys = [centre(cell)[1] for _, cell in members]
+            here, cell = max(members, key=lambda item: item[0])
+            print("beyond %-6s %s: %d logic cells in x %.0f to %.0f um, y %.0f to %.0f um, up to %.1f um from a free "
+                  "%s (at %s), bound %.0f um" % (kind, place, len(members), min(xs), max(xs), min(ys), max(ys), here,
+                                                  kind, cell["name"], bound))
+    if faults:
+        print("Reach of the remaining pool: %d faults" % faults)
+        sys.exit(1)
+    if short:
+        print("Reach of the remaining pool: %d of %d kinds have places beyond their bound" % (short, len(bounds)))
+    else:
+        print("Reach of the remaining pool: every logic cell has a free spare of each kind within reach")
+
+
 # Hand-off list
 
 def listing(args):
     settings = read_settings()
     sizes = read_sizes(args.lef)
     layout = Layout(args.def_file, sizes)
+    used = read_used(args.used, layout) if args.used else None
     rows = []
     area = 0.0
     for cell in layout.cells:
@@ -539,28 +643,55 @@ def listing(args):
     if not rows:
         sys.exit("FAIL no spares in %s" % args.def_file)
     print("# %s (scripts/spares.py list)" % args.note)
-    print("# Spare cells of %s: %d cells, %.1f um2, tie cells included." % (args.stepping, len(rows), area))
-    print("instance\tkind\tmaster\tx_um\ty_um\torientation\tstepping")
+    if used is None:
+        print("# Spare cells of %s: %d cells, %.1f um2, tie cells included." % (args.stepping, len(rows), area))
+        print("instance\tkind\tmaster\tx_um\ty_um\torientation\tstepping")
+        for name, kind, master, x, y, orient in sorted(rows):
+            print("%s\t%s\t%s\t%.2f\t%.2f\t%s\t%s" % (name, kind, master, x, y, orient, args.stepping))
+        return
+    print("# Spare cells of %s: %d cells, %.1f um2, tie cells included, %d of them in use with the function "
+          "given." % (args.stepping, len(rows), area, len(used)))
+    print("instance\tkind\tmaster\tx_um\ty_um\torientation\tstepping\tused")
     for name, kind, master, x, y, orient in sorted(rows):
-        print("%s\t%s\t%s\t%.2f\t%.2f\t%s\t%s" % (name, kind, master, x, y, orient, args.stepping))
+        print("%s\t%s\t%s\t%.2f\t%.2f\t%s\t%s\t%s" % (name, kind, master, x, y, orient, args.stepping,
+                                                   used.get(name, "-")))
 
 
 # B's pool against A's: the same names, kinds, masters and places
 
+LIST_COLUMNS = ["instance", "kind", "master", "x_um", "y_um", "orientation", "stepping"]
+
+
+def read_list(path):
+    """A spare list by instance, and whether it has the used column of a change's own list."""
+    if not os.path.exists(path):
+        sys.exit("FAIL no spare list %s" % path)
+    columns = None
+    found = {}
+    for line in open(path):
+        if line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "instance" and columns is None:
+            if fields not in (LIST_COLUMNS, LIST_COLUMNS + ["used"]):
+                sys.exit("FAIL %s: unknown header '%s'" % (path, line.strip()))
+            columns = len(fields)
+            continue
+        if len(fields) != (columns or len(LIST_COLUMNS)):
+            sys.exit("FAIL %s: unparsed line '%s'" % (path, line.strip()))
+        found[fields[0]] = fields[1:]
+    return found, columns == len(LIST_COLUMNS) + 1
+
+
 def match(args):
     def rows(path):
-        found = {}
-        for line in open(path):
-            if line.startswith(("#", "instance\t")):
-                continue
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 7:
-                sys.exit("FAIL %s: unparsed line '%s'" % (path, line.strip()))
-            found[fields[0]] = tuple(fields[1:6])
+        found, marked = read_list(path)
         if not found:
             sys.exit("FAIL %s lists no spares" % path)
-        return found
-    first, second = rows(args.first), rows(args.second)
+        return {name: tuple(fields[:5] + fields[6:]) for name, fields in found.items()}, marked
+    (first, first_marked), (second, second_marked) = rows(args.first), rows(args.second)
+    if first_marked != second_marked:
+        sys.exit("FAIL only %s marks the spares in use" % (args.first if first_marked else args.second))
     faults = 0
     for name in sorted(set(first) | set(second)):
         if name not in second or name not in first:
@@ -572,7 +703,8 @@ def match(args):
     if faults:
         print("Spare match: %d of %d spares differ" % (faults, len(set(first) | set(second))))
         sys.exit(1)
-    print("Spare match: the %d spares agree in name, kind, master and place" % len(first))
+    print("Spare match: the %d spares agree in name, kind, master and place%s" % (
+        len(first), " and in use" if first_marked else ""))
 
 
 # Clock nets with room: for each clock group, the gated clock nets of clk nearest its leaf buffer that can
@@ -628,21 +760,15 @@ def clocks(args):
     flop_kind, leaf_kind = "flop", "leaf"
     if not {flop_kind, leaf_kind} <= {kind for kind, _, _ in settings["spare_clock_kinds"]}:
         sys.exit("FAIL %s: spare_clock_kinds has no kinds %s and %s" % (SETTINGS, flop_kind, leaf_kind))
-    if not os.path.exists(args.spares):
-        sys.exit("FAIL no spare list %s" % args.spares)
+    listed, marked = read_list(args.spares)
     kinds = {}
     places = {}
-    for line in open(args.spares):
-        if line.startswith(("#", "instance\t")):
-            continue
-        fields = line.rstrip("\n").split("\t")
-        if len(fields) != 7:
-            sys.exit("FAIL %s: unparsed line '%s'" % (args.spares, line.strip()))
-        group, kind = spare_kind(fields[0])
-        if group is None or kind != fields[1]:
-            sys.exit("FAIL %s: %s does not follow spare_<group>_<kind>_<n>" % (args.spares, fields[0]))
-        kinds.setdefault(group, {}).setdefault(kind, []).append(fields[0])
-        places[fields[0]] = (float(fields[3]), float(fields[4]))
+    for name, fields in listed.items():
+        group, kind = spare_kind(name)
+        if group is None or kind != fields[0]:
+            sys.exit("FAIL %s: %s does not follow spare_<group>_<kind>_<n>" % (args.spares, name))
+        kinds.setdefault(group, {}).setdefault(kind, []).append(name)
+        places[name] = (float(fields[2]), float(fields[3]))
     groups = sorted(group for group in kinds if flop_kind in kinds[group])
     if not groups:
         sys.exit("FAIL %s lists no spare of kind %s" % (args.spares, flop_kind))
@@ -652,6 +778,25 @@ def clocks(args):
     layout = Layout(args.def_file, sizes)
     macros = layout.macros({name for name in sizes if name.startswith("RM_")})
     grid = Grid(layout.core(), macros, settings["macro_halo"], GRID)
+
+    # A group whose flop or leaf buffer is in use has no free flop to clock, so it is left out.
+    in_use = {name: fields[6] for name, fields in listed.items() if marked and fields[6] != "-"}
+    if args.used:
+        used = read_used(args.used, layout)
+        if marked and in_use != used:
+            differ = sorted(name for name in set(in_use) | set(used) if in_use.get(name) != used.get(name))
+            sys.exit("FAIL %s and %s differ on the spares in use, such as %s" % (
+                args.spares, args.used, " ".join(differ[:3])))
+    elif in_use:
+        sys.exit("FAIL %s marks %d spares in use, and no used list was given" % (args.spares, len(in_use)))
+    else:
+        used = {}
+    left_out = {}
+    for group in groups:
+        taken = [kind for kind in (flop_kind, leaf_kind) if any(name in used for name in kinds[group].get(kind, []))]
+        if taken:
+            left_out[group] = " and ".join(taken)
+    groups = [group for group in groups if group not in left_out]
     room = {net: row for net, row in slow.items() if row[2] < limit}
     rows = []
     faults = 0
@@ -681,8 +826,10 @@ def clocks(args):
     print("# %s (scripts/spares.py clocks)" % args.note)
     print("# Gated clock nets of clk with fewer than %d loads, up to %d for each of %d clock groups within %.0f um of its "
           "leaf buffer, nearest first (%d of %d nets have room). The distance runs from the leaf buffer to the net's "
-          "driver around the SRAMs and their halos, and the arrivals are the latest rise at the driver's output." % (
-              limit, CLOCK_CHOICES, len(groups), reach, len(room), len(slow)))
+          "driver around the SRAMs and their halos, and the arrivals are the latest rise at the driver's output.%s" % (
+              limit, CLOCK_CHOICES, len(groups), reach, len(room), len(slow),
+              " Groups left out, with their spares in use: %s." % (
+                  ", ".join("%s (%s)" % item for item in sorted(left_out.items())) or "none") if args.used else ""))
     print("group\tleaf_buffer\tnet\tdriver\tloads\tdistance_um\tarrival_slow_ns\tarrival_fast_ns")
     for row in rows:
         print("%s\t%s\t%s\t%s\t%d\t%.1f\t%.3f\t%.3f" % row)
@@ -706,6 +853,8 @@ def main():
     sub.choices["plan"].add_argument("--logic", nargs="+", required=True)
     sub.choices["reach"].add_argument("--drop", action="append", default=[])
     sub.choices["reach"].add_argument("--pool")
+    for name in ("reach", "list", "clocks"):
+        sub.choices[name].add_argument("--used")
     sub.choices["list"].add_argument("--stepping", required=True)
     sub.choices["list"].add_argument("--note", required=True)
     sub.choices["clocks"].add_argument("--slow", required=True)
