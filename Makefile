@@ -57,7 +57,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: seed-probe state-probe log-probe refusal-probe refusal-probe-fails first-fail-probe
-.PHONY: all synth floorplan place detail cts route final gds views views-check views-check-fails views-commit signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture picture-congestion clean model-test signoff-function ci FORCE
+.PHONY: all synth floorplan place detail cts route final gds gds-layers gds-layers-fails views views-check views-check-fails views-commit signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture picture-congestion clean model-test signoff-function ci FORCE
 all: gds views
 
 # Content stamps: a stamp is rewritten only when the files or settings that it covers change, so a step
@@ -135,6 +135,36 @@ $(GDS): $(BUILD)/gds.inputs
 	MERGE_DEF=$(BUILD)/final.def MERGE_GDS=$@ CELL_GDS="$(CELL_GDS)" LAYER_MAP=$(LAYER_MAP) \
 		$(PIN) klayout -zz -r flow/gds_merge.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@tail -1 $(BUILD)/gds.log
+
+# Layers that a change altered in a stepping's GDS, against the GDS of the release it changes. Only the metal
+# stack may change: every front-end layer, Cont included, and every marker must stay as it was.
+PYTHON_EXE ?= /opt/eda/bin/python3
+LAYER_PROPERTIES := $(PLATFORM)/sg13g2.lyp
+GDS_BASE ?= $(GDS)
+GDS_CHANGED ?= $(BUILD)_eco/$(DESIGN).gds
+gds-layers: $(GDS_BASE) $(GDS_CHANGED)
+	$(PIN) $(PYTHON_EXE) scripts/gds_layers.py --layers $(LAYER_PROPERTIES) $(GDS_BASE) $(GDS_CHANGED)
+
+# The comparison must fail on a copy of the base with one spare moved by a site, naming the front-end layers,
+# and on a copy cut short.
+GDS_FAULTS := $(BUILD)/checks/gds_faults
+GDS_FAULT_CELL := spare_band4_flop_0
+gds-layers-fails: $(GDS_BASE)
+	@mkdir -p $(GDS_FAULTS)
+	$(PIN) $(PYTHON_EXE) scripts/gds_move_cell.py --by 0.48 $$(awk -F'\t' '$$1 == "$(GDS_FAULT_CELL)" \
+		{ print "--master", $$3, "--at", $$4, $$5 }' hand_off/$(DESIGN)/$(DESIGN)_spares.tsv) $(GDS_BASE) $(GDS_FAULTS)/moved.gds
+	@if $(PIN) $(PYTHON_EXE) scripts/gds_layers.py --layers $(LAYER_PROPERTIES) $(GDS_BASE) $(GDS_FAULTS)/moved.gds \
+		> $(GDS_FAULTS)/moved.log 2>&1; then echo "The layer comparison passed the GDS with $(GDS_FAULT_CELL) moved"; exit 1; fi
+	@for layer in Activ GatPoly Cont; do \
+		grep -q "^FAIL $$layer\.drawing .*front end" $(GDS_FAULTS)/moved.log \
+			|| { tail -n 3 $(GDS_FAULTS)/moved.log; echo "The layer comparison missed $$layer"; exit 1; }; \
+	done
+	@grep FAIL $(GDS_FAULTS)/moved.log
+	head -c 100000 $(GDS_BASE) > $(GDS_FAULTS)/cut.gds
+	@if $(PIN) $(PYTHON_EXE) scripts/gds_layers.py --layers $(LAYER_PROPERTIES) $(GDS_BASE) $(GDS_FAULTS)/cut.gds \
+		> $(GDS_FAULTS)/cut.log 2>&1; then echo "The layer comparison passed a GDS cut short"; exit 1; fi
+	@grep "^FAIL .*can't be read" $(GDS_FAULTS)/cut.log
+	@echo "The layer comparison rejected the GDS with one spare moved by one site and the GDS cut short"
 
 # Hand-off views
 # A stepping's make include gets the views of its routed folder FOLDER (FOLDER/final.odb, FOLDER/DESIGN.gds)
@@ -465,7 +495,7 @@ SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROU
 signoff: $(GDS) views
 	@rm -f $(BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
-	@for check in $(OWN_CHECKS) check-spares-fails check-spare-clocks-fails check-spares-eco-fails check-trunk-fails seed-probe state-probe log-probe \
+	@for check in $(OWN_CHECKS) check-spares-fails check-spare-clocks-fails check-spares-eco-fails gds-layers-fails check-trunk-fails seed-probe state-probe log-probe \
 		refusal-probe first-fail-probe; do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
 			|| touch $(BUILD)/signoff.failed; \

@@ -39,6 +39,12 @@ $(B_BUILD)/$(DESIGN).gds: $(B_BUILD)/gds.inputs
 		$(PIN) klayout -zz -r flow/gds_merge.py > $(B_BUILD)/gds.log 2>&1 || { tail -20 $(B_BUILD)/gds.log; exit 1; }
 	@tail -1 $(B_BUILD)/gds.log
 
+# Layers that a change altered in B's GDS
+B_GDS_BASE ?= $(B_BUILD)/$(DESIGN).gds
+B_GDS_CHANGED ?= $(B_BUILD)_eco/$(DESIGN).gds
+gds-layers-b: $(B_GDS_BASE) $(B_GDS_CHANGED)
+	$(PIN) $(PYTHON_EXE) scripts/gds_layers.py --layers $(LAYER_PROPERTIES) $(B_GDS_BASE) $(B_GDS_CHANGED)
+
 B_VIEWS := $(B_BUILD)/views
 $(eval $(call view_rules,$(B_BUILD),$(DESIGN),b-views,$(B_SETTINGS)))
 b-views: $(call view_files,$(B_BUILD),$(DESIGN))
@@ -184,7 +190,7 @@ picture-congestion-b: $(B_BUILD)/global_route.def
 b-clean:
 	rm -rf $(B_BUILD)
 
-.PHONY: check-spares-eco-b check-spares-match-fails picture-spares-b picture-trunk-b views-check-b b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b picture-congestion-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
+.PHONY: gds-layers-b check-spares-eco-b check-spares-match-fails picture-spares-b picture-trunk-b views-check-b b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b picture-congestion-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
 
 # Reach of the pool on B, and B's pool against A's: the same cells at the same places
 check-spares-b: $(B_ROUTED_DEF)

@@ -460,6 +460,8 @@ A metal-only change on this block may change the wires and vias on Metal1 to Met
 
 A metal-only release writes the list of the spares that it took into use, one line per instance with the function that the cell now serves. That release's own spare lists carry a ``used`` column with the function, or ``-`` for a spare that is still free, while the lists of the release it changes stay as they were. Its spare clock list leaves out every group whose flop or leaf buffer is in use. ``make check-spares-eco`` and ``make check-spares-eco-b`` measure the reach of the spares that are left on its layouts, with the used spares counted as logic. The bounds above were set for the whole pool, so this reach is a measurement and not a check: each place beyond a bound is listed with its kind, the cells that had a now used spare as their nearest, their distance to the nearest free spare and the bound. On release 1.3's layout of A, with the flops, leaf buffers and xnor2 cells of groups band4 and band11 and band4's nand2 taken as used (``tests/cases/spares_used.tsv``), the east of the middle band is up to 879.1 um from a free flop or leaf buffer, 504.4 um from a free xnor2 and 389.2 um from a free nand2. Every other kind keeps its figure of the whole pool.
 
+``make gds-layers`` and ``make gds-layers-b`` compare the GDS of a change with the GDS of the release that it changes (``GDS_BASE`` and ``GDS_CHANGED``, ``B_GDS_BASE`` and ``B_GDS_CHANGED``), layer by layer, and list each layer whose drawn shapes or texts changed with the area of the difference. Only the metal stack may change: Metal1 to Metal5, Via1 to Via4, MIM and Vmim, TopVia1, TopMetal1, TopVia2, TopMetal2 and Passiv, with every datatype. The comparison fails on any other layer. These are the front-end layers of the kit's layer table, which are Substrate, Activ, GatPoly, PolyRes, Cont, NWell, PWell, isoNWell, nBuLay, nBuLayCut, RedBuLay, pSD, nSD, SalBlock, ThickGateOx, NLDB, PLDB, NLDD, PLDD, NExt, PExt, NExtHV, PExtHV, INLDPWL and the bipolar layers (BiWind, BasPoly, EmWind, EmWind3, EmWiHV, EmWiHV3, EmPoly, DeepCo, ColOpen, ColWind, Varicap), and the markers and boundaries, which change only with a cell. Both files are merged from the same cell library, so the comparison first compares the two hierarchies cell by cell and then computes the exact difference of every layer where the top cells' shapes or instances differ or where a changed cell is placed. It takes 10 to 15 seconds on either stepping. With one spare flop moved by one site, it reports Activ, GatPoly, Cont, pSD and NWell (``make gds-layers-fails``), with the same areas as a flat comparison of the whole block on each of those layers.
+
 Both routed layouts rebuild bit for bit from the release commit at 8 threads (the Makefile's ``THREADS``). In run 22 the final DEFs, which the frozen check reads, had these SHA-256 sums, equal to those of the build that wrote the committed views:
 
 .. list-table::
