@@ -114,27 +114,32 @@ if {[llength $unclocked_gates]} {
   pass "$clock_gates clock gates with a clock path to a port, and $text"
 }
 
-# Insertion delay and skew per clock: latest arrival at any sink, and the spread over the flops
+# Insertion delay and skew per clock: latest arrival at any sink, and the spread over the registers. The
+# SRAM clock pins arrive early on purpose, so they count for insertion delay and not for skew. The timer's
+# is_macro does not mark them, since their Liberty does not, so the layout's block class decides.
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set latest 0.0
-  set earliest_flop 1e9
-  set latest_flop 0.0
+  set earliest_register 1e9
+  set latest_register 0.0
   set sinks 0
+  set registers 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     set late [get_property $pin arrival_max_rise]
     if {$late eq "" || $late eq "INF"} continue
     incr sinks
     set latest [expr {max($latest, $late)}]
-    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    incr registers
     set early [get_property $pin arrival_min_rise]
-    set earliest_flop [expr {min($earliest_flop, $early)}]
-    set latest_flop [expr {max($latest_flop, $late)}]
+    set earliest_register [expr {min($earliest_register, $early)}]
+    set latest_register [expr {max($latest_register, $late)}]
   }
   if {$sinks == 0} { fault "$name reaches no register"; continue }
   set text [format "%s insertion delay %.3f ns at %d sinks, limit %.1f ns" $name $latest $sinks $insertion_limit]
   if {$latest > $insertion_limit} { fault $text } else { pass $text }
-  puts [format "%s skew over flops %.3f ns (%.3f to %.3f ns)" $name [expr {$latest_flop - $earliest_flop}] $earliest_flop $latest_flop]
+  puts [format "%s skew over registers %.3f ns (%.3f to %.3f ns at %d registers, SRAM pins aside)" $name \
+    [expr {$latest_register - $earliest_register}] $earliest_register $latest_register $registers]
   dict for {gate port} $unit_gates {
     if {$port ne [get_name [lindex [get_ports -quiet [get_full_name [lindex [get_property $clock sources] 0]]] 0]]} continue
     set arrival [get_property [get_pins $gate/CLK] arrival_max_rise]
