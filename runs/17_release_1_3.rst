@@ -90,7 +90,9 @@ The trunk
    :width: 630
 
 Trunk cells are yellow boxes, and each trunk and branch net is drawn as flight lines from its driver to the
-centres of its loads (``make picture-trunk`` and ``make picture-trunk-b``), not as its routed wires. The
+centres of its loads (``make picture-trunk`` and ``make picture-trunk-b``), not as its routed wires. Each
+trunk cell is named without its ``clktrunk_`` prefix, a tap shares the name of the branch buffer beside it,
+and the SRAMs are the grey boxes. The
 regions, places, sizes and reasons are in the specification under "Clock trunk", and both steppings' branch
 outputs in the integration notes.
 
