@@ -123,7 +123,7 @@ class Differences:
         diff.on_instance_in_b_only(self.instance(self.changed))
         flags = (db.LayoutDiff.Verbose | db.LayoutDiff.DontSummarizeMissingLayers | db.LayoutDiff.BoxesAsPolygons
                  | db.LayoutDiff.PathsAsPolygons | db.LayoutDiff.FlattenArrayInsts | db.LayoutDiff.NoProperties
-                 | db.LayoutDiff.NoLayerNames)
+                 | db.LayoutDiff.NoLayerNames | db.LayoutDiff.SmartCellMapping)
         # Verbose makes the comparison go on past the first difference; its own log is not read.
         return diff.compare(top_base, top_changed, flags)
 
