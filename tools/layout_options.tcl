@@ -14,3 +14,6 @@ set eco_repair_options {-skip_cell_moves}
 
 # Repair of nets that the constraints hold by case analysis, such as the scan enable
 set case_port_repair_options {-case_ports}
+
+# Antenna cures of a metal-only ECO's detailed route: metal bridges alone, no added cells
+set eco_route_options {-bridge_antennas}
