@@ -140,6 +140,7 @@ set spare_clock_kinds {
 set spare_logic_reach 300.0
 set spare_clock_reach 600.0
 set spare_tie sg13g2_tielo
+set spare_diode_pin A
 # The kit's Liberty allows a fanout of 8, tie nets too.
 set spare_tie_fanout 8
 # B gives up the strip east of its edge, so no spare stands there, and A's own cells in the strip are kept within
