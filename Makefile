@@ -624,6 +624,9 @@ ci:
 # Stepping B
 include stepping_b.mk
 
+# Metal-only ECO of both steppings
+include eco_layout.mk
+
 # Committed views of both steppings
 # The sign-off command's rebuilt check compares these copies with the views of each new build.
 HAND_OFF := hand_off
