@@ -72,6 +72,15 @@ set opens [check_wiring]
 puts $report "Wiring faults (opens, dead ends, rings): $opens"
 if {$opens} { lappend faults "$opens wiring faults" }
 
+if {[llength $faults]} {
+  close $report
+  foreach fault $faults { puts "Fault: $fault" }
+  error "metal ECO: [llength $faults] faults"
+}
+
+# Extraction drops the router's patches, so the database and DEF are written ahead of it.
+save_stage final
+
 # Timing on extracted wires, for the record
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -83,9 +92,3 @@ foreach corner {slow fast} {
     [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
 close $report
-
-if {[llength $faults]} {
-  foreach fault $faults { puts "Fault: $fault" }
-  error "metal ECO: [llength $faults] faults"
-}
-save_stage final
