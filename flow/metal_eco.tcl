@@ -98,6 +98,14 @@ dict for {name net} $touched {
   if {[$net isDoNotTouch]} { $net setDoNotTouch 0; incr cleared_nets }
 }
 
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  return [lsort $pins]
+}
+set base_pins {}
+dict for {name net} $touched { dict set base_pins $name [net_pins $net] }
+
 # Connections
 foreach edit $edits {
   lassign $edit function inst iterm kind target
@@ -146,11 +154,24 @@ dict for {name inst} $reconnected {
 }
 close $file
 
-# Touched nets, each with its type, since the antenna repair treats clock nets apart
+# Touched nets, each with its type, since the antenna repair treats clock nets apart, and whether it is new,
+# only gained pins, only lost pins, or both
+set changes {}
+dict for {name net} $touched {
+  if {![dict exists $base_pins $name]} {
+    dict set changes $name new
+    continue
+  }
+  set before [dict get $base_pins $name]
+  set after [net_pins $net]
+  set gained [expr {[llength [lmap pin $after { expr {$pin in $before ? [continue] : $pin} }]] > 0}]
+  set lost [expr {[llength [lmap pin $before { expr {$pin in $after ? [continue] : $pin} }]] > 0}]
+  dict set changes $name [expr {$gained && $lost ? "both" : ($gained ? "gained" : "lost")}]
+}
 set file [open $build_dir/eco_nets.tsv w]
 puts $file "# Nets whose pins [file tail $patch] changed on [file tail $::env(ECO_BASE)]"
-puts $file "net\ttype"
-dict for {name net} $touched { puts $file "$name\t[$net getSigType]" }
+puts $file "net\ttype\tchange"
+dict for {name net} $touched { puts $file "$name\t[$net getSigType]\t[dict get $changes $name]" }
 close $file
 
 # The marks that a DEF does not carry, for the sessions that read one
@@ -164,8 +185,10 @@ foreach net [$block getNets] {
 close $file
 
 # Old wires of the touched nets
+# A net that only gained pins keeps its wire, and the router adds branches to the new pins. That leaves
+# most of a clock leaf net as it was, and with it the net's delay to its other loads.
 dict for {name net} $touched {
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {$wire ne "NULL" && [dict get $changes $name] ne "gained"} { odb::dbWire_destroy $wire }
 }
 write_def $build_dir/eco_patched.def

@@ -33,26 +33,27 @@ set touched {}
 set file [open $build_dir/eco_nets.tsv]
 foreach line [lrange [split [read $file] \n] 2 end] {
   if {$line eq ""} continue
-  lassign [split $line \t] name type
-  dict set touched $name $type
+  lassign [split $line \t] name type change
+  dict set touched $name [list $type $change]
 }
 close $file
 puts $report "Metal-only ECO of [file tail $::env(ECO_BASE)] by [file tail $::env(ECO_PATCH)]"
 puts $report ""
 puts $report "Rerouted nets: [dict size $touched]"
-puts $report [format "%-50s %-7s %5s %10s" net type pins length_um]
+puts $report [format "%-50s %-7s %-7s %5s %10s" net type change pins length_um]
 set dbu [$block getDbUnitsPerMicron]
 set total 0.0
-dict for {name type} $touched {
+dict for {name kind} $touched {
+  lassign $kind type change
   set net [$block findNet $name]
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   set wire [$net getWire]
   set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
   set total [expr {$total + $length}]
-  puts $report [format "%-50s %-7s %5d %10.2f" $name $type $pins $length]
+  puts $report [format "%-50s %-7s %-7s %5d %10.2f" $name $type $change $pins $length]
   if {$pins > 1 && $wire eq "NULL"} { lappend faults "net $name is not routed" }
 }
-puts $report [format "%-50s %-7s %5s %10.2f" total "" "" $total]
+puts $report [format "%-50s %-7s %-7s %5s %10.2f" total "" "" "" $total]
 puts $report ""
 
 # Rules, antennas and opens on the whole layout

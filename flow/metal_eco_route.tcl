@@ -25,6 +25,22 @@ foreach line [lrange [split [read $file] \n] 2 end] {
 }
 close $file
 
+# Pins of the touched nets, by 5 um columns, to name the held wires that run over them on the lowest
+# routing layer. Such a wire can leave a pin without access, and the router then stops (DRT-0073).
+set access_layer [lindex [split $signal_layers -] 0]
+set column [expr {5 * [$block getDbUnitsPerMicron]}]
+set pin_columns {}
+dict for {name type} $touched {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [$iterm getBBox]
+    set pin [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set index [expr {[$box xMin] / $column}]} {$index <= [$box xMax] / $column} {incr index} {
+      dict lappend pin_columns $index $pin
+    }
+  }
+}
+set covered {}
+
 # Held nets
 set held 0
 set shape [odb::new_dbShape]
@@ -47,12 +63,24 @@ foreach net [$block getNets] {
       if {$via eq "NULL"} { set via [$shape getVia] }
       odb::dbSBox_create $special $via $x $y NONE
     } else {
-      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      set layer [$shape getTechLayer]
+      odb::dbSBox_create $special $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      if {[$layer getName] ne $access_layer} continue
+      for {set index [expr {[$shape xMin] / $column}]} {$index <= [$shape xMax] / $column} {incr index} {
+        if {![dict exists $pin_columns $index]} continue
+        foreach pin [dict get $pin_columns $index] {
+          lassign $pin pin_name x_min y_min x_max y_max
+          if {[$shape xMin] < $x_max && $x_min < [$shape xMax] && [$shape yMin] < $y_max && $y_min < [$shape yMax]} {
+            dict set covered "$pin_name under [$net getName]" 1
+          }
+        }
+      }
     }
   }
   odb::dbWire_destroy $wire
 }
 puts "Metal ECO: $held nets held as special nets, [dict size $touched] nets to route"
+foreach pair [dict keys $covered] { puts "Metal ECO: pin $pair on $access_layer" }
 
 # Route with the flow's layers and adjustments
 set_routing_layers -signal $signal_layers -clock $signal_layers
