@@ -15,14 +15,14 @@ proc find_instance {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]] }
-  if {$inst eq "NULL"} { error "$::patch: no instance $name" }
+  if {$inst eq "NULL"} { error "$::patch:$::line_number: no instance $name" }
   return $inst
 }
 
 proc find_pin {inst pin} {
   set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} { error "$::patch: [$inst getName] has no pin $pin" }
-  if {[$iterm getSigType] in {POWER GROUND}} { error "$::patch: [$inst getName]/$pin is a supply pin" }
+  if {$iterm eq "NULL"} { error "$::patch:$::line_number: [$inst getName] has no pin $pin" }
+  if {[$iterm getSigType] in {POWER GROUND}} { error "$::patch:$::line_number: [$inst getName]/$pin is a supply pin" }
   return $iterm
 }
 
