@@ -5,9 +5,10 @@ source flow/stage.tcl
 set_thread_count $threads
 read_kit_corners
 
-# The router moves the wires of untouched nets to make way, FIXED wires and do-not-touch included, and
-# it stops on a routed .odb with held wires. So the session starts from the patched DEF, and every other
-# net becomes a special net whose wire shapes are special wires, which the router keeps as they are.
+# The router moves the wires of untouched nets to make way for a new pin, FIXED wires and do-not-touch
+# included. So every other net becomes a special net whose wire shapes are special wires, which the router
+# keeps as they are. The session is a scratch design read from the patched DEF, and only the touched nets'
+# wiring is taken from it.
 read_def $build_dir/eco_patched.def
 set block [ord::get_db_block]
 set ::clock_tree_built 1
