@@ -2,7 +2,7 @@
 
 ECO_PATCH ?= eco/counter_tag.tsv
 ECO_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_check.tcl scripts/def_splice.py
-.PHONY: eco eco-b
+.PHONY: metal-eco metal-eco-b
 
 # $(call metal_eco_rules,BASE,FOLDER,SETTINGS): FOLDER/final.def from BASE/final.def and the patch table, where
 # SETTINGS names the stepping's own settings file, if it has one. Each step writes its files into FOLDER and
@@ -29,5 +29,5 @@ endef
 $(eval $(call metal_eco_rules,$(BUILD),$(BUILD)_eco,))
 $(eval $(call metal_eco_rules,$(B_BUILD),$(B_BUILD)_eco,$(B_SETTINGS)))
 
-eco: $(BUILD)_eco/final.def
-eco-b: $(B_BUILD)_eco/final.def
+metal-eco: $(BUILD)_eco/final.def
+metal-eco-b: $(B_BUILD)_eco/final.def
