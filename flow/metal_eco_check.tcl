@@ -67,7 +67,8 @@ puts $report "Router DRC violations: $violations"
 if {$violations} { lappend faults "$violations DRC violations ($drc_report)" }
 
 set antennas [check_antennas -report_file $build_dir/final.antenna.rpt]
-puts $report "Antenna violations: $antennas"
+set repair [expr {[dict size $diodes] ? "[dict size $diodes] diodes of the pool ([dict keys $diodes])" : "none needed"}]
+puts $report "Antenna violations: $antennas, repair by pool diodes: $repair"
 if {$antennas} { lappend faults "$antennas antenna violations" }
 set opens [check_wiring]
 puts $report "Wiring faults (opens, dead ends, rings): $opens"
