@@ -122,6 +122,27 @@ foreach edit $edits {
   $iterm connect $net
 }
 
+# A new net that a cell on a clock net drives is a clock net too, such as the output of a spare leaf buffer or
+# clock gate, so the antenna repair gives it no diode. Chains of new nets are followed to their end.
+set marked 1
+while {$marked} {
+  set marked 0
+  dict for {name flag} $new_nets {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach input [[$iterm getInst] getITerms] {
+        set source [$input getNet]
+        if {[$input isInputSignal] && $source ne "NULL" && [$source getSigType] eq "CLOCK"} {
+          $net setSigType CLOCK
+          set marked 1
+        }
+      }
+    }
+  }
+}
+
 # Each touched net needs exactly one driver, and a net that the patch makes needs a load. A tie net that
 # lost its loads keeps its tie cell.
 set faults {}
