@@ -122,8 +122,9 @@ foreach edit $edits {
   $iterm connect $net
 }
 
-# A new net that a cell on a clock net drives is a clock net too, such as the output of a spare leaf buffer or
-# clock gate, so the antenna repair gives it no diode. Chains of new nets are followed to their end.
+# A new net that a buffer or clock gate on a clock net drives is a clock net too, such as the output of a spare
+# leaf buffer, so the antenna repair gives it no diode. Chains of new nets are followed to their end. A flop's
+# output is data, though its clock pin is on a clock net.
 set marked 1
 while {$marked} {
   set marked 0
@@ -132,6 +133,8 @@ while {$marked} {
     if {[$net getSigType] eq "CLOCK"} continue
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![string match *lgcp* [$master getName]]} continue
       foreach input [[$iterm getInst] getITerms] {
         set source [$input getNet]
         if {[$input isInputSignal] && $source ne "NULL" && [$source getSigType] eq "CLOCK"} {
