@@ -299,7 +299,10 @@ check_views = $(call view_check_settings,$(1)/views/$(2),$(2),$(1)/final.def,$(1
 
 # Stepping A
 VIEWS := $(BUILD)/views
-$(eval $(call view_rules,$(BUILD),$(DESIGN),views))
+# A change on this layout names its own make target and the list of spares that it took into use.
+VIEW_TARGET ?= views
+SPARE_USED_LIST ?=
+$(eval $(call view_rules,$(BUILD),$(DESIGN),$(VIEW_TARGET),,$(SPARE_USED_LIST)))
 views: $(call view_files,$(BUILD),$(DESIGN))
 
 views-check: $(call view_files,$(BUILD),$(DESIGN))
@@ -334,9 +337,10 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdce
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 # The testbench with the packages that it imports, the RTL's among them, since the netlist has none
-BENCH_SOURCES := $(shell python3 -c 'import json, glob; d = json.load(open("design.json")); b = d["bench"]["files"]; \
+DESIGN_FILE ?= design.json
+BENCH_SOURCES := $(shell python3 -c 'import json, glob, os; d = json.load(open("$(DESIGN_FILE)")); b = d["bench"]["files"]; \
 	packages = [f for f in d["files"] if f.endswith("_pkg.sv")] + [f for f in b if f.endswith("_pkg.sv")]; \
-	packages += [f for f in sorted(glob.glob("tb/*_pkg.sv")) if f not in packages]; \
+	packages += [f for f in sorted(glob.glob(os.path.join(os.path.dirname(b[-1]), "*_pkg.sv"))) if f not in packages]; \
 	print(" ".join(packages + [f for f in b if not f.endswith("_pkg.sv")]))')
 TYPICAL_LIBS := $(typical_view_libs)
 OWN_CHECKS := check-floorplan check-clocks check-trunk check-power scan-shift reset-state views-check check-spares

@@ -5,7 +5,7 @@ ECO_SOURCE := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_ORIGINALS = $(sort $(wildcard rtl/* model/* tb/*))
 ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(RTL))
-.PHONY: eco-sources eco-function eco-function-ci eco-probes
+.PHONY: eco-sources eco-function eco-function-ci eco-probes eco-synth
 
 # Patched sources
 # The copy is made anew whenever a patch or an original changes. A hunk that needs an offset or fuzz
@@ -46,3 +46,8 @@ ECO_PROBES := seed-probe state-probe log-probe refusal-probe first-fail-probe mo
 eco-probes: $(ECO_DIR)/sources.done
 	$(MAKE) --no-print-directory $(ECO_PROBES) RTL="$(ECO_RTL)" MODEL_DIR=$(ECO_SOURCE)/model \
 		BENCH_DIR=$(ECO_SOURCE)/tb PROBE_OUT=$(ECO_DIR)
+
+# The project's synthesis of the patched RTL, the reference of the ECO layout's equivalence check
+ECO_SYNTH := $(ECO_DIR)/synth/$(DESIGN).v
+eco-synth: $(ECO_DIR)/sources.done
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL="$(ECO_RTL)"

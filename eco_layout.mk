@@ -31,3 +31,37 @@ $(eval $(call metal_eco_rules,$(B_BUILD),$(B_BUILD)_eco,$(B_SETTINGS)))
 
 metal-eco: $(BUILD)_eco/final.def
 metal-eco-b: $(B_BUILD)_eco/final.def
+
+# GDS, hand-off views and the project's checks of the ECO layouts. They are the release's own targets, run on
+# the ECO's folders with the patched testbench and the ECO's lists of the spares taken into use.
+ECO_BUILD := $(BUILD)_eco
+B_ECO_BUILD := $(B_BUILD)_eco
+eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) B_BUILD=$(B_ECO_BUILD) DESIGN_FILE=eco/design.json \
+	VIEW_TARGET=eco-views B_VIEW_TARGET=eco-views SPARE_USED_LIST=$(ECO_BUILD)/eco_spares.tsv \
+	B_SPARE_USED_LIST=$(B_ECO_BUILD)/eco_spares.tsv -o $(ECO_BUILD)/final.def -o $(B_ECO_BUILD)/final.def
+.PHONY: eco-views eco-checks eco-views-commit
+
+eco-views: $(ECO_BUILD)/final.def $(B_ECO_BUILD)/final.def
+	$(eco_make) gds views $(B_ECO_BUILD)/$(DESIGN).gds b-views
+
+# Each check runs even when one before it failed, and the target fails if any did.
+ECO_CHECKS := check-clocks check-trunk check-power scan-shift reset-state views-check \
+	check-pins-b check-clocks-b check-trunk-b check-power-b scan-shift-b reset-state-b views-check-b
+eco-checks: eco-views $(ECO_DIR)/sources.done
+	@rm -f $(ECO_BUILD)/checks.failed
+	@for check in $(ECO_CHECKS); do $(eco_make) $$check || touch $(ECO_BUILD)/checks.failed; done
+	@for check in check-spares-eco gds-layers; do $(MAKE) --no-print-directory $$check -o $(ECO_BUILD)/final.def \
+		|| touch $(ECO_BUILD)/checks.failed; done
+	@$(MAKE) --no-print-directory check-spares-eco SPARE_USED_DEF=$(B_ECO_BUILD)/final.def SPARE_USED=$(B_ECO_BUILD)/eco_spares.tsv \
+		-o $(B_ECO_BUILD)/final.def || touch $(ECO_BUILD)/checks.failed
+	@$(MAKE) --no-print-directory gds-layers GDS_BASE=$(B_BUILD)/$(DESIGN).gds GDS_CHANGED=$(B_ECO_BUILD)/$(DESIGN).gds \
+		|| touch $(ECO_BUILD)/checks.failed
+	@if [ -e $(ECO_BUILD)/checks.failed ]; then echo "A project check of the ECO layouts failed"; exit 1; fi
+
+# Committed views of both ECO layouts, compared by the ECO configurations' rebuilt checks
+eco-views-commit: eco-views
+	$(call check_tool_names,$(call committed_views,$(ECO_BUILD),$(DESIGN)) $(call committed_views,$(B_ECO_BUILD),$(DESIGN)))
+	rm -rf $(HAND_OFF)/$(DESIGN)_eco $(HAND_OFF)/$(DESIGN)_b_eco
+	mkdir -p $(HAND_OFF)/$(DESIGN)_eco $(HAND_OFF)/$(DESIGN)_b_eco
+	cp $(call committed_views,$(ECO_BUILD),$(DESIGN)) $(HAND_OFF)/$(DESIGN)_eco/
+	cp $(call committed_views,$(B_ECO_BUILD),$(DESIGN)) $(HAND_OFF)/$(DESIGN)_b_eco/

@@ -46,7 +46,9 @@ gds-layers-b: $(B_GDS_BASE) $(B_GDS_CHANGED)
 	$(PIN) $(PYTHON_EXE) scripts/gds_layers.py --layers $(LAYER_PROPERTIES) $(B_GDS_BASE) $(B_GDS_CHANGED)
 
 B_VIEWS := $(B_BUILD)/views
-$(eval $(call view_rules,$(B_BUILD),$(DESIGN),b-views,$(B_SETTINGS)))
+B_VIEW_TARGET ?= b-views
+B_SPARE_USED_LIST ?=
+$(eval $(call view_rules,$(B_BUILD),$(DESIGN),$(B_VIEW_TARGET),$(B_SETTINGS),$(B_SPARE_USED_LIST)))
 b-views: $(call view_files,$(B_BUILD),$(DESIGN))
 
 B_ROUTED_DEF := $(B_BUILD)/final.def

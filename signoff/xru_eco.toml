@@ -10,6 +10,36 @@ synth = "build/eco/synth/xru.v"
 def = "build/xru_eco/final.def"
 gds = "build/xru_eco/xru.gds"
 
+# Against release 1.3's routed layout of stepping A. The change is made in metal and vias alone: the cells,
+# their places and fill, the pins, the outline and TopMetal1 with its vias stay as they were.
+[frozen]
+start = "build/xru/final.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["TopMetal1", "TopVia1"]
+reason = "ECO 1 takes spare cells into use by metal and vias alone on release 1.3's routed layout"
+
+# The patch table eco/counter_tag.tsv touches 71 nets (33 new); 4 more allow for an antenna repair that takes a
+# pool diode's net into the route.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 75
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
