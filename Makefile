@@ -410,7 +410,7 @@ scan-shift-fails:
 # Four states from power-up: no handshake output unknown after reset
 reset-state: $(ROUTED_NETLIST)
 	@mkdir -p $(CHECKS)
-	$(call simulate,reset_state_tb,scripts/reset_state_tb.sv $(ROUTED_NETLIST) $(SIM_MODELS),$(CHECKS)/reset_state.log,RESET STATE PASS)
+	$(call simulate,reset_state_tb,scripts/reset_state_tb.sv $(ROUTED_NETLIST) $(SIM_MODELS) $(RESET_STATE_ARGS),$(CHECKS)/reset_state.log,RESET STATE PASS)
 
 reset-state-fails:
 	@mkdir -p $(CHECKS)
@@ -495,17 +495,36 @@ signoff-quick: $(GDS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv. The project's checks read the layout that sign-off judged,
 # so nothing is rebuilt between the two even if sources change during the run.
+# Both steppings are built first. The ECO starts only from the base layers that release 1.3 released, so the run
+# stops if either base differs from them; the ECO layouts are then built, and the four configurations are
+# signed off side by side, each on cores of its own, with the project's checks after each.
 SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROUTED_SPEF) $(TYPICAL_SPEF) $(FAST_SPEF)
-signoff: $(GDS) views
+SIGNOFF_PARTS := signoff-a:0-3 signoff-b:4-7 signoff-eco:8-11 signoff-eco-b:12-14
+.PHONY: signoff-a signoff-eco signoff-eco-b
+signoff: $(GDS) views b
 	@rm -f $(BUILD)/signoff.failed
-	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory eco-base-check
+	$(MAKE) --no-print-directory eco-views eco-reference eco/design.json -o $(ROUTED_DEF) -o $(B_ROUTED_DEF)
+	@mkdir -p build/signoff-logs
+	@for part in $(SIGNOFF_PARTS); do \
+		name=$${part%%:*}; cores=$${part#*:}; \
+		{ start=$$(date +%s); $(MAKE) --no-print-directory $$name CORES=$$cores > build/signoff-logs/$$name.log 2>&1 \
+			|| touch $(BUILD)/signoff.failed; \
+			echo "$$name on cores $$cores: $$(( ($$(date +%s) - start) / 60 )) min" > build/signoff-logs/$$name.time; } & \
+	done; wait
+	@for part in $(SIGNOFF_PARTS); do name=$${part%%:*}; echo "== $$name"; cat build/signoff-logs/$$name.log; \
+		cat build/signoff-logs/$$name.time; done
+	@if [ -e $(BUILD)/signoff.failed ]; then echo "Sign-off or a project check failed"; exit 1; fi
+
+signoff-a:
+	@rm -f $(BUILD)/signoff-a.failed
+	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-a.failed
 	@for check in $(OWN_CHECKS) check-spares-fails check-spare-clocks-fails check-spares-eco-fails gds-layers-fails check-trunk-fails seed-probe state-probe log-probe \
 		refusal-probe first-fail-probe; do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
-			|| touch $(BUILD)/signoff.failed; \
+			|| touch $(BUILD)/signoff-a.failed; \
 	done
-	@$(MAKE) --no-print-directory signoff-b $(addprefix -o ,$(SIGNED_LAYOUT)) || touch $(BUILD)/signoff.failed
-	@if [ -e $(BUILD)/signoff.failed ]; then echo "Sign-off or a project check failed"; exit 1; fi
+	@if [ -e $(BUILD)/signoff-a.failed ]; then rm $(BUILD)/signoff-a.failed; echo "Sign-off of stepping A or one of its checks failed"; exit 1; fi
 
 # Floorplan and scan targets
 CHECK_DEF ?= $(BUILD)/detail_place.def

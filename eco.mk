@@ -51,3 +51,17 @@ eco-probes: $(ECO_DIR)/sources.done
 ECO_SYNTH := $(ECO_DIR)/synth/$(DESIGN).v
 eco-synth: $(ECO_DIR)/sources.done
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL="$(ECO_RTL)"
+
+# Reference of the ECO layouts' equivalence check: release 1.3's synthesized netlist with the cones of every
+# compare point that ECO 1 changes copied in from the synthesis of the patched RTL. A fresh synthesis alone
+# restructures the slices' s3_count logic, whose next states the proof then leaves undecided.
+ECO_REFERENCE := $(ECO_DIR)/reference/$(DESIGN).v
+ECO_POINTS := '\u_record.counter_sequence[0]$$_DFFE_PN0P_' '\u_record.counter_sequence[1]$$_DFFE_PN0P_' \
+	$(foreach bit,0 1 24 25 26 27 28,'\u_log_fifo.u_memory.u_macro/A_DIN[$(bit)]')
+.PHONY: eco-reference
+eco-reference: $(ECO_REFERENCE)
+
+$(ECO_REFERENCE): $(SYNTH_NETLIST) eco-synth scripts/eco_reference.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_reference.py --released $(SYNTH_NETLIST) --changed $(ECO_DIR)/synth/$(DESIGN).v \
+		$(addprefix --point ,$(ECO_POINTS)) --out $@

@@ -37,7 +37,7 @@ metal-eco-b: $(B_BUILD)_eco/final.def
 ECO_BUILD := $(BUILD)_eco
 B_ECO_BUILD := $(B_BUILD)_eco
 eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) B_BUILD=$(B_ECO_BUILD) DESIGN_FILE=eco/design.json \
-	VIEW_TARGET=eco-views B_VIEW_TARGET=eco-views SPARE_USED_LIST=$(ECO_BUILD)/eco_spares.tsv \
+	VIEW_TARGET=eco-views B_VIEW_TARGET=eco-views RESET_STATE_ARGS=-DCOUNTER_SEQUENCE SPARE_USED_LIST=$(ECO_BUILD)/eco_spares.tsv \
 	B_SPARE_USED_LIST=$(B_ECO_BUILD)/eco_spares.tsv -o $(ECO_BUILD)/final.def -o $(B_ECO_BUILD)/final.def
 .PHONY: eco-views eco-checks eco-views-commit
 
@@ -65,3 +65,48 @@ eco-views-commit: eco-views
 	mkdir -p $(HAND_OFF)/$(DESIGN)_eco $(HAND_OFF)/$(DESIGN)_b_eco
 	cp $(call committed_views,$(ECO_BUILD),$(DESIGN)) $(HAND_OFF)/$(DESIGN)_eco/
 	cp $(call committed_views,$(B_ECO_BUILD),$(DESIGN)) $(HAND_OFF)/$(DESIGN)_b_eco/
+
+# Release 1.3's final DEFs, from which the ECO must start
+ECO_BASE_SUMS := eco/base.sha256
+.PHONY: eco-base-check eco-base-check-fails
+eco-base-check:
+	@sha256sum --check $(ECO_BASE_SUMS) || { echo "A base layout differs from release 1.3's: the ECO must not start"; exit 1; }
+
+# The same check must fail on a copy of A's base with one spare moved by a site.
+BASE_FAULTS := $(CHECKS)/base_faults
+eco-base-check-fails: $(ROUTED_DEF) $(B_ROUTED_DEF)
+	@rm -rf $(BASE_FAULTS) && mkdir -p $(BASE_FAULTS)/$(BUILD) $(BASE_FAULTS)/$(B_BUILD)
+	awk '$$1 == "-" && $$2 == "spare_band4_flop_0" { $$7 = $$7 + 480 } { print }' $(ROUTED_DEF) > $(BASE_FAULTS)/$(ROUTED_DEF)
+	cp $(B_ROUTED_DEF) $(BASE_FAULTS)/$(B_ROUTED_DEF)
+	@grep -- '- spare_band4_flop_0 ' $(BASE_FAULTS)/$(ROUTED_DEF)
+	@if (cd $(BASE_FAULTS) && sha256sum --check $(CURDIR)/$(ECO_BASE_SUMS)) > $(BASE_FAULTS).log 2>&1; then \
+		echo "The base check passed a base with a spare moved"; exit 1; fi
+	@cat $(BASE_FAULTS).log
+	@echo "The base check rejected the base with a spare moved"
+
+# Sign-off of the ECO layouts, each with the checks that read it
+signoff-eco:
+	@rm -f $(ECO_BUILD)/signoff.failed
+	$(PIN) signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || touch $(ECO_BUILD)/signoff.failed
+	$(MAKE) --no-print-directory eco-probes eco-base-check-fails reset-state-eco-fails -o $(ROUTED_DEF) -o $(B_ROUTED_DEF) || touch $(ECO_BUILD)/signoff.failed
+	$(MAKE) --no-print-directory eco-checks -o $(ECO_BUILD)/final.def -o $(B_ECO_BUILD)/final.def \
+		$(addprefix -o ,$(SIGNED_LAYOUT) $(B_ROUTED_DEF)) || touch $(ECO_BUILD)/signoff.failed
+	@if [ -e $(ECO_BUILD)/signoff.failed ]; then rm $(ECO_BUILD)/signoff.failed; echo "Sign-off of A's ECO layout or a check of the ECO failed"; exit 1; fi
+
+signoff-eco-b:
+	$(PIN) signoff run signoff/$(DESIGN)_b_eco.toml $(SIGNOFF_ARGS)
+
+# The frozen check alone, on A's ECO layout against the routed base that the same build made
+.PHONY: eco-frozen-ci
+eco-frozen-ci: $(ECO_BUILD)/final.def
+	$(PIN) signoff run signoff/$(DESIGN)_eco.toml --only frozen --out build/eco-frozen-ci
+
+# The reset check must fail on A's ECO netlist with the first sequence register's reset pin held high, since
+# the register then powers up unknown.
+.PHONY: reset-state-eco-fails
+reset-state-eco-fails: $(ECO_BUILD)/views/$(DESIGN).v
+	@mkdir -p $(ECO_BUILD)/checks
+	awk '/ spare_band11_flop_0 \(/ { flop = 1 } flop && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)"); flop = 0 } { print }' \
+		$< > $(ECO_BUILD)/checks/reset_faults.v
+	@test $$(grep -c "RESET_B(1'b1)" $(ECO_BUILD)/checks/reset_faults.v) -eq 1 || { echo "The reset fault was not planted"; exit 1; }
+	$(call simulate_fails,reset_state_tb,scripts/reset_state_tb.sv $(ECO_BUILD)/checks/reset_faults.v $(SIM_MODELS) -DCOUNTER_SEQUENCE,$(ECO_BUILD)/checks/reset_faults.log)

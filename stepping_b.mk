@@ -109,7 +109,7 @@ scan-shift-b: $(B_ROUTED_NETLIST)
 
 reset-state-b: $(B_ROUTED_NETLIST)
 	@mkdir -p $(B_CHECKS)
-	$(call simulate,reset_state_tb,scripts/reset_state_tb.sv $(B_ROUTED_NETLIST) $(SIM_MODELS),$(B_CHECKS)/reset_state.log,RESET STATE PASS)
+	$(call simulate,reset_state_tb,scripts/reset_state_tb.sv $(B_ROUTED_NETLIST) $(SIM_MODELS) $(RESET_STATE_ARGS),$(B_CHECKS)/reset_state.log,RESET STATE PASS)
 
 check-power-b: $(B_ROUTED_NETLIST) $(B_TYPICAL_SPEF) $(B_ROUTED_DEF)
 	@mkdir -p $(B_CHECKS)
@@ -156,7 +156,7 @@ early-b: $(B_BUILD)/detail_place.def
 
 B_SIGNED_LAYOUT := $(B_BUILD)/detail_place.def $(B_ROUTED_DEF) $(B_ROUTED_NETLIST) $(B_ROUTED_SPEF) $(B_TYPICAL_SPEF) $(B_FAST_SPEF) \
 	$(B_BUILD)/stepping_a.v $(ROUTED_DEF) $(ROUTED_NETLIST)
-signoff-b: b views
+signoff-b:
 	@rm -f $(B_BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN)_b.toml $(SIGNOFF_ARGS) || touch $(B_BUILD)/signoff.failed
 	@for check in $(B_OWN_CHECKS) equivalence-b; do \

@@ -19,6 +19,7 @@ steps=(
   "floorplan check rejects a faulty floorplan|make check-floorplan-fails"
   "spare reach on A's routed layout, and its rejection without two groups|make check-spares check-spares-fails"
   "trunk check rejects a moved branch buffer and swapped branches on A's routed layout|make check-trunk-fails"
+  "ECO 1 on A's routed layout, the patch's nets alone rerouted, and the frozen check against it|make metal-eco eco-frozen-ci"
   "stepping B placed on A's routed netlist|make b-place"
   "stepping B floorplan and scan targets|make check-floorplan-b"
   "stepping B pins against A's|make check-pins-b PIN_CHECK_DEF=build/xru_b/detail_place.def"

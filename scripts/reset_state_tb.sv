@@ -60,6 +60,14 @@ module reset_state_tb;
         errors++;
       end
     end
+`ifdef COUNTER_SEQUENCE
+    // ECO 1's sequence registers sit on no port, so they are read by name and must hold their reset value.
+    if (dut.\u_record.counter_sequence[0]  !== 1'b0 || dut.\u_record.counter_sequence[1]  !== 1'b0) begin
+      $error("counter sequence registers %b%b after reset", dut.\u_record.counter_sequence[1] ,
+             dut.\u_record.counter_sequence[0] );
+      errors++;
+    end
+`endif
     if (errors == 0) $display("RESET STATE PASS: no control output unknown in %0d cycles", CHECK_CYCLES);
     else $display("RESET STATE FAIL: %0d cycles with an unknown control output", errors);
     $finish;

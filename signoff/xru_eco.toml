@@ -6,7 +6,7 @@ design = "eco/design.json"
 sram = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram"
 
 [files]
-synth = "build/eco/synth/xru.v"
+synth = "build/eco/reference/xru.v"
 def = "build/xru_eco/final.def"
 gds = "build/xru_eco/xru.gds"
 
