@@ -3,6 +3,7 @@
 # klayout -zz -r flow/spare_picture.py with PICTURE_DEF, PICTURE_LEFS, PICTURE_SPARES, PICTURE_PNG, PICTURE_WIDTH
 
 import os
+import sys
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -31,7 +32,9 @@ for line in open(os.environ["PICTURE_SPARES"]):
     box[3] = max(box[3], float(y) + 3.78)
     box[4] = box[4] or kind == "flop"
 if not groups:
-    raise SystemExit("no spares in " + os.environ["PICTURE_SPARES"])
+    # KLayout ends with status 0 on SystemExit with a message.
+    sys.stderr.write("no spares in " + os.environ["PICTURE_SPARES"] + "\n")
+    raise SystemExit(1)
 logic_layer = layout.layer(1000, 0)
 clock_layer = layout.layer(1001, 0)
 for left, bottom, right, top_edge, clock in groups.values():
