@@ -66,6 +66,20 @@ eco-views-commit: eco-views
 	cp $(call committed_views,$(ECO_BUILD),$(DESIGN)) $(HAND_OFF)/$(DESIGN)_eco/
 	cp $(call committed_views,$(B_ECO_BUILD),$(DESIGN)) $(HAND_OFF)/$(DESIGN)_b_eco/
 
+# Both ECO layouts with the used spares and the ECO's nets marked, kept with the run records
+.PHONY: picture-eco picture-eco-b
+picture-eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/eco_spares.tsv $(ECO_BUILD)/eco_nets.tsv
+	PICTURE_DEF=$< PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" PICTURE_SPARES=$(ECO_BUILD)/eco_spares.tsv \
+		PICTURE_NETS=$(ECO_BUILD)/eco_nets.tsv PICTURE_PNG=runs/xru_eco.png PICTURE_WIDTH=720 \
+		$(PIN) klayout -zz -r flow/eco_picture.py > $(ECO_BUILD)/eco_picture.log 2>&1 || { cat $(ECO_BUILD)/eco_picture.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/eco_picture.log
+
+picture-eco-b: $(B_ECO_BUILD)/final.def $(B_ECO_BUILD)/eco_spares.tsv $(B_ECO_BUILD)/eco_nets.tsv
+	PICTURE_DEF=$< PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" PICTURE_SPARES=$(B_ECO_BUILD)/eco_spares.tsv \
+		PICTURE_NETS=$(B_ECO_BUILD)/eco_nets.tsv PICTURE_PNG=runs/xru_b_eco.png PICTURE_WIDTH=630 \
+		$(PIN) klayout -zz -r flow/eco_picture.py > $(B_ECO_BUILD)/eco_picture.log 2>&1 || { cat $(B_ECO_BUILD)/eco_picture.log; exit 1; }
+	@tail -1 $(B_ECO_BUILD)/eco_picture.log
+
 # Release 1.3's final DEFs, from which the ECO must start
 ECO_BASE_SUMS := eco/base.sha256
 .PHONY: eco-base-check eco-base-check-fails
