@@ -46,7 +46,8 @@ eco-views: $(ECO_BUILD)/final.def $(B_ECO_BUILD)/final.def
 
 # Each check runs even when one before it failed, and the target fails if any did.
 ECO_CHECKS := check-clocks check-trunk check-power scan-shift reset-state views-check \
-	check-pins-b check-clocks-b check-trunk-b check-power-b scan-shift-b reset-state-b views-check-b
+	check-pins-b check-clocks-b check-trunk-b check-power-b scan-shift-b reset-state-b views-check-b check-spares-match \
+	equivalence-b
 eco-checks: eco-views $(ECO_DIR)/sources.done
 	@rm -f $(ECO_BUILD)/checks.failed
 	@for check in $(ECO_CHECKS); do $(eco_make) $$check || touch $(ECO_BUILD)/checks.failed; done
