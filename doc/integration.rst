@@ -266,7 +266,7 @@ Test ports and scan chains
      - chain inputs and outputs, one chain per bit
      - ``scan_in`` is ignored, ``scan_out`` follows the last flop of its chain
 
-The 6,065 flops form 16 chains, 15 of 379 flops and chain 15 of 380. The 11 spare flops are on no chain. Chain 0 passes from the ``log_clk`` domain into the ``clk`` domain through the block's one lockup latch. The chains are stitched by location after placement, so which flops a chain holds follows the layout. Stepping B keeps A's chains exactly, and the scan shift simulation of each stepping's routed netlist passed all 16. Shift runs at 50 MHz with both clocks in phase, ``scan_en`` and ``test_mode`` at 1 and both resets high. No chain ends on the first stage of a synchronizer.
+The 6,065 flops form 16 chains, 15 of 379 flops and chain 15 of 380. The 11 spare flops are on no chain. In release 1.4 two of them hold ECO 1's sequence number and stay on no chain (see "ECO 1 (release 1.4)"). Chain 0 passes from the ``log_clk`` domain into the ``clk`` domain through the block's one lockup latch. The chains are stitched by location after placement, so which flops a chain holds follows the layout. Stepping B keeps A's chains exactly, and the scan shift simulation of each stepping's routed netlist passed all 16. Shift runs at 50 MHz with both clocks in phase, ``scan_en`` and ``test_mode`` at 1 and both resets high. No chain ends on the first stage of a synchronizer.
 
 Ports and budgets
 -----------------
@@ -477,7 +477,120 @@ Both routed layouts rebuild bit for bit from the release commit at 8 threads (th
      - ``build/xru_b/final.def``
      - ``e8d874c9f40c7ba54581e97bf9dc117db500fd93672cb2439f5950e4a66ff2c9``
 
-``git checkout`` of the release commit and ``make build/xru/final.def build/xru_b/final.def`` rebuild them.
+``git checkout`` of the release commit and ``make build/xru/final.def build/xru_b/final.def`` rebuild them. Run 23 rebuilt both with these sums from release 1.4's commit, which keeps every script that builds them.
+
+ECO 1 (release 1.4)
+-------------------
+
+Release 1.4 changes the log's counter record by metal and vias alone, on release 1.3's routed layouts of both steppings. Data word ``n`` of a counter record carries ``n`` in bits 28:24, and the record's first word carries a two-bit sequence number in bits 1:0 (the interface description, section "Counter record and fail counters"). Every other record, field, port, timing budget and the throughput are those of release 1.3. Layouts of release 1.3 write the old format.
+
+Each stepping's release 1.4 layout is built from its release 1.3 routed database, whose final DEF must have release 1.3's SHA-256 (``eco/base.sha256``), by the patch table ``eco/counter_tag.tsv`` (``make metal-eco``, ``make metal-eco-b``). The same 33 spare cells do the same work in both steppings. No cell was added, removed, moved or resized, fill, tie cells and diodes included, the pins and the outline are unchanged, and no wire or via on TopVia1 or TopMetal1 changed. The masks that change are listed below. Both ECO layouts have their own sign-off configurations, ``signoff/xru_eco.toml`` and ``signoff/xru_b_eco.toml``, and their own hand-off views in ``hand_off/xru_eco/`` and ``hand_off/xru_b_eco/``. Use those views for a chip with release 1.4, and ``hand_off/xru/`` and ``hand_off/xru_b/`` for release 1.3.
+
+Spare cells in use
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - function
+   * - band20
+     - mux2, xnor2, nor2, nand2, o21ai, a21oi, buf
+     - index bits 1 to 3 from the word counter's decode, and a copy of the counter header select
+   * - band16
+     - nor2, xnor2, buf, nand2, o21ai, a21oi, mux2
+     - index bits 0 and 4, a copy of the data word select, the gated index bits 25 to 27, and bit 24
+   * - band23
+     - inv, nand2, xnor2, o21ai, nor2, a21oi, mux2
+     - log memory data bits 25 to 28, beside their pins
+   * - band11
+     - flop, leaf buffer, drive buffer, xnor2, nand2, a21oi, o21ai
+     - sequence number bit 0 and the next state of both bits
+   * - band4
+     - flop, leaf buffer, drive buffer
+     - sequence number bit 1
+   * - band22, band21
+     - mux2 each
+     - log memory data bits 0 and 1, beside their pins
+
+``hand_off/xru_eco/xru_spares.tsv`` and ``hand_off/xru_b_eco/xru_spares.tsv`` mark each of these cells with its function in their ``used`` column. The spare clock lists of release 1.4 leave out groups band11 and band4, whose flops and leaf buffers are in use.
+
+New registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - cell
+     - clock
+     - reset
+   * - ``u_record.counter_sequence[0]``
+     - ``spare_band11_flop_0``
+     - ``spare_band11_leaf_0`` on ``clknet_0__01352_``
+     - the reset net of fail counter 6, bit 1
+   * - ``u_record.counter_sequence[1]``
+     - ``spare_band4_flop_0``
+     - ``spare_band4_leaf_0`` on ``clknet_0__01352_``
+     - the reset net of fail counter 3, bit 10
+
+The registers carry the RTL's names on their output nets. Their clock is the root net below fail counter group 0's clock gate, whose enable is true at every clear of the counters, the only edge at which the number advances. The net had two loads, so it has four now. Their reset is ``rst_n`` through the core reset synchronizer, as for the fail counters, and ``log_rst_n`` does not reach them.
+
+The two registers are on no scan chain. Their scan enable and scan data pins stay tied low as the pool left them, so both steppings keep release 1.3's sixteen chains, B keeps A's chains, and the scan shift check passed on both ECO layouts. With them the block has these unscanned registers: the 9 spare flops still free and the two sequence registers. Stitching them in would change the chains' lengths and order, which a metal-only change must not do. A test of the chip therefore cannot set or observe them by scan; the functional path that reads them is the log.
+
+Masks
+~~~~~
+
+The layer comparison (``make gds-layers``, ``GDS_BASE`` and ``GDS_CHANGED``) lists the layers whose drawn shapes differ between release 1.3's and release 1.4's GDS of each stepping. In run 23 it found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - A, area of difference
+     - B, area of difference
+   * - Metal2
+     - 137.6 um²
+     - 114.6 um²
+   * - Via1
+     - 2.17 um²
+     - 2.02 um²
+   * - Metal3
+     - 421.0 um²
+     - 452.7 um²
+   * - Via2
+     - 7.19 um²
+     - 7.18 um²
+   * - Metal4
+     - 833.1 um²
+     - 916.0 um²
+   * - Via3
+     - 2.49 um²
+     - 3.07 um²
+   * - Metal5
+     - 823.4 um²
+     - 815.5 um²
+   * - Via4
+     - 2.35 um²
+     - 2.06 um²
+
+Metal1, TopVia1, TopMetal1 and every layer below Metal1 are unchanged in both steppings, so a chip with release 1.4 needs new masks for Metal2 to Metal5 and Via1 to Via4 of the stepping that it uses.
+
+The ECO layouts rebuild bit for bit from the release commit at 8 threads, from bases with the sums given under "Spare cells". Their final DEFs had these SHA-256 sums in run 23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping
+     - file
+     - SHA-256
+   * - A
+     - ``build/xru_eco/final.def``
+     - ``8fc2704ffe50aa8f7498b3f4e051dae3b72a9e5740bf07221a1bc02d5e4ffab4``
+   * - B
+     - ``build/xru_b_eco/final.def``
+     - ``d60c0935c5a31aa7143285f3b707468cd7514970dc19e258837dbfa4d23e95d7``
 
 Stepping B
 ----------

@@ -553,6 +553,26 @@ No spare lies in the strip that B gives up. The groups along B's east edge stop 
 
 The pool is created once, by a stage of A's flow after the scan chains are stitched and before detailed placement, so that the stitcher never sees a flop without a clock. The spares stand at planned places and are fixed, and legalization places the other cells around them. The logic spares and their tie nets are marked so that no repair, recovery or buffer removal resizes, moves or removes them. The spare flops and gates are left free of that mark, because the tree builder stops on a register that it may not touch, and their fixed place and constant inputs keep every repair off them. Stepping B starts from A's routed database, keeps every spare and its tie cells at A's places and creates none of its own.
 
+Metal-only change (ECO 1)
+-------------------------
+
+Release 1.4 makes the change described under "Counter record tags" (the counter record's index and sequence number) in metal and vias alone, on release 1.3's routed layouts of both steppings. ``rtl/``, ``model/`` and ``tb/`` stay release 1.3's, and so does every script that builds the base, so ``make`` still rebuilds release 1.3's databases. The change to the RTL, the model and the testbench is a patch each in ``eco/``, which ``make eco-sources`` applies to copies under ``build/eco/src/``. A patch that needs an offset or fuzz to apply fails.
+
+The patch was derived from the compare points that changed. The patched RTL was synthesized by the project's synthesis and compared with release 1.3: the changed points are the two new registers and seven data pins of the log memory, ``A_DIN[28:24]`` and ``A_DIN[1:0]``, since ``write_data`` reaches the macro with no register between. Everything else, the other 25 data pins included, is unchanged. The patch table ``eco/counter_tag.tsv`` gives, one pin a line, the spare cells, the existing nets they join (named by a pin of a cell that both steppings have, because B's repairs renamed the buffered nets) and the nets it creates. No tool computed it. It implements:
+
+- the data word index, ``pair = special_word - 1``: bit 0 is ``!w0``, and bit ``k`` is ``w[k]`` XNOR the OR of the lower bits, built from the OR chain and the inverted bits that the word counter's decode already holds;
+- on each data pin ``k`` of 28:24, the index bit where the data word select ``_02945_`` is true, else the old value. In a counter data word the old bits 31:24 are 0, so the new value is ``old | (select & index)``;
+- on ``A_DIN[1:0]``, the sequence number where the counter header select is true (``_02834_`` is its complement), else the old value;
+- ``counter_sequence``, two spare flops that take ``seq ^ clear`` and ``seq1 ^ (seq0 & clear)`` on every edge of their gated clock.
+
+The selects and decode nets were chosen by their logic in both steppings' netlists, not by name alone: the repair of release 1.3 put an inverter pair on ``w4``, so the net that synthesis named ``!w4`` carries ``w4`` in both layouts. A first version took the header select straight to two muxes 200 to 290 um away and put two gates and a 400 um wire on a data pin's old path, and B's setup at ``A_DIN[25]`` fell to -0.371 ns at the slow corner from +1.60 ns. In the table as released each select feeds one spare buffer, the gated index bits are formed in band16 and the last gate of each of bits 25 to 28 stands in band23, about 100 um from its pin, so the old value crosses one gate. The seven changed data pins of the log memory then keep at least 0.686 ns of setup in B and 1.246 ns in A at the slow corner on the layout tool's extraction (run 23), and the worst setup and hold of both layouts are those of release 1.3.
+
+The stage ``flow/metal_eco.tcl`` reads the base's ``final.odb``, checks every line of the table, clears the do-not-touch mark of each cell and net that it reconnects and of nothing else, and makes the connections. Only the touched nets are routed again. The router would otherwise move neighbours and clock leaf nets, so ``flow/metal_eco_route.tcl`` routes in a scratch copy read from the DEF in which every other net is held as special wiring, and ``scripts/def_splice.py`` splices the touched nets' new wiring into the patched DEF. A net that only gained pins keeps its wiring, and the router adds the branch. ``flow/metal_eco_check.tcl`` then requires no router DRC, no antenna violation and every touched net routed, and compares the result with the base: components, pins, special nets and TopMetal1 must be unchanged, and any untouched net whose wiring differs fails the stage. An antenna repair may connect a pool diode to a signal net or change layers, but on a clock net only a layer change, since a diode would be one load too many. Neither was needed.
+
+The sequence registers take their clock through their own groups' leaf buffers from ``clknet_0__01352_``, the root net under fail counter group 0's clock gate. That gate's enable holds ``counters_clear``, so the registers see every edge at which the number can advance. The net had two loads. Their reset comes from two reset nets of the fail counters with room, in both steppings. They stay on no scan chain.
+
+The sign-off command's ``rtl`` check relates each ECO layout to the patched RTL, and its ``equiv`` check relates it to ``files.synth``. With a fresh synthesis of the patched RTL as ``files.synth``, the equivalence proof left the next states of five ``s3_count`` bits undecided, because that synthesis builds the slices' counts anew and differently from release 1.3's netlist, which the layout still holds. ``files.synth`` is therefore release 1.3's synthesized netlist with the cones of the changed compare points copied in from the fresh synthesis (``scripts/eco_reference.py``, ``make eco-reference``): the two registers and the cones of the seven data pins, 246 cells, with 105 cells of release 1.3 that then drive nothing swept. The ``rtl`` check still relates the layout to the patched RTL, so the copied cones are checked against the RTL as well, and the 24 ``s3_count`` points rest on random runs there as in release 1.3.
+
 Sizes and margins
 -----------------
 
