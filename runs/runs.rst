@@ -41,6 +41,8 @@ Run  Stage reached          Setup      TNS        Hold       Overflow  DRC      
 22t  global route (trials)  +0.175 to  0          +0.100 ns  1 (last)  n/a        n/a          17_release_1_3.rst
                             +0.191 ns
 22   release, new clone     +0.361 ns  0          +0.048 ns  3 edges   0 and 0    728,362 um2  17_release_1_3.rst
+23t  ECO stage (trials)     +0.199 ns  0          +0.072 ns  n/a       0          n/a          18_release_1_4.rst
+23   ECO 1, new clone       +0.361 ns  0          +0.048 ns  n/a       0 and 0    728,362 um2  18_release_1_4.rst
 ===  =====================  =========  =========  =========  ========  =========  ===========  ================================
 
 Runs 1 to 5 used the RTL of the first synthesis (40,980 cells, before commit 334f182), runs 6 and 7 RTL
@@ -111,6 +113,7 @@ B5   release run, run 19    +0.285 ns  0          +0.024 ns  0 edges   0 and 0  
 B6   release run, run 20    +0.369 ns  0          +0.082 ns  3 edges   0 and 0    723,724 um2
 B7   release run, run 21    +0.341 ns  0          +0.062 ns  2 edges   0 and 0    730,653 um2
 B8   release run, run 22    +0.362 ns  0          +0.037 ns  3 edges   0 and 0    736,461 um2
+B9   ECO 1, run 23          +0.362 ns  0          +0.037 ns  n/a       0 and 0    736,461 um2
 ===  =====================  =========  =========  =========  ========  =========  ===========
 
 B1 started from A's stitched database and failed the frozen check against A's logic. B2 and B3 start
@@ -118,4 +121,4 @@ from A's routed database, and B3 is the whole sign-off run of B2's layout, which
 run 18, on A's layout after the restart change: sign-off passed, and B's floorplan check failed on
 utilization alone (48.44%).
 
-B5 is B's part of run 19, on 4,286 sites and without the rail stacks beside the pin window. B6 is B's part of run 20, on the same outline, with the RTL and clock tree stage of release 1.1. Row 21t holds the three plans of the spare pool on A (whole flows from run 20's stitched placement), and 21 and B7 are run 21, with the pool; their cell area includes the pool's 5,913 um2. Row 22t holds the trials of the clk trunk on A at global route, from run 21's placed database, and 22 and B8 are run 22, release 1.3, with the planned trunk.
+B5 is B's part of run 19, on 4,286 sites and without the rail stacks beside the pin window. B6 is B's part of run 20, on the same outline, with the RTL and clock tree stage of release 1.1. Row 21t holds the three plans of the spare pool on A (whole flows from run 20's stitched placement), and 21 and B7 are run 21, with the pool; their cell area includes the pool's 5,913 um2. Row 22t holds the trials of the clk trunk on A at global route, from run 21's placed database, and 22 and B8 are run 22, release 1.3, with the planned trunk. Row 23t holds the trials of ECO 1 on A, the metal-only stage on copies of run 22's routed database with the flow's own extraction after it, and 23 and B9 are the ECO layouts of run 23, release 1.4, signed off against run 22's layouts, which run 23 rebuilt bit for bit. An ECO routes only the nets that it touches and has no global route of the whole design, so its rows give no overflow; their cell area is the base's, since no cell was added or changed.
