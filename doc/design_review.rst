@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached, rows 38 to 46 cover the power work of release 1.1, and rows 47 to 55 the spare-cell pool of release 1.2, and rows 56 to 62 the clock trunk of release 1.3. This table keeps each fault, its severity, the fix and the test or run that covers it.
+The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached, rows 38 to 46 cover the power work of release 1.1, and rows 47 to 55 the spare-cell pool of release 1.2, rows 56 to 62 the clock trunk of release 1.3, and rows 63 to 72 the metal-only change of release 1.4 (ECO 1). This table keeps each fault, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -385,3 +385,63 @@ The plan was examined against the requirements by working concrete cases through
      - One ``make signoff`` of the release commit, then the release runs.
      - Run 22.
      - run 22: SIGNOFF PASS on both (29 and 30 passed) and every project check passed, the trunk check included; setup +0.361 / +0.362 ns, hold +0.048 / +0.037 ns, ``clk`` insertion 2.008 / 2.024 ns, ``log_clk`` 1.939 / 1.623 ns; A 28.67 and 1.583 mW, B 29.17 and 1.583 mW; B strict-equivalent to A; release runs SIGNOFF PASS on both (30 and 31 passed)
+   * - 63
+     - ECO 1 changes the log's data word, and ``write_data`` drives the log memory's data pins with no register between. A patch taken from the changed registers' cones alone holds the two new registers and their next state, and the layout counts the number but never writes it.
+     - serious
+     - The patch is derived from every compare point that changed between release 1.3's synthesis and the patched RTL's: the two registers and the data pins ``A_DIN[28:24]`` and ``A_DIN[1:0]``. The patch table connects all of them.
+     - The sign-off command's ``rtl`` and ``equiv`` checks on the ECO layouts, run on the whole patch before the layouts were signed off.
+     - trials before run 23 (row 23t of the run table): ``rtl`` 7 of 7 items passed on A's ECO layout, the new registers and the macros' pins included; ``equiv`` 6 of 6 against the reference of row 68; ``frozen`` 5 of 5. A first version of the table with index bit 4 built from the wrong polarity of ``w4`` failed the equivalence checker at ``A_DIN[28]``. Run 23: ``rtl`` 7 of 7, ``equiv`` 6 of 6 and ``frozen`` 5 of 5 on both ECO layouts
+   * - 64
+     - The integration notes promise that a spare flop taken into use stays off the chains and that B keeps A's chains. Stitching the new registers into the nearest chain could pick different chains in A and B, since B was placed anew, and would move every later flop of the chain.
+     - serious
+     - The two sequence registers stay on no chain in both steppings, with their scan pins tied low as the pool left them. The integration notes list them with the free spare flops as the block's unscanned registers, with the reason.
+     - The scan shift check through release 1.3's sixteen chains on both ECO layouts.
+     - run 23: ``make eco-checks`` shifts all 16 chains cleanly on both ECO layouts
+   * - 65
+     - The layouts rebuild bit for bit only at the Makefile's 8 threads. Four sign-off runs at fewer threads could start the ECO from a base that was never released, and four runs at 8 threads on the same cores would not end in three hours.
+     - serious
+     - ``make signoff`` builds both bases at 8 threads and stops unless both final DEFs have release 1.3's SHA-256 (``eco/base.sha256``). The ECO stages then run, and the four sign-off runs go side by side, each with its checks on cores of its own (0-3, 4-7, 8-11, 12-14).
+     - The sum check in the recorded run, ``make eco-base-check-fails`` on a base with one spare moved by a site, and each part's cores and time in the run record.
+     - run 23: both bases OK, the changed base rejected; the four parts' times are in the run record
+   * - 66
+     - CI had 380 s left in release 1.3. A reroute of an ECO takes 6 to 12 minutes at this size with a plain detailed route, and a bench run for each new configuration would double the bench time, though both share one design and bench.
+     - serious
+     - CI runs the patched bench once, for A's ECO configuration, and the ECO stage on the routed A that it already builds reroutes only the patch's own nets, followed by the frozen check alone. The rest stays in ``make signoff``.
+     - The measured CI time in the README.
+     - CI on a clean clone of the release commit d3f3957: 22 of 22 in 586 s on 4 cores beside the release runs of run 23; the ECO stage and its frozen check took 70 s
+   * - 67
+     - The spare scripts counted every ``spare_*`` cell as free, so the reach would still print 560.1 um for flops with the east band's two flops in use, and a ``used`` column in release 1.3's lists would change release 1.3's views under its rebuilt check.
+     - serious
+     - The ECO stage writes the list of the spares it used. The list, reach and clock commands read it with ``--used``, reach leaves the used cells out and lists every place beyond a bound, and only the ECO's own lists carry the ``used`` column.
+     - The reach of the remaining pool on both ECO layouts, release 1.3's lists under their rebuilt check, and ``make check-spares-eco-fails``.
+     - run 23: release 1.3's configurations pass ``rebuilt``; the remaining pool's reach is in the run record, with the flops at up to 879 um from band4 and the places beyond the bounds in the README
+   * - 68
+     - A fresh synthesis of the patched RTL rebuilds the slices' counts differently from release 1.3's netlist, which the layout keeps, so the equivalence proof of the layout against it can be left undecided.
+     - minor
+     - ``files.synth`` is release 1.3's synthesized netlist with the cones of the changed compare points copied in from the fresh synthesis (``make eco-reference``). The ``rtl`` check relates the layout to the patched RTL.
+     - The ``equiv`` check against the fresh synthesis and against the reference.
+     - trials before run 23: against the fresh synthesis 5 of 6067 registers undecided (``s3_count`` of slices 2 and 5); against the reference 6 of 6 items passed in 32 s; run 23: 6 of 6 on A's ECO layout against the reference, and on B's against A's ECO netlist
+   * - 69
+     - A pool diode on a clock net with eight loads would be a ninth load, and the flow's do-not-touch marks on the spares and tie nets would stop the ECO from reconnecting them or could be left cleared on cells that it never used.
+     - minor
+     - Antennas on clock nets are mended by a layer change alone, the stage types a new net driven from a clock buffer as a clock net, and it clears the mark on each cell and net that it reconnects and puts the base's marks back on everything else.
+     - The stage's report and check.
+     - run 23: no antenna violation and no repair needed in either stepping
+   * - 70
+     - The first version of the patch put two long loads on the counter header select ``_02834_`` and two gates and a 400 um wire on a data pin's old path, both on the path from the record queue's count to the log memory's data pins.
+     - moderate
+     - Each select feeds one spare buffer, the gated index bits are formed near the word counter and the last gate of bits 25 to 28 stands in band23 beside the pins, so an old value crosses one gate.
+     - The router's extraction of both ECO layouts at the data pins, and sign-off's slack.
+     - first version: B -0.371 ns at ``A_DIN[25]`` (base +1.60 ns); released table, run 23's layouts: the seven pins keep at least 0.686 ns (B) and 1.246 ns (A), worst setup and hold as in release 1.3
+   * - 71
+     - The clock check's skew line counted the SRAM clock pins, which arrive early by design, and the trunk pictures' labels overlapped the macros.
+     - minor
+     - The line counts registers alone and says so, and the pictures set names where they cover the fewest lines.
+     - The clock check on both layouts, and the pictures in ``runs/``.
+     - clk skew over registers 0.996 ns (A) and 1.034 ns (B) on release 1.3's layouts, against 1.572 ns with the SRAM pins
+   * - 72
+     - Release 1.4 must meet every target of the requirements and ECO 1's own targets on both steppings, with release 1.3's configurations still signed off.
+     - moderate
+     - One ``make signoff`` of the release commit for all four configurations, then the release runs of both ECO configurations.
+     - Run 23.
+     - run 23: SIGNOFF PASS on all four configurations (29, 30, 31 and 30 passed) and every project check passed; release runs of both ECO configurations SIGNOFF PASS (32 and 31 passed). ECO layouts: setup +0.361 / +0.362 ns, hold +0.048 / +0.037 ns, 71 nets rerouted, no cell changed, ``clk`` insertion 2.072 / 2.095 ns read back from the DEF (release 1.3 read the same way: equal), power check 28.67 and 1.583 mW / 29.17 and 1.583 mW
