@@ -19,6 +19,7 @@ set faults {}
 proc fault {text} { lappend ::faults $text; puts "FAIL $text" }
 proc pass {text} { puts "pass $text" }
 
+# Settings may give clock_insertion_limits, in ns by clock name. A clock that they leave out keeps 2.7 ns.
 set insertion_limit 2.7
 set gated_share_target 0.90
 set gates_in_series_limit 2
@@ -136,8 +137,10 @@ foreach clock [all_clocks] {
     set latest_register [expr {max($latest_register, $late)}]
   }
   if {$sinks == 0} { fault "$name reaches no register"; continue }
-  set text [format "%s insertion delay %.3f ns at %d sinks, limit %.1f ns" $name $latest $sinks $insertion_limit]
-  if {$latest > $insertion_limit} { fault $text } else { pass $text }
+  set limit $insertion_limit
+  if {[info exists clock_insertion_limits] && [dict exists $clock_insertion_limits $name]} { set limit [dict get $clock_insertion_limits $name] }
+  set text [format "%s insertion delay %.3f ns at %d sinks, limit %s ns" $name $latest $sinks [format %g $limit]]
+  if {$latest > $limit} { fault $text } else { pass $text }
   puts [format "%s skew over registers %.3f ns (%.3f to %.3f ns at %d registers, SRAM pins aside)" $name \
     [expr {$latest_register - $earliest_register}] $earliest_register $latest_register $registers]
   dict for {gate port} $unit_gates {

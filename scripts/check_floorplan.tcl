@@ -45,10 +45,18 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$core_width * $core_height}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-set text [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2), target %.1f%% +- %.1f; %d spare cells (%s) of %.0f um2 counted in, %.2f%% without them" \
-  [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $utilization_target}] [expr {100 * $utilization_band}] \
-  $spares $spare_pattern $spare_area [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
-if {abs($utilization - $utilization_target) > $utilization_band} { fault $text } else { pass $text }
+set without_spares [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}]
+# Settings with utilization_limit hold utilization under that ceiling, in place of the band around the target.
+if {[info exists utilization_limit]} {
+  set text [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2), limit %.2f%%; %d spare cells (%s) of %.0f um2 counted in, %.2f%% without them" \
+    [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $utilization_limit}] $spares $spare_pattern $spare_area $without_spares]
+  if {$utilization > $utilization_limit} { fault $text } else { pass $text }
+} else {
+  set text [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2), target %.1f%% +- %.1f; %d spare cells (%s) of %.0f um2 counted in, %.2f%% without them" \
+    [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $utilization_target}] [expr {100 * $utilization_band}] \
+    $spares $spare_pattern $spare_area $without_spares]
+  if {abs($utilization - $utilization_target) > $utilization_band} { fault $text } else { pass $text }
+}
 
 # Macros: found by plan, inside B's outline, in their orientation
 foreach {name master pattern orientation} $macro_plan {

@@ -52,13 +52,21 @@ proc cell_power {window vcd} {
 
 set full [cell_power "full load" $::env(FULL_VCD)]
 set idle [cell_power idle $::env(IDLE_VCD)]
+set faults 0
 set ratio [expr {$idle / $full}]
 set text [format "idle standard-cell power %.3f mW is %.1f%% of full load (%.3f mW), limit %.0f%%" \
   [expr {1e3 * $idle}] [expr {100 * $ratio}] [expr {1e3 * $full}] [expr {100 * $idle_limit}]]
-if {$ratio > $idle_limit} {
-  puts "FAIL $text"
-  puts "Power check: 1 fault"
+if {$ratio > $idle_limit} { puts "FAIL $text"; incr faults } else { puts "pass $text" }
+
+# Absolute limits, where the settings give them
+foreach {window power limit} [list "full-load" $full full_power_limit_mw idle $idle idle_power_limit_mw] {
+  if {![info exists $limit]} continue
+  set text [format "%s standard-cell power %.3f mW, limit %s mW" $window [expr {1e3 * $power}] [format %g [set $limit]]]
+  if {1e3 * $power > [set $limit]} { puts "FAIL $text"; incr faults } else { puts "pass $text" }
+}
+
+if {$faults} {
+  puts "Power check: $faults [expr {$faults == 1 ? "fault" : "faults"}]"
   exit 1
 }
-puts "pass $text"
 puts "Power check: all targets met"

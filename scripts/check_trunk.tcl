@@ -277,6 +277,60 @@ if {!$counted} {
   }
 }
 
+# SRAM clock pins against their own capturing registers: the flops whose data input the read data of the
+# pin's port reaches through logic alone. The read path has only the SRAM clock's lead on that flop's clock
+# for its wire, so the pin must arrive no later than the earliest of them. A port whose read data drives
+# nothing, such as the log SRAM's write port, has no capturing registers.
+proc capturing_flops {iterm} {
+  set inst [$iterm getInst]
+  set port [string range [[$iterm getMTerm] getName] 0 end-3]
+  set outputs [get_pins -quiet "[$inst getName]/${port}DOUT*"]
+  set loaded 0
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [string match "${port}DOUT*" [[$output getMTerm] getName]] && [$output getNet] ne "NULL"} {
+      if {[llength [loads [$output getNet]]]} { set loaded 1 }
+    }
+  }
+  set flops {}
+  if {$outputs ne ""} {
+    foreach pin [sta::get_fanout -from $outputs -flat -endpoints_only] {
+      set load [sta::sta_to_db_pin $pin]
+      if {$load eq "NULL" || $load eq ""} continue
+      set name [[$load getInst] getName]
+      if {[dict exists $::registers $name] && [dict get $::registers $name] eq "flop"} { dict set flops $name [$load getInst] }
+    }
+  }
+  list $loaded [dict values $flops]
+}
+
+puts [format "%-52s %9s %13s %13s %14s" "SRAM clock pin" registers "earliest (ns)" "own lead (ns)" "mean lead (ns)"]
+foreach {region kind box macros} $regions {
+  if {$kind ne "srams"} continue
+  foreach iterm [trunk_sram_pins $macros] {
+    set value [arrival $iterm]
+    lassign [capturing_flops $iterm] loaded flops
+    set earliest ""
+    set unknown {}
+    foreach flop $flops {
+      set register_arrival [arrival [$flop findITerm CLK]]
+      if {$register_arrival eq ""} { lappend unknown [$flop getName]; continue }
+      set earliest [expr {$earliest eq "" ? $register_arrival : min($earliest, $register_arrival)}]
+    }
+    set own_lead [expr {$value eq "" || $earliest eq "" ? "" : $earliest - $value}]
+    set mean_lead [expr {$value eq "" || !$counted ? "" : $register_mean - $value}]
+    puts [format "%-52s %9d %13s %13s %14s" [pin_name $iterm] [llength $flops] [ns $earliest] [ns $own_lead] [ns $mean_lead]]
+    if {[llength $unknown]} { fault "[llength $unknown] registers of [pin_name $iterm] have no clock arrival, for example [lindex $unknown 0]" }
+    if {![llength $flops]} {
+      if {$loaded} { fault "the read data of [pin_name $iterm] reaches no flop" }
+      continue
+    }
+    if {$own_lead eq ""} continue
+    if {$own_lead < 0} {
+      fault [format "%s arrives %.3f ns after the earliest of its %d capturing registers" [pin_name $iterm] [expr {-$own_lead}] [llength $flops]]
+    }
+  }
+}
+
 # Unit gates of clk, for the record: the clock check holds their arrival
 set branch_regions {}
 foreach {region kind box macros} $regions { dict set branch_regions [trunk_branch_net $region] $region }
