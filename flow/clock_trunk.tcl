@@ -210,10 +210,12 @@ proc trunk_layout {tap_regions} {
     lappend placed [list $cx $cy [expr {$cx + [$master getWidth]}] [expr {$cy + [$master getHeight]}]]
     lappend layout [list $name $master_name $region $cx $cy $orient]
     if {$region ni $tap_regions} continue
-    set tap [$db findMaster $::trunk_tap_buffer]
+    set tap_master $::trunk_tap_buffer
+    if {[info exists ::trunk_delay_taps] && $region in $::trunk_delay_taps} { set tap_master $::trunk_delay_tap_buffer }
+    set tap [$db findMaster $tap_master]
     lassign [trunk_place $tap [expr {$cx / $dbu}] [expr {$cy / $dbu}] $placed] tx ty torient
     lappend placed [list $tx $ty [expr {$tx + [$tap getWidth]}] [expr {$ty + [$tap getHeight]}]]
-    lappend layout [list [trunk_tap_buffer_name $region] $::trunk_tap_buffer $region $tx $ty $torient]
+    lappend layout [list [trunk_tap_buffer_name $region] $tap_master $region $tx $ty $torient]
   }
   return $layout
 }
@@ -354,6 +356,9 @@ proc build_trunk {} {
     if {$count == 0} { error "Clock trunk: region $region holds no clock sink, and the plan gives it a branch" }
     if {$kind eq "registers" && $count > $::trunk_direct_sinks && [llength $units($region)] && [llength $others($region)]} {
       lappend tap_regions $region
+    } elseif {$kind eq "registers" && [info exists ::trunk_delay_taps] && $region in $::trunk_delay_taps} {
+      # A region named for a delay tap gets one whatever it holds, to bring its arrival level with the others.
+      lappend tap_regions $region
     }
   }
 
@@ -389,6 +394,10 @@ proc build_trunk {} {
       [$inst findITerm A] connect [$block findNet [trunk_branch_net $region]]
       [$inst findITerm X] connect $tap_net
       foreach iterm $others($region) { $iterm disconnect; $iterm connect $tap_net }
+      if {[info exists ::trunk_delay_taps] && $region in $::trunk_delay_taps && [llength $others($region)] <= $::trunk_direct_sinks} {
+        puts "Clock trunk: $region tap $name $at: [llength $others($region)] sinks driven directly"
+        continue
+      }
       lappend build_nets [trunk_tap_net $region]
       puts "Clock trunk: $region tap $name $at: [llength $others($region)] sinks for the tree builder"
       continue

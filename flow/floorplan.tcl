@@ -72,6 +72,7 @@ set window_left [expr {$west_end + $macro_halo}]
 set window_right [expr {$window_left + $north_window}]
 set east_left [expr {$window_right + $macro_halo}]
 set log_left [expr {$stepping_b_right - [macro_width log]}]
+if {[info exists log_east_end]} { set log_left [expr {$core_left + $log_east_end - [macro_width log]}] }
 
 # Rows from the north edge down, and S1 on the south edge
 set n1_bottom [expr {$core_top - [macro_height seed0]}]
@@ -107,6 +108,24 @@ foreach {name master pattern orientation} $macro_plan {
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Rows without a supply stripe
+# A row between the log SRAM's halo and a near east edge is a few um long, and no TopMetal1 stripe crosses
+# it (the stripes stand at a quarter pitch from the core's west edge and every half pitch after).
+if {[info exists remove_unstriped_rows] && $remove_unstriped_rows} {
+  set core [$block getCoreArea]
+  set stripe_first [expr {[$core xMin] + round($topmetal1_pitch / 4 * $dbu)}]
+  set stripe_step [expr {round($topmetal1_pitch / 2 * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set stripe [expr {$stripe_first + int(ceil(([$box xMin] - $stripe_first) / double($stripe_step))) * $stripe_step}]
+    if {$stripe > [$box xMax]} {
+      puts [format "Floorplan: row %s at x %.2f to %.2f um has no stripe and is removed" [$row getName] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      odb::dbRow_destroy $row
+    }
+  }
+}
 
 # Pin window beside N3
 # Every north-south route between the seed channel and the middle band passes the window, and cells placed

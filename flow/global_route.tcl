@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/stage.tcl
 set_thread_count $threads
 open_built_stage shift_hold
+add_spare_keepouts
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $route_adjustments {

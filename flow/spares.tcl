@@ -15,18 +15,20 @@ set dbu [$block getDbUnitsPerMicron]
 # blockage covers the rest of the strip, and the cells in it move to its edge ahead of legalization.
 set core [$block getCoreArea]
 set strip_limit [expr {round(($spare_strip_edge + $spare_strip_depth) * $dbu)}]
-odb::dbBlockage_create $block $strip_limit [$core yMin] [$core xMax] [$core yMax]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  set width [[$inst getMaster] getWidth]
-  if {$x + $width > $strip_limit} {
-    $inst setLocation [expr {$strip_limit - $width}] $y
-    incr moved
+if {$strip_limit < [$core xMax]} {
+  odb::dbBlockage_create $block $strip_limit [$core yMin] [$core xMax] [$core yMax]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $strip_limit} {
+      $inst setLocation [expr {$strip_limit - $width}] $y
+      incr moved
+    }
   }
+  puts [format "Spares: %d cells moved out of the strip beyond %.2f um" $moved [expr {$strip_limit / double($dbu)}]]
 }
-puts [format "Spares: %d cells moved out of the strip beyond %.2f um" $moved [expr {$strip_limit / double($dbu)}]]
 
 # Pool cells at their planned places, fixed, so that legalization places the other cells around them
 set orientations {N R0 FS MX}

@@ -144,3 +144,88 @@ proc report_stage_timing {name} {
   report_clock_skew -scene fast >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+# Spare pins kept clear of other nets
+# Other nets' wires over a spare's pin leave a later change in metal no way to reach it. Where the settings
+# name keep-out layers, the spares' tie nets come off their loads before global routing, every spare signal
+# pin gets a keep-out on those layers, and the other nets are routed around them. After detailed routing
+# the keep-outs come off and the tie nets, which a change would reroute anyway, are routed alone.
+proc spare_pin_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_spare $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set box [$iterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc spare_tie_nets {} {
+  lmap net [[ord::get_db_block] getNets] { expr {[string match {spare_*_tie_*_low} [$net getName]] ? $net : [continue]} }
+}
+
+proc add_spare_keepouts {} {
+  if {![info exists ::spare_keepout_layers]} return
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set loads 0
+  foreach net [spare_tie_nets] {
+    set pins {}
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName] [[$iterm getMTerm] getName]"
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $inst setDoNotTouch $held
+      incr loads
+    }
+    $net setDoNotTouch 1
+    odb::dbStringProperty_create $net spare_tie_loads [join $pins ,]
+  }
+  set boxes [spare_pin_boxes]
+  foreach name $::spare_keepout_layers {
+    set layer [$tech findLayer $name]
+    foreach box $boxes { odb::dbObstruction_create $block $layer {*}$box }
+  }
+  puts "Spare keep-outs: [llength $boxes] spare pins kept clear on $::spare_keepout_layers, $loads tie loads taken off"
+}
+
+proc remove_spare_keepouts {} {
+  if {![info exists ::spare_keepout_layers]} return
+  set block [ord::get_db_block]
+  set boxes [spare_pin_boxes]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ni $::spare_keepout_layers} continue
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ni $boxes} continue
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+  set expected [expr {[llength $boxes] * [llength $::spare_keepout_layers]}]
+  if {$removed != $expected} { error "Spare keep-outs: $removed removed, $expected expected" }
+  set loads 0
+  foreach net [spare_tie_nets] {
+    set property [odb::dbStringProperty_find $net spare_tie_loads]
+    if {$property eq "NULL"} { error "Spare keep-outs: [$net getName] has no list of its loads" }
+    $net setDoNotTouch 0
+    foreach pin [split [$property getValue] ,] {
+      lassign $pin inst_name pin_name
+      set inst [$block findInst $inst_name]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      [$inst findITerm $pin_name] connect $net
+      $inst setDoNotTouch $held
+      incr loads
+    }
+    $net setDoNotTouch 1
+    odb::dbProperty_destroy $property
+  }
+  puts "Spare keep-outs: $removed removed, $loads tie loads connected again"
+}
