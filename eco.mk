@@ -63,5 +63,5 @@ eco-reference: $(ECO_REFERENCE)
 
 $(ECO_REFERENCE): $(SYNTH_NETLIST) eco-synth scripts/eco_reference.py
 	@mkdir -p $(@D)
-	python3 scripts/eco_reference.py --released $(SYNTH_NETLIST) --changed $(ECO_DIR)/synth/$(DESIGN).v \
+	$(PIN) python3 scripts/eco_reference.py --released $(SYNTH_NETLIST) --changed $(ECO_DIR)/synth/$(DESIGN).v \
 		$(addprefix --point ,$(ECO_POINTS)) --out $@

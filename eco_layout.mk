@@ -17,10 +17,10 @@ $(2)/final.def: $(2)/metal_eco.inputs
 	@tail -n 1 $(2)/metal_eco_patch.log
 	$$(eco_settings) $$(call layout,flow/metal_eco_route.tcl,$(2)/metal_eco_route.log)
 	@grep -E '^Metal ECO' $(2)/metal_eco_route.log
-	python3 scripts/def_splice.py splice $(2)/eco_patched.def $(2)/eco_route.def $(2)/eco_nets.tsv $(2)/eco_diodes.tsv \
+	$(PIN) python3 scripts/def_splice.py splice $(2)/eco_patched.def $(2)/eco_route.def $(2)/eco_nets.tsv $(2)/eco_diodes.tsv \
 		$(2)/eco_spliced.def
 	$$(eco_settings) $$(call layout,flow/metal_eco_check.tcl,$(2)/metal_eco_check.log)
-	python3 scripts/def_splice.py compare $(1)/final.def $(2)/final.def $(2)/eco_nets.tsv > $(2)/metal_eco.compare \
+	$(PIN) python3 scripts/def_splice.py compare $(1)/final.def $(2)/final.def $(2)/eco_nets.tsv > $(2)/metal_eco.compare \
 		|| { cat $(2)/metal_eco.compare; exit 1; }
 	cat $(2)/metal_eco.compare >> $(2)/metal_eco.rpt
 	@cat $(2)/metal_eco.rpt
@@ -99,11 +99,30 @@ eco-base-check-fails: $(ROUTED_DEF) $(B_ROUTED_DEF)
 	@cat $(BASE_FAULTS).log
 	@echo "The base check rejected the base with a spare moved"
 
+# Release 1.4's ECO layouts, which later work must leave as they are, and the same check on a copy of A's ECO
+# layout with one spare moved by a site, which must fail
+ECO_RELEASED_SUMS := eco/released.sha256
+RELEASED_FAULTS := $(CHECKS)/released_faults
+.PHONY: eco-released-check eco-released-check-fails
+eco-released-check:
+	@sha256sum --check $(ECO_RELEASED_SUMS) || { echo "An ECO layout differs from release 1.4's"; exit 1; }
+
+eco-released-check-fails: $(ECO_BUILD)/final.def $(B_ECO_BUILD)/final.def
+	@rm -rf $(RELEASED_FAULTS) && mkdir -p $(RELEASED_FAULTS)/$(ECO_BUILD) $(RELEASED_FAULTS)/$(B_ECO_BUILD)
+	awk '$$1 == "-" && $$2 == "spare_band4_flop_0" { $$7 = $$7 + 480 } { print }' $(ECO_BUILD)/final.def > $(RELEASED_FAULTS)/$(ECO_BUILD)/final.def
+	cp $(B_ECO_BUILD)/final.def $(RELEASED_FAULTS)/$(B_ECO_BUILD)/final.def
+	@grep -- '- spare_band4_flop_0 ' $(RELEASED_FAULTS)/$(ECO_BUILD)/final.def
+	@if (cd $(RELEASED_FAULTS) && sha256sum --check $(CURDIR)/$(ECO_RELEASED_SUMS)) > $(RELEASED_FAULTS).log 2>&1; then \
+		echo "The release check passed an ECO layout with a spare moved"; exit 1; fi
+	@cat $(RELEASED_FAULTS).log
+	@echo "The release check rejected the ECO layout with a spare moved"
+
 # Sign-off of the ECO layouts, each with the checks that read it
 signoff-eco:
 	@rm -f $(ECO_BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || touch $(ECO_BUILD)/signoff.failed
-	$(MAKE) --no-print-directory eco-probes eco-base-check-fails reset-state-eco-fails -o $(ROUTED_DEF) -o $(B_ROUTED_DEF) || touch $(ECO_BUILD)/signoff.failed
+	$(MAKE) --no-print-directory eco-probes eco-base-check-fails eco-released-check-fails reset-state-eco-fails -o $(ROUTED_DEF) -o $(B_ROUTED_DEF) \
+		-o $(ECO_BUILD)/final.def -o $(B_ECO_BUILD)/final.def || touch $(ECO_BUILD)/signoff.failed
 	$(MAKE) --no-print-directory eco-checks -o $(ECO_BUILD)/final.def -o $(B_ECO_BUILD)/final.def \
 		$(addprefix -o ,$(SIGNED_LAYOUT) $(B_ROUTED_DEF)) || touch $(ECO_BUILD)/signoff.failed
 	@if [ -e $(ECO_BUILD)/signoff.failed ]; then rm $(ECO_BUILD)/signoff.failed; echo "Sign-off of A's ECO layout or a check of the ECO failed"; exit 1; fi

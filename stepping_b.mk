@@ -60,7 +60,7 @@ B_FAST_SPEF := $(B_VIEWS)/$(DESIGN)_min.spef
 # B's core width in whole sites for 48% placed utilization, from this build's starting netlist and placement.
 # The result goes into flow/settings_b.tcl by hand, with its figures.
 b-width: $(B_BUILD)/outline_b.def $(B_BUILD)/detail_place.def
-	python3 scripts/stepping_b_width.py --lef $(CELL_LEF) $(MACRO_LEFS) --start $(B_BUILD)/outline_b.def \
+	$(PIN) python3 scripts/stepping_b_width.py --lef $(CELL_LEF) $(MACRO_LEFS) --start $(B_BUILD)/outline_b.def \
 		--placed $(B_BUILD)/detail_place.def --core-height 1462.86 --site 0.48 --a-sites 4873
 
 # Project checks on B
@@ -114,9 +114,9 @@ reset-state-b: $(B_ROUTED_NETLIST)
 check-power-b: $(B_ROUTED_NETLIST) $(B_TYPICAL_SPEF) $(B_ROUTED_DEF)
 	@mkdir -p $(B_CHECKS)
 	$(call simulate_dump,xru_tb,$(BENCH_SOURCES) $(B_ROUTED_NETLIST) $(SIM_MODELS) +test=workload +period_ns=7.14,$(B_CHECKS)/workload.log,BENCH PASS,$(B_CHECKS)/workload.vcd)
-	python3 scripts/vcd_window.py $(B_CHECKS)/workload.vcd $(B_CHECKS)/full.vcd xru_tb.dut \
+	$(PIN) python3 scripts/vcd_window.py $(B_CHECKS)/workload.vcd $(B_CHECKS)/full.vcd xru_tb.dut \
 		$$(awk '/^FIGURE full_start_ns/ {print $$3}' $(B_CHECKS)/workload.log) $$(awk '/^FIGURE full_end_ns/ {print $$3}' $(B_CHECKS)/workload.log)
-	python3 scripts/vcd_window.py $(B_CHECKS)/workload.vcd $(B_CHECKS)/idle.vcd xru_tb.dut \
+	$(PIN) python3 scripts/vcd_window.py $(B_CHECKS)/workload.vcd $(B_CHECKS)/idle.vcd xru_tb.dut \
 		$$(awk '/^FIGURE idle_start_ns/ {print $$3}' $(B_CHECKS)/workload.log) $$(awk '/^FIGURE idle_end_ns/ {print $$3}' $(B_CHECKS)/workload.log)
 	rm -f $(B_CHECKS)/workload.vcd
 	STEPPING_SETTINGS=$(B_SETTINGS) POWER_LIBS="$(TYPICAL_LIBS)" CHECK_DEF=$(B_ROUTED_DEF) CHECK_SPEF=$(B_TYPICAL_SPEF) VCD_SCOPE=xru_tb/dut \
@@ -129,7 +129,7 @@ power-split-b: $(B_ROUTED_DEF) $(B_TYPICAL_SPEF)
 	STEPPING_SETTINGS=$(B_SETTINGS) POWER_LIBS="$(TYPICAL_LIBS)" CHECK_DEF=$(B_ROUTED_DEF) CHECK_SPEF=$(B_TYPICAL_SPEF) VCD_SCOPE=xru_tb/dut \
 		FULL_VCD=$(B_CHECKS)/full.vcd IDLE_VCD=$(B_CHECKS)/idle.vcd SPLIT_TABLE=$(B_CHECKS)/power_split.tsv \
 		$(OPENROAD) scripts/power_split.tcl > $(B_CHECKS)/power_split.log 2>&1 || { tail -5 $(B_CHECKS)/power_split.log; exit 1; }
-	python3 scripts/power_split.py $(B_CHECKS)/power_split.tsv | tee $(B_CHECKS)/power_split.txt
+	$(PIN) python3 scripts/power_split.py $(B_CHECKS)/power_split.tsv | tee $(B_CHECKS)/power_split.txt
 
 # Supply sources for the [power] table of B's sign-off configuration
 power-sources-b: $(B_ROUTED_DEF)
@@ -159,7 +159,7 @@ B_SIGNED_LAYOUT := $(B_BUILD)/detail_place.def $(B_ROUTED_DEF) $(B_ROUTED_NETLIS
 signoff-b:
 	@rm -f $(B_BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN)_b.toml $(SIGNOFF_ARGS) || touch $(B_BUILD)/signoff.failed
-	@for check in $(B_OWN_CHECKS) equivalence-b; do \
+	@for check in $(B_OWN_CHECKS) spare-access-b equivalence-b; do \
 		$(MAKE) --no-print-directory $$check $(addprefix -o ,$(B_SIGNED_LAYOUT)) || touch $(B_BUILD)/signoff.failed; \
 	done
 	@if [ -e $(B_BUILD)/signoff.failed ]; then echo "Sign-off of stepping B or one of its checks failed"; exit 1; fi
@@ -192,26 +192,35 @@ picture-congestion-b: $(B_BUILD)/global_route.def
 b-clean:
 	rm -rf $(B_BUILD)
 
-.PHONY: gds-layers-b check-spares-eco-b check-spares-match-fails picture-spares-b picture-trunk-b views-check-b b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b picture-congestion-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
+.PHONY: spare-access-b gds-layers-b check-spares-eco-b check-spares-match-fails picture-spares-b picture-trunk-b views-check-b b b-place b-views b-checks b-checks-fail signoff-b signoff-b-quick early-b equivalence-b power-sources-b picture-routed-b picture-congestion-b b-clean $(B_OWN_CHECKS) check-pins-b-fails equivalence-b-fails
 
 # Reach of the pool on B, and B's pool against A's: the same cells at the same places
 check-spares-b: $(B_ROUTED_DEF)
-	python3 scripts/spares.py reach --def $(B_ROUTED_DEF) --pool $(SPARE_POOL) $(CELL_LEF) $(MACRO_LEFS)
+	$(PIN) python3 scripts/spares.py reach --def $(B_ROUTED_DEF) --pool $(SPARE_POOL) $(CELL_LEF) $(MACRO_LEFS)
+
+# Router access to B's spare pins, as for A
+spare-access-b: $(B_ROUTED_DEF)
+	@mkdir -p $(B_CHECKS)
+	STEPPING_SETTINGS=$(B_SETTINGS) SPARE_ACCESS_DEF=$(B_ROUTED_DEF) SPARE_ACCESS_TABLE=$(B_CHECKS)/spare_access.tsv \
+		$(OPENROAD) scripts/spare_access.tcl > $(B_CHECKS)/spare_access.log 2>&1 \
+		|| { tail -20 $(B_CHECKS)/spare_access.log; exit 1; }
+	@grep '^Spare access: not usable' $(B_CHECKS)/spare_access.log || true
+	@tail -n 1 $(B_CHECKS)/spare_access.tsv
 
 # Reach of the pool that a change leaves on B
 B_SPARE_USED_DEF ?= $(B_BUILD)_eco/final.def
 B_SPARE_USED ?= $(B_BUILD)_eco/eco_spares.tsv
 check-spares-eco-b: $(B_SPARE_USED_DEF) $(B_SPARE_USED)
-	python3 scripts/spares.py reach --def $(B_SPARE_USED_DEF) --pool $(SPARE_POOL) --used $(B_SPARE_USED) $(CELL_LEF) $(MACRO_LEFS)
+	$(PIN) python3 scripts/spares.py reach --def $(B_SPARE_USED_DEF) --pool $(SPARE_POOL) --used $(B_SPARE_USED) $(CELL_LEF) $(MACRO_LEFS)
 
 check-spares-match: $(B_VIEWS)/$(DESIGN)_spares.tsv $(VIEWS)/$(DESIGN)_spares.tsv
-	python3 scripts/spares.py match $(VIEWS)/$(DESIGN)_spares.tsv $(B_VIEWS)/$(DESIGN)_spares.tsv
+	$(PIN) python3 scripts/spares.py match $(VIEWS)/$(DESIGN)_spares.tsv $(B_VIEWS)/$(DESIGN)_spares.tsv
 
 # The same comparison with one of B's spares moved and another missing must fail.
 check-spares-match-fails: $(B_VIEWS)/$(DESIGN)_spares.tsv $(VIEWS)/$(DESIGN)_spares.tsv
 	awk -F'\t' 'BEGIN { OFS = "\t" } /^spare_/ && !moved { $$4 = $$4 + 0.48; moved = 1 } { print }' \
 		$(B_VIEWS)/$(DESIGN)_spares.tsv | sed '$$d' > $(B_BUILD)/spares_faulty.tsv
-	@if python3 scripts/spares.py match $(VIEWS)/$(DESIGN)_spares.tsv $(B_BUILD)/spares_faulty.tsv > $(B_BUILD)/spares_match_fails.log; then \
+	@if $(PIN) python3 scripts/spares.py match $(VIEWS)/$(DESIGN)_spares.tsv $(B_BUILD)/spares_faulty.tsv > $(B_BUILD)/spares_match_fails.log; then \
 		echo "The spare match passed a list with a moved and a missing spare"; exit 1; fi
 	@grep FAIL $(B_BUILD)/spares_match_fails.log
 	@echo "The spare match rejected a list with a moved and a missing spare"

@@ -26,6 +26,10 @@ steps=(
   "pin check rejects moved and reordered pins|make check-pins-b-fails"
   "constraints and taps on B's placed design|make early-b"
   "view check rejects faulty views|make views-check-fails"
+  "150 MHz grade: signoff lock and design|make signoff-150-function-ci"
+  "150 MHz grade: synthesis at 6.66 ns and the early checks on its netlist|make early-150-netlist"
+  "150 MHz grade: placement on B's outline, and the equivalence of the placed netlist with the patched RTL|make grade-place grade-equivalence"
+  "150 MHz grade: floorplan and scan targets|make grade-check-floorplan"
 )
 
 passed=0
