@@ -24,12 +24,13 @@ set full_power_limit_mw 32.8
 set idle_power_limit_mw 1.78
 
 # Clock tree
-# On this placement the north region holds only the north port's 32 registers, behind four gates that its
-# branch buffer drives directly, and they came 0.31 ns ahead of the band's mean arrival. A small buffer
-# between the branch buffer and the four gates delays them. A tree from the tree builder there delayed them
-# as well but cost 0.09 mW of idle power.
+# On this placement the north region holds only 32 registers, behind three gates and one register that its
+# branch buffer drives directly, and they came 0.31 ns ahead of the band's mean arrival. A buffer between the
+# branch buffer and those four sinks delays them. A tree from the tree builder there delayed them as well but
+# cost 0.09 mW of idle power, and an sg13g2_buf_2 left a clock slew of 236 ps at the register at the typical
+# corner.
 set trunk_delay_taps {north}
-set trunk_delay_tap_buffer sg13g2_buf_2
+set trunk_delay_tap_buffer sg13g2_buf_4
 
 # Routing
 # In the first layouts 26 of the spares' 1,162 signal pins, all of them outputs, lay under other nets' Metal2,
