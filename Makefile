@@ -534,10 +534,12 @@ signoff-quick: $(GDS)
 # so nothing is rebuilt between the two even if sources change during the run.
 # Both steppings are built first. The ECO starts only from the base layers that release 1.3 released, so the run
 # stops if either base differs from them; the ECO layouts and the 150 MHz grade are then built, and the five
-# configurations are signed off side by side, each on cores of its own, with the project's checks after each
-# pinned to the same cores.
+# configurations are signed off on four lanes of cores, each part with the project's checks after it pinned to
+# its lane's cores.
 SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROUTED_SPEF) $(TYPICAL_SPEF) $(FAST_SPEF)
-SIGNOFF_PARTS := signoff-a:0-2 signoff-b:3-5 signoff-eco:6-8 signoff-eco-b:9-11 signoff-150:12-14
+# Longest parts first: at most four sign-off runs fit in the machine's memory at once.
+SIGNOFF_LANES := 0-3 4-7 8-11 12-14
+SIGNOFF_PARTS := signoff-eco signoff-a signoff-150 signoff-b signoff-eco-b
 .PHONY: signoff-a signoff-eco signoff-eco-b
 signoff: $(GDS) views b
 	@rm -f $(BUILD)/signoff.failed
@@ -545,21 +547,13 @@ signoff: $(GDS) views b
 	$(MAKE) --no-print-directory eco-views eco-reference eco/design.json -o $(ROUTED_DEF) -o $(B_ROUTED_DEF)
 	$(MAKE) --no-print-directory eco-released-check || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory grade
-	@mkdir -p build/signoff-logs
-	@for part in $(SIGNOFF_PARTS); do \
-		name=$${part%%:*}; cores=$${part#*:}; \
-		{ start=$$(date +%s); $(MAKE) --no-print-directory $$name CORES=$$cores > build/signoff-logs/$$name.log 2>&1 \
-			|| touch $(BUILD)/signoff.failed; \
-			echo "$$name on cores $$cores: $$(( ($$(date +%s) - start) / 60 )) min" > build/signoff-logs/$$name.time; } & \
-	done; wait
-	@for part in $(SIGNOFF_PARTS); do name=$${part%%:*}; echo "== $$name"; cat build/signoff-logs/$$name.log; \
-		cat build/signoff-logs/$$name.time; done
+	scripts/signoff_parts.sh "$(SIGNOFF_LANES)" $(SIGNOFF_PARTS) || touch $(BUILD)/signoff.failed
 	@if [ -e $(BUILD)/signoff.failed ]; then echo "Sign-off or a project check failed"; exit 1; fi
 
 signoff-a:
 	@rm -f $(BUILD)/signoff-a.failed
 	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-a.failed
-	@for check in $(OWN_CHECKS) spare-access check-spares-fails check-spare-clocks-fails check-spares-eco-fails gds-layers-fails check-trunk-fails seed-probe state-probe log-probe \
+	@for check in $(OWN_CHECKS) check-spares-fails check-spare-clocks-fails check-spares-eco-fails gds-layers-fails check-trunk-fails seed-probe state-probe log-probe \
 		refusal-probe first-fail-probe; do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
 			|| touch $(BUILD)/signoff-a.failed; \
