@@ -122,3 +122,31 @@ run 18, on A's layout after the restart change: sign-off passed, and B's floorpl
 utilization alone (48.44%).
 
 B5 is B's part of run 19, on 4,286 sites and without the rail stacks beside the pin window. B6 is B's part of run 20, on the same outline, with the RTL and clock tree stage of release 1.1. Row 21t holds the three plans of the spare pool on A (whole flows from run 20's stitched placement), and 21 and B7 are run 21, with the pool; their cell area includes the pool's 5,913 um2. Row 22t holds the trials of the clk trunk on A at global route, from run 21's placed database, and 22 and B8 are run 22, release 1.3, with the planned trunk. Row 23t holds the trials of ECO 1 on A, the metal-only stage on copies of run 22's routed database with the flow's own extraction after it, and 23 and B9 are the ECO layouts of run 23, release 1.4, signed off against run 22's layouts, which run 23 rebuilt bit for bit. An ECO routes only the nets that it touches and has no global route of the whole design, so its rows give no overflow; their cell area is the base's, since no cell was added or changed.
+
+150 MHz grade
+-------------
+
+The grade of release 1.5 is laid out anew on B's outline from its own synthesis, and its runs are counted
+apart (``19_release_1_5.rst``). Setup is at the slow corner and hold the worst of both corners, from the
+sign-off command where the row says so and from the flow's own extraction otherwise.
+
+===  ============================  =========  =========  =========  ========  ================  ===========
+Run  Stage reached                 Setup      TNS        Hold       Overflow  DRC               Cell area
+===  ============================  =========  =========  =========  ========  ================  ===========
+G1   whole sign-off run            +0.188 ns  0          +0.071 ns  1 edge    0 and 0           730,330 um2
+G2   final (flow)                  +0.215 ns  0          +0.080 ns  0 edges   0                 n/a
+G3   final (flow)                  +0.212 ns  0          +0.073 ns  0 edges   0                 n/a
+G4   final (flow)                  +0.142 ns  0          +0.082 ns  1 edge    560 at keep-outs  n/a
+G5   sign-off up to antenna        +0.209 ns  0          n/a        n/a       327 at keep-outs  n/a
+G6   sign-off up to clocks         +0.216 ns  0          +0.078 ns  0 edges   0                 n/a
+G7   whole sign-off run            +0.343 ns  0          +0.068 ns  0 edges   0 and 0           731,250 um2
+24   whole run, stopped            +0.343 ns  0          +0.068 ns  0 edges   not reached       731,250 um2
+25   whole run, recorded           +0.343 ns  0          +0.068 ns  0 edges   0 and 0           731,250 um2
+===  ============================  =========  =========  =========  ========  ================  ===========
+
+G1 failed the trunk's region skew (0.313 ns), G2 the idle power limit (1.838 mW), G3 the spare pin survey (26
+pins not reachable), G4 and G5 left routing markers of the spares' tie nets against the keep-outs and G5 86
+antenna faults, and G6 sign-off's clock slew at one register (235.8 ps at the typical corner). G7 passed
+every check but ``record``, which needs a recorded run. Run 24 rebuilt it with the same final DEF, but was
+stopped after the kernel killed one of its five sign-off runs for memory (its figures are G7's flow figures),
+and run 25 rebuilt it again.
