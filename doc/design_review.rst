@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached, rows 38 to 46 cover the power work of release 1.1, and rows 47 to 55 the spare-cell pool of release 1.2, rows 56 to 62 the clock trunk of release 1.3, and rows 63 to 72 the metal-only change of release 1.4 (ECO 1). This table keeps each fault, its severity, the fix and the test or run that covers it.
+The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached, rows 38 to 46 cover the power work of release 1.1, and rows 47 to 55 the spare-cell pool of release 1.2, rows 56 to 62 the clock trunk of release 1.3, rows 63 to 72 the metal-only change of release 1.4 (ECO 1), rows 73 to 78 the plan of the 150 MHz grade of release 1.5, and row 79 its release run. This table keeps each fault, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -445,3 +445,45 @@ The plan was examined against the requirements by working concrete cases through
      - One ``make signoff`` of the release commit for all four configurations, then the release runs of both ECO configurations.
      - Run 23.
      - run 23: SIGNOFF PASS on all four configurations (29, 30, 31 and 30 passed) and every project check passed; release runs of both ECO configurations SIGNOFF PASS (32 and 31 passed). ECO layouts: setup +0.361 / +0.362 ns, hold +0.048 / +0.037 ns, 71 nets rerouted, no cell changed, ``clk`` insertion 2.072 / 2.095 ns read back from the DEF (release 1.3 read the same way: equal), power check 28.67 and 1.583 mW / 29.17 and 1.583 mW
+   * - 73
+     - The first plan of the grade, at 160 MHz, scaled the port budgets with the period. With the 140 MHz budgets kept in ns, the feedthrough from ``cap_valid`` and ``cap_first`` to ``cap_ready`` has 6.25 - 2 × 2.9 - 0.21 = 0.24 ns at 160 MHz, and 0.65 ns at 150 MHz, against the 0.77 ns that it takes in release 1.3. Scaled budgets only hold if the neighbours meet the same shares.
+     - serious
+     - The grade runs at 150 MHz, and its budgets are the chip's, each interface's share of the period (2.70, 3.36 and 2.98 ns at 6.66 ns), which leaves the feedthrough 1.05 ns. The integration notes state what each neighbour must meet. A registered ``cap_ready`` would change the interface and is not part of the release.
+     - Sign-off timing of the feedthrough with the grade's budgets, and the integration notes' table of the neighbours' budgets.
+     - run 25: ``cap_ready`` +0.365 ns setup at the slow corner and +0.181 ns hold at the fast corner in sign-off (G1: +0.358 ns setup); the budgets in the integration notes, "150 MHz grade (release 1.5)"
+   * - 74
+     - A clock gate samples its enable at its own clock pin, and a unit gate's pin sees the clock 1.1 to 1.3 ns before its registers. In B's release 1.3 layout the worst path is the flag gate's enable from ``u_cmd.holding_valid``, at +0.362 ns, which the same delays take to -0.53 ns at 6.25 ns. The RTL may not change, and the idle limit left little room for moving gates down the tree.
+     - serious
+     - The grade runs at 150 MHz, where the same path is at -0.12 ns and can close by the gate's place, the enable logic's sizing and placement and the gate's depth in the tree. The path class report times the class at placement, after the tree and after routing, and the power limits carry 5% for the new implementation.
+     - Sign-off setup on every clock gate enable at the slow corner, the path class report, and the idle power check after the fixes.
+     - run 25: all 119 gate enables at least +0.405 ns in sign-off (the flag gate, from ``cap_valid``), and +0.821 ns from ``u_cmd.holding_valid`` in the path class report (G1: +1.096, +0.170 and +0.202 ns at placement, after the tree and routed); idle 1.758 mW against 1.78 mW, 0.022 mW to spare (an ``sg13g2_buf_8`` north tap with a tree from the tree builder below it cost 0.09 mW more and gave 1.838 mW)
+   * - 75
+     - The workload's window of about 3,600 beats ends long before the log's surplus at one failing beat in three can fill the log memory and lower ``cap_ready``. The testbench therefore prints one beat a cycle, as it printed 8,963 Mb/s at 7.14 ns, and a goal set at the log's long-run rate would pass a design that loses beats in the window.
+     - serious
+     - The goal is one beat a cycle, at least 9,600 Mb/s at 6.66 ns (64 / 6.66 ns = 9,610 Mb/s), with as many beats as cycles in the window. The specification gives the long-run rate under dense failures.
+     - The testbench's workload at ``+period_ns=6.66``.
+     - workload at 6.66 ns in sign-off's bench and in the log probe: 9,609 Mb/s against the goal of 9,600 and "3580 beats in 3580 cycles", every chain word within 6 edges of its take; the log probe's dense run: 101 beats in 200 cycles with every beat failing, every chain word within 8 edges
+   * - 76
+     - B's core is 3,009,513 um² with 754,327 um² of macros and 692,948 um² of standard cells at 48.09%. Five percent more standard-cell area gives 49.24%, while the plan's first limit of 50.5% allowed 10.5% more.
+     - serious
+     - Placed utilization at most 49.25% with the spare pool, set in the grade's settings, which the floorplan check reads.
+     - The floorplan check on the placed grade, and ``make check-floorplan-fails`` with a floorplan over the limit of the grade's settings.
+     - run 25: 48.04% with the pool, 47.84% without it
+   * - 77
+     - The plan took a read delay below the specification's 5.29 ns and 0.26 ns of derate, which leave 0.49 ns at 6.25 ns before the scan flop's setup. The 0.30 ns lead of the SRAM clock pins was held against the registers' mean, while a read path depends on the clock of its own capturing register.
+     - serious
+     - The read budget counts 5.55 ns, which leaves 0.90 ns at 6.66 ns and about 0.70 ns after setup. Every SRAM clock pin must arrive no later than the clocks of its own capturing registers, besides its lead on the mean, and the trunk check finds those registers and fails on a late pin.
+     - Each SRAM's lead on its own capturing registers in the trunk check at both corners, ``make check-trunk-fails`` with an SRAM clock made late, and the SRAM to register paths in sign-off.
+     - run 25: leads on the own capturing registers at least 0.947 ns (slow) and 0.374 ns (fast), on the mean at least 0.965 and 0.379 ns; sign-off at least +1.43 ns on every SRAM read path on ``clk`` and +3.65 ns on the log SRAM's read on ``log_clk``
+   * - 78
+     - At 6.25 ns the two clocks were exactly 5 to 8, so the testbench would have seen fewer phases of the crossings than at 7.14 ns. The full-load limit had not taken the cell area's growth.
+     - minor
+     - At 6.66 ns the clocks repeat after 333 ``log_clk`` periods, against 357 at 7.14 ns. The full-load limit takes the same 5% as the cell area.
+     - The testbench at ``+period_ns=6.66``, and the power check.
+     - run 25: full load 30.210 mW against 32.8 mW
+   * - 79
+     - Release 1.5 must meet every target on all five configurations in one run of its release commit. The first such run, of the commit before the release, started the five sign-off commands at once, and together with their layout checks they needed more than the machine's 47 GB, so the kernel killed A's ECO sign-off.
+     - serious
+     - ``make signoff`` runs its parts on four lanes of cores, at most four sign-off commands at once, the next part starting on the first lane that comes free.
+     - One ``make signoff`` of the release commit for all five configurations, then the grade's release run.
+     - run 24 stopped after the kill; run 25: SIGNOFF PASS on all five configurations (30, 31, 32, 31 and 30 passed for A, B, A's ECO, B's ECO and the grade) and every project check passed, in 97 minutes; the grade's release run SIGNOFF PASS, 31 passed, record lines equal

@@ -158,6 +158,8 @@ The port budgets below count from the mean clock arrival at the block's register
 
 In both steppings and at both corners, the earliest arrival of each clock is at an SRAM clock pin. The tree drives the SRAMs without the delay buffers that balance the register branches, so the first flop of each clock is reached later than the earliest figure. The Liberty views carry the same earliest and latest arrivals as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Insertion delay at the slow corner, with the driver, max RC parasitics and the 5% derate, is 2.008 ns for ``clk`` and 1.939 ns for ``log_clk`` in stepping A, and 2.024 ns and 1.623 ns in stepping B (the project's clock check in run 22), within the specification's 2.7 ns. In release 1.2 they were 2.232 and 1.934 ns in A and 2.637 and 1.907 ns in B. All figures in this document are run 22's unless stated.
 
+A clock figure depends on the database that its parasitics are extracted from. The flow's final database and the same layout read back from its final DEF hold the same wires, but the extraction segments them differently, and on release 1.3's layouts the read-back gives 2.072 ns of ``clk`` insertion against 2.008 ns in A and 2.095 ns against 2.024 ns in B. A layout's hand-off figure is the one that the clock and trunk checks give on its final DEF with the SPEF of its own views, because the Liberty views are written from that same extraction and carry the same arrivals. Release 1.3's views are extracted from the flow's final database, so their hand-off figures are the run 22 figures above. The ECO stage makes its final database by reading the spliced DEF back, so the views of release 1.4, and their hand-off figures, come from a read-back database. They are 2.072 ns for ``clk`` and 1.987 ns for ``log_clk`` in A and 2.095 and 1.677 ns in B, with the trunk's regions 0.210 ns (A) and 0.281 ns (B) apart at the slow corner (``make eco-checks`` in run 23). Release 1.3's layouts were read back from their DEFs only to compare the ECO with its base, and those figures do not describe release 1.3's views.
+
 The top of ``clk``'s tree is a planned trunk, the same in kind in both steppings (the specification, "Clock trunk"). It starts at ``clktrunk_root``, an ``sg13g2_buf_16`` at the ``clk`` port's foot, and ends at one branch buffer for each region of the floorplan:
 
 .. list-table::
@@ -479,6 +481,33 @@ Both routed layouts rebuild bit for bit from the release commit at 8 threads (th
 
 ``git checkout`` of the release commit and ``make build/xru/final.def build/xru_b/final.def`` rebuild them. Run 23 rebuilt both with these sums from release 1.4's commit, which keeps every script that builds them.
 
+Pin access
+~~~~~~~~~~
+
+A spare is only of use if the router can reach its pins past the wiring that is already there. ``scripts/spare_access.tcl`` checks this for every signal pin of the pool on a routed layout. It holds every wire of the layout as a special wire, which the router keeps as it is, and takes the spares' inputs off their tie cells, whose nets lose their wiring because a change that uses a spare routes them again. Each spare then gets a trial net that joins its own signal pins (the antenna diode joins its group's inverter), and OpenROAD's detailed router routes the trial nets with the flow's signal layers and seed. A pin is not usable when the router has no access point for it, or when a short or spacing violation against held wiring is left within 0.5 um of it. The router's access points alone do not answer the question, because the router finds them once for each master, orientation and track offset, not under each instance's own wiring. The script writes a table of every pin with its master, direction, access points, verdict and reason, and it fails when it can't read the layout or finds no spare.
+
+On release 1.3's final DEFs (run 23's build) it found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - signal pins
+     - usable
+     - not usable
+   * - A
+     - 1,162 on 404 cells
+     - 1,143
+     - 19
+   * - B
+     - 1,162 on 404 cells
+     - 1,138
+     - 24
+
+Every pin that is not usable lies under a Metal2 wire of another net, and all are outputs but one pin in each layout. In A these are the outputs of ``spare_band10_inv_0``, ``spare_band11_oai21_0`` (and its input B1), ``spare_band13_buf_0``, ``spare_band19_inv_0``, ``spare_band19_oai21_0``, ``spare_band20_inv_0``, ``spare_band21_oai21_0``, ``spare_band24_oai21_0``, ``spare_band2_nand2_0``, ``spare_band5_inv_0``, ``spare_band5_mux2_0``, ``spare_band8_buf_0``, ``spare_band8_oai21_0``, ``spare_band9_inv_0``, ``spare_channel5_xnor2_0``, ``spare_channel6_oai21_0``, ``spare_channel9_delay_0`` and ``spare_window1_oai21_0``. In B they are the outputs of ``spare_band12_buf_0``, ``spare_band12_delay_0``, ``spare_band12_inv_0``, ``spare_band12_mux2_0``, ``spare_band12_oai21_0``, ``spare_band15_inv_0``, ``spare_band16_delay_0``, ``spare_band16_inv_0``, ``spare_band17_oai21_0``, ``spare_band1_buf_0``, ``spare_band1_oai21_0``, ``spare_band20_delay_0``, ``spare_band21_oai21_0``, ``spare_band24_buf_0``, ``spare_band2_delay_0``, ``spare_band2_nand2_0``, ``spare_band3_flop_0``, ``spare_band3_inv_0``, ``spare_band5_oai21_0``, ``spare_band8_inv_0``, ``spare_channel5_delay_0``, ``spare_channel6_oai21_0`` and ``spare_channel8_oai21_0``, and the input A of ``spare_band9_diode_0``. The two inverters whose outputs ECO 1 could not reach, ``spare_band20_inv_0`` in A and ``spare_band16_inv_0`` in B, are among them. The 150 MHz grade, routed with Metal2 kept clear over the spare pins, has no such pin (see "Spare cells of the grade").
+
+The survey is cautious. ECO 1 connected the output of ``spare_band11_oai21_0`` in A, which the survey marks, while the wire over it (``_06143_``) was held, so the layout tool's router reached a pin that the open router's trial did not. A marked pin is therefore worth a trial route before a change gives up its cell, and an unmarked one can be planned on. Release 1.3's committed spare lists are unchanged, since they list cells and places, and the survey adds nothing to them.
+
 ECO 1 (release 1.4)
 -------------------
 
@@ -600,3 +629,148 @@ Stepping B gives up a full-height strip of 281.76 um (587 of A's 4,873 sites) at
 North, south and west pins are at A's coordinates. The east edge moves 281.76 um west, and the east pins move with it, in A's order and at A's offsets along the edge. The port budgets, clock periods and resets are those above. B has its own clock tree and grid, so its clock arrivals, insertion delay, supply stripes and IR drop are given beside A's in the sections above.
 
 ``make b`` builds B's layout and views under ``build/xru_b/``, with the same file names as A's. It starts from A's routed database, so A is built first.
+
+150 MHz grade (release 1.5)
+---------------------------
+
+Release 1.5 delivers the block also as a grade that runs ``clk`` at 6.66 ns (150 MHz). It keeps the name ``xru``, release 1.4's function and ports, the tagged counter record included, and stepping B's outline and pins, so it can take B's place in a chip floorplan. It is not a change of B's layout. It is laid out anew from a synthesis of release 1.4's RTL at 6.66 ns, and every layer differs from B's. The specification derives its figures ("150 MHz grade"), and the interface document gives its timing at the ports (section "150 MHz grade"). The figures below are run 25's, on the grade's layout as released, unless the text names one of its earlier trial layouts, G1 (the first) to G6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - stepping B, release 1.4
+     - 150 MHz grade
+   * - RTL
+     - ``rtl/`` with ``eco/rtl.patch``
+     - the same
+   * - netlist
+     - release 1.3's, with ECO 1 made in metal
+     - its own synthesis at 6.66 ns, 34,778 cells (release 1.3's RTL gives 34,757 at 7.14 ns in the same build)
+   * - layers
+     - release 1.3's base layers with ECO 1's metal
+     - every layer new
+   * - ``clk`` in func
+     - 7.14 ns
+     - 6.66 ns
+   * - budgets of ``cap_*``, ``pm_*``, ``omap_*``
+     - 2.9, 3.6 and 3.2 ns
+     - 2.70, 3.36 and 2.98 ns
+   * - die, pins and macro places
+     - B's
+     - the same
+   * - scan chains
+     - A's sixteen chains, the two sequence registers of ECO 1 on none
+     - sixteen chains of its own, 379 or 380 flops each, the sequence registers included
+   * - spare pool
+     - 523 cells, 33 of them in use for ECO 1
+     - 523 cells at the same places, none in use
+   * - sign-off configuration and views
+     - ``signoff/xru_b_eco.toml``, ``hand_off/xru_b_eco/``
+     - ``signoff/xru_150.toml``, ``hand_off/xru_150/``
+
+Budgets and neighbours
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each interface keeps the share of the period that it has at 140 MHz, and the grade's budgets only hold if the neighbours meet the same shares. The budgets count from the mean clock arrival at the block's registers, in both directions, with a minimum delay of 0 ns, as in "Ports and budgets":
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - drives its outputs to the block within
+     - takes the block's outputs, its setup included, within
+   * - capture front end, ``clk``
+     - 2.70 ns (``cap_valid``, ``cap_first``, ``cap_last``, ``cap_resp``, ``cap_exp``, ``cap_xmask``)
+     - 2.70 ns (``cap_ready``)
+   * - pattern memory controller, ``clk``
+     - 3.36 ns (``pm_valid``, ``pm_data``)
+     - 3.36 ns (``pm_ready``)
+   * - observability map, ``clk``
+     - 2.98 ns (``omap_ready``)
+     - 2.98 ns (``omap_valid``, ``omap_data``, ``omap_last``)
+   * - failure memory controller, ``log_clk``
+     - 4.5 ns (``log_ready``)
+     - 4.5 ns (``log_valid``, ``log_data``)
+   * - tester, scan and test ports
+     - 2.664 ns in func, 8 ns in shift
+     - 2.664 ns in func, 8 ns in shift
+
+For example, a front end that drives ``cap_valid`` at 2.9 ns after its clock edge, as it may at 140 MHz, takes 0.2 ns from the block's share, and the block is not timed for that. The feedthrough from ``cap_valid`` and ``cap_first`` to ``cap_ready`` has 6.66 - 2 × 2.70 - 0.21 = 1.05 ns inside the block when both neighbours' segments keep 2.70 ns. Sign-off timed it with both budgets applied and found 0.365 ns of setup slack at the slow corner, and 0.181 ns of hold slack at the fast corner with the 0 ns minimum.
+
+Outline, pins and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is B's, 2,077.36 by 1,484.20 um, with the core of 2,057.28 by 1,462.86 um at (10.08, 11.34), and the macros stand in B's rows with B's orientations. Every signal pin stands where B has it: the north, south and west pins at the coordinates of "Outline and pins", and the east pins at B's x = 2,077.36 um, in B's order and at B's offsets along the edge. ``make grade-check-pins`` compares every signal pin of the grade's routed layout with B's routed layout. In run 25 it found 66 north, 105 south and 196 west pins at B's coordinates, the 34 east pins at B's offsets and in B's order, and no other pin. The supply stripes and the TopMetal2 straps that the IR-drop analysis assumes are those of stepping B in "Supplies and IR drop". Placed utilization before the clock tree is 48.04% with the spare cells (47.84% without them), against the grade's limit of 49.25%.
+
+The grade's 6,067 flops form 16 chains, 13 of 379 flops and 3 of 380. Chain 0 passes from the ``log_clk`` domain into ``clk`` through the one lockup latch, as in the steppings. The chains are stitched on the grade's own placement, so they differ from B's, and a test program needs the grade's own chain order.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - setup and hold uncertainty
+   * - ``clk``
+     - 6.66 ns (150 MHz)
+     - 20 ns (50 MHz)
+     - 0.21 ns and 0.05 ns
+   * - ``log_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - 20 ns, in phase with ``clk``
+     - 0.30 ns and 0.05 ns
+
+The paths between the clocks are bounded inside the block by ``set_max_delay -ignore_clock_latency`` of 6.0 ns, below the ``clk`` period, with no hold check. Insertion delay at the slow corner, with the driver, max RC parasitics and the 5% derate, is 1.933 ns for ``clk`` (limit 2.35 ns) and 1.817 ns for ``log_clk`` (limit 2.7 ns), on the grade's final DEF with its views' SPEF. On the same basis the trunk check gives the registers' ``clk`` arrivals, SRAM clock pins aside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest
+     - latest
+     - mean
+   * - slow
+     - 0.958 ns
+     - 1.933 ns
+     - 1.735 ns
+   * - fast
+     - 0.420 ns
+     - 0.797 ns
+     - 0.725 ns
+
+On the basis of "Clocks and modes" (from the block's pin at the slew of an ``sg13g2_buf_2``, without the driver's delay or on-chip variation), the read-back of the views gives ``clk`` 0.409 to 1.795 ns (mean 1.607 ns) at the slow corner and 0.157 to 0.738 ns (0.670 ns) at the fast corner, and ``log_clk`` 1.141 to 1.656 ns (1.616 ns) and 0.466 to 0.665 ns (0.656 ns).
+
+The trunk has the same cells, sizes and places as B's in "Clocks and modes", with one cell more. On the grade's placement the north region holds only 32 registers, behind three clock gates and one ungated register, and in G1 they came 0.31 ns ahead of the band and broke the 0.30 ns bound between regions (0.313 ns at the slow corner). A tap buffer, ``clktap_north`` (``sg13g2_buf_4`` at 1,037.28, 1,096.20 um), now stands between the north branch buffer and those four sinks and drives them directly. The north branch's output is at 0.672 ns and the tap's at 0.953 ns at the slow corner (0.308 and 0.416 ns at the fast corner), and the earliest register arrival in the table above is in this region. The tap moves the region's mean from G1's 1.444 ns to 1.574 ns at the slow corner. An ``sg13g2_buf_2`` in its place left a clock slew of 235.8 ps at ``u_cmd.cmd_event_valid`` at the typical corner, over sign-off's 150 ps, and the ``sg13g2_buf_4`` gives 127 ps there. The regions' mean arrivals are within 0.181 ns of each other at the slow corner and 0.073 ns at the fast corner. The SRAM clock pins arrive at least 0.965 ns (slow) and 0.379 ns (fast) before the registers' mean, and at least 0.947 ns and 0.374 ns before the earliest register that captures their own read data.
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade carries the pool of "Spare cells", 523 cells in 36 groups with 5,913 um², at the places of release 1.2's plan, with none in use. The same rules for a metal-only change hold. ``hand_off/xru_150/xru_spares.tsv`` lists every spare with its place, and ``hand_off/xru_150/xru_spare_clocks.tsv`` gives each of the eleven clock groups up to four gated clock nets of ``clk`` with room for one more load, with their arrivals. These lists are the grade's own, because its clock nets are not B's. The reach on the grade's routed layout (``make grade-check-spares``) is 274.6 to 280.1 um for the logic kinds against 300 um, and 560.0 um for the flop, gate, leaf and drive buffer against 600 um.
+
+Every spare pin of the grade can be reached, because the grade keeps Metal2 clear over the spare pins while its other nets are routed and routes the spares' tie nets last (the specification, "150 MHz grade"). A change that uses a spare reroutes its tie net as usual. The pin survey of "Pin access" (``make grade-spare-access``) finds every signal pin of the pool usable on the grade's routed layout, where release 1.3's layouts leave 19 pins in A and 24 in B out of reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - signal pins
+     - usable
+     - not usable
+   * - 150 MHz grade
+     - 1,162 on 404 cells
+     - 1,162
+     - 0
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+At the typical corner, with the activity of the workload at 6.66 ns (``make grade-check-power``), the standard cells draw 30.210 mW at full load and 1.758 mW in idle, 5.8% of full load, against the grade's limits of 32.8 and 1.78 mW. Idle is only 0.022 mW under its limit. An ``sg13g2_buf_8`` tap with a tree from the tree builder below it, tried in the north region, cost 0.09 mW of idle power and took idle to 1.838 mW. Static IR drop in sign-off is 0.32% on VDD (3.85 mV) and 0.22% on VSS (2.64 mV), against 3% on each rail.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make grade`` builds the layout and the views of "Views" under ``build/xru_150/views/``, the GDS, the routed netlist and the SPEF files included. The abstract, the three Liberty models, the two SDC files and both spare lists are committed in ``hand_off/xru_150/`` by ``make grade-views-commit``, and the sign-off command's ``rebuilt`` check compares them with each new build. The Liberty models and the SDC files carry the grade's period and budgets, and the abstract is B's in outline and pins. A chip that uses the grade takes these views and none of B's.

@@ -528,3 +528,67 @@ Scan
 ----
 
 In scan shift (``scan_en`` and ``test_mode`` at 1) both clocks run at 50 MHz in phase, and the sixteen chains shift from ``scan_in`` to ``scan_out``. ``scan_out`` is 0 in the RTL, before the chains are stitched.
+
+150 MHz grade
+-------------
+
+Release 1.5 also delivers the block as a 150 MHz grade. Its ports, words, records and rules are those of release 1.4, the tagged counter record included, and only the clock period and the port budgets differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+   * - ``clk``
+     - 6.66 ns (150 MHz)
+     - 20 ns (50 MHz)
+   * - ``log_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - 20 ns, in phase with ``clk``
+
+Every figure above that is counted in ``clk`` edges holds unchanged, because the logic is the same. The second word of every failure record is written within 8 edges of its beat's take, which is 53.3 ns at 6.66 ns against 57.1 ns at 7.14 ns, so a stop-on-fail counter that counts ``clk`` edges needs no change. The refusal bounds of "Refused pattern starts", the admission rule and the command timing are the same numbers of edges. The resets keep their 30 ns minimum, which is three ``log_clk`` periods.
+
+The budgets count from the mean clock arrival at the block's registers, as above, in both directions on each interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - budget (func)
+   * - capture front end (``cap_*``)
+     - ``clk``
+     - 2.70 ns
+   * - pattern memory controller (``pm_*``)
+     - ``clk``
+     - 3.36 ns
+   * - observability map (``omap_*``)
+     - ``clk``
+     - 2.98 ns
+   * - failure log (``log_*``)
+     - ``log_clk``
+     - 4.5 ns
+   * - scan and test ports
+     - ``clk``
+     - 40% of the period (2.664 ns in func, 8 ns in shift)
+
+The path from ``cap_valid`` and ``cap_first`` to ``cap_ready`` then has these segments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - max (setup, slow corner)
+     - min (hold, fast corner)
+   * - sender, from its clock edge to ``cap_valid`` and ``cap_first`` at the block
+     - 2.70 ns
+     - 0 ns
+   * - inside the block, to ``cap_ready``
+     - 6.66 - 2 × 2.70 - 0.21 = 1.05 ns
+     - the hold uncertainty (0.05 ns) plus the clock arrival spread
+   * - from ``cap_ready`` to the sender's register, setup included
+     - 2.70 ns
+     - 0 ns
+
+Under the conditions of "Throughput" the grade takes one beat every cycle, 64 bits / 6.66 ns = 9,610 Mb/s of compared response, and at least 9,600 Mb/s is required. The log still drains 100 million words a second, which at 150 MHz keeps up with one failing beat in 3.0 rather than 2.8. At exactly one failing beat in three the log memory therefore fills very slowly, by about 2.4 words in 3,580 beats, and only after about 380,000 beats (2.5 ms) does ``cap_ready`` start to fall for room, which holds the rate to 150 million beats a second. With a share f of the beats failing, the long-run rate is at most 50 / f million beats a second.

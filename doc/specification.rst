@@ -573,6 +573,164 @@ The sequence registers take their clock through their own groups' leaf buffers f
 
 The sign-off command's ``rtl`` check relates each ECO layout to the patched RTL, and its ``equiv`` check relates it to ``files.synth``. With a fresh synthesis of the patched RTL as ``files.synth``, the equivalence proof left the next states of five ``s3_count`` bits undecided, because that synthesis builds the slices' counts anew and differently from release 1.3's netlist, which the layout still holds. ``files.synth`` is therefore release 1.3's synthesized netlist with the cones of the changed compare points copied in from the fresh synthesis (``scripts/eco_reference.py``, ``make eco-reference``): the two registers and the cones of the seven data pins, 246 cells, with 105 cells of release 1.3 that then drive nothing swept. The ``rtl`` check still relates the layout to the patched RTL, so the copied cones are checked against the RTL as well, and the 24 ``s3_count`` points rest on random runs there as in release 1.3.
 
+150 MHz grade
+-------------
+
+Release 1.5 adds a grade of the block that runs ``clk`` at 6.66 ns (150 MHz), for a tester channel chip with a faster scan rate. It has release 1.4's function, so ``rtl/``, ``model/`` and ``tb/`` with the patches in ``eco/`` describe it, and none of them changes. It has stepping B's outline, macro rows and pins, but it is a new implementation from a synthesis at the grade's period, so every layer of its layout is new. ``log_clk`` stays at 10 ns, because the failure memory controller's clock does not change. Both clocks stay at 20 ns in shift, so shift mode keeps ``constraints/shift.sdc``. The uncertainties, the corners and the derate are release 1.3's.
+
+The grade has its own constraints (``constraints/func_150.sdc``), flow settings (``flow/settings_150.tcl``), build folder (``build/xru_150/``) and sign-off configuration (``signoff/xru_150.toml``, which includes ``signoff/xru_150.limits.toml``). ``grade.mk`` runs stepping A's stage scripts and make rules with these, so ``make grade`` builds the layout and its views, and ``make grade-check-clocks`` or any other ``grade-`` target runs that target of the flow on the grade. Four settings change what the stage scripts of the steppings do, and each acts only when the grade's settings set it, so releases 1.3 and 1.4 are built exactly as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - stage
+     - effect
+   * - ``log_east_end``
+     - floorplan
+     - The log SRAM ends at 87.5% of A's core width, where both steppings have it, although the grade's core is only B's width. B's east pins under it keep their places.
+   * - ``remove_unstriped_rows``
+     - floorplan
+     - The rows between the log SRAM's halo and the east edge, a few um long and crossed by no TopMetal1 stripe, are removed, as B's outline stage removes them.
+   * - ``trunk_delay_taps``, ``trunk_delay_tap_buffer``
+     - clock tree
+     - A region named here gets a tap buffer of the named cell below its branch buffer, whatever sinks it holds, and with eight sinks or fewer the tap drives them directly (see "Clock tree of the grade" below).
+   * - ``spare_keepout_layers``
+     - global route, detailed route
+     - Every spare signal pin gets a keep-out on the named layers (Metal2) while the other nets are routed, and the spares' tie nets are routed alone after the main detailed route (see below).
+
+The spare stage's blockage, which keeps A's cells within 150 um of B's east edge, is now made only where that line lies inside the core. On B's outline it does not, so no blockage is made and no cell is moved, and the pool stands at the places of release 1.2's plan.
+
+The router must be able to reach every spare's pins for a later change in metal. In G3, an earlier layout of the grade routed without keep-outs, the spare pin survey (``make grade-spare-access``) found 26 of the pool's 1,162 signal pins under other nets' Metal2, all of them outputs. The grade therefore keeps Metal2 clear over every spare signal pin during the main route. A keep-out over an input would also shut out the tie net that has to reach it, so ``add_spare_keepouts`` (``flow/stage.tcl``) takes the tie nets off their loads before global routing, and after the main detailed route ``remove_spare_keepouts`` removes the keep-outs and connects the loads again. The tie nets are then routed alone by an incremental global route and a second detailed route. A change that uses a spare reroutes its tie net anyway, so nothing is lost by routing them last. Two narrower forms of keep-out failed before this one, with half a track of margin (G4, 560 router markers of tie nets against the keep-outs) and over the output pins alone (G5, 327 markers, 86 antenna violations in sign-off and one diode input still out of reach). In run 25 the survey finds every one of the 1,162 pins on the 404 spare cells with signal pins usable.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip gives every interface the share of the core period that it has at 140 MHz, in both directions. Each budget is therefore release 1.3's scaled by 6.66 / 7.14 and rounded to 10 ps. The east port keeps 4.5 ns on ``log_clk``, which does not change, and the test ports keep 40% of the period. The neighbours are held to the same shares, as the integration notes state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - at 140 MHz
+     - grade
+     - left inside the block
+   * - capture front end (``cap_*``)
+     - 2.9 ns
+     - 2.9 × 6.66 / 7.14 = 2.70 ns
+     - 6.66 - 2.70 - 0.21 = 3.75 ns
+   * - pattern memory controller (``pm_*``)
+     - 3.6 ns
+     - 3.6 × 6.66 / 7.14 = 3.36 ns
+     - 6.66 - 3.36 - 0.21 = 3.09 ns
+   * - observability map (``omap_*``)
+     - 3.2 ns
+     - 3.2 × 6.66 / 7.14 = 2.98 ns
+     - 6.66 - 2.98 - 0.21 = 3.47 ns
+   * - failure log (``log_*``, on ``log_clk``)
+     - 4.5 ns
+     - 4.5 ns
+     - 10 - 4.5 - 0.30 = 5.2 ns
+   * - scan and test ports
+     - 40%, 2.856 ns
+     - 40%, 2.664 ns
+     -
+
+The feedthrough from ``cap_valid`` and ``cap_first`` through the admission gate to ``cap_ready`` (see "Admission") then has 6.66 - 2 × 2.70 - 0.21 = 1.05 ns. Release 1.3 uses about 0.77 ns of its 1.13 ns there, since sign-off left 0.361 ns in stepping A in run 22. Had the 140 MHz budgets been kept in ns, the path would have 6.66 - 2 × 2.9 - 0.21 = 0.65 ns, less than it takes, and only a registered ``cap_ready`` could meet them, which would change the interface. In run 25 sign-off gives the path 0.365 ns of setup slack at the slow corner, so it takes about 0.68 ns.
+
+The crossings between the clocks and the paths from the reset inputs are bounded by ``set_max_delay -ignore_clock_latency`` of 6.0 ns. That is below the 6.66 ns period, so the bits of the Gray read pointer still reach the core within one ``clk`` period of each other.
+
+Throughput of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At one beat a cycle the grade compares 64 bits / 6.66 ns = 9,610 Mb/s, or 150.15 million beats a second, and the sustained workload must reach at least 9,600 Mb/s. The log still drains 100 million words a second and a failing beat needs two, so over a long run at most 50 million failing beats a second pass. With a share f of the beats failing, the long-run rate is the smaller of 150.15 and 50 / f million beats a second. At 140 MHz the log kept up with one failing beat in 2.8. At 150 MHz it keeps up with one in 3.0 and no more.
+
+The workload fails one beat in three. At one beat a cycle that needs 150.15 × 2 / 3 = 100.1 million words a second, 0.1% more than the log drains, so after a long run of such beats the reservation holds the block to 150 million beats a second (9,600 Mb/s) and about one beat in a thousand is refused. The workload's window is far too short for that. The surplus is 2 / 3 - 100 / 150.15 = 0.0007 words a beat, so the window's 3,580 beats leave about 2.4 words more in the 256-word log memory than it held at the start, and ``cap_ready`` never falls for room. The window therefore runs at one beat a cycle. The testbench prints its count of beats against cycles, "3580 beats in 3580 cycles" at ``+period_ns=6.66``, and 9,609 Mb/s. Note that a window with three beats lost would still print more than 9,600 Mb/s, so the count is what shows one beat a cycle.
+
+With every beat failing the write port takes one beat in two, 75 million beats a second, until the log memory is full, and from then on the log holds the block to 50 million beats a second, one beat in three cycles. The log probe's dense run at 6.66 ns takes 101 beats in 200 cycles with every beat failing and writes every chain word within 8 edges of its take.
+
+SRAM reads of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Read data leaves an SRAM at most 5.29 ns after its clock at the slow corner, and the 5% derate adds 0.26 ns. A read path therefore has 6.66 - 0.21 - 5.55 = 0.90 ns, against 1.37 ns at 140 MHz (see "Timing margins"). After the capturing scan flop's setup, about 0.2 ns at the slow corner, about 0.70 ns is left for the wire, so each read register stays beside its SRAM's pins.
+
+The path also gains the lead of the SRAM's clock pin on the clock of the register that captures the data. The trunk holds every SRAM clock pin at least 0.30 ns ahead of the registers' mean arrival, but the read path depends on its own capturing registers alone, and one of them may arrive well before the mean. The trunk check therefore also finds, for each SRAM clock pin, the flops whose data input its read data reaches through logic alone. It prints the earliest of their arrivals and the pin's lead on it, and fails if the pin arrives after any of them. The log SRAM's ``clk`` port is only written, so it has no capturing registers there. In run 25 the pins lead their own capturing registers by at least 0.947 ns at the slow corner and 0.374 ns at the fast corner (the schedule SRAMs), and sign-off gives every SRAM read path on ``clk`` at least 1.43 ns of setup slack at the slow corner. The log SRAM's read path on ``log_clk`` keeps 3.65 ns.
+
+Clock gate enables of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock gate samples its enable at its own clock pin. A unit gate hangs from its region's branch net near the root, so its pin sees the clock 1.1 to 1.3 ns before the registers behind it, and its enable path has that much less time than a register's. In run 25 the slices' unit gates see the clock at 0.49 to 0.50 ns and the registers' mean is 1.735 ns at the slow corner. The whole 0.48 ns cut of the period comes off these paths. The worst of them in B's release 1.3 layout is the enable of the sequencer's flag gate (``u_flag_gate``, see "Clock gating and power") from ``u_cmd.holding_valid``, which sign-off timed at +0.362 ns in run 22, the worst path of that layout. With the same delays it would have 0.362 - 0.48 = -0.12 ns at 6.66 ns, and the flow's own extraction of that layout gives it -0.176 ns with the grade's constraints.
+
+The RTL does not change, so this class has to close in the layout, by the gate's place, the sizing and placement of the enable logic and the gate's depth in the tree. A gate moved down the tree or a stronger driver costs idle power, so the power check is repeated on every layout of the grade. In run 25, with the grade's own synthesis at 6.66 ns and the layout's repairs, sign-off gives all 119 gate enables at least 0.405 ns of setup slack at the slow corner. The worst is the flag gate's, now from ``cap_valid``, and the path class report (``make grade-path-classes``) gives its path from ``u_cmd.holding_valid`` +0.821 ns.
+
+Clock tree of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk is planned from the grade's floorplan by the same script as in release 1.3 (see "Clock trunk"), so its cells stand at B's places with B's sizes. The insertion delay of ``clk`` is held to 2.35 ns at the slow corner, and the regions' mean register arrivals to within 0.30 ns of each other at both corners. The grade is placed anew, and its north region holds only 32 registers, behind four sinks (three clock gates and ``u_cmd.cmd_event_valid``) that the plan hangs directly on the branch buffer. In the grade's first layout (G1) that region's mean arrival was 1.444 ns, 0.31 ns ahead of the band's, and the skew between regions was 0.313 ns at the slow corner, over the bound. We therefore put a tap buffer (``clktap_north``, an ``sg13g2_buf_4``) between the branch buffer and those four sinks, and it drives them directly. In run 25 the region's mean is 1.574 ns, so the tap delays it by 0.130 ns, without a delay cell above a gate. Like every trunk cell, it switches in idle. Two other taps were tried. An ``sg13g2_buf_8`` with a tree from the tree builder below it, like the band's taps, brought the region level as well, but its tree cost 0.09 mW of idle power and took idle to 1.838 mW, over the limit below. An ``sg13g2_buf_2`` was enough for the skew, but sign-off's clock slew check found 235.8 ps at ``u_cmd.cmd_event_valid`` at the typical corner, against its limit of 150 ps. Behind the ``sg13g2_buf_4`` that pin sees 127 ps at the typical corner, still the worst clock slew of the layout. In run 25 the regions are 0.181 ns apart at the slow corner and 0.073 ns at the fast corner, and the insertion delay of ``clk`` is 1.933 ns.
+
+Utilization and power of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run 22 B's placed design held 692,948 um² of standard cells with the spare pool, 48.09% of its core of 3,009,513 um² beside 754,327 um² of macros. The grade is synthesized anew and may come out larger, and we allow it 5% more standard-cell area. That gives (1.05 × 692,948 + 754,327) / 3,009,513 = 49.24%, and the limit on the placed design after the scan swap, spare pool included, is 49.25%. Run 25's floorplan check measures 48.04% (691,332 um² with the pool, 47.84% without it), 0.2% less cell area than B's.
+
+B's release 1.3 layout drew 29.17 mW at full load and 1.583 mW in idle at the typical corner (run 22). Scaled to 150 MHz these are 29.17 × 150 / 140 = 31.25 mW and 1.583 × 150 / 140 = 1.70 mW. With the same 5% as the cell area, full load may take at most 32.8 mW and idle at most 1.78 mW, and idle stays at most 15% of full load.
+
+In run 25 the power check measures 30.210 mW at full load and 1.758 mW in idle, 5.8% of full load. Idle is only 0.022 mW under its limit, so any further clock buffer or gate moved down the tree has to be checked against it.
+
+Limits of the grade
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - from
+   * - ``clk`` period in func
+     - 6.66 ns
+     - 150 MHz
+   * - port budgets in func
+     - 2.70 ns (``cap_*``), 3.36 ns (``pm_*``), 2.98 ns (``omap_*``), 4.5 ns (``log_*`` on ``log_clk``), 40% (scan and test)
+     - the share of the period at 140 MHz
+   * - crossings and reset inputs
+     - at most 6.0 ns
+     - below one ``clk`` period
+   * - compared rate of the sustained workload
+     - at least 9,600 Mb/s, with as many beats as cycles in the window
+     - 64 / 6.66 ns = 9,610 Mb/s
+   * - placed utilization, spare pool included
+     - at most 49.25%
+     - B's standard cells and 5%
+   * - ``clk`` insertion delay, slow corner
+     - at most 2.35 ns
+     - release 1.3's target
+   * - ``log_clk`` insertion delay, slow corner
+     - at most 2.7 ns
+     - the requirements
+   * - skew between the trunk's regions
+     - at most 0.30 ns at both corners
+     - release 1.3
+   * - SRAM clock pin lead
+     - at least 0.30 ns on the registers' mean, and at least 0 on its own capturing registers
+     - the SRAM read paths
+   * - flops behind clock gates
+     - at least 90%
+     - the requirements
+   * - standard-cell power, typical corner
+     - at most 32.8 mW at full load, at most 1.78 mW and 15% of full load in idle
+     - B's release 1.3 figures at 150 MHz and 5%
+   * - static IR drop
+     - at most 3% on each rail
+     - the requirements
+   * - spare signal pins that the router can reach
+     - every one (1,162 on 404 cells)
+     - the requirements
+   * - die
+     - B's, 2,077.36 by 1,484.20 um
+     - B's outline
+
+The grade is built and checked as a stepping is. The sign-off command runs the testbench at ``+period_ns=6.66`` from the grade's design description, ``eco/design_150.json``, which make writes from release 1.4's. ``make grade-probes`` runs the state, log and first-fail probes on the patched sources at the same period. At 6.66 and 10 ns the two clocks return to the same phase every 3,330 ns, or 333 ``log_clk`` periods, as they did every 357 at 7.14 ns, so the crossings see about as many phases as in release 1.3.
+
 Sizes and margins
 -----------------
 
