@@ -8,6 +8,7 @@
     "rtl/xru_clock_gate.sv",
     "rtl/xru_sync.sv",
     "rtl/xru_reset_sync.sv",
+    "rtl/xru_reset_edge_sync.sv",
     "rtl/xru_ingress.sv",
     "rtl/xru_cmd.sv",
     "rtl/xru_sequencer.sv",

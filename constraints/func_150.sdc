@@ -66,8 +66,12 @@ set_output_delay {*}$core_arrival -max 2.664 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets
-# Both resets assert asynchronously and are released through a reset synchronizer in each domain, so only the
-# wire to the synchronizers is bounded and hold is not checked.
+# The core reset asserts at once and the log reset reaches the log side at once. Both are also sampled by two
+# flops in clk, and every release goes through a reset synchronizer. Both resets get an input delay on clk at 40%
+# of its period, like the test ports, so that the flops that sample them are timed. Only the wire to the
+# synchronizers is bounded, and hold is not checked.
+set_input_delay {*}$core_arrival -max 2.664 [get_ports {rst_n log_rst_n}]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports {rst_n log_rst_n}]
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_n log_rst_n}]
 set_false_path -hold -from [get_ports {rst_n log_rst_n}]
 

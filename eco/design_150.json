@@ -8,6 +8,7 @@
     "build/eco/src/rtl/xru_clock_gate.sv",
     "build/eco/src/rtl/xru_sync.sv",
     "build/eco/src/rtl/xru_reset_sync.sv",
+    "build/eco/src/rtl/xru_reset_edge_sync.sv",
     "build/eco/src/rtl/xru_ingress.sv",
     "build/eco/src/rtl/xru_cmd.sv",
     "build/eco/src/rtl/xru_sequencer.sv",

@@ -11,7 +11,7 @@ diff -ruN a/rtl/xru_record.sv b/rtl/xru_record.sv
  module xru_record
    import xru_pkg::*;
  (
-@@ -126,6 +127,7 @@
+@@ -127,6 +128,7 @@
    logic [COUNTER_BITS-1:0]      counter [OUTPUTS];
    logic [7:0]                   counter_group_clk;
    logic [4:0]                   pair;
@@ -19,7 +19,7 @@ diff -ruN a/rtl/xru_record.sv b/rtl/xru_record.sv
  
    // Valid bits and unit enables
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -384,14 +386,23 @@
+@@ -387,14 +389,23 @@
        KIND_CMD_EVENT: special_data = {1'b1, REC_EVENT, current_pattern, 9'd0, cmd_event_code};
        default: begin
          if (special_word == '0) begin

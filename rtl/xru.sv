@@ -42,7 +42,7 @@ module xru #(
   // Resets
   logic core_rst_n;
   logic log_side_rst_n;
-  logic either_rst_n;
+  logic memory_rst_n;
   logic link_rst_n;
 
   // Ingress
@@ -126,8 +126,7 @@ module xru #(
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
-  // Reset synchronizers. The core side of the log FIFO and cap_ready clear on either reset, through
-  // a synchronizer of their own so that no reset net is a gate of two synchronized resets.
+  // Reset synchronizers
   xru_reset_sync u_core_reset (
     .clk(clk),
     .rst_n(rst_n),
@@ -142,11 +141,23 @@ module xru #(
     .sync_rst_n(log_side_rst_n)
   );
 
-  assign either_rst_n = rst_n && log_rst_n;
-
-  xru_reset_sync u_link_reset (
+  // The command unit and the sequencer drive the seed and schedule memories' pins, so they see the
+  // core reset only at an edge of clk. A pin that moved between edges could write a kept row.
+  xru_reset_edge_sync u_memory_reset (
     .clk(clk),
-    .rst_n(either_rst_n),
+    .rst_n(1'b1),
+    .edge_rst_n(rst_n),
+    .test_mode(test_mode),
+    .sync_rst_n(memory_rst_n)
+  );
+
+  // The core side of the log FIFO and the admission register clear on either reset. The log reset
+  // reaches them through two flops in clk, so that cap_ready and every register that takes a beat
+  // see it at the same edge.
+  xru_reset_edge_sync u_link_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .edge_rst_n(log_rst_n),
     .test_mode(test_mode),
     .sync_rst_n(link_rst_n)
   );
@@ -186,7 +197,8 @@ module xru #(
 
   xru_cmd u_cmd (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(memory_rst_n),
+    .port_rst_n(core_rst_n),
     .scan_en(scan_en),
     .pm_valid(pm_valid),
     .pm_ready(pm_ready),
@@ -216,8 +228,9 @@ module xru #(
     .CHAINS(CHAINS)
   ) u_sequencer (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(memory_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .cap_valid(cap_valid),
     .cap_ready(cap_ready),
     .cap_first(cap_first),
@@ -333,6 +346,7 @@ module xru #(
     .rst_n(core_rst_n),
     .link_rst_n(link_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .admission_open(admission_open),
     .s0_valid(s0_valid),
     .current_pattern(s0_pattern),
@@ -376,6 +390,7 @@ module xru #(
     .clk(clk),
     .link_rst_n(link_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .write_valid(write_valid),
     .write_data(write_data),
     .write_record_end(write_record_end),

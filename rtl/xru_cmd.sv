@@ -6,6 +6,7 @@ module xru_cmd
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // North port
@@ -184,15 +185,28 @@ module xru_cmd
     holding_word <= input_word;
   end
 
+  // rst_n reaches this unit only at an edge, but pm_ready falls as soon as the core reset asserts.
+  // It rises only from the edge after the unit has left its own reset, since the two resets are
+  // released through separate synchronizers.
+  logic unit_live;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
       holding_valid <= 1'b0;
-      pm_ready <= 1'b0;
+      unit_live <= 1'b0;
     end else begin
       input_valid <= take | (input_valid & !advance);
       holding_valid <= holding_valid_next;
-      pm_ready <= !holding_valid_next & !event_next;
+      unit_live <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      pm_ready <= 1'b0;
+    end else begin
+      pm_ready <= unit_live & !holding_valid_next & !event_next;
     end
   end
 

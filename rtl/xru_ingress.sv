@@ -173,8 +173,9 @@ module xru_ingress
   end
 
   // A beat taken at the next edge and the one admitted after it may both fail. The second one's
-  // chain word stays within 8 edges only if the backlog it meets in S0 is at most 6.
-  assign deadline_ok = port_backlog_next <= 3'd5;
+  // chain word stays within 8 edges only if the backlog it meets in S0 is at most 6. Without a take
+  // at the next edge the backlog can only fall, so the west inputs join this path.
+  assign deadline_ok = (port_backlog_next <= 3'd5) || !take;
 
   // Two log words for every record that may still be written, the next two beats included
   assign reserved_records = 6'(pending_records) + 6'(s1_failing && s1_valid) + 6'(s0_valid) + 6'd2;

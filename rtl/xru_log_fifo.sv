@@ -8,6 +8,7 @@ module xru_log_fifo (
   input  logic        clk,
   input  logic        link_rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        write_valid,
   input  logic [31:0] write_data,
   input  logic        write_record_end,
@@ -382,7 +383,7 @@ module xru_log_fifo (
   end
 
   // The synchronized read pointer lags the real one, so this check is the stricter one
-  assert property (@(posedge clk) disable iff (!core_open) write_valid |-> (fifo_used < 9'd256));
-  assert property (@(posedge clk) disable iff (!core_open) fifo_used <= 9'd256);
+  assert property (@(posedge clk) disable iff (test_mode || !core_open) write_valid |-> (fifo_used < 9'd256));
+  assert property (@(posedge clk) disable iff (test_mode || !core_open) fifo_used <= 9'd256);
 
 endmodule

@@ -12,6 +12,7 @@ module xru_sequencer
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   // West port, the beat that may be taken at the coming edge
   input  logic        cap_valid,
@@ -136,7 +137,9 @@ module xru_sequencer
   assign slot1_old = slot1_valid & (slot1_bank == active_bank);
   assign slot2_old = slot2_valid & (slot2_bank == active_bank);
 
-  assert property (@(posedge clk) pending || !(slot0_new || (slot1_valid && !slot1_old) || (slot2_valid && !slot2_old)));
+  // These checks hold in functional operation only. They are off in scan test, and until this unit's
+  // reset, which comes two edges after rst_n, has cleared the state that power-up left.
+  assert property (@(posedge clk) disable iff (test_mode || rst_n !== 1'b1) pending || !(slot0_new || (slot1_valid && !slot1_old) || (slot2_valid && !slot2_old)));
 
   // Old entries past the running pattern go once a commit waits: from the first entry that
   // starts a pattern, or all of them once the running pattern has ended. A start refused at the
@@ -223,7 +226,7 @@ module xru_sequencer
                           | ((fetch_pointer == fetch_count) & !read_busy)));
 
   // For the same reason the fetch has turned to the new bank before any switch
-  assert property (@(posedge clk) pending || (fetch_bank == active_bank));
+  assert property (@(posedge clk) disable iff (test_mode || rst_n !== 1'b1) pending || (fetch_bank == active_bank));
 
   // Admission for the beat after the one at the port
   logic after_first;
@@ -272,7 +275,7 @@ module xru_sequencer
 
   // Every start is judged at its take: cap_ready refuses one whose outcome is not known yet, so
   // its record meets the log deadline counted from the take like any other beat's.
-  assert property (@(posedge clk) !(take && cap_first && !start_known));
+  assert property (@(posedge clk) disable iff (test_mode || rst_n !== 1'b1) !(take && cap_first && !start_known));
 
   // Slice controls and the commit handshake
   assign mask_swap = swap_flag;

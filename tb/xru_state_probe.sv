@@ -160,6 +160,11 @@ bind xru_cmd xru_tb_reset_probe #(.WIDTH(5)) u_port_probe (
   .state({input_valid, holding_valid, pm_ready, dump_req, cmd_event_valid})
 );
 
+bind xru_cmd xru_tb_reset_probe #(.WIDTH(1)) u_ready_probe (
+  .reset_n(port_rst_n),
+  .state(pm_ready)
+);
+
 bind xru_cmd xru_tb_reset_probe #(.WIDTH(23)) u_parser_probe (
   .reset_n(rst_n),
   .state({mode, remaining, index})
@@ -198,6 +203,11 @@ bind xru_sync xru_tb_reset_probe #(.WIDTH(2)) u_sync_probe (
 );
 
 bind xru_reset_sync xru_tb_reset_probe #(.WIDTH(2)) u_stage_probe (
+  .reset_n(rst_n),
+  .state({first_stage, second_stage})
+);
+
+bind xru_reset_edge_sync xru_tb_reset_probe #(.WIDTH(2)) u_stage_probe (
   .reset_n(rst_n),
   .state({first_stage, second_stage})
 );
