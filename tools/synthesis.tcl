@@ -15,7 +15,7 @@ set_thread_count [setting THREADS]
 read_liberty -dont_use [setting DONT_USE] {*}[setting STDCELL_LIB] {*}[setting MACRO_LIBS]
 read_lef [setting TECH_LEF]
 
-read_rtl -top $top -ignore_assertions {*}[setting RTL]
+read_rtl -top $top -ignore_assertions {*}[setting LAYOUT_RTL]
 
 # Registers and cells as written
 # signoff pairs registers by name with the RTL, so none may be merged, dropped or inverted.

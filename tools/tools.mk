@@ -1,6 +1,6 @@
 # Synthesis, layout and equivalence tools, included by the Makefile
 
-# Synthesis from $(RTL) to $(SYNTH_NETLIST), with the environment that the Makefile exports
+# Synthesis from $(LAYOUT_RTL) to $(SYNTH_NETLIST), with the environment that the Makefile exports
 define synthesize
 	$(PIN) gatesyn --run-record $(SYNTH_DIR)/record.json tools/synthesis.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -30,7 +30,7 @@ define prove_equivalence
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 	{ cat tools/eqcheck.yaml; echo 'threads: $(THREADS)'; } > $(1)/in/eqcheck.yaml
 	$(PIN) gatesyn ref --threads $(THREADS) --top $(DESIGN) $(foreach lib,$(STDCELL_LIB) $(MACRO_LIBS),--lib $(lib)) \
-		--remove-port scan_out -o $(1)/in/reference.v $(RTL) > $(1)/reference.log 2>&1
+		--remove-port scan_out -o $(1)/in/reference.v $(LAYOUT_RTL) > $(1)/reference.log 2>&1
 	$(call layout,tools/eqcheck_netlist.tcl,$(1)/netlist.log)
 	cd $$(realpath $(1)) && $(PIN) eqcheck --config in/eqcheck.yaml
 endef
@@ -50,6 +50,9 @@ define simulate_dump
 		|| { grep -m 10 -E 'ERROR|FAIL' $(3); tail -5 $(3); exit 1; }
 	@grep -q '$(4)' $(3) || { tail -20 $(3); echo "$(3) has no line '$(4)'"; exit 1; }
 endef
+
+# The simulator's message for a failed concurrent assertion
+ASSERTION_FAILED := assertion failed
 
 # A simulation that must fail: $(1) top, $(2) sources, $(3) log
 define simulate_fails
