@@ -796,9 +796,33 @@ first-fail-probe:
 	@mkdir -p $(PROBE_OUT)/checks
 	$(call simulate,xru_first_fail_tb,$(FIRST_FAIL_PROBE_SOURCES) +period_ns=$(PERIOD_NS),$(PROBE_OUT)/checks/first_fail_probe.log,FIRST FAIL PASS)
 
-# Sign-off of the RTL and bench: lock, design, bench, coverage and mutants
-signoff-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+# Corner cases on the RTL: resets between clock edges, a log reset at the end of a counter record, a taps write
+# during a mask fill, admission under failing beats and scan shift. Every case runs, and the target fails if any
+# did. A failed assertion in the RTL also fails a case, since scan shift has no other sign of it.
+CORNER_PROBE_SOURCES = $(RTL) $(SIM_MODELS) $(MODEL_DIR)/xru_model_pkg.sv $(BENCH_DIR)/xru_tb_pkg.sv $(BENCH_DIR)/xru_corner_probe.sv
+CORNER_PROBE_CASES := log_reset_edge core_reset_pins dump_reset taps_fill admission scan_shift
+CORNER_PROBE_ARGS ?=
+CORNER_PROBE_LOGS := $(PROBE_OUT)/checks/corner_probe
+.PHONY: corner-probe
+corner-probe:
+	@mkdir -p $(CORNER_PROBE_LOGS) && rm -f $(CORNER_PROBE_LOGS)/failed
+	@for name in $(CORNER_PROBE_CASES); do \
+		$(MAKE) --no-print-directory corner-probe-$$name || echo $$name >> $(CORNER_PROBE_LOGS)/failed; \
+	done
+	@if [ -e $(CORNER_PROBE_LOGS)/failed ]; then echo "Corner probe cases failed:" $$(cat $(CORNER_PROBE_LOGS)/failed); exit 1; fi
+
+corner-probe-%:
+	@mkdir -p $(CORNER_PROBE_LOGS)
+	$(call simulate,xru_corner_probe,$(CORNER_PROBE_SOURCES) +case=$* +period_ns=$(PERIOD_NS) $(CORNER_PROBE_ARGS),$(CORNER_PROBE_LOGS)/$*.log,CORNER PROBE PASS)
+	@! grep -i -m 5 '$(ASSERTION_FAILED)' $(CORNER_PROBE_LOGS)/$*.log || { echo "CORNER PROBE FAIL case=$*: an assertion failed"; exit 1; }
+
+# Sign-off of the RTL and bench: lock, design, bench, coverage and mutants of the RTL with ECO 1's patch, and
+# lock, design and bench of the RTL without it
+signoff-function: $(ECO_DIR)/sources.done eco/design.json
+	$(PIN) signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+signoff-function-base:
+	$(PIN) signoff run signoff/$(DESIGN)_base.toml --only lock,design,bench --out build/signoff-function-base
 
 # Landing checks, the README's test command
 ci:
