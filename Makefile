@@ -9,6 +9,9 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Every layout is built from the RTL with ECO 1's patch, which eco.mk copies into build/eco/src.
+ECO_DIR := build/eco
+LAYOUT_RTL := $(addprefix $(ECO_DIR)/src/,$(RTL))
 FUNC_SDC := constraints/func.sdc
 SDC_INCLUDE_DIR := /opt/signoff
 
@@ -43,7 +46,7 @@ ANTENNA_DIODE := sg13g2_antennanp
 DONT_USE := sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dl* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 
-export DESIGN THREADS RTL SYNTH_DIR SYNTH_NETLIST DONT_USE CLOCK_GATE_CELL SDC_INCLUDE_DIR
+export DESIGN THREADS LAYOUT_RTL SYNTH_DIR SYNTH_NETLIST DONT_USE CLOCK_GATE_CELL SDC_INCLUDE_DIR
 export TECH_LEF CELL_LEF MACRO_LEFS STDCELL_LIB MACRO_LIBS
 export FAST_STDCELL_LIB FAST_MACRO_LIBS EXTRACTION_RULES WIRE_RC
 export BUILD_DIR := $(BUILD)
@@ -59,7 +62,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: seed-probe state-probe log-probe refusal-probe refusal-probe-fails first-fail-probe
-.PHONY: all synth floorplan place detail cts route final gds gds-layers gds-layers-fails views views-check views-check-fails views-commit signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture picture-congestion clean model-test signoff-function ci FORCE
+.PHONY: all synth floorplan place detail cts route final gds gds-layers gds-layers-fails views views-check views-check-fails views-commit signoff signoff-quick early check-floorplan check-floorplan-fails equivalence picture picture-congestion clean model-test signoff-function signoff-function-base ci FORCE
 all: gds views
 
 # Content stamps: a stamp is rewritten only when the files or settings that it covers change, so a step
@@ -73,8 +76,8 @@ endef
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(BUILD)/synth.inputs: $(RTL) $(FUNC_SDC) FORCE
-	$(call stamp,$(RTL) $(FUNC_SDC) tools/synthesis.tcl,$(DONT_USE) $(THREADS) $(KIT_VIEWS))
+$(BUILD)/synth.inputs: $(ECO_DIR)/sources.done $(FUNC_SDC) FORCE
+	$(call stamp,$(LAYOUT_RTL) $(FUNC_SDC) tools/synthesis.tcl,$(DONT_USE) $(THREADS) $(KIT_VIEWS))
 
 $(SYNTH_NETLIST): $(BUILD)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
@@ -342,7 +345,7 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdce
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 # The testbench with the packages that it imports, the RTL's among them, since the netlist has none
-DESIGN_FILE ?= design.json
+DESIGN_FILE ?= eco/design.json
 BENCH_SOURCES := $(shell python3 -c 'import json, glob, os; d = json.load(open("$(DESIGN_FILE)")); b = d["bench"]["files"]; \
 	packages = [f for f in d["files"] if f.endswith("_pkg.sv")] + [f for f in b if f.endswith("_pkg.sv")]; \
 	packages += [f for f in sorted(glob.glob(os.path.join(os.path.dirname(b[-1]), "*_pkg.sv"))) if f not in packages]; \
@@ -532,29 +535,24 @@ signoff-quick: $(GDS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv. The project's checks read the layout that sign-off judged,
 # so nothing is rebuilt between the two even if sources change during the run.
-# Both steppings are built first. The ECO starts only from the base layers that release 1.3 released, so the run
-# stops if either base differs from them; the ECO layouts and the 150 MHz grade are then built, and the five
-# configurations are signed off on four lanes of cores, each part with the project's checks after it pinned to
-# its lane's cores.
+# Both steppings and the 150 MHz grade are built first, and the three configurations are then signed off side
+# by side on three lanes of cores, each part with the project's checks after it pinned to its lane's cores.
 SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROUTED_SPEF) $(TYPICAL_SPEF) $(FAST_SPEF)
-# Longest parts first: at most four sign-off runs fit in the machine's memory at once.
-SIGNOFF_LANES := 0-3 4-7 8-11 12-14
-SIGNOFF_PARTS := signoff-eco signoff-a signoff-150 signoff-b signoff-eco-b
-.PHONY: signoff-a signoff-eco signoff-eco-b
+SIGNOFF_LANES := 0-4 5-9 10-14
+SIGNOFF_PARTS := signoff-a signoff-150 signoff-b
+.PHONY: signoff-a
 signoff: $(GDS) views b
 	@rm -f $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory eco-base-check
-	$(MAKE) --no-print-directory eco-views eco-reference eco/design.json -o $(ROUTED_DEF) -o $(B_ROUTED_DEF)
-	$(MAKE) --no-print-directory eco-released-check || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory grade
 	scripts/signoff_parts.sh "$(SIGNOFF_LANES)" $(SIGNOFF_PARTS) || touch $(BUILD)/signoff.failed
 	@if [ -e $(BUILD)/signoff.failed ]; then echo "Sign-off or a project check failed"; exit 1; fi
 
+# The probes run on the RTL with ECO 1's patch and on the RTL without it.
 signoff-a:
 	@rm -f $(BUILD)/signoff-a.failed
 	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff-a.failed
-	@for check in $(OWN_CHECKS) check-spares-fails check-spare-clocks-fails check-spares-eco-fails gds-layers-fails check-trunk-fails seed-probe state-probe log-probe \
-		refusal-probe first-fail-probe; do \
+	@for check in $(OWN_CHECKS) check-spares-fails check-spare-clocks-fails check-trunk-fails spare-access equivalence eco-probes \
+		seed-probe state-probe log-probe refusal-probe first-fail-probe corner-probe; do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(BUILD)/detail_place.def $(addprefix -o ,$(SIGNED_LAYOUT)) \
 			|| touch $(BUILD)/signoff-a.failed; \
 	done
@@ -834,8 +832,8 @@ include stepping_b.mk
 # ECO 1 on copies of the sources
 include eco.mk
 
-# Metal-only ECO of both steppings
-include eco_layout.mk
+# The metal-only ECO of release 1.4 on release 1.3's layouts (eco_layout.mk) is not part of this build: it runs
+# at the commit that the README names.
 
 # 150 MHz grade on stepping B's outline
 include grade.mk

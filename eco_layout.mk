@@ -144,3 +144,23 @@ reset-state-eco-fails: $(ECO_BUILD)/views/$(DESIGN).v
 		$< > $(ECO_BUILD)/checks/reset_faults.v
 	@test $$(grep -c "RESET_B(1'b1)" $(ECO_BUILD)/checks/reset_faults.v) -eq 1 || { echo "The reset fault was not planted"; exit 1; }
 	$(call simulate_fails,reset_state_tb,scripts/reset_state_tb.sv $(ECO_BUILD)/checks/reset_faults.v $(SIM_MODELS) -DCOUNTER_SEQUENCE,$(ECO_BUILD)/checks/reset_faults.log)
+
+# The project's synthesis of the patched RTL, the reference of the ECO layout's equivalence check
+ECO_SYNTH := $(ECO_DIR)/synth/$(DESIGN).v
+.PHONY: eco-synth
+eco-synth: $(ECO_DIR)/sources.done
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL="$(ECO_RTL)"
+
+# Reference of the ECO layouts' equivalence check: release 1.3's synthesized netlist with the cones of every
+# compare point that ECO 1 changes copied in from the synthesis of the patched RTL. A fresh synthesis alone
+# restructures the slices' s3_count logic, whose next states the proof then leaves undecided.
+ECO_REFERENCE := $(ECO_DIR)/reference/$(DESIGN).v
+ECO_POINTS := '\u_record.counter_sequence[0]$$_DFFE_PN0P_' '\u_record.counter_sequence[1]$$_DFFE_PN0P_' \
+	$(foreach bit,0 1 24 25 26 27 28,'\u_log_fifo.u_memory.u_macro/A_DIN[$(bit)]')
+.PHONY: eco-reference
+eco-reference: $(ECO_REFERENCE)
+
+$(ECO_REFERENCE): $(SYNTH_NETLIST) eco-synth scripts/eco_reference.py
+	@mkdir -p $(@D)
+	$(PIN) python3 scripts/eco_reference.py --released $(SYNTH_NETLIST) --changed $(ECO_DIR)/synth/$(DESIGN).v \
+		$(addprefix --point ,$(ECO_POINTS)) --out $@

@@ -12,7 +12,7 @@ GRADE_PERIOD := 6.66
 # make grade-TARGET runs make TARGET there, for example make grade-place or make grade-check-clocks.
 # GRADE_HOLD passes -o options to that run.
 GRADE_HOLD ?=
-grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL="$(ECO_RTL)" FUNC_SDC=$(GRADE_SDC) SPARE_ACCESS_REQUIRED=1 \
+grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FUNC_SDC=$(GRADE_SDC) SPARE_ACCESS_REQUIRED=1 \
 	STEPPING_SETTINGS=$(GRADE_SETTINGS) DESIGN_FILE=$(GRADE_DESIGN) PERIOD_NS=$(GRADE_PERIOD) LIMITS=$(GRADE_LIMITS) \
 	VIEW_TARGET=grade-views $(GRADE_HOLD)
 
@@ -36,10 +36,10 @@ $(GRADE_DESIGN): eco/design.json
 	mv $@.new $@
 
 # The RTL probes that run both clocks, on the patched sources at the grade's period
-GRADE_PROBES := state-probe log-probe first-fail-probe
+GRADE_PROBES := state-probe log-probe first-fail-probe corner-probe
 grade-probes: $(ECO_DIR)/sources.done
 	$(MAKE) --no-print-directory $(GRADE_PROBES) RTL="$(ECO_RTL)" MODEL_DIR=$(ECO_SOURCE)/model \
-		BENCH_DIR=$(ECO_SOURCE)/tb PROBE_OUT=$(GRADE_BUILD)/probes PERIOD_NS=$(GRADE_PERIOD)
+		BENCH_DIR=$(ECO_SOURCE)/tb PROBE_OUT=$(GRADE_BUILD)/probes PERIOD_NS=$(GRADE_PERIOD) CORNER_PROBE_ARGS=+tagged=1
 
 # Pins against stepping B's routed layout: the same places on the north, south and west edges, and the
 # east pins at B's offsets and in B's order
