@@ -1,7 +1,15 @@
 `timescale 1ns/1ps
 
-// Probe on the log memory's write port for the record deadline check. It reaches inside the design,
-// so it is built only into the log probe bench and never into the bench that also runs on netlists.
+// Probes on the log memory's write port and the core side's resets for the record deadline check. They
+// reach inside the design, so they are built only into the log probe bench and never into the bench that
+// also runs on netlists.
+package xru_log_probe_pkg;
+
+  // Set from a log reset's assertion until the core side has left its reset
+  bit log_reset_pending = 0;
+
+endpackage
+
 module xru_tb_log_probe (
   input logic        clk_a,
   input logic        write_enable,
@@ -9,13 +17,37 @@ module xru_tb_log_probe (
 );
 
   import xru_tb_pkg::*;
+  import xru_log_probe_pkg::*;
 
   initial
     log_write_check.attach();
 
+  // Words written while a log reset is on its way to the core side are flushed with the log memory, and
+  // the bench stopped waiting for their beats at the reset.
   always @(posedge clk_a)
-    if (write_enable === 1'b1)
+    if (write_enable === 1'b1 && !log_reset_pending)
       log_write_check.write($realtime, write_data);
+
+endmodule
+
+// The core side sees a log reset alone two or three clk edges after it is asserted, and drops the records
+// of the beats taken up to that edge, so the check stops waiting for those beats there as well.
+module xru_tb_log_reset_probe (
+  input logic link_rst_n,
+  input logic log_rst_n
+);
+
+  import xru_tb_pkg::*;
+  import xru_log_probe_pkg::*;
+
+  always @(negedge log_rst_n)
+    log_reset_pending = 1;
+
+  always @(negedge link_rst_n)
+    log_write_check.reset();
+
+  always @(posedge link_rst_n)
+    log_reset_pending = 0;
 
 endmodule
 
@@ -23,4 +55,9 @@ bind xru_sram_2p_256x32 xru_tb_log_probe u_bench_probe (
   .clk_a(clk_a),
   .write_enable(write_enable),
   .write_data(write_data)
+);
+
+bind xru_log_fifo xru_tb_log_reset_probe u_bench_reset_probe (
+  .link_rst_n(link_rst_n),
+  .log_rst_n(log_rst_n)
 );
