@@ -428,11 +428,18 @@ proc build_trunk {} {
 
 # The tree builder roots each tree that it builds on a given net with a buffer of its own, the net's only
 # load. That buffer is taken out and its loads join the given net, so the branch or tap buffer drives the
-# tree's first level itself. Returns the number of buffers taken out.
+# tree's first level itself. A delay tap keeps it, as one more stage of delay. Returns the number of
+# buffers taken out.
 proc trunk_fold_roots {nets} {
   set block [ord::get_db_block]
   set folded 0
+  set delay_nets {}
+  if {[info exists ::trunk_delay_taps]} { set delay_nets [lmap region $::trunk_delay_taps { trunk_tap_net $region }] }
   foreach name $nets {
+    if {$name in $delay_nets} {
+      puts "Clock trunk: the tree builder's root below $name kept for delay"
+      continue
+    }
     set net [$block findNet $name]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $loads] != 1} continue
