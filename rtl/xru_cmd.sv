@@ -185,28 +185,24 @@ module xru_cmd
     holding_word <= input_word;
   end
 
-  // rst_n reaches this unit only at an edge, but pm_ready falls as soon as the core reset asserts.
-  // It rises only from the edge after the unit has left its own reset, since the two resets are
-  // released through separate synchronizers.
-  logic unit_live;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
       holding_valid <= 1'b0;
-      unit_live <= 1'b0;
     end else begin
       input_valid <= take | (input_valid & !advance);
       holding_valid <= holding_valid_next;
-      unit_live <= 1'b1;
     end
   end
 
+  // rst_n reaches this unit only at an edge, but pm_ready falls as soon as the core reset asserts.
+  // The two resets are released through separate synchronizers, so pm_ready also takes this unit's
+  // reset as data and rises only once the unit is out of it. That reset is a register output in clk.
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       pm_ready <= 1'b0;
     end else begin
-      pm_ready <= unit_live & !holding_valid_next & !event_next;
+      pm_ready <= rst_n & !holding_valid_next & !event_next;
     end
   end
 
