@@ -27,6 +27,8 @@ set trunk_branch_buffers {
   srams_middle sg13g2_buf_8
   srams_south  sg13g2_buf_8
 }
+# A stepping may size branch buffers of its own (trunk_branch_sizes in its settings).
+if {[info exists ::trunk_branch_sizes]} { set trunk_branch_buffers [dict merge $trunk_branch_buffers $::trunk_branch_sizes] }
 set trunk_tap_buffer sg13g2_buf_8
 # A region with this many sinks or fewer is driven by its branch buffer alone, with no tree below it.
 set trunk_direct_sinks 8

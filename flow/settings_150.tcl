@@ -31,6 +31,11 @@ set idle_power_limit_mw 1.78
 # corner.
 set trunk_delay_taps {north}
 set trunk_delay_tap_buffer sg13g2_buf_4
+# Band east's and the seed region's branch buffers are an sg13g2_buf_8 here. Each takes 0.010 mW less in idle
+# than an sg13g2_buf_16 at the typical corner, which the idle limit needs since the reset synchronizer of the
+# command unit and the sequencer came in, and both regions arrive ahead of band west, which with the north
+# region sets the skew between regions.
+set trunk_branch_sizes {seed sg13g2_buf_8 band_east sg13g2_buf_8}
 
 # Routing
 # In the first layouts 26 of the spares' 1,162 signal pins, all of them outputs, lay under other nets' Metal2,
