@@ -204,6 +204,7 @@ module xru #(
     .pm_ready(pm_ready),
     .pm_data(pm_data),
     .taps(taps),
+    .fill_busy(fill_start || fill_valid),
     .seed_write_valid(seed_write_valid),
     .seed_write_ready(seed_write_ready),
     .seed_write_index(seed_write_index),

@@ -14,8 +14,9 @@ module xru_cmd
   output logic        pm_ready,
   input  logic [63:0] pm_data,
 
-  // Configuration
+  // Configuration, and a mask fill that starts or runs at the coming edge
   output logic [63:0] taps,
+  input  logic        fill_busy,
 
   // Seed and schedule memories, behind the sequencer
   output logic        seed_write_valid,
@@ -122,10 +123,13 @@ module xru_cmd
 
   // Only one event record waits at a time, so a second malformed header waits for the first. Every
   // header behind a dump waits for its counter record, so that records keep the order of the commands.
+  // A fill steps with the live taps, so a tap value waits until no fill starts or runs and every mask
+  // is expanded with one tap value.
   always_comb begin
     case (mode)
       HEADER: ready = header_ready & !dump_req & !(header_bad & cmd_event_valid);
       SEED_DATA: ready = seed_write_ready;
+      CONFIG_DATA: ready = !fill_busy;
       default: ready = 1'b1;
     endcase
   end
@@ -140,7 +144,8 @@ module xru_cmd
   assign seed_write_valid = head_valid & (mode == SEED_DATA);
   assign seed_write_index = index;
   assign seed_write_data = head;
-  assign schedule_write_valid = data_step & (mode == SCHEDULE_DATA);
+  // A schedule data word is always ready, so its write does not wait on the tap word's hold
+  assign schedule_write_valid = head_valid & (mode == SCHEDULE_DATA);
   assign schedule_write_address = index[7:0];
   assign schedule_write_data = head[31:0];
   assign commit_valid = header_step & !header_bad & (opcode == OP_COMMIT);

@@ -51,29 +51,10 @@ module xru_expander #(
     .gated_clk(data_clk)
   );
 
-  // A fill keeps the taps that it started with, so a tap write processed during a fill waits for the
-  // next one
-  logic [63:0] fill_taps;
-  logic [63:0] feedback;
-  logic taps_clk;
-
-  xru_clock_gate u_taps_gate (
-    .clk(unit_clk),
-    .enable(fill_start),
-    .scan_en(scan_en),
-    .gated_clk(taps_clk)
-  );
-
-  always_ff @(posedge taps_clk) begin
-    fill_taps <= taps;
-  end
-
-  assign feedback = fill_start ? taps : fill_taps;
-
   // Two generator steps a cycle
   assign source = fill_start ? fill_seed : fill_data1;
-  assign next_word0 = step(source, feedback);
-  assign next_word1 = step(next_word0, feedback);
+  assign next_word0 = step(source, taps);
+  assign next_word1 = step(next_word0, taps);
   assign last_pair = 32'(fill_index) + 2 >= WORDS;
 
   always_ff @(posedge data_clk) begin
