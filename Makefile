@@ -66,11 +66,11 @@ include tools/tools.mk
 all: gds views
 
 # Content stamps: a stamp is rewritten only when the files or settings that it covers change, so a step
-# reruns on content, not on dates.
+# reruns on content, not on dates. Each writer drafts it in a file of its own, since the parts of make signoff
+# stamp the patched sources at the same time.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # Synthesis
