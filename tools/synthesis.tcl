@@ -30,7 +30,7 @@ read_sdc -read_dir [setting SDC_INCLUDE_DIR] [setting FUNC_SDC]
 set gates [get_cells -quiet -hierarchical -filter "ref_name == [setting CLOCK_GATE_CELL]"]
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -effort medium -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
