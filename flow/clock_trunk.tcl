@@ -30,7 +30,8 @@ set trunk_branch_buffers {
 # A stepping may size branch buffers of its own (trunk_branch_sizes in its settings).
 if {[info exists ::trunk_branch_sizes]} { set trunk_branch_buffers [dict merge $trunk_branch_buffers $::trunk_branch_sizes] }
 set trunk_tap_buffer sg13g2_buf_8
-# A region with this many sinks or fewer is driven by its branch buffer alone, with no tree below it.
+# A region with this many sinks or fewer is driven by its branch buffer alone, with no tree below it, and so
+# are a delay tap's sinks unless a stepping lists the region in trunk_delay_tap_trees.
 set trunk_direct_sinks 8
 set trunk_sram_clock_pin A_CLK
 # Farthest that a trunk buffer may stand from its aimed place, in um
@@ -396,7 +397,9 @@ proc build_trunk {} {
       [$inst findITerm A] connect [$block findNet [trunk_branch_net $region]]
       [$inst findITerm X] connect $tap_net
       foreach iterm $others($region) { $iterm disconnect; $iterm connect $tap_net }
-      if {[info exists ::trunk_delay_taps] && $region in $::trunk_delay_taps && [llength $others($region)] <= $::trunk_direct_sinks} {
+      set tap_tree [expr {[info exists ::trunk_delay_tap_trees] && $region in $::trunk_delay_tap_trees}]
+      if {[info exists ::trunk_delay_taps] && $region in $::trunk_delay_taps && [llength $others($region)] <= $::trunk_direct_sinks
+          && !$tap_tree} {
         puts "Clock trunk: $region tap $name $at: [llength $others($region)] sinks driven directly"
         continue
       }

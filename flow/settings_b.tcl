@@ -18,3 +18,9 @@ set utilization_target 0.48
 # B's edges.
 set stepping_b_share 1.0
 set north_pin_limit_share 0.85
+
+# Clock tree
+# On B's placement the north region holds only three sinks behind its delay tap, one of them a register, and
+# driven directly they came 0.36 ns ahead of band west's mean arrival at the slow corner. The tap hands them
+# to the tree builder instead, whose root below it stays, as in a region with more sinks.
+set trunk_delay_tap_trees {north}
