@@ -32,9 +32,8 @@ set idle_power_limit_mw 1.78
 set trunk_delay_taps {north}
 set trunk_delay_tap_buffer sg13g2_buf_4
 # Band east's and the seed region's branch buffers are an sg13g2_buf_8 here. Each takes 0.010 mW less in idle
-# than an sg13g2_buf_16 at the typical corner, which the idle limit needs since the reset synchronizer of the
-# command unit and the sequencer came in, and both regions arrive ahead of band west, which with the north
-# region sets the skew between regions.
+# than an sg13g2_buf_16 at the typical corner, and both regions arrive ahead of band west, which with the north
+# region sets the skew between regions. A layout with the sg13g2_buf_16 drew 1.798 mW in idle, over the limit.
 set trunk_branch_sizes {seed sg13g2_buf_8 band_east sg13g2_buf_8}
 
 # Routing
