@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached, rows 38 to 46 cover the power work of release 1.1, and rows 47 to 55 the spare-cell pool of release 1.2, rows 56 to 62 the clock trunk of release 1.3, rows 63 to 72 the metal-only change of release 1.4 (ECO 1), rows 73 to 78 the plan of the 150 MHz grade of release 1.5, and row 79 its release run. This table keeps each fault, its severity, the fix and the test or run that covers it.
+The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached, rows 38 to 46 cover the power work of release 1.1, and rows 47 to 55 the spare-cell pool of release 1.2, rows 56 to 62 the clock trunk of release 1.3, rows 63 to 72 the metal-only change of release 1.4 (ECO 1), rows 73 to 78 the plan of the 150 MHz grade of release 1.5, row 79 its release run, rows 80 to 85 six faults found later in the RTL of every layout, and row 86 the reset constraints that their fixes need. This table keeps each fault, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -487,3 +487,45 @@ The plan was examined against the requirements by working concrete cases through
      - ``make signoff`` runs its parts on four lanes of cores, at most four sign-off commands at once, the next part starting on the first lane that comes free.
      - One ``make signoff`` of the release commit for all five configurations, then the grade's release run.
      - run 24 stopped after the kill; run 25: SIGNOFF PASS on all five configurations (30, 31, 32, 31 and 30 passed for A, B, A's ECO, B's ECO and the grade) and every project check passed, in 97 minutes; the grade's release run SIGNOFF PASS, 31 passed, record lines equal
+   * - 80
+     - ``log_rst_n`` alone falls mid-pattern shortly before a ``clk`` edge with a beat on offer. Its assertion reached ``link_rst_n`` without a synchronizer, so ``cap_ready`` fell between edges while the sender's register could still count the beat as taken, and the S0 gate, the sequencer's shift count, the map's pattern gate and the fail counters saw the fall at their own arrival times. The beat was lost, or taken by some of them only, and every later mask change of the pattern then landed a beat late, with nothing at the ports to show it. A simulation at zero delay decides every transfer at the edge and cannot see it.
+     - serious
+     - The core side samples ``log_rst_n`` through two flops in ``clk`` (``u_link_reset``), which ``rst_n`` clears asynchronously. ``cap_ready`` and every register on ``link_rst_n`` change just after the second edge that samples the reset low, the second or third after the fall. With ``clk`` stopped a log reset alone does not lower ``cap_ready``, which is low four ``clk`` edges after the clocks restart. The interface document gives when ``cap_ready`` falls and which beats' records are lost.
+     - ``make corner-probe`` (``tb/xru_corner_probe.sv``), case ``log_reset_edge``: ``log_rst_n`` falls at 10% to 90% of a cycle with a beat on offer, and ``cap_ready`` must keep its value until the next edge. The testbench's log resets with the clocks stopped check ``cap_ready`` four edges after the restart.
+     - RTL before the fix: ``cap_ready`` fell before the edge in all nine phases. Changed RTL: it keeps its value to the edge in all nine, and beats are taken again 17 or 18 edges after the release
+   * - 81
+     - ``rst_n`` falls during a north port write, within the macros' setup and hold window before a ``clk`` edge. The command unit's ``input_valid``, ``holding_valid``, ``mode`` and ``index`` cleared asynchronously, and the seed memories' enable, write and address followed them through logic bit by bit, so a macro could see the write still enabled with the bank or row part way to 0 and overwrite a seed that the reset keeps. A schedule write's enable depends on ``active_bank``, which the reset set asynchronously, so bank 0 could take the write at the edge where it flipped.
+     - serious
+     - The command unit and the sequencer take the core reset through two flops in ``clk`` (``u_memory_reset``), so their registers and the pins of the seed and schedule memories change only at the second or third ``clk`` edge after ``rst_n`` falls. ``pm_ready`` still falls at once, from the core reset's own synchronizer, and rises only once the command unit has left its reset, which its register takes as data. A word already taken may still be written to its own row, and no other row changes.
+     - ``make corner-probe``, case ``core_reset_pins``: ``rst_n`` falls at 10% to 90% of a cycle during a seed write to index 0x2A7 and during schedule writes to each bank, and no enable, write or address pin of those memories may change before the next edge.
+     - RTL before the fix: six pin changes before the edge in each of the 27 resets. Changed RTL: none
+   * - 82
+     - A log reset that the core side sees after the edge that writes a counter record's last word and before the next. ``counters_clear`` and ``counter_sequence`` acted at the last word's write, but the dump request was acknowledged an edge later, and ``link_rst_n`` cleared ``special_state`` in between. The dump ran again after the flush on the cleared counters with the next number, and every later dump was numbered one higher, so a reader took the extra record for the next dump's.
+     - serious
+     - The dump request is acknowledged at the edge that writes the last word (``dump_ack`` is ``counters_clear``), so the clear, the new number and the end of the dump are one event. A log reset seen before that edge restarts the dump with the same number, and one seen at it or later leaves a gap in the numbers.
+     - ``make corner-probe``, case ``dump_reset``: a log reset 20 to 50 edges after a dump's processing edge, one offset a round, with patterns and dumps after it, and every counter record and number received checked against the interface document's rule, on the RTL with and without ECO 1's patch.
+     - RTL before the fix: at offset 35 a counter record that no dump asked for, and with ECO 1's tags the next two dumps numbered one high. Changed RTL: dump interrupted at 13 offsets and written whole and discarded at 18, never written twice, on both
+   * - 83
+     - A ``TAPS`` write processed while a mask is being filled. The expander stepped with the live tap register in every fill cycle, so the mask took the old taps for its first steps and the new ones for the rest (2(j + 1) old steps at 640 chains for a write processed j edges into the fill), which is neither expansion.
+     - moderate
+     - A ``TAPS`` data word waits in the command unit while a fill starts or runs (``fill_start`` or ``fill_valid``), so every fill steps with one tap value. A first form that registered the taps at each fill's start took 64 flops, which put A and B 0.08 and 0.03 points over their utilization targets.
+     - ``make corner-probe``, case ``taps_fill``: a ``TAPS`` data word processed 0, 1 and 2 edges into a fill, and the fill and the restarted pattern's map compared with the old and the new expansion.
+     - RTL before the fix: a mask of neither for the writes at the fill's first two edges. Changed RTL: the old taps' mask in all three
+   * - 84
+     - Every beat failing, from an idle log. ``deadline_ok`` counted a failing beat loaded at the coming edge even when ``cap_ready`` was low for it, so every refusal was followed by two more, and beats were taken at 0, 1, 2, 6, 7, 8, 12 and so on, where the specification's example under "Admission" takes 0, 1, 2, 4, 6, 8.
+     - moderate
+     - The beat at the coming edge is counted as failing only if it is taken there. ``cap_valid``, and ``cap_first`` through ``cap_ready``, join the admission register's input path, and ``cap_ready`` itself keeps its one gate.
+     - ``make corner-probe``, case ``admission``: a pattern of failing beats offered at every edge, each take counted from the first.
+     - RTL before the fix: 0 1 2 6 7 8 12 13 14 18 ... Changed RTL: 0 1 2 4 6 8 ... 28, as in the example
+   * - 85
+     - Scan shift of an idle block after reset. In shift every clock gate is open and registers load values that the functional invariants do not allow, and the sequencer's three assertions had no disable, so two of them failed within the first shift cycles.
+     - minor
+     - Every assertion in the RTL (sequencer, record builder and log FIFO) is disabled while ``test_mode`` is 1. The sequencer's are also off until its own reset, which comes two edges after ``rst_n``, has cleared the state of power-up. The interface document states that functional operation after scan test starts with both resets.
+     - ``make corner-probe``, case ``scan_shift``: 2,000 shift cycles at 20 ns with the functional inputs quiet. A failed assertion fails the case.
+     - RTL before the fix: 2,966 assertion failures in shift. Changed RTL: none in shift. The first form of the change failed two assertions at the first two ``clk`` edges of every case, before the power-up reset had reached the sequencer; with the sequencer's own reset in their disable, none
+   * - 86
+     - The flops that sample ``rst_n`` and ``log_rst_n`` in ``clk`` are timed only if the reset ports have an input delay. The first layout run gave the log reset its delay on ``log_clk``, at 40% of 10 ns, and its paths failed their 6.0 ns bound at 150 MHz by 0.11 ns, because input delays count from the mean clock arrival.
+     - moderate
+     - Both reset ports get an input delay on ``clk`` of 40% of its period, the test ports' share. Only the wire to the synchronizers is bounded, by ``set_max_delay`` of 7.0 ns (6.0 ns at 150 MHz), and hold is not checked on it.
+     - Sign-off timing of every layout, and the flow's check for unconstrained endpoints.
+     - first layout run: -0.11 ns on the log reset's 6.0 ns bound at 150 MHz; no layout with the constraints above has been signed off yet

@@ -112,7 +112,7 @@ Ports
      - ``log_clk``
      - log word
 
-Every port follows the usual valid/ready rules. A sender keeps valid and data steady until the transfer, and its valid and data must not depend combinationally on the far side's ready. The block's ``pm_ready`` is a register output. ``cap_ready`` is a register output gated by one combinational term, which pulls it low in any cycle in which ``cap_valid`` and ``cap_first`` are both high and the block cannot judge that start at the coming edge (see "Refused pattern starts"). No other input reaches ``cap_ready``, in particular not ``cap_last`` or the beat's data. Both ready signals may fall while the far side's valid is high. ``cap_ready`` also falls asynchronously when either reset is asserted, and ``pm_ready`` when the core reset is (see "Resets"). The block's ``omap_valid`` and ``log_valid`` never fall before their transfer, and their data does not change while valid is high.
+Every port follows the usual valid/ready rules. A sender keeps valid and data steady until the transfer, and its valid and data must not depend combinationally on the far side's ready. The block's ``pm_ready`` is a register output. ``cap_ready`` is a register output gated by one combinational term, which pulls it low in any cycle in which ``cap_valid`` and ``cap_first`` are both high and the block cannot judge that start at the coming edge (see "Refused pattern starts"). No other input reaches ``cap_ready``, in particular not ``cap_last`` or the beat's data. Both ready signals may fall while the far side's valid is high. ``cap_ready`` and ``pm_ready`` also fall as soon as the core reset is asserted, and ``cap_ready`` falls just after a ``clk`` edge on the log reset alone (see "Resets"). The block's ``omap_valid`` and ``log_valid`` never fall before their transfer, and their data does not change while valid is high.
 
 The path from ``cap_valid`` and ``cap_first`` to ``cap_ready`` passes through the block within one cycle of ``clk``. Its timing is given below, with every figure counted from the mean clock arrival at the block's registers.
 
@@ -215,7 +215,7 @@ Two cases are errors, and both give an event record (see below):
 
 After a reset the active mask is all ones, and ``cap_ready`` stays low until the first commit has been processed and its first mask is ready.
 
-A mismatch that finds no later entry with ``first`` set skips to the end of the bank, so the next pattern start is an underrun unless a commit is waiting. Beats between a ``cap_last`` and the next ``cap_first`` follow the same rules as any beat without ``cap_first``, except while a commit waits (see below).
+A mismatch that finds no later entry with ``first`` set skips to the end of the bank, so the next pattern start is an underrun unless a commit is waiting. Beats between a ``cap_last`` and the next ``cap_first`` follow the same rules as any beat without ``cap_first``, unless a commit drops the entries that the pattern left (see "Banks and commits").
 
 A restart is a beat with ``cap_first`` taken while a pattern is still open, that is, with no ``cap_last`` since its ``cap_first``. A restart is judged by the rules for any pattern start above, whatever the time since the last mask change, pattern start or commit:
 
@@ -274,7 +274,7 @@ Banks and commits
 
 After a reset bank 0 is idle and bank 1 is active with no entries. Schedule writes always go to the idle bank. A commit makes the idle bank the next active bank with the entry count that the commit carries, and the banks swap roles at the switch.
 
-A commit does not disturb the pattern that is running. It waits, and the switch happens at the first beat with ``cap_first`` taken after the edge at which the commit was processed (see the command timing below). That beat applies entry 0 of the new bank under the rule above, and it may be refused until that entry's mask is ready, as described in "Refused pattern starts". The old bank's remaining entries of the running pattern are still applied up to its ``cap_last``. While a commit waits, a restart ends the running pattern early. Once the restart has been on the port at an edge, refused or taken, the old bank's entries that the pattern had left are dropped without an event. While a commit waits, the running pattern's entries that are left at its ``cap_last`` are dropped without an event too, so beats between that ``cap_last`` and the switch keep the last mask. The old bank's entries for later patterns are never used.
+A commit does not disturb the pattern that is running. It waits, and the switch happens at the first beat with ``cap_first`` taken after the edge at which the commit was processed (see the command timing below). That beat applies entry 0 of the new bank under the rule above, and it may be refused until that entry's mask is ready, as described in "Refused pattern starts". The old bank's remaining entries of the running pattern are still applied up to its ``cap_last``. While a commit waits, a restart ends the running pattern early. Once the restart has been on the port at an edge, refused or taken, the old bank's entries that the pattern had left are dropped without an event. The entries that a pattern leaves at its ``cap_last`` are dropped without an event if a commit is processed before the first beat after that ``cap_last`` is taken. Otherwise beats outside the pattern apply them by the rules above until the next ``cap_first``. The old bank's entries for later patterns are never used.
 
 While a commit is waiting, the north port holds back any schedule write or further commit until the switch, so the bank that is being read is never written and the bank just committed is never overwritten. Other commands go on.
 
@@ -313,7 +313,7 @@ The pattern memory controller sends 64-bit words. A header word carries an opcod
      - none
      - none
 
-The only configuration register is ``TAPS`` at address 0 (64 bits, reset value ``0x0000_0000_0000_001B``). A new tap value is used from the next mask expansion that starts after the write is processed. Masks already prepared keep the taps they were expanded with. Which masks those are depends on internal timing, so the order is free, and the taps should be changed only before a commit while no beats flow.
+The only configuration register is ``TAPS`` at address 0 (64 bits, reset value ``0x0000_0000_0000_001B``). A new tap value is used from the next mask expansion that starts after the write is processed. The data word waits while an expansion starts or runs (see "Command timing"), and masks already prepared keep the taps they were expanded with, so every mask is its seed's expansion with one tap value, the old or the new. Which masks those are depends on internal timing, so the order is free, and the taps should be changed only before a commit while no beats flow.
 
 Malformed commands
 ~~~~~~~~~~~~~~~~~~
@@ -354,8 +354,9 @@ A word taken at edge ``t`` is normally processed at edge ``t + 1``. Beats taken 
 A word is processed later than ``t + 1`` only in these cases:
 
 * A seed data word whose seed memory is being read for a mask at that edge waits a cycle, because mask reads take priority. The words behind it wait too. The order of beats against a command taken within four edges after a seed data word is therefore free. A command whose position matters should follow a seed write after at least four idle edges.
-* A schedule write or commit (malformed ones included) that is taken while a commit is waiting is processed at the edge two cycles after the switching ``cap_first`` beat was taken (``s + 2`` for a beat taken at ``s``), or at ``t + 1`` if that is later. Each word behind it is processed one edge after the word ahead of it at the earliest.
-* A counter dump waits while another dump or an event record is being written, and while either domain is in reset or the log is being flushed. ``cap_ready`` is low from the dump's processing edge until its record is written, so no beat is taken while it waits, and the beats it counts are those taken up to that edge (``t + 1``, or later when words ahead of it wait). The words behind a dump wait until its record is written, so the records of commands keep their order.
+* A schedule write or commit (malformed ones included) that is taken while a commit is waiting, up to and including the edge ``s`` at which the switching ``cap_first`` beat is taken, is processed at ``s + 2``, or at ``t + 1`` if that is later. Each word behind it is processed one edge after the word ahead of it at the earliest.
+* A counter dump waits while another dump or an event record is being written, and while either domain is in reset or the log is being flushed. ``cap_ready`` is low from the dump's processing edge until its record is written, so no beat is taken while it waits, and the beats it counts are those taken up to that edge (``t + 1``, or later when words ahead of it wait). The words behind a dump wait until its record is written, so the records of commands keep their order. They are processed from the edge after the one that writes its last word, and their order against the beats taken after the dump is free, so a command whose position matters should be sent after the first beat taken after the dump.
+* A ``TAPS`` data word is not processed at an edge at which a mask expansion starts or steps. An expansion takes ``F`` edges (3 at 384 chains), so the word waits at most that long after each one that has started. The words behind it wait too.
 * While an event record of a malformed command waits to be written, ``pm_ready`` is low.
 
 The north port takes a word at any edge where ``pm_ready`` is high. ``pm_ready`` is low during a core reset and for the cycles the commands above wait. A seed written while a schedule entry that names it may be expanded gives the mask either the old or the new seed; the order is free, so seeds in use should not be rewritten.
@@ -411,7 +412,7 @@ Counter record and fail counters
 
 The block keeps a 12-bit fail counter for each compactor output. Counter ``k`` goes up by one for every beat taken with ``fail[k]`` set, and stops at 4095. A core reset clears the counters.
 
-A counter dump closes the west port, waits until every beat taken before it has been logged, and writes the counter record as one contiguous record: the first word, then data words 0 to 31. The counters are cleared once the whole record has been written to the log memory, and the west port then reopens. The counter record follows the records of every beat taken up to the dump's processing edge, and precedes the records of every beat taken later.
+A counter dump closes the west port, waits until every beat taken before it has been logged, and writes the counter record as one contiguous record: the first word, then data words 0 to 31. The dump ends at the edge that writes the record's last word to the log memory. The counters are cleared at that edge, and the west port then reopens. The counter record follows the records of every beat taken up to the dump's processing edge, and precedes the records of every beat taken later.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +428,7 @@ A counter dump closes the west port, waits until every beat taken before it has 
    * - 11:0
      - counter ``2n``
 
-The sequence number in bits 1:0 of the first word lets a reader see that a counter record is missing from the log. It is 0 in the first counter record after a core reset, and goes up by one, modulo 4, each time the counters are cleared, that is with every counter record written whole to the log memory. A counter record that a log reset interrupts is written again from its first word with the same number. A log reset does not clear the number, so a counter record that was written whole but discarded from the log memory by a log reset leaves a gap: the next counter record's number is two above that of the last one received, modulo 4.
+The sequence number in bits 1:0 of the first word lets a reader see that a counter record is missing from the log. It is 0 in the first counter record after a core reset, and goes up by one, modulo 4, at the edge that ends each dump. A log reset that the core side sees before that edge makes the dump start again from its first word with the same number. A log reset does not clear the number, and one seen at that edge or later leaves the dump done, so a counter record that it discards from the log memory leaves a gap: the next counter record's number is two above that of the last one received, modulo 4.
 
 For example, the third counter record after a core reset, dumped during pattern 5 with counter 0 at 3, counter 1 at 0, counter 12 at 31 and counter 13 saturated, has these words among its 33:
 
@@ -447,7 +448,7 @@ For example, the third counter record after a core reset, dumped during pattern 
      - ``0x06FF_F01F``
      - index 6, counter 13 = 4095, counter 12 = 31
 
-The index and the sequence number came with ECO 1 (release 1.4). Layouts of release 1.3 write the older format, in which bits 16:0 of the first word and bits 31:24 of every data word are 0. Layouts of release 1.4 write the format above. Nothing else in any record differs between the two.
+The index and the sequence number came with ECO 1 (release 1.4). Layouts of release 1.3 write the older format, in which bits 16:0 of the first word and bits 31:24 of every data word are 0. Layouts of release 1.4 and later write the format above. Nothing else in any record differs between the two.
 
 Event record
 ~~~~~~~~~~~~
@@ -473,7 +474,7 @@ While an event record waits to be written, the west port is closed. It is also c
 Latency and the stop-on-fail limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A failing beat taken at edge ``t`` with the log idle has its first word written to the log memory at edge ``t + 5`` and its second at ``t + 6``. The edge at which a beat is taken is the edge that loads the block's input register. The second word of every failure record is written to the log memory at edge ``t + 8`` or earlier, that is at or before the eighth rising edge of ``clk`` after the take. The log memory's write port takes one word a cycle, so ``cap_ready`` is only high when two failing beats, at the next two edges, would still meet the limit. Failing beats at least two beats apart flow at one beat a cycle. With every beat failing, one beat in two is taken.
+A failing beat taken at edge ``t`` with the log idle has its first word written to the log memory at edge ``t + 5`` and its second at ``t + 6``. The edge at which a beat is taken is the edge that loads the block's input register. The second word of every failure record is written to the log memory at edge ``t + 8`` or earlier, that is at or before the eighth rising edge of ``clk`` after the take. The log memory's write port takes one word a cycle, so ``cap_ready`` is only high when a beat taken at the coming edge would still meet the limit if it fails and the beat taken at the edge before, if any, failed too. Failing beats at least two beats apart flow at one beat a cycle. With every beat failing, one beat in two is taken.
 
 The limit holds for every beat, pattern starts included, because a start is only taken once it can be judged (see "Refused pattern starts"). A stop-on-fail counter should count ``clk`` cycles from the take. A count of beats taken is never short either, but it only advances while beats are taken.
 
@@ -489,19 +490,19 @@ Observability map, south port
 
 For every pattern that ends with a ``cap_last`` beat, the block sends a map of ``CHAINS/64`` words. Word ``w`` bit ``j`` is 1 when chain ``64*w + j`` was observed in at least one beat of the pattern, from its ``cap_first`` beat to its ``cap_last`` beat. ``omap_last`` is high on the last word of each map. Maps come in pattern order. Beats before the first ``cap_first`` after a reset, and a pattern that starts again with ``cap_first`` before its ``cap_last``, give no map.
 
-The maps wait in a ring in the observability memories, which holds ``512 / (CHAINS/64)`` maps (64 at 512 chains). When the ring and the maps in flight could fill it, ``cap_ready`` falls until a map has been sent. ``omap_ready`` drives the output register directly, so a map word can move every cycle.
+The maps wait in a ring in the observability memories, which holds ``512 / (CHAINS/64)`` maps, rounded down (64 at 512 chains). When the ring and the maps in flight could fill it, ``cap_ready`` falls until a map has been sent. With ``omap_ready`` held low, the full ring and one more map in the output register wait before ``cap_ready`` stays low, 86 maps at 384 chains and 52 at 640. ``omap_ready`` drives the output register directly, so a map word can move every cycle, but a map's words may have idle cycles between them, and so may two maps, while ``omap_ready`` is high.
 
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a reset synchronizer in their own clock. Each must be held low for at least 30 ns (three ``log_clk`` cycles), with both clocks running. ``cap_ready`` falls asynchronously as soon as either reset is asserted, between clock edges, so no beat is taken at the next edge.
+Both resets are asserted asynchronously and released through a reset synchronizer in their own clock. Each must be held low for at least 30 ns (three ``log_clk`` cycles), with both clocks running. ``cap_ready`` falls as soon as the core reset is asserted, between clock edges, so no beat is taken at the next edge. The core side sees the log reset through two flops in ``clk``. On a log reset alone ``cap_ready`` therefore keeps its value until the second rising edge of ``clk`` that samples ``log_rst_n`` low, which is the second or third edge after the fall, and falls just after it. A beat on offer is taken or not at that edge like at any other.
 
-A clock may be stopped while a reset is asserted. Every register that a reset clears has an asynchronous reset, so it takes its reset value at the assertion without any clock edge (data registers that are read only behind a valid bit have no reset and keep their contents), and the ports show the reset state at once: ``cap_ready`` is low on either reset, ``pm_ready`` and ``omap_valid`` on the core reset and ``log_valid`` on the log reset, while a port of the other domain keeps offering the same word. The release needs the clocks. Both clocks must run for the last 30 ns before a reset is released, because the other domain learns of the reset only through its synchronizer and the flush handshake, and the released domain leaves reset through two edges of its own clock. A reset that is released while a clock is stopped, or sooner than 30 ns after the clocks start again, is outside these rules and has not been tested.
+A clock may be stopped while a reset is asserted. Most registers that a reset clears take their reset value at the assertion without any clock edge (data registers that are read only behind a valid bit have no reset and keep their contents). Two groups take it at a ``clk`` edge instead, the second or third after the fall: the registers that the log reset clears on the core side, and the command unit and the sequencer, which see the core reset through two flops in ``clk`` so that the pins of the seed and schedule memories change only at edges. With ``clk`` stopped these are cleared only once it runs. The ports show the reset state at once: ``cap_ready``, ``pm_ready`` and ``omap_valid`` are low on the core reset and ``log_valid`` on the log reset, while a port of the other domain keeps offering the same word. With ``clk`` stopped a log reset alone does not lower ``cap_ready``, and ``cap_ready`` is low at the latest four ``clk`` edges after the clocks restart with the log reset still asserted. The release needs the clocks. Both clocks must run for the last 30 ns before a reset is released, because the other domain learns of the reset only through its synchronizer and the flush handshake, the units above are cleared only at ``clk`` edges, and the released domain leaves reset through two edges of its own clock. A reset that is released while a clock is stopped, or sooner than 30 ns after the clocks start again, is outside these rules and has not been tested.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``rst_n`` clears the pipeline, the records in flight, the maps waiting in the observability ring, the fail counters and the counter record's sequence number, the pattern and shift numbers, the masks and the schedule state, and makes ``TAPS`` take its reset value. The seed and schedule memories keep their contents, but no bank is active after the reset, so a commit is needed. ``cap_ready``, ``pm_ready`` and ``omap_valid`` are low during the reset. A map part way out on the south port is cut off, and the first map word after the reset is word 0 of a new map.
+``rst_n`` clears the pipeline, the records in flight, the maps waiting in the observability ring, the fail counters and the counter record's sequence number, the pattern and shift numbers, the masks and the schedule state, and makes ``TAPS`` take its reset value. The seed and schedule memories keep their contents, but no bank is active after the reset, so a commit is needed. A word taken on the north port before the reset may still be processed, and written to its own row, in the edges before the command unit's reset takes effect. No other row changes. ``cap_ready``, ``pm_ready`` and ``omap_valid`` are low during the reset. A map part way out on the south port is cut off, and the first map word after the reset is word 0 of a new map.
 
 The log side sees the core reset through its own synchronizer. If it is part way through a record on the east port, or has a first word on offer, it first sends the rest of that record, then discards everything else in the log memory. A word on offer is never withdrawn. ``log_valid`` stays low from then until the core is out of reset and the flush has been acknowledged. After the core leaves reset, ``cap_ready`` stays low until the log side has acknowledged the flush, however long ``log_ready`` is held low.
 
@@ -510,7 +511,7 @@ A core reset ends any refusal, and the sender need not keep a refused start on o
 Log reset alone
 ~~~~~~~~~~~~~~~
 
-``log_rst_n`` clears the east port and discards every record in the log memory. ``log_valid`` is low during the reset. The core side sees the log reset through its own synchronizer, drops the records of every beat that has not been written to the log memory yet (so every record of a beat taken before the reset is lost, either dropped or flushed), and keeps ``cap_ready`` low until both sides are out of reset and the flush is done. Beats in flight still update the fail counters and the maps. A counter dump or event record waits until the flush is done, and a counter dump that a log reset interrupts starts again from its first word, with the same sequence number, so the counters are only cleared after a complete counter record has been written. The sequence number is kept through a log reset.
+``log_rst_n`` clears the east port and discards every record in the log memory. ``log_valid`` is low during the reset. The core side sees the log reset at the edge at which ``cap_ready`` falls (see "Resets" above). It then drops the records of every beat that has not been written to the log memory yet, so every record of a beat taken up to and including that edge is lost, either dropped in flight or flushed from the log memory, and it keeps ``cap_ready`` low until both sides are out of reset and the flush is done. The fail counters and the maps still count those beats. A counter dump or event record waits until the flush is done. A counter dump that the core side has not ended by that edge starts again from its first word, with the same sequence number, so the counters are only cleared after a complete counter record has been written. The sequence number is kept through a log reset.
 
 A start that is refused when the log reset comes must stay on offer. The sequencer goes on preparing it, so it is taken at the first edge after the flush at which it can be judged. Because it was not taken before the reset, its records are written normally.
 
@@ -527,12 +528,12 @@ The first transfer on every port after a reset follows the normal rules: the fir
 Scan
 ----
 
-In scan shift (``scan_en`` and ``test_mode`` at 1) both clocks run at 50 MHz in phase, and the sixteen chains shift from ``scan_in`` to ``scan_out``. ``scan_out`` is 0 in the RTL, before the chains are stitched.
+In scan shift (``scan_en`` and ``test_mode`` at 1) both clocks run at 50 MHz in phase, and the sixteen chains shift from ``scan_in`` to ``scan_out``. ``scan_out`` is 0 in the RTL, before the chains are stitched. Shift leaves every register in an arbitrary state, so functional operation after scan test starts with both resets.
 
 150 MHz grade
 -------------
 
-Release 1.5 also delivers the block as a 150 MHz grade. Its ports, words, records and rules are those of release 1.4, the tagged counter record included, and only the clock period and the port budgets differ.
+The block is also delivered as a 150 MHz grade (since release 1.5). Its ports, words, records and rules are those of the 140 MHz layouts, the tagged counter record included, and only the clock period and the port budgets differ.
 
 .. list-table::
    :header-rows: 1

@@ -39,12 +39,12 @@ Clocks, resets and modes
      - log SRAM read port and the east port
    * - ``rst_n``
      - reset, active low
-     - asserted asynchronously, released through a synchronizer in ``clk``
+     - asserted asynchronously, in the command unit and the sequencer at a ``clk`` edge, released through a synchronizer in ``clk``
      - held at 1
      - core domain
    * - ``log_rst_n``
      - reset, active low
-     - asserted asynchronously, released through a synchronizer in ``log_clk``
+     - asserted asynchronously, on the core side at a ``clk`` edge, released through a synchronizer in ``log_clk``
      - held at 1
      - log domain
    * - ``scan_en``
@@ -60,14 +60,18 @@ Clocks, resets and modes
 
 There are two modes, ``func`` and ``shift``, each with its own constraint file. In ``shift`` the tester drives both clocks at 50 MHz in phase, and they are timed together. Setup uncertainty is 0.21 ns on ``clk`` and 0.30 ns on ``log_clk`` in both modes, and hold uncertainty is 0.05 ns. Setup is checked at the slow corner (1.08 V, 125 C) and hold at the fast corner as well.
 
-Paths between the two clocks in ``func`` are bounded by ``set_max_delay -ignore_clock_latency`` of 7.0 ns, with ``set_false_path -hold``. The bound is below the ``clk`` period, so the bits of a crossing word arrive within one period of the faster clock of each other.
+Paths between the two clocks in ``func`` are bounded by ``set_max_delay -ignore_clock_latency`` of 7.0 ns, with ``set_false_path -hold``. The bound is below the ``clk`` period, so the bits of a crossing word arrive within one period of the faster clock of each other. Both reset ports get an input delay on ``clk`` of 40% of its period, the test ports' share, so that the flops that sample them in ``clk`` are timed. Their wire to the synchronizers is bounded by the same 7.0 ns, and hold is not checked on it.
 
 Resets
 ~~~~~~
 
-Each reset clears its own domain at once, because assertion is asynchronous, and is released through a two-stage reset synchronizer in its own clock. Each domain also watches the other domain's reset through a two-flop synchronizer, which is how the log side learns of a core reset and the core of a log reset. What each reset does at the ports is given in the interface document, section "Resets".
+Each reset is released through a two-stage reset synchronizer in its own clock. The log reset clears the log side at once, because its assertion is asynchronous, and the core reset clears most of the core at once as well. What each reset does at the ports is given in the interface document, section "Resets".
 
-Each reset must be held low for at least 30 ns. The length is set by the other domain's synchronizer. A 30 ns pulse spans three ``log_clk`` periods and a little over four ``clk`` periods, so at least two edges of the slower clock sample it with full setup and hold margin, even when the samples at both ends go metastable. The other domain therefore always sees the reset and starts its part of the flush.
+The command unit and the sequencer are the exception in the core. They drive the enable, write and address pins of the seed and schedule memories, and a pin that moved between edges could write a row that the reset must keep. They therefore take the core reset through two flops in ``clk`` (``u_memory_reset``), so that their registers, and with them those pins, change only at the second or third ``clk`` edge after ``rst_n`` falls. ``pm_ready`` still falls at once, because its register is cleared by the core reset's own synchronizer, and after a reset it rises only once the command unit has left its own reset, which its register takes as data.
+
+The core side learns of a log reset through two flops in ``clk`` as well (``u_link_reset``), which the core reset clears asynchronously. Their output, ``link_rst_n``, clears the admission register, the record queue and special-record state and the core side of the log FIFO just after the second ``clk`` edge that samples ``log_rst_n`` low. ``cap_ready`` and every register that takes a beat therefore see the log reset at the same edge. The log side learns of a core reset through the flush request's synchronizer (see "Log FIFO crossing").
+
+Each reset must be held low for at least 30 ns. The length is set by the other domain's synchronizer. A 30 ns pulse spans three ``log_clk`` periods and a little over four ``clk`` periods, so at least two edges of the slower clock sample it with full setup and hold margin, even when the samples at both ends go metastable. The other domain therefore always sees the reset and starts its part of the flush, and the two flops in ``clk`` that carry each reset to the units above always pass it on.
 
 The flush handshake itself does not have to finish inside the reset. A core reset leaves the core with its flush request set, and the request stays set until the log side's acknowledge arrives through its synchronizer. The log side answers only after it has finished the record on its east port, which takes as long as ``log_ready`` is held low. No fixed reset length could cover that wait, so the core holds ``cap_ready``, dumps and FIFO writes until the acknowledge instead.
 
@@ -99,7 +103,7 @@ The parameter ``CHAINS`` (a multiple of 64 from 384 to 640) sets the number of i
      - log SRAM FIFO between the clocks, pointer crossings, flush handshake, east output register
    * - ``xru_obs_store``
      - writes pattern maps into the observability ring and streams them south
-   * - ``xru_sram_*``, ``xru_clock_gate``, ``xru_sync``, ``xru_reset_sync``
+   * - ``xru_sram_*``, ``xru_clock_gate``, ``xru_sync``, ``xru_reset_sync``, ``xru_reset_edge_sync``
      - wrappers for the SRAMs, clock gates and synchronizers
 
 A beat that has been taken moves one stage each cycle and never stalls. All flow control is done by admission at the west port.
@@ -129,7 +133,7 @@ Admission
 
 The log write port takes one word a cycle and a failing beat needs two. A beat loaded into S0 at edge t has its header written at edge t+5 and its chain word at t+6 when the port is free. A record that finds the port busy waits in a short queue. The chain word must be written within 8 edges of the load, because the front end's stop-on-fail counter is sized for that.
 
-The admission register ``admission_open`` drives ``cap_ready``. When it is computed at edge k, the beat loaded at edge k and the beat that it would admit at edge k+1 have not been judged yet, so both are taken as failing. ``admission_open`` is set only if the beat at k+1 would still have its chain word written by edge k+9.
+The admission register ``admission_open`` drives ``cap_ready``. When it is computed at edge k, the beat loaded at edge k, if one is loaded, and the beat that it would admit at edge k+1 have not been judged yet, so both are taken as failing. ``admission_open`` is set only if the beat at k+1 would still have its chain word written by edge k+9. Whether a beat is loaded at k depends on ``cap_valid`` and ``cap_ready``, so the register's input has paths from ``cap_valid``, and from ``cap_first`` through ``cap_ready``, which have what the west budget leaves (see "Timing margins"). ``cap_ready`` itself still depends only on ``admission_open``, ``start_block``, ``cap_valid`` and ``cap_first``.
 
 For example, take failing beats at edges 0, 1 and 2 with the port idle. Beat 0 writes its words at 5 and 6. Beat 1 would write its header at 6, finds the port busy, and writes at 7 and 8. Beat 2 writes at 9 and 10. A beat at edge 3 would need 11 and 12, and 12 is past 3+8 = 11, so ``cap_ready`` is low in the cycle before edge 3. Beat 4 then fits (header 11, chain 12), and from there on one beat in two is taken while every beat fails. Failing beats at least two beats apart flow at one beat a cycle, because their words follow each other on the port without waiting.
 
@@ -156,9 +160,9 @@ At one beat a cycle the block compares 64 bits × 140 MHz = 8,960 Mb/s. The log 
 Counter record tags
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 (ECO 1) tags the counter record so that a reader of the log can tell its data words apart and see that a counter record went missing. The fields and their rules are given in the interface document under "Counter record and fail counters". The record builder already counts the record's words in ``special_word``, so a data word's index is the ``pair`` that selects its two counters. The sequence number is held in two new registers, ``counter_sequence``, which advance on ``counters_clear``, the same enable that clears the fail counters after the last data word is written. A record that a log reset cuts short therefore keeps its number when it is written again. The registers are cleared by ``rst_n`` with the counters, and not by ``link_rst_n``, because a log reset must not hide a whole record that it discarded.
+Release 1.4 (ECO 1) tags the counter record so that a reader of the log can tell its data words apart and see that a counter record went missing. The fields and their rules are given in the interface document under "Counter record and fail counters". The record builder already counts the record's words in ``special_word``, so a data word's index is the ``pair`` that selects its two counters. The sequence number is held in two new registers, ``counter_sequence``, which advance on ``counters_clear``, the same enable that clears the fail counters after the last data word is written. A record that a log reset cuts short therefore keeps its number when it is written again. The dump request is acknowledged at the same edge (``dump_ack`` is ``counters_clear``), so a log reset comes either before the clear and the end of the dump or after both. The registers are cleared by ``rst_n`` with the counters, and not by ``link_rst_n``, because a log reset must not hide a whole record that it discarded.
 
-The change is made in metal on release 1.3's layouts, with spare cells, so no other logic changes, and the two registers stay off the scan chains in both steppings. The RTL, model and testbench of release 1.3 stay as they are, and the change is kept as three patches in ``eco/``, which ``make eco-sources`` applies to copies in ``build/eco/src``. It fails if a hunk does not apply exactly. ``make eco-function`` runs the sign-off command's function checks on the patched copies and ``make eco-probes`` the RTL probes and the model self-test.
+Release 1.4 made the change in metal on release 1.3's layouts, with spare cells (see "Metal-only change (ECO 1)"). The change is kept as three patches in ``eco/``, which ``make eco-sources`` applies to copies of ``rtl/``, ``model/`` and ``tb/`` in ``build/eco/src``, and it fails if a hunk does not apply exactly. Every layout of release 1.6 is synthesized and laid out from those patched copies, so the two registers are ordinary scan flops there. ``make signoff-function`` runs the sign-off command's function checks on the patched copies, ``make signoff-function-base`` the lock, design and bench checks on ``rtl/`` without the patch, and ``make eco-probes`` the RTL probes and the model self-test on the patched copies.
 
 Log FIFO crossing
 -----------------
@@ -176,7 +180,7 @@ Masks and schedule
 
 The generator is a 64-bit Galois register driven by the tap register (the step is given in the interface document, section "Mask generator"). It computes two steps a cycle, so a mask of ``CHAINS/64`` words is filled in ``CHAINS/128`` cycles, which is 3 cycles at 384 chains, 4 at 512 and 5 at 640. Each slice holds its shadow word and its active word. The shadow is copied into the active mask at the edge where the beat of the scheduled shift enters S1.
 
-The sequencer reads the next entry of the active bank, then its seed from the seed SRAM given by index[9:8] at address index[7:0], and keeps both in staging registers. The fill starts from the staged seed at the swap edge, and the sequencer then fetches the entry after it. The shadow is complete 4 cycles after a swap at 512 chains, and the next entry and seed are staged in about the same time, so mask changes eight shifts apart never wait. Changes closer than that hold ``cap_ready`` low until the shadow is ready. Sequencer reads take priority over north writes on a seed SRAM. A new tap value is used from the next fill that starts after it is written.
+The sequencer reads the next entry of the active bank, then its seed from the seed SRAM given by index[9:8] at address index[7:0], and keeps both in staging registers. The fill starts from the staged seed at the swap edge, and the sequencer then fetches the entry after it. The shadow is complete 4 cycles after a swap at 512 chains, and the next entry and seed are staged in about the same time, so mask changes eight shifts apart never wait. Changes closer than that hold ``cap_ready`` low until the shadow is ready. Sequencer reads take priority over north writes on a seed SRAM. A new tap value is used from the next fill that starts after it is written. The expander steps with the live tap register, so the command unit holds a ``TAPS`` data word while a fill starts or runs, and every fill steps with one tap value.
 
 A commit does not act at once. It stays pending until the first ``cap_first`` beat taken after the edge at which it was processed, and at that beat the banks switch. Until then the old bank runs to the end of the running pattern, so that pattern keeps all of its mask changes. Only the old bank's entries for later patterns are dropped, and those of the running pattern too when a restart ends it early. While a commit is pending, the north port holds schedule writes and further commits until two cycles after the switching beat, so the bank being read and the bank just committed cannot be written.
 
@@ -420,7 +424,7 @@ Only synchronizers, valid and ready bits and the unit enables are ungated, about
 Scan
 ----
 
-There are 16 scan chains, with lengths within 5% of each other, and their ports and clocks are on the south edge. At about 5,900 flops a chain holds about 370 flops, and 5% is about 18 flops. The flops are swapped to scan flops after the floorplan, and the chains are stitched by location after global placement. A chain that passes from one clock domain to the other does so through a lockup latch, which is transparent while the clock is low. No chain ends on the first stage of a synchronizer, because that flop can go metastable in functional operation and would then drive ``scan_out`` directly. ``scan_en`` gets a buffer tree of its own. Stepping B keeps A's chains unchanged.
+There are 16 scan chains, with lengths within 5% of each other, and their ports and clocks are on the south edge. At about 5,900 flops a chain holds about 370 flops, and 5% is about 18 flops. The flops are swapped to scan flops after the floorplan, and the chains are stitched by location after global placement. A chain that passes from one clock domain to the other does so through a lockup latch, which is transparent while the clock is low. No chain ends on the first stage of a synchronizer, because that flop can go metastable in functional operation and would then drive ``scan_out`` directly. ``scan_en`` gets a buffer tree of its own. Stepping B keeps A's chains unchanged. Shift leaves the registers in states that the functional invariants do not allow, so every assertion in the RTL (sequencer, record builder and log FIFO) is disabled while ``test_mode`` is 1.
 
 Floorplan
 ---------
@@ -556,7 +560,7 @@ The pool is created once, by a stage of A's flow after the scan chains are stitc
 Metal-only change (ECO 1)
 -------------------------
 
-Release 1.4 makes the change described under "Counter record tags" (the counter record's index and sequence number) in metal and vias alone, on release 1.3's routed layouts of both steppings. ``rtl/``, ``model/`` and ``tb/`` stay release 1.3's, and so does every script that builds the base, so ``make`` still rebuilds release 1.3's databases. The change to the RTL, the model and the testbench is a patch each in ``eco/``, which ``make eco-sources`` applies to copies under ``build/eco/src/``. A patch that needs an offset or fuzz to apply fails.
+Release 1.4 made the change described under "Counter record tags" (the counter record's index and sequence number) in metal and vias alone, on release 1.3's routed layouts of both steppings. Release 1.6 lays out every layout anew from the patched RTL, so this section describes release 1.4's layouts. Its stage and checks (``eco_layout.mk``, ``flow/metal_eco*.tcl``, ``scripts/def_splice.py``, ``scripts/eco_reference.py`` and ``signoff/xru_eco.toml`` and ``xru_b_eco.toml``) stay in the tree but not in the build, and they run at commit 5a0cf79. In release 1.4 ``rtl/``, ``model/`` and ``tb/`` were release 1.3's, and so was every script that builds the base, so ``make`` rebuilt release 1.3's databases. The change to the RTL, the model and the testbench is a patch each in ``eco/``, which ``make eco-sources`` applies to copies under ``build/eco/src/``. A patch that needs an offset or fuzz to apply fails.
 
 The patch was derived from the compare points that changed. The patched RTL was synthesized by the project's synthesis and compared with release 1.3: the changed points are the two new registers and seven data pins of the log memory, ``A_DIN[28:24]`` and ``A_DIN[1:0]``, since ``write_data`` reaches the macro with no register between. Everything else, the other 25 data pins included, is unchanged. The patch table ``eco/counter_tag.tsv`` gives, one pin a line, the spare cells, the existing nets they join (named by a pin of a cell that both steppings have, because B's repairs renamed the buffered nets) and the nets it creates. No tool computed it. It implements:
 
@@ -799,7 +803,7 @@ RTL freeze
 
 The RTL is frozen at commit 1c08ec4, with ``CHAINS`` at 384. Placed after the scan swap and before the clock tree, the design holds 682,087 um² of standard cells and 754,327 um² of macros, and the outline that gives 42% at 1.6:1 is a core of 2,339.04 by 1,462.86 um in a die of 2,359.12 by 1,484.20 um (41.98% as placed). From here on an RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
-Two findings on the landed design changed the RTL after the freeze: the restart rule (commit 8d64bcc) and the log reset of a start that waits for its mask (commit 774b13b), with the map queue's guarded read in the first. The design review gives each finding's failing case. A third finding changed it again: a pattern start that waited in S0 for its mask broke the stop-on-fail limit counted from its take. ``cap_ready`` now falls on a start that cannot be judged at once, so that no start waits inside the block (commits c4e22cc and e8ea6ca, see "Refused pattern starts" in the interface document). That RTL was frozen at commit e8ea6ca for release 1.0, and its placed design after the scan swap measured 42.12% on the unchanged outline (run 19). Release 1.1 changed the RTL for power, each change with the report figure that motivated it (see "Clock gating and power" and the run records): the failing-beat enables (commit abea025), for 4.29 mW of flops clocked on every valid beat at full load, and the sequencer's change gates (commits e34eb85 and 5caa9d5), for 0.41 mW of idle in its ungated registers and their buffers. The RTL is now frozen at commit 5caa9d5. Its placed design measures 42.04% on the same outline (run 20).
+Two findings on the landed design changed the RTL after the freeze: the restart rule (commit 8d64bcc) and the log reset of a start that waits for its mask (commit 774b13b), with the map queue's guarded read in the first. The design review gives each finding's failing case. A third finding changed it again: a pattern start that waited in S0 for its mask broke the stop-on-fail limit counted from its take. ``cap_ready`` now falls on a start that cannot be judged at once, so that no start waits inside the block (commits c4e22cc and e8ea6ca, see "Refused pattern starts" in the interface document). That RTL was frozen at commit e8ea6ca for release 1.0, and its placed design after the scan swap measured 42.12% on the unchanged outline (run 19). Release 1.1 changed the RTL for power, each change with the report figure that motivated it (see "Clock gating and power" and the run records): the failing-beat enables (commit abea025), for 4.29 mW of flops clocked on every valid beat at full load, and the sequencer's change gates (commits e34eb85 and 5caa9d5), for 0.41 mW of idle in its ungated registers and their buffers. The RTL was then frozen at commit 5caa9d5. Its placed design measures 42.04% on the same outline (run 20). Release 1.6 changed it again, in ``rtl/`` and in ECO 1's patch, for six faults that the design review lists as rows 80 to 85: the log reset and the core reset reach the units that take a beat or drive the seed and schedule memories only at ``clk`` edges, a counter dump ends at the edge that clears the counters, a tap write waits while a mask fill runs, admission counts the beat at the coming edge only when it is taken, and the assertions are off in scan test (commit d42256f). The RTL is now frozen there.
 
 The rows fit B's width with room for keep-outs. N1 and N2 need 2 × 784.48 + 180 = 1,749 um, leaving 211 um of B's 1,960 um, and N3 needs 2 × 416.64 + 180 + 702.83 = 1,716 um, leaving 244 um. The north rows take 118.78 + 130 + 118.78 + 136.97 = 505 um of the height and S1 takes 119 um, which with the 10 um keep-outs leaves a middle band of about 800 um. The seed channel carries the read data of all four seed SRAMs and the north port's write data, and all of it leaves through the channel's east end toward the expander, so that end sets the channel's height. At 110 um it was up to three tracks over capacity on 29 gcell edges at global route (see the run records). At 130 um A kept 2 edges and B 75, all in the column where the channel turns into the pin window, and with the rail stacks taken out there (see "Power grid") both end global route with none. A channel of 160 um moved B's congestion into the window beside N3 instead (186 edges), so the channel stays at 130 um. The pin line at 74% of A's width is at 1,658 um, and 85% of B's width is at 1,666 um, so the windows keep 8 um of margin on B.
 
@@ -920,16 +924,16 @@ Every case must keep its bound, and every case whose edge the interface document
 Resets with the clocks stopped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Reset assertion is asynchronous, so a reset must act with no clock edge. The reset run therefore also stops both clocks low, asserts the core reset, the log reset or both, and checks the ports twice in the next 20 ns, before any edge. ``cap_ready`` must be low on either reset, ``pm_ready`` and ``omap_valid`` on a core reset and ``log_valid`` on a log reset, and a port whose domain is not in reset must still offer the same word. The clocks then run again, the reset is held for its 30 ns minimum on running clocks and released, and the run goes on against the model as after any other reset. Each of the three kinds is made nine times. Six of them meet traffic with north words in flight and failure records waiting in the log memory, two of those with a dump as well, and three meet the flush handshake of a reset released one, three or five cycles earlier.
+Reset assertion is asynchronous, so a reset must act at the ports with no clock edge. The reset run therefore also stops both clocks low, asserts the core reset, the log reset or both, and checks the ports twice in the next 20 ns, before any edge. ``cap_ready``, ``pm_ready`` and ``omap_valid`` must be low on a core reset and ``log_valid`` on a log reset, and a port whose domain is not in reset must still offer the same word. The clocks then run again, and on a log reset alone ``cap_ready`` must be low four ``clk`` edges later. The reset is held for its 30 ns minimum on running clocks and released, and the run goes on against the model as after any other reset. Each of the three kinds is made nine times. Six of them meet traffic with north words in flight and failure records waiting in the log memory, two of those with a dump as well, and three meet the flush handshake of a reset released one, three or five cycles earlier.
 
-The interface document allows a clock to stop while a reset is asserted and asks for both clocks to run for the last 30 ns before the release. This run is the evidence for the first part: with both clocks stopped, the ports take their reset state before any edge, and the state probe finds all 41 register groups at their reset values there. The run then keeps the 30 ns on running clocks before each release, so a release with a clock stopped is not tested.
+The interface document allows a clock to stop while a reset is asserted and asks for both clocks to run for the last 30 ns before the release. This run is the evidence for the first part: with both clocks stopped, the ports take their reset state before any edge, and the state probe finds the register groups that a reset clears at once at their reset values there. The command unit's groups, and on a log reset alone the groups on the core side, are judged when their own reset falls, at a ``clk`` edge after the clocks restart. The run then keeps the 30 ns on running clocks before each release, so a release with a clock stopped is not tested.
 
 Probes inside the design
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's benches may not reach inside the design, and its mutants are simulated on a flattened copy that has no internal names. Two checks of our own therefore bind probes into the RTL and run as benches of their own, in CI and in ``make signoff``. The seed write check (``make seed-probe``) follows every seed word to its write. The state probe (``make state-probe``) runs every testbench run with three kinds of probe bound:
 
-* 41 register groups (unit enables, pipeline valid bits, record queue and special-record state, both sides of the log FIFO, the map ring, the command parser, taps, masks and every synchronizer stage) are judged against their reset values half a nanosecond after their own reset falls. In the resets with the clocks stopped no clock edge comes between, so a register whose reset is lost still holds its old value there.
+* The register groups (unit enables, pipeline valid bits, record queue and special-record state, both sides of the log FIFO, the map ring, the command parser, ``pm_ready``, taps, masks and every synchronizer stage) are judged against their reset values half a nanosecond after their own reset falls. For a group that a reset clears at once, in the resets with the clocks stopped no clock edge comes between, so a register whose reset is lost still holds its old value there. The command unit's groups, and on a log reset alone those on ``link_rst_n``, are cleared at a ``clk`` edge and judged half a nanosecond after it.
 * In the map queue of the observability store, a read pair loaded without the read before it (``loaded_two`` without ``loaded``) must find at most ``QUEUE_DEPTH - 2`` words waiting, 5 at 384 chains.
 * The log side of the log FIFO must see an edge of its unit clock inside every reset and leave reset with ``ptr_ack`` low.
 
