@@ -146,6 +146,8 @@ set spare_tie_fanout 8
 # B gives up the strip east of its edge, so no spare stands there, and A's own cells in the strip are kept within
 # this depth of B's edge, where the groups along that edge reach them.
 set spare_strip_depth 150.0
+# The band is kept only where every logic kind lies within reach less this margin, by straight-line distance.
+set spare_reach_margin 20.0
 
 # Placement
 # Cells gather at the target density although the core averages about a third, and at 0.60 those clusters

@@ -28,6 +28,50 @@ if {$strip_limit < [$core xMax]} {
     }
   }
   puts [format "Spares: %d cells moved out of the strip beyond %.2f um" $moved [expr {$strip_limit / double($dbu)}]]
+
+  # The groups along B's edge reach the band that A keeps only beside the east port. Above and below the rows
+  # where every logic kind lies within reach of the band's far edge, by straight-line distance with a margin
+  # for the way round the macros, the band is blocked too, and its cells move west of B's edge.
+  set edge [expr {round($spare_strip_edge * $dbu)}]
+  set far_x [expr {($spare_strip_edge + $spare_strip_depth)}]
+  set reach [expr {$spare_logic_reach - $spare_reach_margin}]
+  set nearest {}
+  foreach {kind master count} $spare_logic_kinds { dict set nearest $kind {} }
+  foreach {name master x y orient} $spare_cells {
+    if {[regexp {^spare_[a-z]+[0-9]+_([a-z0-9]+)_[0-9]+$} $name -> kind] && [dict exists $nearest $kind]} {
+      dict lappend nearest $kind [list $x $y]
+    }
+  }
+  set window {}
+  for {set y [expr {[$core yMin] / double($dbu)}]} {$y <= [$core yMax] / double($dbu)} {set y [expr {$y + 1.0}]} {
+    set worst 0.0
+    dict for {kind points} $nearest {
+      set best Inf
+      foreach point $points {
+        lassign $point px py
+        set best [expr {min($best, abs($far_x - $px) + abs($y - $py))}]
+      }
+      set worst [expr {max($worst, $best)}]
+    }
+    if {$worst <= $reach} { lappend window $y }
+  }
+  if {![llength $window]} { error "Spares: no row of the band that A keeps in the strip is within reach of every kind" }
+  set window_low [expr {round([lindex $window 0] * $dbu)}]
+  set window_high [expr {round([lindex $window end] * $dbu)}]
+  odb::dbBlockage_create $block $edge [$core yMin] $strip_limit $window_low
+  odb::dbBlockage_create $block $edge $window_high $strip_limit [$core yMax]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match $spare_pattern [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set top [expr {$y + [[$inst getMaster] getHeight]}]
+    if {$x + [[$inst getMaster] getWidth] > $edge && ($y < $window_low || $top > $window_high)} {
+      $inst setLocation [expr {$edge - [[$inst getMaster] getWidth]}] $y
+      incr moved
+    }
+  }
+  puts [format "Spares: the band is kept from %.2f to %.2f um, %d cells moved west of B's edge" \
+    [expr {$window_low / double($dbu)}] [expr {$window_high / double($dbu)}] $moved]
 }
 
 # Pool cells at their planned places, fixed, so that legalization places the other cells around them
