@@ -24,13 +24,13 @@ set full_power_limit_mw 32.8
 set idle_power_limit_mw 1.78
 
 # Clock tree
-# On this placement the north region holds only 32 registers, behind three gates and one register that its
-# branch buffer drives directly, and they came 0.31 ns ahead of the band's mean arrival. A buffer between the
-# branch buffer and those four sinks delays them. A tree from the tree builder there delayed them as well but
-# cost 0.09 mW of idle power, and an sg13g2_buf_2 left a clock slew of 236 ps at the register at the typical
-# corner.
+# The north region's few sinks come well ahead of the band's mean arrival behind their branch buffer alone, so
+# they get a delay buffer below it, which feeds the tree builder as in B. Driven directly by that buffer, the
+# sinks of the mended RTL's grade included u_cmd.pm_ready, a port register, whose clock came 0.746 ns ahead of
+# the mean (sign-off's limit 0.5 ns) with a slew of 155 ps at the typical corner (limit 150 ps).
 set trunk_delay_taps {north}
 set trunk_delay_tap_buffer sg13g2_buf_4
+set trunk_delay_tap_trees {north}
 # Band east's and the seed region's branch buffers are an sg13g2_buf_8 here. Each takes 0.010 mW less in idle
 # than an sg13g2_buf_16 at the typical corner, and both regions arrive ahead of band west, which with the north
 # region sets the skew between regions. A layout with the sg13g2_buf_16 drew 1.798 mW in idle, over the limit.
