@@ -1,7 +1,40 @@
 Debrecen-XRU release notes
 ==========================
 
-Each release of Debrecen-XRU is a commit of main. It is signed off by one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, followed by the sign-off command's release runs on the same build, each with its own output folder. The recorded run is of the release commit itself, except in release 1.2. To rebuild a release, clone the repository, check out its commit and run ``make signoff`` there. The run numbers below are those of the run table, and each release has a run record of its own. The hand-off views of both steppings, their ECO layouts and the 150 MHz grade are committed in ``hand_off/`` and equal those of run 25's build. The GDS, DEF, routed netlist and SPEF are build products, and each run record lists the final DEFs with their SHA-256.
+Each release of Debrecen-XRU is a commit of main. It is signed off by one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, followed by the sign-off command's release runs on the same build, each with its own output folder. The recorded run is of the release commit itself, except in release 1.2. To rebuild a release, clone the repository, check out its commit and run ``make signoff`` there. The run numbers below are those of the run table, and each release has a run record of its own. The hand-off views of release 1.6's three layouts are committed in ``hand_off/`` and equal those of run 28's build; earlier releases' views are in their commits. The GDS, DEF, routed netlist and SPEF are build products, and each run record lists the final DEFs with their SHA-256.
+
+Release 1.6 (six RTL mends)
+---------------------------
+
+Release 1.6 is commit 3ae749e. It mends six faults of the RTL, in ``rtl/`` and in ECO 1's patch: a log reset alone lowered ``cap_ready`` between ``clk`` edges, a core reset could move the seed and schedule memories' pins between edges and overwrite a kept row, a log reset at the end of a counter record made the block write the record again with cleared counters, a tap write during a mask fill gave that mask two tap values, admission refused two more edges after every deadline refusal, and the sequencer's assertions fired in scan shift (the design review, rows 80 to 86, and the interface document, "Resets", "Command timing" and "Counter record and fail counters"). The mends add registers and move logic into the admission register's input, which spare cells in metal alone cannot make, so every layout of the release is a new run from the RTL with ECO 1's patch: stepping A from its own synthesis at 7.14 ns on A's outline (``make all``), stepping B from A's routed netlist on B's outline (``make b``), and the 150 MHz grade from its own synthesis at 6.66 ns on B's outline (``make grade``). The function, ports and pins are release 1.4's apart from the mends, and the counter record keeps ECO 1's tags.
+
+``tb/xru_corner_probe.sv`` (``make corner-probe``) holds one case for each fault. Every case failed on the RTL before the mends and passes after them, on both RTL versions, in CI and in ``make signoff``. The metal ECO of release 1.4 (``eco_layout.mk`` and the scripts and configurations that it names) is no longer part of the build or CI and runs at commit 5a0cf79. ``signoff/xru_base.toml`` keeps the lock, design and bench checks of ``rtl/`` without the patch.
+
+The runs are recorded in the run record "Release 1.6: six RTL mends, runs M1 to M11, runs 26 to 28". Run 26, a recorded run of an earlier commit, was stopped after the grade's clock check had failed and CI had found a spare out of reach in A.
+
+Verdicts of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Steppings A and B are signed off in run 27, apart from A's kit deck DRC, and the grade in run 28. Run 27 was one ``make signoff SIGNOFF_ARGS=--record`` of commit c739646 in a fresh clone. The grade's sign-off failed there on one setup path (below), so the grade got an ECO stage, and run 28 built all three layouts from the release commit in a fresh clone, found A's and B's final DEFs equal to run 27's by SHA-256 (A ``0c4adaea33667738...``, B ``7ea9044416e478f6...``), and ran the grade's part of ``make signoff`` (``make signoff-150 SIGNOFF_ARGS=--record``) on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+   * - ``signoff/xru.toml`` (stepping A)
+     - run 27: SIGNOFF FAIL, 29 passed, ``drc`` failed on nine markers of the kit deck's minimum pSD area (rule pSD.k) at B's edge, listed in ``signoff/pending``
+   * - ``signoff/xru_b.toml`` (stepping B)
+     - run 27: SIGNOFF PASS, 31 passed, frozen against A included
+   * - ``signoff/xru_150.toml`` (150 MHz grade)
+     - run 27: SIGNOFF FAIL, 29 passed, ``slack`` failed at -0.013 ns from ``cap_first`` to ``u_ingress.admission_open``; run 28: still running when this was written, with every one of the 17 checks that it had finished passed, slack among them (setup +0.093 ns, hold +0.082 ns); its coverage, mutants, DRC, IR drop and the grade's project checks had not finished, so the grade is not yet signed off
+
+From sign-off: A +0.235 ns of setup slack at the slow corner and +0.077 ns of hold, B +0.338 and +0.072 ns, 8,963 Mb/s in both, static IR drop 0.29% and 0.23% on VDD, coverage 100% of lines and 99.7% of branches, and mutants 29 of 30 and 18 of 20 on every layout, the same three survivors as before. The grade's project checks on M11, the same layout before its ECO stage: utilization 47.95%, regions 0.177 and 0.064 ns apart, ``clk`` insertion 1.983 ns, 31.11 and 1.718 mW at the typical corner, and sign-off's clock check passed 16 of 16 on it.
+
+Building release 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+``make all``, ``make b`` and ``make grade`` build the three layouts, their GDS and views under ``build/xru/``, ``build/xru_b/`` and ``build/xru_150/``, and ``make views-commit`` and ``make grade-views-commit`` copy the views into ``hand_off/``. ``make signoff`` builds all three and signs them off on three lanes of cores, each part with the project's checks after it. ``make eco-sources`` makes the patched copies of ``rtl/``, ``model/`` and ``tb/`` under ``build/eco/src/`` that every layout is synthesized from.
 
 Release 1.5 (150 MHz grade)
 ---------------------------

@@ -150,3 +150,31 @@ antenna faults, and G6 sign-off's clock slew at one register (235.8 ps at the ty
 every check but ``record``, which needs a recorded run. Run 24 rebuilt it with the same final DEF, but was
 stopped after the kernel killed one of its five sign-off runs for memory (its figures are G7's flow figures),
 and run 25 rebuilt it again.
+
+Release 1.6
+-----------
+
+The layouts of release 1.6 are new runs from the mended RTL with ECO 1's patch, of all three configurations
+(``20_release_1_6.rst``). Setup is at the slow corner and hold the worst of both corners, from the flow's own
+extraction in the M rows and from sign-off in runs 27 and 28; A's figures unless the row names another layout.
+
+===  ============================  =========  =========  =========  ========  ================  ===========
+Run  Stage reached                 Setup      TNS        Hold       Overflow  DRC               Cell area
+===  ============================  =========  =========  =========  ========  ================  ===========
+M1   final (flow)                  +0.287 ns  0          +0.085 ns  n/a       0                 n/a
+M2   final (flow), grade           -0.113 ns  -0.201 ns  +0.106 ns  n/a       0                 n/a
+M3   final (flow)                  +0.198 ns  0          +0.068 ns  n/a       0                 n/a
+M5   final (flow)                  +0.300 ns  0          +0.087 ns  n/a       0                 n/a
+M6   final (flow)                  +0.298 ns  0          +0.086 ns  n/a       0                 n/a
+M9   final (flow)                  +0.294 ns  0          +0.091 ns  n/a       0                 n/a
+M10  final (flow)                  +0.326 ns  0          +0.081 ns  n/a       0                 n/a
+M11  final (flow), grade           +0.227 ns  0          +0.067 ns  n/a       0                 n/a
+26   whole run, stopped            n/a        n/a        n/a        n/a       not reached       n/a
+27   whole run, recorded, A        +0.235 ns  0          +0.077 ns  n/a       0 and 9           726,610 um2
+27   the same, B                   +0.338 ns  0          +0.072 ns  n/a       0 and 0           n/a
+27   the same, grade               -0.013 ns  -0.013 ns  +0.082 ns  n/a       0 and 0           n/a
+28   grade's part, not finished    +0.093 ns  0          +0.082 ns  n/a       not reached       n/a
+===  ============================  =========  =========  =========  ========  ================  ===========
+
+M4, M7 and M8 were judged on the trunk check and on placement alone. The overflow of the global route was not
+collected in these runs.
