@@ -1,9 +1,11 @@
 Integration notes
 =================
 
-Debrecen-XRU is delivered as one flat hardened block, ``xru``, in IHP SG13G2, in two steppings. Stepping A has the full outline. Stepping B is the same netlist, scan chains included, on an outline with a full-height strip taken off the east edge. These notes give what the chip needs to place, connect, clock and time the block. The behaviour at the ports is specified in the interface document ("Debrecen-XRU interface"), and the block's construction in the specification ("Debrecen-XRU specification").
+Debrecen-XRU is delivered as one flat hardened block, ``xru``, in IHP SG13G2, in two steppings at 140 MHz and a grade at 150 MHz. Stepping A has the full outline. Stepping B is A's routed netlist, scan chains included, on an outline with a full-height strip taken off the east edge. The grade has B's outline and pins and a layout of its own (see "150 MHz grade"). These notes give what the chip needs to place, connect, clock and time the block. The behaviour at the ports is specified in the interface document ("Debrecen-XRU interface"), and the block's construction in the specification ("Debrecen-XRU specification").
 
-Every measured figure below comes from run 22, a whole ``make signoff`` of the release 1.3 commit bf3aab4 in a fresh clone, unless the text names another run. That run built both steppings, passed the sign-off command on each and passed every project check that ``make signoff`` runs. The outline and every pin are placed from the flow's settings and the macro rows alone, so they move only when those change.
+Release 1.6 mends six faults of the RTL. The mends add registers, so all three layouts are new runs from the RTL with ECO 1's patch (``rtl/`` with ``eco/rtl.patch``), not changes in metal. A chip with release 1.6 takes the views in ``hand_off/xru/``, ``hand_off/xru_b/`` or ``hand_off/xru_150/``. The layouts of releases 1.3 and 1.4 are no longer built (see "ECO 1 (release 1.4)").
+
+Every measured figure below comes from run 27, a whole ``make signoff`` of commit c739646 in a fresh clone, unless the text names another run. That run built the three layouts and passed every project check that ``make signoff`` runs on them. The sign-off command passed stepping B and failed the other two on one check each. Stepping A failed DRC on 9 markers of the minimum pSD area rule (pSD.k) at x = 2,067.12 um, along B's east edge between y = 1,054 and 1,130 um. The grade failed setup by 0.013 ns at the slow corner, from ``cap_first`` to the admission register. The release commit 3ae749e adds an ECO stage to the grade that sizes up four cells of that path, and its views in ``hand_off/xru_150/`` are those of the grade after that stage; run 28's sign-off of it had passed every check that it had finished when this was written, slack among them (setup +0.093 ns, hold +0.082 ns). The grade's other figures below are run 27's, before the four cells were sized. A's DRC item is open, so A is not signed off, and its views may change with the fix. The outline and every pin are placed from the flow's settings and the macro rows alone, so they move only when those change.
 
 Outline and pins
 ----------------
@@ -21,11 +23,11 @@ Outline and pins
      - 2,339.04 × 1,462.86 um at (10.08, 11.34) in the die
      - 2,057.28 × 1,462.86 um at (10.08, 11.34) in the die
    * - utilization as placed, before the clock tree, spare cells included
-     - 42.21%
-     - 48.19%
+     - 42.15%
+     - 48.07%
    * - utilization, routed (sign-off)
-     - 43.34%
-     - 49.34%
+     - 43.28%
+     - 49.19%
 
 Every signal pin is a 0.2 um wide, 0.72 um deep rectangle at the die edge, on Metal3 on the west and east edges and on Metal2 on the north and south edges. Within a bus, bit 0 has the lowest coordinate. The table gives the centre of the first and last pin of each group along its edge, which is the same in both steppings. The abstract ``xru.lef`` of each stepping holds every pin shape.
 
@@ -65,7 +67,7 @@ Every signal pin is a 0.2 um wide, 0.72 um deep rectangle at the die edge, on Me
      - ``log_valid``, ``log_ready``, ``log_data[31:0]``
      - y = 880.74, 882.42, 884.10 to 938.70
 
-Stepping B keeps the north, south and west pins at exactly these coordinates. Its east pins keep their order and their y coordinates and move with the east edge. The project's pin check compared every signal pin of B with A's routed layout and found them in place. The easternmost north or south pin is at x = 1,052.16 um, 51% of B's width, so these pins stay well out of the eastmost 15% of either outline.
+Stepping B keeps the north, south and west pins at exactly these coordinates. Its east pins keep their order and their y coordinates and move with the east edge. The project's pin check compared every signal pin of B with A's routed layout in run 27 and found them in place. The easternmost north or south pin is at x = 1,052.16 um, 51% of B's width, so these pins stay well out of the eastmost 15% of either outline.
 
 Signals use Metal1 to Metal5 inside the block, and the abstract blocks Metal1 to TopMetal1 over the whole outline. The chip may route over the block only on TopMetal2.
 
@@ -85,16 +87,16 @@ The specification's limit of 3% static drop per rail is this block's own share, 
      - stepping A
      - stepping B
    * - ``VDD``
-     - 0.26% (3.07 mV)
-     - 0.33% (3.96 mV)
+     - 0.29% (3.45 mV)
+     - 0.23% (2.81 mV)
    * - ``VSS``
-     - 0.19% (2.28 mV)
-     - 0.23% (2.75 mV)
+     - 0.24% (2.85 mV)
+     - 0.21% (2.57 mV)
 
 Power
 -----
 
-For the chip's power budget, the block's standard cells draw the following at the typical corner (1.2 V, 25 C), from the routed layout with its parasitics and the activity of the testbench's sustained workload (``make check-power``). Full load is one beat a cycle with one failing beat in three. Idle is clocks running, no valid input and configuration held, the tester head's index time, and there nearly all of it is the clock tree and the registers that must take a word at any edge. The SRAMs add about 8.2 mW at full load and 0.35 mW in idle, from their typical models, which are estimates.
+For the chip's power budget, the block's standard cells draw the following at the typical corner (1.2 V, 25 C), from the routed layout with its parasitics and the activity of the testbench's sustained workload (``make check-power``). Full load is one beat a cycle with one failing beat in three. Idle is clocks running, no valid input and configuration held, the tester head's index time, and there nearly all of it is the clock tree and the registers that must take a word at any edge. The SRAMs add about 8.23 mW at full load and 0.35 mW in idle, from their typical models, which are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +105,11 @@ For the chip's power budget, the block's standard cells draw the following at th
      - stepping A
      - stepping B
    * - full load
-     - 28.67 mW
-     - 29.17 mW
+     - 28.27 mW
+     - 28.27 mW
    * - idle
-     - 1.583 mW (5.5% of full load)
-     - 1.583 mW (5.4% of full load)
+     - 1.613 mW (5.7% of full load)
+     - 1.633 mW (5.8% of full load)
 
 Clocks and modes
 ----------------
@@ -130,7 +132,7 @@ Clocks and modes
 
 In ``func`` the paths between the two clocks are bounded inside the block (``set_max_delay -ignore_clock_latency`` of 7.0 ns, no hold check), and the chip needs no relation between them. In ``shift`` the tester drives both clocks from one source and they are timed together. Setup is signed off at the slow corner and hold at the fast corner, with 5% on-chip variation.
 
-The port budgets below count from the mean clock arrival at the block's registers, so the chip's tree should deliver the block's clock pins early by that amount against its own registers. Each stepping has its own clock tree, so the arrivals differ between them. Measured from the block's clock pin, at the slew that a ``sg13g2_buf_2`` gives it but without the driver's delay, and without on-chip variation (the read-back of the views):
+The port budgets below count from the mean clock arrival at the block's registers, so the chip's tree should deliver the block's clock pins early by that amount against its own registers. Each stepping has its own clock tree, so the arrivals differ between them. Measured in run 27 from the block's clock pin, at the slew that a ``sg13g2_buf_2`` gives it but without the driver's delay, and without on-chip variation (the read-back of the views):
 
 .. list-table::
    :header-rows: 1
@@ -141,26 +143,26 @@ The port budgets below count from the mean clock arrival at the block's register
      - stepping B, earliest to latest (mean)
    * - ``clk``
      - slow
-     - 0.413 to 1.866 ns (1.630 ns)
-     - 0.418 to 1.883 ns (1.647 ns)
+     - 0.413 to 1.780 ns (1.593 ns)
+     - 0.417 to 1.791 ns (1.596 ns)
    * - ``clk``
      - fast
-     - 0.159 to 0.762 ns (0.679 ns)
-     - 0.161 to 0.767 ns (0.687 ns)
+     - 0.159 to 0.736 ns (0.670 ns)
+     - 0.160 to 0.752 ns (0.669 ns)
    * - ``log_clk``
      - slow
-     - 1.296 to 1.777 ns (1.641 ns)
-     - 0.823 to 1.456 ns (1.382 ns)
+     - 1.286 to 1.717 ns (1.621 ns)
+     - 0.912 to 1.436 ns (1.396 ns)
    * - ``log_clk``
      - fast
-     - 0.541 to 0.726 ns (0.676 ns)
-     - 0.334 to 0.575 ns (0.563 ns)
+     - 0.516 to 0.694 ns (0.672 ns)
+     - 0.373 to 0.582 ns (0.569 ns)
 
-In both steppings and at both corners, the earliest arrival of each clock is at an SRAM clock pin. The tree drives the SRAMs without the delay buffers that balance the register branches, so the first flop of each clock is reached later than the earliest figure. The Liberty views carry the same earliest and latest arrivals as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Insertion delay at the slow corner, with the driver, max RC parasitics and the 5% derate, is 2.008 ns for ``clk`` and 1.939 ns for ``log_clk`` in stepping A, and 2.024 ns and 1.623 ns in stepping B (the project's clock check in run 22), within the specification's 2.7 ns. In release 1.2 they were 2.232 and 1.934 ns in A and 2.637 and 1.907 ns in B. All figures in this document are run 22's unless stated.
+The earliest ``clk`` arrivals are at SRAM clock pins, which the trunk drives without the trees that balance the registers (see the trunk below), so the first register is reached later than the earliest figure. The Liberty views carry the same earliest and latest arrivals as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Insertion delay at the slow corner, with the driver, max RC parasitics and the 5% derate, is 1.917 ns for ``clk`` and 1.881 ns for ``log_clk`` in stepping A, and 1.927 ns and 1.603 ns in stepping B (the project's clock check), within the specification's 2.7 ns.
 
-A clock figure depends on the database that its parasitics are extracted from. The flow's final database and the same layout read back from its final DEF hold the same wires, but the extraction segments them differently, and on release 1.3's layouts the read-back gives 2.072 ns of ``clk`` insertion against 2.008 ns in A and 2.095 ns against 2.024 ns in B. A layout's hand-off figure is the one that the clock and trunk checks give on its final DEF with the SPEF of its own views, because the Liberty views are written from that same extraction and carry the same arrivals. Release 1.3's views are extracted from the flow's final database, so their hand-off figures are the run 22 figures above. The ECO stage makes its final database by reading the spliced DEF back, so the views of release 1.4, and their hand-off figures, come from a read-back database. They are 2.072 ns for ``clk`` and 1.987 ns for ``log_clk`` in A and 2.095 and 1.677 ns in B, with the trunk's regions 0.210 ns (A) and 0.281 ns (B) apart at the slow corner (``make eco-checks`` in run 23). Release 1.3's layouts were read back from their DEFs only to compare the ECO with its base, and those figures do not describe release 1.3's views.
+The clock and trunk checks read each layout's final DEF with the SPEF of its own views. The Liberty views are written from that same extraction, so the checks' figures are the hand-off figures. The flow's final database holds the same wires, but its extraction segments them differently and gives slightly different arrivals.
 
-The top of ``clk``'s tree is a planned trunk, the same in kind in both steppings (the specification, "Clock trunk"). It starts at ``clktrunk_root``, an ``sg13g2_buf_16`` at the ``clk`` port's foot, and ends at one branch buffer for each region of the floorplan:
+The top of ``clk``'s tree is a planned trunk, the same in kind in both steppings (the specification, "Clock trunk"). It starts at ``clktrunk_root``, an ``sg13g2_buf_16`` at the ``clk`` port's foot, and ends at one branch buffer for each region of the floorplan. The north region has a delay tap below its branch buffer, and the seed region and both halves of the band have a tap that drives the tree below their unit gates.
 
 .. list-table::
    :header-rows: 1
@@ -169,58 +171,64 @@ The top of ``clk``'s tree is a planned trunk, the same in kind in both steppings
      - cell
      - place in A, um
      - place in B, um
-     - branch output, slow / fast, A
-     - branch output, slow / fast, B
+     - output, slow / fast, A
+     - output, slow / fast, B
    * - spine
      - ``clktrunk_spine``, ``sg13g2_buf_16``
      - 959.04, 491.40
      - same
-     - 0.486 / 0.216 ns
-     - 0.478 / 0.212 ns
+     - 0.474 / 0.211 ns
+     - 0.470 / 0.209 ns
    * - seed channel and the window above it
      - ``clktrunk_seed``, ``sg13g2_buf_16``
      - 928.80, 1,349.46
      - same
-     - 0.692 / 0.319 ns
-     - 0.678 / 0.315 ns
+     - 0.670 / 0.311 ns
+     - 0.661 / 0.307 ns
    * - north window, beside N3 and N2
      - ``clktrunk_north``, ``sg13g2_buf_4``
      - 1,033.44, 1,096.20
      - same
-     - 0.779 / 0.348 ns
-     - 0.815 / 0.360 ns
+     - 0.681 / 0.313 ns
+     - 0.673 / 0.310 ns
+   * - north window, delay tap
+     - ``clktap_north``, ``sg13g2_buf_4``
+     - 1,037.28, 1,096.20
+     - same
+     - 0.839 / 0.378 ns
+     - 0.815 / 0.369 ns
    * - middle band, west half
      - ``clktrunk_band_west``, ``sg13g2_buf_16``
      - 594.72, 491.40
      - 524.64, 491.40
-     - 0.499 / 0.223 ns
-     - 0.492 / 0.222 ns
+     - 0.486 / 0.217 ns
+     - 0.483 / 0.218 ns
    * - middle band, east half
      - ``clktrunk_band_east``, ``sg13g2_buf_16``
      - 1,764.48, 491.40
      - 1,553.28, 491.40
-     - 0.492 / 0.235 ns
-     - 0.472 / 0.223 ns
+     - 0.481 / 0.230 ns
+     - 0.468 / 0.220 ns
    * - SRAM rows N1 and N2
      - ``clktrunk_srams_north``, ``sg13g2_buf_8``
      - 923.04, 1,288.98
      - same
-     - 0.786 / 0.346 ns
-     - 0.776 / 0.343 ns
+     - 0.761 / 0.337 ns
+     - 0.765 / 0.337 ns
    * - SRAM row N3
      - ``clktrunk_srams_middle``, ``sg13g2_buf_8``
      - 966.24, 960.12
      - same
-     - 0.773 / 0.333 ns
-     - 0.775 / 0.333 ns
+     - 0.760 / 0.327 ns
+     - 0.756 / 0.325 ns
    * - SRAM row S1
      - ``clktrunk_srams_south``, ``sg13g2_buf_8``
      - 918.72, 128.52
      - same
-     - 0.473 / 0.181 ns
-     - 0.476 / 0.182 ns
+     - 0.471 / 0.180 ns
+     - 0.474 / 0.181 ns
 
-The arrivals are from the port, without the driver, on the routed layout's extracted parasitics and without derate (``make check-trunk`` and ``make check-trunk-b``). On the same basis the block's registers see these ``clk`` arrivals, which the chip's tree balances against:
+The arrivals are from the port, without the driver, on the extracted parasitics of the views and without derate (``make check-trunk`` and ``make check-trunk-b``). On the same basis the block's registers see these ``clk`` arrivals, which the chip's tree balances against:
 
 .. list-table::
    :header-rows: 1
@@ -230,24 +238,24 @@ The arrivals are from the port, without the driver, on the routed layout's extra
      - stepping B, earliest, latest, mean
      - B less A
    * - slow
-     - 1.118, 2.008, 1.760 ns
-     - 1.094, 2.024, 1.776 ns
-     - -0.024, +0.016, +0.016 ns
+     - 1.106, 1.917, 1.721 ns
+     - 1.248, 1.927, 1.723 ns
+     - +0.142, +0.010, +0.002 ns
    * - fast
-     - 0.488, 0.822, 0.734 ns
-     - 0.478, 0.827, 0.743 ns
-     - -0.010, +0.005, +0.009 ns
+     - 0.491, 0.795, 0.725 ns
+     - 0.534, 0.811, 0.724 ns
+     - +0.043, +0.016, -0.001 ns
 
-The earliest registers are synchronizer stages, whose leaf buffers the tree stage hangs without delay chains. The four regions' mean arrivals are within 0.212 ns of each other in A and 0.269 ns in B at the slow corner, and the SRAM clock pins arrive at least 0.956 ns (A) and 0.977 ns (B) before the registers' mean.
+The four regions' mean arrivals are within 0.172 ns of each other in A and 0.154 ns in B at the slow corner (0.057 and 0.068 ns at the fast corner), and the SRAM clock pins arrive at least 0.940 ns before the registers' mean in both steppings.
 
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a synchronizer in their own clock inside the block. Each must be held low for at least 30 ns, with both clocks running, so that the other domain's synchronizer sees it. Either reset may be asserted alone or together with the other, and they may be released in either order. ``cap_ready`` stays low until both are released and the log flush has been acknowledged, and after a core reset also until the first commit has been processed and its first mask is ready, so the front end needs no reset sequence of its own. What each reset does at the ports is in the interface document, section "Resets".
+Both resets are active low, asserted asynchronously and released through a synchronizer in their own clock inside the block. The core side takes a log reset alone at a ``clk`` edge, the second or third after its fall, and the units that drive the seed and schedule memories take the core reset at such an edge as well, so ``cap_ready`` on a log reset and the memories' pins never change between edges. Each must be held low for at least 30 ns, with both clocks running, so that the other domain's synchronizer sees it. Either reset may be asserted alone or together with the other, and they may be released in either order. ``cap_ready`` stays low until both are released and the log flush has been acknowledged, and after a core reset also until the first commit has been processed and its first mask is ready, so the front end needs no reset sequence of its own. What each reset does at the ports is in the interface document, section "Resets".
 
 In a two-state simulator a reset that is low from time 0 never has a falling edge, and registers behind a closed clock gate keep their start values. Our testbench therefore runs both clocks for 40 ns before it asserts the first reset, and a chip testbench should do the same.
 
-In scan shift both resets are held high, and ``test_mode`` at 1 bypasses the reset synchronizers.
+In scan shift both resets are held high, and ``test_mode`` at 1 bypasses the reset synchronizers. Shift leaves the registers in states that functional operation never reaches, so functional operation after scan test starts with both resets.
 
 Test ports and scan chains
 --------------------------
@@ -268,7 +276,7 @@ Test ports and scan chains
      - chain inputs and outputs, one chain per bit
      - ``scan_in`` is ignored, ``scan_out`` follows the last flop of its chain
 
-The 6,065 flops form 16 chains, 15 of 379 flops and chain 15 of 380. The 11 spare flops are on no chain. In release 1.4 two of them hold ECO 1's sequence number and stay on no chain (see "ECO 1 (release 1.4)"). Chain 0 passes from the ``log_clk`` domain into the ``clk`` domain through the block's one lockup latch. The chains are stitched by location after placement, so which flops a chain holds follows the layout. Stepping B keeps A's chains exactly, and the scan shift simulation of each stepping's routed netlist passed all 16. Shift runs at 50 MHz with both clocks in phase, ``scan_en`` and ``test_mode`` at 1 and both resets high. No chain ends on the first stage of a synchronizer.
+The 6,069 flops form 16 chains, 11 of 379 flops and 5 of 380 (chains 3, 6, 9, 12 and 15). The 11 spare flops are on no chain, and the two ``counter_sequence`` registers of the counter record's tags are on the chains like any other flop. Chain 0 passes from the ``log_clk`` domain into the ``clk`` domain through the block's one lockup latch. The chains are stitched by location after placement, so which flops a chain holds follows the layout. Stepping B keeps A's chains exactly, and the scan shift simulation of each stepping's routed netlist passed all 16. Shift runs at 50 MHz with both clocks in phase, ``scan_en`` and ``test_mode`` at 1 and both resets high. No chain ends on the first stage of a synchronizer.
 
 Ports and budgets
 -----------------
@@ -298,7 +306,7 @@ Each budget is the time that the outside may take, counted from the mean clock a
      - east
      - ``log_clk``
      - 4.5 ns
-   * - scan and test ports
+   * - scan, test and reset ports
      - south
      - ``clk``
      - 40% of the period (2.856 ns in func, 8 ns in shift)
@@ -307,7 +315,7 @@ Each budget is the time that the outside may take, counted from the mean clock a
      - ``clk`` or ``log_clk``
      - 8 ns
 
-The resets have no budget at the chip. Their path from the pin to the synchronizers is bounded inside the block.
+The reset ports take the test ports' share so that the flops which sample them in ``clk`` are timed. Their wire to the synchronizers is also bounded inside the block, by 7.0 ns, and has no hold check.
 
 ``cap_ready`` is not a plain register output. It comes from the admission register through one gate that also takes ``cap_valid`` and ``cap_first``, so that a pattern start which the block cannot judge at the coming edge is refused in the cycle in which it is offered. Only those two inputs reach ``cap_ready``. ``cap_last`` and the beat's data do not. The Liberty views carry the path as a combinational arc from ``cap_valid`` and ``cap_first`` to ``cap_ready``, and the chip's timing must see it as one path through the block, with these figures counted from the mean clock arrival at the block's registers:
 
@@ -327,7 +335,7 @@ The resets have no budget at the chip. Their path from the pin to the synchroniz
      - 2.9 ns
      - 0 ns
 
-On the hold side the interface document puts the spread that on-chip variation gives the clock arrival at about 0.1 ns at the fast corner, so layout places a delay cell (``sg13g2_dlygate4sd2_1``) on the path at the ``cap_ready`` pin. Sign-off timed the path with both 2.9 ns budgets applied and found 0.361 ns of setup slack at the slow corner in stepping A and 0.408 ns in stepping B in run 22. In A this is the least setup slack of the whole block, and in B it is 46 ps above the least, at the sequencer's flag gate. Its hold slack is not among the paths that sign-off reports at the fast corner, whose least are 0.048 ns (A) and 0.037 ns (B). The front end must drive ``cap_valid``, ``cap_first`` and the beat's data from its registers and must not make them depend combinationally on ``cap_ready``, or the two sides form a combinational loop. ``cap_ready`` also falls asynchronously when either reset is asserted.
+On the hold side the interface document puts the spread that on-chip variation gives the clock arrival at about 0.1 ns at the fast corner, which the hold slack below covers. Sign-off timed the path with both 2.9 ns budgets applied and found 0.485 ns of setup slack at the slow corner in stepping A and 0.490 ns in stepping B, and 0.185 ns (A) and 0.180 ns (B) of hold slack at the fast corner with the 0 ns minimum. The least setup slack of the whole block is 0.235 ns in A, inside a chain slice, and 0.338 ns in B, from ``cap_first`` into the input register. The least hold slack is 0.077 ns (A) and 0.072 ns (B). The front end must drive ``cap_valid``, ``cap_first`` and the beat's data from its registers and must not make them depend combinationally on ``cap_ready``, or the two sides form a combinational loop. ``cap_ready`` also falls at once when the core reset is asserted, and just after a ``clk`` edge on a log reset alone (see "Resets").
 
 A front end must keep these rules at the ports. Each is specified in full in the interface document.
 
@@ -337,7 +345,7 @@ A front end must keep these rules at the ports. Each is specified in full in the
 * The tap register should be written only before a commit while no beats flow, and a seed that a schedule entry in use names should not be rewritten.
 * A command whose position against the beats matters should follow a seed write after at least four idle edges.
 
-In return, the second word of every failure record is written to the log memory within 8 ``clk`` edges of its beat being taken, which the front end's stop-on-fail counter relies on. The block takes one beat every cycle (8,960 Mb/s) while failing beats are at least two beats apart and at most one in three, mask changes are at least eight shifts apart, patterns are at least 16 shifts long and never restart, and ``log_ready`` and ``omap_ready`` stay high. The sustained workload measured 8,963 Mb/s in a simulation of each stepping's routed netlist.
+In return, the second word of every failure record is written to the log memory within 8 ``clk`` edges of its beat being taken, which the front end's stop-on-fail counter relies on. The block takes one beat every cycle (8,960 Mb/s) while failing beats are at least two beats apart and at most one in three, mask changes are at least eight shifts apart, patterns are at least 16 shifts long and never restart, and ``log_ready`` and ``omap_ready`` stay high. The sustained workload measured 8,963 Mb/s, 3,580 beats in 3,580 cycles, in a simulation of each stepping's routed netlist.
 
 Views
 -----
@@ -375,15 +383,15 @@ Views
      - ``xru_func.sdc``, ``xru_shift.sdc``
      -
 
-The abstract, the three Liberty models and the two SDC files of each stepping are also committed in ``hand_off/``, stepping A's in ``hand_off/xru/`` and B's in ``hand_off/xru_b/``, so the chip can take them without building the block. ``make views-commit`` copies them there from a build, and they are never edited by hand. The sign-off command compares them with the views of every new build in its ``rebuilt`` check, which wants the abstract and the constraints equal byte for byte and the Liberty figures within 1% or 0.5 ps. A change that moves the layout is therefore committed together with fresh copies. The layout, the netlist and the parasitics are not committed and come from make. In run 22 the views that the build wrote were byte for byte equal to the committed ones in both steppings.
+The abstract, the three Liberty models and the two SDC files of each stepping are also committed in ``hand_off/``, stepping A's in ``hand_off/xru/`` and B's in ``hand_off/xru_b/``, so the chip can take them without building the block. ``make views-commit`` copies them there from a build, and they are never edited by hand. The sign-off command compares them with the views of every new build in its ``rebuilt`` check, which wants the abstract and the constraints equal byte for byte and the Liberty figures within 1% or 0.5 ps. A change that moves the layout is therefore committed together with fresh copies. The layout, the netlist and the parasitics are not committed and come from make. In run 27 the ``rebuilt`` check found the views that the build wrote equal to the committed ones in all three layouts, Liberty figures included.
 
 Each timing model is written in a run of its own with only its corner's libraries and parasitics loaded. With several corners in one run, the fast model would get the slow corner's delays and hide hold misses at the chip. The models are written from the functional constraints without their driving cells, so no driver delay is counted into their arcs. They carry no on-chip variation, and the chip applies its own derate to them as to its own cells.
 
-Parasitics are extracted with the kit's reference rules for the router, which are nominal. As in sign-off, the max and min corners scale their capacitance by 1.12 and 0.88, close to the spread of the kit's max and min rule sets. The SPEF files carry that factor in their capacitance unit (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``), so a reader must take the unit from the header. The kit's max, nominal and min sets are not used directly, because they gave 2.6 times the capacitance of the reference rules, with the max and min sets 11% above and below the nominal one. Both comparisons were measured on run 14's layout and were not repeated in run 20.
+Parasitics are extracted with the kit's reference rules for the router, which are nominal. As in sign-off, the max and min corners scale their capacitance by 1.12 and 0.88, close to the spread of the kit's max and min rule sets. The SPEF files carry that factor in their capacitance unit (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``), so a reader must take the unit from the header. The kit's max, nominal and min sets are not used directly, because they gave 2.6 times the capacitance of the reference rules, with the max and min sets 11% above and below the nominal one. Both comparisons were measured on run 14's layout and have not been repeated since.
 
 The SDC files are the block's own constraints as the timer wrote them for the routed netlist. Their port delays refer to the clock pin of a register near the mean arrival (``-reference_pin``), so they time the block alone with its netlist and SPEF. At the chip the budgets above apply instead.
 
-The read-back checked each stepping's views:
+In run 27 the read-back checked each stepping's views:
 
 .. list-table::
    :header-rows: 1
@@ -414,8 +422,8 @@ The read-back checked each stepping's views:
      - 401 of 401 at each corner
    * - Liberty
      - port timing against the budgets, setup at slow and hold at fast
-     - least margins: input setup 0.539 ns (``cap_valid``), input hold 0.092 ns (``cap_xmask[50]``), output setup 1.804 ns (``cap_ready``), output hold 0.179 ns (``pm_ready``)
-     - least margins: input setup 0.474 ns (``cap_last``), input hold 0.068 ns (``scan_in[4]``), output setup 2.017 ns (``cap_ready``), output hold 0.156 ns (``log_data[16]``)
+     - least margins: input setup 0.362 ns (``cap_first``), input hold 0.105 ns (``scan_in[0]``), output setup 1.953 ns (``cap_ready``), output hold 0.172 ns (``log_data[1]``)
+     - least margins: input setup 0.412 ns (``cap_first``), input hold 0.082 ns (``scan_in[1]``), output setup 2.074 ns (``cap_ready``), output hold 0.155 ns (``log_data[26]``)
    * - Liberty
      - clock tree arcs against the registers' arrivals in the timer
      - within 1 ps at both corners
@@ -425,20 +433,20 @@ The read-back checked each stepping's views:
      - 121 arcs
      - 121 arcs
 
-The port check reads the models as written, without on-chip variation, and takes the port drivers on clock and data as equal. It covers the setup and hold arcs of the inputs and the clock-to-output arcs of the outputs, and not the combinational arc to ``cap_ready``, which sign-off times as given above. ``rst_n``, ``log_rst_n``, ``scan_en`` and ``test_mode`` have no port budget in the check, because they are held by case analysis or are asynchronous with a bound inside the block.
+The port check reads the models as written, without on-chip variation, and takes the port drivers on clock and data as equal. It covers the setup and hold arcs of the inputs and the clock-to-output arcs of the outputs, and not the combinational arc to ``cap_ready``, which sign-off times as given above. ``scan_en`` and ``test_mode`` are held by case analysis, and ``rst_n`` and ``log_rst_n`` have no hold check and a bound inside the block, so the check gives none of the four a port budget. Sign-off times the reset ports' paths to the flops in ``clk`` with the constraints' input delay of 40% of the period.
 
 ``scan_in[0]`` has its setup and hold arcs against ``log_clk``, because chain 0 starts in the log domain. The functional constraints bound that path as a crossing, and the models keep it as a check against ``log_clk``.
 
 Spare cells
 -----------
 
-Both steppings carry the same pool of 523 unused cells in 36 groups, 5,913 um² with their tie cells, in the same places. A late fix can take them into use by a change of metal and vias alone. The specification gives the mix and why. Every group holds one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xnor2_1``, the hold delay cell ``sg13g2_dlygate4sd3_1`` and an unconnected antenna diode ``sg13g2_antennanp``. Eleven of the groups also hold the scan flop with asynchronous reset ``sg13g2_sdfrbpq_1``, the clock gate ``sg13g2_slgcp_1``, a leaf clock buffer ``sg13g2_buf_4`` beside the flop and a ``sg13g2_buf_8``. 24 groups stand in the middle band, 8 in the seed channel, one in the pin window beside N3 and one in the south window, none in the strip that B gives up.
+Both steppings and the grade carry the same pool of 523 unused cells in 36 groups, 5,913 um² with their tie cells, in the same places. A late fix can take them into use by a change of metal and vias alone. The specification gives the mix and why. Every group holds one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xnor2_1``, the hold delay cell ``sg13g2_dlygate4sd3_1`` and an unconnected antenna diode ``sg13g2_antennanp``. Eleven of the groups also hold the scan flop with asynchronous reset ``sg13g2_sdfrbpq_1``, the clock gate ``sg13g2_slgcp_1``, a leaf clock buffer ``sg13g2_buf_4`` beside the flop and a ``sg13g2_buf_8``. 24 groups stand in the middle band, 8 in the seed channel, one in the pin window beside N3 and one in the south window, none in the strip that B gives up. No spare is in use in release 1.6.
 
 ``hand_off/xru/xru_spares.tsv`` and ``hand_off/xru_b/xru_spares.tsv`` list every spare with its kind, cell, lower left corner and orientation. They are written by ``make views`` from each routed layout and compared with each new build by the sign-off command's ``rebuilt`` check, and ``make signoff`` checks that B's list equals A's in every name, kind, cell and place.
 
 Every input of a spare is tied low through a tie cell of its group (``spare_<group>_tie_<n>``), at most eight pins to a tie cell, and every output is open. A spare flop therefore sits in reset with its clock low, and no spare is on a clock tree, a scan chain or a reset net. Tied this way the pool draws about 0.1 uW at the typical corner (the idle power check's note on the spares).
 
-Reach is the path length from a cell to the nearest spare of a kind, around the SRAMs and their 10 um halos, on a 5 um grid of the core (``make check-spares`` and ``make check-spares-b``). The worst figures in run 22, on release 1.3's layouts:
+Reach is the path length from a cell to the nearest spare of a kind, around the SRAMs and their 10 um halos, on a 5 um grid of the core (``make check-spares`` and ``make check-spares-b``). The worst figures:
 
 .. list-table::
    :header-rows: 1
@@ -449,44 +457,47 @@ Reach is the path length from a cell to the nearest spare of a kind, around the 
      - stepping B
    * - nand2, nor2, inv, buf, aoi21, oai21, mux2, xnor2, delay, diode
      - 300 um
-     - 272.9 to 279.6 um
+     - 275.0 to 280.2 um
      - 275.5 to 280.1 um
    * - flop, gate, leaf, drive
      - 600 um
      - 560.0 to 560.1 um
      - 560.0 to 560.1 um
 
-The worst logic figures are met by cells under schedule 1, at the foot of the pin window beside N3, and the worst clock figures in the middle of the band, between four clock groups.
+The worst logic figures are met by cells just below row N3, about 640 um from the west edge, and in A also by a fail counter flop in the east of the band. The worst clock figures lie in the middle of the band, between clock groups.
 
 A metal-only change on this block may change the wires and vias on Metal1 to Metal5 and the spares' connections: it may take a spare's inputs off its tie cell and connect its pins to the design's nets. It may not move, resize, add or remove any cell, fill and tie cells included, and it may not change the pins, the outline, the power grid or TopMetal1. Such a release is judged by the sign-off command's frozen check against this release's routed layouts with ``base_layers``, ``pins`` and ``outline`` kept. A flop taken into use takes its clock through its own group's leaf buffer (``spare_<group>_leaf_0``) and its reset from the reset net of its domain. The leaf buffer's input may never go on a leaf net, which already drives up to eight registers, the Liberty's fanout limit, nor on the trunk (nets driven by ``clktrunk_*`` or ``clktap_*`` cells) or any other net above the clock gates. A metal-only change can add no cell to split a full net. ``hand_off/xru/xru_spare_clocks.tsv`` and ``hand_off/xru_b/xru_spare_clocks.tsv`` give, for each of the eleven clock groups, the four nearest gated clock nets of ``clk`` that still have room for one more load, within the clock kinds' 600 um reach. Each line gives the net, its driver, its present loads, the path length from the leaf buffer to the driver around the SRAMs, and the clock arrival at the driver's output at the slow and fast corners. Take the nearest net whose arrival suits the new flop's paths. Like the spare lists, they are written by ``make views`` from each routed layout and compared by the ``rebuilt`` check, so use the lists of the release being changed. It stays off the scan chains, with its scan enable tied low, since stitching it in would change the chains' lengths and order.
 
-A metal-only release writes the list of the spares that it took into use, one line per instance with the function that the cell now serves. That release's own spare lists carry a ``used`` column with the function, or ``-`` for a spare that is still free, while the lists of the release it changes stay as they were. Its spare clock list leaves out every group whose flop or leaf buffer is in use. ``make check-spares-eco`` and ``make check-spares-eco-b`` measure the reach of the spares that are left on its layouts, with the used spares counted as logic. The bounds above were set for the whole pool, so this reach is a measurement and not a check: each place beyond a bound is listed with its kind, the cells that had a now used spare as their nearest, their distance to the nearest free spare and the bound. On release 1.3's layout of A, with the flops, leaf buffers and xnor2 cells of groups band4 and band11 and band4's nand2 taken as used (``tests/cases/spares_used.tsv``), the east of the middle band is up to 879.1 um from a free flop or leaf buffer, 504.4 um from a free xnor2 and 389.2 um from a free nand2. Every other kind keeps its figure of the whole pool.
+A metal-only release writes the list of the spares that it took into use, one line per instance with the function that the cell now serves. That release's own spare lists carry a ``used`` column with the function, or ``-`` for a spare that is still free, while the lists of the release it changes stay as they were. Its spare clock list leaves out every group whose flop or leaf buffer is in use. ``make check-spares-eco`` and ``make check-spares-eco-b`` measure the reach of the spares that are left on its layouts, with the used spares counted as logic. The bounds above were set for the whole pool, so this reach is a measurement and not a check: each place beyond a bound is listed with its kind, the cells that had a now used spare as their nearest, their distance to the nearest free spare and the bound.
 
 ``make gds-layers`` and ``make gds-layers-b`` compare the GDS of a change with the GDS of the release that it changes (``GDS_BASE`` and ``GDS_CHANGED``, ``B_GDS_BASE`` and ``B_GDS_CHANGED``), layer by layer, and list each layer whose drawn shapes or texts changed with the area of the difference. Only the metal stack may change: Metal1 to Metal5, Via1 to Via4, MIM and Vmim, TopVia1, TopMetal1, TopVia2, TopMetal2 and Passiv, with every datatype. The comparison fails on any other layer. These are the front-end layers of the kit's layer table, which are Substrate, Activ, GatPoly, PolyRes, Cont, NWell, PWell, isoNWell, nBuLay, nBuLayCut, RedBuLay, pSD, nSD, SalBlock, ThickGateOx, NLDB, PLDB, NLDD, PLDD, NExt, PExt, NExtHV, PExtHV, INLDPWL and the bipolar layers (BiWind, BasPoly, EmWind, EmWind3, EmWiHV, EmWiHV3, EmPoly, DeepCo, ColOpen, ColWind, Varicap), and the markers and boundaries, which change only with a cell. Both files are merged from the same cell library, so the comparison first compares the two hierarchies cell by cell and then computes the exact difference of every layer where the top cells' shapes or instances differ or where a changed cell is placed. It takes 10 to 15 seconds on either stepping. With one spare flop moved by one site, it reports Activ, GatPoly, Cont, pSD and NWell (``make gds-layers-fails``), with the same areas as a flat comparison of the whole block on each of those layers.
 
-Both routed layouts rebuild bit for bit from the release commit at 8 threads (the Makefile's ``THREADS``). In run 22 the final DEFs, which the frozen check reads, had these SHA-256 sums, equal to those of the build that wrote the committed views:
+The routed layouts rebuild bit for bit from the release commit at 8 threads (the Makefile's ``THREADS``). The final DEFs, which the frozen check of a later metal-only change reads, had these SHA-256 sums in run 27, the same as an earlier build of the same sources on the same machine:
 
 .. list-table::
    :header-rows: 1
 
-   * - stepping
+   * - layout
      - file
      - SHA-256
    * - A
      - ``build/xru/final.def``
-     - ``2e8e298bcb371353cc32580ab2f49c5044cf34c1b84aa0be69778de2c1237ecc``
+     - ``0c4adaea3366773878da0773f6145c07b6bcac0ce72fa361b22b920c896e4317``
    * - B
      - ``build/xru_b/final.def``
-     - ``e8d874c9f40c7ba54581e97bf9dc117db500fd93672cb2439f5950e4a66ff2c9``
+     - ``7ea9044416e478f6267631213cca0a01570c305adbcf6da0dc482bcea583309e``
+   * - 150 MHz grade
+     - ``build/xru_150/final.def``
+     - ``299ff9e63ba5da460ea57077beb0a28222e80e61427988d1c1f6661c2900e336``
 
-``git checkout`` of the release commit and ``make build/xru/final.def build/xru_b/final.def`` rebuild them. Run 23 rebuilt both with these sums from release 1.4's commit, which keeps every script that builds them.
+``git checkout`` of the release commit and ``make build/xru/final.def build/xru_b/final.def`` and ``make grade`` rebuild them.
 
 Pin access
 ~~~~~~~~~~
 
 A spare is only of use if the router can reach its pins past the wiring that is already there. ``scripts/spare_access.tcl`` checks this for every signal pin of the pool on a routed layout. It holds every wire of the layout as a special wire, which the router keeps as it is, and takes the spares' inputs off their tie cells, whose nets lose their wiring because a change that uses a spare routes them again. Each spare then gets a trial net that joins its own signal pins (the antenna diode joins its group's inverter), and OpenROAD's detailed router routes the trial nets with the flow's signal layers and seed. A pin is not usable when the router has no access point for it, or when a short or spacing violation against held wiring is left within 0.5 um of it. The router's access points alone do not answer the question, because the router finds them once for each master, orientation and track offset, not under each instance's own wiring. The script writes a table of every pin with its master, direction, access points, verdict and reason, and it fails when it can't read the layout or finds no spare.
 
-On release 1.3's final DEFs (run 23's build) it found:
+On release 1.6's layouts it found:
 
 .. list-table::
    :header-rows: 1
@@ -497,159 +508,57 @@ On release 1.3's final DEFs (run 23's build) it found:
      - not usable
    * - A
      - 1,162 on 404 cells
-     - 1,143
-     - 19
-   * - B
-     - 1,162 on 404 cells
      - 1,138
      - 24
+   * - B
+     - 1,162 on 404 cells
+     - not measured in run 27
+     - not measured in run 27
+   * - 150 MHz grade
+     - 1,162 on 404 cells
+     - 1,162
+     - 0
 
-Every pin that is not usable lies under a Metal2 wire of another net, and all are outputs but one pin in each layout. In A these are the outputs of ``spare_band10_inv_0``, ``spare_band11_oai21_0`` (and its input B1), ``spare_band13_buf_0``, ``spare_band19_inv_0``, ``spare_band19_oai21_0``, ``spare_band20_inv_0``, ``spare_band21_oai21_0``, ``spare_band24_oai21_0``, ``spare_band2_nand2_0``, ``spare_band5_inv_0``, ``spare_band5_mux2_0``, ``spare_band8_buf_0``, ``spare_band8_oai21_0``, ``spare_band9_inv_0``, ``spare_channel5_xnor2_0``, ``spare_channel6_oai21_0``, ``spare_channel9_delay_0`` and ``spare_window1_oai21_0``. In B they are the outputs of ``spare_band12_buf_0``, ``spare_band12_delay_0``, ``spare_band12_inv_0``, ``spare_band12_mux2_0``, ``spare_band12_oai21_0``, ``spare_band15_inv_0``, ``spare_band16_delay_0``, ``spare_band16_inv_0``, ``spare_band17_oai21_0``, ``spare_band1_buf_0``, ``spare_band1_oai21_0``, ``spare_band20_delay_0``, ``spare_band21_oai21_0``, ``spare_band24_buf_0``, ``spare_band2_delay_0``, ``spare_band2_nand2_0``, ``spare_band3_flop_0``, ``spare_band3_inv_0``, ``spare_band5_oai21_0``, ``spare_band8_inv_0``, ``spare_channel5_delay_0``, ``spare_channel6_oai21_0`` and ``spare_channel8_oai21_0``, and the input A of ``spare_band9_diode_0``. The two inverters whose outputs ECO 1 could not reach, ``spare_band20_inv_0`` in A and ``spare_band16_inv_0`` in B, are among them. The 150 MHz grade, routed with Metal2 kept clear over the spare pins, has no such pin (see "Spare cells of the grade").
+Every pin of A that is not usable meets another net's Metal2 wire, by a short or a spacing violation. Two are inputs, B of ``spare_band15_nand2_0`` and A of ``spare_band15_diode_0``. The others are the outputs of ``spare_band2_nand2_0``, ``spare_band9_delay_0``, ``spare_band13_delay_0``, ``spare_band15_delay_0``, ``spare_band15_inv_0``, ``spare_band15_oai21_0``, ``spare_band16_delay_0``, ``spare_band17_inv_0``, ``spare_band17_nand2_0``, ``spare_band17_xnor2_0``, ``spare_band19_delay_0``, ``spare_band23_buf_0``, ``spare_band24_inv_0``, ``spare_band24_mux2_0``, ``spare_band24_oai21_0``, ``spare_band25_delay_0``, ``spare_channel3_delay_0``, ``spare_channel6_inv_0``, ``spare_window1_aoi21_0``, ``spare_window1_delay_0``, ``spare_window1_mux2_0`` and ``spare_window1_oai21_0``. ``make signoff`` does not run the survey on B (``make spare-access-b``), so run 27 has no figure for it. The grade, routed with Metal2 kept clear over the spare pins, has no pin out of reach (see "Spare cells of the grade").
 
-The survey is cautious. ECO 1 connected the output of ``spare_band11_oai21_0`` in A, which the survey marks, while the wire over it (``_06143_``) was held, so the layout tool's router reached a pin that the open router's trial did not. A marked pin is therefore worth a trial route before a change gives up its cell, and an unmarked one can be planned on. Release 1.3's committed spare lists are unchanged, since they list cells and places, and the survey adds nothing to them.
+The survey is cautious. On release 1.3's layout of A, ECO 1 connected a pin that the survey marks, under a wire that was held, so the layout tool's router reached a pin that the open router's trial did not. A marked pin is therefore worth a trial route before a change gives up its cell, and an unmarked one can be planned on.
 
 ECO 1 (release 1.4)
 -------------------
 
-Release 1.4 changes the log's counter record by metal and vias alone, on release 1.3's routed layouts of both steppings. Data word ``n`` of a counter record carries ``n`` in bits 28:24, and the record's first word carries a two-bit sequence number in bits 1:0 (the interface description, section "Counter record and fail counters"). Every other record, field, port, timing budget and the throughput are those of release 1.3. Layouts of release 1.3 write the old format.
+Release 1.4 tagged the log's counter record (the interface document, section "Counter record and fail counters") by a change of metal and vias alone on release 1.3's routed layouts of both steppings, with 33 spare cells, two spare flops among them for the sequence number. Those layouts and their views were release 1.4's and are not current. The metal ECO stage that made them is no longer part of the build and runs at commit 5a0cf79.
 
-Each stepping's release 1.4 layout is built from its release 1.3 routed database, whose final DEF must have release 1.3's SHA-256 (``eco/base.sha256``), by the patch table ``eco/counter_tag.tsv`` (``make metal-eco``, ``make metal-eco-b``). The same 33 spare cells do the same work in both steppings. No cell was added, removed, moved or resized, fill, tie cells and diodes included, the pins and the outline are unchanged, and no wire or via on TopVia1 or TopMetal1 changed. The masks that change are listed below. Both ECO layouts have their own sign-off configurations, ``signoff/xru_eco.toml`` and ``signoff/xru_b_eco.toml``, and their own hand-off views in ``hand_off/xru_eco/`` and ``hand_off/xru_b_eco/``. Use those views for a chip with release 1.4, and ``hand_off/xru/`` and ``hand_off/xru_b/`` for release 1.3.
-
-Spare cells in use
-~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - cells
-     - function
-   * - band20
-     - mux2, xnor2, nor2, nand2, o21ai, a21oi, buf
-     - index bits 1 to 3 from the word counter's decode, and a copy of the counter header select
-   * - band16
-     - nor2, xnor2, buf, nand2, o21ai, a21oi, mux2
-     - index bits 0 and 4, a copy of the data word select, the gated index bits 25 to 27, and bit 24
-   * - band23
-     - inv, nand2, xnor2, o21ai, nor2, a21oi, mux2
-     - log memory data bits 25 to 28, beside their pins
-   * - band11
-     - flop, leaf buffer, drive buffer, xnor2, nand2, a21oi, o21ai
-     - sequence number bit 0 and the next state of both bits
-   * - band4
-     - flop, leaf buffer, drive buffer
-     - sequence number bit 1
-   * - band22, band21
-     - mux2 each
-     - log memory data bits 0 and 1, beside their pins
-
-``hand_off/xru_eco/xru_spares.tsv`` and ``hand_off/xru_b_eco/xru_spares.tsv`` mark each of these cells with its function in their ``used`` column. The spare clock lists of release 1.4 leave out groups band11 and band4, whose flops and leaf buffers are in use.
-
-New registers
-~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - cell
-     - clock
-     - reset
-   * - ``u_record.counter_sequence[0]``
-     - ``spare_band11_flop_0``
-     - ``spare_band11_leaf_0`` on ``clknet_0__01352_``
-     - the reset net of fail counter 6, bit 1
-   * - ``u_record.counter_sequence[1]``
-     - ``spare_band4_flop_0``
-     - ``spare_band4_leaf_0`` on ``clknet_0__01352_``
-     - the reset net of fail counter 3, bit 10
-
-The registers carry the RTL's names on their output nets. Their clock is the root net below fail counter group 0's clock gate, whose enable is true at every clear of the counters, the only edge at which the number advances. The net had two loads, so it has four now. Their reset is ``rst_n`` through the core reset synchronizer, as for the fail counters, and ``log_rst_n`` does not reach them.
-
-The two registers are on no scan chain. Their scan enable and scan data pins stay tied low as the pool left them, so both steppings keep release 1.3's sixteen chains, B keeps A's chains, and the scan shift check passed on both ECO layouts. With them the block has these unscanned registers: the 9 spare flops still free and the two sequence registers. Stitching them in would change the chains' lengths and order, which a metal-only change must not do. A test of the chip therefore cannot set or observe them by scan; the functional path that reads them is the log.
-
-Masks
-~~~~~
-
-The layer comparison (``make gds-layers``, ``GDS_BASE`` and ``GDS_CHANGED``) lists the layers whose drawn shapes differ between release 1.3's and release 1.4's GDS of each stepping. In run 23 it found:
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - A, area of difference
-     - B, area of difference
-   * - Metal2
-     - 137.6 um²
-     - 114.6 um²
-   * - Via1
-     - 2.17 um²
-     - 2.02 um²
-   * - Metal3
-     - 421.0 um²
-     - 452.7 um²
-   * - Via2
-     - 7.19 um²
-     - 7.18 um²
-   * - Metal4
-     - 833.1 um²
-     - 916.0 um²
-   * - Via3
-     - 2.49 um²
-     - 3.07 um²
-   * - Metal5
-     - 823.4 um²
-     - 815.5 um²
-   * - Via4
-     - 2.35 um²
-     - 2.06 um²
-
-Metal1, TopVia1, TopMetal1 and every layer below Metal1 are unchanged in both steppings, so a chip with release 1.4 needs new masks for Metal2 to Metal5 and Via1 to Via4 of the stepping that it uses.
-
-The ECO layouts rebuild bit for bit from the release commit at 8 threads, from bases with the sums given under "Spare cells". Their final DEFs had these SHA-256 sums in run 23:
-
-.. list-table::
-   :header-rows: 1
-
-   * - stepping
-     - file
-     - SHA-256
-   * - A
-     - ``build/xru_eco/final.def``
-     - ``8fc2704ffe50aa8f7498b3f4e051dae3b72a9e5740bf07221a1bc02d5e4ffab4``
-   * - B
-     - ``build/xru_b_eco/final.def``
-     - ``d60c0935c5a31aa7143285f3b707468cd7514970dc19e258837dbfa4d23e95d7``
+Release 1.6 carries the tags in the RTL that every layout is synthesized from, so the two ``counter_sequence`` registers are ordinary scan flops on the chains and no spare cell is in use. Every layer of release 1.6's layouts is new, so a chip that moves to release 1.6 from release 1.3 or 1.4 needs a full mask set and the views in ``hand_off/``.
 
 Stepping B
 ----------
 
-Stepping B gives up a full-height strip of 281.76 um (587 of A's 4,873 sites) at the east edge, so its die is 2,077.36 by 1,484.20 um against A's 2,359.12 by 1,484.20 um. The strip's width was derived from B's own placed design in release 1.0 so that it placed at 48%, as the specification explains under "Stepping B". Releases 1.1 to 1.3 keep both outlines, and run 22 placed B at 48.09% with the spare pool (47.90% without it). Its RTL, constraints and scan chains are those of stepping A. Its netlist, the spare pool included, is proved equal to A's routed netlist, in run 22 both by the sign-off command and by the equivalence checker. Every macro already lies inside B's outline in stepping A, so only standard cells are placed again, the spares aside, which stay at A's places.
+Stepping B gives up a full-height strip of 281.76 um (587 of A's 4,873 sites) at the east edge, so its die is 2,077.36 by 1,484.20 um against A's 2,359.12 by 1,484.20 um. The strip's width was derived from B's own placed design in release 1.0 so that it placed at 48%, as the specification explains under "Stepping B". Every release since keeps both outlines, and run 27 placed B at 48.07% with the spare pool (47.87% without it). Its RTL, constraints and scan chains are those of stepping A. Its netlist, the spare pool included, is proved equal to A's routed netlist, in run 27 both by the sign-off command and by the equivalence checker. Every macro already lies inside B's outline in stepping A, so only standard cells are placed again, the spares aside, which stay at A's places.
 
 North, south and west pins are at A's coordinates. The east edge moves 281.76 um west, and the east pins move with it, in A's order and at A's offsets along the edge. The port budgets, clock periods and resets are those above. B has its own clock tree and grid, so its clock arrivals, insertion delay, supply stripes and IR drop are given beside A's in the sections above.
 
 ``make b`` builds B's layout and views under ``build/xru_b/``, with the same file names as A's. It starts from A's routed database, so A is built first.
 
-150 MHz grade (release 1.5)
----------------------------
+150 MHz grade
+-------------
 
-Release 1.5 delivers the block also as a grade that runs ``clk`` at 6.66 ns (150 MHz). It keeps the name ``xru``, release 1.4's function and ports, the tagged counter record included, and stepping B's outline and pins, so it can take B's place in a chip floorplan. It is not a change of B's layout. It is laid out anew from a synthesis of release 1.4's RTL at 6.66 ns, and every layer differs from B's. The specification derives its figures ("150 MHz grade"), and the interface document gives its timing at the ports (section "150 MHz grade"). The figures below are run 25's, on the grade's layout as released, unless the text names one of its earlier trial layouts, G1 (the first) to G6.
+Since release 1.5 the block is also delivered as a grade that runs ``clk`` at 6.66 ns (150 MHz). It keeps the name ``xru``, the steppings' function and ports, the tagged counter record included, and stepping B's outline and pins, so it can take B's place in a chip floorplan. It is not a change of B's layout. It is laid out from a synthesis of its own at 6.66 ns, and every layer differs from B's. The specification derives its figures ("150 MHz grade"), and the interface document gives its timing at the ports (section "150 MHz grade"). The figures below are run 27's, on the grade's layout of release 1.6.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - stepping B, release 1.4
+     - stepping B
      - 150 MHz grade
    * - RTL
      - ``rtl/`` with ``eco/rtl.patch``
      - the same
    * - netlist
-     - release 1.3's, with ECO 1 made in metal
-     - its own synthesis at 6.66 ns, 34,778 cells (release 1.3's RTL gives 34,757 at 7.14 ns in the same build)
+     - A's routed netlist, from A's synthesis at 7.14 ns (33,766 cells)
+     - its own synthesis at 6.66 ns, 33,665 cells
    * - layers
-     - release 1.3's base layers with ECO 1's metal
-     - every layer new
+     - its own layout of A's netlist
+     - every layer its own
    * - ``clk`` in func
      - 7.14 ns
      - 6.66 ns
@@ -660,13 +569,13 @@ Release 1.5 delivers the block also as a grade that runs ``clk`` at 6.66 ns (150
      - B's
      - the same
    * - scan chains
-     - A's sixteen chains, the two sequence registers of ECO 1 on none
-     - sixteen chains of its own, 379 or 380 flops each, the sequence registers included
+     - A's sixteen chains
+     - sixteen chains of its own
    * - spare pool
-     - 523 cells, 33 of them in use for ECO 1
+     - 523 cells, none in use
      - 523 cells at the same places, none in use
    * - sign-off configuration and views
-     - ``signoff/xru_b_eco.toml``, ``hand_off/xru_b_eco/``
+     - ``signoff/xru_b.toml``, ``hand_off/xru_b/``
      - ``signoff/xru_150.toml``, ``hand_off/xru_150/``
 
 Budgets and neighbours
@@ -692,18 +601,18 @@ Each interface keeps the share of the period that it has at 140 MHz, and the gra
    * - failure memory controller, ``log_clk``
      - 4.5 ns (``log_ready``)
      - 4.5 ns (``log_valid``, ``log_data``)
-   * - tester, scan and test ports
+   * - tester, scan, test and reset ports
      - 2.664 ns in func, 8 ns in shift
      - 2.664 ns in func, 8 ns in shift
 
-For example, a front end that drives ``cap_valid`` at 2.9 ns after its clock edge, as it may at 140 MHz, takes 0.2 ns from the block's share, and the block is not timed for that. The feedthrough from ``cap_valid`` and ``cap_first`` to ``cap_ready`` has 6.66 - 2 × 2.70 - 0.21 = 1.05 ns inside the block when both neighbours' segments keep 2.70 ns. Sign-off timed it with both budgets applied and found 0.365 ns of setup slack at the slow corner, and 0.181 ns of hold slack at the fast corner with the 0 ns minimum.
+For example, a front end that drives ``cap_valid`` at 2.9 ns after its clock edge, as it may at 140 MHz, takes 0.2 ns from the block's share, and the block is not timed for that. The feedthrough from ``cap_valid`` and ``cap_first`` to ``cap_ready`` has 6.66 - 2 × 2.70 - 0.21 = 1.05 ns inside the block when both neighbours' segments keep 2.70 ns. Sign-off timed it with both budgets applied and found 0.403 ns of setup slack at the slow corner, and 0.185 ns of hold slack at the fast corner with the 0 ns minimum. The path from ``cap_first`` into the admission register, which has what the west budget leaves, is the grade's one miss in sign-off, by 0.013 ns at the slow corner.
 
 Outline, pins and scan
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The die is B's, 2,077.36 by 1,484.20 um, with the core of 2,057.28 by 1,462.86 um at (10.08, 11.34), and the macros stand in B's rows with B's orientations. Every signal pin stands where B has it: the north, south and west pins at the coordinates of "Outline and pins", and the east pins at B's x = 2,077.36 um, in B's order and at B's offsets along the edge. ``make grade-check-pins`` compares every signal pin of the grade's routed layout with B's routed layout. In run 25 it found 66 north, 105 south and 196 west pins at B's coordinates, the 34 east pins at B's offsets and in B's order, and no other pin. The supply stripes and the TopMetal2 straps that the IR-drop analysis assumes are those of stepping B in "Supplies and IR drop". Placed utilization before the clock tree is 48.04% with the spare cells (47.84% without them), against the grade's limit of 49.25%.
+The die is B's, 2,077.36 by 1,484.20 um, with the core of 2,057.28 by 1,462.86 um at (10.08, 11.34), and the macros stand in B's rows with B's orientations. Every signal pin stands where B has it: the north, south and west pins at the coordinates of "Outline and pins", and the east pins at B's x = 2,077.36 um, in B's order and at B's offsets along the edge. ``make grade-check-pins`` compares every signal pin of the grade's routed layout with B's routed layout. In run 27 it found 66 north, 105 south and 196 west pins at B's coordinates, the 34 east pins at B's offsets and in B's order, and no other pin. The supply stripes and the TopMetal2 straps that the IR-drop analysis assumes are those of stepping B in "Supplies and IR drop". Placed utilization before the clock tree is 47.95% with the spare cells (47.75% without them), against the grade's limit of 49.25%.
 
-The grade's 6,067 flops form 16 chains, 13 of 379 flops and 3 of 380. Chain 0 passes from the ``log_clk`` domain into ``clk`` through the one lockup latch, as in the steppings. The chains are stitched on the grade's own placement, so they differ from B's, and a test program needs the grade's own chain order.
+The grade's 6,069 flops form 16 chains, 11 of 379 flops and 5 of 380. Chain 0 passes from the ``log_clk`` domain into ``clk`` through the one lockup latch, as in the steppings. The chains are stitched on the grade's own placement, so they differ from B's, and a test program needs the grade's own chain order.
 
 Clocks of the grade
 ~~~~~~~~~~~~~~~~~~~
@@ -724,7 +633,7 @@ Clocks of the grade
      - 20 ns, in phase with ``clk``
      - 0.30 ns and 0.05 ns
 
-The paths between the clocks are bounded inside the block by ``set_max_delay -ignore_clock_latency`` of 6.0 ns, below the ``clk`` period, with no hold check. Insertion delay at the slow corner, with the driver, max RC parasitics and the 5% derate, is 1.933 ns for ``clk`` (limit 2.35 ns) and 1.817 ns for ``log_clk`` (limit 2.7 ns), on the grade's final DEF with its views' SPEF. On the same basis the trunk check gives the registers' ``clk`` arrivals, SRAM clock pins aside:
+The paths between the clocks are bounded inside the block by ``set_max_delay -ignore_clock_latency`` of 6.0 ns, below the ``clk`` period, with no hold check. Insertion delay at the slow corner, with the driver, max RC parasitics and the 5% derate, is 1.983 ns for ``clk`` (limit 2.35 ns) and 1.693 ns for ``log_clk`` (limit 2.7 ns), on the grade's final DEF with its views' SPEF. On the same basis the trunk check gives the registers' ``clk`` arrivals, SRAM clock pins aside:
 
 .. list-table::
    :header-rows: 1
@@ -734,41 +643,31 @@ The paths between the clocks are bounded inside the block by ``set_max_delay -ig
      - latest
      - mean
    * - slow
-     - 0.958 ns
-     - 1.933 ns
-     - 1.735 ns
+     - 1.305 ns
+     - 1.983 ns
+     - 1.761 ns
    * - fast
-     - 0.420 ns
-     - 0.797 ns
-     - 0.725 ns
+     - 0.545 ns
+     - 0.822 ns
+     - 0.734 ns
 
-On the basis of "Clocks and modes" (from the block's pin at the slew of an ``sg13g2_buf_2``, without the driver's delay or on-chip variation), the read-back of the views gives ``clk`` 0.409 to 1.795 ns (mean 1.607 ns) at the slow corner and 0.157 to 0.738 ns (0.670 ns) at the fast corner, and ``log_clk`` 1.141 to 1.656 ns (1.616 ns) and 0.466 to 0.665 ns (0.656 ns).
+On the basis of "Clocks and modes" (from the block's pin at the slew of an ``sg13g2_buf_2``, without the driver's delay or on-chip variation), the read-back of the views gives ``clk`` 0.403 to 1.843 ns (mean 1.632 ns) at the slow corner and 0.155 to 0.763 ns (0.678 ns) at the fast corner, and ``log_clk`` 0.952 to 1.546 ns (1.495 ns) and 0.379 to 0.623 ns (0.608 ns).
 
-The trunk has the same cells, sizes and places as B's in "Clocks and modes", with one cell more. On the grade's placement the north region holds only 32 registers, behind three clock gates and one ungated register, and in G1 they came 0.31 ns ahead of the band and broke the 0.30 ns bound between regions (0.313 ns at the slow corner). A tap buffer, ``clktap_north`` (``sg13g2_buf_4`` at 1,037.28, 1,096.20 um), now stands between the north branch buffer and those four sinks and drives them directly. The north branch's output is at 0.672 ns and the tap's at 0.953 ns at the slow corner (0.308 and 0.416 ns at the fast corner), and the earliest register arrival in the table above is in this region. The tap moves the region's mean from G1's 1.444 ns to 1.574 ns at the slow corner. An ``sg13g2_buf_2`` in its place left a clock slew of 235.8 ps at ``u_cmd.cmd_event_valid`` at the typical corner, over sign-off's 150 ps, and the ``sg13g2_buf_4`` gives 127 ps there. The regions' mean arrivals are within 0.181 ns of each other at the slow corner and 0.073 ns at the fast corner. The SRAM clock pins arrive at least 0.965 ns (slow) and 0.379 ns (fast) before the registers' mean, and at least 0.947 ns and 0.374 ns before the earliest register that captures their own read data.
+The trunk has B's cells and places, with two sizes changed for idle power: band east's and the seed region's branch buffers are ``sg13g2_buf_8``. As in B, the north region's delay tap, ``clktap_north`` (``sg13g2_buf_4`` at 1,037.28, 1,096.20 um), feeds the tree builder, and the builder's root below it is kept. The north region holds 26 registers behind five sinks. The north branch's output is at 0.674 ns and the tap's at 0.901 ns at the slow corner (0.307 and 0.392 ns at the fast corner). The regions' mean arrivals are within 0.177 ns of each other at the slow corner and 0.064 ns at the fast corner. The SRAM clock pins arrive at least 0.989 ns (slow) and 0.389 ns (fast) before the registers' mean, and at least 0.971 ns and 0.388 ns before the earliest register that captures their own read data.
+
+In run 26, the first whole run of release 1.6's RTL, the grade's delay tap drove the north region's five sinks directly. One of them was the port register ``u_cmd.pm_ready``, whose clock came 0.746 ns ahead of the mean of the port registers (sign-off's limit 0.5 ns), with a clock slew of 155 ps at the typical corner (limit 150 ps). That is why the tap now feeds a tree.
 
 Spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade carries the pool of "Spare cells", 523 cells in 36 groups with 5,913 um², at the places of release 1.2's plan, with none in use. The same rules for a metal-only change hold. ``hand_off/xru_150/xru_spares.tsv`` lists every spare with its place, and ``hand_off/xru_150/xru_spare_clocks.tsv`` gives each of the eleven clock groups up to four gated clock nets of ``clk`` with room for one more load, with their arrivals. These lists are the grade's own, because its clock nets are not B's. The reach on the grade's routed layout (``make grade-check-spares``) is 274.6 to 280.1 um for the logic kinds against 300 um, and 560.0 um for the flop, gate, leaf and drive buffer against 600 um.
+The grade carries the pool of "Spare cells", 523 cells in 36 groups with 5,913 um², at the places of the plan that the specification describes, with none in use. The same rules for a metal-only change hold. ``hand_off/xru_150/xru_spares.tsv`` lists every spare with its place, and ``hand_off/xru_150/xru_spare_clocks.tsv`` gives each of the eleven clock groups up to four gated clock nets of ``clk`` with room for one more load, with their arrivals. These lists are the grade's own, because its clock nets are not B's. The reach on the grade's routed layout (``make grade-check-spares``) is 273.8 to 279.8 um for the logic kinds against 300 um, and 560.0 to 560.1 um for the flop, gate, leaf and drive buffer against 600 um.
 
-Every spare pin of the grade can be reached, because the grade keeps Metal2 clear over the spare pins while its other nets are routed and routes the spares' tie nets last (the specification, "150 MHz grade"). A change that uses a spare reroutes its tie net as usual. The pin survey of "Pin access" (``make grade-spare-access``) finds every signal pin of the pool usable on the grade's routed layout, where release 1.3's layouts leave 19 pins in A and 24 in B out of reach:
-
-.. list-table::
-   :header-rows: 1
-
-   * - layout
-     - signal pins
-     - usable
-     - not usable
-   * - 150 MHz grade
-     - 1,162 on 404 cells
-     - 1,162
-     - 0
+The grade keeps Metal2 clear over the spare pins while its other nets are routed and routes the spares' tie nets last (the specification, "150 MHz grade"), so that every spare pin can be reached. A change that uses a spare reroutes its tie net as usual. The pin survey's figures for the grade are given with the steppings' under "Pin access".
 
 Power of the grade
 ~~~~~~~~~~~~~~~~~~
 
-At the typical corner, with the activity of the workload at 6.66 ns (``make grade-check-power``), the standard cells draw 30.210 mW at full load and 1.758 mW in idle, 5.8% of full load, against the grade's limits of 32.8 and 1.78 mW. Idle is only 0.022 mW under its limit. An ``sg13g2_buf_8`` tap with a tree from the tree builder below it, tried in the north region, cost 0.09 mW of idle power and took idle to 1.838 mW. Static IR drop in sign-off is 0.32% on VDD (3.85 mV) and 0.22% on VSS (2.64 mV), against 3% on each rail.
+At the typical corner, with the activity of the workload at 6.66 ns (``make grade-check-power``), the standard cells draw 31.110 mW at full load and 1.718 mW in idle, 5.5% of full load, against the grade's limits of 32.8 and 1.78 mW. Idle is 0.062 mW under its limit. The SRAMs add about 8.99 mW at full load and 0.37 mW in idle, from their typical models, which are estimates. Static IR drop in sign-off is 0.32% on VDD (3.81 mV) and 0.22% on VSS (2.61 mV), against 3% on each rail.
 
 Views of the grade
 ~~~~~~~~~~~~~~~~~~

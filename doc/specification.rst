@@ -312,7 +312,7 @@ These steps kept the insertion delay within its limit in releases 1.0 to 1.2, bu
 Clock trunk
 ~~~~~~~~~~~
 
-The ``clk`` trunk runs from a port buffer at the ``clk`` port's foot to one branch buffer for each region of the floorplan that holds clock sinks. Its cells are placed at planned places and fixed, and no later repair sizes or buffers them. The tree stage first lets the tree builder build both clocks' trees as before, then takes off the builder's levels above ``clk``'s clock gates, SRAM clock pins and ungated registers (103 buffers in A, 94 in B), builds the trunk, and has the tree builder build again on the regions' own nets alone. The trees below the gates stay as the first build left them, and ``log_clk`` keeps the builder's tree. Building once per listed net was tried first and put a second root under every gate, which made the trees below the gates deeper and took ``log_clk`` over its limit; the trial is in the run records.
+The ``clk`` trunk runs from a port buffer at the ``clk`` port's foot to one branch buffer for each region of the floorplan that holds clock sinks. Its cells are placed at planned places and fixed, and no later repair sizes or buffers them. The tree stage first lets the tree builder build both clocks' trees as before, then takes off the builder's levels above ``clk``'s clock gates, SRAM clock pins and ungated registers (114 buffers in A and 143 in B in run 27), builds the trunk, and has the tree builder build again on the regions' own nets alone. The trees below the gates stay as the first build left them, and ``log_clk`` keeps the builder's tree. Building once per listed net was tried first and put a second root under every gate, which made the trees below the gates deeper and took ``log_clk`` over its limit; the trial is in the run records.
 
 The regions are found from the macros' places and the core, so the same script serves both steppings:
 
@@ -325,22 +325,22 @@ The regions are found from the macros' places and the core, so the same script s
      - below the branch buffer
    * - seed
      - north of N2's top edge, from seed 0's west end to seed 1's east end (the seed channel and the window above it)
-     - 11 / 12
-     - tree builder; in B the expander's unit gate on the branch and the rest on a tap buffer
+     - 12 / 12
+     - the expander's unit gate on the branch and the rest on a tap buffer
    * - north
      - from N3's bottom edge to N2's top edge, from schedule 0's west end to the log SRAM's east end (the pin window and the gaps beside N3 and N2)
-     - 15 / 14
-     - in A the expander's unit gate on the branch and the rest on a tap buffer; tree builder in B
+     - 12 / 14
+     - a delay tap, with the tree builder's tree below it
    * - band west, band east
      - the core south of N3, split at the core's centre
-     - 29 / 28, 41 / 42
+     - 30 / 29, 44 / 43
      - unit gates on the branch (7 west, 1 east), the rest on a tap buffer
    * - SRAM rows north, middle, south
      - the clock pins of N1 and N2, of N3, and of S1
      - 4, 3, 2
      - the branch buffer alone
 
-The sinks are the clock gates, ungated registers and SRAM clock pins that the builder's first tree had above its gates. A gate joins the region where its registers stand, at their mean place, because the tree builder places a gate beside its registers. That puts the expander's unit gate, whose registers straddle N2's top edge, in the north region in A and in the seed region in B. A region of eight sinks or fewer, which the SRAM rows are, is driven by its branch buffer alone. The tree builder would give even three SRAM pins a root of its own and delay them to the registers' arrival (0.40 to 0.66 ns in the trial). On each net that it builds on, the tree builder adds a root buffer as the net's only load, and the tree stage takes that buffer out, so the branch or tap buffer drives the tree's first level itself.
+The sinks are the clock gates, ungated registers and SRAM clock pins that the builder's first tree had above its gates. A gate joins the region where its registers stand, at their mean place, because the tree builder places a gate beside its registers. The expander's unit gate, whose registers straddle N2's top edge, can therefore join the seed or the north region. In release 1.6's layouts (run 27) it joins the seed region in both steppings, and the sink counts above are run 27's. A region of eight sinks or fewer, which the SRAM rows are, is driven by its branch buffer alone. The tree builder would give even three SRAM pins a root of its own and delay them to the registers' arrival (0.40 to 0.66 ns in the trial). On each net that it builds on, the tree builder adds a root buffer as the net's only load, and the tree stage takes that buffer out, so the branch or tap buffer drives the tree's first level itself.
 
 .. list-table::
    :header-rows: 1
@@ -378,22 +378,29 @@ The sinks are the clock gates, ungated registers and SRAM clock pins that the bu
    * - ``clktrunk_north``
      - ``sg13g2_buf_4``
      - 1,033.44, 1,096.20
-     - the north region's tree, or in A the expander's unit gate and the region's tap
-     - centre of the region; 0.08 to 0.11 pF. The tree builder reaches this region's registers through a shallow tree, and with an ``sg13g2_buf_8`` the region came first in B, 0.334 ns before band west, over the bound below. The smaller size set the region back by 0.05 to 0.08 ns in the trial builds
+     - the north region's delay tap
+     - centre of the region. The tree builder reaches this region's registers through a shallow tree, and with an ``sg13g2_buf_8`` the region came first in B, 0.334 ns before band west, over the bound below. The smaller size set the region back by 0.05 to 0.08 ns in the trial builds of release 1.3
+   * - ``clktap_north``
+     - ``sg13g2_buf_4``
+     - 1,037.28, 1,096.20
+     - the north region's tree, whose root from the tree builder is kept
+     - a delay tap, since even behind the small branch buffer the region came first (see below)
    * - ``clktrunk_srams_*``
      - ``sg13g2_buf_8``
      - centre of each row's clock pins
      - 4, 3 and 2 SRAM clock pins
      - 0.12 to 0.21 pF over up to 1.5 mm of wire; the pins need to be early, not fast
-   * - ``clktap_*``
+   * - ``clktap_seed``, ``clktap_band_west``, ``clktap_band_east``
      - ``sg13g2_buf_8``
      - beside its branch buffer
      - the region's tree below its unit gates
      - 0.07 to 0.15 pF
 
-Each place is the aimed point moved to the nearest free site of a row, clear of the macros, their halos, the other blockages, the spare pool and the trunk cells placed before it. Rows are searched by distance from the point and sites along each row by distance, so the place depends on the floorplan alone. Band east's and seed's branch buffers carry 0.04 to 0.09 pF in the routed layouts, where an ``sg13g2_buf_8`` would be 15 to 29 ps slower and save about 0.01 mW each. They were kept at the size with which the balance below was measured.
+Each place is the aimed point moved to the nearest free site of a row, clear of the macros, their halos, the other blockages, the spare pool and the trunk cells placed before it. Rows are searched by distance from the point and sites along each row by distance, so the place depends on the floorplan alone. Band east's and seed's branch buffers carry 0.04 to 0.09 pF in the routed layouts, where an ``sg13g2_buf_8`` would be 15 to 29 ps slower and save about 0.01 mW each. They were kept at the size with which the balance below was measured. The 150 MHz grade, whose idle power has less room, takes the ``sg13g2_buf_8`` (see "150 MHz grade").
 
 In B the seed, north and SRAM regions are bounded by macros alone, so their branch buffers stand at A's places with A's sizes, as do the root and the spine. The band's halves are split at B's own core centre, so band west's branch moves 70 um and band east's 211 um west. Sinks join the branches by B's own placement. No trunk cell lies in B's strip or on a spare.
+
+In the first layouts of release 1.6's RTL the north region's registers, behind the small branch buffer alone, came 0.41 ns (A) and 0.30 ns (B) ahead of band west's mean arrival at the slow corner, over the bound below in A and at it in B. Both steppings therefore put a delay tap (``trunk_delay_taps``, an ``sg13g2_buf_4``) between the north branch buffer and the region's tree. The tree builder's root below the tap is kept as one more stage of delay, where on the other taps the tree stage takes it out. The tap alone, without that root, left A 0.281 ns and B 0.322 ns apart. A region with eight sinks or fewer behind a delay tap would be driven by the tap directly. B's settings name the north region in ``trunk_delay_tap_trees``, so its tap feeds the tree builder whatever the region holds, because on one of B's placements three sinks driven directly came 0.36 ns ahead of band west. In run 27 both regions hold more than eight sinks, so both taps feed a tree.
 
 The unit gates hang from their branch nets, so each one's arrival is its branch buffer's output plus the wire to it. Against half of 2.35 ns, the release's insertion target, the budget is 1.175 ns at the slow corner:
 
@@ -404,20 +411,20 @@ The unit gates hang from their branch nets, so each one's arrival is its branch 
      - branch output, A / B (ns)
      - latest unit gate, A / B (ns)
    * - band west (slices, observability store)
-     - 0.499 / 0.492
-     - 0.521 / 0.515
+     - 0.486 / 0.483
+     - 0.516 / 0.512
    * - band east (record builder)
-     - 0.492 / 0.472
-     - 0.496 / 0.474
-   * - north (A) and seed (B): expander
-     - 0.779 / 0.678
-     - 0.788 / 0.682
+     - 0.481 / 0.468
+     - 0.484 / 0.471
+   * - seed: expander
+     - 0.670 / 0.661
+     - 0.674 / 0.664
 
-The expander's gate, the latest, has 0.39 ns of the budget, so the tree stage's last step ("Unit gates still late") has nothing to do. If it ever finds a late unit gate on a branch net it leaves it there, since hanging it one level up would put it on the trunk, and the clock check then fails. It may still hang a late unit gate that is not on a branch net from the net above its driver.
+These are run 27's figures. The expander's gate, the latest, has 0.50 ns of the budget, so the tree stage's last step ("Unit gates still late") has nothing to do. If it ever finds a late unit gate on a branch net it leaves it there, since hanging it one level up would put it on the trunk, and the clock check then fails. It may still hang a late unit gate that is not on a branch net from the net above its driver.
 
-Balance between the regions comes from the trunk's own design and from the tree builder's skew bound, which it keeps across all the nets that it builds on at once, and never from delay cells above the gates. Any delay that balancing needs goes below the gates, where the tree stage's first step moves the builder's delay chains. The mean register arrivals of the four register regions must stay within 0.30 ns of each other at both corners, the same bound that the tree builder keeps within a tree, so that a path between regions sees no more skew than one inside a region. The SRAM clock pins must arrive at least 0.30 ns before the mean register arrival, which the SRAM read paths rely on. ``make check-trunk`` and ``make check-trunk-b`` read each routed layout, print the trunk with every branch output's arrival, the regions' arrivals, the skew between regions and the SRAM pins' lead at both corners, and fail if a trunk cell is missing, moved or resized, drives anything but its planned branch, or a bound is broken. ``make check-trunk-fails`` must see it fail on a layout with one trunk buffer moved and on one with two branches swapped. In run 22 the regions are 0.212 ns apart in A and 0.269 ns in B at the slow corner (0.076 and 0.101 ns at the fast corner), and the SRAM pins lead the registers' mean by at least 0.956 ns in A and 0.977 ns in B (0.374 and 0.385 ns at the fast corner).
+Balance between the regions comes from the trunk's own design and from the tree builder's skew bound, which it keeps across all the nets that it builds on at once, and never from delay cells above the gates. Any delay that balancing needs goes below the gates, where the tree stage's first step moves the builder's delay chains. The mean register arrivals of the four register regions must stay within 0.30 ns of each other at both corners, the same bound that the tree builder keeps within a tree, so that a path between regions sees no more skew than one inside a region. The SRAM clock pins must arrive at least 0.30 ns before the mean register arrival, which the SRAM read paths rely on. ``make check-trunk`` and ``make check-trunk-b`` read each routed layout, print the trunk with every branch output's arrival, the regions' arrivals, the skew between regions and the SRAM pins' lead at both corners, and fail if a trunk cell is missing, moved or resized, drives anything but its planned branch, or a bound is broken. ``make check-trunk-fails`` must see it fail on a layout with one trunk buffer moved and on one with two branches swapped. In run 27 the regions are 0.172 ns apart in A and 0.154 ns in B at the slow corner (0.057 and 0.068 ns at the fast corner), and the SRAM pins lead the registers' mean by at least 0.940 ns in both steppings (0.374 and 0.373 ns at the fast corner).
 
-Every trunk cell switches in idle. In run 22 the trunk's twelve cells take 0.50 mW of the idle power in A and 0.51 mW in B, of which the SRAM rows' three take 0.13 and 0.14 mW and count with the ungated sinks. The power split's class of clock buffers above the gates, which holds the rest of the trunk and the regions' trees down to the gates, is 0.755 mW in A and 0.721 mW in B, against 0.891 and 0.960 mW in run 20.
+Every trunk cell switches in idle. In release 1.3's layouts (run 22) the trunk's twelve cells took 0.50 mW of the idle power in A and 0.51 mW in B, of which the SRAM rows' three took 0.13 and 0.14 mW and count with the ungated sinks. The power split's class of clock buffers above the gates, which holds the rest of the trunk and the regions' trees down to the gates, was 0.755 mW in A and 0.721 mW in B, against 0.891 and 0.960 mW in run 20. The split was not measured on release 1.6's layouts.
 
 Only synchronizers, valid and ready bits and the unit enables are ungated, about 50 flops out of about 5,900 by the count under "Sizes and margins". Idle power and the share of gated flops are measured on the routed netlist by the project's power script, with the activity of the sustained workload for full load and of an idle run. The insertion delay is read from the sign-off timing run.
 
@@ -490,7 +497,7 @@ The requirements set the strip by the utilization that it brings, 48%. B keeps A
    * - strip
      - 587 of A's 4,873 sites (281.76 um)
 
-The figures come from a build on 4,303 sites, the width that run 18's placement gave. On 4,286 sites B placed at 48.01% in run 19, and with the RTL of release 1.1 it places at 47.96% (run 20), where ``make b-width`` gives 4,283 sites, inside the band. With release 1.3's clock trunk B places at 48.09% on 4,286 sites (run 22), where ``make b-width`` gives 4,294 sites (48.004%), also inside the band. The committed width stays the one derived from the build before it, since the chip's floorplan holds it. The core is then 2,057.28 by 1,462.86 um and the die 2,077.36 by 1,484.20 um. The log SRAM ends at 87.5% of A's core width, so it stays inside. The few um of row between its halo and the new east edge are crossed by no TopMetal1 stripe, so the outline stage removes such rows.
+The figures come from a build on 4,303 sites, the width that run 18's placement gave. On 4,286 sites B placed at 48.01% in run 19, and with the RTL of release 1.1 it places at 47.96% (run 20), where ``make b-width`` gives 4,283 sites, inside the band. With release 1.3's clock trunk B places at 48.09% on 4,286 sites (run 22), where ``make b-width`` gives 4,294 sites (48.004%), also inside the band. Release 1.6's B places at 48.07% (run 27). The committed width stays the one derived from the build before it, since the chip's floorplan holds it. The core is then 2,057.28 by 1,462.86 um and the die 2,077.36 by 1,484.20 um. The log SRAM ends at 87.5% of A's core width, so it stays inside. The few um of row between its halo and the new east edge are crossed by no TopMetal1 stripe, so the outline stage removes such rows.
 
 B is a scripted change on A's routed database. The RTL, the constraints, A's stage scripts and the scan chains are unchanged, so ``make`` still rebuilds A's database exactly. B starts from A's routed netlist rather than from the stitched one, because A's setup repairs rebuild some logic cones and B must keep A's logic. The outline stage takes off A's fill, wires, clock tree and every buffer, cuts the die and the core back at the new east edge, and moves the east pins with the edge. North, south and west pins keep their coordinates, east pins keep their order and their offsets along the edge, and the macros keep their places and orientations. The power grid, placement, clock tree, repairs, routing and fill are then redone for B's outline, and every stage saves its database as in A. B's repairs may size cells and add buffers, but never rebuild logic or swap pins.
 
@@ -553,7 +560,7 @@ Every input of a spare is tied low through a tie cell of its group and every out
 
 Reach is measured along paths that keep off the SRAMs and their 10 um halos, on a 5 um grid of the core, since no signal crosses an SRAM row in the lower metals. Every logic cell must have a spare of each logic kind within 300 um and a flop, gate, leaf and drive buffer within 600 um. A straight-line figure would not do: a cell in the seed channel and a group under a schedule SRAM can be 280 um apart in a straight line and about 1,240 um apart by any route. So each region that holds logic gets groups of its own. ``make spare-plan`` chooses the places from A's stitched placement and the logic of both steppings' routed layouts. It must cover every point of B's core within 30 um of that logic, and A's own cells in the strip, at 15 um less than the reach, with the group's cells counted at the corner of its block farthest from the point. Candidate places lie on a 20 um grid and flush with B's east edge, each a block of rows clear of the halos and the placement blockages. The place that covers most of what is left is taken, then the next, no two blocks overlapping, and a place whose points the others cover is dropped again. The clock kinds then go into as few of those groups as reach everything at their own bound. From release 1.1's layouts this gives 36 groups, 11 with the clock kinds: 24 in the middle band, 8 in the seed channel, one in the pin window beside N3 and one in the south window. They hold 523 cells and 5,913 um², and with them A places at 42.21% and B at 48.19%, against 42.04% and 48.00% without them (run 21). The plan is committed as ``flow/spare_pool.tcl``.
 
-No spare lies in the strip that B gives up. The groups along B's east edge stop at the log SRAM's halo, so a cell of A's that stands next to the east pins, about 280 um east of that edge and up to 25 um above the halo, could not have every kind within 300 um. A placement blockage therefore keeps A's own cells within 150 um of B's edge, and the spare stage moves the cells that global placement put beyond it to that line before legalization. The east port's buffers then drive about 140 um of wire to their pins.
+No spare lies in the strip that B gives up. The groups along B's east edge stop at the log SRAM's halo, so a cell of A's that stands next to the east pins, about 280 um east of that edge and up to 25 um above the halo, could not have every kind within 300 um. A placement blockage therefore keeps A's own cells within 150 um of B's edge, and the spare stage moves the cells that global placement put beyond it to that line before legalization. The east port's buffers then drive about 140 um of wire to their pins. Even that band is out of reach far above and below the east port: in a layout of release 1.6's RTL the timing repair put an inverter there, 455.9 um from the nearest ``nand2``. The spare stage therefore keeps the band only in the rows where every logic kind lies within 280 um of its far edge, by straight-line distance (810 to 1,030 um on A), blocks it above and below them, and moves any cell there west of B's edge.
 
 The pool is created once, by a stage of A's flow after the scan chains are stitched and before detailed placement, so that the stitcher never sees a flop without a clock. The spares stand at planned places and are fixed, and legalization places the other cells around them. The logic spares and their tie nets are marked so that no repair, recovery or buffer removal resizes, moves or removes them. The spare flops and gates are left free of that mark, because the tree builder stops on a register that it may not touch, and their fixed place and constant inputs keep every repair off them. Stepping B starts from A's routed database, keeps every spare and its tie cells at A's places and creates none of its own.
 
@@ -580,9 +587,9 @@ The sign-off command's ``rtl`` check relates each ECO layout to the patched RTL,
 150 MHz grade
 -------------
 
-Release 1.5 adds a grade of the block that runs ``clk`` at 6.66 ns (150 MHz), for a tester channel chip with a faster scan rate. It has release 1.4's function, so ``rtl/``, ``model/`` and ``tb/`` with the patches in ``eco/`` describe it, and none of them changes. It has stepping B's outline, macro rows and pins, but it is a new implementation from a synthesis at the grade's period, so every layer of its layout is new. ``log_clk`` stays at 10 ns, because the failure memory controller's clock does not change. Both clocks stay at 20 ns in shift, so shift mode keeps ``constraints/shift.sdc``. The uncertainties, the corners and the derate are release 1.3's.
+Release 1.5 adds a grade of the block that runs ``clk`` at 6.66 ns (150 MHz), for a tester channel chip with a faster scan rate. It has the steppings' function, so ``rtl/``, ``model/`` and ``tb/`` with the patches in ``eco/`` describe it, as they describe the steppings, and release 1.6's mends reach it in the same change. It has stepping B's outline, macro rows and pins, but it is a new implementation from a synthesis at the grade's period, so every layer of its layout is new. ``log_clk`` stays at 10 ns, because the failure memory controller's clock does not change. Both clocks stay at 20 ns in shift, so shift mode keeps ``constraints/shift.sdc``. The uncertainties, the corners and the derate are release 1.3's.
 
-The grade has its own constraints (``constraints/func_150.sdc``), flow settings (``flow/settings_150.tcl``), build folder (``build/xru_150/``) and sign-off configuration (``signoff/xru_150.toml``, which includes ``signoff/xru_150.limits.toml``). ``grade.mk`` runs stepping A's stage scripts and make rules with these, so ``make grade`` builds the layout and its views, and ``make grade-check-clocks`` or any other ``grade-`` target runs that target of the flow on the grade. Four settings change what the stage scripts of the steppings do, and each acts only when the grade's settings set it, so releases 1.3 and 1.4 are built exactly as before:
+The grade has its own constraints (``constraints/func_150.sdc``), flow settings (``flow/settings_150.tcl``), build folder (``build/xru_150/``) and sign-off configuration (``signoff/xru_150.toml``, which includes ``signoff/xru_150.limits.toml``). ``grade.mk`` runs stepping A's stage scripts and make rules with these, so ``make grade`` builds the layout and its views, and ``make grade-check-clocks`` or any other ``grade-`` target runs that target of the flow on the grade. These settings change what the stage scripts do on the grade. The steppings leave the floorplan and routing settings unset, and A and B set their own trunk settings (see "Clock trunk"):
 
 .. list-table::
    :header-rows: 1
@@ -596,16 +603,19 @@ The grade has its own constraints (``constraints/func_150.sdc``), flow settings 
    * - ``remove_unstriped_rows``
      - floorplan
      - The rows between the log SRAM's halo and the east edge, a few um long and crossed by no TopMetal1 stripe, are removed, as B's outline stage removes them.
-   * - ``trunk_delay_taps``, ``trunk_delay_tap_buffer``
+   * - ``trunk_delay_taps``, ``trunk_delay_tap_buffer``, ``trunk_delay_tap_trees``
      - clock tree
-     - A region named here gets a tap buffer of the named cell below its branch buffer, whatever sinks it holds, and with eight sinks or fewer the tap drives them directly (see "Clock tree of the grade" below).
+     - A region named in the first gets a tap buffer of the named cell below its branch buffer, whatever sinks it holds. With eight sinks or fewer the tap drives them directly, unless the region is also named in ``trunk_delay_tap_trees``, in which case the tap feeds the tree builder and the builder's root below it is kept (see "Clock tree of the grade" below).
+   * - ``trunk_branch_sizes``
+     - clock tree
+     - Band east's and the seed region's branch buffers are ``sg13g2_buf_8`` in place of the plan's ``sg13g2_buf_16``, for idle power (see "Utilization and power of the grade").
    * - ``spare_keepout_layers``
      - global route, detailed route
      - Every spare signal pin gets a keep-out on the named layers (Metal2) while the other nets are routed, and the spares' tie nets are routed alone after the main detailed route (see below).
 
-The spare stage's blockage, which keeps A's cells within 150 um of B's east edge, is now made only where that line lies inside the core. On B's outline it does not, so no blockage is made and no cell is moved, and the pool stands at the places of release 1.2's plan.
+The spare stage's blockage of A's strip (see "Spare cells") is made only where B's east edge lies inside the core. On B's outline it does not, so no blockage is made and no cell is moved, and the pool stands at the places of release 1.2's plan.
 
-The router must be able to reach every spare's pins for a later change in metal. In G3, an earlier layout of the grade routed without keep-outs, the spare pin survey (``make grade-spare-access``) found 26 of the pool's 1,162 signal pins under other nets' Metal2, all of them outputs. The grade therefore keeps Metal2 clear over every spare signal pin during the main route. A keep-out over an input would also shut out the tie net that has to reach it, so ``add_spare_keepouts`` (``flow/stage.tcl``) takes the tie nets off their loads before global routing, and after the main detailed route ``remove_spare_keepouts`` removes the keep-outs and connects the loads again. The tie nets are then routed alone by an incremental global route and a second detailed route. A change that uses a spare reroutes its tie net anyway, so nothing is lost by routing them last. Two narrower forms of keep-out failed before this one, with half a track of margin (G4, 560 router markers of tie nets against the keep-outs) and over the output pins alone (G5, 327 markers, 86 antenna violations in sign-off and one diode input still out of reach). In run 25 the survey finds every one of the 1,162 pins on the 404 spare cells with signal pins usable.
+The router must be able to reach every spare's pins for a later change in metal. In G3, an earlier layout of the grade routed without keep-outs, the spare pin survey (``make grade-spare-access``) found 26 of the pool's 1,162 signal pins under other nets' Metal2, all of them outputs. The grade therefore keeps Metal2 clear over every spare signal pin during the main route. A keep-out over an input would also shut out the tie net that has to reach it, so ``add_spare_keepouts`` (``flow/stage.tcl``) takes the tie nets off their loads before global routing, and after the main detailed route ``remove_spare_keepouts`` removes the keep-outs and connects the loads again. The tie nets are then routed alone by an incremental global route and a second detailed route. A change that uses a spare reroutes its tie net anyway, so nothing is lost by routing them last. Two narrower forms of keep-out failed before this one, with half a track of margin (G4, 560 router markers of tie nets against the keep-outs) and over the output pins alone (G5, 327 markers, 86 antenna violations in sign-off and one diode input still out of reach). In run 27 the survey finds every one of the 1,162 pins on the 404 spare cells with signal pins usable.
 
 Port budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -640,7 +650,7 @@ The chip gives every interface the share of the core period that it has at 140 M
      - 40%, 2.664 ns
      -
 
-The feedthrough from ``cap_valid`` and ``cap_first`` through the admission gate to ``cap_ready`` (see "Admission") then has 6.66 - 2 × 2.70 - 0.21 = 1.05 ns. Release 1.3 uses about 0.77 ns of its 1.13 ns there, since sign-off left 0.361 ns in stepping A in run 22. Had the 140 MHz budgets been kept in ns, the path would have 6.66 - 2 × 2.9 - 0.21 = 0.65 ns, less than it takes, and only a registered ``cap_ready`` could meet them, which would change the interface. In run 25 sign-off gives the path 0.365 ns of setup slack at the slow corner, so it takes about 0.68 ns.
+The feedthrough from ``cap_valid`` and ``cap_first`` through the admission gate to ``cap_ready`` (see "Admission") then has 6.66 - 2 × 2.70 - 0.21 = 1.05 ns. Release 1.3 uses about 0.77 ns of its 1.13 ns there, since sign-off left 0.361 ns in stepping A in run 22. Had the 140 MHz budgets been kept in ns, the path would have 6.66 - 2 × 2.9 - 0.21 = 0.65 ns, less than it takes, and only a registered ``cap_ready`` could meet them, which would change the interface. In run 27 sign-off gives the path 0.403 ns of setup slack at the slow corner, so it takes about 0.65 ns. The admission register's input, which since release 1.6 has a path from ``cap_first`` through ``cap_ready``, misses setup by 0.013 ns at the slow corner in run 27, the grade's one miss in sign-off.
 
 The crossings between the clocks and the paths from the reset inputs are bounded by ``set_max_delay -ignore_clock_latency`` of 6.0 ns. That is below the 6.66 ns period, so the bits of the Gray read pointer still reach the core within one ``clk`` period of each other.
 
@@ -658,28 +668,30 @@ SRAM reads of the grade
 
 Read data leaves an SRAM at most 5.29 ns after its clock at the slow corner, and the 5% derate adds 0.26 ns. A read path therefore has 6.66 - 0.21 - 5.55 = 0.90 ns, against 1.37 ns at 140 MHz (see "Timing margins"). After the capturing scan flop's setup, about 0.2 ns at the slow corner, about 0.70 ns is left for the wire, so each read register stays beside its SRAM's pins.
 
-The path also gains the lead of the SRAM's clock pin on the clock of the register that captures the data. The trunk holds every SRAM clock pin at least 0.30 ns ahead of the registers' mean arrival, but the read path depends on its own capturing registers alone, and one of them may arrive well before the mean. The trunk check therefore also finds, for each SRAM clock pin, the flops whose data input its read data reaches through logic alone. It prints the earliest of their arrivals and the pin's lead on it, and fails if the pin arrives after any of them. The log SRAM's ``clk`` port is only written, so it has no capturing registers there. In run 25 the pins lead their own capturing registers by at least 0.947 ns at the slow corner and 0.374 ns at the fast corner (the schedule SRAMs), and sign-off gives every SRAM read path on ``clk`` at least 1.43 ns of setup slack at the slow corner. The log SRAM's read path on ``log_clk`` keeps 3.65 ns.
+The path also gains the lead of the SRAM's clock pin on the clock of the register that captures the data. The trunk holds every SRAM clock pin at least 0.30 ns ahead of the registers' mean arrival, but the read path depends on its own capturing registers alone, and one of them may arrive well before the mean. The trunk check therefore also finds, for each SRAM clock pin, the flops whose data input its read data reaches through logic alone. It prints the earliest of their arrivals and the pin's lead on it, and fails if the pin arrives after any of them. The log SRAM's ``clk`` port is only written, so it has no capturing registers there. In run 27 the pins lead their own capturing registers by at least 0.971 ns at the slow corner and 0.388 ns at the fast corner (seed SRAM 0), and sign-off gives every SRAM read path on ``clk`` at least 1.017 ns of setup slack at the slow corner. The log SRAM's read path on ``log_clk`` keeps 3.780 ns.
 
 Clock gate enables of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A clock gate samples its enable at its own clock pin. A unit gate hangs from its region's branch net near the root, so its pin sees the clock 1.1 to 1.3 ns before the registers behind it, and its enable path has that much less time than a register's. In run 25 the slices' unit gates see the clock at 0.49 to 0.50 ns and the registers' mean is 1.735 ns at the slow corner. The whole 0.48 ns cut of the period comes off these paths. The worst of them in B's release 1.3 layout is the enable of the sequencer's flag gate (``u_flag_gate``, see "Clock gating and power") from ``u_cmd.holding_valid``, which sign-off timed at +0.362 ns in run 22, the worst path of that layout. With the same delays it would have 0.362 - 0.48 = -0.12 ns at 6.66 ns, and the flow's own extraction of that layout gives it -0.176 ns with the grade's constraints.
+A clock gate samples its enable at its own clock pin. A unit gate hangs from its region's branch net near the root, so its pin sees the clock 1.1 to 1.3 ns before the registers behind it, and its enable path has that much less time than a register's. In run 27 the slices' unit gates see the clock at 0.498 to 0.513 ns and the registers' mean is 1.761 ns at the slow corner. The whole 0.48 ns cut of the period comes off these paths. The worst of them in B's release 1.3 layout is the enable of the sequencer's flag gate (``u_flag_gate``, see "Clock gating and power") from ``u_cmd.holding_valid``, which sign-off timed at +0.362 ns in run 22, the worst path of that layout. With the same delays it would have 0.362 - 0.48 = -0.12 ns at 6.66 ns, and the flow's own extraction of that layout gives it -0.176 ns with the grade's constraints.
 
-The RTL does not change, so this class has to close in the layout, by the gate's place, the sizing and placement of the enable logic and the gate's depth in the tree. A gate moved down the tree or a stronger driver costs idle power, so the power check is repeated on every layout of the grade. In run 25, with the grade's own synthesis at 6.66 ns and the layout's repairs, sign-off gives all 119 gate enables at least 0.405 ns of setup slack at the slow corner. The worst is the flag gate's, now from ``cap_valid``, and the path class report (``make grade-path-classes``) gives its path from ``u_cmd.holding_valid`` +0.821 ns.
+The grade has the steppings' RTL, so this class has to close in the layout, by the gate's place, the sizing and placement of the enable logic and the gate's depth in the tree. A gate moved down the tree or a stronger driver costs idle power, so the power check is repeated on every layout of the grade. In run 27, with the grade's own synthesis at 6.66 ns and the layout's repairs, sign-off gives all 119 gate enables at least 0.200 ns of setup slack at the slow corner. The worst is the flag gate's, from ``cap_first``, and the path class report (``make grade-path-classes-routed``) gives its path from ``u_cmd.holding_valid`` +1.282 ns.
 
 Clock tree of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The trunk is planned from the grade's floorplan by the same script as in release 1.3 (see "Clock trunk"), so its cells stand at B's places with B's sizes. The insertion delay of ``clk`` is held to 2.35 ns at the slow corner, and the regions' mean register arrivals to within 0.30 ns of each other at both corners. The grade is placed anew, and its north region holds only 32 registers, behind four sinks (three clock gates and ``u_cmd.cmd_event_valid``) that the plan hangs directly on the branch buffer. In the grade's first layout (G1) that region's mean arrival was 1.444 ns, 0.31 ns ahead of the band's, and the skew between regions was 0.313 ns at the slow corner, over the bound. We therefore put a tap buffer (``clktap_north``, an ``sg13g2_buf_4``) between the branch buffer and those four sinks, and it drives them directly. In run 25 the region's mean is 1.574 ns, so the tap delays it by 0.130 ns, without a delay cell above a gate. Like every trunk cell, it switches in idle. Two other taps were tried. An ``sg13g2_buf_8`` with a tree from the tree builder below it, like the band's taps, brought the region level as well, but its tree cost 0.09 mW of idle power and took idle to 1.838 mW, over the limit below. An ``sg13g2_buf_2`` was enough for the skew, but sign-off's clock slew check found 235.8 ps at ``u_cmd.cmd_event_valid`` at the typical corner, against its limit of 150 ps. Behind the ``sg13g2_buf_4`` that pin sees 127 ps at the typical corner, still the worst clock slew of the layout. In run 25 the regions are 0.181 ns apart at the slow corner and 0.073 ns at the fast corner, and the insertion delay of ``clk`` is 1.933 ns.
+The trunk is planned from the grade's floorplan by the same script as the steppings' (see "Clock trunk"), so its cells stand at B's places. The insertion delay of ``clk`` is held to 2.35 ns at the slow corner, and the regions' mean register arrivals to within 0.30 ns of each other at both corners. Two sizes differ from B's: band east's and the seed region's branch buffers are ``sg13g2_buf_8`` (``trunk_branch_sizes``). With the reset synchronizer that release 1.6 adds, the grade's first layout of the mended RTL drew 1.798 mW in idle against its limit of 1.78 mW. An ``sg13g2_buf_16`` branch buffer draws 21.7 uW in idle at the typical corner and an ``sg13g2_buf_8`` 11.7 uW, and both regions arrived ahead of band west when the sizes were chosen, so the smaller buffers cost no skew. In run 27 band east is the earliest region and the north region the latest.
+
+The grade is placed anew, and its north region holds only a few sinks. In release 1.5's first layout that region's mean arrival was 0.31 ns ahead of the band's, over the bound, so the grade has a delay tap (``clktap_north``, an ``sg13g2_buf_4``) below the north branch buffer, as the steppings now have. In release 1.5 the tap drove the region's four sinks directly. In run 26 it drove five, among them the port register ``u_cmd.pm_ready``, and sign-off's clock check failed on that register: its clock came 0.746 ns ahead of the port registers' mean (limit 0.5 ns), with a slew of 155 ps at the typical corner (limit 150 ps). The grade therefore names the north region in ``trunk_delay_tap_trees`` as B does, so the tap feeds the tree builder and the builder's root below it is kept. In run 27 the tap feeds a tree for the region's 26 registers, whose mean arrival is 1.848 ns at the slow corner. The regions are 0.177 ns apart at the slow corner and 0.064 ns at the fast corner, and the insertion delay of ``clk`` is 1.983 ns.
 
 Utilization and power of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In run 22 B's placed design held 692,948 um² of standard cells with the spare pool, 48.09% of its core of 3,009,513 um² beside 754,327 um² of macros. The grade is synthesized anew and may come out larger, and we allow it 5% more standard-cell area. That gives (1.05 × 692,948 + 754,327) / 3,009,513 = 49.24%, and the limit on the placed design after the scan swap, spare pool included, is 49.25%. Run 25's floorplan check measures 48.04% (691,332 um² with the pool, 47.84% without it), 0.2% less cell area than B's.
+In run 22 B's placed design held 692,948 um² of standard cells with the spare pool, 48.09% of its core of 3,009,513 um² beside 754,327 um² of macros. The grade is synthesized anew and may come out larger, and we allow it 5% more standard-cell area. That gives (1.05 × 692,948 + 754,327) / 3,009,513 = 49.24%, and the limit on the placed design after the scan swap, spare pool included, is 49.25%. Run 27's floorplan check measures 47.95% (688,605 um² with the pool, 47.75% without it), 0.6% less cell area than B's in run 22.
 
-B's release 1.3 layout drew 29.17 mW at full load and 1.583 mW in idle at the typical corner (run 22). Scaled to 150 MHz these are 29.17 × 150 / 140 = 31.25 mW and 1.583 × 150 / 140 = 1.70 mW. With the same 5% as the cell area, full load may take at most 32.8 mW and idle at most 1.78 mW, and idle stays at most 15% of full load.
+The limits were set in release 1.5 from release 1.3's figures. B's release 1.3 layout drew 29.17 mW at full load and 1.583 mW in idle at the typical corner (run 22). Scaled to 150 MHz these are 29.17 × 150 / 140 = 31.25 mW and 1.583 × 150 / 140 = 1.70 mW. With the same 5% as the cell area, full load may take at most 32.8 mW and idle at most 1.78 mW, and idle stays at most 15% of full load.
 
-In run 25 the power check measures 30.210 mW at full load and 1.758 mW in idle, 5.8% of full load. Idle is only 0.022 mW under its limit, so any further clock buffer or gate moved down the tree has to be checked against it.
+In run 27 the power check measures 31.110 mW at full load and 1.718 mW in idle, 5.5% of full load. Idle is 0.062 mW under its limit, so any further clock buffer or gate moved down the tree has to be checked against it.
 
 Limits of the grade
 ~~~~~~~~~~~~~~~~~~~
@@ -803,7 +815,7 @@ RTL freeze
 
 The RTL is frozen at commit 1c08ec4, with ``CHAINS`` at 384. Placed after the scan swap and before the clock tree, the design holds 682,087 um² of standard cells and 754,327 um² of macros, and the outline that gives 42% at 1.6:1 is a core of 2,339.04 by 1,462.86 um in a die of 2,359.12 by 1,484.20 um (41.98% as placed). From here on an RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
-Two findings on the landed design changed the RTL after the freeze: the restart rule (commit 8d64bcc) and the log reset of a start that waits for its mask (commit 774b13b), with the map queue's guarded read in the first. The design review gives each finding's failing case. A third finding changed it again: a pattern start that waited in S0 for its mask broke the stop-on-fail limit counted from its take. ``cap_ready`` now falls on a start that cannot be judged at once, so that no start waits inside the block (commits c4e22cc and e8ea6ca, see "Refused pattern starts" in the interface document). That RTL was frozen at commit e8ea6ca for release 1.0, and its placed design after the scan swap measured 42.12% on the unchanged outline (run 19). Release 1.1 changed the RTL for power, each change with the report figure that motivated it (see "Clock gating and power" and the run records): the failing-beat enables (commit abea025), for 4.29 mW of flops clocked on every valid beat at full load, and the sequencer's change gates (commits e34eb85 and 5caa9d5), for 0.41 mW of idle in its ungated registers and their buffers. The RTL was then frozen at commit 5caa9d5. Its placed design measures 42.04% on the same outline (run 20). Release 1.6 changed it again, in ``rtl/`` and in ECO 1's patch, for six faults that the design review lists as rows 80 to 85: the log reset and the core reset reach the units that take a beat or drive the seed and schedule memories only at ``clk`` edges, a counter dump ends at the edge that clears the counters, a tap write waits while a mask fill runs, admission counts the beat at the coming edge only when it is taken, and the assertions are off in scan test (commit d42256f). The RTL is now frozen there.
+Two findings on the landed design changed the RTL after the freeze: the restart rule (commit 8d64bcc) and the log reset of a start that waits for its mask (commit 774b13b), with the map queue's guarded read in the first. The design review gives each finding's failing case. A third finding changed it again: a pattern start that waited in S0 for its mask broke the stop-on-fail limit counted from its take. ``cap_ready`` now falls on a start that cannot be judged at once, so that no start waits inside the block (commits c4e22cc and e8ea6ca, see "Refused pattern starts" in the interface document). That RTL was frozen at commit e8ea6ca for release 1.0, and its placed design after the scan swap measured 42.12% on the unchanged outline (run 19). Release 1.1 changed the RTL for power, each change with the report figure that motivated it (see "Clock gating and power" and the run records): the failing-beat enables (commit abea025), for 4.29 mW of flops clocked on every valid beat at full load, and the sequencer's change gates (commits e34eb85 and 5caa9d5), for 0.41 mW of idle in its ungated registers and their buffers. The RTL was then frozen at commit 5caa9d5. Its placed design measures 42.04% on the same outline (run 20). Release 1.6 changed it again, in ``rtl/`` and in ECO 1's patch, for six faults that the design review lists as rows 80 to 86: the log reset and the core reset reach the units that take a beat or drive the seed and schedule memories only at ``clk`` edges, a counter dump ends at the edge that clears the counters, a tap write waits while a mask fill runs, admission counts the beat at the coming edge only when it is taken, and the assertions are off in scan test (commit d42256f). Two later commits changed how two of the mends are built, for the power and area that the first form cost. ``pm_ready`` takes the command unit's reset as data in place of a register of its own (commit 0846f3f), and a ``TAPS`` data word waits while a fill starts or runs, in place of a tap register for each fill (commit e83041b). The RTL is now frozen at e83041b. The outline stays as it is, so utilization is set by the outline, and the placed design of release 1.6 measures 42.15% in A (41.97% without the spare pool), 48.07% in B (47.87%) and 47.95% in the grade (47.75%) in run 27's floorplan checks, within A's and B's targets of 42.0 and 48.0 ± 0.3% and the grade's limit of 49.25%.
 
 The rows fit B's width with room for keep-outs. N1 and N2 need 2 × 784.48 + 180 = 1,749 um, leaving 211 um of B's 1,960 um, and N3 needs 2 × 416.64 + 180 + 702.83 = 1,716 um, leaving 244 um. The north rows take 118.78 + 130 + 118.78 + 136.97 = 505 um of the height and S1 takes 119 um, which with the 10 um keep-outs leaves a middle band of about 800 um. The seed channel carries the read data of all four seed SRAMs and the north port's write data, and all of it leaves through the channel's east end toward the expander, so that end sets the channel's height. At 110 um it was up to three tracks over capacity on 29 gcell edges at global route (see the run records). At 130 um A kept 2 edges and B 75, all in the column where the channel turns into the pin window, and with the rail stacks taken out there (see "Power grid") both end global route with none. A channel of 160 um moved B's congestion into the window beside N3 instead (186 edges), so the channel stays at 130 um. The pin line at 74% of A's width is at 1,658 um, and 85% of B's width is at 1,666 um, so the windows keep 8 um of margin on B.
 
@@ -859,6 +871,8 @@ The first synthesis came out well above the plan. A second synthesis at the smal
      - 35,071 (33,895 without buffers)
    * - cells after synthesis at 384 chains, RTL of 5caa9d5 (release 1.1)
      - 34,748 (33,490 without buffers)
+   * - cells after synthesis at 384 chains and high effort, RTL of e83041b with ECO 1's patch (release 1.6, run 27)
+     - 33,766 (32,621 without buffers)
    * - cells placed after the scan swap, runs 19, 20 and 21
      - 40,842, 40,536 and 41,050 (40,527 without the 523 spare cells)
    * - cells on the routed design, runs 19, 20 and 21
@@ -868,9 +882,9 @@ The first synthesis came out well above the plan. A second synthesis at the smal
    * - standard-cell area, placed after the scan swap
      - 682,087 um² (0.682 mm²)
    * - placed utilization, A
-     - 41.98% on the fixed outline at freeze, 42.12% in run 19, 42.04% in run 20, 42.21% with the spare cells in runs 21 and 22 (42.04% without them)
+     - 41.98% on the fixed outline at freeze, 42.12% in run 19, 42.04% in run 20, 42.21% with the spare cells in runs 21 and 22 (42.04% without them), 42.15% in run 27 (41.97% without them)
    * - placed utilization, B
-     - 48.01% on 4,286 sites in run 19, 47.96% in run 20, 48.19% with the spare cells in run 21 (48.00% without them) and 48.09% in run 22 (47.90% without them)
+     - 48.01% on 4,286 sites in run 19, 47.96% in run 20, 48.19% with the spare cells in run 21 (48.00% without them), 48.09% in run 22 (47.90% without them) and 48.07% in run 27 (47.87% without them)
 
 Verification
 ------------
