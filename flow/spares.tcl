@@ -60,6 +60,24 @@ if {$strip_limit < [$core xMax]} {
   set window_high [expr {round([lindex $window end] * $dbu)}]
   odb::dbBlockage_create $block $edge [$core yMin] $strip_limit $window_low
   odb::dbBlockage_create $block $edge $window_high $strip_limit [$core yMax]
+
+  # A column of sites narrower than two between these blockages and an earlier one, such as a macro's halo
+  # that ends just west of B's edge, would take a lone filler, whose pSD alone is under the kit's minimum
+  # pSD area (pSD.k). Such a column is blocked too.
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set slivers 0
+  foreach {low high} [list [$core yMin] $window_low $window_high [$core yMax]] {
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      set gap [expr {$edge - [$box xMax]}]
+      set bottom [expr {max($low, [$box yMin])}]
+      set top [expr {min($high, [$box yMax])}]
+      if {$gap > 0 && $gap < 2 * $site_width && $bottom < $top} {
+        odb::dbBlockage_create $block [$box xMax] $bottom $edge $top
+        incr slivers
+      }
+    }
+  }
   set moved 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [string match $spare_pattern [$inst getName]]} continue
@@ -70,8 +88,8 @@ if {$strip_limit < [$core xMax]} {
       incr moved
     }
   }
-  puts [format "Spares: the band is kept from %.2f to %.2f um, %d cells moved west of B's edge" \
-    [expr {$window_low / double($dbu)}] [expr {$window_high / double($dbu)}] $moved]
+  puts [format "Spares: the band is kept from %.2f to %.2f um, %d cells moved west of B's edge, %d narrow columns blocked" \
+    [expr {$window_low / double($dbu)}] [expr {$window_high / double($dbu)}] $moved $slivers]
 }
 
 # Pool cells at their planned places, fixed, so that legalization places the other cells around them
