@@ -179,8 +179,8 @@ set clock_buffer_delay {
 }
 # 40 ps a buffer cost 0.06 ns of insertion delay at the typical corner at global route.
 set clock_resize_tolerance 0.04
-# The north region's registers, 70 in A and 95 in B, sit behind a small branch buffer of their own and came
-# 0.41 ns (A) and 0.30 ns (B) ahead of band west's mean arrival. A buffer between the branch buffer and the
+# The north region's registers sit behind a small branch buffer of their own, and in the layouts that led to
+# this setting came 0.41 ns (A) and 0.30 ns (B) ahead of band west's mean arrival. A buffer between the branch buffer and the
 # tree below it delays them, and the tree builder's own root below that buffer stays. The buffer alone left
 # A 0.281 ns and B 0.322 ns apart, since it took the place of that root.
 set trunk_delay_taps {north}

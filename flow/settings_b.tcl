@@ -20,7 +20,7 @@ set stepping_b_share 1.0
 set north_pin_limit_share 0.85
 
 # Clock tree
-# On B's placement the north region holds only three sinks behind its delay tap, one of them a register, and
-# driven directly they came 0.36 ns ahead of band west's mean arrival at the slow corner. The tap hands them
+# On B's placement the north region holds few sinks behind its delay tap, and in the layout that led to this
+# setting, driven directly, they came 0.36 ns ahead of band west's mean arrival at the slow corner. The tap hands them
 # to the tree builder instead, whose root below it stays, as in a region with more sinks.
 set trunk_delay_tap_trees {north}
