@@ -537,7 +537,8 @@ signoff-quick: $(GDS)
 # so nothing is rebuilt between the two even if sources change during the run.
 # Both steppings and the 150 MHz grade are built first, and the three configurations are then signed off side
 # by side on three lanes of cores, each part with the project's checks after it pinned to its lane's cores.
-SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROUTED_SPEF) $(TYPICAL_SPEF) $(FAST_SPEF)
+SIGNED_LAYOUT := $(BUILD)/detail_place.def $(ROUTED_DEF) $(ROUTED_NETLIST) $(ROUTED_SPEF) $(TYPICAL_SPEF) $(FAST_SPEF) \
+	$(call view_files,$(BUILD),$(DESIGN))
 SIGNOFF_LANES := 0-4 5-9 10-14
 SIGNOFF_PARTS := signoff-a signoff-150 signoff-b
 .PHONY: signoff-a

@@ -54,7 +54,8 @@ grade-path-classes-routed: $(ECO_DIR)/sources.done $(GRADE_DESIGN)
 
 # Sign-off of the grade, and its project checks on the layout that sign-off judged
 GRADE_SIGNED := $(GRADE_BUILD)/detail_place.def $(GRADE_BUILD)/final.def $(GRADE_BUILD)/views/$(DESIGN).v \
-	$(GRADE_BUILD)/views/$(DESIGN)_max.spef $(GRADE_BUILD)/views/$(DESIGN)_nom.spef $(GRADE_BUILD)/views/$(DESIGN)_min.spef
+	$(GRADE_BUILD)/views/$(DESIGN)_max.spef $(GRADE_BUILD)/views/$(DESIGN)_nom.spef $(GRADE_BUILD)/views/$(DESIGN)_min.spef \
+	$(call view_files,$(GRADE_BUILD),$(DESIGN))
 GRADE_CHECKS := grade-check-floorplan grade-check-pins grade-check-clocks grade-check-trunk grade-check-power \
 	grade-scan-shift grade-reset-state grade-views-check grade-check-spares grade-spare-access grade-equivalence grade-probes \
 	grade-path-classes-routed check-clocks-fails check-power-fails check-floorplan-fails spare-access-fails path-classes-fails

@@ -155,11 +155,11 @@ early-b: $(B_BUILD)/detail_place.def
 	signoff run signoff/$(DESIGN)_b.toml --early $(B_BUILD)/detail_place.def
 
 B_SIGNED_LAYOUT := $(B_BUILD)/detail_place.def $(B_ROUTED_DEF) $(B_ROUTED_NETLIST) $(B_ROUTED_SPEF) $(B_TYPICAL_SPEF) $(B_FAST_SPEF) \
-	$(B_BUILD)/stepping_a.v $(ROUTED_DEF) $(ROUTED_NETLIST)
+	$(B_BUILD)/stepping_a.v $(ROUTED_DEF) $(ROUTED_NETLIST) $(call view_files,$(B_BUILD),$(DESIGN))
 signoff-b:
 	@rm -f $(B_BUILD)/signoff.failed
 	$(PIN) signoff run signoff/$(DESIGN)_b.toml $(SIGNOFF_ARGS) || touch $(B_BUILD)/signoff.failed
-	@for check in $(B_OWN_CHECKS) equivalence-b; do \
+	@for check in $(B_OWN_CHECKS) spare-access-b equivalence-b; do \
 		$(MAKE) --no-print-directory $$check $(addprefix -o ,$(B_SIGNED_LAYOUT)) || touch $(B_BUILD)/signoff.failed; \
 	done
 	@if [ -e $(B_BUILD)/signoff.failed ]; then echo "Sign-off of stepping B or one of its checks failed"; exit 1; fi
