@@ -38,19 +38,19 @@ xru_150,bench_restart_wait_cycles,11
 xru_150,bench_restarts_after_change,42
 xru_150,bench_restarts_after_commit,84
 xru_150,bench_restarts_after_start,42
-xru_150,cell_area_um2,731254
+xru_150,cell_area_um2,734928
 xru_150,core_area_um2,3.00951e+06
 xru_150,die_area_um2,3.08322e+06
-xru_150,excepted_endpoints,66
+xru_150,excepted_endpoints,76
 xru_150,exceptions,12
-xru_150,hold_slack_ns,0.067979
+xru_150,hold_slack_ns,0.081925
 xru_150,max_delays_ns,6
 xru_150,period_ns,6.66
-xru_150,power_mw,39.0936
-xru_150,setup_slack_ns,0.343411
-xru_150,synth_cells,34769
-xru_150,timed_endpoints,30422
-xru_150,wire_length_um,3.1548e+06
+xru_150,power_mw,40.0163
+xru_150,setup_slack_ns,0.093298
+xru_150,synth_cells,33656
+xru_150,timed_endpoints,30431
+xru_150,wire_length_um,3.2432e+06
 xru_b,bench_compared_mbps,8963
 xru_b,bench_cycles,4519
 xru_b,bench_full_end_ns,28078
