@@ -3,9 +3,9 @@ Integration notes
 
 Debrecen-XRU is delivered as one flat hardened block, ``xru``, in IHP SG13G2, in two steppings at 140 MHz and a grade at 150 MHz. Stepping A has the full outline. Stepping B is A's routed netlist, scan chains included, on an outline with a full-height strip taken off the east edge. The grade has B's outline and pins and a layout of its own (see "150 MHz grade"). These notes give what the chip needs to place, connect, clock and time the block. The behaviour at the ports is specified in the interface document ("Debrecen-XRU interface"), and the block's construction in the specification ("Debrecen-XRU specification").
 
-Release 1.6 mends six faults of the RTL. The mends add registers, so all three layouts are new runs from the RTL with ECO 1's patch (``rtl/`` with ``eco/rtl.patch``), not changes in metal. A chip with release 1.6 takes the views in ``hand_off/xru/``, ``hand_off/xru_b/`` or ``hand_off/xru_150/``. The layouts of releases 1.3 and 1.4 are no longer built (see "ECO 1 (release 1.4)").
+Release 1.6 mends six faults of the RTL. The mends add registers, so all three layouts are new runs from the RTL with ECO 1's patch (``rtl/`` with ``eco/rtl.patch``), not changes in metal. Release 1.7 keeps that RTL and removes 18 lone filler cells from stepping A at B's edge, which broke the kit's minimum pSD area. A chip with release 1.7 takes the views in ``hand_off/xru/``, ``hand_off/xru_b/`` or ``hand_off/xru_150/``. The layouts of releases 1.3 and 1.4 are no longer built (see "ECO 1 (release 1.4)").
 
-Every measured figure below comes from run 27, a whole ``make signoff`` of commit c739646 in a fresh clone, unless the text names another run. That run built the three layouts and passed every project check that ``make signoff`` runs on them. The sign-off command passed stepping B and failed the other two on one check each. Stepping A failed DRC on 9 markers of the minimum pSD area rule (pSD.k) at x = 2,067.12 um, along B's east edge between y = 1,054 and 1,130 um. The grade failed setup by 0.013 ns at the slow corner, from ``cap_first`` to the admission register. The release commit 3ae749e adds an ECO stage to the grade that sizes up four cells of that path, and its views in ``hand_off/xru_150/`` are those of the grade after that stage; run 28's sign-off of it had passed every check that it had finished when this was written, slack among them (setup +0.093 ns, hold +0.082 ns). The grade's other figures below are run 27's, before the four cells were sized. A's DRC item is open, so A is not signed off, and its views may change with the fix. The outline and every pin are placed from the flow's settings and the macro rows alone, so they move only when those change.
+Every measured figure below comes from run 27, a whole ``make signoff`` of commit c739646 in a fresh clone, unless the text names another run. Run 29, the whole ``make signoff`` of release 1.7 (commit c59301c), signed off all three layouts and gave the same figures for steppings A and B, whose layouts differ from run 27's only in A's fillers at B's edge, and the same project check figures for the grade. The grade's timing figures below are run 27's, before its ECO stage sized up four cells of the path from ``cap_first`` to the admission register, which failed setup there by 0.013 ns; in run 29 the grade's sign-off slack is +0.093 ns of setup and +0.082 ns of hold, and its views in ``hand_off/xru_150/`` are those of the grade after that stage. The outline and every pin are placed from the flow's settings and the macro rows alone, so they move only when those change.
 
 Outline and pins
 ----------------
@@ -67,7 +67,7 @@ Every signal pin is a 0.2 um wide, 0.72 um deep rectangle at the die edge, on Me
      - ``log_valid``, ``log_ready``, ``log_data[31:0]``
      - y = 880.74, 882.42, 884.10 to 938.70
 
-Stepping B keeps the north, south and west pins at exactly these coordinates. Its east pins keep their order and their y coordinates and move with the east edge. The project's pin check compared every signal pin of B with A's routed layout in run 27 and found them in place. The easternmost north or south pin is at x = 1,052.16 um, 51% of B's width, so these pins stay well out of the eastmost 15% of either outline.
+Stepping B keeps the north, south and west pins at exactly these coordinates. Its east pins keep their order and their y coordinates and move with the east edge. The project's pin check compared every signal pin of B with A's routed layout in runs 27 and 29 and found them in place. The easternmost north or south pin is at x = 1,052.16 um, 51% of B's width, so these pins stay well out of the eastmost 15% of either outline.
 
 Signals use Metal1 to Metal5 inside the block, and the abstract blocks Metal1 to TopMetal1 over the whole outline. The chip may route over the block only on TopMetal2.
 
@@ -383,7 +383,7 @@ Views
      - ``xru_func.sdc``, ``xru_shift.sdc``
      -
 
-The abstract, the three Liberty models and the two SDC files of each stepping are also committed in ``hand_off/``, stepping A's in ``hand_off/xru/`` and B's in ``hand_off/xru_b/``, so the chip can take them without building the block. ``make views-commit`` copies them there from a build, and they are never edited by hand. The sign-off command compares them with the views of every new build in its ``rebuilt`` check, which wants the abstract and the constraints equal byte for byte and the Liberty figures within 1% or 0.5 ps. A change that moves the layout is therefore committed together with fresh copies. The layout, the netlist and the parasitics are not committed and come from make. In run 27 the ``rebuilt`` check found the views that the build wrote equal to the committed ones in all three layouts, Liberty figures included.
+The abstract, the three Liberty models and the two SDC files of each stepping are also committed in ``hand_off/``, stepping A's in ``hand_off/xru/`` and B's in ``hand_off/xru_b/``, so the chip can take them without building the block. ``make views-commit`` copies them there from a build, and they are never edited by hand. The sign-off command compares them with the views of every new build in its ``rebuilt`` check, which wants the abstract and the constraints equal byte for byte and the Liberty figures within 1% or 0.5 ps. A change that moves the layout is therefore committed together with fresh copies. The layout, the netlist and the parasitics are not committed and come from make. In runs 27 and 29 the ``rebuilt`` check found the views that the build wrote equal to the committed ones in all three layouts, Liberty figures included.
 
 Each timing model is written in a run of its own with only its corner's libraries and parasitics loaded. With several corners in one run, the fast model would get the slow corner's delays and hide hold misses at the chip. The models are written from the functional constraints without their driving cells, so no driver delay is counted into their arcs. They carry no on-chip variation, and the chip applies its own derate to them as to its own cells.
 
@@ -391,7 +391,7 @@ Parasitics are extracted with the kit's reference rules for the router, which ar
 
 The SDC files are the block's own constraints as the timer wrote them for the routed netlist. Their port delays refer to the clock pin of a register near the mean arrival (``-reference_pin``), so they time the block alone with its netlist and SPEF. At the chip the budgets above apply instead.
 
-In run 27 the read-back checked each stepping's views:
+In run 27 the read-back checked each stepping's views, and in run 29 it passed the same items on all three layouts:
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +472,7 @@ A metal-only release writes the list of the spares that it took into use, one li
 
 ``make gds-layers`` and ``make gds-layers-b`` compare the GDS of a change with the GDS of the release that it changes (``GDS_BASE`` and ``GDS_CHANGED``, ``B_GDS_BASE`` and ``B_GDS_CHANGED``), layer by layer, and list each layer whose drawn shapes or texts changed with the area of the difference. Only the metal stack may change: Metal1 to Metal5, Via1 to Via4, MIM and Vmim, TopVia1, TopMetal1, TopVia2, TopMetal2 and Passiv, with every datatype. The comparison fails on any other layer. These are the front-end layers of the kit's layer table, which are Substrate, Activ, GatPoly, PolyRes, Cont, NWell, PWell, isoNWell, nBuLay, nBuLayCut, RedBuLay, pSD, nSD, SalBlock, ThickGateOx, NLDB, PLDB, NLDD, PLDD, NExt, PExt, NExtHV, PExtHV, INLDPWL and the bipolar layers (BiWind, BasPoly, EmWind, EmWind3, EmWiHV, EmWiHV3, EmPoly, DeepCo, ColOpen, ColWind, Varicap), and the markers and boundaries, which change only with a cell. Both files are merged from the same cell library, so the comparison first compares the two hierarchies cell by cell and then computes the exact difference of every layer where the top cells' shapes or instances differ or where a changed cell is placed. It takes 10 to 15 seconds on either stepping. With one spare flop moved by one site, it reports Activ, GatPoly, Cont, pSD and NWell (``make gds-layers-fails``), with the same areas as a flat comparison of the whole block on each of those layers.
 
-The routed layouts rebuild bit for bit from the release commit at 8 threads (the Makefile's ``THREADS``). The final DEFs, which the frozen check of a later metal-only change reads, had these SHA-256 sums in run 27, the same as an earlier build of the same sources on the same machine:
+The routed layouts rebuild bit for bit from the release commit at 8 threads (the Makefile's ``THREADS``). The final DEFs, which the frozen check of a later metal-only change reads, had these SHA-256 sums in run 29, the same as a build of the same sources in the working tree on the same machine:
 
 .. list-table::
    :header-rows: 1
@@ -482,13 +482,13 @@ The routed layouts rebuild bit for bit from the release commit at 8 threads (the
      - SHA-256
    * - A
      - ``build/xru/final.def``
-     - ``0c4adaea3366773878da0773f6145c07b6bcac0ce72fa361b22b920c896e4317``
+     - ``bb2d58edb51eae3ffa89e3d1e855180c088a735633ba38df3f99f0e1a18bfc84``
    * - B
      - ``build/xru_b/final.def``
-     - ``7ea9044416e478f6267631213cca0a01570c305adbcf6da0dc482bcea583309e``
+     - ``6d510af138cad90dda26ffa6b966f42c5098faf477d501efed44582279b0730c``
    * - 150 MHz grade
      - ``build/xru_150/final.def``
-     - ``299ff9e63ba5da460ea57077beb0a28222e80e61427988d1c1f6661c2900e336``
+     - ``c9a27c08859864e74a298e58e1cbba3720da8b6856f51a19d73c1ab6969635ad``
 
 ``git checkout`` of the release commit and ``make build/xru/final.def build/xru_b/final.def`` and ``make grade`` rebuild them.
 
@@ -497,7 +497,7 @@ Pin access
 
 A spare is only of use if the router can reach its pins past the wiring that is already there. ``scripts/spare_access.tcl`` checks this for every signal pin of the pool on a routed layout. It holds every wire of the layout as a special wire, which the router keeps as it is, and takes the spares' inputs off their tie cells, whose nets lose their wiring because a change that uses a spare routes them again. Each spare then gets a trial net that joins its own signal pins (the antenna diode joins its group's inverter), and OpenROAD's detailed router routes the trial nets with the flow's signal layers and seed. A pin is not usable when the router has no access point for it, or when a short or spacing violation against held wiring is left within 0.5 um of it. The router's access points alone do not answer the question, because the router finds them once for each master, orientation and track offset, not under each instance's own wiring. The script writes a table of every pin with its master, direction, access points, verdict and reason, and it fails when it can't read the layout or finds no spare.
 
-On release 1.6's layouts it found:
+On release 1.7's layouts, in run 29, it found:
 
 .. list-table::
    :header-rows: 1
@@ -512,14 +512,14 @@ On release 1.6's layouts it found:
      - 24
    * - B
      - 1,162 on 404 cells
-     - not measured in run 27
-     - not measured in run 27
+     - 1,138
+     - 24
    * - 150 MHz grade
      - 1,162 on 404 cells
      - 1,162
      - 0
 
-Every pin of A that is not usable meets another net's Metal2 wire, by a short or a spacing violation. Two are inputs, B of ``spare_band15_nand2_0`` and A of ``spare_band15_diode_0``. The others are the outputs of ``spare_band2_nand2_0``, ``spare_band9_delay_0``, ``spare_band13_delay_0``, ``spare_band15_delay_0``, ``spare_band15_inv_0``, ``spare_band15_oai21_0``, ``spare_band16_delay_0``, ``spare_band17_inv_0``, ``spare_band17_nand2_0``, ``spare_band17_xnor2_0``, ``spare_band19_delay_0``, ``spare_band23_buf_0``, ``spare_band24_inv_0``, ``spare_band24_mux2_0``, ``spare_band24_oai21_0``, ``spare_band25_delay_0``, ``spare_channel3_delay_0``, ``spare_channel6_inv_0``, ``spare_window1_aoi21_0``, ``spare_window1_delay_0``, ``spare_window1_mux2_0`` and ``spare_window1_oai21_0``. ``make signoff`` does not run the survey on B (``make spare-access-b``), so run 27 has no figure for it. The grade, routed with Metal2 kept clear over the spare pins, has no pin out of reach (see "Spare cells of the grade").
+Every pin of A that is not usable meets another net's Metal2 wire, by a short or a spacing violation. Two are inputs, B of ``spare_band15_nand2_0`` and A of ``spare_band15_diode_0``. The others are the outputs of ``spare_band2_nand2_0``, ``spare_band9_delay_0``, ``spare_band13_delay_0``, ``spare_band15_delay_0``, ``spare_band15_inv_0``, ``spare_band15_oai21_0``, ``spare_band16_delay_0``, ``spare_band17_inv_0``, ``spare_band17_nand2_0``, ``spare_band17_xnor2_0``, ``spare_band19_delay_0``, ``spare_band23_buf_0``, ``spare_band24_inv_0``, ``spare_band24_mux2_0``, ``spare_band24_oai21_0``, ``spare_band25_delay_0``, ``spare_channel3_delay_0``, ``spare_channel6_inv_0``, ``spare_window1_aoi21_0``, ``spare_window1_delay_0``, ``spare_window1_mux2_0`` and ``spare_window1_oai21_0``. B's 24 are all outputs, each meeting another net's Metal2 wire (23 shorts, one spacing violation): those of ``spare_band1_buf_0``, ``spare_band2_delay_0``, ``spare_band7_delay_0``, ``spare_band8_inv_0``, ``spare_band9_delay_0``, ``spare_band9_inv_0``, ``spare_band12_oai21_0``, ``spare_band14_flop_0``, ``spare_band15_xnor2_0``, ``spare_band16_mux2_0``, ``spare_band17_oai21_0``, ``spare_band20_inv_0``, ``spare_band20_oai21_0``, ``spare_band21_oai21_0``, ``spare_band25_delay_0``, ``spare_band25_inv_0``, ``spare_band25_mux2_0``, ``spare_channel4_oai21_0``, ``spare_channel5_inv_0``, ``spare_channel5_oai21_0``, ``spare_channel6_delay_0``, ``spare_channel6_flop_0``, ``spare_channel6_inv_0`` and ``spare_channel9_buf_0``. The grade, routed with Metal2 kept clear over the spare pins, has no pin out of reach (see "Spare cells of the grade").
 
 The survey is cautious. On release 1.3's layout of A, ECO 1 connected a pin that the survey marks, under a wire that was held, so the layout tool's router reached a pin that the open router's trial did not. A marked pin is therefore worth a trial route before a change gives up its cell, and an unmarked one can be planned on.
 

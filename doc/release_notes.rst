@@ -1,7 +1,39 @@
 Debrecen-XRU release notes
 ==========================
 
-Each release of Debrecen-XRU is a commit of main. It is signed off by one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, followed by the sign-off command's release runs on the same build, each with its own output folder. The recorded run is of the release commit itself, except in release 1.2. To rebuild a release, clone the repository, check out its commit and run ``make signoff`` there. The run numbers below are those of the run table, and each release has a run record of its own. The hand-off views of release 1.6's three layouts are committed in ``hand_off/`` and equal those of run 28's build; earlier releases' views are in their commits. The GDS, DEF, routed netlist and SPEF are build products, and each run record lists the final DEFs with their SHA-256.
+Each release of Debrecen-XRU is a commit of main. It is signed off by one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, followed by the sign-off command's release runs on the same build, each with its own output folder. The recorded run is of the release commit itself, except in release 1.2. To rebuild a release, clone the repository, check out its commit and run ``make signoff`` there. The run numbers below are those of the run table, and each release has a run record of its own. The hand-off views of release 1.7's three layouts are committed in ``hand_off/`` and equal those of run 29's build; earlier releases' views are in their commits. The GDS, DEF, routed netlist and SPEF are build products, and each run record lists the final DEFs with their SHA-256.
+
+Release 1.7 (stepping A's fill at B's edge)
+-------------------------------------------
+
+Release 1.7 is commit f2816af. It has release 1.6's RTL, constraints and function, and closes the one check that release 1.6 left open in stepping A: the kit deck's minimum pSD area (rule pSD.k). Since release 1.6 a placement blockage covers B's strip in A outside the band that A keeps beside the east port, from B's edge at 2,067.36 um. Above that band the halo of the east SRAM row ends at 2,066.74 um, so a column of one site stayed open between them from 1,030.34 to 1,096.64 um. The fill stage put a lone sg13g2_fill_1 in each of its rows, and the pSD of each pair of them, 0.62 by 0.36 um across the rail, is under the rule's 0.25 um2: nine markers in run 27. The spare stage (``flow/spares.tcl``) now also blocks any column narrower than two sites between its blockages and an earlier one. In A only those 18 fillers go: every other cell, wire and timing figure is run 27's. B's outline stage keeps the new blockage, where B places nothing either way, and the grade's final DEF is release 1.6's.
+
+``make signoff`` now runs B's spare pin survey in B's part, and each part holds its layout's hand-off views with the rest of the signed layout, so that the project's view check reads the views that sign-off compared.
+
+Verdicts of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 29 was one ``make signoff SIGNOFF_ARGS=--record`` of commit c59301c in a fresh clone (the run record "Release 1.7: stepping A's fill at B's edge, run 29"). The release commit f2816af adds its record lines and removes the pending row of A's old markers; no layout input changes. The release runs of f2816af ran on run 29's build, each with its own output folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run 29, recorded
+     - release run of f2816af
+   * - ``signoff/xru.toml`` (stepping A)
+     - SIGNOFF FAIL, 29 passed: ``drc`` found no marker and failed on the pending row of the old markers, which matched nothing
+     - SIGNOFF PASS, 31 passed, its 28 record lines equal to run 29's
+   * - ``signoff/xru_b.toml`` (stepping B)
+     - SIGNOFF PASS, 31 passed, frozen against A included
+     - SIGNOFF PASS, 32 passed
+   * - ``signoff/xru_150.toml`` (150 MHz grade)
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed, its 28 record lines equal to run 29's
+
+The release runs leave out the kit deck's extra rules, as the sign-off command does for any release of over 10,000 cells, so the pSD rule is judged by run 29, which ran them on all three layouts with no marker. Every project check of the three layouts passed in run 29, among them the equivalence checker's proofs (the placed netlists of A and of the grade against the patched RTL, B's routed netlist against A's), the corner probe of the six mended faults on both RTL versions, and the spare pin surveys: 1,138 of 1,162 pins usable in A and in B, 1,162 of 1,162 in the grade. From sign-off: A +0.235 ns of setup slack at the slow corner and +0.077 ns of hold, B +0.338 and +0.072 ns, the grade +0.093 and +0.082 ns; static IR drop on VDD 0.29%, 0.23% and 0.32%; coverage 100% of lines and 99.7% of branches, and mutants 29 of 30 and 18 of 20, on every layout.
+
+The final DEFs of run 29 (SHA-256): A ``bb2d58edb51eae3f...``, B ``6d510af138cad90d...``, grade ``c9a27c08859864e7...`` (release 1.6's).
 
 Release 1.6 (six RTL mends)
 ---------------------------
@@ -15,7 +47,7 @@ The runs are recorded in the run record "Release 1.6: six RTL mends, runs M1 to 
 Verdicts of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Steppings A and B are signed off in run 27, apart from A's kit deck DRC, and the grade in run 28. Run 27 was one ``make signoff SIGNOFF_ARGS=--record`` of commit c739646 in a fresh clone. The grade's sign-off failed there on one setup path (below), so the grade got an ECO stage, and run 28 built all three layouts from the release commit in a fresh clone, found A's and B's final DEFs equal to run 27's by SHA-256 (A ``0c4adaea33667738...``, B ``7ea9044416e478f6...``), and ran the grade's part of ``make signoff`` (``make signoff-150 SIGNOFF_ARGS=--record``) on it.
+Release 1.6 is signed off for stepping B alone (run 27). Stepping A failed the kit deck's DRC, which release 1.7 mends, and the grade's sign-off did not finish in release 1.6; the same grade layout is signed off in release 1.7. Run 27 was one ``make signoff SIGNOFF_ARGS=--record`` of commit c739646 in a fresh clone. The grade's sign-off failed there on one setup path (below), so the grade got an ECO stage, and run 28 built all three layouts from the release commit in a fresh clone, found A's and B's final DEFs equal to run 27's by SHA-256 (A ``0c4adaea33667738...``, B ``7ea9044416e478f6...``), and ran the grade's part of ``make signoff`` (``make signoff-150 SIGNOFF_ARGS=--record``) on it.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +59,7 @@ Steppings A and B are signed off in run 27, apart from A's kit deck DRC, and the
    * - ``signoff/xru_b.toml`` (stepping B)
      - run 27: SIGNOFF PASS, 31 passed, frozen against A included
    * - ``signoff/xru_150.toml`` (150 MHz grade)
-     - run 27: SIGNOFF FAIL, 29 passed, ``slack`` failed at -0.013 ns from ``cap_first`` to ``u_ingress.admission_open``; run 28: still running when this was written, with every one of the 17 checks that it had finished passed, slack among them (setup +0.093 ns, hold +0.082 ns); its coverage, mutants, DRC, IR drop and the grade's project checks had not finished, so the grade is not yet signed off
+     - run 27: SIGNOFF FAIL, 29 passed, ``slack`` failed at -0.013 ns from ``cap_first`` to ``u_ingress.admission_open``; run 28: stopped unfinished after 22 passed checks, slack among them (setup +0.093 ns, hold +0.082 ns), before DRC and the grade's project checks; run 29 (release 1.7) signed off the same final DEF
 
 From sign-off: A +0.235 ns of setup slack at the slow corner and +0.077 ns of hold, B +0.338 and +0.072 ns, 8,963 Mb/s in both, static IR drop 0.29% and 0.23% on VDD, coverage 100% of lines and 99.7% of branches, and mutants 29 of 30 and 18 of 20 on every layout, the same three survivors as before. The grade's project checks on M11, the same layout before its ECO stage: utilization 47.95%, regions 0.177 and 0.064 ns apart, ``clk`` insertion 1.983 ns, 31.11 and 1.718 mW at the typical corner, and sign-off's clock check passed 16 of 16 on it.
 

@@ -560,7 +560,7 @@ Every input of a spare is tied low through a tie cell of its group and every out
 
 Reach is measured along paths that keep off the SRAMs and their 10 um halos, on a 5 um grid of the core, since no signal crosses an SRAM row in the lower metals. Every logic cell must have a spare of each logic kind within 300 um and a flop, gate, leaf and drive buffer within 600 um. A straight-line figure would not do: a cell in the seed channel and a group under a schedule SRAM can be 280 um apart in a straight line and about 1,240 um apart by any route. So each region that holds logic gets groups of its own. ``make spare-plan`` chooses the places from A's stitched placement and the logic of both steppings' routed layouts. It must cover every point of B's core within 30 um of that logic, and A's own cells in the strip, at 15 um less than the reach, with the group's cells counted at the corner of its block farthest from the point. Candidate places lie on a 20 um grid and flush with B's east edge, each a block of rows clear of the halos and the placement blockages. The place that covers most of what is left is taken, then the next, no two blocks overlapping, and a place whose points the others cover is dropped again. The clock kinds then go into as few of those groups as reach everything at their own bound. From release 1.1's layouts this gives 36 groups, 11 with the clock kinds: 24 in the middle band, 8 in the seed channel, one in the pin window beside N3 and one in the south window. They hold 523 cells and 5,913 um², and with them A places at 42.21% and B at 48.19%, against 42.04% and 48.00% without them (run 21). The plan is committed as ``flow/spare_pool.tcl``.
 
-No spare lies in the strip that B gives up. The groups along B's east edge stop at the log SRAM's halo, so a cell of A's that stands next to the east pins, about 280 um east of that edge and up to 25 um above the halo, could not have every kind within 300 um. A placement blockage therefore keeps A's own cells within 150 um of B's edge, and the spare stage moves the cells that global placement put beyond it to that line before legalization. The east port's buffers then drive about 140 um of wire to their pins. Even that band is out of reach far above and below the east port: in a layout of release 1.6's RTL the timing repair put an inverter there, 455.9 um from the nearest ``nand2``. The spare stage therefore keeps the band only in the rows where every logic kind lies within 280 um of its far edge, by straight-line distance (810 to 1,030 um on A), blocks it above and below them, and moves any cell there west of B's edge.
+No spare lies in the strip that B gives up. The groups along B's east edge stop at the log SRAM's halo, so a cell of A's that stands next to the east pins, about 280 um east of that edge and up to 25 um above the halo, could not have every kind within 300 um. A placement blockage therefore keeps A's own cells within 150 um of B's edge, and the spare stage moves the cells that global placement put beyond it to that line before legalization. The east port's buffers then drive about 140 um of wire to their pins. Even that band is out of reach far above and below the east port: in a layout of release 1.6's RTL the timing repair put an inverter there, 455.9 um from the nearest ``nand2``. The spare stage therefore keeps the band only in the rows where every logic kind lies within 280 um of its far edge, by straight-line distance (810 to 1,030 um on A), blocks it above and below them, and moves any cell there west of B's edge. A column of fewer than two sites left between those blockages and an earlier one is blocked as well: above the band, the east SRAM row's halo ends 0.62 um west of B's edge, and the single site there would take lone fillers whose pSD falls under the kit's minimum area.
 
 The pool is created once, by a stage of A's flow after the scan chains are stitched and before detailed placement, so that the stitcher never sees a flop without a clock. The spares stand at planned places and are fixed, and legalization places the other cells around them. The logic spares and their tie nets are marked so that no repair, recovery or buffer removal resizes, moves or removes them. The spare flops and gates are left free of that mark, because the tree builder stops on a register that it may not touch, and their fixed place and constant inputs keep every repair off them. Stepping B starts from A's routed database, keeps every spare and its tie cells at A's places and creates none of its own.
 

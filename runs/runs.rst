@@ -178,3 +178,23 @@ M11  final (flow), grade           +0.227 ns  0          +0.067 ns  n/a       0 
 
 M4, M7 and M8 were judged on the trunk check and on placement alone. The overflow of the global route was not
 collected in these runs.
+
+Release 1.7
+-----------
+
+Release 1.7 mends stepping A's fill at B's edge (``21_release_1_7.rst``). Run 29 is a recorded ``make signoff``
+of commit c59301c in a fresh clone, with figures from sign-off, and the 29r rows are the release runs of commit
+f2816af on run 29's build, whose DRC leaves out the kit deck's extra rules.
+
+===  ============================  =========  =========  =========  ========  ================  ===========
+Run  Stage reached                 Setup      TNS        Hold       Overflow  DRC               Cell area
+===  ============================  =========  =========  =========  ========  ================  ===========
+29   whole run, recorded, A        +0.235 ns  0          +0.077 ns  n/a       0 and 0           726,613 um2
+29   the same, B                   +0.338 ns  0          +0.072 ns  n/a       0 and 0           726,078 um2
+29   the same, grade               +0.093 ns  0          +0.082 ns  n/a       0 and 0           734,928 um2
+29r  release run, A                +0.235 ns  0          +0.077 ns  n/a       0 (no extra)      726,613 um2
+29r  release run, B                +0.338 ns  0          +0.072 ns  n/a       0 (no extra)      726,078 um2
+29r  release run, grade            +0.093 ns  0          +0.082 ns  n/a       0 (no extra)      734,928 um2
+===  ============================  =========  =========  =========  ========  ================  ===========
+
+The overflow of the global route was not collected in these runs.
