@@ -118,7 +118,17 @@ Each ``record`` check found its 28 record lines equal to run 29's. Each ``drc`` 
 extra rules were not run, since the sign-off command leaves them out of a release of over 10,000 cells; the
 pSD rule is one of them, so run 29's ``drc``, which ran them, is the one that judges the mend.
 
-Not run
--------
+Stricter antenna deck
+---------------------
 
-The strict antenna deck copy on any layout.
+A copy of the kit's antenna deck in which no diode counts, made at run time outside the repository, ran by
+hand in KLayout on the three GDS files of run 29 (01:24 to 01:41, side by side on cores 8-14) and wrote no
+marker for any of them. The same copy, run on a test cell made for it (an ``sg13g2_inv_1`` whose input pin
+carries a Metal1 wire of 0.2 by 400 um), flagged the cumulative ratio on every metal layer, Ant.b_Metal1 to
+Ant.b_TopMetal2. It is not part of ``make signoff`` or CI.
+
+CI
+--
+
+On a clean clone of commit 6734ed1, the head with this release's documents, CI passed 27 of 27 on cores 0-7
+from 01:24.
