@@ -795,11 +795,12 @@ first-fail-probe:
 	@mkdir -p $(PROBE_OUT)/checks
 	$(call simulate,xru_first_fail_tb,$(FIRST_FAIL_PROBE_SOURCES) +period_ns=$(PERIOD_NS),$(PROBE_OUT)/checks/first_fail_probe.log,FIRST FAIL PASS)
 
-# Corner cases on the RTL: resets between clock edges, a log reset at the end of a counter record, a taps write
-# during a mask fill, admission under failing beats and scan shift. Every case runs, and the target fails if any
-# did. A failed assertion in the RTL also fails a case, since scan shift has no other sign of it.
+# Corner cases on the RTL: resets between clock edges, a log reset at the end of a counter record, a core reset
+# during a pointer handover and during log memory writes with a counter record part way out, a taps write during
+# a mask fill, admission under failing beats, scan shift and the reset nets in scan test. Every case runs, and the
+# target fails if any did. A failed assertion in the RTL also fails a case, since scan shift has no other sign of it.
 CORNER_PROBE_SOURCES = $(RTL) $(SIM_MODELS) $(MODEL_DIR)/xru_model_pkg.sv $(BENCH_DIR)/xru_tb_pkg.sv $(BENCH_DIR)/xru_corner_probe.sv
-CORNER_PROBE_CASES := log_reset_edge core_reset_pins dump_reset taps_fill admission scan_shift
+CORNER_PROBE_CASES := log_reset_edge core_reset_pins dump_reset handover_reset write_port_reset taps_fill admission scan_shift test_mode_resets
 CORNER_PROBE_ARGS ?=
 CORNER_PROBE_LOGS := $(PROBE_OUT)/checks/corner_probe
 .PHONY: corner-probe

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached, rows 38 to 46 cover the power work of release 1.1, and rows 47 to 55 the spare-cell pool of release 1.2, rows 56 to 62 the clock trunk of release 1.3, rows 63 to 72 the metal-only change of release 1.4 (ECO 1), rows 73 to 78 the plan of the 150 MHz grade of release 1.5, row 79 its release run, rows 80 to 85 six faults found later in the RTL of every layout, and row 86 the reset constraints that their fixes need. This table keeps each fault, its severity, the fix and the test or run that covers it.
+The plan was examined against the requirements by working concrete cases through it, first as a whole (rows 1 to 10) and again after its fixes (rows 11 to 16). Rows 17 to 24 are faults found later by reading the landed design, each shown by a directed test or a run before it was fixed. Rows 25 to 28 answer the four mutants that survived the mutant run of run 18, and rows 29 to 36 the open items that run left: B's outline and congestion, the stop-on-fail limit for a start, the log reset during a wait, the surviving mutants, the placed timing, the committed views and the release run. Row 37 tightens the bounds of a refused start, which no run had reached, rows 38 to 46 cover the power work of release 1.1, and rows 47 to 55 the spare-cell pool of release 1.2, rows 56 to 62 the clock trunk of release 1.3, rows 63 to 72 the metal-only change of release 1.4 (ECO 1), rows 73 to 78 the plan of the 150 MHz grade of release 1.5, row 79 its release run, rows 80 to 85 six faults found later in the RTL of every layout, row 86 the reset constraints that their fixes need, and rows 87 and 88 two faults of the log FIFO's core side at a core reset. This table keeps each fault, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -529,3 +529,15 @@ The plan was examined against the requirements by working concrete cases through
      - Both reset ports get an input delay on ``clk`` of 40% of its period, the test ports' share. Only the wire to the synchronizers is bounded, by ``set_max_delay`` of 7.0 ns (6.0 ns at 150 MHz), and hold is not checked on it.
      - Sign-off timing of every layout, and the flow's check for unconstrained endpoints.
      - first layout run: -0.11 ns on the log reset's 6.0 ns bound at 150 MHz; no layout with the constraints above has been signed off yet
+   * - 87
+     - ``rst_n`` falls between ``clk`` edges while the core side hands a record's pointer to the log side: the request is up and the log side has seen it but not acknowledged it, and the log side is part way through a counter record with ``log_ready`` low. The pointer request and the held pointer cleared at once, but the log side still saw the request for up to two ``log_clk`` edges and took the held pointer, now 0 or part way to it, as its write pointer. Its drain then stopped at that pointer, in the middle of the counter record (at word 512 when the record crossed the wrap), so data words 15 to 31 never came.
+     - serious
+     - The held pointer has no reset, and a flag that a complete record waits replaces the comparison of the held pointer with the record end, so a pointer left unchanged after a flush cannot hide the next record. Only the request clears at once on the core reset (``link_rst_n``); the rest of the core side's handshake takes the reset at an edge (``write_rst_n``), and its copy of the request (``ptr_busy``) blocks the next load until the acknowledge. The log side takes the last pointer handed over or none, and finishes its record within it.
+     - ``make corner-probe``, case ``handover_reset``: 248 failure records sent, a counter record across the wrap with two words out and ``log_ready`` low, failing beats of a new pattern, and ``rst_n`` falling at 10% to 90% of a cycle while the request is up, synchronized and not acknowledged, on the RTL with and without ECO 1's patch; the counter record must come out whole and nothing after it.
+     - RTL before the fix: in all five phases the counter record stopped after 16 words and stayed open. Changed RTL: whole in all five, on both RTL versions
+   * - 88
+     - ``rst_n`` falls between ``clk`` edges while failing records are written to the log memory behind a counter record that the log side is still sending. The record builder's write enable (from its state, cleared by the core reset) and the write pointer (cleared by ``link_rst_n``) went to 0 at the fall, with no ``clk`` edge, so a fall within the macro's setup and hold window could write a failure record's word at an address part way to 0, which can be a row of the counter record that is still to be sent.
+     - serious
+     - Every register that drives the log memory's write enable, address or data takes the core reset through two flops in ``clk``: the record builder (``memory_rst_n`` and ``write_rst_n``), the S4 register, the input register's pattern number and the log FIFO's core side. The record builder's unit clock enable still clears at once, and the write port's own state keeps the unit clock until its reset. ``cap_ready``, ``pm_ready`` and ``omap_valid`` still fall at once. Records written in the edges before that reset lie behind every record handed over, and none is handed over.
+     - ``make corner-probe``, case ``write_port_reset``: a counter record in rows 0x18 to 0x38 with two words out and ``log_ready`` low, failing records written behind it, and ``rst_n`` falling at 10% to 90% of a cycle during a write; no write enable, address or data pin of the log memory may change before the next edge, and the counter record must come out whole.
+     - RTL before the fix: enable, address and data all changed at the fall, to 0, 0x00 and the write port's idle word, in all nine phases, while the write of row 0x39 was under way; at zero delay the counter record still came out whole. Changed RTL: no pin change before the edge, and the counter record whole, in all nine, on both RTL versions

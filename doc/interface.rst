@@ -497,14 +497,14 @@ Resets
 
 Both resets are asserted asynchronously and released through a reset synchronizer in their own clock. Each must be held low for at least 30 ns (three ``log_clk`` cycles), with both clocks running. ``cap_ready`` falls as soon as the core reset is asserted, between clock edges, so no beat is taken at the next edge. The core side sees the log reset through two flops in ``clk``. On a log reset alone ``cap_ready`` therefore keeps its value until the second rising edge of ``clk`` that samples ``log_rst_n`` low, which is the second or third edge after the fall, and falls just after it. A beat on offer is taken or not at that edge like at any other.
 
-A clock may be stopped while a reset is asserted. Most registers that a reset clears take their reset value at the assertion without any clock edge (data registers that are read only behind a valid bit have no reset and keep their contents). Two groups take it at a ``clk`` edge instead, the second or third after the fall: the registers that the log reset clears on the core side, and the command unit and the sequencer, which see the core reset through two flops in ``clk`` so that the pins of the seed and schedule memories change only at edges. With ``clk`` stopped these are cleared only once it runs. The ports show the reset state at once: ``cap_ready``, ``pm_ready`` and ``omap_valid`` are low on the core reset and ``log_valid`` on the log reset, while a port of the other domain keeps offering the same word. With ``clk`` stopped a log reset alone does not lower ``cap_ready``, and ``cap_ready`` is low at the latest four ``clk`` edges after the clocks restart with the log reset still asserted. The release needs the clocks. Both clocks must run for the last 30 ns before a reset is released, because the other domain learns of the reset only through its synchronizer and the flush handshake, the units above are cleared only at ``clk`` edges, and the released domain leaves reset through two edges of its own clock. A reset that is released while a clock is stopped, or sooner than 30 ns after the clocks start again, is outside these rules and has not been tested.
+A clock may be stopped while a reset is asserted. Most registers that a reset clears take their reset value at the assertion without any clock edge (data registers that are read only behind a valid bit have no reset and keep their contents). Two groups take it at a ``clk`` edge instead, the second or third after the fall. The first is every register that the log reset clears on the core side. The second is every core unit that drives a memory's pins, or data that the log memory takes, which sees the core reset through two flops in ``clk`` so that those pins change only at edges: the command unit and the sequencer (seed and schedule memories), and the record builder, the S4 register, the input register's pattern number and the core side of the log FIFO (log memory). Of these, only the record builder's unit clock enable and the log FIFO's pointer request to the log side clear at once on the core reset, so no record is handed to the log side after the core reset is asserted. The pointer that the request carries has no reset. With ``clk`` stopped these are cleared only once it runs. The ports show the reset state at once: ``cap_ready``, ``pm_ready`` and ``omap_valid`` are low on the core reset and ``log_valid`` on the log reset, while a port of the other domain keeps offering the same word. With ``clk`` stopped a log reset alone does not lower ``cap_ready``, and ``cap_ready`` is low at the latest four ``clk`` edges after the clocks restart with the log reset still asserted. The release needs the clocks. Both clocks must run for the last 30 ns before a reset is released, because the other domain learns of the reset only through its synchronizer and the flush handshake, the units above are cleared only at ``clk`` edges, and the released domain leaves reset through two edges of its own clock. A reset that is released while a clock is stopped, or sooner than 30 ns after the clocks start again, is outside these rules and has not been tested.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``rst_n`` clears the pipeline, the records in flight, the maps waiting in the observability ring, the fail counters and the counter record's sequence number, the pattern and shift numbers, the masks and the schedule state, and makes ``TAPS`` take its reset value. The seed and schedule memories keep their contents, but no bank is active after the reset, so a commit is needed. A word taken on the north port before the reset may still be processed, and written to its own row, in the edges before the command unit's reset takes effect. No other row changes. ``cap_ready``, ``pm_ready`` and ``omap_valid`` are low during the reset. A map part way out on the south port is cut off, and the first map word after the reset is word 0 of a new map.
+``rst_n`` clears the pipeline, the records in flight, the maps waiting in the observability ring, the fail counters and the counter record's sequence number, the pattern and shift numbers, the masks and the schedule state, and makes ``TAPS`` take its reset value. The seed and schedule memories keep their contents, but no bank is active after the reset, so a commit is needed. A word taken on the north port before the reset may still be processed, and written to its own row, in the edges before the command unit's reset takes effect. No other row changes. In the same way, records of beats taken before the reset may still be written to the log memory in the edges before the record builder's reset takes effect, behind every record already handed to the log side; they are never handed over and go with the rest of the log memory. ``cap_ready``, ``pm_ready`` and ``omap_valid`` are low during the reset. A map part way out on the south port is cut off, and the first map word after the reset is word 0 of a new map.
 
-The log side sees the core reset through its own synchronizer. If it is part way through a record on the east port, or has a first word on offer, it first sends the rest of that record, then discards everything else in the log memory. A word on offer is never withdrawn. ``log_valid`` stays low from then until the core is out of reset and the flush has been acknowledged. After the core leaves reset, ``cap_ready`` stays low until the log side has acknowledged the flush, however long ``log_ready`` is held low.
+The log side sees the core reset through its own synchronizer. If it is part way through a record on the east port, or has a first word on offer, it first sends the rest of that record, then discards everything else in the log memory. It reads that record up to the end of the last record handed over, whatever the core reset clears on the core side. A word on offer is never withdrawn. ``log_valid`` stays low from then until the core is out of reset and the flush has been acknowledged. After the core leaves reset, ``cap_ready`` stays low until the log side has acknowledged the flush, however long ``log_ready`` is held low.
 
 A core reset ends any refusal, and the sender need not keep a refused start on offer through it. A start that is still offered after the reset is a first beat like any other. It is pattern 0 with shift 0 and is judged on entry 0 of the first commit.
 

@@ -67,9 +67,9 @@ Resets
 
 Each reset is released through a two-stage reset synchronizer in its own clock. The log reset clears the log side at once, because its assertion is asynchronous, and the core reset clears most of the core at once as well. What each reset does at the ports is given in the interface document, section "Resets".
 
-The command unit and the sequencer are the exception in the core. They drive the enable, write and address pins of the seed and schedule memories, and a pin that moved between edges could write a row that the reset must keep. They therefore take the core reset through two flops in ``clk`` (``u_memory_reset``), so that their registers, and with them those pins, change only at the second or third ``clk`` edge after ``rst_n`` falls. ``pm_ready`` still falls at once, because its register is cleared by the core reset's own synchronizer, and after a reset it rises only once the command unit has left its own reset, which its register takes as data.
+Every core unit that drives a memory's pins, or data that the log memory takes, is the exception in the core. A pin that moved between edges could write a row that the reset must keep: a seed or schedule row, or a row of a record that the log side is still sending (interface document, "Core reset alone"). These units therefore take the core reset through two flops in ``clk`` (``u_memory_reset``, ``memory_rst_n``), so that their registers, and with them those pins, change only at the second or third ``clk`` edge after ``rst_n`` falls. They are the command unit and the sequencer (seed and schedule memories), and the record builder, the extractor's S4 register and the input register's pattern number, which the counter and event records carry (log memory). ``pm_ready`` still falls at once, because its register is cleared by the core reset's own synchronizer, and after a reset it rises only once the command unit has left its own reset, which its register takes as data. The record builder's unit clock enable also clears at once, and the record queue and record state keep their clock from their own state until their reset.
 
-The core side learns of a log reset through two flops in ``clk`` as well (``u_link_reset``), which the core reset clears asynchronously. Their output, ``link_rst_n``, clears the admission register, the record queue and special-record state and the core side of the log FIFO just after the second ``clk`` edge that samples ``log_rst_n`` low. ``cap_ready`` and every register that takes a beat therefore see the log reset at the same edge. The log side learns of a core reset through the flush request's synchronizer (see "Log FIFO crossing").
+The core side learns of a log reset through two flops in ``clk`` as well (``u_log_edge_reset``, ``log_edge_rst_n``). Two library AND cells combine it with the core reset, so that every register on the core side that the log reset clears sees it at the same edge, just after the second ``clk`` edge that samples ``log_rst_n`` low. ``link_rst_n`` (with ``core_rst_n``, which asserts at once) clears the admission register and the log FIFO's pointer request, so ``cap_ready`` falls and no record is handed to the log side as soon as the core reset is asserted. ``write_rst_n`` (with ``memory_rst_n``) clears the record queue, the counter and event record state and the rest of the log FIFO's core side, which drive the log memory's write port. ``cap_ready`` and every register that takes a beat therefore see the log reset at the same edge. The log side learns of a core reset through the flush request's synchronizer (see "Log FIFO crossing").
 
 Each reset must be held low for at least 30 ns. The length is set by the other domain's synchronizer. A 30 ns pulse spans three ``log_clk`` periods and a little over four ``clk`` periods, so at least two edges of the slower clock sample it with full setup and hold margin, even when the samples at both ends go metastable. The other domain therefore always sees the reset and starts its part of the flush, and the two flops in ``clk`` that carry each reset to the units above always pass it on.
 
@@ -169,11 +169,13 @@ Log FIFO crossing
 
 The log SRAM is a FIFO of 256 words. The record builder writes port A on ``clk`` and the east port logic reads port B on ``log_clk``. The core keeps the write pointer and the log side the read pointer, each 9 bits (8 address bits and a wrap bit).
 
-The log side may only see whole records, so the write pointer that it sees moves only at record boundaries. A boundary can move the pointer by 1 (event record), 2 (failure record), 33 (counter record) or more, when several records finish between two updates. A Gray count is safe to synchronize only while it moves by one step at a time. A jump of two already changes two bits (0 to 2 is 000 to 011 in Gray code), so a synchronizer could capture a value between the old and the new. We therefore pass the boundary pointer as held data with a request and acknowledge. The core copies the pointer into a holding register and toggles a request. The log side synchronizes the request, takes the held value, which has been steady since before the request changed, and toggles an acknowledge back. Only when the core has seen the synchronized acknowledge does it load the next boundary. A round trip takes about three edges of each clock, roughly 50 ns, and carries every record finished since the previous one, so it delays the log a little but does not limit its rate.
+The log side may only see whole records, so the write pointer that it sees moves only at record boundaries. A boundary can move the pointer by 1 (event record), 2 (failure record), 33 (counter record) or more, when several records finish between two updates. A Gray count is safe to synchronize only while it moves by one step at a time. A jump of two already changes two bits (0 to 2 is 000 to 011 in Gray code), so a synchronizer could capture a value between the old and the new. We therefore pass the boundary pointer as held data with a request and acknowledge. The core copies the pointer into a holding register and toggles a request. The log side synchronizes the request, takes the held value, which has been steady since before the request changed, and toggles an acknowledge back. Only when the core has seen the synchronized acknowledge does it load the next boundary. A round trip takes about three edges of each clock, roughly 50 ns, and carries every record finished since the previous one, so it delays the log a little but does not limit its rate. A flag, set when a record's last word is written and cleared when its boundary is loaded, tells the core that a boundary waits, so the holding register is never compared with the write pointer.
+
+A core reset withdraws the request at once, while the log side may still see it through its synchronizer for up to two ``log_clk`` edges and take the held value. The holding register therefore has no reset and changes only when the core loads a boundary, which it does only after the acknowledge of the previous one, so the log side takes either the last boundary handed over or none. Nothing is handed over after the reset's assertion, and a record that the log side has started ends within the last boundary that it took. The records that the core side writes in the edges before its own reset lie behind that boundary and go with the flush.
 
 The read pointer moves by one word per transfer. It crosses as a Gray count through a two-flop synchronizer in ``clk``, and the core uses the synchronized value for the free-word count.
 
-A flush request goes from the core to the log side and a flush-done acknowledge comes back, each through a two-flop synchronizer. The core sets the request when it leaves its own reset, and when it sees a log reset through its synchronizer, after it has cleared its write pointer, the holding register and the records of beats not yet written. The log side, once it has sent the rest of any record already started on its port and is itself out of reset, clears its read pointer and its copy of the write pointer and returns the acknowledge. Until the core sees the acknowledge it writes nothing into the FIFO and keeps ``cap_ready``, dumps and event records held. The log side keeps ``log_valid`` low from the start of its flush until the handshake is done.
+A flush request goes from the core to the log side and a flush-done acknowledge comes back, each through a two-flop synchronizer. The core sets the request when it leaves its own reset, and when it sees a log reset through its synchronizer, after it has cleared its write pointer and the records of beats not yet written. The log side, once it has sent the rest of any record already started on its port and is itself out of reset, clears its read pointer and its copy of the write pointer and returns the acknowledge. Until the core sees the acknowledge it writes nothing into the FIFO and keeps ``cap_ready``, dumps and event records held. The log side keeps ``log_valid`` low from the start of its flush until the handshake is done.
 
 Masks and schedule
 ------------------

@@ -8,10 +8,10 @@ diff -ruN a/rtl/xru_record.sv b/rtl/xru_record.sv
 -// S1 fail vector and cleared after a full dump.
 +// S1 fail vector and cleared after a full dump. Each counter record carries a two-bit sequence
 +// number, which advances with that clear, and each data word its own index.
- module xru_record
-   import xru_pkg::*;
- (
-@@ -127,6 +128,7 @@
+ //
+ // Every register here but record_enable drives the log memory's write port or data that it takes,
+ // so it sees the resets only at an edge of clk: rst_n is the core reset and link_rst_n either
+@@ -133,6 +134,7 @@
    logic [COUNTER_BITS-1:0]      counter [OUTPUTS];
    logic [7:0]                   counter_group_clk;
    logic [4:0]                   pair;
@@ -19,7 +19,7 @@ diff -ruN a/rtl/xru_record.sv b/rtl/xru_record.sv
  
    // Valid bits and unit enables
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -387,14 +389,23 @@
+@@ -404,14 +406,23 @@
        KIND_CMD_EVENT: special_data = {1'b1, REC_EVENT, current_pattern, 9'd0, cmd_event_code};
        default: begin
          if (special_word == '0) begin

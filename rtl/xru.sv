@@ -43,7 +43,9 @@ module xru #(
   logic core_rst_n;
   logic log_side_rst_n;
   logic memory_rst_n;
+  logic log_edge_rst_n;
   logic link_rst_n;
+  logic write_rst_n;
 
   // Ingress
   logic                    core_open;
@@ -141,8 +143,10 @@ module xru #(
     .sync_rst_n(log_side_rst_n)
   );
 
-  // The command unit and the sequencer drive the seed and schedule memories' pins, so they see the
-  // core reset only at an edge of clk. A pin that moved between edges could write a kept row.
+  // The core reset through two flops in clk, for every unit that drives a memory's pins or data that
+  // the log memory takes: the command unit, the sequencer, the record builder's stages, tags and
+  // counters, the S4 register and the pattern number. A pin that moved between edges could write a
+  // kept row.
   xru_reset_edge_sync u_memory_reset (
     .clk(clk),
     .rst_n(1'b1),
@@ -151,20 +155,37 @@ module xru #(
     .sync_rst_n(memory_rst_n)
   );
 
-  // The core side of the log FIFO and the admission register clear on either reset. The log reset
-  // reaches them through two flops in clk, so that cap_ready and every register that takes a beat
-  // see it at the same edge.
-  xru_reset_edge_sync u_link_reset (
+  // The log reset through two flops in clk. Every register on the core side that the log reset
+  // clears sees it at the same edge, the one at which cap_ready falls.
+  xru_reset_edge_sync u_log_edge_reset (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .edge_rst_n(log_rst_n),
     .test_mode(test_mode),
-    .sync_rst_n(link_rst_n)
+    .sync_rst_n(log_edge_rst_n)
+  );
+
+  // The admission register and the log FIFO's pointer request clear at once on the core reset, so
+  // cap_ready falls and no record is handed to the log side after the core reset is asserted. The
+  // record queue, the counter and event record state and the rest of the log FIFO's core side drive
+  // the log memory's write port, so they see either reset only at an edge of clk. Both are library
+  // cells, so that no reset net is rebuilt from other logic.
+  sg13g2_and2_1 u_link_reset (
+    .A(core_rst_n),
+    .B(log_edge_rst_n),
+    .X(link_rst_n)
+  );
+
+  sg13g2_and2_1 u_write_reset (
+    .A(memory_rst_n),
+    .B(log_edge_rst_n),
+    .X(write_rst_n)
   );
 
   xru_ingress u_ingress (
     .clk(clk),
     .rst_n(core_rst_n),
+    .pattern_rst_n(memory_rst_n),
     .link_rst_n(link_rst_n),
     .scan_en(scan_en),
     .cap_valid(cap_valid),
@@ -310,7 +331,7 @@ module xru #(
     .CHAINS(CHAINS)
   ) u_extract (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(memory_rst_n),
     .scan_en(scan_en),
     .extract_enable(s3_valid && s3_failing),
     .s3_index(s3_index),
@@ -344,8 +365,9 @@ module xru #(
 
   xru_record u_record (
     .clk(clk),
-    .rst_n(core_rst_n),
-    .link_rst_n(link_rst_n),
+    .rst_n(memory_rst_n),
+    .enable_rst_n(core_rst_n),
+    .link_rst_n(write_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .admission_open(admission_open),
@@ -389,7 +411,8 @@ module xru #(
 
   xru_log_fifo u_log_fifo (
     .clk(clk),
-    .link_rst_n(link_rst_n),
+    .write_rst_n(write_rst_n),
+    .request_rst_n(link_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .write_valid(write_valid),

@@ -9,6 +9,7 @@ module xru_ingress
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    pattern_rst_n,
   input  logic                    link_rst_n,
   input  logic                    scan_en,
 
@@ -87,7 +88,6 @@ module xru_ingress
       s0_first <= 1'b0;
       s0_last <= 1'b0;
       s0_shift <= '0;
-      s0_pattern <= '1;
       pattern_open <= 1'b0;
     end else begin
       s0_resp <= cap_resp;
@@ -97,8 +97,17 @@ module xru_ingress
       // Only a last beat that closes an open pattern ends a map
       s0_last <= cap_last && (cap_first || pattern_open);
       s0_shift <= cap_first ? '0 : s0_shift + 1'b1;
-      s0_pattern <= cap_first ? s0_pattern + 1'b1 : s0_pattern;
       pattern_open <= !cap_last && (cap_first || pattern_open);
+    end
+  end
+
+  // The pattern number goes into counter and event records on the log memory's write port, so it
+  // sees the core reset only at an edge of clk
+  always_ff @(posedge take_clk or negedge pattern_rst_n) begin
+    if (!pattern_rst_n) begin
+      s0_pattern <= '1;
+    end else begin
+      s0_pattern <= cap_first ? s0_pattern + 1'b1 : s0_pattern;
     end
   end
 

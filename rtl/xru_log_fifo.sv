@@ -3,10 +3,17 @@
 // acknowledge, so the log side never sees half a record. The read pointer returns as a Gray
 // count. Either reset starts a flush handshake that empties the FIFO on both sides, and the log
 // side first finishes any record that it has started on the east port.
+//
+// The core side takes either reset at an edge of clk (write_rst_n), so the log memory's write
+// port never moves between edges. Only the pointer request clears at once on the core reset
+// (request_rst_n): no record is handed over after it, and the published pointer has no reset,
+// so it never changes under a request that the log side may still see. A record that the log
+// side has started therefore ends within the pointer of the last record handed over.
 module xru_log_fifo (
   // Core side
   input  logic        clk,
-  input  logic        link_rst_n,
+  input  logic        write_rst_n,
+  input  logic        request_rst_n,
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic        write_valid,
@@ -37,6 +44,8 @@ module xru_log_fifo (
   logic       flush_ack_sync;
   logic       ptr_ack_sync;
   logic       ptr_req;
+  logic       ptr_busy;
+  logic       record_waiting;
   logic [8:0] write_ptr;
   logic [8:0] record_end_ptr;
   logic [8:0] published_ptr;
@@ -47,6 +56,7 @@ module xru_log_fifo (
   logic       write_clk;
   logic       record_end_clk;
   logic       publish_clk;
+  logic       waiting_clk;
 
   // Log side
   log_state_t  log_state;
@@ -83,14 +93,14 @@ module xru_log_fifo (
   // request (10) through release (00) to open (01).
   xru_sync u_flush_ack_sync (
     .clk(clk),
-    .rst_n(link_rst_n),
+    .rst_n(write_rst_n),
     .d(flush_ack),
     .q(flush_ack_sync)
   );
 
   xru_sync u_ptr_ack_sync (
     .clk(clk),
-    .rst_n(link_rst_n),
+    .rst_n(write_rst_n),
     .d(ptr_ack),
     .q(ptr_ack_sync)
   );
@@ -98,26 +108,29 @@ module xru_log_fifo (
   for (genvar i = 0; i < 9; i++) begin : g_read_gray_sync
     xru_sync u_sync (
       .clk(clk),
-      .rst_n(link_rst_n),
+      .rst_n(write_rst_n),
       .d(read_gray[i]),
       .q(read_gray_sync[i])
     );
   end
 
-  assign publish = core_open && !ptr_req && !ptr_ack_sync && (record_end_ptr != published_ptr);
+  // ptr_busy follows the handshake from a publish to its acknowledge on the core side, and
+  // ptr_req is the same request as the log side sees it. Only ptr_req clears at once on the core
+  // reset.
+  assign publish = core_open && !ptr_busy && !ptr_ack_sync && record_waiting;
 
   xru_clock_gate u_handshake_gate (
     .clk(clk),
-    .enable(!core_open || publish || (ptr_req && ptr_ack_sync)),
+    .enable(!core_open || publish || (ptr_busy && ptr_ack_sync)),
     .scan_en(scan_en),
     .gated_clk(handshake_clk)
   );
 
-  always_ff @(posedge handshake_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge handshake_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
       flush_req <= 1'b1;
       core_open <= 1'b0;
-      ptr_req <= 1'b0;
+      ptr_busy <= 1'b0;
     end else begin
       if (flush_req && flush_ack_sync) begin
         flush_req <= 1'b0;
@@ -125,6 +138,18 @@ module xru_log_fifo (
       if (!flush_req && !core_open && !flush_ack_sync && !ptr_ack_sync) begin
         core_open <= 1'b1;
       end
+      if (publish) begin
+        ptr_busy <= 1'b1;
+      end else if (ptr_ack_sync) begin
+        ptr_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge handshake_clk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
+      ptr_req <= 1'b0;
+    end else begin
       if (publish) begin
         ptr_req <= 1'b1;
       end else if (ptr_ack_sync) begin
@@ -141,8 +166,8 @@ module xru_log_fifo (
     .gated_clk(write_clk)
   );
 
-  always_ff @(posedge write_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
       write_ptr <= '0;
     end else begin
       write_ptr <= write_ptr + 1'b1;
@@ -156,15 +181,33 @@ module xru_log_fifo (
     .gated_clk(record_end_clk)
   );
 
-  always_ff @(posedge record_end_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge record_end_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
       record_end_ptr <= '0;
     end else begin
       record_end_ptr <= write_ptr + 1'b1;
     end
   end
 
-  // Held for the log side from the request until its acknowledge
+  // A complete record that has not been handed over yet
+  xru_clock_gate u_waiting_gate (
+    .clk(clk),
+    .enable((write_valid && write_record_end) || publish),
+    .scan_en(scan_en),
+    .gated_clk(waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      record_waiting <= 1'b0;
+    end else begin
+      record_waiting <= write_valid && write_record_end;
+    end
+  end
+
+  // Held for the log side from the request until its acknowledge. It has no reset: a reset that
+  // withdraws the request must not change the pointer, which the log side may still capture on
+  // the request that it has seen. Nothing reads it before the first publish.
   xru_clock_gate u_publish_gate (
     .clk(clk),
     .enable(publish),
@@ -172,12 +215,8 @@ module xru_log_fifo (
     .gated_clk(publish_clk)
   );
 
-  always_ff @(posedge publish_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      published_ptr <= '0;
-    end else begin
-      published_ptr <= record_end_ptr;
-    end
+  always_ff @(posedge publish_clk) begin
+    published_ptr <= record_end_ptr;
   end
 
   // Words in the FIFO, against the synchronized read pointer
@@ -382,8 +421,11 @@ module xru_log_fifo (
     end
   end
 
-  // The synchronized read pointer lags the real one, so this check is the stricter one
-  assert property (@(posedge clk) disable iff (test_mode || !core_open) write_valid |-> (fifo_used < 9'd256));
-  assert property (@(posedge clk) disable iff (test_mode || !core_open) fifo_used <= 9'd256);
+  // The synchronized read pointer lags the real one, so this check is the stricter one. Both are
+  // off until the core side's first reset, which comes only at an edge of clk.
+  assert property (@(posedge clk) disable iff (test_mode || write_rst_n !== 1'b1 || !core_open)
+                   write_valid |-> (fifo_used < 9'd256));
+  assert property (@(posedge clk) disable iff (test_mode || write_rst_n !== 1'b1 || !core_open)
+                   fifo_used <= 9'd256);
 
 endmodule

@@ -4,11 +4,16 @@
 // header directly when the queue is empty). Counter and event records are written only while
 // admission is closed and no beat is in flight, and the 64 fail counters are counted from the
 // S1 fail vector and cleared after a full dump.
+//
+// Every register here but record_enable drives the log memory's write port or data that it takes,
+// so it sees the resets only at an edge of clk: rst_n is the core reset and link_rst_n either
+// reset, each through two flops in clk. record_enable clears at once (enable_rst_n).
 module xru_record
   import xru_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    enable_rst_n,
   input  logic                    link_rst_n,
   input  logic                    scan_en,
   input  logic                    test_mode,
@@ -90,6 +95,7 @@ module xru_record
 
   logic                         unit_clk;
   logic                         record_enable;
+  logic                         write_busy;
   logic                         s2_clk;
   logic                         s3_clk;
   logic                         s4_clk;
@@ -135,21 +141,32 @@ module xru_record
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
       slice_enable <= 1'b0;
-      record_enable <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
       slice_enable <= s0_valid || s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge enable_rst_n) begin
+    if (!enable_rst_n) begin
+      record_enable <= 1'b0;
+    end else begin
       record_enable <= s0_valid || s1_valid || s2_valid || s3_valid || push || (queue_count != '0)
                        || (special_state != SPECIAL_IDLE) || dump_req || cmd_event_valid
                        || seq_event_valid;
     end
   end
 
+  // record_enable clears at once on the core reset. The write port's own state, which sees the
+  // reset only at an edge of clk, keeps the unit clock until then; outside a reset these terms only
+  // hold where record_enable is already set.
+  assign write_busy = push || (queue_count != '0) || (special_state != SPECIAL_IDLE);
+
   xru_clock_gate u_unit_gate (
     .clk(clk),
-    .enable(record_enable),
+    .enable(record_enable || write_busy),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );
@@ -444,9 +461,10 @@ module xru_record
   end
 
   // A record leaves S4 into the queue at edge t+5 for a beat taken at t. Its chain word meets
-  // the limit of edge t+8 only if no entry stays occupied for four cycles in a row.
+  // the limit of edge t+8 only if no entry stays occupied for four cycles in a row. Off until the
+  // queue's first reset, which comes only at an edge of clk.
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_deadline
-    assert property (@(posedge clk) disable iff (test_mode || !core_open)
+    assert property (@(posedge clk) disable iff (test_mode || link_rst_n !== 1'b1 || !core_open)
                      !(occupied[i] && $past(occupied[i]) && $past(occupied[i], 2)
                        && $past(occupied[i], 3)));
   end

@@ -12,7 +12,7 @@ steps=(
   "failure records written within 8 edges of their take|make log-probe"
   "refused pattern starts at their longest, and the probe's own faults|make refusal-probe refusal-probe-fails"
   "failing-beat enables against the model's maps, records and counters|make first-fail-probe"
-  "resets between edges, dumps cut by a log reset, tap writes during a fill, admission and scan shift|make corner-probe"
+  "resets between edges, dumps cut by a log reset, core resets during a pointer handover and a log write, tap writes during a fill, admission, scan shift and the reset nets in scan test|make corner-probe"
   "the probes on the RTL with ECO 1's patch|make eco-probes"
   "flow through global placement|make place"
   "equivalence of the placed netlist with the RTL|make equivalence"

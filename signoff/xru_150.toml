@@ -134,4 +134,4 @@ reason = "the write pointer is held while its request is up and is captured on t
 scheme = "reset"
 from = ["rst_n", "log_rst_n"]
 modes = ["func"]
-reason = "the core reset asserts at once and the log reset at once on the log side; in clk the log reset, and the core reset for the units that drive the seed and schedule memories, assert through two flops; every release goes through a reset synchronizer in each clock that the reset clears"
+reason = "the core reset asserts at once and the log reset at once on the log side; in clk the log reset, and the core reset for the units that drive the seed, schedule and log memories, assert through two flops; every release goes through a reset synchronizer in each clock that the reset clears"

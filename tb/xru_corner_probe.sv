@@ -18,6 +18,11 @@ package xru_corner_probe_pkg;
   int log_probes = 0;
   log_write_t log_writes[$];
 
+  // Log memory write port pins, {enable, address, data}
+  bit log_pin_watch = 0;
+  string log_pin_changes[$];
+  logic [40:0] log_pin_state;
+
   // Mask fills, stamped with the falling clk edge after their first load
   typedef struct {
     realtime at;
@@ -79,6 +84,7 @@ bind xru_sram_1p_256x32 xru_corner_pin_probe u_corner_pin_probe (
 module xru_corner_log_probe (
   input logic        clk_a,
   input logic        write_enable,
+  input logic [7:0]  write_address,
   input logic [31:0] write_data
 );
 
@@ -91,11 +97,19 @@ module xru_corner_log_probe (
     if (write_enable === 1'b1)
       log_writes.push_back('{$realtime, write_data});
 
+  always @(write_enable or write_address or write_data) begin
+    log_pin_state = {write_enable, write_address, write_data};
+    if (log_pin_watch)
+      log_pin_changes.push_back($sformatf("enable %b address %02h data %08h at %0.3f ns", write_enable, write_address,
+                                          write_data, $realtime));
+  end
+
 endmodule
 
 bind xru_sram_2p_256x32 xru_corner_log_probe u_corner_log_probe (
   .clk_a(clk_a),
   .write_enable(write_enable),
+  .write_address(write_address),
   .write_data(write_data)
 );
 
@@ -887,6 +901,149 @@ module xru_corner_probe;
              interrupted, discarded, delivered);
   endtask
 
+  // A counter record part way out on the east port, with log_ready held low after its first two
+  // words and failing records of a new pattern written behind it. Before it, `records` failure
+  // records of one pattern are sent whole, so the counter record starts at log word 2 * records.
+  task automatic counter_record_on_port(int records, string what);
+    int waited;
+    reset_both();
+    open_pattern_bank();
+    log_ready = 1'b1;
+    for (int n = 0; n < records; n++)
+      offer(make_beat(1, n == 0, n == records - 1));
+    wait_taken(records, what);
+    waited = 0;
+    while (received.size() < records && waited < 20 * WAIT_LIMIT) begin
+      @(edge_done);
+      waited++;
+    end
+    if (received.size() != records)
+      fail($sformatf("%s: %0d of %0d failure records received", what, received.size(), records));
+    wait_edges(10);
+
+    // The dump; log_ready falls after the second word of its record
+    north(dump_header(), 0, 1);
+    wait_north(what);
+    waited = 0;
+    while (!(building_open && building.count >= 2) && waited < 20 * WAIT_LIMIT) begin
+      @(posedge log_clk);
+      #(0.1);
+      waited++;
+    end
+    log_ready = 1'b0;
+    if (!building_open || building.count != 2 || building.words[0][30:29] != REC_COUNTER)
+      fail($sformatf("%s: log_ready fell with %0d words of a record %08h out, expected two of the counter record",
+                     what, building.count, building.words[0]));
+
+    // Failing beats of a new pattern, whose records are written and handed to the log side
+    for (int n = 0; n < 60; n++)
+      offer(make_beat(1, n == 0, 0));
+  endtask
+
+  // After the core reset: the rest of the counter record, and nothing after it
+  task automatic check_counter_record_ends(int records, string what);
+    log_ready = 1'b1;
+    wait_edges(600);
+    if (building_open)
+      fail($sformatf("%s: a record of %0d words from %08h still open on the east port", what, building.count,
+                     building.words[0]));
+    if (received.size() != records + 1)
+      fail($sformatf("%s: %0d records received, expected %0d failure records and the counter record", what,
+                     received.size(), records));
+    else
+      check_counter_record(received[records], 0, what);
+    if (dumps.size() != 1)
+      fail($sformatf("%s: %0d dumps taken, expected 1", what, dumps.size()));
+  endtask
+
+  // A core reset between clk edges while a record's pointer is being handed to the log side: the
+  // request is up and the log side has seen it but not acknowledged it. The counter record runs
+  // across the pointers' wrap from word 511 to 0.
+  task automatic handover_reset_case();
+    localparam int RECORDS = 248;
+    string what;
+    realtime asserted;
+    int hit_edge;
+    for (int percent = 10; percent <= 90; percent += 20) begin
+      what = $sformatf("handover %0d%%", percent);
+      counter_record_on_port(RECORDS, what);
+      wait_taken(RECORDS + 1, what);
+      wait_edges(7);
+      hit_edge = -1;
+      for (int n = 0; n < 200 && hit_edge < 0; n++) begin
+        @(posedge clk);
+        #(period_ns * percent / 100.0);
+        if (dut.u_log_fifo.ptr_req === 1'b1 && dut.u_log_fifo.ptr_req_sync === 1'b1 && dut.u_log_fifo.ptr_ack === 1'b0
+            && dut.u_log_fifo.log_state == 2'd2)
+          hit_edge = n;
+      end
+      if (hit_edge < 0) begin
+        fail($sformatf("%s: no pointer request seen and not yet acknowledged within 200 edges", what));
+        continue;
+      end
+      asserted = $realtime;
+      rst_n = 1'b0;
+      @(negedge clk);
+      west_queue.delete();
+      west_presenting = 0;
+      cap_valid = 1'b0;
+      #(asserted + LOG_RESET_NS - $realtime);
+      rst_n = 1'b1;
+      check_counter_record_ends(RECORDS, what);
+      $display("SUMMARY handover_reset %0d%%: rst_n fell at %0.3f ns, %0d edges after the first wait, with the request up and unacknowledged; %0d records received",
+               percent, asserted, hit_edge + 8, received.size());
+    end
+  endtask
+
+  // A core reset between clk edges while failing records are written to the log memory behind a
+  // counter record that is part way out on the east port. The log memory's write enable, address
+  // and data must keep their values until the next clk edge.
+  task automatic write_port_reset_case();
+    localparam int RECORDS = 12;
+    string what;
+    realtime asserted;
+    int hit_edge;
+    logic [7:0] write_address;
+    if (log_probes != 1)
+      fail($sformatf("%0d log memory probes, expected 1", log_probes));
+    for (int percent = 10; percent <= 90; percent += 10) begin
+      what = $sformatf("write port %0d%%", percent);
+      counter_record_on_port(RECORDS, what);
+      wait_taken(RECORDS + 1, what);
+      hit_edge = -1;
+      for (int n = 0; n < 200 && hit_edge < 0; n++) begin
+        @(posedge clk);
+        #(period_ns * percent / 100.0);
+        if (log_pin_state[40] === 1'b1)
+          hit_edge = n;
+      end
+      if (hit_edge < 0) begin
+        fail($sformatf("%s: no log memory write under way within 200 edges", what));
+        continue;
+      end
+      write_address = log_pin_state[39:32];
+      log_pin_changes.delete();
+      log_pin_watch = 1;
+      asserted = $realtime;
+      rst_n = 1'b0;
+      @(posedge clk);
+      log_pin_watch = 0;
+      foreach (log_pin_changes[n])
+        if (n < 4)
+          fail($sformatf("%s: rst_n fell at %0.3f ns during a write of address %02h, and a log memory pin changed before the next clk edge: %s",
+                         what, asserted, write_address, log_pin_changes[n]));
+      @(negedge clk);
+      west_queue.delete();
+      west_presenting = 0;
+      cap_valid = 1'b0;
+      #(asserted + LOG_RESET_NS - $realtime);
+      rst_n = 1'b1;
+      check_counter_record_ends(RECORDS, what);
+      $display("SUMMARY write_port_reset %0d%%: rst_n fell at %0.3f ns during a log memory write of address %02h, %0d pin changes before the edge; %0d records received",
+               percent, asserted, write_address, log_pin_changes.size(), received.size());
+    end
+  endtask
+
   // Generator steps from a seed, the first old_steps with the old taps
   function automatic logic [15:0][63:0] expand(logic [63:0] seed, logic [63:0] old_taps, logic [63:0] new_taps,
                                                int old_steps);
@@ -1055,6 +1212,36 @@ module xru_corner_probe;
     $display("SUMMARY admission: takes at%s edges after the first", seen);
   endtask
 
+  // In scan test every reset net comes straight from the ports, through the synchronizers' bypass muxes.
+  // With test_mode set and the clocks stopped, each net must follow its ports at once, in every order of
+  // the two resets.
+  task automatic test_mode_resets_case();
+    logic [1:0] order[8] = '{2'b11, 2'b01, 2'b00, 2'b10, 2'b11, 2'b10, 2'b00, 2'b01};
+    logic expected_core;
+    logic expected_log;
+    logic expected_both;
+    string nets;
+    wait_edges(10);
+    clocks_held = 1;
+    #(2 * LOG_PERIOD_NS);
+    test_mode = 1'b1;
+    foreach (order[n]) begin
+      rst_n = order[n][1];
+      log_rst_n = order[n][0];
+      #(1.0);
+      expected_core = order[n][1];
+      expected_log = order[n][0];
+      expected_both = order[n][1] & order[n][0];
+      nets = $sformatf("core_rst_n %b memory_rst_n %b log_side_rst_n %b log_edge_rst_n %b link_rst_n %b write_rst_n %b",
+                       dut.core_rst_n, dut.memory_rst_n, dut.log_side_rst_n, dut.log_edge_rst_n, dut.link_rst_n,
+                       dut.write_rst_n);
+      if (dut.core_rst_n !== expected_core || dut.memory_rst_n !== expected_core || dut.log_side_rst_n !== expected_log
+          || dut.log_edge_rst_n !== expected_log || dut.link_rst_n !== expected_both || dut.write_rst_n !== expected_both)
+        fail($sformatf("test_mode 1, rst_n %b, log_rst_n %b, clocks stopped: %s", rst_n, log_rst_n, nets));
+      $display("SUMMARY test_mode_resets: rst_n %b, log_rst_n %b: %s", rst_n, log_rst_n, nets);
+    end
+  endtask
+
   // Scan shift from an idle block. An assertion that fails here is reported by the simulator.
   task automatic scan_shift_case();
     wait_edges(10);
@@ -1089,9 +1276,12 @@ module xru_corner_probe;
       "log_reset_edge": log_reset_edge_case();
       "core_reset_pins": core_reset_pins_case();
       "dump_reset": dump_reset_case();
+      "handover_reset": handover_reset_case();
+      "write_port_reset": write_port_reset_case();
       "taps_fill": taps_fill_case();
       "admission": admission_case();
       "scan_shift": scan_shift_case();
+      "test_mode_resets": test_mode_resets_case();
       default: fail($sformatf("no case '%s'", case_name));
     endcase
 

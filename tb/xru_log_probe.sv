@@ -5,8 +5,8 @@
 // also runs on netlists.
 package xru_log_probe_pkg;
 
-  // Set from a log reset's assertion until the core side has left its reset
-  bit log_reset_pending = 0;
+  // Set from a reset's assertion until the core side's write port has left its reset
+  bit reset_pending = 0;
 
 endpackage
 
@@ -22,32 +22,35 @@ module xru_tb_log_probe (
   initial
     log_write_check.attach();
 
-  // Words written while a log reset is on its way to the core side are flushed with the log memory, and
-  // the bench stopped waiting for their beats at the reset.
+  // Words written while a reset is on its way to the core side's write port are never handed to the log
+  // side (a log reset flushes them, and the pointer request clears at once on a core reset), and the
+  // bench stopped waiting for their beats at the reset.
   always @(posedge clk_a)
-    if (write_enable === 1'b1 && !log_reset_pending)
+    if (write_enable === 1'b1 && !reset_pending)
       log_write_check.write($realtime, write_data);
 
 endmodule
 
-// The core side sees a log reset alone two or three clk edges after it is asserted, and drops the records
-// of the beats taken up to that edge, so the check stops waiting for those beats there as well.
+// The core side's write port sees either reset two or three clk edges after it is asserted. On a log reset
+// alone it drops the records of the beats taken up to that edge, so the check stops waiting for those beats
+// there as well. The pointer request sees a core reset at once.
 module xru_tb_log_reset_probe (
-  input logic link_rst_n,
+  input logic write_rst_n,
+  input logic request_rst_n,
   input logic log_rst_n
 );
 
   import xru_tb_pkg::*;
   import xru_log_probe_pkg::*;
 
-  always @(negedge log_rst_n)
-    log_reset_pending = 1;
+  always @(negedge log_rst_n or negedge request_rst_n)
+    reset_pending = 1;
 
-  always @(negedge link_rst_n)
+  always @(negedge write_rst_n)
     log_write_check.reset();
 
-  always @(posedge link_rst_n)
-    log_reset_pending = 0;
+  always @(posedge write_rst_n)
+    reset_pending = 0;
 
 endmodule
 
@@ -58,6 +61,7 @@ bind xru_sram_2p_256x32 xru_tb_log_probe u_bench_probe (
 );
 
 bind xru_log_fifo xru_tb_log_reset_probe u_bench_reset_probe (
-  .link_rst_n(link_rst_n),
+  .write_rst_n(write_rst_n),
+  .request_rst_n(request_rst_n),
   .log_rst_n(log_rst_n)
 );

@@ -96,7 +96,7 @@ endmodule
 
 // Record builder
 bind xru_record xru_tb_reset_probe #(.WIDTH(1)) u_enable_probe (
-  .reset_n(rst_n),
+  .reset_n(enable_rst_n),
   .state(record_enable)
 );
 
@@ -111,9 +111,14 @@ bind xru_record xru_tb_reset_probe #(.WIDTH(16)) u_queue_probe (
 );
 
 // Log FIFO, core side and log side
-bind xru_log_fifo xru_tb_reset_probe #(.WIDTH(30), .RESET_VALUE({1'b1, 29'd0})) u_core_probe (
-  .reset_n(link_rst_n),
-  .state({flush_req, core_open, ptr_req, write_ptr, record_end_ptr, published_ptr})
+bind xru_log_fifo xru_tb_reset_probe #(.WIDTH(22), .RESET_VALUE({1'b1, 21'd0})) u_core_probe (
+  .reset_n(write_rst_n),
+  .state({flush_req, core_open, ptr_busy, write_ptr, record_end_ptr, record_waiting})
+);
+
+bind xru_log_fifo xru_tb_reset_probe #(.WIDTH(1)) u_request_probe (
+  .reset_n(request_rst_n),
+  .state(ptr_req)
 );
 
 bind xru_log_fifo xru_tb_reset_probe #(.WIDTH(1)) u_pointer_ack_probe (
