@@ -43,13 +43,7 @@ set trunk_branch_sizes {seed sg13g2_buf_8 band_east sg13g2_buf_8}
 set spare_keepout_layers {Metal2}
 
 # ECO
-# Sign-off timed the path from cap_first to the admission register at -0.013 ns in run 27, where the flow's
-# own extraction and the path class report gave +0.23 and +0.10 ns. Its four weakest cells, each driving 25 to
-# 41 fF at slews up to 0.27 ns, are sized up on the routed layout, which the path class report's timer gives
-# +0.22 ns.
-set eco_resizes {
-  remap12384    sg13g2_and2_2
-  remap10244    sg13g2_nand2_2
-  rebuffer6326  sg13g2_inv_2
-  rebuffer11985 sg13g2_buf_2
-}
+# Cells that the routed layout sizes up by name, on a path that sign-off times worse than the flow's own
+# extraction. None at present: the list follows one synthesis and placement, and is set again from the sign-off
+# timing of each new layout.
+set eco_resizes {}
