@@ -185,6 +185,11 @@ set clock_resize_tolerance 0.04
 # A 0.281 ns and B 0.322 ns apart, since it took the place of that root.
 set trunk_delay_taps {north}
 set trunk_delay_tap_buffer sg13g2_buf_4
+# The number of registers in the north region follows the placement. With eight or fewer the tap drove them
+# directly, and in A's layout from the RTL with the log FIFO's reset mends, where eight stood there, the clock
+# of u_cmd.pm_ready, a port register, came 0.625 ns ahead of the mean (sign-off's port skew limit 0.5 ns). The
+# tap therefore always feeds the tree builder, whose root below it stays, as in a region with more sinks.
+set trunk_delay_tap_trees {north}
 
 # Repairs
 # Hold into the SRAMs needs a margin of about 0.1 ns to survive extraction: hold at the fast corner falls by
