@@ -24,3 +24,12 @@ set north_pin_limit_share 0.85
 # setting, driven directly, they came 0.36 ns ahead of band west's mean arrival at the slow corner. The tap hands them
 # to the tree builder instead, whose root below it stays, as in a region with more sinks.
 set trunk_delay_tap_trees {north}
+
+# ECO
+# Sign-off timed the path from g_slice[4].u_slice.s2_candidate[17] to s3_index_valid[2] at -0.006 ns in run 31.
+# Its first two cells are sg13g2_inv_1, the first driving 82 fF across 530 um at a slew of 0.52 ns, and they
+# are sized up on the routed layout.
+set eco_resizes {
+  rebuffer18496 sg13g2_inv_4
+  rebuffer18495 sg13g2_inv_2
+}
