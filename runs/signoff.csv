@@ -12,19 +12,19 @@ xru,bench_restart_wait_cycles,11
 xru,bench_restarts_after_change,42
 xru,bench_restarts_after_commit,84
 xru,bench_restarts_after_start,42
-xru,cell_area_um2,726613
+xru,cell_area_um2,728385
 xru,core_area_um2,3.42169e+06
 xru,die_area_um2,3.50141e+06
-xru,excepted_endpoints,76
+xru,excepted_endpoints,72
 xru,exceptions,12
-xru,hold_slack_ns,0.076581
+xru,hold_slack_ns,0.029824
 xru,max_delays_ns,7
 xru,period_ns,7.14
-xru,power_mw,36.4371
-xru,setup_slack_ns,0.235151
-xru,synth_cells,33757
-xru,timed_endpoints,30431
-xru,wire_length_um,3.14326e+06
+xru,power_mw,36.4981
+xru,setup_slack_ns,0.336832
+xru,synth_cells,33821
+xru,timed_endpoints,30432
+xru,wire_length_um,3.14281e+06
 xru_150,bench_compared_mbps,9609
 xru_150,bench_cycles,4525
 xru_150,bench_full_end_ns,26197.1
@@ -38,19 +38,19 @@ xru_150,bench_restart_wait_cycles,11
 xru_150,bench_restarts_after_change,42
 xru_150,bench_restarts_after_commit,84
 xru_150,bench_restarts_after_start,42
-xru_150,cell_area_um2,734928
+xru_150,cell_area_um2,731677
 xru_150,core_area_um2,3.00951e+06
 xru_150,die_area_um2,3.08322e+06
-xru_150,excepted_endpoints,76
+xru_150,excepted_endpoints,72
 xru_150,exceptions,12
-xru_150,hold_slack_ns,0.081925
+xru_150,hold_slack_ns,0.055201
 xru_150,max_delays_ns,6
 xru_150,period_ns,6.66
-xru_150,power_mw,40.0163
-xru_150,setup_slack_ns,0.093298
-xru_150,synth_cells,33656
-xru_150,timed_endpoints,30431
-xru_150,wire_length_um,3.2432e+06
+xru_150,power_mw,39.142
+xru_150,setup_slack_ns,0.215636
+xru_150,synth_cells,34724
+xru_150,timed_endpoints,30432
+xru_150,wire_length_um,3.19301e+06
 xru_b,bench_compared_mbps,8963
 xru_b,bench_cycles,4519
 xru_b,bench_full_end_ns,28078
@@ -64,19 +64,19 @@ xru_b,bench_restart_wait_cycles,11
 xru_b,bench_restarts_after_change,42
 xru_b,bench_restarts_after_commit,84
 xru_b,bench_restarts_after_start,42
-xru_b,cell_area_um2,726078
+xru_b,cell_area_um2,728278
 xru_b,core_area_um2,3.00951e+06
 xru_b,die_area_um2,3.08322e+06
-xru_b,excepted_endpoints,76
+xru_b,excepted_endpoints,72
 xru_b,exceptions,12
-xru_b,hold_slack_ns,0.072368
+xru_b,hold_slack_ns,0.076327
 xru_b,max_delays_ns,7
 xru_b,period_ns,7.14
-xru_b,power_mw,36.3944
-xru_b,setup_slack_ns,0.337865
-xru_b,synth_cells,42915
-xru_b,timed_endpoints,30431
-xru_b,wire_length_um,3.19022e+06
+xru_b,power_mw,36.5785
+xru_b,setup_slack_ns,0.185022
+xru_b,synth_cells,42944
+xru_b,timed_endpoints,30432
+xru_b,wire_length_um,3.14226e+06
 xru_b_eco,bench_compared_mbps,8963
 xru_b_eco,bench_cycles,4519
 xru_b_eco,bench_full_end_ns,28078
