@@ -1,7 +1,46 @@
 Debrecen-XRU release notes
 ==========================
 
-Each release of Debrecen-XRU is a commit of main. It is signed off by one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, followed by the sign-off command's release runs on the same build, each with its own output folder. The recorded run is of the release commit itself, except in release 1.2. To rebuild a release, clone the repository, check out its commit and run ``make signoff`` there. The run numbers below are those of the run table, and each release has a run record of its own. The hand-off views of release 1.7's three layouts are committed in ``hand_off/`` and equal those of run 29's build; earlier releases' views are in their commits. The GDS, DEF, routed netlist and SPEF are build products, and each run record lists the final DEFs with their SHA-256.
+Each release of Debrecen-XRU is a commit of main. It is signed off by one ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, followed by the sign-off command's release runs on the same build, each with its own output folder. The recorded run is of the release commit itself, except in release 1.2. To rebuild a release, clone the repository, check out its commit and run ``make signoff`` there. The run numbers below are those of the run table, and each release has a run record of its own. The hand-off views of release 1.8's three layouts are committed in ``hand_off/`` and equal those of the builds of runs 31 and 32; earlier releases' views are in their commits. The GDS, DEF, routed netlist and SPEF are build products, and each run record lists the final DEFs with their SHA-256.
+
+Release 1.8 (log FIFO at a core reset)
+--------------------------------------
+
+Release 1.8 is commit f935e7f. It mends two faults of the log FIFO's core side at a core reset, in ``rtl/`` and in ECO 1's patch (the design review, rows 87 and 88, and the interface document, "Resets" and "Core reset alone"). A core reset that came while a record's pointer was being handed to the log side cleared the held pointer under a request that the log side could still see, so the log side could take 0, or a pointer part way to it, as its write pointer and cut off the record that it was sending on the east port. A core reset during a log memory write moved the write port's enable, address and data between ``clk`` edges, so the macro could write a failure record's word into a row of a record that was still to be sent. Now every register behind the log memory's write port sees either reset only at a ``clk`` edge, the pointer request alone clears at once, and the held pointer has no reset. The mends add registers (``ptr_busy``, ``record_waiting``) and move many registers to new reset nets, which spare cells in metal cannot make, so all three layouts are new runs from the RTL with ECO 1's patch, built as in release 1.6. The function, ports and pins are release 1.7's apart from the mends.
+
+``tb/xru_corner_probe.sv`` has two new cases, ``handover_reset`` and ``write_port_reset``, which fail on the RTL of release 1.7 with and without the patch and pass on the mended RTL at 7.14 and 6.66 ns, and a third, ``test_mode_resets``, for the reset nets in scan test. Three layout settings changed with the new layouts. Stepping A's north delay tap now feeds the tree builder, as B's and the grade's did, because in A's new layout only eight registers stood in the north region and the tap drove them directly, 0.625 ns ahead of the port registers' mean (run 30). Stepping B's ECO stage sizes two inverters of a slice's candidate path by name (``rebuffer18496`` to ``sg13g2_inv_4``, ``rebuffer18495`` to ``sg13g2_inv_2``), which sign-off timed 0.0055 ns short in run 31. The grade's ECO stage sizes no cell: release 1.7's list of four cells named instances of its own synthesis and applies at commit f2816af, and the new grade meets timing without it.
+
+Verdicts of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 31 was one ``make signoff SIGNOFF_ARGS=--record`` of commit b5cd1c6 in a fresh clone. Its B part was stopped after B's slack check failed by 0.0055 ns, and run 32 built commit 98ba3f4, which sizes two of that path's inverters in B's ECO stage, in a fresh clone and ran B's part (``make signoff-b SIGNOFF_ARGS=--record``); its A final DEF equals run 31's. The release commit f935e7f adds the record lines of both runs and changes nothing else that sign-off reads (the run record "Release 1.8: the log FIFO's core side at a core reset, runs 30 to 32").
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - recorded
+     - release run of f935e7f
+   * - ``signoff/xru.toml`` (stepping A)
+     - run 31: SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed, its 28 record lines equal to run 31's
+   * - ``signoff/xru_b.toml`` (stepping B)
+     - run 32: SIGNOFF PASS, 31 passed, frozen against A included
+     - SIGNOFF PASS, 32 passed, its 28 record lines equal to run 32's
+   * - ``signoff/xru_150.toml`` (150 MHz grade)
+     - run 31: SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed, its 28 record lines equal to run 31's
+
+Every project check of the three layouts passed in runs 31 and 32, among them the equivalence checker's proofs (the placed netlists of A and of the grade against the patched RTL, B's routed netlist against A's), the corner probe's nine cases on both RTL versions, and the spare pin surveys: 1,135 of 1,162 pins usable in A, 1,136 of 1,162 in B and 1,162 of 1,162 in the grade. From sign-off: A +0.337 ns of setup slack at the slow corner and +0.030 ns of hold, B +0.185 and +0.076 ns, the grade +0.216 and +0.055 ns; static IR drop on VDD 0.38%, 0.25% and 0.27%; coverage 100% of lines and 99.7% of branches, and mutants 28 of 30 and 19 of 20, on every layout.
+
+The final DEFs (SHA-256): A ``d33d3d0430fe1ef2...``, B ``e44a472c89fa769e...``, grade ``3228ec272128ede9...``.
+
+Run 30, a recorded ``make signoff`` of commit e3601ec, before A's north tap and B's ECO stage, failed A's clocks check on ``u_cmd.pm_ready``'s port skew, and its LVS crashed on all three layouts because it ran without ``HOME``.
+
+Building release 1.8
+~~~~~~~~~~~~~~~~~~~~
+
+As release 1.6: ``make all``, ``make b`` and ``make grade`` build the three layouts, and ``make views-commit`` and ``make grade-views-commit`` copy the views into ``hand_off/``. ``make signoff`` needs ``HOME`` set for the sign-off command's LVS.
 
 Release 1.7 (stepping A's fill at B's edge)
 -------------------------------------------

@@ -402,7 +402,7 @@ Each place is the aimed point moved to the nearest free site of a row, clear of 
 
 In B the seed, north and SRAM regions are bounded by macros alone, so their branch buffers stand at A's places with A's sizes, as do the root and the spine. The band's halves are split at B's own core centre, so band west's branch moves 70 um and band east's 211 um west. Sinks join the branches by B's own placement. No trunk cell lies in B's strip or on a spare.
 
-In the first layouts of release 1.6's RTL the north region's registers, behind the small branch buffer alone, came 0.41 ns (A) and 0.30 ns (B) ahead of band west's mean arrival at the slow corner, over the bound below in A and at it in B. Both steppings therefore put a delay tap (``trunk_delay_taps``, an ``sg13g2_buf_4``) between the north branch buffer and the region's tree. The tree builder's root below the tap is kept as one more stage of delay, where on the other taps the tree stage takes it out. The tap alone, without that root, left A 0.281 ns and B 0.322 ns apart. A region with eight sinks or fewer behind a delay tap would be driven by the tap directly. B's settings name the north region in ``trunk_delay_tap_trees``, so its tap feeds the tree builder whatever the region holds, because on one of B's placements three sinks driven directly came 0.36 ns ahead of band west. In run 27 both regions hold more than eight sinks, so both taps feed a tree.
+In the first layouts of release 1.6's RTL the north region's registers, behind the small branch buffer alone, came 0.41 ns (A) and 0.30 ns (B) ahead of band west's mean arrival at the slow corner, over the bound below in A and at it in B. Both steppings therefore put a delay tap (``trunk_delay_taps``, an ``sg13g2_buf_4``) between the north branch buffer and the region's tree. The tree builder's root below the tap is kept as one more stage of delay, where on the other taps the tree stage takes it out. The tap alone, without that root, left A 0.281 ns and B 0.322 ns apart. A region with eight sinks or fewer behind a delay tap would be driven by the tap directly, and how many registers stand in the north region follows the placement. On one of B's placements three sinks driven directly came 0.36 ns ahead of band west, and in A's first layout of release 1.8 eight, among them the port register ``u_cmd.pm_ready``, came 0.625 ns ahead of the port registers' mean (run 30). Every layout therefore names the north region in ``trunk_delay_tap_trees``, so its tap feeds the tree builder whatever the region holds.
 
 The unit gates hang from their branch nets, so each one's arrival is its branch buffer's output plus the wire to it. Against half of 2.35 ns, the release's insertion target, the budget is 1.175 ns at the slow corner:
 
@@ -963,7 +963,7 @@ The registers that are clocked only for failing beats (see "Clock gating and pow
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The sign-off command's mutant run draws 30 mutants over all modules and 20 more in control logic, and in runs 19 and 20 the testbench caught 29 and 18 of them, with the same survivors. Three survive, because the testbench cannot see them at the ports. Two are registers that lose their reset. Each reset is released through a synchronizer in its own clock, so outside scan test at least two edges of that clock fall inside every reset, and at those edges such a register loads its next value from inputs that the same reset holds. Without a clock edge inside the reset it would keep its old value, which the state probe shows for both. A fourth survivor of run 18, ``u_sequencer.start_wait`` without its reset, went with the register when pattern starts stopped waiting in S0.
+The sign-off command's mutant run draws 30 mutants over all modules and 20 more in control logic. On the RTL of release 1.8 the testbench catches 28 and 19 of them (runs 31 and 32), and three survive, because the testbench cannot see them at the ports. One is a register that loses its reset. Each reset is released through a synchronizer in its own clock, so outside scan test at least two edges of that clock fall inside every reset, and at those edges such a register loads its next value from inputs that the same reset holds. Without a clock edge inside the reset it would keep its old value, which the state probe shows. Another is an input of a scan bypass mux, which only scan test selects. The draws of runs 19 to 29, on earlier RTL, caught 29 and 18, and ``u_record.record_enable`` without its reset survived there in place of the bypass mux input; in the reset run of the state probe on the RTL of release 1.8, 11 of the 18 core resets with the clocks stopped still find it at 1, which is how the probe caught a copy without its reset in those runs. A survivor of run 18, ``u_sequencer.start_wait`` without its reset, went with the register when pattern starts stopped waiting in S0.
 
 .. list-table::
    :header-rows: 1
@@ -974,10 +974,10 @@ The sign-off command's mutant run draws 30 mutants over all modules and 20 more 
      - what shows it
    * - ``u_obs_store.loaded`` stuck at 1 in ``take_newer`` of map queue entry 1
      - It writes a pair's newer word into entry 1 when a pair is loaded alone and the tail is at entry 0. A pair is loaded alone only two cycles after a copy held the read back, and the queue then holds at most the words outstanding in that cycle, which the read rule keeps at ``QUEUE_DEPTH - 2``. Entry 1 is then free and is written again before it is read.
-     - The state probe's map queue assertion, in every run. Over the 14 runs of run 20, as in run 19, a pair is loaded alone in 7,767 cycles, and the drain, backpressure and random runs reach 5 waiting words in such cycles, exactly the bound.
+     - The state probe's map queue assertion, in every run. Over its 14 runs on the RTL of release 1.8 a pair is loaded alone in 7,768 cycles, and the most words waiting in such cycles is 5, exactly the bound.
    * - ``u_log_fifo.ptr_ack`` never reset
      - At the edges inside a log reset the log unit gate is open (``log_enable`` resets to 1) and ``ptr_req_sync`` is held low, so ``ptr_ack`` loads 0 before the side leaves reset.
-     - The state probe: 6 of the 16 log-side resets with the clocks stopped in the reset run find ``ptr_ack`` at 1, and a copy of the RTL without its reset fails there ("holds 1 during its reset"). The release assertion holds the argument in every run.
-   * - ``u_record.record_enable`` never reset
-     - It loads 0 at the first core clock edge inside the reset, since every input of its OR is held in reset. Its old value only opens the record builder's unit clock to registers held in reset.
-     - The state probe: 11 of the 18 core resets with the clocks stopped in the reset run find ``record_enable`` at 1, and a copy of the RTL without its reset fails there.
+     - The state probe: 6 of the 18 resets with the clocks stopped in the reset run find ``ptr_ack`` at 1, and a copy of the RTL without its reset fails there ("holds 1 during its reset"). The release assertion holds the argument in every run.
+   * - ``u_log_edge_reset.edge_rst_n`` stuck at 1 at pin A1 of its bypass mux
+     - The mux passes A1 only in scan test (``test_mode`` 1), where the log reset reaches the core side's ``link_rst_n`` and ``write_rst_n`` through it. The testbench runs in functional mode, where the mux passes the synchronizer's output.
+     - The corner probe's case ``test_mode_resets``, which checks every reset net against the reset ports with ``test_mode`` set and the clocks stopped, in CI and ``make signoff``. A copy of the RTL with that input tied off fails it (six failures).

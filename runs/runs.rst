@@ -198,3 +198,29 @@ Run  Stage reached                 Setup      TNS        Hold       Overflow  DR
 ===  ============================  =========  =========  =========  ========  ================  ===========
 
 The overflow of the global route was not collected in these runs.
+
+Release 1.8
+-----------
+
+Release 1.8 mends the log FIFO's core side at a core reset (``22_release_1_8.rst``). Runs 30 and 31 are recorded
+``make signoff`` runs of commits e3601ec and b5cd1c6 in fresh clones, and run 32 the build of commit 98ba3f4 in
+a fresh clone with B's part of it. The 32r rows are the release runs of commit f935e7f, A's and the grade's on
+run 31's build and B's on run 32's. Figures are from sign-off.
+
+===  ============================  =========  =========  =========  ========  ================  ===========
+Run  Stage reached                 Setup      TNS        Hold       Overflow  DRC               Cell area
+===  ============================  =========  =========  =========  ========  ================  ===========
+30   whole run, stopped, A         +0.406 ns  0          +0.051 ns  n/a       0 and 0           726,586 um2
+30   the same, B                   +0.243 ns  0          +0.065 ns  n/a       0 and 0           731,749 um2
+30   the same, grade               +0.216 ns  0          +0.055 ns  n/a       0 and 0           731,677 um2
+31   whole run, recorded, A        +0.337 ns  0          +0.030 ns  n/a       0 and 0           728,385 um2
+31   the same, B, stopped          -0.006 ns  -0.006 ns  n/a        n/a       not reached       n/a
+31   the same, grade               +0.216 ns  0          +0.055 ns  n/a       0 and 0           731,677 um2
+32   B's part, recorded            +0.185 ns  0          +0.076 ns  n/a       0 and 0           728,278 um2
+32r  release run, A                +0.337 ns  0          +0.030 ns  n/a       0 (no extra)      728,385 um2
+32r  release run, B                +0.185 ns  0          +0.076 ns  n/a       0 (no extra)      728,278 um2
+32r  release run, grade            +0.216 ns  0          +0.055 ns  n/a       0 (no extra)      731,677 um2
+===  ============================  =========  =========  =========  ========  ================  ===========
+
+Run 30 failed A's clocks check and, for want of ``HOME``, every LVS; run 31's B part was stopped after its
+slack check. The overflow of the global route was not collected in these runs.
